@@ -1,0 +1,1249 @@
+=========================
+YARDANG-MBP specification
+=========================
+
+YARDANG-MBP builds market-by-price books for 256 outright instruments and
+the implied levels of up to 256 calendar spreads between them. Decoded
+outright updates arrive on a 128-bit valid/ready stream. The block keeps
+DEPTH price levels per side of every instrument in SRAM and publishes every
+changed outright level and every changed implied level on a second 128-bit
+stream. It is one flat block in ASAP7, clocked at 1.18 GHz (847 ps), with a
+32-bit AHB-Lite port at 400 MHz for table loads and status. About 80,000
+cells and 24 SRAM macros are planned at DEPTH 8. The gateway carries four
+of these blocks, one per product group.
+
+The ports, the AHB-Lite behaviour and the registers are given in the
+YARDANG-MBP interface specification.
+
+
+Design overview
+===============
+
+An update passes through the ingress and hazard unit, which orders updates
+and tracks the books in flight, and then through the four-stage level-update
+pipeline. The pipeline reads all DEPTH levels of one book side in one cycle,
+applies the update, writes the changed levels back and sends the outright
+message to the publisher. When level 0 or 1 of a side changed, it also
+refreshes that instrument's leg mirrors and tells the dependency walker. The
+walker finds the spreads that use the changed leg and starts one spread job
+every two cycles. Each job reads both legs from the mirrors and recomputes
+the spread in two implied lanes, one for bids and one for asks. The lanes
+compare the result with their implied stores and publish what changed.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Unit
+     - Module
+     - Function
+   * - Ingress and hazard
+     - ``mbp_ingress``
+     - Skid buffer on ``upd_*``, decode and format checks, book keys of the
+       jobs in flight, chain detection, bank slot scoreboard, issue holds
+   * - Level-update pipeline
+     - ``mbp_level_pipe``
+     - Bank reads of one side, insert position, shift, quantity change,
+       write-back, mirror request, outright message, leg-change event
+   * - Leg mirrors
+     - ``mbp_mirror``
+     - Two read copies per side of levels 0 and 1, a six-entry coalescing
+       write buffer per side, and the bypass into spread reads
+   * - Dependency walker
+     - ``mbp_walker``
+     - Pending and refresh sets, dependency and definition tables, job issue,
+       table access arbitration
+   * - Implied lanes
+     - ``mbp_implied_lane`` (bid and ask copies)
+     - Four leg combinations, lesser quantity, best two levels, compare and
+       write-back against the lane's implied store
+   * - Publisher
+     - ``mbp_publisher``
+     - Outright queue of 8 entries, implied queue of 16 entries, outright
+       messages first onto ``pub_*``
+   * - Register block
+     - ``mbp_regs``
+     - Control, status, counters, table access staging, SRAM clear sweep
+   * - AHB-Lite slave
+     - ``mbp_ahb``
+     - Fabric-domain slave and its half of the request/acknowledge crossing
+   * - Wrappers
+     - ``mbp_sram_256x64``, ``mbp_sram_256x128``, ``mbp_sram_256x32``,
+       ``mbp_clock_gate``, ``mbp_sync``
+     - Every macro, clock gate and synchronizer sits behind one of these
+   * - Conflation (final revision)
+     - ``mbp_conflate``
+     - Eight-entry coalescing buffer ahead of ``pub_*``
+
+The top is ``yardang_mbp``. DEPTH is its one sizing parameter, 4 to 10 with a
+default of 8. It sets the number of level banks (2 x DEPTH) and the width of
+the level datapath. Throughput and latency do not depend on it.
+
+We number cycles from the clock edge that accepts an update, which is edge 0.
+Cycle n is the cycle that ends at edge n. A book is one side of one
+instrument.
+
+
+Memories
+========
+
+All macros are single-port with 256 words. Read data appears in the cycle
+after the read and is undefined after a cycle without a read, so every owner
+registers read data in the cycle after its read. Every access takes the whole
+port, and the schedules below give each job one read slot and at most one
+write slot on each macro it uses.
+
+.. list-table:: Macros
+   :header-rows: 1
+   :widths: 30 20 10 40
+
+   * - Role
+     - Macro
+     - Count
+     - Word
+   * - Level banks, bank = side x DEPTH + level
+     - ``fakeram_256x64``
+     - 2 x DEPTH (16)
+     - Price [63:32] in signed ticks, quantity [31:0]. Quantity 0 is an
+       empty level.
+   * - Leg mirrors, bid copy 0 and 1, ask copy 0 and 1
+     - ``fakeram_256x128``
+     - 4
+     - Level 1 in [127:64], level 0 in [63:0], each as a bank word
+   * - Dependency table, one word per outright
+     - ``fakeram_256x128``
+     - 1
+     - Count [123:120], spread id n in [8n+7:8n] for n = 0 to 14
+   * - Spread definition table, one word per spread
+     - ``fakeram7_256x32``
+     - 1
+     - Valid [31], leg B [15:8], leg A [7:0], other bits 0
+   * - Implied stores, bid and ask
+     - ``fakeram_256x128``
+     - 2
+     - Implied level 1 in [127:64], level 0 in [63:0], each as a bank word
+
+The word of each macro is addressed by the instrument (banks, mirrors,
+dependency table) or by the spread id (definition table, implied stores).
+
+
+Messages
+========
+
+Update message
+--------------
+
+.. list-table:: ``upd_data``
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - Field
+     - Bits
+     - Values
+   * - op
+     - [127:126]
+     - Add 0, change 1, delete 2. The value 3 is rejected.
+   * - side
+     - [125]
+     - Bid 0, ask 1
+   * - instrument
+     - [124:117]
+     - 0 to 255
+   * - reserved
+     - [116:96]
+     - Ignored
+   * - sequence
+     - [95:64]
+     - Carried into the messages that the update causes
+   * - price
+     - [63:32]
+     - Signed ticks, accepted from -(2^30 - 1) to 2^30 - 1
+   * - quantity
+     - [31:0]
+     - Unsigned. Ignored on delete.
+
+Publish message
+---------------
+
+.. list-table:: ``pub_data``
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - Field
+     - Bits
+     - Values
+   * - kind
+     - [127:126]
+     - Outright 0, implied 1
+   * - action
+     - [125:124]
+     - Outright insert 0, change 1, delete 2. Implied set 0, clear 2.
+   * - side
+     - [123]
+     - Bid 0, ask 1. For an implied message this is the lane.
+   * - level
+     - [122:119]
+     - Outright 0 to DEPTH - 1, implied 0 or 1
+   * - id
+     - [118:111]
+     - Instrument (outright) or spread id (implied)
+   * - reserved
+     - [110:96]
+     - 0
+   * - sequence
+     - [95:64]
+     - See below
+   * - price
+     - [63:32]
+     - Signed ticks
+   * - quantity
+     - [31:0]
+     - Unsigned
+
+Outright messages carry the incremental form, so an update gives at most one
+message and the stream keeps up with one update per cycle. An insert carries
+the price and quantity of the new level at its level p, and the receiver
+moves its levels p to DEPTH - 2 down by one. A change carries the price and
+the new quantity at the level. A delete carries the removed price and
+quantity 0 at the former level, and the receiver moves the levels below it
+up by one. The sequence field of an outright message is the update's own
+sequence number.
+
+An implied set carries the price and quantity of implied level 0 or 1 of the
+spread on one lane. An implied clear carries price 0 and quantity 0. The
+sequence field of an implied message is the sequence number of the last
+update that had passed L3 when the job took its snapshot of the legs (see
+`Sequence number of implied messages`_).
+
+
+Book rules
+==========
+
+Bids are kept best first, so level 0 holds the highest bid. Asks are kept
+with the lowest price at level 0. Levels are sorted and packed, so empty
+levels (quantity 0) come only after all full ones.
+
+* An add inserts at position p, the number of full levels that are better
+  than its price. Levels p to DEPTH - 2 move down one, and level DEPTH - 1
+  falls off.
+* A change sets the quantity of the level at its price to the update's
+  quantity. The quantity is absolute, not a difference. A change to the
+  quantity that the level already holds is still applied and published.
+* A delete removes the level at its price. The levels below move up one and
+  the last level becomes empty.
+
+For example, a bid book holds 100 x 5, 98 x 3 and 96 x 1. An add of 99 x 4
+gives 100 x 5, 99 x 4, 98 x 3, 96 x 1 and publishes an insert at level 1. A
+change of 98 to 7 then publishes a change at level 2, and a delete of 100
+publishes a delete at level 0 and leaves 99 x 4, 98 x 7, 96 x 1.
+
+Rejected updates
+----------------
+
+An update that fails a check changes nothing, publishes nothing and counts
+in exactly one counter. The format checks are made in the ingress unit in the
+order of the table, and the first that fails decides the counter. Such an
+update never issues to the pipeline. The book checks are made in L2, and at
+most one of them can apply to an update that passed the format checks.
+
+.. list-table:: Rejected and dropped updates
+   :header-rows: 1
+   :widths: 8 42 20 30
+
+   * - Order
+     - Case
+     - Counter
+     - Where
+   * - 1
+     - op is 3
+     - ``REJECT_OPCODE``
+     - Ingress
+   * - 2
+     - Price outside -(2^30 - 1) to 2^30 - 1, for any op
+     - ``REJECT_PRICE``
+     - Ingress
+   * - 3
+     - Quantity 0 on an add or a change
+     - ``REJECT_QUANTITY``
+     - Ingress
+   * - 4
+     - Add at a price that the book already holds
+     - ``REJECT_EXISTS``
+     - L2
+   * - 4
+     - Change or delete at a price that the book does not hold
+     - ``REJECT_MISSING``
+     - L2
+   * - 4
+     - Add to a full book at a price worse than every level (p = DEPTH)
+     - ``FULL_DROP``
+     - L2
+
+Every update taken on the stream counts in ``UPDATES_ACCEPTED``, whatever
+its outcome. An update rejected in L2 still passes L3 and still lets the
+write-back and mirror request of its run go out. The price limit keeps every
+implied difference inside 32 signed bits, because the largest difference is
+2 x (2^30 - 1) = 2^31 - 2.
+
+
+Level-update pipeline
+=====================
+
+.. list-table:: Pipeline stages
+   :header-rows: 1
+   :widths: 10 15 75
+
+   * - Stage
+     - Cycle
+     - Work
+   * - I1
+     - 1
+     - Hazard decision and issue, bank read of the side at the instrument
+       (new book only), speculative dependency word read while the walker is
+       idle
+   * - L1
+     - 2
+     - Side select of the read data, second-chain select, read register
+   * - L2
+     - 3
+     - The insert loop: compare the price with every level, insert position,
+       shift or delete, quantity change. The result register feeds back into
+       L2.
+   * - L3
+     - 4
+     - Write-back of the changed banks, mirror request when level 0 or 1
+       changed, outright message into the publish queue, leg-change event
+
+A job issues when it enters I1. The issue cycle is the cycle after
+acceptance when nothing holds the update.
+
+The insert loop
+---------------
+
+The loop in L2 is one cycle. Its result register is forwarded straight into
+the next update of the same book, so a run of updates to one book issues one
+per cycle and needs one bank read. Because the levels are sorted and packed,
+the flags "the price is better than level i" form a thermometer, and the
+insert position is the edge of that thermometer. The comparators are
+parallel-prefix networks with fan-out at most four, built from the
+constructions in "A New Approach to Constructing Optimal Prefix Circuits with
+Small Depth" (Lin and Hsiao, sections 2 and 5). Each level's select then fans
+out over its own 64 bits only, and not over the whole 512-bit side.
+
+Hazard rules
+------------
+
+The ingress unit applies four hazard rules and two issue holds. Rules 1 to 4
+decide how an update reads its book, and rules 5 and 6 hold an update before
+issue, so the pipeline itself never stalls and no read data is lost.
+
+1. Chain. An update to the book of the job issued in the cycle before issues
+   with no bank read and takes the L2 result through the loop. The earlier
+   job's write-back is dropped and the book passes to the follower, so a run
+   holds its book as one job and writes once.
+2. Second chain. An update to the book of the job issued two cycles before,
+   and not to that of the job one cycle before, issues with no bank read. In
+   L1 it takes that job's result from the L3 register into its own read
+   register. The earlier job still writes back.
+3. Book in flight. Any other update to a book whose last job has not yet
+   written back waits until that write is done and then reads the banks.
+4. Bank slot. Every job reserves a write slot on its side's banks three
+   cycles after its issue. A read on that side waits while a reservation
+   falls in its read cycle. A chain releases the reservation of the job it
+   follows.
+5. Mirror room. A job on side s issues only when the free entries of side s's
+   mirror write buffer (registered, as at the start of the cycle) outnumber
+   the jobs of side s that have issued and not yet passed L3.
+6. Publish room. A job issues only when the free entries of the outright
+   queue (registered) outnumber the jobs that have issued and not yet passed
+   L3.
+
+Rules 5 and 6 count every job in flight, whether or not it will send a
+mirror request or a message.
+
+A write-back writes every bank that any job of its run changed. The
+changed-level mask and the flag "level 0 or 1 changed" are ORed along the
+run through the loop, so a dropped write-back never loses a level. For
+example, a bid book holds 100, 98, 96, 94. An add of 95 changes banks 3 and
+4, and a chained change at 100 in the next cycle changes bank 0. The run
+writes banks 0, 3 and 4 once, at the L3 of the change.
+
+L3 sends a mirror request and a leg-change event for every job whose update
+changed level 0 or 1 of its side, also when that job's bank write-back is
+dropped because the next update chained. The request carries the side's new
+levels 0 and 1 as they stand after that job. A run on one book therefore
+shows each of its leg changes to the spreads as it happens.
+
+Bank schedule
+-------------
+
+.. list-table:: Bank slots, relative to the issue cycle i of a job on side s
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Cycle
+     - Stage
+     - Bank access on side s
+   * - i
+     - I1
+     - Read of all DEPTH banks at the instrument, only when no chain applies
+   * - i + 1
+     - L1
+     - None
+   * - i + 2
+     - L2
+     - None
+   * - i + 3
+     - L3
+     - Write of the changed banks, unless the next update chained
+
+Banks of the other side are free in every cycle of the job.
+
+Throughput
+----------
+
+A run of updates to one book issues one per cycle with no bubble. Two books
+that alternate on one side issue every cycle through rule 2, and so do bid
+and ask updates that alternate, whatever their books. Sustained updates that
+each go to a book of one side other than those of the two updates before
+them issue three in every six cycles. For example, with books X, Y and Z in
+rotation, X issues at 0, Y at 1 and Z at 2. X may read again after its write
+at 3, but the writes of Y and Z hold the read in cycles 4 and 5, so the
+second X issues at 6.
+
+
+Leg mirrors
+===========
+
+The mirrors hold levels 0 and 1 of both sides of every instrument, in two
+copies per side, so that a spread job can read both legs in one cycle. S1
+reads bid copy 0 at leg A, ask copy 1 at leg B, ask copy 0 at leg A and bid
+copy 1 at leg B.
+
+Mirror requests from L3 wait in a write buffer of six entries per side. A
+request for an instrument that already has an entry replaces that entry's
+data, so the buffer holds at most one entry per instrument and side. A
+request that arrives in the cycle when its instrument's entry drains takes a
+new entry. The buffer drains only in cycles without an S1 read. In such a
+cycle each side writes its oldest entry into both of its copies at once. The
+mirror room hold (rule 5) keeps the buffer from overflowing.
+
+At S2 a job takes each leg from the buffer entry for that instrument and
+side, when there is one, and from the mirror read data otherwise. No entry
+drains during an S1 read, so the mirror data and the buffer together hold
+every mirror request made up to the cycle before S2.
+
+.. list-table:: Mirror slots
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Cycle
+     - Mirror access
+   * - L3 of a level job
+     - Request enters its side's buffer
+   * - S1 of a spread job
+     - Read of all four copies, no drain
+   * - Any cycle without an S1 read
+     - Each side with a waiting entry writes its oldest entry into both
+       copies
+   * - S2 of a spread job
+     - Bypass select from the buffer into the job's leg registers
+
+
+Dependency walker
+=================
+
+The dependency word of an outright lists up to 15 spreads that use it as a
+leg. Its count field (0 to 15) limits the list. The definition word of a
+spread gives its legs A and B and a valid bit.
+
+Pending and refresh sets
+------------------------
+
+.. list-table:: Walker sets
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Set
+     - A bit is set by
+     - A bit is cleared by
+   * - Pending, 256 bits, one per instrument
+     - A leg-change event (mirror request) at L3 for that instrument, and
+       every table write of that instrument's dependency word
+     - The walker's read of the dependency word when it serves the
+       instrument, including a speculative read at I1 that the walker uses
+   * - Refresh, 256 bits, one per spread
+     - Every table write of that spread's definition word
+     - The walker's read of the definition word when it serves the refresh
+
+A set bit absorbs any number of further events, so repeated changes of one
+leg coalesce and neither set can overflow. A bit set again after its clear
+is served again.
+
+The walker serves the two sets round-robin, one service from each in turn
+when both hold bits. Within a set, the next service goes to the first set bit
+after the last served index, wrapping at 255.
+
+* For a pending instrument the walker reads the dependency word, then one
+  definition every two cycles in list order, and issues one job for each
+  definition with valid set.
+* For a refresh spread it reads the definition and issues one job whatever
+  the valid bit says. A job for a definition with valid clear computes empty
+  levels, so a disabled spread publishes its clears.
+
+When the walker is idle and its port is free, it reads the dependency word
+of the instrument at I1. If that job raises a leg change at L3 and the walker
+is still idle, it serves the instrument from this word and clears the
+pending bit. The walker reads the next dependency word while it still issues
+the jobs of the current one, so the jobs of consecutive services follow each
+other every two cycles.
+
+Job issue
+---------
+
+A job enters S1 only when all of these hold:
+
+* the walker's free-running one-bit phase counter is 0 (the job phase rule),
+* the implied queue has at least 4 x n + 4 free entries, where n is the
+  number of jobs in S1 to S5.
+
+Jobs are therefore at least two cycles apart. The phase rule puts every S2 store read in a cycle with counter 1 and every
+S5 store write in a cycle with counter 0, so two jobs never meet on the
+single-port stores. A job can publish four messages, and three jobs can be
+in flight at one job every two cycles, so the implied queue has 16 entries.
+Because of the room rule the lanes never stall.
+
+Table access
+------------
+
+Table reads and writes from the AHB-Lite port reach the walker as one request
+at a time. The walker gives the request the table's port in the first cycle
+in which its own reads do not use it, and at the latest in the cycle after
+the request. A table word is always written whole, from the staged 128-bit
+word of the register block, so a live word never holds a half-written list.
+A table write that has reached the core always completes. It sets the
+pending bit of the instrument (dependency word) or the refresh bit of the
+spread (definition word), so the implied levels are recomputed from the new
+table. Jobs already issued use the words they read.
+
+
+Implied lanes
+=============
+
+Pricing
+-------
+
+The bid lane prices A.bid - B.ask and keeps the highest two prices. The ask
+lane prices A.ask - B.bid and keeps the lowest two. Each lane forms four
+candidates, one for each level i of leg A and level j of leg B, with i and j
+in 0 and 1.
+
+* The candidate price is the price of A at level i minus the price of B at
+  level j.
+* The candidate quantity is the lesser of the two levels' quantities.
+* A candidate is valid when both levels are full (quantity not 0).
+* Valid candidates with equal prices merge into one, with the summed
+  quantity saturated at 2^32 - 1.
+* The best two merged candidates become implied levels 0 and 1. A level with
+  no candidate is empty.
+
+For example, leg A bids 100 x 5 and 99 x 3, and leg B asks 40 x 2 and 41 x 7.
+The bid candidates are 60 x 2, 59 x 5, 59 x 2 and 58 x 3. The two at 59
+merge to 59 x 7, so implied bid level 0 is 60 x 2 and level 1 is 59 x 7.
+
+Stages
+------
+
+.. list-table:: Spread job stages, first job after an idle walker
+   :header-rows: 1
+   :widths: 10 15 75
+
+   * - Stage
+     - Cycle
+     - Work
+   * - S1
+     - 5 or 6
+     - Read of the four mirror copies
+   * - S2
+     - 6 or 7
+     - Mirror read registers with the bypass, snapshot of the sequence
+       number, read of both implied stores at the spread id
+   * - S3
+     - 7 or 8
+     - Four candidates per lane, store read registers
+   * - S4
+     - 8 or 9
+     - Best two by price with merge, compare with the stored levels
+   * - S5
+     - 9 or 10
+     - Implied store write-back and messages
+
+The later cycle applies when the phase counter is 1 in cycle 5.
+
+In S4 each lane compares its new levels with the stored ones. In S5 it
+writes its store only when a level changed, and it publishes, in order of
+level, a set for every new level that is full and differs in price or
+quantity from the stored level, and a clear for every new level that is empty
+where the stored level is full.
+
+Implied store schedule
+----------------------
+
+.. list-table:: Implied store slots, relative to the S1 cycle j of a job
+   :header-rows: 1
+   :widths: 15 15 20 50
+
+   * - Cycle
+     - Stage
+     - Phase counter
+     - Store access
+   * - j
+     - S1
+     - 0
+     - None
+   * - j + 1
+     - S2
+     - 1
+     - Read at the spread id
+   * - j + 2
+     - S3
+     - 0
+     - None
+   * - j + 3
+     - S4
+     - 1
+     - None
+   * - j + 4
+     - S5
+     - 0
+     - Write, only when a level changed
+
+With jobs two cycles apart, only the job one ahead has not yet written when a
+job reads the stores. A job for the same spread as the job one ahead
+therefore takes that job's new levels in place of the store read data, and
+compares against them.
+
+
+Publisher
+=========
+
+The publisher holds an outright queue of 8 entries and an implied queue of 16
+entries, and sends one message per cycle on ``pub_*``. Outright messages have
+strict priority, so implied messages take only the cycles that outright
+traffic leaves idle. The publisher keeps these orders:
+
+* Outright messages leave in update order.
+* Implied messages leave in job order, and within a job as bid level 0, bid
+  level 1, ask level 0, ask level 1 (the changed ones only).
+* An implied message never leaves before the outright message of the update
+  that caused it, because that message enters the outright queue at L3,
+  before the job reads the mirrors, and outright messages go first.
+
+Otherwise the order between the two kinds is free. The publish room hold
+(rule 6) and the implied queue room rule replace the stalls of the pipeline
+and of the lanes. A backlog of leg changes waits in the pending set, so
+nothing is lost while ``pub_ready`` is low.
+
+
+Sequence number of implied messages
+===================================
+
+The pipeline keeps an applied-sequence register, which takes the sequence
+number of every update that passes L3. Every issued update passes L3,
+including those rejected in L2 and full-book drops. Updates rejected by the
+format checks never issue and do not change it. The register is 0 after a
+core reset.
+
+In S2 a job takes the value that the register held at the end of the cycle
+before S2 as its snapshot, and every message of the job carries it. The leg
+data of the job, mirror and bypass together, hold every mirror request made
+up to the same cycle, so the snapshot names exactly the last update whose
+effect the implied levels include.
+
+
+Clocks, resets and modes
+========================
+
+Clocks
+------
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 15 25 20 12 28
+
+   * - Clock
+     - Port and pin place
+     - Functional period
+     - Shift
+     - Loads
+   * - ``core_clk``
+     - ``core_clk``, southwest corner
+     - 847 ps
+     - 10 ns
+     - Everything but the AHB-Lite slave
+   * - ``ahb_hclk``
+     - ``ahb_hclk``, south edge
+     - 2.5 ns, asynchronous to ``core_clk``
+     - 10 ns
+     - ``mbp_ahb``
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 and both
+clock ports carry the tester's 100 MHz clock. Uncertainty is 25 ps for setup
+and 8 ps for hold on every clock in both modes, with 5% OCV. Setup and hold
+are timed at SS (0.63 V, 100 C), TT and FF.
+
+Clock gates are ICG cells behind ``mbp_clock_gate``, with the test enable on
+``scan_en``. They gate the read, result and write registers of the level
+pipeline, the lane registers, the queue entries and the counters. Every gate
+is enabled while its domain is in reset, so the synchronous reset reaches
+every flop.
+
+Scan uses 16 chains balanced to one flop, stitched by location after global
+placement. Where a chain passes from ``ahb_hclk`` flops to ``core_clk`` flops
+it goes through a lockup latch. The RTL declares ``scan_en``,
+``scan_in[15:0]`` and ``scan_out[15:0]``, with the outputs tied low until
+stitching.
+
+Crossing
+--------
+
+Every control and status register lives in the core domain. The AHB-Lite
+slave reaches it through a two-phase request/acknowledge handshake in which
+the address, the write data and the read data are held stable while the
+request or acknowledge crosses (a qualified crossing). Only the request and
+acknowledge toggles and the reset and sweep indications pass through
+synchronizers.
+
+Resets
+------
+
+Every flop resets synchronously, because the ASAP7 scan flops have no
+asynchronous reset. ``core_rst_n`` enters the core domain through a two-flop
+synchronizer. ``ahb_hresetn`` resets every flop of the AHB-Lite slave
+directly, because AHB-Lite deasserts HRESETn synchronously to HCLK, so the
+slave leaves reset at the first ``ahb_hclk`` edge after the pin rises. Each
+reset also reaches the other domain through a synchronizer there.
+
+.. list-table:: Resets
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Reset
+     - Minimum low time
+     - Effect
+   * - ``core_rst_n``
+     - 20 ``core_clk`` cycles and 8 ``ahb_hclk`` cycles, which is 20 ns at
+       the nominal clocks
+     - Resets every core-domain flop: the ingress unit, the pipeline, the
+       mirror buffers, the walker sets, the lanes, the publish queues, the
+       registers and the counters, and the core half of the crossing. The
+       SRAM clear sweep follows. In the fabric domain the slave aborts a
+       transfer waiting on the crossing with ERROR, drops its request and
+       answers ERROR to core-domain addresses until the sweep ends.
+   * - ``ahb_hresetn``
+     - 4 ``ahb_hclk`` cycles and 12 ``core_clk`` cycles, which is 5
+       ``ahb_hclk`` cycles (12.5 ns) at the nominal clocks, because the pin
+       changes on ``ahb_hclk`` edges
+     - Resets the AHB-Lite slave, and through the synchronizer the core half
+       of the crossing. Books, tables, registers, counters and both streams
+       are not affected. A table access that had reached the core completes.
+
+The minimum lengths cover the reset's own synchronizer, the clearing of the
+pipeline and the handshake, and the synchronizer on the other side, so that
+a reset of one domain alone leaves both halves of the crossing idle and in
+step.
+
+While ``core_rst`` is asserted, ``upd_ready`` and ``pub_valid`` are low, and
+a message waiting on ``pub_*`` is withdrawn. Updates accepted in the cycles
+before the synchronized reset asserts are lost with the rest of the book
+state. The receiver must treat a core reset as the loss of every book and
+implied level.
+
+SRAM clear sweep
+----------------
+
+When the core reset ends, the register block writes zero at addresses 0 to
+255 of all 24 macros at once, one address per cycle, which takes 256
+``core_clk`` cycles. During the sweep ``upd_ready`` stays low, the walker
+issues no job, and AHB-Lite accesses to core-domain addresses get ERROR. After
+the sweep every book is empty, every dependency count is 0, every definition
+is invalid and every implied level is empty.
+
+
+Timing budgets
+==============
+
+The macros have typical Liberty views only. We time them with a 10% derate in
+place of the slow corner, and every figure that rests on them is an estimate.
+
+Flop and macro figures
+----------------------
+
+.. list-table:: Figures used in the budgets
+   :header-rows: 1
+   :widths: 50 15 35
+
+   * - Figure
+     - Value
+     - Source
+   * - Scan flop clock to output, SS
+     - 80 ps
+     - SDFHx1 LVT at 20 to 40 ps clock slew and about 3 fF (73 to 90 ps)
+   * - Scan flop setup, SS
+     - 30 ps
+     - SDFHx1 LVT, D pin (about 28 ps)
+   * - Inverter stage at fan-out four, SS
+     - about 21 ps
+     - INVx1 LVT at 20 ps input slew
+   * - SRAM clock to output
+     - 240 ps
+     - 218 ps in the fakeram Liberty, with the 10% derate
+   * - SRAM input setup
+     - 55 ps
+     - 50 ps in the fakeram Liberty, with the 10% derate
+
+The 5% OCV derate is applied to the cells of each path below. The SRAM
+figures already carry their own derate.
+
+Insert loop
+-----------
+
+The L2 loop launches from the result register and is captured by it again,
+through the compare, the insert position, the shift and the forward into the
+next update.
+
+.. list-table:: Insert loop budget
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ps
+   * - Period
+     - 847
+   * - Less setup uncertainty
+     - 822
+   * - Less flop setup
+     - 792
+   * - After the 5% derate (792 / 1.05)
+     - 754
+   * - Less flop clock to output
+     - 674
+
+The 674 ps are about 32 inverter stages at SS. We plan them as follows.
+
+.. list-table:: Insert loop allocation (plan)
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - ps
+   * - Price compare against every level, prefix network of fan-out four
+     - 220
+   * - Thermometer edge and insert position
+     - 40
+   * - Select fan-out over the level's 64 bits
+     - 100
+   * - Shift, delete and quantity muxes
+     - 80
+   * - Forward select into the next update
+     - 40
+   * - Wire across the level band and local skew
+     - 194
+
+Paths after an SRAM read
+------------------------
+
+A path from a macro's read data to a register has 822 - 30 - 240 = 552 ps,
+which leaves 552 / 1.05 = 525 ps for cells and wire after the derate. Every
+read is registered in the cycle after it, with at most a select in front of
+the register.
+
+.. list-table:: Logic after each read
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Read
+     - Register
+     - Logic in front of the register (525 ps available)
+   * - Banks at I1
+     - L1 read register
+     - Side select and the second-chain select
+   * - Mirrors at S1
+     - S2 leg registers
+     - Bypass select, whose match is decided in S1
+   * - Implied stores at S2
+     - S3 store read registers
+     - Select of the result of the job one ahead
+   * - Dependency word
+     - Walker word register
+     - None
+   * - Definition word
+     - Walker job register
+     - None
+
+Paths into a macro have 822 - 55 = 767 ps, or 730 ps after the derate, for the
+flop clock to output and the address, write data and enable logic.
+
+Port budgets
+------------
+
+Port budgets are counted from the mean clock arrival at the port registers,
+so the clock insertion delay is not part of them. A port register that sits
+off the mean arrival takes its difference from the margin. Every port with a
+budget meets a flop within one cell of its pin.
+
+.. list-table:: Port budgets in ``func`` (ps)
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - Path
+     - Period
+     - External
+     - Less uncertainty
+     - Less setup
+     - After derate
+     - Left for cells and wire
+   * - ``upd_valid``, ``upd_data`` in
+     - 847
+     - 340
+     - 482
+     - 452
+     - 430
+     - 430
+   * - ``upd_ready`` out
+     - 847
+     - 340
+     - 482
+     - 482
+     - 459
+     - 379 after clock to output
+   * - ``pub_ready`` in
+     - 847
+     - 425
+     - 397
+     - 367
+     - 349
+     - 349
+   * - ``pub_valid``, ``pub_data`` out
+     - 847
+     - 425
+     - 397
+     - 397
+     - 378
+     - 298 after clock to output
+   * - AHB-Lite in
+     - 2500
+     - 1100
+     - 1375
+     - 1345
+     - 1281
+     - 1281
+   * - AHB-Lite out
+     - 2500
+     - 1100
+     - 1375
+     - 1375
+     - 1309
+     - 1229 after clock to output
+
+The publish outputs have the least room, because the packetizer is across
+the die and the 10 fF load sits behind the pin, so the publisher's output
+registers stand at the east edge. In ``shift`` every port has 3 ns at 10 ns.
+The test ports and ``core_rst_n`` have 424 ps in ``func``.
+
+Clock tree
+----------
+
+The core clock enters at the southwest corner. A buffered trunk on M6 and M7
+with a non-default rule runs to the tree root at the centre of the bank area,
+and one tree below the root reaches every register and every SRAM clock pin.
+The targets are at most 380 ps insertion delay and at most 60 ps skew over all
+core sinks, SRAMs included, at every corner. A script of the project measures
+both.
+
+
+Floorplan
+=========
+
+Outline and utilization
+-----------------------
+
+The outline is a rectangle 1.5 times as wide as it is tall. Utilization is
+the standard-cell area of the netlist (scan flops included, taps, fill and
+tree or repair buffers excluded) over the row area, which is the core less
+the macros and their keep-outs. At RTL freeze the outline is computed so that
+the base netlist sits at 58%, and it never grows. The final revision then
+lands near 63% in the same outline.
+
+.. list-table:: Macro sizes at DEPTH 8
+   :header-rows: 1
+   :widths: 25 20 15 10 15 15
+
+   * - Macro
+     - Size (um)
+     - Area (um2)
+     - Count
+     - Total (um2)
+     - Signal pins
+   * - ``fakeram_256x64``
+     - 16.72 x 42
+     - 702.24
+     - 16
+     - 11,235.8
+     - 139
+   * - ``fakeram_256x128``
+     - 16.72 x 84
+     - 1,404.48
+     - 7
+     - 9,831.4
+     - 267
+   * - ``fakeram7_256x32``
+     - 8.36 x 42
+     - 351.12
+     - 1
+     - 351.1
+     - 75
+   * - All
+     -
+     -
+     - 24
+     - 21,418.3
+     -
+
+The core area is the cell area over 0.58, plus the macro area, plus the
+keep-outs. The height is the square root of the core area over 1.5, and the
+width is 1.5 times the height.
+
+.. list-table:: Outline
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - Utilization at freeze
+     - 58% of the row area
+   * - Aspect ratio
+     - 1.5 : 1 (width : height)
+   * - Macro area
+     - 21,418.3 um2
+   * - Cell count, cell area and outline
+     - To be set from the first synthesis
+
+For planning only, the mission's estimate of 80,000 cells at about 0.125 um2
+each gives 10,000 um2 of cells and a core of about 241 x 161 um with small
+keep-outs. This estimate sizes the column plan below and is replaced by the
+figure from the first synthesis.
+
+Macro columns
+-------------
+
+Every fakeram has all its pins on its west edge on M4, so the macros stand in
+columns that face each other in pairs across a shared channel. The column
+west of a channel is mirrored (MY) and the column east of it is unmirrored
+(R0), so both face the channel with their pins, and the backs of neighbouring
+columns abut. The columns stand flush with the north core edge, which leaves
+a band along the south edge for the register block and the AHB-Lite slave
+beside their pins.
+
+Two 84 um macros (168 um) do not stack in a core of about 161 um. A column
+therefore holds at most 126 um of macros, either one 84 um macro with a 42 um
+macro on it, or three banks. That makes 11 columns (184 um of macro width) in
+six channels.
+
+.. list-table:: Column plan at DEPTH 8
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Channel
+     - West column (MY)
+     - East column (R0)
+   * - 1
+     - Bid banks 0, 1, 2
+     - Ask banks 0, 1, 2
+   * - 2
+     - Bid banks 3, 4
+     - Ask banks 3, 4
+   * - 3
+     - Mirror bid copy 0 with bid bank 5
+     - Mirror ask copy 0 with ask bank 5
+   * - 4
+     - Mirror bid copy 1 with bid bank 6
+     - Mirror ask copy 1 with ask bank 6
+   * - 5
+     - Implied store bid with bid bank 7
+     - Implied store ask with ask bank 7
+   * - 6
+     - Dependency table with the definition table
+     -
+
+Data flows west to east. The ingress and hazard unit sits at the west edge
+beside the update pins, and the publisher at the east edge beside the publish
+pins. The bank columns take the west and the centre, level 0 nearest the
+ingress, and the bid and ask banks of one level face the same channel. The
+level datapath is bit-sliced by level in the channels and in the band beside
+the columns. The walker and the lanes stand with the tall columns in the
+east.
+
+The floorplan script places the macros by query on the manufacturing grid,
+derives each channel's width from the pin count of the macros that face it,
+and fails when the outline leaves less. If the keep-outs that the pin escape
+needs make the core taller than 168 um plus a channel, the tall macros stack
+in pairs instead. The first floorplan settles the column plan at the outline
+that the first synthesis predicts.
+
+Pins, layers and power
+----------------------
+
+Updates enter on the west edge and the publish stream leaves on the east
+edge. The AHB-Lite, reset and test pins are on the south edge, and
+``core_clk`` sits at the southwest corner, where the gateway's clock spine
+ends.
+
+Signals route on M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps
+over the macros' M4 supply pins, and an M8 and M9 mesh that carries power
+only, with the block's supply pins on M9. Static IR drop is at most 3% on VDD
+and on VSS, with 1.2 mW per 256x64, 2.0 mW per 256x128 and 0.8 mW per 256x32
+macro (34 mW for the 24, estimates). SLVT is at most 35% of the standard
+cells, counted by a script of the project.
+
+
+Latency and throughput
+======================
+
+.. list-table:: Budget
+   :header-rows: 1
+   :widths: 46 18 36
+
+   * - Target
+     - Requirement
+     - Plan
+   * - Update to its outright message
+     - 8 cycles at most
+     - 5 (I1, L1, L2, L3, output register)
+   * - Update to the first dependent spread's implied message
+     - 12 cycles at most
+     - 10 or 11 (the phase rule adds one cycle in half the cases)
+   * - Each further spread
+     - 2 cycles at most
+     - 2
+   * - Updates to one book
+     - 1 per cycle, no bubble
+     - 1 per cycle
+   * - Updates to a new book on one side
+     - 1 per 2 cycles
+     - 3 per 6 cycles
+   * - Spread recomputations
+     - 1 per 2 cycles
+     - 1 per 2 cycles
+
+The outright message is written at edge 4 and is on ``pub_*`` in cycle 5.
+The stream carries at most one message per cycle for both kinds together, and
+a spread job can publish up to four messages. The spread rate therefore holds
+only while the outright traffic and the jobs' own messages leave the stream
+room, and the workload below arranges that.
+
+Workload figures
+----------------
+
+The testbench measures these figures on the ports in its workload run and
+prints each as a FIGURE line. A rate is (N - 1) over the cycles between the
+first and the last acceptance of a burst of N of at least 200, with
+``pub_ready`` held high. A latency is counted from the clock edge that
+accepts the update to the edge that transfers the message, with the pipeline,
+the walker and both queues idle when the update is accepted.
+
+.. list-table:: Figures
+   :header-rows: 1
+   :widths: 30 55 15
+
+   * - Figure
+     - Definition
+     - Limit
+   * - ``same_side_updates_per_cycle``
+     - Rate of a burst of updates to one book
+     - at least 1.0
+   * - ``new_side_updates_per_cycle``
+     - Lowest rate over the bursts on one side in which no update goes to the
+       book of either of the two updates before it (rotations over three or
+       more instruments, and all-distinct books)
+     - at least 0.5
+   * - ``spread_jobs_per_cycle``
+     - Rate of a burst of spread jobs, in which the acceptance of a job is
+       the transfer of its first implied message. The triggering updates
+       change level 0 of legs whose lists together hold at least 200 valid
+       spreads, and every job publishes exactly one message.
+     - at least 0.5
+   * - ``outright_latency_cycles``
+     - Largest latency from an update to its outright message
+     - at most 8
+   * - ``implied_latency_cycles``
+     - Largest latency from an update that changes level 0 or 1 of a leg to
+       the first implied message of its first dependent spread
+     - at most 12
+   * - ``implied_latency_step_cycles``
+     - Largest difference between the transfers of the first messages of
+       consecutive dependent spreads of one update, where every job
+       publishes one or two messages
+     - at most 2
+
+The same workload gives the switching activity for the power analysis.
+
+
+Publish conflation in the final revision
+========================================
+
+The final revision adds ``mbp_conflate``, an eight-entry coalescing buffer
+ahead of ``pub_*``, enabled by bit 0 of CONTROL. It is not built in the base
+revision, where that bit reads 0. The final revision keeps the base outline,
+pins and macro placement exactly, and it adds no cycle while ``pub_ready`` is
+high.
+
+While the output is stalled, messages wait in the buffer in order. A message
+that holds a level's content is an outright change, an implied set or an
+implied clear. Conflation follows these rules:
+
+* A new message matches a waiting one when both hold a level's content and
+  agree in kind, id, side and level.
+* On a match, the waiting entry is removed and the new message is appended at
+  the tail.
+* An insert or a delete waiting behind the matching entry prevents the
+  replacement, and the new message is then appended without removing
+  anything.
+* Inserts and deletes are never replaced.
+
+Appending at the tail keeps outright messages in update order, and no
+implied message overtakes the outright message that caused it. For example,
+an implied set of bid level 0 of spread 9 waits, and behind it waits an
+outright change of leg A of spread 9. The job that this change causes then
+publishes a new set of bid level 0 of spread 9. The waiting set is removed
+and the new one goes behind the change. Replacing the waiting set in place
+would have sent the new set ahead of the change that caused it.
+
+
+Models
+======
+
+The hazard rules and the table-access handshake are model-checked in Murphi
+before their RTL is written, at the smallest size at which requests collide.
+``make model`` runs both models outside CI.
+
+* The crossing model covers the request/acknowledge crossing of the AHB-Lite
+  slave and the core half, with a reset of either side at every step. A
+  message that a state does not expect is an error. It checks that every
+  transfer gets exactly one response, that read data belongs to its request,
+  that the halves stay in step after either reset, and that nothing
+  deadlocks. It also confirms the minimum reset lengths.
+* The pipeline model runs the ingress unit, the level pipeline, the mirror
+  buffer and the spread jobs cycle by cycle with their tables, with the
+  hazard rules, issue holds, bypasses and forwards of this specification and
+  no others. It checks the book and implied data against a sequential
+  reference, the order of the messages, and deadlock.
+
+Each counterexample becomes a test of the testbench. What each model leaves
+out to stay within five minutes is stated with its findings.
+
+Model findings
+--------------
+
+This section lists what the models found and what had to be decided to
+write them.
