@@ -948,8 +948,7 @@ budget meets a flop within one cell of its pin.
 
 The publish outputs have the least room, because the packetizer is across
 the die and the 10 fF load sits behind the pin, so the publisher's output
-registers stand at the east edge. In ``shift`` every port has 3 ns at 10 ns.
-The test ports and ``core_rst_n`` have 424 ps in ``func``.
+registers stand at the east edge.
 
 Clock tree
 ----------
