@@ -1,0 +1,174 @@
+=========================
+YARDANG-MBP design review
+=========================
+
+Before any design work, the plan was checked against the requirements by
+working concrete cases through it: area and pins against the floorplan, the
+timing budgets, the clock and power plans, and the design's own hazards.
+Every fault below was shown with a failing case and is fixed in the
+specification. The last column names the testbench run (``+test=NAME``),
+model check or flow run that covers it. The table records no result.
+
+
+Faults found in the plan
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - An outright with three dependent spreads. With the stores read in S1
+       and written in S5, job 0 wrote and job 2 read both single-port stores
+       in cycle 9, and again every two cycles.
+     - high
+     - The stores are read in S2 and written in S5. A job for the same
+       spread as the job one ahead compares against that job's result.
+     - ``+test=review`` (a leg with 15 dependent spreads, one spread in both
+       legs' lists), pipeline model
+   * - R2
+     - Three updates to one bid book in consecutive cycles. The third chained
+       on the second while the first still held the book, which read
+       literally deadlocked and read leniently gave two updates in five
+       cycles.
+     - high
+     - A chain drops the earlier write-back and passes the book to the
+       follower. The book-in-flight rule applies only to an update that does
+       not chain.
+     - ``+test=workload`` (``same_side_updates_per_cycle``), pipeline model
+   * - R3
+     - Bid X, bid Y, bid X, bid Y. The third update waited for the first
+       write and then for the second write slot, so issues fell at 0, 1, 5,
+       6, 10, 11, which is 0.4 per cycle.
+     - high
+     - Second chain. An update to the book of the job issued two cycles
+       before takes that job's L3 result at L1 and issues with no read.
+     - ``+test=workload`` (``new_side_updates_per_cycle`` with alternating
+       pairs and three-book rotations), pipeline model
+   * - R4
+     - 200 changes at level 0 of a leg with 15 dependent spreads at one per
+       cycle. The publisher alternated between the kinds, the outright queue
+       filled and the update rate fell to about 0.5 with ``pub_ready`` high.
+     - high
+     - Outright messages have strict priority. Implied messages take the
+       idle cycles, and the pending set holds the backlog.
+     - ``+test=review`` (same-book burst on that leg, then every implied
+       level delivered), ``+test=workload``
+   * - R5
+     - Bid book 100, 98, 96, 94. An add of 95 (banks 3 and 4) was followed
+       by a chained change at 100 (bank 0). The dropped write-back lost 95
+       in the banks although it had been published.
+     - high
+     - The changed-level mask and the level 0 or 1 flag are ORed along the
+       run, and a rejected update in a run still lets the run write back.
+     - ``+test=hazards`` (insert then change, insert then rejected update,
+       read back by later deletes)
+   * - R6
+     - 80,000 cells give a core of about 241 x 161 um at 58%. Two 84 um
+       macros do not stack, and 13 columns left under 5 um for each of six
+       channels that carry 2 x 139 or 2 x 267 pins.
+     - high
+     - A column holds at most 126 um of macros, giving 11 columns in six
+       channels. The floorplan script derives each channel's width from its
+       pins and fails when the outline leaves less.
+     - Floorplan check in CI, a global route with no overflow at the
+       predicted freeze outline
+   * - R7
+     - Prices of +2^30 and -2^30 were accepted, and their difference 2^31
+       wrapped to -2^31, so the bid lane ranked its best candidate last.
+     - medium
+     - Accepted prices are -(2^30 - 1) to 2^30 - 1 ticks.
+     - ``+test=review`` (updates at both limits and one tick beyond, with
+       spreads over them)
+   * - R8
+     - Spread 9 had published its levels and was then written with valid
+       clear. No leg changed, so no job ran and its levels stayed. A
+       redefinition, or a reload after a core reset, published nothing until
+       a leg moved.
+     - medium
+     - Every definition write sets the spread's refresh bit, and a job for an
+       invalid definition publishes clears.
+     - ``+test=tables`` (disable, redefine and reload in mid-traffic),
+       ``+test=resets`` (reload after a core reset)
+
+
+Cases found when the plan was read again
+========================================
+
+These cases were found while the issue holds, the slot schedules and the
+crossing were written down in detail. Each was settled in the specification
+as the table says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 31 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Decision
+     - Covered by
+   * - 1
+     - Two spread jobs three cycles apart. The later job reads the implied
+       stores in the cycle in which the earlier one writes them, on
+       single-port macros.
+     - high
+     - Fixed by the job phase rule. Jobs enter S1 only when a free-running
+       one-bit counter is 0, so store reads and writes fall in cycles of
+       opposite phase.
+     - ``+test=review``, ``+test=random``, pipeline model
+   * - 2
+     - Leg updates to several instruments of one side while spread jobs read
+       the mirrors. The plan's two-entry write buffer overflows and a leg
+       update is lost.
+     - high
+     - Fixed by a six-entry buffer per side and the mirror room issue hold.
+     - ``+test=hazards``, ``+test=random``, pipeline model
+   * - 3
+     - A dependency word is written over AHB-Lite while its leg is quiet.
+       The implied levels of the newly listed spreads stay stale until the
+       leg moves.
+     - medium
+     - Fixed. Every write of a dependency word sets the instrument's pending
+       bit, and table words are written whole from a staged 128-bit
+       register, so a live word never holds a half-written list.
+     - ``+test=tables``
+   * - 4
+     - An AHB-Lite access in the first cycles after ``ahb_hresetn`` rises.
+       With the reset taken through a synchronizer, the slave is still in
+       reset and the access is lost.
+     - high
+     - Fixed. The fabric-side slave resets directly from ``ahb_hresetn``,
+       which AHB-Lite deasserts synchronously.
+     - ``+test=resets``, crossing model
+   * - 5
+     - A run of updates on one book. Its leg change reaches the spreads only
+       when the run ends, and implied messages carry a sequence number that
+       the mirrors do not yet reflect.
+     - high
+     - Fixed. L3 sends a mirror request for every job that changes level 0
+       or 1, even when its bank write-back is dropped.
+     - ``+test=hazards``, pipeline model
+   * - 6
+     - Conflation replaces a waiting implied message in place, ahead of the
+       outright message that caused the newer one.
+     - high
+     - Settled for the final revision. The waiting entry is removed and the
+       newer message is appended at the tail, and an insert or delete
+       waiting behind the entry prevents replacement. Not built in the base.
+     - ``+test=random`` and ``+test=workload`` on the final revision with
+       conflation enabled
+   * - 7
+     - A job can publish four messages, and three jobs can be in flight at
+       one job every two cycles. The plan's eight-entry implied queue cannot
+       hold their messages, so jobs would stop at the room rule.
+     - medium
+     - The implied queue has 16 entries, and a job enters S1 only when the
+       queue has room for its messages and those of the jobs in flight.
+     - ``+test=workload`` (``spread_jobs_per_cycle``), ``+test=review``,
+       pipeline model
