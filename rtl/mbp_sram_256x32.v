@@ -1,0 +1,33 @@
+// Single-port 256-word SRAM of 32 bits, with the clear sweep ahead of the port
+module mbp_sram_256x32 (
+    input  wire          clk,
+    input  wire          clear_active,
+    input  wire [7:0]    clear_addr,
+    input  wire          ce,
+    input  wire          we,
+    input  wire [7:0]    addr,
+    input  wire [31:0]  wdata,
+    output wire [31:0]  rdata
+);
+
+    // clear sweep takes the port
+    wire          port_ce;
+    wire          port_we;
+    wire [7:0]    port_addr;
+    wire [31:0]  port_wdata;
+
+    assign port_ce = clear_active | ce;
+    assign port_we = clear_active | we;
+    assign port_addr = clear_active ? clear_addr : addr;
+    assign port_wdata = clear_active ? {32{1'b0}} : wdata;
+
+    fakeram7_256x32 u_macro (
+        .clk     (clk),
+        .ce_in   (port_ce),
+        .we_in   (port_we),
+        .addr_in (port_addr),
+        .wd_in   (port_wdata),
+        .rd_out  (rdata)
+    );
+
+endmodule
