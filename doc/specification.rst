@@ -5,8 +5,8 @@ YARDANG-MBP specification
 YARDANG-MBP builds market-by-price books for 256 outright instruments and
 the implied levels of up to 256 calendar spreads between them. Decoded
 outright updates arrive on a 128-bit valid/ready stream. The block keeps
-DEPTH price levels per side of every instrument in SRAM and publishes every
-changed outright level and every changed implied level on a second 128-bit
+DEPTH price levels per side of each instrument in SRAM and publishes each
+changed outright level and each changed implied level on a second 128-bit
 stream. It is one flat block in ASAP7, clocked at 1.18 GHz (847 ps), with a
 32-bit AHB-Lite port at 400 MHz for table loads and status. About 80,000
 cells and 24 SRAM macros are planned at DEPTH 8. The gateway carries four
@@ -88,8 +88,8 @@ Memories
 ========
 
 All macros are single-port with 256 words. Read data appears in the cycle
-after the read and is undefined after a cycle without a read, so every owner
-registers read data in the cycle after its read. Every access takes the whole
+after the read and is undefined after a cycle without a read, so each owner
+registers read data in the cycle after its read. An access takes the whole
 port, and the schedules below give each job one read slot and at most one
 write slot on each macro it uses.
 
@@ -241,9 +241,9 @@ Rejected updates
 ----------------
 
 An update that fails a check changes nothing, publishes nothing and counts
-in exactly one counter. The format checks are made in the ingress unit in the
-order of the table, and the first that fails decides the counter. Such an
-update never issues to the pipeline. The book checks are made in L2, and at
+in one of the counters below. The format checks are made in the ingress unit
+in the order of the table, and the first that fails decides the counter.
+Such an update never issues to the pipeline. The book checks are made in L2, and at
 most one of them can apply to an update that passed the format checks.
 
 .. list-table:: Rejected and dropped updates
@@ -347,7 +347,7 @@ issue, so the pipeline itself never stalls and no read data is lost.
    register. The earlier job still writes back.
 3. Book in flight. Any other update to a book whose last job has not yet
    written back waits until that write is done and then reads the banks.
-4. Bank slot. Every job reserves a write slot on its side's banks three
+4. Bank slot. Each job reserves a write slot on its side's banks three
    cycles after its issue. A read on that side waits while a reservation
    falls in its read cycle. A chain releases the reservation of the job it
    follows.
@@ -358,10 +358,10 @@ issue, so the pipeline itself never stalls and no read data is lost.
    queue (registered) outnumber the jobs that have issued and not yet passed
    L3.
 
-Rules 5 and 6 count every job in flight, whether or not it will send a
+Rules 5 and 6 count all jobs in flight, whether or not it will send a
 mirror request or a message.
 
-A write-back writes every bank that any job of its run changed. The
+A write-back writes all banks that any job of its run changed. The
 changed-level mask and the flag "level 0 or 1 changed" are ORed along the
 run through the loop, so a dropped write-back never loses a level. For
 example, a bid book holds 100, 98, 96, 94. An add of 95 changes banks 3 and
@@ -397,7 +397,7 @@ Bank schedule
      - L3
      - Write of the changed banks, unless the next update chained
 
-Banks of the other side are free in every cycle of the job.
+Banks of the other side are free throughout the job.
 
 Throughput
 ----------
@@ -415,7 +415,7 @@ second X issues at 6.
 Leg mirrors
 ===========
 
-The mirrors hold levels 0 and 1 of both sides of every instrument, in two
+The mirrors hold levels 0 and 1 of both sides of each instrument, in two
 copies per side, so that a spread job can read both legs in one cycle. S1
 reads bid copy 0 at leg A, ask copy 1 at leg B, ask copy 0 at leg A and bid
 copy 1 at leg B.
@@ -507,20 +507,21 @@ A job enters S1 only when all of these hold:
 * the implied queue has at least 4 x n + 4 free entries, where n is the
   number of jobs in S1 to S5.
 
-Jobs are therefore at least two cycles apart. The phase rule puts every S2 store read in a cycle with counter 1 and every
-S5 store write in a cycle with counter 0, so two jobs never meet on the
-single-port stores. A job can publish four messages, and three jobs can be
-in flight at one job every two cycles, so the implied queue has 16 entries.
-Because of the room rule the lanes never stall.
+Jobs are therefore at least two cycles apart. The phase rule puts all S2
+store reads in cycles with counter 1 and all S5 store writes in cycles with
+counter 0, so two jobs cannot meet on the single-port stores. A job can
+publish four messages, and three jobs can be in flight at one job every two
+cycles, so the implied queue has 16 entries.
+Because of the room rule the lanes do not stall.
 
 Table access
 ------------
 
 Table reads and writes from the AHB-Lite port reach the walker as one request
-at a time. The walker gives the request the table's port in the first cycle
-in which its own reads do not use it, and at the latest in the cycle after
-the request. A table word is always written whole, from the staged 128-bit
-word of the register block, so a live word never holds a half-written list.
+at a time. The walker grants the request the table's port no later than the
+cycle after the request, ahead of its own reads, which then wait a cycle. A
+table word is always written whole, from the staged 128-bit word of the
+register block, so a live word never holds a half-written list.
 A table write that has reached the core always completes. It sets the
 pending bit of the instrument (dependency word) or the refresh bit of the
 spread (definition word), so the implied levels are recomputed from the new
@@ -582,8 +583,8 @@ The later cycle applies when the phase counter is 1 in cycle 5.
 
 In S4 each lane compares its new levels with the stored ones. In S5 it
 writes its store only when a level changed, and it publishes, in order of
-level, a set for every new level that is full and differs in price or
-quantity from the stored level, and a clear for every new level that is empty
+level, a set for each new level that is full and differs in price or
+quantity from the stored level, and a clear for each new level that is empty
 where the stored level is full.
 
 Implied store schedule
@@ -649,15 +650,15 @@ Sequence number of implied messages
 ===================================
 
 The pipeline keeps an applied-sequence register, which takes the sequence
-number of every update that passes L3. Every issued update passes L3,
+number of each update that passes L3. All issued updates pass L3,
 including those rejected in L2 and full-book drops. Updates rejected by the
 format checks never issue and do not change it. The register is 0 after a
 core reset.
 
 In S2 a job takes the value that the register held at the end of the cycle
-before S2 as its snapshot, and every message of the job carries it. The leg
-data of the job, mirror and bypass together, hold every mirror request made
-up to the same cycle, so the snapshot names exactly the last update whose
+before S2 as its snapshot, and all messages of the job carry it. The leg
+data of the job, mirror and bypass together, hold all mirror requests made
+up to the same cycle, so the snapshot names the last update whose
 effect the implied levels include.
 
 
@@ -689,14 +690,14 @@ Clocks
 
 The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 and both
 clock ports carry the tester's 100 MHz clock. Uncertainty is 25 ps for setup
-and 8 ps for hold on every clock in both modes, with 5% OCV. Setup and hold
+and 8 ps for hold on both clocks in both modes, with 5% OCV. Setup and hold
 are timed at SS (0.63 V, 100 C), TT and FF.
 
 Clock gates are ICG cells behind ``mbp_clock_gate``, with the test enable on
 ``scan_en``. They gate the read, result and write registers of the level
-pipeline, the lane registers, the queue entries and the counters. Every gate
+pipeline, the lane registers, the queue entries and the counters. A gate
 is enabled while its domain is in reset, so the synchronous reset reaches
-every flop.
+all flops.
 
 Scan uses 16 chains balanced to one flop, stitched by location after global
 placement. Where a chain passes from ``ahb_hclk`` flops to ``core_clk`` flops
@@ -707,7 +708,7 @@ stitching.
 Crossing
 --------
 
-Every control and status register lives in the core domain. The AHB-Lite
+All control and status registers live in the core domain. The AHB-Lite
 slave reaches it through a two-phase request/acknowledge handshake in which
 the address, the write data and the read data are held stable while the
 request or acknowledge crosses (a qualified crossing). Only the request and
@@ -717,9 +718,9 @@ synchronizers.
 Resets
 ------
 
-Every flop resets synchronously, because the ASAP7 scan flops have no
+All flops reset synchronously, because the ASAP7 scan flops have no
 asynchronous reset. ``core_rst_n`` enters the core domain through a two-flop
-synchronizer. ``ahb_hresetn`` resets every flop of the AHB-Lite slave
+synchronizer. ``ahb_hresetn`` resets all flops of the AHB-Lite slave
 directly, because AHB-Lite deasserts HRESETn synchronously to HCLK, so the
 slave leaves reset at the first ``ahb_hclk`` edge after the pin rises. Each
 reset also reaches the other domain through a synchronizer there.
@@ -734,7 +735,7 @@ reset also reaches the other domain through a synchronizer there.
    * - ``core_rst_n``
      - 20 ``core_clk`` cycles and 8 ``ahb_hclk`` cycles, which is 20 ns at
        the nominal clocks
-     - Resets every core-domain flop: the ingress unit, the pipeline, the
+     - Resets all core-domain flops: the ingress unit, the pipeline, the
        mirror buffers, the walker sets, the lanes, the publish queues, the
        registers and the counters, and the core half of the crossing. The
        SRAM clear sweep follows. In the fabric domain the slave aborts a
@@ -756,8 +757,8 @@ step.
 While ``core_rst`` is asserted, ``upd_ready`` and ``pub_valid`` are low, and
 a message waiting on ``pub_*`` is withdrawn. Updates accepted in the cycles
 before the synchronized reset asserts are lost with the rest of the book
-state. The receiver must treat a core reset as the loss of every book and
-implied level.
+state. The receiver must treat a core reset as the loss of all books and
+implied levels.
 
 SRAM clear sweep
 ----------------
@@ -766,15 +767,15 @@ When the core reset ends, the register block writes zero at addresses 0 to
 255 of all 24 macros at once, one address per cycle, which takes 256
 ``core_clk`` cycles. During the sweep ``upd_ready`` stays low, the walker
 issues no job, and AHB-Lite accesses to core-domain addresses get ERROR. After
-the sweep every book is empty, every dependency count is 0, every definition
-is invalid and every implied level is empty.
+the sweep all books are empty, all dependency counts are 0, all definitions
+are invalid and all implied levels are empty.
 
 
 Timing budgets
 ==============
 
 The macros have typical Liberty views only. We time them with a 10% derate in
-place of the slow corner, and every figure that rests on them is an estimate.
+place of the slow corner, and the figures that rest on them are estimates.
 
 Flop and macro figures
 ----------------------
@@ -854,7 +855,7 @@ Paths after an SRAM read
 ------------------------
 
 A path from a macro's read data to a register has 822 - 30 - 240 = 552 ps,
-which leaves 552 / 1.05 = 525 ps for cells and wire after the derate. Every
+which leaves 552 / 1.05 = 525 ps for cells and wire after the derate. Each
 read is registered in the cycle after it, with at most a select in front of
 the register.
 
@@ -889,7 +890,7 @@ Port budgets
 
 Port budgets are counted from the mean clock arrival at the port registers,
 so the clock insertion delay is not part of them. A port register that sits
-off the mean arrival takes its difference from the margin. Every port with a
+off the mean arrival takes its difference from the margin. A port with a
 budget meets a flop within one cell of its pin.
 
 .. list-table:: Port budgets in ``func`` (ps)
@@ -955,7 +956,7 @@ Clock tree
 
 The core clock enters at the southwest corner. A buffered trunk on M6 and M7
 with a non-default rule runs to the tree root at the centre of the bank area,
-and one tree below the root reaches every register and every SRAM clock pin.
+and one tree below the root reaches all registers and SRAM clock pins.
 The targets are at most 380 ps insertion delay and at most 60 ps skew over all
 core sinks, SRAMs included, at every corner. A script of the project measures
 both.
@@ -1036,7 +1037,7 @@ figure from the first synthesis.
 Macro columns
 -------------
 
-Every fakeram has all its pins on its west edge on M4, so the macros stand in
+Each fakeram has all its pins on its west edge on M4, so the macros stand in
 columns that face each other in pairs across a shared channel. The column
 west of a channel is mirrored (MY) and the column east of it is unmirrored
 (R0), so both face the channel with their pins, and the backs of neighbouring
@@ -1170,7 +1171,7 @@ the walker and both queues idle when the update is accepted.
      - Rate of a burst of spread jobs, in which the acceptance of a job is
        the transfer of its first implied message. The triggering updates
        change level 0 of legs whose lists together hold at least 200 valid
-       spreads, and every job publishes exactly one message.
+       spreads, and each job publishes one message.
      - at least 0.5
    * - ``outright_latency_cycles``
      - Largest latency from an update to its outright message
@@ -1181,7 +1182,7 @@ the walker and both queues idle when the update is accepted.
      - at most 12
    * - ``implied_latency_step_cycles``
      - Largest difference between the transfers of the first messages of
-       consecutive dependent spreads of one update, where every job
+       consecutive dependent spreads of one update, where each job
        publishes one or two messages
      - at most 2
 
@@ -1194,7 +1195,7 @@ Publish conflation in the final revision
 The final revision adds ``mbp_conflate``, an eight-entry coalescing buffer
 ahead of ``pub_*``, enabled by bit 0 of CONTROL. It is not built in the base
 revision, where that bit reads 0. The final revision keeps the base outline,
-pins and macro placement exactly, and it adds no cycle while ``pub_ready`` is
+pins and macro placement, and it adds no cycle while ``pub_ready`` is
 high.
 
 While the output is stalled, messages wait in the buffer in order. A message
@@ -1228,9 +1229,9 @@ before their RTL is written, at the smallest size at which requests collide.
 
 * The crossing model covers the request/acknowledge crossing of the AHB-Lite
   slave and the core half, with a reset of either side at every step. A
-  message that a state does not expect is an error. It checks that every
-  transfer gets exactly one response, that read data belongs to its request,
-  that the halves stay in step after either reset, and that nothing
+  message that a state does not expect is an error. It checks that each
+  transfer gets one response and only one, that read data belongs to its
+  request, that the halves stay in step after either reset, and that nothing
   deadlocks. It also confirms the minimum reset lengths.
 * The pipeline model runs the ingress unit, the level pipeline, the mirror
   buffer and the spread jobs cycle by cycle with their tables, with the
