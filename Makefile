@@ -1,0 +1,96 @@
+# YARDANG-MBP build: each stage keeps its result under build/ and runs again only when the
+# content of its inputs changes (scripts/hashrun).
+
+DESIGN := yardang_mbp
+DEPTH := 8
+BUILD := build
+DESIGN_JSON := designs/$(DESIGN).json
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_LIMITS := signoff/$(DESIGN).limits.toml
+HASHRUN := scripts/hashrun
+
+# Sources, as the design description lists them
+field = $(shell python3 scripts/design_field.py $(DESIGN_JSON) $(1))
+RTL := $(call field,files)
+CLOCKS := $(call field,clocks.port)
+BENCH_TOP := $(call field,bench.top)
+BENCH_FILES := $(call field,bench.files)
+BENCH_INC := $(call field,bench.inc)
+SIM_MODELS := $(wildcard sim/*.v)
+
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+SYNTH_SDC := constraints/func.sdc
+CONSTRAINTS := constraints/func.sdc constraints/shift.sdc
+SIGNOFF_INPUTS := $(SIGNOFF_CONFIG) $(SIGNOFF_LIMITS) $(DESIGN_JSON) $(CONSTRAINTS)
+
+include tools/synth.mk
+-include tools/pnr.mk
+
+# Placed layout and its netlist, from the physical flow
+PLACED_DEF ?= $(BUILD)/pnr/placed.def
+PLACED_NETLIST ?= $(BUILD)/pnr/placed.v
+
+.PHONY: all synth count eqcheck eqcheck-placed early early-synth check-bench model sim \
+	test-vt-share check-tools ci
+
+all: synth count
+
+# Synthesis
+synth:
+	@test -n "$(RTL)" || { echo "no RTL listed in $(DESIGN_JSON)" >&2; exit 1; }
+	$(HASHRUN) -o $(SYNTH_NETLIST) -k "$(SYNTH_VERSION)" -l $(SYNTH_DIR)/synth.log \
+	    $(SYNTH_DIR)/inputs.sha256 $(RTL) $(SYNTH_SDC) $(SYNTH_SCRIPT) -- $(SYNTH_COMMAND)
+
+count: synth
+	$(HASHRUN) -l $(SYNTH_DIR)/count.txt $(SYNTH_DIR)/count.sha256 \
+	    $(SYNTH_NETLIST) $(SYNTH_DIR)/results.txt scripts/vt_share.py -- \
+	    sh -c 'cat $(SYNTH_DIR)/results.txt && python3 scripts/vt_share.py $(SYNTH_NETLIST)'
+
+# Equivalence with the RTL
+eqcheck: synth
+	$(HASHRUN) -k "$(EQCHECK_VERSION)" -l $(BUILD)/eqcheck/run.log $(BUILD)/eqcheck.sha256 \
+	    $(RTL) $(SYNTH_NETLIST) $(SYNTH_DIR)/stages $(EQCHECK_SCRIPT) -- \
+	    $(EQCHECK_COMMAND) $(BUILD)/eqcheck $(SYNTH_NETLIST) $(SYNTH_DIR)/stages "$(CLOCKS)"
+
+eqcheck-placed: synth place
+	$(HASHRUN) -k "$(EQCHECK_VERSION)" -l $(BUILD)/eqcheck-placed/run.log $(BUILD)/eqcheck-placed.sha256 \
+	    $(RTL) $(PLACED_NETLIST) $(SYNTH_DIR)/stages $(EQCHECK_SCRIPT) -- \
+	    $(EQCHECK_COMMAND) $(BUILD)/eqcheck-placed $(PLACED_NETLIST) $(SYNTH_DIR)/stages "$(CLOCKS)" scan
+
+# Constraints and taps before routing
+early: place
+	$(HASHRUN) -l $(BUILD)/signoff-early.log $(BUILD)/signoff-early.sha256 \
+	    $(PLACED_DEF) $(SIGNOFF_INPUTS) -- \
+	    signoff run -j 4 $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff-early
+
+early-synth: synth
+	$(HASHRUN) -l $(BUILD)/signoff-early-synth.log $(BUILD)/signoff-early-synth.sha256 \
+	    $(SYNTH_NETLIST) $(SIGNOFF_INPUTS) -- \
+	    signoff run -j 4 $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST) --out $(BUILD)/signoff-early-synth
+
+# RTL, bench and lock
+check-bench:
+	$(HASHRUN) -l $(BUILD)/signoff-bench.log $(BUILD)/signoff-bench.sha256 \
+	    $(SIGNOFF_INPUTS) rtl tb sim -- \
+	    signoff run -j 4 $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-bench
+
+model:
+	$(MAKE) -C model
+
+sim:
+	$(HASHRUN) -k "$(SIM_VERSION)" -l $(BUILD)/sim/sim.log $(BUILD)/sim/inputs.sha256 \
+	    $(RTL) $(SIM_MODELS) tb $(DESIGN_JSON) scripts/bench_runs -- \
+	    scripts/bench_runs $(DESIGN_JSON) $(SIM_COMMAND)
+
+# Project checks
+test-vt-share:
+	python3 scripts/vt_share.py tests/cases/vt_share_under.v
+	status=0; python3 scripts/vt_share.py tests/cases/vt_share_over.v || status=$$?; \
+	    test $$status -eq 1 || { echo "vt_share.py passed a netlist over the SLVT limit" >&2; exit 1; }
+
+check-tools: check-synth-tools
+	@command -v signoff >/dev/null || { echo "signoff is not installed" >&2; exit 1; }
+
+# Continuous integration, in order
+ci: check-tools test-vt-share check-bench synth count place early eqcheck-placed floorplan-check
