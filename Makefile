@@ -31,7 +31,7 @@ include tools/synth.mk
 PLACED_DEF ?= $(BUILD)/pnr/placed.def
 PLACED_NETLIST ?= $(BUILD)/pnr/placed.v
 
-.PHONY: all synth count eqcheck eqcheck-placed early early-synth check-bench model sim \
+.PHONY: all synth count equiv equiv-placed early early-synth check-bench model sim \
 	test-vt-share check-tools ci
 
 all: synth count
@@ -48,15 +48,15 @@ count: synth
 	    sh -c 'cat $(SYNTH_DIR)/results.txt && python3 scripts/vt_share.py $(SYNTH_NETLIST)'
 
 # Equivalence with the RTL
-eqcheck: synth
-	$(HASHRUN) -k "$(EQCHECK_VERSION)" -l $(BUILD)/eqcheck/run.log $(BUILD)/eqcheck.sha256 \
-	    $(RTL) $(SYNTH_NETLIST) $(SYNTH_DIR)/stages $(EQCHECK_SCRIPT) -- \
-	    $(EQCHECK_COMMAND) $(BUILD)/eqcheck $(SYNTH_NETLIST) $(SYNTH_DIR)/stages "$(CLOCKS)"
+equiv: synth
+	$(HASHRUN) -k "$(EQUIV_VERSION)" -l $(BUILD)/equiv/run.log $(BUILD)/equiv.sha256 \
+	    $(RTL) $(SYNTH_NETLIST) $(SYNTH_DIR)/stages $(EQUIV_SCRIPT) -- \
+	    $(EQUIV_COMMAND) $(BUILD)/equiv $(SYNTH_NETLIST) $(SYNTH_DIR)/stages "$(CLOCKS)"
 
-eqcheck-placed: synth place
-	$(HASHRUN) -k "$(EQCHECK_VERSION)" -l $(BUILD)/eqcheck-placed/run.log $(BUILD)/eqcheck-placed.sha256 \
-	    $(RTL) $(PLACED_NETLIST) $(SYNTH_DIR)/stages $(EQCHECK_SCRIPT) -- \
-	    $(EQCHECK_COMMAND) $(BUILD)/eqcheck-placed $(PLACED_NETLIST) $(SYNTH_DIR)/stages "$(CLOCKS)" scan
+equiv-placed: synth place
+	$(HASHRUN) -k "$(EQUIV_VERSION)" -l $(BUILD)/equiv-placed/run.log $(BUILD)/equiv-placed.sha256 \
+	    $(RTL) $(PLACED_NETLIST) $(SYNTH_DIR)/stages $(EQUIV_SCRIPT) -- \
+	    $(EQUIV_COMMAND) $(BUILD)/equiv-placed $(PLACED_NETLIST) $(SYNTH_DIR)/stages "$(CLOCKS)" scan
 
 # Constraints and taps before routing
 early: place
@@ -93,4 +93,4 @@ check-tools: check-synth-tools
 	@command -v signoff >/dev/null || { echo "signoff is not installed" >&2; exit 1; }
 
 # Continuous integration, in order
-ci: check-tools test-vt-share check-bench synth count place early eqcheck-placed floorplan-check
+ci: check-tools test-vt-share check-bench synth count place early equiv-placed floorplan-check
