@@ -20,11 +20,11 @@ SYNTH_COMMAND = env SYNTH_TOP='$(DESIGN)' SYNTH_DEPTH='$(DEPTH)' SYNTH_OUT='$(SY
 	SYNTH_DONT_USE='$(SYNTH_DONT_USE)' gatesyn $(SYNTH_SCRIPT)
 
 # Equivalence with the RTL
-EQCHECK_SCRIPT := tools/eqcheck.sh
-EQCHECK_VERSION := $(shell eqcheck --version 2>/dev/null) $(SYNTH_VERSION)
-EQCHECK_COMMAND = env SYNTH_TOP='$(DESIGN)' SYNTH_DEPTH='$(DEPTH)' SYNTH_RTL='$(RTL)' \
+EQUIV_SCRIPT := tools/eqcheck.sh
+EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null) $(SYNTH_VERSION)
+EQUIV_COMMAND = env SYNTH_TOP='$(DESIGN)' SYNTH_DEPTH='$(DEPTH)' SYNTH_RTL='$(RTL)' \
 	SYNTH_LIBS='$(SYNTH_LIBS) $(SYNTH_DRIVER_LIB) $(SYNTH_MACRO_LIBS)' \
-	$(EQCHECK_SCRIPT)
+	$(EQUIV_SCRIPT)
 
 # Simulator
 SIM_VERSION := $(shell poppy --version 2>/dev/null)
@@ -37,3 +37,8 @@ check-synth-tools:
 	    command -v $$tool >/dev/null || { echo "$$tool is not installed" >&2; exit 1; }; \
 	    $$tool --version; \
 	done
+
+# The checker's own name for the equivalence targets
+.PHONY: eqcheck eqcheck-placed
+eqcheck: equiv
+eqcheck-placed: equiv-placed
