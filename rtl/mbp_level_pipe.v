@@ -92,7 +92,6 @@ module mbp_level_pipe #(
     reg  [DEPTH-1:0]     l3_down;
     reg  [DEPTH-1:0]     l3_up;
     reg  [DEPTH-1:0]     l3_mask;
-    reg                  l3_run_mirror;
     reg  [1:0]           l3_op;
     reg                  l3_side;
     reg  [7:0]           l3_instr;
@@ -509,8 +508,8 @@ module mbp_level_pipe #(
     end
 
     // L2: selects, run mask and message fields
-    // The changed-level mask and the mirror flag gather along a chained run, because only the
-    // last job of the run writes the banks.
+    // The changed-level mask gathers along a chained run, because only the last job of the run
+    // writes the banks.
     always @(posedge l3_clock) begin
         if (rst) begin
             l3_keep <= {DEPTH{1'b0}};
@@ -518,7 +517,6 @@ module mbp_level_pipe #(
             l3_down <= {DEPTH{1'b0}};
             l3_up <= {DEPTH{1'b0}};
             l3_mask <= {DEPTH{1'b0}};
-            l3_run_mirror <= 1'b0;
             l3_op <= 2'd0;
             l3_side <= 1'b0;
             l3_instr <= 8'd0;
@@ -532,7 +530,6 @@ module mbp_level_pipe #(
             l3_down <= select_down;
             l3_up <= select_up;
             l3_mask <= ~select_keep | (l3_mask & {DEPTH{l2_chain}});
-            l3_run_mirror <= own_mirror | (l3_run_mirror & l2_chain);
             l3_op <= {l2_delete, l2_change};
             l3_side <= l2_side;
             l3_instr <= l2_instr;
@@ -575,9 +572,9 @@ module mbp_level_pipe #(
     assign l3_valid = l3_valid_reg;
     assign l3_seq = l3_seq_reg;
 
-    // A job that moved level 0 or 1 sends its own request even when a chained follower drops
-    // its write-back. The end of a run sends one as well when any job of the run moved them.
-    assign mirror_req = l3_mirror | (write_back & l3_run_mirror);
+    // Every job that moved level 0 or 1 sends its own request, also where a chained follower
+    // drops its write-back. Later jobs of the run that leave the top alone need none.
+    assign mirror_req = l3_mirror;
     assign mirror_side = l3_side;
     assign mirror_instr = l3_instr;
     assign mirror_data = {l3_words[127:64], l3_words[63:0]};

@@ -380,9 +380,6 @@ module tb_pipe;
     } job_t;
 
     job_t     job_queue[$];
-    bit       run_top = 1'b0;
-    bit       last_issue_chain = 1'b0;
-    longint   last_issue_cycle = -10;
     longint   first_issue = -1;
     longint   last_issue = -1;
     int       issued_count = 0;
@@ -415,9 +412,6 @@ module tb_pipe;
     int mirror_drain_percent = 100;
     int out_occupancy = 0;
     int mirror_occupancy [2];
-
-    // run-end mirror requests repeat the top of the book
-    int extra_mirror = 0;
 
     // predicted decision of this cycle
     bit       predict_issue;
@@ -557,7 +551,6 @@ module tb_pipe;
 
     task automatic check_l3();
         job_t job;
-        bit next_chains;
         bit expect_mirror;
         if (job_queue.size() == 0) begin
             fail("l3_valid with no job expected");
@@ -589,18 +582,13 @@ module tb_pipe;
             fail($sformatf("cnt_full_drop %0b for seq %0d", cnt_full_drop, job.seq));
         end
 
-        // mirror request of the job, and of the end of a run
-        next_chains = (job_queue.size() > 0) && (job_queue[0].issued == job.issued + 1) && job_queue[0].chain;
-        run_top = job.result.top_changed | (job.chain & run_top);
-        expect_mirror = job.result.top_changed | (!next_chains & run_top);
+        // mirror request of the job
+        expect_mirror = job.result.top_changed;
         if (mirror_req !== expect_mirror) begin
             fail($sformatf("mirror_req %0b, expected %0b for seq %0d", mirror_req, expect_mirror, job.seq));
         end else if (mirror_req) begin
             if (mirror_side !== 1'(job.side) || mirror_instr !== 8'(job.instr) || mirror_data !== job.result.top_after) begin
                 fail($sformatf("mirror data for seq %0d", job.seq));
-            end
-            if (!job.result.top_changed) begin
-                extra_mirror++;
             end
         end
         if (job.accepted >= 0) begin
@@ -1106,7 +1094,7 @@ module tb_pipe;
 
         $display("latency from accept to L3: %0d to %0d cycles", latency_min, latency_max);
         $display("issued jobs: read %0d chain %0d second chain %0d", kind_read, kind_chain, kind_second);
-        $display("mirror requests %0d, of which %0d at the end of a run", seen_mirror, extra_mirror);
+        $display("mirror requests %0d", seen_mirror);
         $display("jobs checked: messages %0d exists %0d missing %0d full %0d format %0d/%0d/%0d", seen_messages,
                  seen_exists, seen_missing, seen_full, seen_opcode, seen_price, seen_quantity);
         if (errors == 0) begin
