@@ -1,0 +1,275 @@
+// Publisher of the outright and implied message streams.
+// Outright messages wait in an 8-entry queue and implied messages in a 16-entry queue, which
+// takes up to four messages a cycle from the two lanes in job order. A two-slot output stage
+// drives pub_* from flops, and a slot is refilled only once it is seen empty at the start of
+// a cycle, so pub_ready reaches nothing but the slot pointer, the slot valid flags and the
+// transfer counters. Outright messages have strict priority, and an empty queue passes its
+// incoming message straight into a free slot.
+module mbp_publisher (
+    input  wire          clk,
+    input  wire          rst,
+    input  wire          scan_en,
+
+    input  wire          out_push,
+    input  wire [127:0]  out_msg,
+    output reg  [3:0]    out_free,
+
+    input  wire [1:0]    imp_bid_push,
+    input  wire [127:0]  imp_bid_msg0,
+    input  wire [127:0]  imp_bid_msg1,
+    input  wire [1:0]    imp_ask_push,
+    input  wire [127:0]  imp_ask_msg0,
+    input  wire [127:0]  imp_ask_msg1,
+    output reg  [4:0]    imp_free,
+
+    output wire          pub_valid,
+    input  wire          pub_ready,
+    output wire [127:0]  pub_data,
+
+    output reg           cnt_out_msg,
+    output reg           cnt_imp_msg,
+    output wire          publish_empty
+);
+
+    genvar entry;
+
+    // Output slots
+    reg  [1:0]    slot_valid;
+    reg           slot_read;
+    wire [255:0]  slot_data;
+
+    wire          take;
+    wire          slot_open;
+    wire          fill_index;
+
+    assign pub_valid = slot_read ? slot_valid[1] : slot_valid[0];
+    assign pub_data = slot_read ? slot_data[255:128] : slot_data[127:0];
+    assign take = pub_ready & pub_valid;
+
+    assign slot_open = ~(slot_valid[0] & slot_valid[1]);
+    assign fill_index = (slot_read ? slot_valid[1] : slot_valid[0]) ? ~slot_read : slot_read;
+
+    // Queue state
+    reg  [2:0]    out_write_pointer;
+    reg  [2:0]    out_read_pointer;
+    reg  [3:0]    imp_write_pointer;
+    reg  [3:0]    imp_read_pointer;
+    wire          out_queued;
+    wire          imp_queued;
+    wire [1023:0] out_entry_flat;
+    wire [2047:0] imp_entry_flat;
+    wire [127:0]  out_head;
+    wire [127:0]  imp_head;
+
+    assign out_queued = out_free != 4'd8;
+    assign imp_queued = imp_free != 5'd16;
+    assign out_head = out_entry_flat[128 * out_read_pointer +: 128];
+    assign imp_head = imp_entry_flat[128 * imp_read_pointer +: 128];
+
+    // Implied pushes in job order
+    wire [3:0]    imp_valid;
+    wire [511:0]  imp_message;
+
+    assign imp_valid = {imp_ask_push[1], imp_ask_push[0], imp_bid_push[1], imp_bid_push[0]};
+    assign imp_message = {imp_ask_msg1, imp_ask_msg0, imp_bid_msg1, imp_bid_msg0};
+
+    // Slot fill source
+    wire          fill_out_queue;
+    wire          fill_out_direct;
+    wire          fill_imp_queue;
+    wire          fill_imp_direct;
+    wire          fill;
+    wire [127:0]  imp_first;
+    wire [127:0]  fill_data;
+
+    assign fill_out_queue = slot_open & out_queued;
+    assign fill_out_direct = slot_open & ~out_queued & out_push;
+    assign fill_imp_queue = slot_open & ~out_queued & ~out_push & imp_queued;
+    assign fill_imp_direct = slot_open & ~out_queued & ~out_push & ~imp_queued & (|imp_valid);
+    assign fill = fill_out_queue | fill_out_direct | fill_imp_queue | fill_imp_direct;
+
+    assign imp_first = imp_valid[0] ? imp_message[127:0] :
+                       imp_valid[1] ? imp_message[255:128] :
+                       imp_valid[2] ? imp_message[383:256] :
+                       imp_message[511:384];
+
+    assign fill_data = out_queued ? out_head :
+                       out_push ? out_msg :
+                       imp_queued ? imp_head :
+                       imp_first;
+
+    // Implied compaction
+    // The message that goes straight to a slot is taken out before the rest are packed.
+    wire [3:0]    imp_first_onehot;
+    wire [3:0]    imp_write;
+    wire [1:0]    imp_rank_1;
+    wire [1:0]    imp_rank_2;
+    wire [1:0]    imp_rank_3;
+    wire [2:0]    imp_count;
+    wire [511:0]  imp_packed;
+
+    assign imp_first_onehot[0] = imp_valid[0];
+    assign imp_first_onehot[1] = imp_valid[1] & ~imp_valid[0];
+    assign imp_first_onehot[2] = imp_valid[2] & ~(|imp_valid[1:0]);
+    assign imp_first_onehot[3] = imp_valid[3] & ~(|imp_valid[2:0]);
+    assign imp_write = imp_valid & ~(fill_imp_direct ? imp_first_onehot : 4'b0000);
+
+    assign imp_rank_1 = {1'b0, imp_write[0]};
+    assign imp_rank_2 = {1'b0, imp_write[0]} + {1'b0, imp_write[1]};
+    assign imp_rank_3 = {1'b0, imp_write[0]} + {1'b0, imp_write[1]} + {1'b0, imp_write[2]};
+    assign imp_count = {2'b00, imp_write[0]} + {2'b00, imp_write[1]} + {2'b00, imp_write[2]} + {2'b00, imp_write[3]};
+
+    genvar position;
+    generate
+        for (position = 0; position < 4; position = position + 1) begin : gen_pack
+            assign imp_packed[128 * position +: 128] =
+                ({128{imp_write[0] & (position == 0)}} & imp_message[127:0]) |
+                ({128{imp_write[1] & (imp_rank_1 == position)}} & imp_message[255:128]) |
+                ({128{imp_write[2] & (imp_rank_2 == position)}} & imp_message[383:256]) |
+                ({128{imp_write[3] & (imp_rank_3 == position)}} & imp_message[511:384]);
+        end
+    endgenerate
+
+    // Outright queue entries
+    wire          out_enqueue;
+
+    assign out_enqueue = out_push & ~fill_out_direct;
+
+    generate
+        for (entry = 0; entry < 8; entry = entry + 1) begin : gen_out_entry
+            wire          write;
+            wire          entry_clk;
+            reg  [127:0]  data;
+
+            assign write = out_enqueue & (out_write_pointer == entry);
+
+            mbp_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (write | rst),
+                .test_enable (scan_en),
+                .gated_clk   (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                if (rst) begin
+                    data <= 128'd0;
+                end else begin
+                    data <= out_msg;
+                end
+            end
+
+            assign out_entry_flat[128 * entry +: 128] = data;
+        end
+    endgenerate
+
+    // Implied queue entries
+    generate
+        for (entry = 0; entry < 16; entry = entry + 1) begin : gen_imp_entry
+            wire [3:0]    offset;
+            wire          write;
+            wire          entry_clk;
+            reg  [127:0]  data;
+
+            assign offset = entry[3:0] - imp_write_pointer;
+            assign write = {1'b0, offset} < {2'b00, imp_count};
+
+            mbp_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (write | rst),
+                .test_enable (scan_en),
+                .gated_clk   (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                if (rst) begin
+                    data <= 128'd0;
+                end else begin
+                    data <= imp_packed[128 * offset[1:0] +: 128];
+                end
+            end
+
+            assign imp_entry_flat[128 * entry +: 128] = data;
+        end
+    endgenerate
+
+    // Queue pointers and free counts
+    always @(posedge clk) begin
+        if (rst) begin
+            out_write_pointer <= 3'd0;
+            out_read_pointer <= 3'd0;
+            out_free <= 4'd8;
+        end else begin
+            out_write_pointer <= out_write_pointer + {2'b00, out_enqueue};
+            out_read_pointer <= out_read_pointer + {2'b00, fill_out_queue};
+            out_free <= out_free - {3'b000, out_enqueue} + {3'b000, fill_out_queue};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            imp_write_pointer <= 4'd0;
+            imp_read_pointer <= 4'd0;
+            imp_free <= 5'd16;
+        end else begin
+            imp_write_pointer <= imp_write_pointer + {1'b0, imp_count};
+            imp_read_pointer <= imp_read_pointer + {3'b000, fill_imp_queue};
+            imp_free <= imp_free - {2'b00, imp_count} + {4'b0000, fill_imp_queue};
+        end
+    end
+
+    // Slot data
+    generate
+        for (entry = 0; entry < 2; entry = entry + 1) begin : gen_slot
+            wire          write;
+            wire          slot_clk;
+            reg  [127:0]  data;
+
+            assign write = fill & (fill_index == entry);
+
+            mbp_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (write | rst),
+                .test_enable (scan_en),
+                .gated_clk   (slot_clk)
+            );
+
+            always @(posedge slot_clk) begin
+                if (rst) begin
+                    data <= 128'd0;
+                end else begin
+                    data <= fill_data;
+                end
+            end
+
+            assign slot_data[128 * entry +: 128] = data;
+        end
+    endgenerate
+
+    // Slot control
+    // A slot is filled only when it was empty at the start of the cycle, and only the
+    // presented slot can be taken, so a fill and a take never meet on one slot.
+    always @(posedge clk) begin
+        if (rst) begin
+            slot_valid <= 2'b00;
+            slot_read <= 1'b0;
+        end else begin
+            slot_valid[0] <= (fill & ~fill_index) | (slot_valid[0] & ~(take & ~slot_read));
+            slot_valid[1] <= (fill & fill_index) | (slot_valid[1] & ~(take & slot_read));
+            slot_read <= slot_read ^ take;
+        end
+    end
+
+    // Transfer pulses
+    always @(posedge clk) begin
+        if (rst) begin
+            cnt_out_msg <= 1'b0;
+            cnt_imp_msg <= 1'b0;
+        end else begin
+            cnt_out_msg <= take & ~pub_data[126];
+            cnt_imp_msg <= take & pub_data[126];
+        end
+    end
+
+    assign publish_empty = ~out_queued & ~imp_queued & ~slot_valid[0] & ~slot_valid[1];
+
+endmodule
