@@ -36,7 +36,7 @@ const
   -- Without the synchronized ahb_hresetn the core half still passes, but
   -- a fabric reset then needs two ahb_hclk edges.
   CORE_SEES_FABRIC_RESET: true;
-  ACCESS_TICKS: 3;             -- longest core access (table port)
+  ACCESS_TICKS: 4;             -- longest core access (table port)
   RATIO_MIN: 2;                -- core edges between two fabric edges
   RATIO_MAX: 4;
   TAGS: 3;
