@@ -2,7 +2,7 @@
 # content of its inputs changes (scripts/hashrun).
 
 DESIGN := yardang_mbp
-DEPTH := 8
+DEPTH := 10
 BUILD := build
 DESIGN_JSON := designs/$(DESIGN).json
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml

@@ -4,7 +4,7 @@
 // two implied lanes. The AHB-Lite slave reaches the register block across
 // the clock-domain crossing.
 module yardang_mbp #(
-    parameter DEPTH = 8
+    parameter DEPTH = 10
 ) (
     input  wire          core_clk,
     input  wire          core_rst_n,
