@@ -499,8 +499,22 @@ module tb_pipe;
         end
     end
 
+    // cycles with nothing pending
+    int idle_cycles = 0;
+
+    always @(posedge clk) begin
+        if (!upd_valid && pending_queue.size() == 0 && !u_pipe.l1_valid && !u_pipe.l2_valid && !l3_valid) begin
+            idle_cycles <= idle_cycles + 1;
+        end else begin
+            idle_cycles <= 0;
+        end
+    end
+
     // mid-cycle checks
     always @(negedge clk) begin
+        if (rst && USE_INGRESS != 0 && upd_ready) begin
+            fail("upd_ready high in reset");
+        end
         if (!rst) begin
             // issue
             if (USE_INGRESS != 0) begin
@@ -518,6 +532,20 @@ module tb_pipe;
                 end
                 if (i1_valid !== issue_valid || (issue_valid && i1_instr !== issue_instr)) begin
                     fail("i1_valid or i1_instr differ from the issue");
+                end
+            end
+
+            // ready and idle
+            if (USE_INGRESS != 0) begin
+                if (!core_ready && upd_ready) begin
+                    fail("upd_ready high before core_ready");
+                end
+                if (pipe_idle && (u_pipe.l1_valid || u_pipe.l2_valid || l3_valid || pending_queue.size() > 0)) begin
+                    fail("pipe_idle with work in flight");
+                end
+                if (!pipe_idle && !upd_valid && core_ready && !u_pipe.l1_valid && !u_pipe.l2_valid && !l3_valid
+                    && pending_queue.size() == 0 && idle_cycles > 2) begin
+                    fail("pipe_idle low with nothing in flight");
                 end
             end
 
@@ -742,9 +770,15 @@ module tb_pipe;
     // wait until every update has passed
     task automatic drain();
         int quiet;
+        int waited;
         quiet = 0;
+        waited = 0;
         while (quiet < 12) begin
             @(posedge clk);
+            waited++;
+            if (waited > 200000) begin
+                $fatal(1, "FAIL: updates did not drain, %0d errors before", errors);
+            end
             if (source_queue.size() == 0 && pending_queue.size() == 0 && job_queue.size() == 0 && !upd_valid) begin
                 quiet++;
             end else begin
@@ -871,6 +905,17 @@ module tb_pipe;
         send(OP_ADD, 1, 9, -1, 4, 6);
         send(OP_ADD, 0, 255, 7, 4, 6);
         send(OP_ADD, 1, 0, 7, 4, 6);
+        if (USE_INGRESS != 0) begin
+            send(3, 0, 1, 1 << 30, 0, 0);
+            send(3, 1, 1, 100, 5, 0);
+            send(OP_ADD, 0, 1, 1 << 30, 0, 0);
+            send(OP_CHANGE, 0, 1, -(1 << 30), 0, 0);
+            send(OP_DELETE, 0, 1, 32'h8000_0000, 0, 0);
+            send(OP_ADD, 0, 1, PRICE_LIMIT, 0, 0);
+            send(OP_CHANGE, 1, 1, -PRICE_LIMIT, 0, 0);
+            send(OP_DELETE, 1, 1, -PRICE_LIMIT, 0, 0);
+            send(OP_ADD, 1, 1, 32'h7fff_ffff, 1, 0);
+        end
         drain();
         check_banks("basic");
     endtask
