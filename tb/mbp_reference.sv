@@ -1,0 +1,698 @@
+// Reference model of the YARDANG-MBP books, messages and implied levels
+`timescale 1ns/1ps
+
+package mbp_reference;
+
+  localparam int INSTRUMENTS = 256;
+  localparam int SPREADS = 256;
+  localparam int MAX_DEPTH = 10;
+  localparam int PRICE_LIMIT = 1073741823;
+
+  localparam int OP_ADD = 0;
+  localparam int OP_CHANGE = 1;
+  localparam int OP_DELETE = 2;
+
+  localparam int BID = 0;
+  localparam int ASK = 1;
+
+  localparam int ACTION_INSERT = 0;
+  localparam int ACTION_CHANGE = 1;
+  localparam int ACTION_DELETE = 2;
+  localparam int ACTION_SET = 0;
+  localparam int ACTION_CLEAR = 2;
+
+  typedef enum int {
+    RESULT_APPLIED,
+    RESULT_OPCODE,
+    RESULT_PRICE,
+    RESULT_QUANTITY,
+    RESULT_EXISTS,
+    RESULT_MISSING,
+    RESULT_FULL
+  } result_t;
+
+  typedef struct {
+    bit [127:0] message;
+    int index;
+    longint accept_cycle;
+  } expected_t;
+
+  typedef struct {
+    int index;
+    bit [127:0] top;
+  } top_entry_t;
+
+  typedef struct {
+    bit [15:0] address;
+    bit write;
+    bit [31:0] wdata;
+    bit [2:0] size;
+    bit [1:0] trans;
+    bit select;
+    bit done;
+    bit error;
+    bit aborted;
+    bit [31:0] rdata;
+    longint issue_cycle;
+    longint finish_cycle;
+  } ahb_request_t;
+
+  class ahb_list;
+    ahb_request_t items[$];
+
+    function void add(bit [15:0] address, bit write, bit [31:0] wdata, bit [2:0] size = 3'd2,
+                      bit [1:0] trans = 2'd2, bit select = 1'b1);
+      ahb_request_t request;
+      request.address = address;
+      request.write = write;
+      request.wdata = wdata;
+      request.size = size;
+      request.trans = trans;
+      request.select = select;
+      request.done = 0;
+      request.error = 0;
+      request.aborted = 0;
+      request.rdata = 0;
+      request.issue_cycle = 0;
+      request.finish_cycle = 0;
+      items.push_back(request);
+    endfunction
+  endclass
+
+  // Field access
+  function automatic bit [127:0] make_update(int op, int side, int instrument, bit [31:0] sequence_number,
+                                             int price, bit [31:0] quantity, bit [20:0] reserved = 0);
+    bit [127:0] word;
+    word = 0;
+    word[127:126] = op[1:0];
+    word[125] = side[0];
+    word[124:117] = instrument[7:0];
+    word[116:96] = reserved;
+    word[95:64] = sequence_number;
+    word[63:32] = price;
+    word[31:0] = quantity;
+    return word;
+  endfunction
+
+  function automatic bit [127:0] make_message(int kind, int action, int side, int level, int id,
+                                              bit [31:0] sequence_number, int price, bit [31:0] quantity);
+    bit [127:0] word;
+    word = 0;
+    word[127:126] = kind[1:0];
+    word[125:124] = action[1:0];
+    word[123] = side[0];
+    word[122:119] = level[3:0];
+    word[118:111] = id[7:0];
+    word[95:64] = sequence_number;
+    word[63:32] = price;
+    word[31:0] = quantity;
+    return word;
+  endfunction
+
+  function automatic string describe_update(bit [127:0] word);
+    return $sformatf("op %0d side %0d instrument %0d seq %0d price %0d qty %0d",
+                     word[127:126], word[125], word[124:117], word[95:64],
+                     $signed(word[63:32]), word[31:0]);
+  endfunction
+
+  function automatic string describe_message(bit [127:0] word);
+    string kind;
+    kind = (word[127:126] == 0) ? "outright" : ((word[127:126] == 1) ? "implied" : "kind?");
+    return $sformatf("%s action %0d side %0d level %0d id %0d reserved %h seq %0d price %0d qty %0d",
+                     kind, word[125:124], word[123], word[122:119], word[118:111], word[110:96],
+                     word[95:64], $signed(word[63:32]), word[31:0]);
+  endfunction
+
+  function automatic bit [63:0] level_word(bit [127:0] pair, int level);
+    return pair[64 * level +: 64];
+  endfunction
+
+  function automatic string describe_level(bit [63:0] level);
+    if (level[31:0] == 0)
+      return "empty";
+    return $sformatf("%0d x %0d", $signed(level[63:32]), level[31:0]);
+  endfunction
+
+  // Deterministic generator, same stream in every simulator
+  class mbp_random;
+    bit [63:0] state;
+
+    function new(bit [63:0] seed);
+      state = seed ^ 64'h9E37_79B9_7F4A_7C15;
+      if (state == 0)
+        state = 1;
+      void'(next());
+      void'(next());
+    endfunction
+
+    function bit [63:0] next();
+      state = state ^ (state << 13);
+      state = state ^ (state >> 7);
+      state = state ^ (state << 17);
+      return state;
+    endfunction
+
+    function int below(int limit);
+      bit [63:0] value;
+      if (limit <= 1)
+        return 0;
+      value = next();
+      return int'(value[62:31] % limit);
+    endfunction
+
+    function int range(int low, int high);
+      return low + below(high - low + 1);
+    endfunction
+
+    function bit chance(int percent);
+      return below(100) < percent;
+    endfunction
+  endclass
+
+  // Implied pricing of one lane
+  function automatic bit [127:0] lane_levels(bit [127:0] first, bit [127:0] second, bit ask_lane);
+    longint price[4];
+    longint quantity[4];
+    bit used[4];
+    int count;
+    bit [127:0] result;
+
+    count = 0;
+    for (int i = 0; i < 2; i++) begin
+      for (int j = 0; j < 2; j++) begin
+        longint first_price;
+        longint second_price;
+        longint first_quantity;
+        longint second_quantity;
+        longint candidate_price;
+        longint candidate_quantity;
+        bit merged;
+
+        first_quantity = longint'(first[64 * i +: 32]);
+        second_quantity = longint'(second[64 * j +: 32]);
+        if (first_quantity != 0 && second_quantity != 0) begin
+          first_price = longint'($signed(first[64 * i + 32 +: 32]));
+          second_price = longint'($signed(second[64 * j + 32 +: 32]));
+          candidate_price = first_price - second_price;
+          candidate_quantity = (first_quantity < second_quantity) ? first_quantity : second_quantity;
+
+          merged = 0;
+          for (int k = 0; k < count; k++) begin
+            if (!merged && price[k] == candidate_price) begin
+              quantity[k] = quantity[k] + candidate_quantity;
+              if (quantity[k] > longint'(32'hFFFF_FFFF))
+                quantity[k] = longint'(32'hFFFF_FFFF);
+              merged = 1;
+            end
+          end
+          if (!merged) begin
+            price[count] = candidate_price;
+            quantity[count] = candidate_quantity;
+            count++;
+          end
+        end
+      end
+    end
+
+    // best two by price
+    result = 0;
+    for (int k = 0; k < 4; k++)
+      used[k] = 0;
+    for (int level = 0; level < 2; level++) begin
+      int best;
+      best = -1;
+      for (int k = 0; k < count; k++) begin
+        if (!used[k]) begin
+          if (best < 0)
+            best = k;
+          else if (!ask_lane && price[k] > price[best])
+            best = k;
+          else if (ask_lane && price[k] < price[best])
+            best = k;
+        end
+      end
+      if (best >= 0) begin
+        used[best] = 1;
+        result[64 * level + 32 +: 32] = price[best][31:0];
+        result[64 * level +: 32] = quantity[best][31:0];
+      end
+    end
+    return result;
+  endfunction
+
+  class mbp_model;
+    int depth;
+
+    // books
+    int book_price[INSTRUMENTS][2][MAX_DEPTH];
+    bit [31:0] book_quantity[INSTRUMENTS][2][MAX_DEPTH];
+
+    // applied updates since the last core reset
+    int applied;
+    int index_of_sequence[bit [31:0]];
+    top_entry_t top_history[INSTRUMENTS * 2][$];
+    longint accept_cycle_of_index[$];
+    expected_t expected[$];
+    int delivered_index;
+
+    // tables as last written
+    bit [127:0] dependency[INSTRUMENTS];
+    bit [31:0] definition[SPREADS];
+    bit [31:0] definition_candidates[SPREADS][$];
+
+    // receiver view of the implied levels
+    bit [63:0] view[SPREADS][2][2];
+    int last_implied_index;
+    bit unlisted_change[SPREADS];
+    int stale_from[SPREADS];
+
+    // counters
+    bit [31:0] count_accepted;
+    bit [31:0] count_opcode;
+    bit [31:0] count_price;
+    bit [31:0] count_quantity;
+    bit [31:0] count_exists;
+    bit [31:0] count_missing;
+    bit [31:0] count_full;
+    bit [31:0] count_outright;
+    bit [31:0] count_implied;
+
+    // last update result, for tests
+    result_t last_result;
+    int last_level;
+    bit last_top_changed;
+
+    function new(int depth_value = 8);
+      depth = depth_value;
+      reset();
+    endfunction
+
+    function void reset();
+      for (int i = 0; i < INSTRUMENTS; i++) begin
+        for (int s = 0; s < 2; s++) begin
+          for (int l = 0; l < MAX_DEPTH; l++) begin
+            book_price[i][s][l] = 0;
+            book_quantity[i][s][l] = 0;
+          end
+          top_history[i * 2 + s].delete();
+        end
+        dependency[i] = 0;
+      end
+      for (int s = 0; s < SPREADS; s++) begin
+        definition[s] = 0;
+        definition_candidates[s].delete();
+        definition_candidates[s].push_back(0);
+        for (int side = 0; side < 2; side++)
+          for (int l = 0; l < 2; l++)
+            view[s][side][l] = 0;
+        unlisted_change[s] = 0;
+        stale_from[s] = 0;
+      end
+      applied = 0;
+      index_of_sequence.delete();
+      accept_cycle_of_index.delete();
+      accept_cycle_of_index.push_back(0);
+      expected.delete();
+      delivered_index = 0;
+      last_implied_index = 0;
+      count_accepted = 0;
+      count_opcode = 0;
+      count_price = 0;
+      count_quantity = 0;
+      count_exists = 0;
+      count_missing = 0;
+      count_full = 0;
+      count_outright = 0;
+      count_implied = 0;
+      last_result = RESULT_APPLIED;
+      last_level = 0;
+      last_top_changed = 0;
+    endfunction
+
+    // Book queries
+    function int full_levels(int instrument, int side);
+      int count;
+      count = 0;
+      for (int l = 0; l < depth; l++)
+        if (book_quantity[instrument][side][l] != 0)
+          count++;
+      return count;
+    endfunction
+
+    function int find_price(int instrument, int side, int price);
+      for (int l = 0; l < depth; l++)
+        if (book_quantity[instrument][side][l] != 0 && book_price[instrument][side][l] == price)
+          return l;
+      return -1;
+    endfunction
+
+    function bit better(int side, int price, int other);
+      return (side == BID) ? (price > other) : (price < other);
+    endfunction
+
+    function bit [127:0] top_pair(int instrument, int side);
+      bit [127:0] pair;
+      pair = 0;
+      for (int l = 0; l < 2; l++) begin
+        if (book_quantity[instrument][side][l] != 0) begin
+          pair[64 * l + 32 +: 32] = book_price[instrument][side][l];
+          pair[64 * l +: 32] = book_quantity[instrument][side][l];
+        end
+      end
+      return pair;
+    endfunction
+
+    function bit [127:0] top_at(int instrument, int side, int index);
+      int book;
+      book = instrument * 2 + side;
+      for (int k = top_history[book].size() - 1; k >= 0; k--)
+        if (top_history[book][k].index <= index)
+          return top_history[book][k].top;
+      return 0;
+    endfunction
+
+    // Tables
+    function bit listed(int instrument, int spread);
+      int count;
+      count = dependency[instrument][123:120];
+      for (int n = 0; n < 15; n++)
+        if (n < count && dependency[instrument][8 * n +: 8] == spread[7:0])
+          return 1;
+      return 0;
+    endfunction
+
+    function void trigger_spread(int spread, int index);
+      unlisted_change[spread] = 0;
+      stale_from[spread] = index;
+    endfunction
+
+    // lower is the last update known to have passed L3 before the write
+    function void write_definition(int spread, bit [31:0] word, int lower);
+      definition[spread] = word;
+      trigger_spread(spread, lower);
+    endfunction
+
+    function void propose_definition(int spread, bit [31:0] word);
+      definition_candidates[spread].push_back(word);
+    endfunction
+
+    function void write_dependency(int instrument, bit [127:0] word, int lower);
+      dependency[instrument] = word;
+      for (int s = 0; s < SPREADS; s++)
+        if (listed(instrument, s))
+          trigger_spread(s, lower);
+    endfunction
+
+    // Implied levels of one spread at a snapshot, bid pair then ask pair
+    function void implied_at(bit [31:0] word, int index, output bit [127:0] bid_pair, output bit [127:0] ask_pair);
+      int leg_a;
+      int leg_b;
+      bit [127:0] a_bid;
+      bit [127:0] a_ask;
+      bit [127:0] b_bid;
+      bit [127:0] b_ask;
+
+      bid_pair = 0;
+      ask_pair = 0;
+      if (!word[31])
+        return;
+      leg_a = word[7:0];
+      leg_b = word[15:8];
+      a_bid = top_at(leg_a, BID, index);
+      a_ask = top_at(leg_a, ASK, index);
+      b_bid = top_at(leg_b, BID, index);
+      b_ask = top_at(leg_b, ASK, index);
+      bid_pair = lane_levels(a_bid, b_ask, 0);
+      ask_pair = lane_levels(a_ask, b_bid, 1);
+    endfunction
+
+    function bit [63:0] implied_level(bit [31:0] word, int index, int side, int level);
+      bit [127:0] bid_pair;
+      bit [127:0] ask_pair;
+      implied_at(word, index, bid_pair, ask_pair);
+      return (side == BID) ? level_word(bid_pair, level) : level_word(ask_pair, level);
+    endfunction
+
+    // Accepted update
+    function void accept(bit [127:0] word, longint cycle);
+      int op;
+      int side;
+      int instrument;
+      int price;
+      bit [31:0] quantity;
+      bit [31:0] sequence_number;
+      bit [127:0] top_before;
+      bit [127:0] top_after;
+      int level;
+
+      op = word[127:126];
+      side = word[125];
+      instrument = word[124:117];
+      sequence_number = word[95:64];
+      price = $signed(word[63:32]);
+      quantity = word[31:0];
+      count_accepted++;
+      last_top_changed = 0;
+      last_level = -1;
+
+      // format checks
+      if (op == 3) begin
+        count_opcode++;
+        last_result = RESULT_OPCODE;
+        return;
+      end
+      if (price > PRICE_LIMIT || price < -PRICE_LIMIT) begin
+        count_price++;
+        last_result = RESULT_PRICE;
+        return;
+      end
+      if (op != OP_DELETE && quantity == 0) begin
+        count_quantity++;
+        last_result = RESULT_QUANTITY;
+        return;
+      end
+
+      applied++;
+      index_of_sequence[sequence_number] = applied;
+      accept_cycle_of_index.push_back(cycle);
+      top_before = top_pair(instrument, side);
+
+      // book checks and the change
+      level = find_price(instrument, side, price);
+      if (op == OP_ADD) begin
+        if (level >= 0) begin
+          count_exists++;
+          last_result = RESULT_EXISTS;
+          return;
+        end
+        level = 0;
+        for (int l = 0; l < depth; l++)
+          if (book_quantity[instrument][side][l] != 0 && better(side, book_price[instrument][side][l], price))
+            level = l + 1;
+        if (level >= depth) begin
+          count_full++;
+          last_result = RESULT_FULL;
+          return;
+        end
+        for (int l = depth - 1; l > level; l--) begin
+          book_price[instrument][side][l] = book_price[instrument][side][l - 1];
+          book_quantity[instrument][side][l] = book_quantity[instrument][side][l - 1];
+        end
+        book_price[instrument][side][level] = price;
+        book_quantity[instrument][side][level] = quantity;
+        push_expected(make_message(0, ACTION_INSERT, side, level, instrument, sequence_number, price, quantity), cycle);
+      end else if (op == OP_CHANGE) begin
+        if (level < 0) begin
+          count_missing++;
+          last_result = RESULT_MISSING;
+          return;
+        end
+        book_quantity[instrument][side][level] = quantity;
+        push_expected(make_message(0, ACTION_CHANGE, side, level, instrument, sequence_number, price, quantity), cycle);
+      end else begin
+        if (level < 0) begin
+          count_missing++;
+          last_result = RESULT_MISSING;
+          return;
+        end
+        for (int l = level; l < depth - 1; l++) begin
+          book_price[instrument][side][l] = book_price[instrument][side][l + 1];
+          book_quantity[instrument][side][l] = book_quantity[instrument][side][l + 1];
+        end
+        book_price[instrument][side][depth - 1] = 0;
+        book_quantity[instrument][side][depth - 1] = 0;
+        push_expected(make_message(0, ACTION_DELETE, side, level, instrument, sequence_number, price, 0), cycle);
+      end
+      last_result = RESULT_APPLIED;
+      last_level = level;
+
+      // leg change
+      top_after = top_pair(instrument, side);
+      if (top_after != top_before) begin
+        top_entry_t entry;
+        entry.index = applied;
+        entry.top = top_after;
+        top_history[instrument * 2 + side].push_back(entry);
+        last_top_changed = 1;
+        for (int s = 0; s < SPREADS; s++) begin
+          if (listed(instrument, s))
+            trigger_spread(s, applied);
+          else if (definition[s][31] && (definition[s][7:0] == instrument || definition[s][15:8] == instrument))
+            unlisted_change[s] = 1;
+        end
+      end
+    endfunction
+
+    function void push_expected(bit [127:0] message, longint cycle);
+      expected_t entry;
+      entry.message = message;
+      entry.index = applied;
+      entry.accept_cycle = cycle;
+      expected.push_back(entry);
+    endfunction
+
+    // Outright message on the port; returns "" when it matches
+    function string check_outright(bit [127:0] message, output longint accept_cycle);
+      expected_t head;
+      accept_cycle = -1;
+      if (expected.size() == 0)
+        return $sformatf("unexpected outright message: got %s", describe_message(message));
+      head = expected.pop_front();
+      accept_cycle = head.accept_cycle;
+      if (message != head.message)
+        return $sformatf("outright message differs: expected %s, got %s",
+                         describe_message(head.message), describe_message(message));
+      delivered_index = head.index;
+      count_outright++;
+      return "";
+    endfunction
+
+    // Implied message on the port; returns "" when it obeys every rule
+    function string check_implied(bit [127:0] message);
+      int action;
+      int side;
+      int level;
+      int spread;
+      bit [31:0] sequence_number;
+      int index;
+      bit [63:0] got;
+      bit matched;
+      string candidates;
+
+      action = message[125:124];
+      side = message[123];
+      level = message[122:119];
+      spread = message[118:111];
+      sequence_number = message[95:64];
+      got = message[63:0];
+
+      if (message[110:96] != 0)
+        return $sformatf("implied message with reserved bits set: %s", describe_message(message));
+      if (action != ACTION_SET && action != ACTION_CLEAR)
+        return $sformatf("implied message with action %0d: %s", action, describe_message(message));
+      if (level > 1)
+        return $sformatf("implied message at level %0d: %s", level, describe_message(message));
+      if (action == ACTION_SET && got[31:0] == 0)
+        return $sformatf("implied set with quantity 0: %s", describe_message(message));
+      if (action == ACTION_CLEAR && got != 0)
+        return $sformatf("implied clear with price or quantity: %s", describe_message(message));
+
+      // snapshot named by the sequence number
+      if (sequence_number == 0 && !index_of_sequence.exists(sequence_number))
+        index = 0;
+      else if (index_of_sequence.exists(sequence_number))
+        index = index_of_sequence[sequence_number];
+      else
+        return $sformatf("implied message names sequence %0d, which no update since the reset passed L3: %s",
+                         sequence_number, describe_message(message));
+      if (index < last_implied_index)
+        return $sformatf("implied message snapshot goes back from update %0d to %0d: %s",
+                         last_implied_index, index, describe_message(message));
+      if (expected.size() > 0 && expected[0].index <= index)
+        return $sformatf("implied message overtakes the outright message of update %0d (%s): %s",
+                         expected[0].index, describe_message(expected[0].message), describe_message(message));
+
+      // price and quantity from the books at that snapshot
+      matched = 0;
+      candidates = "";
+      for (int k = 0; k < definition_candidates[spread].size(); k++) begin
+        bit [63:0] level_expected;
+        level_expected = implied_level(definition_candidates[spread][k], index, side, level);
+        candidates = {candidates, $sformatf(" [definition %h: %s]", definition_candidates[spread][k],
+                                            describe_level(level_expected))};
+        if (level_expected == got)
+          matched = 1;
+      end
+      if (!matched) begin
+        string older;
+        older = "";
+        for (int j = index - 1; j >= 0 && older == ""; j--)
+          if (implied_level(definition[spread], j, side, level) == got)
+            older = $sformatf(" (it matches the books of update %0d)", j);
+        return $sformatf("implied level differs from the books at update %0d: expected%s, got %s%s",
+                         index, candidates, describe_message(message), older);
+      end
+
+      // change against the receiver view
+      if (action == ACTION_SET && view[spread][side][level] == got)
+        return $sformatf("implied set repeats the level the receiver holds: %s", describe_message(message));
+      if (action == ACTION_CLEAR && view[spread][side][level][31:0] == 0)
+        return $sformatf("implied clear of a level that is already empty: %s", describe_message(message));
+      view[spread][side][level] = got;
+      last_implied_index = index;
+      count_implied++;
+      return "";
+    endfunction
+
+    // Quiescent state: receiver view against the final books
+    function string check_end_state();
+      string report;
+      int errors;
+      report = "";
+      errors = 0;
+      for (int s = 0; s < SPREADS; s++) begin
+        bit [127:0] bid_pair;
+        bit [127:0] ask_pair;
+        bit same;
+        implied_at(definition[s], applied, bid_pair, ask_pair);
+        same = (view[s][BID][0] == level_word(bid_pair, 0)) && (view[s][BID][1] == level_word(bid_pair, 1)) &&
+               (view[s][ASK][0] == level_word(ask_pair, 0)) && (view[s][ASK][1] == level_word(ask_pair, 1));
+        if (!same && unlisted_change[s]) begin
+          for (int j = stale_from[s]; j <= applied && !same; j++) begin
+            bit [127:0] old_bid;
+            bit [127:0] old_ask;
+            implied_at(definition[s], j, old_bid, old_ask);
+            same = (view[s][BID][0] == level_word(old_bid, 0)) && (view[s][BID][1] == level_word(old_bid, 1)) &&
+                   (view[s][ASK][0] == level_word(old_ask, 0)) && (view[s][ASK][1] == level_word(old_ask, 1));
+          end
+        end
+        if (!same && errors < 4) begin
+          report = {report, $sformatf("\n  spread %0d (definition %h): expected bid %s, %s ask %s, %s; received bid %s, %s ask %s, %s",
+                                      s, definition[s],
+                                      describe_level(level_word(bid_pair, 0)), describe_level(level_word(bid_pair, 1)),
+                                      describe_level(level_word(ask_pair, 0)), describe_level(level_word(ask_pair, 1)),
+                                      describe_level(view[s][BID][0]), describe_level(view[s][BID][1]),
+                                      describe_level(view[s][ASK][0]), describe_level(view[s][ASK][1]))};
+        end
+        if (!same)
+          errors++;
+      end
+      if (errors > 0)
+        return $sformatf("%0d spreads hold implied levels other than those of the final books:%s", errors, report);
+      return "";
+    endfunction
+
+    // Forget replaced definitions once nothing is in flight
+    function void settle();
+      for (int s = 0; s < SPREADS; s++) begin
+        definition_candidates[s].delete();
+        definition_candidates[s].push_back(definition[s]);
+      end
+    endfunction
+
+    function bit [63:0] view_level(int spread, int side, int level);
+      return view[spread][side][level];
+    endfunction
+  endclass
+
+endpackage

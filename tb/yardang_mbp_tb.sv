@@ -1,0 +1,2556 @@
+// Self-checking top-level testbench of YARDANG-MBP
+`timescale 1ns/1ps
+
+`include "mbp_reference.sv"
+
+module yardang_mbp_tb;
+  import mbp_reference::*;
+
+  // register map
+  localparam bit [15:0] FABRIC_STATUS = 16'h0000;
+  localparam bit [15:0] ID = 16'h0100;
+  localparam bit [15:0] CONTROL = 16'h0104;
+  localparam bit [15:0] STATUS = 16'h0108;
+  localparam bit [15:0] UPDATES_ACCEPTED = 16'h0110;
+  localparam bit [15:0] REJECT_OPCODE = 16'h0114;
+  localparam bit [15:0] REJECT_PRICE = 16'h0118;
+  localparam bit [15:0] REJECT_QUANTITY = 16'h011C;
+  localparam bit [15:0] REJECT_EXISTS = 16'h0120;
+  localparam bit [15:0] REJECT_MISSING = 16'h0124;
+  localparam bit [15:0] FULL_DROP = 16'h0128;
+  localparam bit [15:0] OUTRIGHT_MESSAGES = 16'h012C;
+  localparam bit [15:0] IMPLIED_MESSAGES = 16'h0130;
+  localparam bit [15:0] SPREAD_JOBS = 16'h0134;
+  localparam bit [15:0] TABLE_INDEX = 16'h0200;
+  localparam bit [15:0] TABLE_COMMAND = 16'h0204;
+  localparam bit [15:0] TABLE_DATA0 = 16'h0210;
+
+  localparam int TABLE_DEPENDENCY = 0;
+  localparam int TABLE_DEFINITION = 1;
+
+  localparam int REASON_NONE = 0;
+  localparam int REASON_RESET = 1;
+  localparam int REASON_CLEARING = 2;
+  localparam int REASON_ADDRESS = 3;
+
+  localparam int TRANS_IDLE = 0;
+  localparam int TRANS_BUSY = 1;
+  localparam int TRANS_NONSEQ = 2;
+
+  localparam int SWEEP_CYCLES = 256;
+
+  // run settings
+  string test_name = "workload";
+  int seed = 1;
+  real core_period = 0.847;
+  real ahb_period = 2.5;
+  real ahb_offset = 0.313;
+  real ahb_stretch = 0.0;
+  longint watchdog_limit = 60000;
+
+  // ports
+  logic core_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic upd_valid = 1'b0;
+  logic [127:0] upd_data = '0;
+  wire upd_ready;
+  wire pub_valid;
+  wire [127:0] pub_data;
+  logic pub_ready = 1'b0;
+  logic ahb_hclk = 1'b0;
+  logic ahb_hresetn = 1'b0;
+  logic ahb_hsel = 1'b0;
+  logic [15:0] ahb_haddr = '0;
+  logic [1:0] ahb_htrans = '0;
+  logic ahb_hwrite = 1'b0;
+  logic [2:0] ahb_hsize = 3'd2;
+  logic [2:0] ahb_hburst = '0;
+  logic [3:0] ahb_hprot = '0;
+  logic [31:0] ahb_hwdata = '0;
+  wire ahb_hready;
+  wire ahb_hreadyout;
+  wire ahb_hresp;
+  wire [31:0] ahb_hrdata;
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  wire [15:0] scan_out;
+
+  // single slave, so HREADY is its own HREADYOUT
+  assign ahb_hready = ahb_hreadyout;
+
+  yardang_mbp dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .upd_valid     (upd_valid),
+    .upd_ready     (upd_ready),
+    .upd_data      (upd_data),
+    .pub_valid     (pub_valid),
+    .pub_ready     (pub_ready),
+    .pub_data      (pub_data),
+    .ahb_hclk      (ahb_hclk),
+    .ahb_hresetn   (ahb_hresetn),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hburst    (ahb_hburst),
+    .ahb_hprot     (ahb_hprot),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .ahb_hrdata    (ahb_hrdata),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // model and generators
+  mbp_model model;
+  mbp_model shadow;
+  mbp_random rng;
+  mbp_random stall_rng;
+  int depth = 8;
+
+  // core-side state
+  longint cycle = 0;
+  longint ahb_cycle = 0;
+  bit upd_taken = 1'b0;
+  bit core_blind = 1'b1;
+  bit core_reset_effective = 1'b0;
+  longint core_reset_start = 0;
+  longint core_reset_end = -100000;
+  longint first_accept_after_reset = -1;
+  bit last_pub_valid = 1'b0;
+  bit last_pub_ready = 1'b0;
+  bit [127:0] last_pub_data = '0;
+  longint last_transfer_cycle = 0;
+  bit [31:0] next_sequence = 32'd1;
+  int sequence_step_max = 1;
+
+  // stream captures
+  typedef struct {
+    longint cycle;
+    bit [127:0] data;
+  } event_t;
+
+  bit capture_on = 1'b0;
+  event_t accept_log[$];
+  event_t publish_log[$];
+  longint outright_latency_max = 0;
+  int implied_seen[SPREADS];
+
+  // update driver queue
+  typedef struct {
+    bit [127:0] data;
+    int gap;
+  } update_item_t;
+
+  update_item_t update_queue[$];
+
+  // publish backpressure
+  int stall_percent = 0;
+  int stall_longest = 4;
+  int stall_remaining = 0;
+
+  // AHB-Lite master state
+  int ahb_timeout = 600;
+  bit ahb_reset_effective = 1'b0;
+  int ahb_reset_edges = 0;
+  bit ahb_last_first_error = 1'b0;
+
+  // staged table word, as far as the bench knows it
+  bit [31:0] staged[4];
+  bit staged_known[4];
+  bit [31:0] staged_index = '0;
+  bit staged_index_known = 1'b0;
+
+  // spread plan kept by the bench
+  int dependency_plan[INSTRUMENTS][$];
+  int expected_jobs = -1;
+  bit [31:0] last_spread_jobs = '0;
+  int recent_books[$];
+
+  // Bench procedures, kept as class methods so that they are compiled out of line
+  class mbp_bench;
+
+    // failure
+    task fail(string what);
+      $display("[%0.3f ns] cycle %0d: %s", $realtime, cycle, what);
+      $display("BENCH FAIL");
+      $error("testbench check failed");
+      $finish;
+    endtask
+
+    // Clocks
+
+
+
+
+    task take_update(bit [127:0] word);
+      if (cycle - core_reset_end < SWEEP_CYCLES)
+        fail($sformatf("update accepted %0d cycles after the core reset ended, inside the clear sweep",
+                       cycle - core_reset_end));
+      if (first_accept_after_reset < 0)
+        first_accept_after_reset = cycle;
+      model.accept(word, cycle);
+      if (capture_on) begin
+        event_t entry;
+        entry.cycle = cycle;
+        entry.data = word;
+        accept_log.push_back(entry);
+      end
+    endtask
+
+    task take_message(bit [127:0] word);
+      string error;
+      longint accepted_at;
+      last_transfer_cycle = cycle;
+      if (capture_on) begin
+        event_t entry;
+        entry.cycle = cycle;
+        entry.data = word;
+        publish_log.push_back(entry);
+      end
+      if (word[127:126] == 0) begin
+        error = model.check_outright(word, accepted_at);
+        if (error != "")
+          fail(error);
+        if (cycle - accepted_at > outright_latency_max)
+          outright_latency_max = cycle - accepted_at;
+      end else if (word[127:126] == 1) begin
+        error = model.check_implied(word);
+        if (error != "")
+          fail(error);
+        implied_seen[word[118:111]]++;
+      end else begin
+        fail($sformatf("message of kind %0d: %s", word[127:126], describe_message(word)));
+      end
+    endtask
+
+
+    // Update helpers
+    function bit [31:0] take_sequence();
+      bit [31:0] value;
+      value = next_sequence;
+      next_sequence = next_sequence + 1 + ((sequence_step_max > 1) ? rng.below(sequence_step_max) : 0);
+      return value;
+    endfunction
+
+    function void send_word(bit [127:0] word, int gap = 0);
+      update_item_t item;
+      item.data = word;
+      item.gap = gap;
+      update_queue.push_back(item);
+      shadow.accept(word, 0);
+      shadow.expected.delete();
+    endfunction
+
+    function void send(int op, int side, int instrument, int price, bit [31:0] quantity, int gap = 0,
+                                 bit [20:0] reserved = 0);
+      send_word(make_update(op, side, instrument, take_sequence(), price, quantity, reserved), gap);
+    endfunction
+
+    task core_wait(int cycles);
+      repeat (cycles) @(negedge core_clk);
+    endtask
+
+    task drain_updates();
+      longint start;
+      start = cycle;
+      while (update_queue.size() > 0 || upd_valid) begin
+        @(negedge core_clk);
+        if (cycle - start > 200000)
+          fail("updates were never accepted");
+      end
+    endtask
+
+    // AHB-Lite master
+    function bit ahb_idle_kind(ahb_request_t request);
+      return !request.select || request.trans[1] == 1'b0;
+    endfunction
+
+    function bit core_address(bit [15:0] address);
+      return address != FABRIC_STATUS;
+    endfunction
+
+    task ahb_drive_idle();
+      ahb_hsel = rng.below(2);
+      ahb_htrans = TRANS_IDLE;
+      ahb_haddr = rng.below(65536);
+      ahb_hwrite = rng.below(2);
+      ahb_hsize = 3'd2;
+      ahb_hburst = 3'd0;
+      ahb_hprot = 4'd0;
+    endtask
+
+    task ahb_present(ahb_list batch, int index);
+      ahb_hsel = batch.items[index].select;
+      ahb_haddr = batch.items[index].address;
+      ahb_htrans = batch.items[index].trans;
+      ahb_hwrite = batch.items[index].write;
+      ahb_hsize = batch.items[index].size;
+      ahb_hburst = rng.below(2);
+      ahb_hprot = rng.below(16);
+    endtask
+
+    task ahb_abort(ahb_list batch);
+      foreach (batch.items[i])
+        if (!batch.items[i].done)
+          batch.items[i].aborted = 1;
+      ahb_drive_idle();
+    endtask
+
+    // Completion checks of one transfer at its last edge
+    task ahb_complete(ahb_list batch, int index, bit response, int waits, bit first_error);
+      ahb_request_t request;
+      request = batch.items[index];
+      if (ahb_idle_kind(request)) begin
+        if (response || waits > 0)
+          fail($sformatf("idle, busy or unselected transfer at %h got a wait state or ERROR", request.address));
+      end else begin
+        if (response && !first_error)
+          fail($sformatf("ERROR at %h without its first cycle", request.address));
+        if (!response && !request.write && $isunknown(ahb_hrdata))
+          fail($sformatf("read of %h returned unknown data %h", request.address, ahb_hrdata));
+        if ((response || request.write) && ahb_hrdata !== 32'd0)
+          fail($sformatf("HRDATA %h on a %s at %h, expected 0", ahb_hrdata, response ? "ERROR" : "write",
+                         request.address));
+        if (!core_address(request.address) && !response && waits > 0)
+          fail($sformatf("FABRIC_STATUS access took %0d wait states", waits));
+        if (core_address(request.address) && !response &&
+            ahb_cycle - request.issue_cycle > ((request.address == TABLE_COMMAND) ? 18 : 16))
+          fail($sformatf("access to %h took %0d fabric cycles after its address phase", request.address,
+                         ahb_cycle - request.issue_cycle));
+      end
+      batch.items[index].error = response;
+      batch.items[index].rdata = ahb_hrdata;
+      batch.items[index].done = 1;
+      batch.items[index].finish_cycle = ahb_cycle;
+    endtask
+
+    // Runs a list in order, pipelined; start_now when the caller stands at a falling edge
+    task ahb_run(ahb_list batch, bit start_now = 0);
+      int address_index;
+      int data_index;
+      int next;
+      int waits;
+      bit first_error;
+      bit taken;
+
+      address_index = -1;
+      data_index = -1;
+      next = 0;
+      waits = 0;
+      first_error = 0;
+      if (!start_now)
+        @(negedge ahb_hclk);
+      if (ahb_hresetn !== 1'b1) begin
+        ahb_abort(batch);
+        return;
+      end
+      if (batch.items.size() > 0) begin
+        ahb_present(batch, 0);
+        address_index = 0;
+        next = 1;
+      end
+
+      while (address_index >= 0 || data_index >= 0) begin
+        bit ready;
+        bit response;
+        @(posedge ahb_hclk);
+        if (ahb_hresetn !== 1'b1) begin
+          ahb_abort(batch);
+          return;
+        end
+        if ($isunknown(ahb_hreadyout) || $isunknown(ahb_hresp))
+          fail($sformatf("AHB-Lite response unknown: HREADYOUT %b HRESP %b", ahb_hreadyout, ahb_hresp));
+        ready = ahb_hreadyout;
+        response = ahb_hresp;
+        if (ready) begin
+          if (data_index >= 0)
+            ahb_complete(batch, data_index, response, waits, first_error);
+          data_index = address_index;
+          if (address_index >= 0)
+            batch.items[address_index].issue_cycle = ahb_cycle;
+          address_index = -1;
+          waits = 0;
+          first_error = 0;
+          taken = 1;
+        end else begin
+          if (data_index < 0)
+            fail("HREADYOUT low with no transfer in its data phase");
+          if (first_error)
+            fail($sformatf("ERROR at %h not completed in its second cycle", batch.items[data_index].address));
+          if (ahb_idle_kind(batch.items[data_index]))
+            fail($sformatf("idle, busy or unselected transfer at %h got a wait state", batch.items[data_index].address));
+          first_error = response;
+          waits++;
+          if (waits > ahb_timeout)
+            fail($sformatf("AHB-Lite transfer at %h never completes", batch.items[data_index].address));
+          taken = 0;
+        end
+
+        @(negedge ahb_hclk);
+        if (ahb_hresetn !== 1'b1) begin
+          ahb_abort(batch);
+          return;
+        end
+        if (taken) begin
+          if (data_index >= 0 && batch.items[data_index].write && !ahb_idle_kind(batch.items[data_index]))
+            ahb_hwdata = batch.items[data_index].wdata;
+          else
+            ahb_hwdata = rng.next();
+          if (next < batch.items.size()) begin
+            ahb_present(batch, next);
+            address_index = next;
+            next++;
+          end else begin
+            ahb_drive_idle();
+          end
+        end
+      end
+    endtask
+
+    task ahb_access(bit [15:0] address, bit write, bit [31:0] wdata, bit [2:0] size,
+                              output bit error, output bit [31:0] rdata);
+      ahb_list batch;
+      batch = new();
+      batch.add(address, write, wdata, size);
+      ahb_run(batch);
+      if (batch.items[0].aborted)
+        fail($sformatf("AHB-Lite transfer at %h aborted", address));
+      error = batch.items[0].error;
+      rdata = batch.items[0].rdata;
+    endtask
+
+    task read_register(bit [15:0] address, output bit [31:0] value);
+      bit error;
+      ahb_access(address, 0, 0, 3'd2, error, value);
+      if (error)
+        fail($sformatf("read of %h got ERROR", address));
+    endtask
+
+    task write_register(bit [15:0] address, bit [31:0] value);
+      bit error;
+      bit [31:0] unused;
+      ahb_access(address, 1, value, 3'd2, error, unused);
+      if (error)
+        fail($sformatf("write of %h to %h got ERROR", value, address));
+    endtask
+
+    task expect_register(bit [15:0] address, bit [31:0] value, string what);
+      bit [31:0] got;
+      read_register(address, got);
+      if (got !== value)
+        fail($sformatf("%s at %h: expected %h, got %h", what, address, value, got));
+    endtask
+
+    task expect_error(bit [15:0] address, bit write, bit [2:0] size, int reason, string what);
+      bit error;
+      bit [31:0] value;
+      ahb_access(address, write, rng.next(), size, error, value);
+      if (!error)
+        fail($sformatf("%s at %h: expected ERROR, got OKAY", what, address));
+      read_register(FABRIC_STATUS, value);
+      if (value[9:8] != reason[1:0])
+        fail($sformatf("%s at %h: FABRIC_STATUS reason expected %0d, got %0d (%h)", what, address, reason,
+                       value[9:8], value));
+    endtask
+
+    // Resets
+    task core_reset_assert();
+      core_rst_n = 1'b0;
+      core_blind = 1'b1;
+      core_reset_start = cycle;
+      update_queue.delete();
+    endtask
+
+    task core_reset_release();
+      core_rst_n = 1'b1;
+      core_reset_end = cycle;
+      first_accept_after_reset = -1;
+      model.reset();
+      model.depth = depth;
+
+      // the shadow restarts with what still waits on the stream
+      shadow.reset();
+      shadow.depth = depth;
+      if (upd_valid)
+        shadow.accept(upd_data, 0);
+      foreach (update_queue[k])
+        shadow.accept(update_queue[k].data, 0);
+      shadow.expected.delete();
+
+      forget_staged();
+      clear_seen();
+      core_blind = 1'b0;
+      last_pub_valid = 1'b0;
+    endtask
+
+    // Low for 20 core edges, 8 fabric edges and at least 20 ns at the nominal clocks
+    task core_reset_hold(real extra = 0.0);
+      real start;
+      real needed;
+      longint core_start;
+      longint ahb_start;
+      start = $realtime;
+      core_start = cycle;
+      ahb_start = ahb_cycle;
+      needed = 20.0 * core_period;
+      if (8.0 * ahb_period > needed)
+        needed = 8.0 * ahb_period;
+      #(needed);
+      while (cycle - core_start < 20 || ahb_cycle - ahb_start < 8)
+        #0.005;
+      if (extra > 0.0)
+        #(extra);
+    endtask
+
+    task core_reset_pulse(real extra = 0.0);
+      core_reset_assert();
+      core_reset_hold(extra);
+      core_reset_release();
+    endtask
+
+    // Fabric reset changes just after falling edges of ahb_hclk, so its edges are synchronous
+    function int ahb_reset_cycles();
+      int cycles;
+      cycles = 4;
+      while (cycles * ahb_period < 12.0 * core_period)
+        cycles++;
+      return cycles;
+    endfunction
+
+    task ahb_reset_assert();
+      @(negedge ahb_hclk);
+      #0.01;
+      ahb_hresetn = 1'b0;
+      ahb_drive_idle();
+    endtask
+
+    // Returns at the falling edge at which the pin rises
+    task ahb_reset_hold_release();
+      longint core_start;
+      core_start = cycle;
+      repeat (ahb_reset_cycles()) @(posedge ahb_hclk);
+      @(negedge ahb_hclk);
+      if (cycle - core_start < 12)
+        fail("fabric reset shorter than 12 core cycles");
+      ahb_hresetn = 1'b1;
+    endtask
+
+
+    task wait_core_ready();
+      bit [31:0] value;
+      int polls;
+      polls = 0;
+      do begin
+        read_register(FABRIC_STATUS, value);
+        polls++;
+        if (polls > 400)
+          fail($sformatf("core never leaves reset and clearing: FABRIC_STATUS %h", value));
+      end while (value[1:0] != 0);
+    endtask
+
+    task read_depth();
+      bit [31:0] value;
+      read_register(ID, value);
+      if (value[31:16] != 16'h5942 || value[15:0] < 4 || value[15:0] > 10)
+        fail($sformatf("ID expected 5942000N with DEPTH 4 to 10, got %h", value));
+      depth = value[15:0];
+      model.depth = depth;
+      shadow.depth = depth;
+    endtask
+
+    // Both resets from time 0, each at its minimum length
+    task power_on();
+      ahb_hresetn = 1'b0;
+      ahb_drive_idle();
+      core_reset_assert();
+      fork
+        begin
+          core_reset_hold(0.0);
+          core_reset_release();
+        end
+        begin
+          repeat (ahb_reset_cycles()) @(posedge ahb_hclk);
+          @(negedge ahb_hclk);
+          ahb_hresetn = 1'b1;
+        end
+      join
+      wait_core_ready();
+      read_depth();
+      $display("TEST %s seed %0d core period %0.3f ns DEPTH %0d", test_name, seed, core_period, depth);
+    endtask
+
+    // Table access
+    task forget_staged();
+      for (int i = 0; i < 4; i++)
+        staged_known[i] = 0;
+      staged_index_known = 0;
+    endtask
+
+    task stage_word(int word_index, bit [31:0] value);
+      if (!staged_known[word_index] || staged[word_index] != value) begin
+        write_register(TABLE_DATA0 + 4 * word_index, value);
+        staged[word_index] = value;
+        staged_known[word_index] = 1;
+      end
+    endtask
+
+    task stage_index(int table_select, int index);
+      bit [31:0] value;
+      value = {23'd0, table_select[0], index[7:0]};
+      if (!staged_index_known || staged_index != value) begin
+        write_register(TABLE_INDEX, value);
+        staged_index = value;
+        staged_index_known = 1;
+      end
+    endtask
+
+    function bit [31:0] definition_word(bit valid, int leg_a, int leg_b);
+      return {valid, 15'd0, leg_b[7:0], leg_a[7:0]};
+    endfunction
+
+    task write_definition_word(int spread, bit [31:0] word);
+      int lower;
+      stage_word(0, word);
+      stage_index(TABLE_DEFINITION, spread);
+      model.propose_definition(spread, word);
+      lower = model.delivered_index;
+      write_register(TABLE_COMMAND, 1);
+      model.write_definition(spread, word, lower);
+    endtask
+
+    task write_definition(int spread, bit valid, int leg_a, int leg_b);
+      write_definition_word(spread, definition_word(valid, leg_a, leg_b));
+    endtask
+
+    function bit [127:0] dependency_word(int instrument);
+      bit [127:0] word;
+      int count;
+      word = 0;
+      count = dependency_plan[instrument].size();
+      if (count > 15)
+        count = 15;
+      word[123:120] = count;
+      for (int n = 0; n < count; n++)
+        word[8 * n +: 8] = dependency_plan[instrument][n];
+      return word;
+    endfunction
+
+    task write_dependency_word(int instrument, bit [127:0] word);
+      int lower;
+      for (int i = 0; i < 4; i++)
+        stage_word(i, word[32 * i +: 32]);
+      stage_index(TABLE_DEPENDENCY, instrument);
+      lower = model.delivered_index;
+      write_register(TABLE_COMMAND, 1);
+      model.write_dependency(instrument, word, lower);
+    endtask
+
+    task write_dependency(int instrument);
+      write_dependency_word(instrument, dependency_word(instrument));
+    endtask
+
+    task read_table(int table_select, int index, output bit [127:0] word);
+      bit [31:0] value;
+      stage_index(table_select, index);
+      write_register(TABLE_COMMAND, 2);
+      forget_staged();
+      staged_index_known = 1;
+      word = 0;
+      for (int i = 0; i < 4; i++) begin
+        read_register(TABLE_DATA0 + 4 * i, value);
+        word[32 * i +: 32] = value;
+        staged[i] = value;
+        staged_known[i] = 1;
+      end
+      if (table_select == TABLE_DEFINITION && word[127:32] != 0)
+        fail($sformatf("definition read of spread %0d returned %h in bits 127 to 32", index, word[127:32]));
+    endtask
+
+    function void plan_spread(int spread, int leg_a, int leg_b);
+      bit present;
+      present = 0;
+      for (int k = 0; k < dependency_plan[leg_a].size(); k++)
+        if (dependency_plan[leg_a][k] == spread)
+          present = 1;
+      if (!present)
+        dependency_plan[leg_a].push_back(spread);
+      present = 0;
+      for (int k = 0; k < dependency_plan[leg_b].size(); k++)
+        if (dependency_plan[leg_b][k] == spread)
+          present = 1;
+      if (!present)
+        dependency_plan[leg_b].push_back(spread);
+    endfunction
+
+    function void clear_plan();
+      for (int i = 0; i < INSTRUMENTS; i++)
+        dependency_plan[i].delete();
+    endfunction
+
+    // Definitions first, then the dependency words of every leg they use
+    task define_spreads(int spreads[$], int legs_a[$], int legs_b[$]);
+      bit used[INSTRUMENTS];
+      for (int i = 0; i < INSTRUMENTS; i++)
+        used[i] = 0;
+      foreach (spreads[k]) begin
+        plan_spread(spreads[k], legs_a[k], legs_b[k]);
+        write_definition(spreads[k], 1, legs_a[k], legs_b[k]);
+        used[legs_a[k]] = 1;
+        used[legs_b[k]] = 1;
+      end
+      for (int i = 0; i < INSTRUMENTS; i++)
+        if (used[i])
+          write_dependency(i);
+    endtask
+
+    // Quiescence and end-state checks
+    task wait_idle(int limit_polls = 400);
+      bit [31:0] value;
+      int polls;
+      int saved;
+      saved = stall_percent;
+      stall_percent = 0;
+      drain_updates();
+      polls = 0;
+      do begin
+        read_register(STATUS, value);
+        polls++;
+        if (polls > limit_polls)
+          fail($sformatf("design never becomes idle: STATUS %h", value));
+      end while (value != 32'h0000_0007);
+      while (cycle - last_transfer_cycle < 24 || pub_valid === 1'b1)
+        @(negedge core_clk);
+      stall_percent = saved;
+    endtask
+
+    task check_counter(bit [15:0] address, bit [31:0] value, string name);
+      bit [31:0] got;
+      read_register(address, got);
+      if (got !== value)
+        fail($sformatf("counter %s: expected %0d, got %0d", name, value, got));
+    endtask
+
+    task check_counters();
+      bit [31:0] jobs;
+      check_counter(UPDATES_ACCEPTED, model.count_accepted, "UPDATES_ACCEPTED");
+      check_counter(REJECT_OPCODE, model.count_opcode, "REJECT_OPCODE");
+      check_counter(REJECT_PRICE, model.count_price, "REJECT_PRICE");
+      check_counter(REJECT_QUANTITY, model.count_quantity, "REJECT_QUANTITY");
+      check_counter(REJECT_EXISTS, model.count_exists, "REJECT_EXISTS");
+      check_counter(REJECT_MISSING, model.count_missing, "REJECT_MISSING");
+      check_counter(FULL_DROP, model.count_full, "FULL_DROP");
+      check_counter(OUTRIGHT_MESSAGES, model.count_outright, "OUTRIGHT_MESSAGES");
+      check_counter(IMPLIED_MESSAGES, model.count_implied, "IMPLIED_MESSAGES");
+      read_register(SPREAD_JOBS, jobs);
+      if (jobs < (model.count_implied + 3) / 4)
+        fail($sformatf("counter SPREAD_JOBS: %0d jobs cannot have published %0d implied messages", jobs,
+                       model.count_implied));
+      if (expected_jobs >= 0 && jobs != expected_jobs)
+        fail($sformatf("counter SPREAD_JOBS: expected %0d, got %0d", expected_jobs, jobs));
+      last_spread_jobs = jobs;
+    endtask
+
+    task quiesce(string label);
+      string error;
+      wait_idle();
+      if (model.expected.size() != 0)
+        fail($sformatf("%s: %0d outright messages never arrived, first %s", label, model.expected.size(),
+                       describe_message(model.expected[0].message)));
+      error = model.check_end_state();
+      if (error != "")
+        fail($sformatf("%s: %s", label, error));
+      check_counters();
+      model.settle();
+      $display("CHECK %s at cycle %0d: %0d updates, %0d outright and %0d implied messages agree", label, cycle,
+               model.count_accepted, model.count_outright, model.count_implied);
+    endtask
+
+    // Random traffic
+    function int free_price(int instrument, int side, int base, int spread_ticks);
+      int price;
+      for (int attempt = 0; attempt < 20; attempt++) begin
+        price = base + rng.range(-spread_ticks, spread_ticks);
+        if (shadow.find_price(instrument, side, price) < 0)
+          return price;
+      end
+      return base + spread_ticks + 1 + rng.below(1000);
+    endfunction
+
+    function bit [31:0] random_quantity();
+      if (rng.chance(3))
+        return 32'hFFFF_FFFF - rng.below(1000);
+      if (rng.chance(3))
+        return 32'h8000_0000 + rng.below(1000);
+      return 1 + rng.below(500);
+    endfunction
+
+    function int base_price(int instrument, int side);
+      return 20000 + instrument * 40 + side * 8;
+    endfunction
+
+    // One update for a book, valid most of the time, built against the shadow books
+    function void send_random(int instrument, int side, int reject_percent, int gap);
+      int full;
+      int level;
+      int choice;
+      int base;
+      bit [20:0] reserved;
+      base = base_price(instrument, side);
+      full = shadow.full_levels(instrument, side);
+      reserved = rng.chance(20) ? rng.below(1 << 20) : 0;
+
+      if (rng.chance(reject_percent)) begin
+        choice = rng.below(8);
+        case (choice)
+          0: send(3, side, instrument, base, random_quantity(), gap, reserved);
+          1: send(rng.below(3), side, instrument, rng.chance(50) ? 1073741824 : -1073741824, random_quantity(), gap,
+                  reserved);
+          2: send(rng.below(2), side, instrument, base, 0, gap, reserved);
+          3: send(OP_CHANGE, side, instrument, free_price(instrument, side, base, 12), random_quantity(), gap, reserved);
+          4: send(OP_DELETE, side, instrument, free_price(instrument, side, base, 12), 0, gap, reserved);
+          default: begin
+            if (full > 0)
+              send(OP_ADD, side, instrument, shadow.book_price[instrument][side][rng.below(full)], random_quantity(),
+                   gap, reserved);
+            else
+              send(OP_CHANGE, side, instrument, base, random_quantity(), gap, reserved);
+          end
+        endcase
+        return;
+      end
+
+      choice = rng.below(100);
+      if (full == 0 || (full < 3 && choice < 60) || (full < depth && choice < 30)) begin
+        send(OP_ADD, side, instrument, free_price(instrument, side, base, 12), random_quantity(), gap, reserved);
+      end else if (choice < 70 || full == 1) begin
+        level = rng.chance(50) ? rng.below((full < 2) ? full : 2) : rng.below(full);
+        send(OP_CHANGE, side, instrument, shadow.book_price[instrument][side][level],
+             rng.chance(5) ? shadow.book_quantity[instrument][side][level] : random_quantity(), gap, reserved);
+      end else if (full == depth && choice < 80) begin
+        send(OP_ADD, side, instrument, free_price(instrument, side, base, 16), random_quantity(), gap, reserved);
+      end else begin
+        level = rng.chance(50) ? rng.below((full < 2) ? full : 2) : rng.below(full);
+        send(OP_DELETE, side, instrument, shadow.book_price[instrument][side][level],
+             rng.chance(30) ? 0 : random_quantity(), gap, reserved);
+      end
+    endfunction
+
+    // Books are picked with locality so that chains and books in flight occur
+    function void send_random_traffic(int pool[$], int count, int reject_percent, int gap_percent,
+                                                int gap_longest);
+      for (int n = 0; n < count; n++) begin
+        int book;
+        int choice;
+        int gap;
+        choice = rng.below(100);
+        if (recent_books.size() >= 1 && choice < 30)
+          book = recent_books[recent_books.size() - 1];
+        else if (recent_books.size() >= 2 && choice < 45)
+          book = recent_books[recent_books.size() - 2];
+        else if (recent_books.size() >= 3 && choice < 55)
+          book = recent_books[recent_books.size() - 3];
+        else
+          book = pool[rng.below(pool.size())] * 2 + rng.below(2);
+        recent_books.push_back(book);
+        if (recent_books.size() > 4)
+          void'(recent_books.pop_front());
+        gap = rng.chance(gap_percent) ? rng.range(1, gap_longest) : 0;
+        send_random(book / 2, book % 2, reject_percent, gap);
+      end
+    endfunction
+
+    task traffic(int pool[$], int count, int reject_percent, int gap_percent, int gap_longest);
+      int left;
+      left = count;
+      recent_books.delete();
+      while (left > 0) begin
+        int chunk;
+        chunk = (left > 32) ? 32 : left;
+        while (update_queue.size() > 24)
+          @(negedge core_clk);
+        send_random_traffic(pool, chunk, reject_percent, gap_percent, gap_longest);
+        left -= chunk;
+      end
+    endtask
+
+    // Books built with known levels
+    function void build_book(int instrument, int side, int best, int step, int levels, bit [31:0] quantity,
+                                       int gap = 0);
+      for (int l = 0; l < levels; l++)
+        send(OP_ADD, side, instrument, (side == BID) ? best - l * step : best + l * step, quantity + l, gap);
+    endfunction
+
+    // Rate of a burst from the acceptance log
+    function real burst_rate(int first, int count);
+      longint span;
+      if (accept_log.size() < first + count)
+        return 0.0;
+      span = accept_log[first + count - 1].cycle - accept_log[first].cycle;
+      if (span <= 0)
+        return 0.0;
+      return (count - 1) * 1.0 / span;
+    endfunction
+
+    task start_capture();
+      accept_log.delete();
+      publish_log.delete();
+      capture_on = 1;
+    endtask
+
+    task stop_capture();
+      capture_on = 0;
+    endtask
+
+    function void clear_seen();
+      for (int s = 0; s < SPREADS; s++)
+        implied_seen[s] = 0;
+    endfunction
+
+    function bit same_levels(int spread, bit [63:0] levels[2][2]);
+      for (int side = 0; side < 2; side++)
+        for (int l = 0; l < 2; l++)
+          if (model.view_level(spread, side, l) != levels[side][l])
+            return 0;
+      return 1;
+    endfunction
+
+    // Workload: figures and switching activity
+    task test_workload();
+      int spreads[$];
+      int legs_a[$];
+      int legs_b[$];
+      int pool[$];
+      real rate;
+      real figure_new;
+      longint latency_outright;
+      longint latency_implied;
+      longint latency_step;
+      real start_ns;
+
+      power_on();
+
+      // legs A 16 to 29 bid at one-tick steps, legs B 48 to 62 ask at three-tick steps
+      for (int k = 0; k < 14; k++) begin
+        build_book(16 + k, BID, 3000 + 10 * k, 1, 3, 50);
+        build_book(16 + k, ASK, 3004 + 10 * k, 1, 3, 60);
+      end
+      for (int j = 0; j < 15; j++) begin
+        build_book(48 + j, ASK, 1000 + 5 * j, 3, 3, 100000);
+        build_book(48 + j, BID, 996 + 5 * j, 3, 3, 100000);
+      end
+      for (int k = 0; k < 14; k++) begin
+        for (int j = 0; j < 15; j++) begin
+          spreads.push_back(k * 15 + j);
+          legs_a.push_back(16 + k);
+          legs_b.push_back(48 + j);
+        end
+      end
+      define_spreads(spreads, legs_a, legs_b);
+      quiesce("workload tables");
+
+      // outright latency, each update into an idle design
+      latency_outright = 0;
+      for (int n = 0; n < 8; n++) begin
+        start_capture();
+        case (n)
+          0: send(OP_ADD, BID, 200, 5000, 7);
+          1: send(OP_ADD, ASK, 201, 5100, 9);
+          2: send(OP_CHANGE, BID, 200, 5000, 8);
+          3: send(OP_DELETE, ASK, 201, 5100, 0);
+          4: send(OP_ADD, BID, 24, shadow.book_price[24][BID][0] + 1, 70);
+          5: send(OP_CHANGE, BID, 25, shadow.book_price[25][BID][1], 71);
+          6: send(OP_DELETE, BID, 26, shadow.book_price[26][BID][2], 0);
+          default: send(OP_ADD, ASK, 27, shadow.book_price[27][ASK][2] + 5, 72);
+        endcase
+        wait_idle();
+        stop_capture();
+        foreach (publish_log[k]) begin
+          if (publish_log[k].data[127:126] == 0 && publish_log[k].cycle - accept_log[0].cycle > latency_outright)
+            latency_outright = publish_log[k].cycle - accept_log[0].cycle;
+        end
+      end
+      quiesce("workload outright latency");
+
+      // implied latency and step, one message per job
+      latency_implied = 0;
+      latency_step = 0;
+      for (int k = 0; k < 4; k++) begin
+        longint previous;
+        int seen;
+        start_capture();
+        send(OP_CHANGE, BID, 16 + k, shadow.book_price[16 + k][BID][0], 20 + k);
+        wait_idle();
+        stop_capture();
+        previous = -1;
+        seen = 0;
+        foreach (publish_log[m]) begin
+          if (publish_log[m].data[127:126] == 1) begin
+            seen++;
+            if (previous < 0) begin
+              if (publish_log[m].cycle - accept_log[0].cycle > latency_implied)
+                latency_implied = publish_log[m].cycle - accept_log[0].cycle;
+            end else if (publish_log[m].cycle - previous > latency_step) begin
+              latency_step = publish_log[m].cycle - previous;
+            end
+            previous = publish_log[m].cycle;
+          end
+        end
+        if (seen != 15)
+          fail($sformatf("leg %0d with 15 dependent spreads gave %0d implied messages, expected one per spread",
+                         16 + k, seen));
+      end
+      quiesce("workload implied latency");
+
+      // one book, a leg of 15 spreads
+      start_capture();
+      for (int n = 0; n < 240; n++) begin
+        case (n % 4)
+          0: send(OP_ADD, BID, 16, 2990 - (n / 4) % 5, 11 + n % 7);
+          1: send(OP_CHANGE, BID, 16, 3000, 30 + n % 13);
+          2: send(OP_CHANGE, BID, 16, 2999, 40 + n % 11);
+          default: send(OP_DELETE, BID, 16, 2990 - (n / 4) % 5, 0);
+        endcase
+      end
+      drain_updates();
+      stop_capture();
+      rate = burst_rate(0, 240);
+      $display("FIGURE same_side_updates_per_cycle %0.3f", rate);
+      if (rate < 1.0)
+        fail($sformatf("same_side_updates_per_cycle %0.3f below 1.0", rate));
+      quiesce("workload same-side burst");
+
+      // new books on one side: all distinct, rotations of three and four
+      figure_new = 2.0;
+      start_capture();
+      for (int n = 0; n < 240; n++)
+        send(OP_ADD, BID, 100 + n % 120, 5000 + n / 120, 10 + n % 9);
+      drain_updates();
+      stop_capture();
+      rate = burst_rate(0, 240);
+      $display("NOTE new-side burst over distinct books %0.3f per cycle", rate);
+      if (rate < figure_new)
+        figure_new = rate;
+      for (int rotation = 3; rotation <= 4; rotation++) begin
+        start_capture();
+        for (int n = 0; n < 240; n++)
+          send(OP_CHANGE, BID, 100 + n % rotation, 5000, 20 + n % 17);
+        drain_updates();
+        stop_capture();
+        rate = burst_rate(0, 240);
+        $display("NOTE new-side burst over a rotation of %0d books %0.3f per cycle", rotation, rate);
+        if (rate < figure_new)
+          figure_new = rate;
+      end
+      $display("FIGURE new_side_updates_per_cycle %0.3f", figure_new);
+      if (figure_new < 0.5)
+        fail($sformatf("new_side_updates_per_cycle %0.3f below 0.5", figure_new));
+
+      // alternating books and alternating sides
+      start_capture();
+      for (int n = 0; n < 240; n++)
+        send(OP_CHANGE, BID, 100 + n % 2, 5000, 30 + n % 19);
+      drain_updates();
+      stop_capture();
+      rate = burst_rate(0, 240);
+      $display("NOTE burst over two alternating books %0.3f per cycle", rate);
+      if (rate < 0.5)
+        fail($sformatf("two alternating books ran at %0.3f per cycle", rate));
+      start_capture();
+      for (int n = 0; n < 240; n++) begin
+        if (n % 2 == 0)
+          send(OP_CHANGE, BID, 100 + (n / 2) % 120, 5000, 40 + n % 23);
+        else
+          send(OP_ADD, ASK, 100 + (n / 2) % 120, 7000 + n / 240, 50 + n % 29);
+      end
+      drain_updates();
+      stop_capture();
+      rate = burst_rate(0, 240);
+      $display("NOTE burst alternating bid and ask books %0.3f per cycle", rate);
+      if (rate < 0.5)
+        fail($sformatf("alternating bid and ask books ran at %0.3f per cycle", rate));
+      quiesce("workload new-side bursts");
+
+      // spread jobs: 14 legs of 15 spreads each, one message per job
+      clear_seen();
+      start_capture();
+      for (int k = 0; k < 14; k++)
+        send(OP_CHANGE, BID, 16 + k, shadow.book_price[16 + k][BID][0], 5 + k);
+      wait_idle();
+      stop_capture();
+      begin
+        int jobs;
+        longint first_cycle;
+        longint last_cycle;
+        jobs = 0;
+        first_cycle = -1;
+        last_cycle = -1;
+        foreach (publish_log[m]) begin
+          if (publish_log[m].data[127:126] == 1) begin
+            jobs++;
+            if (first_cycle < 0)
+              first_cycle = publish_log[m].cycle;
+            last_cycle = publish_log[m].cycle;
+          end
+        end
+        for (int s = 0; s < 210; s++)
+          if (implied_seen[s] != 1)
+            fail($sformatf("spread %0d published %0d messages in the spread burst, expected one", s, implied_seen[s]));
+        rate = (last_cycle > first_cycle) ? (jobs - 1) * 1.0 / (last_cycle - first_cycle) : 0.0;
+        $display("FIGURE spread_jobs_per_cycle %0.3f", rate);
+        if (rate < 0.5)
+          fail($sformatf("spread_jobs_per_cycle %0.3f below 0.5", rate));
+      end
+      quiesce("workload spread burst");
+
+      $display("FIGURE outright_latency_cycles %0d", latency_outright);
+      $display("FIGURE implied_latency_cycles %0d", latency_implied);
+      $display("FIGURE implied_latency_step_cycles %0d", latency_step);
+      if (latency_outright > 8)
+        fail($sformatf("outright_latency_cycles %0d above 8", latency_outright));
+      if (latency_implied > 12)
+        fail($sformatf("implied_latency_cycles %0d above 12", latency_implied));
+      if (latency_step > 2)
+        fail($sformatf("implied_latency_step_cycles %0d above 2", latency_step));
+
+      // sustained load for the power analysis
+      for (int i = 16; i < 30; i++)
+        pool.push_back(i);
+      for (int i = 48; i < 63; i++)
+        pool.push_back(i);
+      for (int i = 100; i < 110; i++)
+        pool.push_back(i);
+      start_ns = $realtime;
+      stall_percent = 2;
+      stall_longest = 3;
+      traffic(pool, 2400, 2, 25, 2);
+      drain_updates();
+      $display("NOTE sustained load from %0.1f ns to %0.1f ns", start_ns, $realtime);
+      stall_percent = 0;
+      quiesce("workload sustained load");
+    endtask
+
+    // Random traffic with backpressure and table changes
+    task test_random();
+      int pool[$];
+      int spreads[$];
+      int legs_a[$];
+      int legs_b[$];
+      int pool_size;
+
+      power_on();
+      sequence_step_max = 3;
+      pool_size = (seed % 2 == 1) ? 20 : 10;
+      pool.push_back(0);
+      pool.push_back(255);
+      while (pool.size() < pool_size) begin
+        int candidate;
+        bit present;
+        candidate = rng.below(256);
+        present = 0;
+        foreach (pool[k])
+          if (pool[k] == candidate)
+            present = 1;
+        if (!present)
+          pool.push_back(candidate);
+      end
+      while (spreads.size() < 36) begin
+        int spread;
+        int leg_a;
+        int leg_b;
+        bit present;
+        spread = rng.below(256);
+        leg_a = pool[rng.below(pool.size())];
+        leg_b = rng.chance(3) ? leg_a : pool[rng.below(pool.size())];
+        present = 0;
+        foreach (spreads[k])
+          if (spreads[k] == spread)
+            present = 1;
+        if (!present && dependency_plan[leg_a].size() < 14 && dependency_plan[leg_b].size() < 14) begin
+          spreads.push_back(spread);
+          legs_a.push_back(leg_a);
+          legs_b.push_back(leg_b);
+          plan_spread(spread, leg_a, leg_b);
+        end
+      end
+
+      // tables load while traffic runs
+      stall_percent = 25;
+      stall_longest = 6;
+      fork
+        define_spreads(spreads, legs_a, legs_b);
+        traffic(pool, 1200, 6, 30, 3);
+      join
+      quiesce("random first phase");
+
+      // redefinitions and disables in mid-traffic
+      fork
+        begin
+          for (int n = 0; n < 6; n++) begin
+            int k;
+            int leg_b;
+            k = rng.below(spreads.size());
+            leg_b = pool[rng.below(pool.size())];
+            if (n % 3 == 2) begin
+              write_definition(spreads[k], 0, legs_a[k], legs_b[k]);
+            end else if (dependency_plan[leg_b].size() < 15) begin
+              legs_b[k] = leg_b;
+              plan_spread(spreads[k], legs_a[k], leg_b);
+              write_definition(spreads[k], 1, legs_a[k], leg_b);
+              write_dependency(leg_b);
+            end
+            core_wait(rng.range(20, 200));
+          end
+        end
+        traffic(pool, 1500, 6, 20, 4);
+      join
+      quiesce("random second phase");
+
+      // heavy backpressure
+      stall_percent = 70;
+      stall_longest = 12;
+      traffic(pool, 900, 4, 5, 2);
+      quiesce("random third phase");
+
+      stall_percent = 10;
+      stall_longest = 3;
+      traffic(pool, (seed % 2 == 1) ? 1200 : 1800, 3, 10, 2);
+      quiesce("random fourth phase");
+    endtask
+
+    // de Bruijn sequence B(4, 5) from the Lyndon words whose length divides 5
+    function void debruijn(ref int result[$]);
+      int word[6];
+      int length;
+      result.delete();
+      word[0] = -1;
+      length = 1;
+      while (length > 0) begin
+        int last;
+        word[length - 1]++;
+        last = length;
+        if (5 % last == 0)
+          for (int j = 0; j < last; j++)
+            result.push_back(word[j]);
+        while (length < 5) begin
+          word[length] = word[length - last];
+          length++;
+        end
+        while (length > 0 && word[length - 1] == 3)
+          length--;
+      end
+    endfunction
+
+    // Hazards: every window of five over four books, with the spread path behind them
+    task test_hazards();
+      int symbols[$];
+      int books[4];
+      int spreads[$];
+      int legs_a[$];
+      int legs_b[$];
+      int x;
+      int y;
+      int z;
+      int w;
+
+      power_on();
+      x = 3;
+      y = 4;
+      z = 5;
+      w = 6;
+      books[0] = x * 2 + BID;
+      books[1] = y * 2 + BID;
+      books[2] = z * 2 + BID;
+      books[3] = x * 2 + ASK;
+      for (int i = 3; i <= 6; i++) begin
+        build_book(i, BID, base_price(i, BID) + 4, 2, 4, 20);
+        build_book(i, ASK, base_price(i, ASK) + 8, 2, 4, 30);
+      end
+
+      // W reads X, Y and Z as leg B; X - Y is last in X's list and first in Y's
+      for (int k = 0; k < 12; k++) begin
+        spreads.push_back(40 + k);
+        legs_a.push_back(w);
+        legs_b.push_back(3 + k % 3);
+      end
+      spreads.push_back(60);
+      legs_a.push_back(y);
+      legs_b.push_back(z);
+      spreads.push_back(61);
+      legs_a.push_back(z);
+      legs_b.push_back(x);
+      spreads.push_back(62);
+      legs_a.push_back(x);
+      legs_b.push_back(x);
+      clear_plan();
+      plan_spread(63, y, y);
+      spreads.push_back(63);
+      legs_a.push_back(x);
+      legs_b.push_back(y);
+      define_spreads(spreads, legs_a, legs_b);
+      quiesce("hazards tables");
+
+      debruijn(symbols);
+      if (symbols.size() != 1024)
+        fail($sformatf("de Bruijn sequence has %0d symbols", symbols.size()));
+
+      // every window back to back, rejects among them
+      stall_percent = 0;
+      for (int n = 0; n < 1024; n++) begin
+        int book;
+        book = books[symbols[n]];
+        if (n % 64 == 0)
+          send_random(w, BID, 0, 0);
+        send_random(book / 2, book % 2, 12, 0);
+        if (n % 32 == 31)
+          while (update_queue.size() > 24)
+            @(negedge core_clk);
+      end
+      quiesce("hazards windows back to back");
+
+      // the same windows with gaps of up to three cycles and backpressure
+      stall_percent = 20;
+      stall_longest = 5;
+      for (int n = 0; n < 1024; n++) begin
+        int book;
+        book = books[symbols[(n * 7) % 1024]];
+        if (n % 48 == 0)
+          send_random(w, ASK, 0, 0);
+        send_random(book / 2, book % 2, 12, rng.chance(35) ? rng.range(1, 3) : 0);
+        if (n % 32 == 31)
+          while (update_queue.size() > 24)
+            @(negedge core_clk);
+      end
+      quiesce("hazards windows with gaps");
+
+      // inserts followed by chained changes and rejects, read back later by deletes
+      stall_percent = 0;
+      for (int gap = 0; gap < 3; gap++) begin
+        int instrument;
+        instrument = 8 + gap;
+        build_book(instrument, BID, 100, 2, 4, 10);
+        core_wait(10);
+        send(OP_ADD, BID, instrument, 95, 3);
+        send(OP_CHANGE, BID, instrument, 100, 4, gap);
+        send(OP_ADD, BID, instrument, 93, 5, 6);
+        send(OP_ADD, BID, instrument, 93, 6, gap);
+        send(OP_ADD, BID, instrument, 97, 7, 6);
+        send(OP_CHANGE, BID, instrument, 99, 8, gap);
+        send(OP_DELETE, BID, instrument, 91, 0, gap);
+        for (int n = 0; n < 7; n++) begin
+          int full;
+          full = shadow.full_levels(instrument, BID);
+          if (full > 0)
+            send(OP_DELETE, BID, instrument, shadow.book_price[instrument][BID][(n * 3) % full], 0, 6);
+        end
+      end
+      quiesce("hazards chained inserts read back");
+
+      // two jobs for one spread: both legs of X - Y move in consecutive cycles
+      for (int n = 0; n < 24; n++) begin
+        send(OP_CHANGE, BID, x, shadow.book_price[x][BID][0], 100 + n);
+        send(OP_CHANGE, ASK, y, shadow.book_price[y][ASK][0], 200 + n, n % 3);
+        send(OP_CHANGE, BID, y, shadow.book_price[y][BID][0], 300 + n);
+        if (n % 4 == 0)
+          send_random(w, BID, 0, 0);
+        core_wait(n % 7);
+      end
+      quiesce("hazards two jobs for one spread");
+
+      // mirror writes of a leg in each cycle after a spread read of it
+      for (int distance = 0; distance < 16; distance++) begin
+        send(OP_CHANGE, BID, w, shadow.book_price[w][BID][0], 400 + distance);
+        for (int n = 0; n < 6; n++)
+          send(OP_CHANGE, ASK, 3 + n % 3, shadow.book_price[3 + n % 3][ASK][n % 2], 500 + distance * 8 + n,
+               (n == 0) ? distance : 0);
+        core_wait(40);
+      end
+      quiesce("hazards mirror write after spread read");
+
+      // a leg change at the head of a run of rejected updates
+      for (int n = 0; n < 4; n++) begin
+        send(OP_ADD, BID, x, shadow.book_price[x][BID][0] + 1, 9 + n);
+        for (int r = 0; r < 20; r++)
+          send((r % 2 == 0) ? OP_CHANGE : OP_ADD, BID, x, (r % 2 == 0) ? 7 : shadow.book_price[x][BID][0], 3);
+        core_wait(30);
+      end
+      quiesce("hazards leg change before rejected updates");
+    endtask
+
+    // Books: full and empty books, every rejected update
+    task test_books();
+      int instruments[3];
+      int spreads[$];
+      int legs_a[$];
+      int legs_b[$];
+
+      power_on();
+      instruments[0] = 0;
+      instruments[1] = 255;
+      instruments[2] = 7;
+      spreads.push_back(0);
+      legs_a.push_back(0);
+      legs_b.push_back(255);
+      spreads.push_back(255);
+      legs_a.push_back(255);
+      legs_b.push_back(0);
+      spreads.push_back(17);
+      legs_a.push_back(7);
+      legs_b.push_back(0);
+      define_spreads(spreads, legs_a, legs_b);
+      quiesce("books tables");
+
+      foreach (instruments[i]) begin
+        for (int side = 0; side < 2; side++) begin
+          int instrument;
+          int order[$];
+          int best;
+          int sign;
+          instrument = instruments[i];
+          best = base_price(instrument, side);
+          sign = (side == BID) ? -1 : 1;
+
+          // empty book: change and delete miss
+          send(OP_CHANGE, side, instrument, best, 5);
+          send(OP_DELETE, side, instrument, best, 0);
+
+          // fill in a scrambled order
+          order.delete();
+          for (int l = 0; l < depth; l++)
+            order.push_back(l);
+          order.shuffle();
+          foreach (order[k])
+            send(OP_ADD, side, instrument, best + sign * 2 * order[k], 10 + order[k], k % 3);
+
+          // full book: worse than all is dropped, inside pushes the last out, repeats are rejected
+          send(OP_ADD, side, instrument, best + sign * 2 * depth, 3);
+          send(OP_ADD, side, instrument, best + sign * (2 * depth + 5), 3);
+          send(OP_ADD, side, instrument, best + sign * 3, 33);
+          send(OP_ADD, side, instrument, best - sign, 44);
+          send(OP_ADD, side, instrument, best, 55);
+          send(OP_ADD, side, instrument, best + sign * 3, 66, 2);
+          send(OP_CHANGE, side, instrument, best, 77);
+          send(OP_CHANGE, side, instrument, best, 77);
+          send(OP_CHANGE, side, instrument, best + sign, 88);
+          send(OP_DELETE, side, instrument, best + sign * 5, 0, 1);
+          send(OP_DELETE, side, instrument, best + sign * 7, 0, 1);
+          send(OP_DELETE, side, instrument, best + sign * (2 * depth + 5), 0);
+          drain_updates();
+
+          // empty the book from the middle, the top and the bottom
+          while (shadow.full_levels(instrument, side) > 0) begin
+            int full;
+            int level;
+            full = shadow.full_levels(instrument, side);
+            level = (full % 3 == 0) ? 0 : ((full % 3 == 1) ? full - 1 : full / 2);
+            send(OP_DELETE, side, instrument, shadow.book_price[instrument][side][level], random_quantity(), full % 2);
+          end
+          send(OP_DELETE, side, instrument, best, 0);
+          send(OP_CHANGE, side, instrument, best, 1);
+          build_book(instrument, side, best, 1, 2, 9);
+        end
+      end
+      quiesce("books full and empty");
+
+      // format rejects and their order
+      send(3, BID, 7, 100, 5);
+      send(3, ASK, 7, 1073741824, 0);
+      send(3, BID, 7, -1073741824, 5);
+      send(3, ASK, 7, base_price(7, ASK), 0);
+      send(OP_ADD, BID, 7, 1073741824, 5);
+      send(OP_ADD, BID, 7, -1073741824, 5);
+      send(OP_ADD, ASK, 7, 1073741824, 0);
+      send(OP_CHANGE, ASK, 7, 2147483647, 0);
+      send(OP_DELETE, ASK, 7, -2147483648, 0);
+      send(OP_DELETE, BID, 7, 1073741824, 7);
+      send(OP_ADD, BID, 7, 500, 0);
+      send(OP_CHANGE, BID, 7, base_price(7, BID), 0);
+      send(OP_ADD, BID, 7, 1073741823, 12);
+      send(OP_ADD, ASK, 7, -1073741823, 13);
+      send(OP_DELETE, BID, 7, 1073741823, 0);
+      send(OP_DELETE, ASK, 7, -1073741823, 0);
+      for (int n = 0; n < 8; n++)
+        send(OP_ADD, n % 2, 7, 900 + n, 1 + n, 0, 21'h1F_FFFF >> n);
+      for (int n = 0; n < 8; n++)
+        send(OP_DELETE, n % 2, 7, 900 + n, 0, 0, rng.below(1 << 20));
+      quiesce("books format rejects");
+
+      // rejects inside runs on one book
+      for (int n = 0; n < 60; n++)
+        send_random(0, (n % 2 == 0) ? BID : ASK, 40, 0);
+      for (int n = 0; n < 60; n++)
+        send_random(7, BID, 40, 0);
+      quiesce("books rejects in runs");
+    endtask
+
+    // Tables: registers, errors, table words, changes in mid-traffic
+    task test_tables();
+      bit [31:0] value;
+      bit [127:0] word;
+      bit [127:0] written[8];
+      bit [31:0] definitions[8];
+      bit error;
+      int pool[$];
+      int spreads[$];
+      int legs_a[$];
+      int legs_b[$];
+      ahb_list batch;
+
+      power_on();
+
+      // registers
+      expect_register(ID, 32'h5942_0000 | depth, "ID");
+      expect_register(STATUS, 32'h0000_0007, "STATUS when idle");
+      expect_register(FABRIC_STATUS, 32'h0000_0000, "FABRIC_STATUS after reset");
+      expect_register(CONTROL, 32'h0000_0000, "CONTROL after reset");
+      expect_register(TABLE_INDEX, 32'h0000_0000, "TABLE_INDEX after reset");
+      for (int i = 0; i < 4; i++)
+        expect_register(TABLE_DATA0 + 4 * i, 32'h0000_0000, "TABLE_DATA after reset");
+      write_register(CONTROL, 32'hFFFF_FFFF);
+      expect_register(CONTROL, 32'h0000_0000, "CONTROL of the base revision");
+      write_register(TABLE_INDEX, 32'hFFFF_FFFF);
+      expect_register(TABLE_INDEX, 32'h0000_01FF, "TABLE_INDEX");
+      write_register(TABLE_INDEX, 32'h0000_005A);
+      expect_register(TABLE_INDEX, 32'h0000_005A, "TABLE_INDEX");
+      for (int i = 0; i < 4; i++)
+        write_register(TABLE_DATA0 + 4 * i, 32'h1234_5670 + i);
+      for (int i = 0; i < 4; i++)
+        expect_register(TABLE_DATA0 + 4 * i, 32'h1234_5670 + i, "TABLE_DATA");
+      expect_register(TABLE_COMMAND, 32'h0000_0000, "TABLE_COMMAND read");
+      write_register(TABLE_COMMAND, 32'h0000_0000);
+      write_register(TABLE_COMMAND, 32'h0000_0003);
+      for (int i = 0; i < 4; i++)
+        expect_register(TABLE_DATA0 + 4 * i, 32'h1234_5670 + i, "TABLE_DATA after commands 0 and 3");
+
+      // writes to read-only registers are taken and ignored
+      write_register(ID, 32'h0);
+      write_register(STATUS, 32'h0);
+      write_register(UPDATES_ACCEPTED, 32'hFFFF);
+      write_register(SPREAD_JOBS, 32'hFFFF);
+      write_register(FABRIC_STATUS, 32'hFFFF_FFFF);
+      expect_register(ID, 32'h5942_0000 | depth, "ID after a write");
+      expect_register(STATUS, 32'h0000_0007, "STATUS after a write");
+      expect_register(UPDATES_ACCEPTED, 32'h0, "UPDATES_ACCEPTED after a write");
+      expect_register(SPREAD_JOBS, 32'h0, "SPREAD_JOBS after a write");
+      expect_register(FABRIC_STATUS, 32'h0, "FABRIC_STATUS after a write");
+      forget_staged();
+
+      // errors and their reasons
+      expect_error(16'h0004, 0, 3'd2, REASON_ADDRESS, "unmapped address");
+      expect_error(16'h00FC, 1, 3'd2, REASON_ADDRESS, "unmapped address");
+      expect_error(16'h010C, 0, 3'd2, REASON_ADDRESS, "unmapped address");
+      expect_error(16'h0138, 0, 3'd2, REASON_ADDRESS, "unmapped address");
+      expect_error(16'h0208, 1, 3'd2, REASON_ADDRESS, "unmapped address");
+      expect_error(16'h0220, 0, 3'd2, REASON_ADDRESS, "unmapped address");
+      expect_error(16'h0300, 1, 3'd2, REASON_ADDRESS, "unmapped address");
+      expect_error(16'h8100, 0, 3'd2, REASON_ADDRESS, "unmapped address");
+      expect_error(16'hFFFC, 0, 3'd2, REASON_ADDRESS, "unmapped address");
+      expect_error(ID + 1, 0, 3'd2, REASON_ADDRESS, "unaligned address");
+      expect_error(TABLE_DATA0 + 2, 1, 3'd2, REASON_ADDRESS, "unaligned address");
+      expect_error(STATUS + 3, 0, 3'd2, REASON_ADDRESS, "unaligned address");
+      expect_error(FABRIC_STATUS + 1, 0, 3'd2, REASON_ADDRESS, "unaligned address");
+      expect_error(ID, 0, 3'd0, REASON_ADDRESS, "byte transfer");
+      expect_error(TABLE_INDEX, 1, 3'd1, REASON_ADDRESS, "halfword transfer");
+      expect_error(FABRIC_STATUS, 0, 3'd3, REASON_ADDRESS, "doubleword transfer");
+      expect_error(TABLE_DATA0, 1, 3'd4, REASON_ADDRESS, "128-bit transfer");
+      expect_register(TABLE_INDEX, 32'h0000_005A, "TABLE_INDEX after refused writes");
+      expect_register(TABLE_DATA0, 32'h1234_5670, "TABLE_DATA0 after a refused write");
+      expect_register(FABRIC_STATUS, 32'h0000_0300, "FABRIC_STATUS keeps the last reason");
+
+      // idle, busy and unselected transfers take no wait state; SEQ acts as NONSEQ
+      batch = new();
+      batch.add(ID, 0, 0, 3'd2, TRANS_IDLE);
+      batch.add(TABLE_INDEX, 1, 32'h0000_0011, 3'd2, TRANS_BUSY);
+      batch.add(TABLE_INDEX, 1, 32'h0000_0022, 3'd2, TRANS_NONSEQ, 0);
+      batch.add(ID, 0, 0, 3'd2, TRANS_NONSEQ);
+      batch.add(16'h0008, 0, 0, 3'd2, TRANS_IDLE);
+      batch.add(TABLE_INDEX, 1, 32'h0000_0033, 3'd2, 2'd3);
+      batch.add(TABLE_INDEX, 0, 0, 3'd2, 2'd3);
+      ahb_run(batch);
+      if (batch.items[3].error || batch.items[3].rdata != (32'h5942_0000 | depth))
+        fail($sformatf("ID after idle transfers: error %b data %h", batch.items[3].error, batch.items[3].rdata));
+      if (batch.items[5].error || batch.items[6].error || batch.items[6].rdata != 32'h0000_0033)
+        fail($sformatf("SEQ write and read of TABLE_INDEX: %b %b %h", batch.items[5].error, batch.items[6].error,
+                       batch.items[6].rdata));
+      write_register(TABLE_INDEX, 32'h0000_005A);
+
+      // back-to-back core transfers
+      batch = new();
+      batch.add(TABLE_DATA0 + 4, 1, 32'hCAFE_0001);
+      batch.add(TABLE_DATA0 + 4, 0, 0);
+      batch.add(16'h0404, 0, 0);
+      batch.add(TABLE_DATA0 + 8, 1, 32'hCAFE_0002);
+      batch.add(TABLE_DATA0 + 8, 0, 0);
+      batch.add(FABRIC_STATUS, 0, 0);
+      batch.add(FABRIC_STATUS, 1, 0);
+      batch.add(ID, 0, 0);
+      ahb_run(batch);
+      if (batch.items[0].error || batch.items[1].error || batch.items[1].rdata != 32'hCAFE_0001)
+        fail($sformatf("pipelined write and read of TABLE_DATA1: %b %b %h", batch.items[0].error, batch.items[1].error,
+                       batch.items[1].rdata));
+      if (!batch.items[2].error)
+        fail("pipelined read of an unmapped address got OKAY");
+      if (batch.items[3].error || batch.items[4].error || batch.items[4].rdata != 32'hCAFE_0002)
+        fail($sformatf("write and read of TABLE_DATA2 after an ERROR: %b %b %h", batch.items[3].error,
+                       batch.items[4].error, batch.items[4].rdata));
+      if (batch.items[5].error || batch.items[5].rdata != 32'h0000_0300)
+        fail($sformatf("FABRIC_STATUS after an unmapped read: %h", batch.items[5].rdata));
+      if (batch.items[7].error || batch.items[7].rdata != (32'h5942_0000 | depth))
+        fail("ID read after a FABRIC_STATUS write");
+      forget_staged();
+
+      // table words round trip, every bit as written
+      for (int n = 0; n < 8; n++) begin
+        for (int i = 0; i < 4; i++)
+          written[n][32 * i +: 32] = rng.next();
+        written[n][123:120] = rng.below(16);
+        write_dependency_word(200 + n, written[n]);
+      end
+      for (int n = 0; n < 8; n++) begin
+        definitions[n] = {n[0], 15'(rng.next()), 8'(220 + n), 8'(210 + n)};
+        write_definition_word(250 + n, definitions[n]);
+      end
+      for (int n = 0; n < 8; n++) begin
+        read_table(TABLE_DEPENDENCY, 200 + n, word);
+        if (word !== written[n])
+          fail($sformatf("dependency word %0d reads %h, written %h", 200 + n, word, written[n]));
+        read_table(TABLE_DEFINITION, 250 + n, word);
+        if (word[31:0] !== definitions[n])
+          fail($sformatf("definition %0d reads %h, written %h", 250 + n, word[31:0], definitions[n]));
+      end
+      read_table(TABLE_DEFINITION, 3, word);
+      if (word != 0)
+        fail($sformatf("definition 3 reads %h after the sweep", word));
+      read_table(TABLE_DEPENDENCY, 3, word);
+      if (word != 0)
+        fail($sformatf("dependency word 3 reads %h after the sweep", word));
+      quiesce("tables round trip");
+
+      // spreads over eight instruments, loaded in mid-traffic
+      for (int i = 0; i < 8; i++)
+        pool.push_back(30 + i);
+      for (int k = 0; k < 12; k++) begin
+        spreads.push_back(100 + k);
+        legs_a.push_back(30 + k % 8);
+        legs_b.push_back(30 + (k * 3 + 1) % 8);
+      end
+      stall_percent = 15;
+      stall_longest = 4;
+      fork
+        define_spreads(spreads, legs_a, legs_b);
+        traffic(pool, 600, 4, 20, 3);
+      join
+      quiesce("tables loaded in mid-traffic");
+
+      // disable, reload, redefine in mid-traffic
+      fork
+        begin
+          write_definition(100, 0, legs_a[0], legs_b[0]);
+          core_wait(50);
+          write_definition(101, 0, legs_a[1], legs_b[1]);
+          write_definition(100, 1, legs_a[0], legs_b[0]);
+          core_wait(30);
+          legs_b[2] = 37;
+          plan_spread(102, legs_a[2], 37);
+          write_definition(102, 1, legs_a[2], 37);
+          write_dependency(37);
+          legs_a[3] = 36;
+          legs_b[3] = 35;
+          plan_spread(103, 36, 35);
+          write_dependency(36);
+          write_dependency(35);
+          write_definition(103, 1, 36, 35);
+          for (int k = 4; k < 12; k++)
+            write_definition(spreads[k], 1, legs_a[k], legs_b[k]);
+          write_definition(101, 1, legs_a[1], legs_b[1]);
+        end
+        traffic(pool, 800, 4, 20, 3);
+      join
+      quiesce("tables changed in mid-traffic");
+
+      // a dependency word written while its leg is quiet recomputes the new spreads
+      stall_percent = 0;
+      begin
+        bit [63:0] quiet_levels[2][2];
+        bit [127:0] limited;
+        clear_plan();
+        build_book(40, BID, 7000, 1, 2, 40);
+        build_book(40, ASK, 7003, 1, 2, 40);
+        build_book(41, BID, 6000, 2, 2, 50);
+        build_book(41, ASK, 6005, 2, 2, 50);
+        drain_updates();
+        write_definition(120, 1, 40, 41);
+        write_definition(121, 1, 41, 40);
+        quiesce("tables spreads 120 and 121 without listing");
+        for (int side = 0; side < 2; side++)
+          for (int l = 0; l < 2; l++)
+            quiet_levels[side][l] = model.view_level(121, side, l);
+
+        // legs move with no list, then the count admits only part of a list
+        clear_seen();
+        send(OP_ADD, BID, 40, 7005, 9);
+        send(OP_ADD, ASK, 40, 6999, 9);
+        send(OP_DELETE, BID, 41, 6000, 0);
+        wait_idle();
+        if (implied_seen[120] != 0 || implied_seen[121] != 0)
+          fail("spreads that no dependency word lists published after their legs moved");
+        limited = 0;
+        limited[123:120] = 2;
+        limited[7:0] = 122;
+        limited[15:8] = 120;
+        limited[23:16] = 121;
+        write_dependency_word(40, limited);
+        wait_idle();
+        if (implied_seen[120] == 0)
+          fail("spread 120 was not recomputed when a dependency word came to list it");
+        if (implied_seen[121] != 0 || !same_levels(121, quiet_levels))
+          fail("spread 121, listed past the count of its word, was recomputed");
+        limited[123:120] = 3;
+        write_dependency_word(40, limited);
+        quiesce("tables dependency word written on a quiet leg");
+        if (implied_seen[121] == 0)
+          fail("spread 121 was not recomputed after its dependency word listed it");
+      end
+    endtask
+
+    // Resets
+    task load_reset_tables();
+      int spreads[$];
+      int legs_a[$];
+      int legs_b[$];
+      clear_plan();
+      for (int k = 0; k < 6; k++) begin
+        spreads.push_back(10 + k);
+        legs_a.push_back(20 + k % 3);
+        legs_b.push_back(23 + k % 3);
+      end
+      define_spreads(spreads, legs_a, legs_b);
+    endtask
+
+    function void build_reset_books();
+      for (int i = 20; i < 26; i++) begin
+        build_book(i, BID, base_price(i, BID), 1, 3, 10 + i);
+        build_book(i, ASK, base_price(i, ASK) + 3, 2, 3, 30 + i);
+      end
+    endfunction
+
+    task first_access_after_core_reset();
+      ahb_list batch;
+      batch = new();
+      batch.add(FABRIC_STATUS, 0, 0);
+      batch.add(ID, 0, 0);
+      batch.add(FABRIC_STATUS, 0, 0);
+      ahb_run(batch);
+      if (batch.items[0].error)
+        fail("FABRIC_STATUS refused right after the core reset");
+      if (batch.items[0].rdata[1:0] == 0)
+        fail($sformatf("FABRIC_STATUS %h shows neither reset nor clearing right after the core reset",
+                       batch.items[0].rdata));
+      if (!batch.items[1].error)
+        fail("ID read got OKAY right after the core reset, before the clear sweep ended");
+      if (batch.items[2].error || (batch.items[2].rdata[9:8] != REASON_RESET && batch.items[2].rdata[9:8] != REASON_CLEARING))
+        fail($sformatf("FABRIC_STATUS after the refused ID read: error %b value %h", batch.items[2].error,
+                       batch.items[2].rdata));
+    endtask
+
+    // Checks the ports from the end of a core reset to the first update after the sweep
+    task after_core_reset(string label);
+      longint released;
+      released = core_reset_end;
+      fork
+        first_access_after_core_reset();
+        begin
+          send(OP_ADD, BID, 20, 4000, 10);
+          send(OP_ADD, ASK, 20, 4010, 10);
+        end
+      join
+      wait_core_ready();
+      drain_updates();
+      if (first_accept_after_reset - released > SWEEP_CYCLES + 24)
+        fail($sformatf("%s: first update accepted %0d cycles after the reset ended", label,
+                       first_accept_after_reset - released));
+      $display("NOTE %s: first update accepted %0d cycles after core_rst_n rose", label,
+               first_accept_after_reset - released);
+      read_depth();
+      expect_register(CONTROL, 32'h0, "CONTROL after a core reset");
+      expect_register(TABLE_INDEX, 32'h0, "TABLE_INDEX after a core reset");
+      expect_register(TABLE_DATA0 + 12, 32'h0, "TABLE_DATA3 after a core reset");
+      wait_idle();
+      check_counters();
+    endtask
+
+    // Fabric reset at its minimum length, with a write and a read in the first cycle after it
+    task ahb_reset_with_access(string label);
+      bit [31:0] pattern;
+      ahb_list batch;
+      ahb_reset_assert();
+      pattern = rng.next();
+      batch = new();
+      batch.add(TABLE_DATA0 + 12, 1, pattern);
+      batch.add(TABLE_DATA0 + 12, 0, 0);
+      batch.add(FABRIC_STATUS, 0, 0);
+      ahb_reset_hold_release();
+      ahb_run(batch, 1);
+      if (batch.items[0].aborted || batch.items[0].error)
+        fail($sformatf("%s: write in the first cycle after the fabric reset was not taken", label));
+      if (batch.items[1].error || batch.items[1].rdata !== pattern)
+        fail($sformatf("%s: read after the fabric reset: error %b, expected %h, got %h", label, batch.items[1].error,
+                       pattern, batch.items[1].rdata));
+      if (batch.items[2].error || batch.items[2].rdata !== 32'h0)
+        fail($sformatf("%s: FABRIC_STATUS after the fabric reset: error %b value %h", label, batch.items[2].error,
+                       batch.items[2].rdata));
+      staged[3] = pattern;
+      staged_known[3] = 1;
+    endtask
+
+    task test_resets();
+      int pool[$];
+      bit [127:0] word;
+
+      power_on();
+      for (int i = 20; i < 26; i++)
+        pool.push_back(i);
+      build_reset_books();
+      load_reset_tables();
+      stall_percent = 20;
+      traffic(pool, 300, 4, 20, 2);
+      quiesce("resets start");
+
+      // core reset alone in mid-traffic, an update waiting through it; books come back before the tables
+      traffic(pool, 200, 4, 0, 1);
+      core_wait(60);
+      core_reset_assert();
+      send(OP_ADD, BID, 21, 100, 1);
+      core_reset_hold(0.137);
+      core_reset_release();
+      after_core_reset("core reset in mid-traffic");
+      build_reset_books();
+      drain_updates();
+      load_reset_tables();
+      quiesce("tables reloaded after the core reset");
+      if (model.view_level(10, BID, 0)[31:0] == 0 || model.view_level(10, ASK, 0)[31:0] == 0)
+        fail("reloaded spread 10 published no implied levels");
+      traffic(pool, 300, 4, 20, 2);
+      quiesce("after the core reset");
+
+      // fabric reset alone in mid-traffic: books and streams go on
+      traffic(pool, 400, 4, 10, 2);
+      core_wait(40);
+      ahb_reset_with_access("fabric reset in mid-traffic");
+      traffic(pool, 200, 4, 10, 2);
+      quiesce("after the fabric reset");
+
+      // both together
+      traffic(pool, 300, 4, 10, 2);
+      core_wait(30);
+      fork
+        begin
+          ahb_reset_assert();
+          ahb_reset_hold_release();
+        end
+        begin
+          #0.71;
+          core_reset_pulse(0.29);
+        end
+      join
+      after_core_reset("both resets together");
+      build_reset_books();
+      load_reset_tables();
+      traffic(pool, 200, 4, 10, 2);
+      quiesce("after both resets");
+
+      // a core reset in each cycle of a table write
+      stall_percent = 0;
+      for (int offset = 0; offset < 10; offset++) begin
+        bit [31:0] definition;
+        bit [31:0] status;
+        ahb_list batch;
+        definition = definition_word(1, 30 + offset, 31 + offset);
+        stage_word(0, definition);
+        stage_index(TABLE_DEFINITION, 70 + offset);
+        ahb_stretch = 0.1 + 0.23 * offset;
+        model.propose_definition(70 + offset, definition);
+        batch = new();
+        batch.add(TABLE_COMMAND, 1, 1);
+        fork
+          ahb_run(batch);
+          begin
+            @(negedge ahb_hclk);
+            repeat (offset) @(posedge ahb_hclk);
+            #(0.05 + 0.11 * offset);
+            core_reset_pulse(0.0);
+          end
+        join
+        if (!batch.items[0].done)
+          fail($sformatf("table write with a core reset %0d cycles into it never completed", offset));
+        if (batch.items[0].error) begin
+          read_register(FABRIC_STATUS, status);
+          if (status[9:8] != REASON_RESET)
+            fail($sformatf("table write ended by a core reset: FABRIC_STATUS %h, expected reason 1", status));
+        end
+        after_core_reset($sformatf("core reset %0d fabric cycles into a table write", offset));
+        read_table(TABLE_DEFINITION, 70 + offset, word);
+        if (word[31:0] != 0)
+          fail($sformatf("definition %0d holds %h after the core reset and sweep", 70 + offset, word[31:0]));
+      end
+      build_reset_books();
+      load_reset_tables();
+      quiesce("after core resets during transfers");
+
+      // a fabric reset in each cycle of a table write and of a register read
+      for (int offset = 0; offset < 18; offset++) begin
+        bit [31:0] definition;
+        bit [15:0] address;
+        ahb_list batch;
+        definition = definition_word(1, 40 + offset, 41 + offset);
+        address = (offset % 2 == 1) ? ID : TABLE_COMMAND;
+        stage_word(0, definition);
+        stage_index(TABLE_DEFINITION, 80 + offset);
+        model.propose_definition(80 + offset, definition);
+        ahb_stretch = 0.07 + 0.19 * offset;
+        batch = new();
+        batch.add(address, address == TABLE_COMMAND, 1);
+        fork
+          ahb_run(batch);
+          begin
+            @(negedge ahb_hclk);
+            repeat (offset / 2) @(posedge ahb_hclk);
+            ahb_reset_with_access($sformatf("fabric reset %0d cycles into a transfer", offset / 2));
+          end
+        join
+        read_table(TABLE_DEFINITION, 80 + offset, word);
+        if (address == TABLE_COMMAND) begin
+          // a write that reached the core completes there, one that did not leaves the word
+          if (word[31:0] != definition && word[31:0] != 0)
+            fail($sformatf("definition %0d holds %h after a fabric reset during its write of %h", 80 + offset,
+                           word[31:0], definition));
+          model.write_definition(80 + offset, word[31:0], 0);
+        end else if (word[31:0] != 0) begin
+          fail($sformatf("definition %0d holds %h without a write", 80 + offset, word[31:0]));
+        end
+        expect_register(ID, 32'h5942_0000 | depth, "ID after a fabric reset");
+      end
+      traffic(pool, 200, 4, 10, 2);
+      quiesce("after fabric resets during transfers");
+
+      // fabric resets while updates stream
+      stall_percent = 20;
+      fork
+        traffic(pool, 600, 4, 10, 2);
+        for (int n = 0; n < 6; n++) begin
+          core_wait(30 + 17 * n);
+          ahb_stretch = 0.41 * n;
+          ahb_reset_with_access("fabric reset while updates stream");
+        end
+      join
+      quiesce("resets end");
+    endtask
+
+    // Review findings and the cases of the second reading
+    task test_review();
+      int spreads[$];
+      int legs_a[$];
+      int legs_b[$];
+      real rate;
+      bit [31:0] jobs_before;
+
+      power_on();
+
+      // R1: three dependent spreads, and a leg of 15 with one spread on both legs
+      $display("CASE R1 implied store read and write");
+      for (int i = 10; i <= 26; i++) begin
+        build_book(i, BID, 8000 + 20 * i, 1, 2, 30 + i);
+        build_book(i, ASK, 8004 + 20 * i, 2, 2, 60 + i);
+      end
+      for (int k = 0; k < 3; k++) begin
+        spreads.push_back(20 + k);
+        legs_a.push_back(10);
+        legs_b.push_back(12 + k);
+      end
+      for (int k = 0; k < 14; k++) begin
+        spreads.push_back(30 + k);
+        legs_a.push_back(11);
+        legs_b.push_back(12 + k);
+      end
+      spreads.push_back(44);
+      legs_a.push_back(11);
+      legs_b.push_back(10);
+      define_spreads(spreads, legs_a, legs_b);
+      quiesce("R1 tables");
+      jobs_before = last_spread_jobs;
+      send(OP_CHANGE, BID, 10, 8200, 99);
+      expected_jobs = jobs_before + 4;
+      quiesce("R1 one leg change, four jobs");
+      expected_jobs = -1;
+      for (int n = 0; n < 20; n++) begin
+        send(OP_CHANGE, BID, 10, 8200, 100 + n, n % 4);
+        send(OP_CHANGE, BID, 11, 8220, 200 + n, n % 3);
+        if (n % 2 == 0)
+          send(OP_CHANGE, ASK, 10, 8204, 300 + n);
+        core_wait(n % 5);
+      end
+      quiesce("R1 back-to-back jobs");
+
+      // R2: three updates to one book in consecutive cycles
+      $display("CASE R2 chain and book in flight");
+      for (int n = 0; n < 10; n++) begin
+        start_capture();
+        send(OP_ADD, BID, 27, 5000 + n, 5);
+        send(OP_CHANGE, BID, 27, 5000 + n, 6);
+        send((n % 2 == 0) ? OP_DELETE : OP_CHANGE, BID, 27, 5000 + n, 7);
+        drain_updates();
+        stop_capture();
+        if (accept_log[1].cycle != accept_log[0].cycle + 1 || accept_log[2].cycle != accept_log[1].cycle + 1)
+          fail($sformatf("three updates to one book accepted at cycles %0d, %0d, %0d", accept_log[0].cycle,
+                         accept_log[1].cycle, accept_log[2].cycle));
+        core_wait(8);
+      end
+      quiesce("R2");
+
+      // R3: two books alternating on one side
+      $display("CASE R3 two books alternating");
+      build_book(28, BID, 5100, 1, 2, 5);
+      build_book(29, BID, 5200, 1, 2, 5);
+      drain_updates();
+      core_wait(10);
+      start_capture();
+      for (int n = 0; n < 60; n++)
+        send(OP_CHANGE, BID, 28 + n % 2, (n % 2 == 0) ? 5100 : 5200, 10 + n);
+      drain_updates();
+      stop_capture();
+      rate = burst_rate(0, 60);
+      $display("NOTE R3 two alternating books %0.3f per cycle", rate);
+      if (rate < 0.5)
+        fail($sformatf("two books alternating on one side ran at %0.3f per cycle", rate));
+      quiesce("R3");
+
+      // R4: 200 level-0 changes on a leg of 15 spreads keep one per cycle
+      $display("CASE R4 outright priority");
+      start_capture();
+      for (int n = 0; n < 200; n++)
+        send(OP_CHANGE, BID, 11, 8220, 1000 + n);
+      drain_updates();
+      stop_capture();
+      rate = burst_rate(0, 200);
+      $display("NOTE R4 same-book burst on a leg of 15 spreads %0.3f per cycle", rate);
+      if (rate < 1.0)
+        fail($sformatf("same-book burst on a leg of 15 spreads ran at %0.3f per cycle", rate));
+      quiesce("R4");
+
+      // R5: a chain keeps every bank write
+      $display("CASE R5 chained writes");
+      build_book(90, BID, 100, 2, 4, 10);
+      drain_updates();
+      core_wait(8);
+      send(OP_ADD, BID, 90, 95, 3);
+      send(OP_CHANGE, BID, 90, 100, 4);
+      core_wait(8);
+      send(OP_ADD, BID, 90, 93, 5);
+      send(OP_ADD, BID, 90, 93, 6);
+      core_wait(8);
+      send(OP_ADD, BID, 90, 97, 7);
+      send(OP_ADD, ASK, 90, 120, 7);
+      send(OP_CHANGE, BID, 90, 99, 8);
+      core_wait(8);
+      send(OP_DELETE, BID, 90, 95, 0);
+      core_wait(6);
+      send(OP_DELETE, BID, 90, 93, 0);
+      core_wait(6);
+      send(OP_DELETE, BID, 90, 97, 0);
+      core_wait(6);
+      for (int n = 0; n < 4; n++) begin
+        send(OP_DELETE, BID, 90, shadow.book_price[90][BID][0], 0);
+        core_wait(5);
+      end
+      quiesce("R5");
+
+      // R6: every macro row holds its own word
+      $display("CASE R6 macro rows");
+      for (int i = 0; i < 256; i++) begin
+        send(OP_ADD, BID, i, 300 + i, 1 + i);
+        send(OP_ADD, ASK, i, 700 + i, 2 + i);
+      end
+      for (int i = 0; i < 256; i += 51)
+        for (int l = 1; l < depth; l++) begin
+          send(OP_ADD, BID, i, 300 + i - l, 10 + l);
+          send(OP_ADD, ASK, i, 700 + i + l, 20 + l);
+        end
+      drain_updates();
+      for (int i = 0; i < 256; i++) begin
+        send(OP_DELETE, BID, i, 300 + i, 0);
+        send(OP_CHANGE, ASK, i, 700 + i, 3 + i);
+      end
+      spreads.delete();
+      legs_a.delete();
+      legs_b.delete();
+      clear_plan();
+      for (int s = 0; s < 256; s += 17) begin
+        spreads.push_back(s);
+        legs_a.push_back((s * 7 + 3) % 256);
+        legs_b.push_back((s * 11 + 200) % 256);
+      end
+      define_spreads(spreads, legs_a, legs_b);
+      drain_updates();
+      for (int s = 0; s < 256; s += 17)
+        if (shadow.full_levels((s * 7 + 3) % 256, BID) > 0)
+          send(OP_CHANGE, BID, (s * 7 + 3) % 256, shadow.book_price[(s * 7 + 3) % 256][BID][0], 999);
+      quiesce("R6");
+
+      // R7: prices at the limits and one tick beyond
+      $display("CASE R7 price limits");
+      clear_plan();
+      spreads.delete();
+      legs_a.delete();
+      legs_b.delete();
+      spreads.push_back(150);
+      legs_a.push_back(150);
+      legs_b.push_back(151);
+      spreads.push_back(151);
+      legs_a.push_back(151);
+      legs_b.push_back(150);
+      define_spreads(spreads, legs_a, legs_b);
+      send(OP_ADD, BID, 150, 1073741824, 5);
+      send(OP_ADD, BID, 150, 1073741823, 5);
+      send(OP_ADD, BID, 150, -1073741823, 6);
+      send(OP_ADD, ASK, 150, -1073741824, 5);
+      send(OP_ADD, ASK, 150, -1073741823, 7);
+      send(OP_ADD, ASK, 150, 1073741823, 8);
+      send(OP_ADD, ASK, 151, -1073741823, 9);
+      send(OP_ADD, ASK, 151, 1073741823, 10);
+      send(OP_ADD, BID, 151, 1073741823, 11);
+      send(OP_ADD, BID, 151, -1073741823, 12);
+      send(OP_ADD, BID, 151, -1073741824, 12);
+      quiesce("R7");
+      if (model.view_level(150, BID, 0) != {32'h7FFF_FFFE, 32'd5})
+        fail($sformatf("R7: implied bid of spread 150 is %s, expected 2147483646 x 5",
+                       describe_level(model.view_level(150, BID, 0))));
+      if (model.view_level(150, ASK, 0) != {32'h8000_0002, 32'd7})
+        fail($sformatf("R7: implied ask of spread 150 is %s, expected -2147483646 x 7",
+                       describe_level(model.view_level(150, ASK, 0))));
+
+      // R8: disable, redefine, reload after a core reset
+      $display("CASE R8 table loads and resets");
+      build_book(40, BID, 9000, 1, 2, 20);
+      build_book(40, ASK, 9002, 1, 2, 20);
+      build_book(41, BID, 4000, 1, 2, 30);
+      build_book(41, ASK, 4003, 1, 2, 30);
+      build_book(42, BID, 9100, 1, 2, 40);
+      build_book(42, ASK, 9104, 1, 2, 40);
+      drain_updates();
+      clear_plan();
+      plan_spread(9, 40, 41);
+      plan_spread(9, 42, 41);
+      write_dependency(40);
+      write_dependency(41);
+      write_dependency(42);
+      write_definition(9, 1, 40, 41);
+      quiesce("R8 spread 9 defined");
+      if (model.view_level(9, BID, 0)[31:0] == 0)
+        fail("R8: spread 9 published no implied bid");
+      write_definition(9, 0, 40, 41);
+      quiesce("R8 spread 9 disabled");
+      for (int side = 0; side < 2; side++)
+        for (int l = 0; l < 2; l++)
+          if (model.view_level(9, side, l)[31:0] != 0)
+            fail("R8: spread 9 still holds a level after it was disabled");
+      write_definition(9, 1, 42, 41);
+      quiesce("R8 spread 9 redefined");
+      core_reset_pulse(0.2);
+      wait_core_ready();
+      read_depth();
+      build_book(40, BID, 9000, 1, 2, 20);
+      build_book(40, ASK, 9002, 1, 2, 20);
+      build_book(41, BID, 4000, 1, 2, 30);
+      build_book(41, ASK, 4003, 1, 2, 30);
+      drain_updates();
+      clear_plan();
+      core_wait(20);
+      write_definition(9, 1, 40, 41);
+      quiesce("R8 reload after a core reset");
+      if (model.view_level(9, BID, 0)[31:0] == 0 || model.view_level(9, ASK, 0)[31:0] == 0)
+        fail("R8: the reloaded spread 9 published nothing");
+      plan_spread(9, 40, 41);
+      write_dependency(40);
+      write_dependency(41);
+
+      // case 1: jobs of a refresh and of a leg change overlap
+      $display("CASE 1 refresh and leg change overlap");
+      build_book(50, BID, 6100, 1, 2, 15);
+      build_book(50, ASK, 6104, 1, 2, 15);
+      build_book(51, BID, 5100, 2, 2, 25);
+      build_book(51, ASK, 5105, 2, 2, 25);
+      build_book(52, BID, 5000, 3, 2, 35);
+      build_book(52, ASK, 5007, 3, 2, 35);
+      spreads.delete();
+      legs_a.delete();
+      legs_b.delete();
+      clear_plan();
+      plan_spread(170, 50, 51);
+      for (int k = 0; k < 3; k++) begin
+        spreads.push_back(160 + k);
+        legs_a.push_back(50);
+        legs_b.push_back(51 + k % 2);
+      end
+      spreads.push_back(170);
+      legs_a.push_back(52);
+      legs_b.push_back(51);
+      define_spreads(spreads, legs_a, legs_b);
+      quiesce("case 1 tables");
+      for (int offset = 0; offset < 32; offset++) begin
+        bit [31:0] definition;
+        definition = definition_word(1, (offset % 2 == 0) ? 50 : 52, 51);
+        stage_word(0, definition);
+        stage_index(TABLE_DEFINITION, 170);
+        fork
+          begin
+            int lower;
+            model.propose_definition(170, definition);
+            lower = model.delivered_index;
+            write_register(TABLE_COMMAND, 1);
+            model.write_definition(170, definition, lower);
+          end
+          begin
+            core_wait(offset);
+            send(OP_CHANGE, BID, 50, 6100, 40 + offset);
+          end
+        join
+        core_wait(20);
+      end
+      quiesce("case 1");
+
+      // case 2: P Q P P P on level 0 while spreads read the mirrors every other cycle
+      $display("CASE 2 mirror buffer under spread reads");
+      clear_plan();
+      spreads.delete();
+      legs_a.delete();
+      legs_b.delete();
+      for (int k = 0; k < 6; k++) begin
+        build_book(60 + k, BID, 7100 + 10 * k, 1, 2, 10);
+        build_book(60 + k, ASK, 7105 + 10 * k, 1, 2, 10);
+        build_book(70 + k, BID, 3100 + 10 * k, 2, 2, 20);
+        build_book(70 + k, ASK, 3103 + 10 * k, 2, 2, 20);
+        spreads.push_back(180 + k);
+        legs_a.push_back(60 + k);
+        legs_b.push_back(70 + k);
+      end
+      build_book(80, BID, 9900, 1, 2, 50);
+      build_book(80, ASK, 9903, 1, 2, 50);
+      for (int k = 0; k < 12; k++) begin
+        spreads.push_back(190 + k);
+        legs_a.push_back(80);
+        legs_b.push_back((k % 2 == 0) ? 60 + k / 2 : 70 + k / 2);
+      end
+      define_spreads(spreads, legs_a, legs_b);
+      quiesce("case 2 tables");
+      for (int round = 0; round < 4; round++) begin
+        send(OP_CHANGE, BID, 80, 9900, 60 + round);
+        for (int k = 0; k < 6; k++) begin
+          send(OP_CHANGE, BID, 60 + k, 7100 + 10 * k, 100 + 10 * round + k);
+          send(OP_CHANGE, BID, 70 + k, 3100 + 10 * k, 200 + 10 * round + k);
+          send(OP_CHANGE, BID, 60 + k, 7100 + 10 * k, 300 + 10 * round + k);
+          send(OP_ADD, BID, 60 + k, 7101 + 10 * k, 400 + 10 * round + k);
+          send(OP_DELETE, BID, 60 + k, 7101 + 10 * k, 0);
+        end
+        core_wait(round * 3);
+      end
+      quiesce("case 2");
+
+      // case 3: a dependency word that lists the spread only after its leg moved
+      $display("CASE 3 dependency word written after a leg change");
+      begin
+        bit [63:0] quiet_levels[2][2];
+        build_book(92, BID, 6600, 1, 2, 12);
+        build_book(92, ASK, 6602, 1, 2, 12);
+        build_book(93, BID, 2600, 1, 2, 22);
+        build_book(93, ASK, 2603, 1, 2, 22);
+        drain_updates();
+        clear_plan();
+        write_dependency_word(92, 0);
+        write_dependency_word(93, 0);
+        write_definition(200, 1, 92, 93);
+        quiesce("case 3 spread defined");
+        for (int side = 0; side < 2; side++)
+          for (int l = 0; l < 2; l++)
+            quiet_levels[side][l] = model.view_level(200, side, l);
+        if (quiet_levels[BID][0][31:0] == 0)
+          fail("case 3: spread 200 published no implied bid");
+        clear_seen();
+        send(OP_ADD, BID, 92, 6605, 3);
+        send(OP_DELETE, ASK, 93, 2603, 0);
+        wait_idle();
+        if (implied_seen[200] != 0 || !same_levels(200, quiet_levels))
+          fail("case 3: spread 200 published although no dependency word lists it");
+        plan_spread(200, 92, 93);
+        write_dependency(92);
+        quiesce("case 3 dependency word written");
+        if (implied_seen[200] == 0)
+          fail("case 3: writing the dependency word did not recompute spread 200");
+      end
+
+      // case 4: a write and a read in the first fabric cycle after the reset
+      $display("CASE 4 access in the first cycle after the fabric reset");
+      for (int n = 0; n < 6; n++) begin
+        ahb_stretch = 0.37 * n;
+        ahb_reset_with_access("case 4");
+      end
+      expect_register(ID, 32'h5942_0000 | depth, "ID after case 4");
+
+      // case 5: a raise of the best bid followed by 20 rejected updates to the book
+      $display("CASE 5 rejected updates behind a leg change");
+      build_book(94, BID, 1500, 1, 2, 12);
+      build_book(94, ASK, 1502, 1, 2, 12);
+      build_book(95, BID, 700, 1, 2, 22);
+      build_book(95, ASK, 703, 1, 2, 22);
+      drain_updates();
+      clear_plan();
+      plan_spread(210, 94, 95);
+      write_dependency(94);
+      write_dependency(95);
+      write_definition(210, 1, 94, 95);
+      quiesce("case 5 tables");
+      for (int n = 0; n < 3; n++) begin
+        longint first_implied;
+        start_capture();
+        send(OP_ADD, BID, 94, 1501 + n, 5 + n);
+        for (int r = 0; r < 20; r++) begin
+          if (r % 2 == 0)
+            send(OP_CHANGE, BID, 94, 1400 - r, 3);
+          else
+            send(OP_ADD, BID, 94, 1501 + n, 3);
+        end
+        wait_idle();
+        stop_capture();
+        first_implied = -1;
+        foreach (publish_log[m])
+          if (first_implied < 0 && publish_log[m].data[127:126] == 1 && publish_log[m].data[118:111] == 210)
+            first_implied = publish_log[m].cycle;
+        if (first_implied < 0)
+          fail("case 5: spread 210 never published");
+        $display("NOTE case 5 round %0d: implied message %0d cycles after the raise", n,
+                 first_implied - accept_log[0].cycle);
+        if (first_implied - accept_log[0].cycle > 12)
+          fail($sformatf("case 5: implied message %0d cycles after the raise, limit 12",
+                         first_implied - accept_log[0].cycle));
+      end
+      quiesce("case 5");
+    endtask
+
+  endclass
+
+  mbp_bench bench = new();
+
+  // Clocks
+  real core_high;
+  real core_low;
+  real ahb_half;
+
+  initial begin
+    int period_ps;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 0.847;
+    trace = $test$plusargs("trace");
+    period_ps = int'(core_period * 1000.0);
+    core_high = (period_ps / 2) / 1000.0;
+    core_low = (period_ps - period_ps / 2) / 1000.0;
+    ahb_half = ahb_period / 2.0;
+    fork
+      forever begin
+        #(core_low);
+        core_clk = 1'b1;
+        #(core_high);
+        core_clk = 1'b0;
+      end
+      begin
+        #(ahb_offset);
+        forever begin
+          ahb_hclk = 1'b1;
+          #(ahb_half);
+          ahb_hclk = 1'b0;
+          #(ahb_half + ahb_stretch);
+          ahb_stretch = 0.0;
+        end
+      end
+    join_none
+  end
+
+  always @(posedge ahb_hclk)
+    ahb_cycle = ahb_cycle + 1;
+
+  // Core-side monitor
+  always @(posedge core_clk) begin
+    bit pub_taken;
+    cycle = cycle + 1;
+    upd_taken = (upd_valid === 1'b1) && (upd_ready === 1'b1);
+    pub_taken = (pub_valid === 1'b1) && (pub_ready === 1'b1);
+
+    if (core_blind) begin
+      // assertion reaches the core through its synchronizer
+      if (core_rst_n === 1'b0 && cycle - core_reset_start > 4) begin
+        core_reset_effective = 1'b1;
+        if (upd_ready !== 1'b0)
+          bench.fail($sformatf("upd_ready is %b while the core is in reset", upd_ready));
+        if (pub_valid !== 1'b0)
+          bench.fail($sformatf("pub_valid is %b while the core is in reset", pub_valid));
+      end
+    end else begin
+      if (core_reset_effective) begin
+        if ($isunknown(upd_ready) || $isunknown(pub_valid))
+          bench.fail($sformatf("control output unknown after reset: upd_ready %b pub_valid %b", upd_ready, pub_valid));
+        if (pub_valid === 1'b1 && $isunknown(pub_data))
+          bench.fail($sformatf("pub_data unknown while pub_valid: %h", pub_data));
+      end
+
+      // stalled message must hold
+      if (last_pub_valid && !last_pub_ready) begin
+        if (pub_valid !== 1'b1)
+          bench.fail($sformatf("pub_valid dropped before pub_ready: %s withdrawn", describe_message(last_pub_data)));
+        else if (pub_data !== last_pub_data)
+          bench.fail($sformatf("pub_data changed while stalled: expected %s, got %s",
+                         describe_message(last_pub_data), describe_message(pub_data)));
+      end
+
+      if (upd_taken)
+        bench.take_update(upd_data);
+      if (pub_taken)
+        bench.take_message(pub_data);
+    end
+
+    last_pub_valid = (pub_valid === 1'b1) && !core_blind;
+    last_pub_ready = (pub_ready === 1'b1);
+    last_pub_data = pub_data;
+  end
+
+  // Core-side drivers
+  always @(negedge core_clk) begin
+    if (upd_valid && upd_taken) begin
+      upd_valid = 1'b0;
+      upd_taken = 1'b0;
+    end
+    if (!upd_valid && update_queue.size() > 0) begin
+      if (update_queue[0].gap > 0) begin
+        update_queue[0].gap = update_queue[0].gap - 1;
+      end else begin
+        upd_data = update_queue[0].data;
+        upd_valid = 1'b1;
+        void'(update_queue.pop_front());
+      end
+    end
+    if (!upd_valid)
+      upd_data = {stall_rng.next(), stall_rng.next()};
+
+    if (stall_remaining > 0) begin
+      pub_ready = 1'b0;
+      stall_remaining--;
+    end else if (stall_percent > 0 && stall_rng.chance(stall_percent)) begin
+      pub_ready = 1'b0;
+      stall_remaining = stall_rng.range(1, stall_longest) - 1;
+    end else begin
+      pub_ready = 1'b1;
+    end
+  end
+
+  always @(posedge ahb_hclk) begin
+    if (ahb_hresetn === 1'b0) begin
+      ahb_reset_edges++;
+      if (ahb_reset_edges >= 2) begin
+        ahb_reset_effective = 1'b1;
+        if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+          bench.fail($sformatf("HREADYOUT %b HRESP %b during the fabric reset", ahb_hreadyout, ahb_hresp));
+      end
+      ahb_last_first_error = 1'b0;
+    end else begin
+      ahb_reset_edges = 0;
+      if (ahb_reset_effective) begin
+        if ($isunknown(ahb_hreadyout) || $isunknown(ahb_hresp))
+          bench.fail($sformatf("AHB-Lite response unknown after reset: HREADYOUT %b HRESP %b", ahb_hreadyout, ahb_hresp));
+        if (ahb_last_first_error && !(ahb_hreadyout === 1'b1 && ahb_hresp === 1'b1))
+          bench.fail("ERROR response without its second cycle");
+        if (ahb_hreadyout === 1'b1 && ahb_hresp === 1'b1 && !ahb_last_first_error)
+          bench.fail("ERROR response without its first cycle");
+      end
+      ahb_last_first_error = (ahb_hreadyout === 1'b0 && ahb_hresp === 1'b1);
+    end
+  end
+
+  // Trace on request
+  bit trace = 1'b0;
+
+  always @(posedge ahb_hclk)
+    if (trace)
+      $display("[%0.3f ns] ahb %0d: hresetn %b sel %b addr %h trans %0d write %b size %0d wdata %h | readyout %b resp %b rdata %h",
+               $realtime, ahb_cycle, ahb_hresetn, ahb_hsel, ahb_haddr, ahb_htrans, ahb_hwrite, ahb_hsize, ahb_hwdata,
+               ahb_hreadyout, ahb_hresp, ahb_hrdata);
+
+  always @(posedge core_clk)
+    if (trace && ((upd_valid === 1'b1 && upd_ready === 1'b1) || (pub_valid === 1'b1 && pub_ready === 1'b1)))
+      $display("[%0.3f ns] core %0d: %s%s", $realtime, cycle,
+               (upd_valid === 1'b1 && upd_ready === 1'b1) ? {"accept ", describe_update(upd_data), " "} : "",
+               (pub_valid === 1'b1 && pub_ready === 1'b1) ? {"publish ", describe_message(pub_data)} : "");
+
+  // Watchdog
+  always @(posedge core_clk)
+    if (cycle > watchdog_limit)
+      bench.fail($sformatf("watchdog: test %s still running after %0d core cycles", test_name, cycle));
+
+  // Run
+  initial begin
+    for (int i = 0; i < 4; i++) begin
+      staged[i] = 0;
+      staged_known[i] = 0;
+    end
+    for (int s = 0; s < SPREADS; s++)
+      implied_seen[s] = 0;
+    rng = new(64'(seed) * 64'd1000003 + 64'd17);
+    stall_rng = new(64'(seed) * 64'd7919 + 64'd5);
+    model = new(8);
+    shadow = new(8);
+    bench.ahb_drive_idle();
+
+    case (test_name)
+      "workload": begin
+        watchdog_limit = 120000;
+        bench.test_workload();
+      end
+      "random": begin
+        watchdog_limit = 80000;
+        bench.test_random();
+      end
+      "hazards": begin
+        watchdog_limit = 60000;
+        bench.test_hazards();
+      end
+      "books": begin
+        watchdog_limit = 40000;
+        bench.test_books();
+      end
+      "tables": begin
+        watchdog_limit = 60000;
+        bench.test_tables();
+      end
+      "resets": begin
+        watchdog_limit = 100000;
+        bench.test_resets();
+      end
+      "review": begin
+        watchdog_limit = 80000;
+        bench.test_review();
+      end
+      default:
+        bench.fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    $display("NOTE %s ran %0d core cycles", test_name, cycle);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
