@@ -277,6 +277,9 @@ package mbp_reference;
     bit [31:0] count_outright;
     bit [31:0] count_implied;
 
+    // final revision with publish conflation enabled
+    bit conflation;
+
     // last update result, for tests
     result_t last_result;
     int last_level;
@@ -327,6 +330,7 @@ package mbp_reference;
       last_result = RESULT_APPLIED;
       last_level = 0;
       last_top_changed = 0;
+      conflation = 0;
     endfunction
 
     // Book queries
@@ -551,12 +555,41 @@ package mbp_reference;
       expected.push_back(entry);
     endfunction
 
+    function bit content_key_same(bit [127:0] first, bit [127:0] second);
+      return first[127:126] == second[127:126] && first[123:111] == second[123:111];
+    endfunction
+
+    // A waiting change that a newer change of its level replaced, with no insert or delete between them
+    function bit replaceable(int entry);
+      if (expected[entry].message[125:124] != ACTION_CHANGE)
+        return 0;
+      for (int later = entry + 1; later < expected.size(); later++) begin
+        if (expected[later].message[125:124] != ACTION_CHANGE)
+          return 0;
+        if (content_key_same(expected[later].message, expected[entry].message))
+          return 1;
+      end
+      return 0;
+    endfunction
+
     // Outright message on the port; returns "" when it matches
     function string check_outright(bit [127:0] message, output longint accept_cycle);
       expected_t head;
       accept_cycle = -1;
       if (expected.size() == 0)
         return $sformatf("unexpected outright message: got %s", describe_message(message));
+      if (conflation && message != expected[0].message) begin
+        int found;
+        found = -1;
+        for (int k = 1; k < expected.size() && found < 0; k++) begin
+          if (!replaceable(k - 1))
+            break;
+          if (expected[k].message == message)
+            found = k;
+        end
+        for (int k = 0; k < found; k++)
+          void'(expected.pop_front());
+      end
       head = expected.pop_front();
       accept_cycle = head.accept_cycle;
       if (message != head.message)
@@ -634,9 +667,9 @@ package mbp_reference;
       end
 
       // change against the receiver view
-      if (action == ACTION_SET && view[spread][side][level] == got)
+      if (!conflation && action == ACTION_SET && view[spread][side][level] == got)
         return $sformatf("implied set repeats the level the receiver holds: %s", describe_message(message));
-      if (action == ACTION_CLEAR && view[spread][side][level][31:0] == 0)
+      if (!conflation && action == ACTION_CLEAR && view[spread][side][level][31:0] == 0)
         return $sformatf("implied clear of a level that is already empty: %s", describe_message(message));
       view[spread][side][level] = got;
       last_implied_index = index;

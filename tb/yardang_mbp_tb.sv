@@ -47,6 +47,7 @@ module yardang_mbp_tb;
   real ahb_offset = 0.313;
   real ahb_stretch = 0.0;
   longint watchdog_limit = 60000;
+  bit trace = 1'b0;
 
   // ports
   logic core_clk = 1'b0;
@@ -585,6 +586,19 @@ module yardang_mbp_tb;
       $display("TEST %s seed %0d core period %0.3f ns DEPTH %0d", test_name, seed, core_period, depth);
     endtask
 
+    // The final revision takes CONTROL bit 0, the base reads it as 0
+    task enable_conflation();
+      bit [31:0] value;
+      write_register(CONTROL, 32'h0000_0001);
+      read_register(CONTROL, value);
+      if (value == 32'h0000_0001) begin
+        model.conflation = 1;
+        $display("NOTE final revision: publish conflation enabled");
+      end else if (value != 32'h0) begin
+        fail($sformatf("CONTROL reads %h after a write of 1", value));
+      end
+    endtask
+
     // Table access
     task forget_staged();
       for (int i = 0; i < 4; i++)
@@ -934,6 +948,7 @@ module yardang_mbp_tb;
       real start_ns;
 
       power_on();
+      enable_conflation();
 
       // legs A 16 to 29 bid at one-tick steps, legs B 48 to 62 ask at three-tick steps
       for (int k = 0; k < 14; k++) begin
@@ -1144,6 +1159,7 @@ module yardang_mbp_tb;
       int pool_size;
 
       power_on();
+      enable_conflation();
       sequence_step_max = 3;
       pool_size = (seed % 2 == 1) ? 20 : 10;
       pool.push_back(0);
@@ -1423,7 +1439,14 @@ module yardang_mbp_tb;
           order.delete();
           for (int l = 0; l < depth; l++)
             order.push_back(l);
-          order.shuffle();
+          for (int k = order.size() - 1; k > 0; k--) begin
+            int other;
+            int swap;
+            other = rng.below(k + 1);
+            swap = order[k];
+            order[k] = order[other];
+            order[other] = swap;
+          end
           foreach (order[k])
             send(OP_ADD, side, instrument, best + sign * 2 * order[k], 10 + order[k], k % 3);
 
@@ -1512,7 +1535,11 @@ module yardang_mbp_tb;
       for (int i = 0; i < 4; i++)
         expect_register(TABLE_DATA0 + 4 * i, 32'h0000_0000, "TABLE_DATA after reset");
       write_register(CONTROL, 32'hFFFF_FFFF);
-      expect_register(CONTROL, 32'h0000_0000, "CONTROL of the base revision");
+      read_register(CONTROL, value);
+      if (value != 32'h0 && value != 32'h1)
+        fail($sformatf("CONTROL reads %h after a write of all ones, only bit 0 exists", value));
+      write_register(CONTROL, 32'h0000_0000);
+      expect_register(CONTROL, 32'h0000_0000, "CONTROL after a write of 0");
       write_register(TABLE_INDEX, 32'hFFFF_FFFF);
       expect_register(TABLE_INDEX, 32'h0000_01FF, "TABLE_INDEX");
       write_register(TABLE_INDEX, 32'h0000_005A);
@@ -2482,8 +2509,6 @@ module yardang_mbp_tb;
   end
 
   // Trace on request
-  bit trace = 1'b0;
-
   always @(posedge ahb_hclk)
     if (trace)
       $display("[%0.3f ns] ahb %0d: hresetn %b sel %b addr %h trans %0d write %b size %0d wdata %h | readyout %b resp %b rdata %h",
