@@ -171,13 +171,15 @@ module mbp_ahb (
                     if (!phase_valid) begin
                         readyout <= ~capture;
                     end else if (!phase_word || !(phase_status || phase_core)) begin
+                        rdata <= 32'd0;
                         resp <= 1'b1;
                         error_reason <= REASON_DECODE;
                         state <= STATE_ERROR;
                     end else if (phase_status) begin
-                        rdata <= status_word;
+                        rdata <= phase_write ? 32'd0 : status_word;
                         readyout <= 1'b1;
                     end else begin
+                        rdata <= 32'd0;
                         held_addr <= phase_index;
                         held_write <= phase_write;
                         held_wdata <= ahb_hwdata;
@@ -199,19 +201,21 @@ module mbp_ahb (
                     end
                 end
 
+                // A waiting transfer is cut only by a core reset, because the
+                // core half stays in reset through the sweep.
                 STATE_WAIT: begin
                     if (down_sync) begin
                         request <= 1'b0;
                         resp <= 1'b1;
-                        error_reason <= down_reason;
+                        error_reason <= REASON_RESET;
                         state <= STATE_ERROR;
                     end else if (ack_sync) begin
-                        rdata <= cross_rdata;
                         if (held_write) begin
                             request <= 1'b0;
                             readyout <= 1'b1;
                             state <= STATE_IDLE;
                         end else begin
+                            rdata <= cross_rdata;
                             confirm <= 2'd1;
                             state <= STATE_CHECK;
                         end
@@ -225,8 +229,9 @@ module mbp_ahb (
                     if (down_sync || !ack_sync) begin
                         request <= 1'b0;
                         confirm <= 2'd0;
+                        rdata <= 32'd0;
                         resp <= 1'b1;
-                        error_reason <= down_reason;
+                        error_reason <= REASON_RESET;
                         state <= STATE_ERROR;
                     end else if (confirm == 2'd3) begin
                         request <= 1'b0;
