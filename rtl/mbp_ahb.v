@@ -1,6 +1,7 @@
 // AHB-Lite slave in the ahb_hclk domain and the fabric half of the crossing.
 // The address phase is registered as it comes from the pins and decoded in the
-// first data cycle, which is always a wait state. FABRIC_STATUS is answered
+// first data cycle, which is always a wait state, so every pin meets a flop
+// directly. FABRIC_STATUS is answered
 // here. A core-domain transfer raises a four-phase request with its address
 // and write data held, and completes when the acknowledge has been seen on
 // four edges in a row (one edge for a write), while bad transfers and
@@ -45,10 +46,8 @@ module mbp_ahb (
     localparam REASON_DECODE   = 2'd3;
 
     wire        fabric_rst;
-    wire        capture;
 
     assign fabric_rst = ~ahb_hresetn;
-    assign capture = ahb_hsel & ahb_hready & ahb_htrans[1];
 
     // Synchronizers from the core
     // They reset to 1, so after a fabric reset a core-domain transfer waits
@@ -88,24 +87,33 @@ module mbp_ahb (
     );
 
     // Address phase
-    reg         phase_valid;
+    reg         phase_sel;
+    reg         phase_ready;
+    reg         phase_trans;
     reg [15:0]  phase_addr;
     reg         phase_write;
     reg [2:0]   phase_size;
+    wire        phase_valid;
 
     always @(posedge ahb_hclk) begin
         if (fabric_rst) begin
-            phase_valid <= 1'b0;
+            phase_sel <= 1'b0;
+            phase_ready <= 1'b0;
+            phase_trans <= 1'b0;
             phase_addr <= 16'd0;
             phase_write <= 1'b0;
             phase_size <= 3'd0;
         end else begin
-            phase_valid <= capture;
+            phase_sel <= ahb_hsel;
+            phase_ready <= ahb_hready;
+            phase_trans <= ahb_htrans[1];
             phase_addr <= ahb_haddr;
             phase_write <= ahb_hwrite;
             phase_size <= ahb_hsize;
         end
     end
+
+    assign phase_valid = phase_sel & phase_ready & phase_trans;
 
     // Decode
     wire        phase_word;
@@ -169,9 +177,10 @@ module mbp_ahb (
                 STATE_IDLE: begin
                     resp <= 1'b0;
                     if (!phase_valid) begin
-                        readyout <= ~capture;
+                        readyout <= 1'b1;
                     end else if (!phase_word || !(phase_status || phase_core)) begin
                         rdata <= 32'd0;
+                        readyout <= 1'b0;
                         resp <= 1'b1;
                         error_reason <= REASON_DECODE;
                         state <= STATE_ERROR;
@@ -180,6 +189,7 @@ module mbp_ahb (
                         readyout <= 1'b1;
                     end else begin
                         rdata <= 32'd0;
+                        readyout <= 1'b0;
                         held_addr <= phase_index;
                         held_write <= phase_write;
                         held_wdata <= ahb_hwdata;
@@ -256,7 +266,8 @@ module mbp_ahb (
         end
     end
 
-    assign ahb_hreadyout = readyout;
+    // the first data cycle of every transfer is a wait state
+    assign ahb_hreadyout = readyout & ~phase_valid;
     assign ahb_hresp = resp;
     assign ahb_hrdata = rdata;
 
