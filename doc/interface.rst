@@ -276,7 +276,9 @@ An ERROR takes two cycles. In the first, ``ahb_hreadyout`` is low and
 in FABRIC_STATUS. A write that gets ERROR has no effect, and ``ahb_hrdata``
 is 0 for every response other than an OKAY read.
 
-FABRIC_STATUS lives in the fabric domain and is answered with no wait state.
+FABRIC_STATUS lives in the fabric domain and is answered after one wait
+state, because every AHB-Lite input goes straight into a flop and the
+address is decoded in the data phase.
 Every other register lives in the core domain. An access to it holds
 ``ahb_hreadyout`` low while its request crosses to the core and its
 acknowledge comes back, and the number of wait states depends on the phase
