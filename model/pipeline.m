@@ -1,0 +1,1051 @@
+-- Level pipeline, mirror buffer and spread path of YARDANG-MBP, one rule firing per core_clk cycle.
+-- Run by make -C model; the fault variants (constant FAULT, sizes) are run by make -C model variants.
+
+const
+  INSTRUMENTS: 2;
+  DEPTH: 2;
+  PRICE_MAX: 2;
+  QUANTITY_MAX: 2;
+  UPDATES: 2;
+  SPREADS: 1;
+
+  INGRESS_ENTRIES: 2;
+  DRAIN_LIMIT: 40;
+  MIRROR_ENTRIES: 6;
+  OUTRIGHT_ENTRIES: 8;
+  IMPLIED_ENTRIES: 16;
+
+  -- fault variants: 0 none, 1 no mirror room rule, 2 no phase rule, 3 mirror request by the last job of a run only
+  FAULT: 0;
+
+type
+  instrument_t: 0..INSTRUMENTS-1;
+  side_t: 0..1;
+  level_index_t: 0..DEPTH-1;
+  position_t: 0..DEPTH;
+  price_t: 0..PRICE_MAX;
+  quantity_t: 0..QUANTITY_MAX;
+  sequence_t: 0..UPDATES;
+  spread_t: 0..SPREADS-1;
+  list_index_t: 0..SPREADS;
+  op_t: enum { ADD, CHANGE, DELETE };
+  action_t: enum { INSERT, CHANGE_LEVEL, DELETE_LEVEL };
+  kind_t: enum { READ, CHAIN, SECOND_CHAIN };
+
+  level_t: record
+    price: price_t;
+    quantity: quantity_t;
+  end;
+  book_t: array [level_index_t] of level_t;
+  mask_t: array [level_index_t] of boolean;
+  top_t: array [0..1] of level_t;
+
+  update_t: record
+    op: op_t;
+    side: side_t;
+    instrument: instrument_t;
+    price: price_t;
+    quantity: quantity_t;
+    sequence: sequence_t;
+  end;
+
+  outright_t: record
+    action: action_t;
+    side: side_t;
+    level: level_index_t;
+    instrument: instrument_t;
+    sequence: sequence_t;
+    price: price_t;
+    quantity: quantity_t;
+  end;
+
+  result_t: record
+    book: book_t;
+    applied: boolean;
+    message: outright_t;
+    mask: mask_t;
+  end;
+
+  job_t: record
+    valid: boolean;
+    update: update_t;
+    kind: kind_t;
+    book: book_t;
+    mask: mask_t;
+    own_top: boolean;
+    run_top: boolean;
+    publish: boolean;
+    message: outright_t;
+  end;
+
+  implied_price_t: -(PRICE_MAX-1)..PRICE_MAX-1;
+  implied_quantity_t: 0..4*QUANTITY_MAX;
+  implied_level_t: record
+    price: implied_price_t;
+    quantity: implied_quantity_t;
+  end;
+  lane_t: array [0..1] of implied_level_t;
+  implied_t: array [side_t] of lane_t;
+  legs_t: array [0..1] of array [side_t] of top_t;
+
+  spread_job_t: record
+    valid: boolean;
+    spread: spread_t;
+    legs: legs_t;
+    sequence: sequence_t;
+    stored: implied_t;
+    result: implied_t;
+    forward: boolean;
+  end;
+
+  implied_message_t: record
+    spread: spread_t;
+    side: side_t;
+    level: 0..1;
+    set: boolean;
+    price: implied_price_t;
+    quantity: implied_quantity_t;
+    sequence: sequence_t;
+  end;
+
+  mirror_entry_t: record
+    instrument: instrument_t;
+    data: top_t;
+  end;
+  mirror_buffer_t: record
+    count: 0..MIRROR_ENTRIES;
+    entry: array [0..MIRROR_ENTRIES-1] of mirror_entry_t;
+  end;
+
+  books_t: array [side_t] of array [instrument_t] of book_t;
+
+type
+  model_t: record
+    -- reference books
+    accepted: books_t;
+    passed: books_t;
+    accepted_count: sequence_t;
+
+    -- ingress
+    ingress_count: 0..INGRESS_ENTRIES;
+    ingress: array [0..INGRESS_ENTRIES-1] of update_t;
+
+    -- level pipeline
+    bank: books_t;
+    stage_l1: job_t;
+    stage_l2: job_t;
+    stage_l3: job_t;
+    applied_sequence: sequence_t;
+
+    -- mirrors
+    mirror: array [side_t] of array [instrument_t] of top_t;
+    mirror_buffer: array [side_t] of mirror_buffer_t;
+
+    -- walker
+    pending: array [instrument_t] of boolean;
+    last_served: instrument_t;
+    dependency_valid: boolean;
+    dependency_instrument: instrument_t;
+    dependency_index: list_index_t;
+    definition_valid: boolean;
+    definition_spread: spread_t;
+    phase: 0..1;
+
+    -- lanes
+    stage_s2: spread_job_t;
+    stage_s3: spread_job_t;
+    stage_s4: spread_job_t;
+    stage_s5: spread_job_t;
+    lane_last_spread: spread_t;
+    lane_last: implied_t;
+    store: array [spread_t] of implied_t;
+
+    -- publisher
+    outright_count: 0..OUTRIGHT_ENTRIES;
+    outright_queue: array [0..OUTRIGHT_ENTRIES-1] of outright_t;
+    implied_count: 0..IMPLIED_ENTRIES;
+    implied_queue: array [0..IMPLIED_ENTRIES-1] of implied_message_t;
+
+    -- receiver side
+    expected_count: sequence_t;
+    expected: array [0..UPDATES-1] of outright_t;
+    receiver: array [spread_t] of implied_t;
+  end;
+
+var
+  model: model_t;
+
+-- book rules
+
+function better(side: side_t; first: price_t; second: price_t): boolean;
+begin
+  if side = 0 then
+    return first > second;
+  end;
+  return first < second;
+end;
+
+function apply(book: book_t; update: update_t): result_t;
+var
+  result: result_t;
+  found: position_t;
+  position: position_t;
+begin
+  result.book := book;
+  result.applied := false;
+  undefine result.message;
+  for i: level_index_t do
+    result.mask[i] := false;
+  end;
+
+  found := DEPTH;
+  for i: level_index_t do
+    if book[i].quantity != 0 & book[i].price = update.price then
+      found := i;
+    end;
+  end;
+
+  switch update.op
+  case ADD:
+    if found = DEPTH then
+      position := 0;
+      for i: level_index_t do
+        if book[i].quantity != 0 & better(update.side, book[i].price, update.price) then
+          position := position + 1;
+        end;
+      end;
+      if position < DEPTH then
+        for i: level_index_t do
+          if i = position then
+            result.book[i].price := update.price;
+            result.book[i].quantity := update.quantity;
+          elsif i > position then
+            result.book[i] := book[i-1];
+          end;
+          result.mask[i] := i >= position;
+        end;
+        result.applied := true;
+        result.message.action := INSERT;
+        result.message.level := position;
+        result.message.price := update.price;
+        result.message.quantity := update.quantity;
+      end;
+    end;
+  case CHANGE:
+    if found < DEPTH then
+      result.book[found].quantity := update.quantity;
+      result.mask[found] := true;
+      result.applied := true;
+      result.message.action := CHANGE_LEVEL;
+      result.message.level := found;
+      result.message.price := update.price;
+      result.message.quantity := update.quantity;
+    end;
+  case DELETE:
+    if found < DEPTH then
+      for i: level_index_t do
+        if i >= found then
+          if i < DEPTH-1 then
+            result.book[i] := book[i+1];
+          else
+            result.book[i].price := 0;
+            result.book[i].quantity := 0;
+          end;
+        end;
+        result.mask[i] := i >= found;
+      end;
+      result.applied := true;
+      result.message.action := DELETE_LEVEL;
+      result.message.level := found;
+      result.message.price := update.price;
+      result.message.quantity := 0;
+    end;
+  end;
+
+  if result.applied then
+    result.message.side := update.side;
+    result.message.instrument := update.instrument;
+    result.message.sequence := update.sequence;
+  end;
+  return result;
+end;
+
+function top(book: book_t): top_t;
+var
+  levels: top_t;
+begin
+  for i: 0..1 do
+    levels[i] := book[i];
+  end;
+  return levels;
+end;
+
+-- spread definitions and dependency lists
+
+function leg_instrument(spread: spread_t; leg: 0..1): instrument_t;
+begin
+  return (spread + leg) % INSTRUMENTS;
+end;
+
+function uses(spread: spread_t; instrument: instrument_t): boolean;
+begin
+  return leg_instrument(spread, 0) = instrument | leg_instrument(spread, 1) = instrument;
+end;
+
+-- instrument i lists its spreads starting from spread i
+function dependency_count(instrument: instrument_t): list_index_t;
+var
+  count: list_index_t;
+begin
+  count := 0;
+  for n: spread_t do
+    if uses((instrument + n) % SPREADS, instrument) then
+      count := count + 1;
+    end;
+  end;
+  return count;
+end;
+
+function dependency_spread(instrument: instrument_t; index: list_index_t): spread_t;
+var
+  count: list_index_t;
+  spread: spread_t;
+begin
+  count := 0;
+  undefine spread;
+  for n: spread_t do
+    if uses((instrument + n) % SPREADS, instrument) then
+      if count = index then
+        spread := (instrument + n) % SPREADS;
+      end;
+      count := count + 1;
+    end;
+  end;
+  return spread;
+end;
+
+-- implied levels
+
+function implied_lane(near: top_t; far: top_t; highest: boolean): lane_t;
+var
+  price: array [0..3] of implied_price_t;
+  quantity: array [0..3] of implied_quantity_t;
+  lane: lane_t;
+  best: 0..4;
+  n: 0..3;
+begin
+  for i: 0..1 do
+    for j: 0..1 do
+      n := 2*i + j;
+      if near[i].quantity != 0 & far[j].quantity != 0 then
+        price[n] := near[i].price - far[j].price;
+        if near[i].quantity < far[j].quantity then
+          quantity[n] := near[i].quantity;
+        else
+          quantity[n] := far[j].quantity;
+        end;
+      else
+        price[n] := 0;
+        quantity[n] := 0;
+      end;
+    end;
+  end;
+
+  -- merge equal prices
+  for first: 0..3 do
+    for second: 0..3 do
+      if second > first & quantity[first] != 0 & quantity[second] != 0 & price[first] = price[second] then
+        quantity[first] := quantity[first] + quantity[second];
+        price[second] := 0;
+        quantity[second] := 0;
+      end;
+    end;
+  end;
+
+  -- best two
+  for k: 0..1 do
+    best := 4;
+    for m: 0..3 do
+      if quantity[m] != 0 then
+        if best = 4 then
+          best := m;
+        elsif highest & price[m] > price[best] then
+          best := m;
+        elsif !highest & price[m] < price[best] then
+          best := m;
+        end;
+      end;
+    end;
+    if best = 4 then
+      lane[k].price := 0;
+      lane[k].quantity := 0;
+    else
+      lane[k].price := price[best];
+      lane[k].quantity := quantity[best];
+      price[best] := 0;
+      quantity[best] := 0;
+    end;
+  end;
+  return lane;
+end;
+
+function implied(legs: legs_t): implied_t;
+var
+  levels: implied_t;
+begin
+  levels[0] := implied_lane(legs[0][0], legs[1][1], true);
+  levels[1] := implied_lane(legs[0][1], legs[1][0], false);
+  return levels;
+end;
+
+function reference_legs(books: books_t; spread: spread_t): legs_t;
+var
+  legs: legs_t;
+begin
+  for leg: 0..1 do
+    for side: side_t do
+      legs[leg][side] := top(books[side][leg_instrument(spread, leg)]);
+    end;
+  end;
+  return legs;
+end;
+
+-- state predicates
+
+function same_book(job: job_t; update: update_t): boolean;
+begin
+  if !job.valid then
+    return false;
+  end;
+  return job.update.side = update.side & job.update.instrument = update.instrument;
+end;
+
+function mirror_view(side: side_t; instrument: instrument_t): top_t;
+var
+  levels: top_t;
+begin
+  levels := model.mirror[side][instrument];
+  for n: 0..MIRROR_ENTRIES-1 do
+    if n < model.mirror_buffer[side].count then
+      if model.mirror_buffer[side].entry[n].instrument = instrument then
+        levels := model.mirror_buffer[side].entry[n].data;
+      end;
+    end;
+  end;
+  return levels;
+end;
+
+function pipeline_idle(): boolean;
+begin
+  return model.ingress_count = 0 & !model.stage_l1.valid & !model.stage_l2.valid & !model.stage_l3.valid;
+end;
+
+function spread_idle(): boolean;
+begin
+  return pipeline_idle()
+       & (forall i: instrument_t do !model.pending[i] end)
+       & !model.dependency_valid & !model.definition_valid
+       & !model.stage_s2.valid & !model.stage_s3.valid & !model.stage_s4.valid & !model.stage_s5.valid;
+end;
+
+function all_idle(): boolean;
+begin
+  return spread_idle() & model.outright_count = 0 & model.implied_count = 0;
+end;
+
+function mirrors_match(): boolean;
+var
+  levels: top_t;
+  reference: top_t;
+begin
+  for side: side_t do
+    for i: instrument_t do
+      levels := mirror_view(side, i);
+      reference := top(model.accepted[side][i]);
+      if levels != reference then
+        return false;
+      end;
+    end;
+  end;
+  return true;
+end;
+
+function stores_match(): boolean;
+var
+  legs: legs_t;
+  levels: implied_t;
+begin
+  for s: spread_t do
+    legs := reference_legs(model.accepted, s);
+    levels := implied(legs);
+    if model.store[s] != levels then
+      return false;
+    end;
+  end;
+  return true;
+end;
+
+-- one core_clk cycle
+
+procedure clear_job(var job: job_t);
+begin
+  undefine job;
+  job.valid := false;
+end;
+
+procedure clear_spread_job(var job: spread_job_t);
+begin
+  undefine job;
+  job.valid := false;
+end;
+
+procedure push_implied(spread: spread_t; side: side_t; level: 0..1; new: implied_level_t; old: implied_level_t; sequence: sequence_t);
+var
+  message: implied_message_t;
+begin
+  if new.quantity != 0 & (old.quantity = 0 | new.price != old.price | new.quantity != old.quantity) then
+    message.set := true;
+  elsif new.quantity = 0 & old.quantity != 0 then
+    message.set := false;
+  else
+    return;
+  end;
+  message.spread := spread;
+  message.side := side;
+  message.level := level;
+  message.price := new.price;
+  message.quantity := new.quantity;
+  message.sequence := sequence;
+  assert model.implied_count < IMPLIED_ENTRIES "implied queue overflow";
+  model.implied_queue[model.implied_count] := message;
+  model.implied_count := model.implied_count + 1;
+end;
+
+procedure cycle(arrival: boolean; update: update_t; stall: boolean);
+var
+  old_l1: job_t;
+  old_l2: job_t;
+  old_l3: job_t;
+  old_s2: spread_job_t;
+  old_s3: spread_job_t;
+  old_s4: spread_job_t;
+  old_s5: spread_job_t;
+  old_sequence: sequence_t;
+  mirror_free: array [side_t] of 0..MIRROR_ENTRIES;
+  outright_free: 0..OUTRIGHT_ENTRIES;
+  implied_free: 0..IMPLIED_ENTRIES;
+  job: job_t;
+  spread_job: spread_job_t;
+  result: result_t;
+  head: update_t;
+  dropped: boolean;
+  bank_written: array [side_t] of boolean;
+  store_read: boolean;
+  store_written: boolean;
+  request: boolean;
+  request_entry: mirror_entry_t;
+  request_side: side_t;
+  in_flight: 0..3;
+  side_in_flight: 0..3;
+  issue: boolean;
+  s1_read: boolean;
+  compare: implied_t;
+  instrument: instrument_t;
+  matched: boolean;
+  lane_jobs: 0..4;
+  levels: top_t;
+  picked: boolean;
+  candidate: instrument_t;
+begin
+  old_l1 := model.stage_l1;
+  old_l2 := model.stage_l2;
+  old_l3 := model.stage_l3;
+  old_s2 := model.stage_s2;
+  old_s3 := model.stage_s3;
+  old_s4 := model.stage_s4;
+  old_s5 := model.stage_s5;
+  old_sequence := model.applied_sequence;
+  for side: side_t do
+    mirror_free[side] := MIRROR_ENTRIES - model.mirror_buffer[side].count;
+    bank_written[side] := false;
+  end;
+  outright_free := OUTRIGHT_ENTRIES - model.outright_count;
+  implied_free := IMPLIED_ENTRIES - model.implied_count;
+  store_read := false;
+  store_written := false;
+  request := false;
+  undefine request_entry;
+  undefine request_side;
+
+  -- publish port
+  if !stall then
+    if model.outright_count > 0 then
+      assert model.expected_count > 0 "outright message not model.expected";
+      assert model.outright_queue[0] = model.expected[0] "outright message differs from the reference";
+      for n: 0..OUTRIGHT_ENTRIES-2 do
+        model.outright_queue[n] := model.outright_queue[n+1];
+      end;
+      undefine model.outright_queue[OUTRIGHT_ENTRIES-1];
+      model.outright_count := model.outright_count - 1;
+      for n: 0..UPDATES-2 do
+        model.expected[n] := model.expected[n+1];
+      end;
+      undefine model.expected[UPDATES-1];
+      model.expected_count := model.expected_count - 1;
+    elsif model.implied_count > 0 then
+      assert model.expected_count = 0 | model.expected[0].sequence > model.implied_queue[0].sequence
+        "implied message ahead of the outright message of its update";
+      if model.implied_queue[0].set then
+        model.receiver[model.implied_queue[0].spread][model.implied_queue[0].side][model.implied_queue[0].level].price := model.implied_queue[0].price;
+        model.receiver[model.implied_queue[0].spread][model.implied_queue[0].side][model.implied_queue[0].level].quantity := model.implied_queue[0].quantity;
+      else
+        model.receiver[model.implied_queue[0].spread][model.implied_queue[0].side][model.implied_queue[0].level].price := 0;
+        model.receiver[model.implied_queue[0].spread][model.implied_queue[0].side][model.implied_queue[0].level].quantity := 0;
+      end;
+      for n: 0..IMPLIED_ENTRIES-2 do
+        model.implied_queue[n] := model.implied_queue[n+1];
+      end;
+      undefine model.implied_queue[IMPLIED_ENTRIES-1];
+      model.implied_count := model.implied_count - 1;
+    end;
+  end;
+
+  -- S2: model.mirror bypass, model.store read
+  if old_s2.valid then
+    spread_job := old_s2;
+    for leg: 0..1 do
+      for side: side_t do
+        instrument := leg_instrument(spread_job.spread, leg);
+        for n: 0..MIRROR_ENTRIES-1 do
+          if n < model.mirror_buffer[side].count then
+            if model.mirror_buffer[side].entry[n].instrument = instrument then
+              spread_job.legs[leg][side] := model.mirror_buffer[side].entry[n].data;
+            end;
+          end;
+        end;
+        assert spread_job.legs[leg][side] = top(model.passed[side][instrument])
+          "leg snapshot misses an update that model.passed L3";
+      end;
+    end;
+    spread_job.sequence := old_sequence;
+    spread_job.stored := model.store[spread_job.spread];
+    store_read := true;
+    spread_job.result := implied(spread_job.legs);
+    undefine spread_job.legs;
+    spread_job.forward := false;
+    if old_s3.valid then
+      spread_job.forward := old_s3.spread = spread_job.spread;
+    elsif old_s4.valid then
+      spread_job.forward := old_s4.spread = spread_job.spread;
+    elsif old_s5.valid then
+      spread_job.forward := old_s5.spread = spread_job.spread;
+    end;
+    model.stage_s3 := spread_job;
+  else
+    clear_spread_job(model.stage_s3);
+  end;
+
+  -- S3, S4
+  model.stage_s4 := old_s3;
+  model.stage_s5 := old_s4;
+
+  -- S5: model.store write-back and implied messages
+  if old_s5.valid then
+    if old_s5.forward then
+      assert model.lane_last_spread = old_s5.spread "forwarded result of another spread";
+      compare := model.lane_last;
+    else
+      compare := old_s5.stored;
+    end;
+    if old_s5.result != compare then
+      model.store[old_s5.spread] := old_s5.result;
+      store_written := true;
+    end;
+    for side: side_t do
+      for level: 0..1 do
+        push_implied(old_s5.spread, side, level, old_s5.result[side][level], compare[side][level], old_s5.sequence);
+      end;
+    end;
+    model.lane_last_spread := old_s5.spread;
+    model.lane_last := old_s5.result;
+  end;
+  assert !(store_read & store_written) "implied model.store read and written in one cycle";
+
+  -- L3: write-back, model.mirror request, outright message
+  if old_l3.valid then
+    dropped := old_l2.valid & old_l2.kind = CHAIN;
+    result := apply(model.passed[old_l3.update.side][old_l3.update.instrument], old_l3.update);
+    assert result.book = old_l3.book "L3 result differs from the reference book";
+    model.passed[old_l3.update.side][old_l3.update.instrument] := result.book;
+    model.applied_sequence := old_l3.update.sequence;
+    if !dropped then
+      for i: level_index_t do
+        if old_l3.mask[i] then
+          model.bank[old_l3.update.side][old_l3.update.instrument][i] := old_l3.book[i];
+          bank_written[old_l3.update.side] := true;
+        end;
+      end;
+    end;
+    if FAULT = 3 then
+      request := !dropped & old_l3.run_top;
+    else
+      request := old_l3.own_top;
+    end;
+    if request then
+      request_side := old_l3.update.side;
+      request_entry.instrument := old_l3.update.instrument;
+      request_entry.data := top(old_l3.book);
+    end;
+    if old_l3.publish then
+      assert model.outright_count < OUTRIGHT_ENTRIES "outright queue overflow";
+      model.outright_queue[model.outright_count] := old_l3.message;
+      model.outright_count := model.outright_count + 1;
+    end;
+  end;
+
+  -- L2: insert loop
+  if old_l2.valid then
+    job := old_l2;
+    if job.kind = CHAIN then
+      assert old_l3.valid & old_l3.update.side = job.update.side & old_l3.update.instrument = job.update.instrument
+        "chain without its leader at L3";
+      result := apply(old_l3.book, job.update);
+      for i: level_index_t do
+        job.mask[i] := old_l3.mask[i] | result.mask[i];
+      end;
+    else
+      result := apply(job.book, job.update);
+      job.mask := result.mask;
+    end;
+    job.book := result.book;
+    job.own_top := result.mask[0] | result.mask[1];
+    job.run_top := job.mask[0] | job.mask[1];
+    job.publish := result.applied;
+    if result.applied then
+      job.message := result.message;
+    else
+      undefine job.message;
+    end;
+    model.stage_l3 := job;
+  else
+    clear_job(model.stage_l3);
+  end;
+
+  -- L1: read register
+  if old_l1.valid then
+    job := old_l1;
+    if job.kind = SECOND_CHAIN then
+      assert old_l3.valid & old_l3.update.side = job.update.side & old_l3.update.instrument = job.update.instrument
+        "second chain without its leader at L3";
+      job.book := old_l3.book;
+    end;
+    model.stage_l2 := job;
+  else
+    clear_job(model.stage_l2);
+  end;
+
+  -- I1: hazard decision and model.bank read
+  issue := false;
+  if model.ingress_count > 0 then
+    head := model.ingress[0];
+    in_flight := 0;
+    side_in_flight := 0;
+    if old_l1.valid then
+      in_flight := in_flight + 1;
+      if old_l1.update.side = head.side then side_in_flight := side_in_flight + 1; end;
+    end;
+    if old_l2.valid then
+      in_flight := in_flight + 1;
+      if old_l2.update.side = head.side then side_in_flight := side_in_flight + 1; end;
+    end;
+    if old_l3.valid then
+      in_flight := in_flight + 1;
+      if old_l3.update.side = head.side then side_in_flight := side_in_flight + 1; end;
+    end;
+
+    undefine job;
+    job.valid := true;
+    job.update := head;
+    if same_book(old_l1, head) then
+      job.kind := CHAIN;
+      issue := true;
+    elsif same_book(old_l2, head) then
+      job.kind := SECOND_CHAIN;
+      issue := true;
+    elsif same_book(old_l3, head) then
+      issue := false;
+    elsif old_l3.valid & old_l3.update.side = head.side & !(old_l2.valid & old_l2.kind = CHAIN) then
+      issue := false;
+    else
+      job.kind := READ;
+      issue := true;
+    end;
+
+    -- model.mirror room and publish room
+    if FAULT != 1 & mirror_free[head.side] <= side_in_flight then
+      issue := false;
+    end;
+    if outright_free <= in_flight then
+      issue := false;
+    end;
+
+    if issue then
+      if job.kind = READ then
+        assert !bank_written[head.side] "model.bank read and written in one cycle";
+        job.book := model.bank[head.side][head.instrument];
+      end;
+      model.stage_l1 := job;
+      for n: 0..INGRESS_ENTRIES-2 do
+        model.ingress[n] := model.ingress[n+1];
+      end;
+      undefine model.ingress[INGRESS_ENTRIES-1];
+      model.ingress_count := model.ingress_count - 1;
+    end;
+  end;
+  if !issue then
+    clear_job(model.stage_l1);
+  end;
+
+  -- S1: walker issue and model.mirror read
+  s1_read := false;
+  lane_jobs := 0;
+  if old_s2.valid then lane_jobs := lane_jobs + 1; end;
+  if old_s3.valid then lane_jobs := lane_jobs + 1; end;
+  if old_s4.valid then lane_jobs := lane_jobs + 1; end;
+  if old_s5.valid then lane_jobs := lane_jobs + 1; end;
+  if model.definition_valid
+     & (FAULT = 2 | model.phase = 0)
+     & !old_s2.valid
+     & implied_free >= 4 * lane_jobs + 4 then
+    s1_read := true;
+    undefine spread_job;
+    spread_job.valid := true;
+    spread_job.spread := model.definition_spread;
+    for leg: 0..1 do
+      for side: side_t do
+        spread_job.legs[leg][side] := model.mirror[side][leg_instrument(model.definition_spread, leg)];
+      end;
+    end;
+    model.stage_s2 := spread_job;
+  else
+    clear_spread_job(model.stage_s2);
+  end;
+
+  -- model.mirror buffer: drain, then the L3 request
+  for side: side_t do
+    if !s1_read & model.mirror_buffer[side].count > 0 then
+      model.mirror[side][model.mirror_buffer[side].entry[0].instrument] := model.mirror_buffer[side].entry[0].data;
+      for n: 0..MIRROR_ENTRIES-2 do
+        model.mirror_buffer[side].entry[n] := model.mirror_buffer[side].entry[n+1];
+      end;
+      undefine model.mirror_buffer[side].entry[MIRROR_ENTRIES-1];
+      model.mirror_buffer[side].count := model.mirror_buffer[side].count - 1;
+    end;
+  end;
+  if request then
+    matched := false;
+    for n: 0..MIRROR_ENTRIES-1 do
+      if n < model.mirror_buffer[request_side].count then
+        if model.mirror_buffer[request_side].entry[n].instrument = request_entry.instrument then
+          model.mirror_buffer[request_side].entry[n].data := request_entry.data;
+          matched := true;
+        end;
+      end;
+    end;
+    if !matched then
+      assert model.mirror_buffer[request_side].count < MIRROR_ENTRIES "model.mirror buffer overflow";
+      model.mirror_buffer[request_side].entry[model.mirror_buffer[request_side].count] := request_entry;
+      model.mirror_buffer[request_side].count := model.mirror_buffer[request_side].count + 1;
+    end;
+  end;
+
+  -- walker: definition read, dependency read, model.pending set
+  if s1_read then
+    model.definition_valid := false;
+    undefine model.definition_spread;
+  end;
+  if model.dependency_valid & !model.definition_valid then
+    model.definition_valid := true;
+    model.definition_spread := dependency_spread(model.dependency_instrument, model.dependency_index);
+    if model.dependency_index + 1 = dependency_count(model.dependency_instrument) then
+      model.dependency_valid := false;
+      undefine model.dependency_instrument;
+      undefine model.dependency_index;
+    else
+      model.dependency_index := model.dependency_index + 1;
+    end;
+  end;
+  if !model.dependency_valid then
+    picked := false;
+    for step: 1..INSTRUMENTS do
+      candidate := (model.last_served + step) % INSTRUMENTS;
+      if !picked & model.pending[candidate] then
+        picked := true;
+        model.pending[candidate] := false;
+        model.last_served := candidate;
+        if dependency_count(candidate) > 0 then
+          model.dependency_valid := true;
+          model.dependency_instrument := candidate;
+          model.dependency_index := 0;
+        end;
+      end;
+    end;
+  end;
+  if request then
+    model.pending[request_entry.instrument] := true;
+  end;
+
+  if !model.stage_s2.valid & !model.stage_s3.valid & !model.stage_s4.valid & !model.stage_s5.valid then
+    undefine model.lane_last_spread;
+    undefine model.lane_last;
+  end;
+
+  -- accept
+  if arrival then
+    assert model.ingress_count < INGRESS_ENTRIES "model.ingress overflow";
+    model.ingress[model.ingress_count] := update;
+    model.ingress_count := model.ingress_count + 1;
+    result := apply(model.accepted[update.side][update.instrument], update);
+    model.accepted[update.side][update.instrument] := result.book;
+    if result.applied then
+      model.expected[model.expected_count] := result.message;
+      model.expected_count := model.expected_count + 1;
+    end;
+    model.accepted_count := update.sequence;
+  end;
+
+  model.phase := 1 - model.phase;
+end;
+
+-- reset
+
+startstate "reset"
+begin
+  for side: side_t do
+    for i: instrument_t do
+      for level: level_index_t do
+        model.bank[side][i][level].price := 0;
+        model.bank[side][i][level].quantity := 0;
+      end;
+      model.mirror[side][i] := top(model.bank[side][i]);
+    end;
+    undefine model.mirror_buffer[side];
+    model.mirror_buffer[side].count := 0;
+  end;
+  model.accepted := model.bank;
+  model.passed := model.bank;
+  model.accepted_count := 0;
+
+  undefine model.ingress;
+  model.ingress_count := 0;
+  clear_job(model.stage_l1);
+  clear_job(model.stage_l2);
+  clear_job(model.stage_l3);
+  model.applied_sequence := 0;
+
+  for i: instrument_t do
+    model.pending[i] := false;
+  end;
+  model.last_served := INSTRUMENTS - 1;
+  model.dependency_valid := false;
+  undefine model.dependency_instrument;
+  undefine model.dependency_index;
+  model.definition_valid := false;
+  undefine model.definition_spread;
+  model.phase := 0;
+
+  clear_spread_job(model.stage_s2);
+  clear_spread_job(model.stage_s3);
+  clear_spread_job(model.stage_s4);
+  clear_spread_job(model.stage_s5);
+  undefine model.lane_last_spread;
+  undefine model.lane_last;
+  for s: spread_t do
+    for side: side_t do
+      for level: 0..1 do
+        model.store[s][side][level].price := 0;
+        model.store[s][side][level].quantity := 0;
+      end;
+    end;
+  end;
+  model.receiver := model.store;
+
+  undefine model.outright_queue;
+  model.outright_count := 0;
+  undefine model.implied_queue;
+  model.implied_count := 0;
+  undefine model.expected;
+  model.expected_count := 0;
+end;
+
+-- environment: one rule per cycle
+
+ruleset op: op_t; side: side_t; instrument: instrument_t; price: 1..PRICE_MAX; quantity: 1..QUANTITY_MAX; stall: boolean do
+  rule "update"
+    model.accepted_count < UPDATES & model.ingress_count < INGRESS_ENTRIES & (op != DELETE | quantity = 1)
+  ==>
+  var
+    update: update_t;
+  begin
+    update.op := op;
+    update.side := side;
+    update.instrument := instrument;
+    update.price := price;
+    if op = DELETE then
+      update.quantity := 0;
+    else
+      update.quantity := quantity;
+    end;
+    update.sequence := model.accepted_count + 1;
+    cycle(true, update, stall);
+  end;
+end;
+
+ruleset stall: boolean do
+  rule "no update"
+    true
+  ==>
+  var
+    update: update_t;
+  begin
+    undefine update;
+    cycle(false, update, stall);
+  end;
+end;
+
+-- Run the quiet cycles on the state itself and put it back after, so that the drain costs no states.
+rule "drain check"
+  model.ingress_count > 0 | model.outright_count > 0 | model.implied_count > 0
+==>
+var
+  saved: model_t;
+  update: update_t;
+  cycles: 0..DRAIN_LIMIT;
+begin
+  saved := model;
+  undefine update;
+  cycles := 0;
+  while !all_idle() & cycles < DRAIN_LIMIT do
+    cycle(false, update, false);
+    cycles := cycles + 1;
+  end;
+  assert all_idle() "pipeline does not drain when inputs stop";
+  model := saved;
+end;
+
+-- checks
+
+invariant "banks equal the reference books"
+  pipeline_idle() -> model.bank = model.accepted;
+
+invariant "mirrors and buffer equal the reference top two levels"
+  pipeline_idle() -> mirrors_match();
+
+invariant "implied stores equal the implied levels of the reference books"
+  spread_idle() -> stores_match();
+
+invariant "published implied levels equal the stores"
+  (spread_idle() & model.implied_count = 0) -> model.receiver = model.store;
+
+invariant "every outright message published"
+  (pipeline_idle() & model.outright_count = 0) -> model.expected_count = 0;
