@@ -1,0 +1,62 @@
+# YARDANG-MBP physical flow on ASAP7
+
+export PLATFORM = asap7
+export DESIGN_NAME = yardang_mbp
+export DESIGN_NICKNAME = yardang_mbp
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_SCRIPTS := $(PROJECT_ROOT)/flow
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/build/synth/yardang_mbp.v
+export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
+
+# Libraries: the netlist mixes LVT and SLVT, and the macros have one view for both corners
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export MBP_MACROS = fakeram_256x64 fakeram_256x128 fakeram7_256x32
+export ADDITIONAL_LEFS = $(foreach macro,$(MBP_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MBP_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+# The port drivers of the constraints are RVT buffers: their library is read for timing alone.
+DRIVER_LIB = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_220122.lib.gz
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(call DRIVER_LIB,SS) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(call DRIVER_LIB,FF) $(ADDITIONAL_LIBS)
+
+# Floorplan
+export MBP_UTILIZATION = 0.58
+export MBP_ASPECT_RATIO = 1.5
+export MBP_SCAN_CELL = SDFH
+export MACRO_PLACE_HALO = 0 0
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/keepouts.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+
+# Routing layers: signals on M2 to M7, M8 and M9 for the grid alone
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+export MBP_ROUTING_ADJUSTMENT = 0.25
+export FASTROUTE_TCL = $(FLOW_SCRIPTS)/global_route.tcl
+
+# Power grid
+export MBP_M5_STRAP = 0.12 0.072 5.4
+export MBP_M6_STRAP = 0.288 0.096 5.4
+export MBP_M7_STRAP = 0.544 0.544 21.6
+export MBP_M8_STRAP = 1.6 1.6 21.6
+export MBP_M9_STRAP = 1.6 1.6 21.6
+
+# Placement
+export MBP_SCAN_CHAINS = 16
+export MBP_LOCKUP_CELL = DLLx1_ASAP7_75t_L
+export MBP_SYNC_PATTERN = *sync*
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place.tcl
+export PLACE_DENSITY = 0.68
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route.tcl
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_report.tcl
