@@ -1,0 +1,80 @@
+# Physical flow with laypnr on the stock OpenROAD-flow-scripts, included by the top-level Makefile.
+# Each stage keeps its database under build/pnr and runs again only when the content of its inputs
+# changes (scripts/hashrun).
+
+PNR_DIR := $(BUILD)/pnr
+PNR_WORK := $(abspath $(PNR_DIR)/orfs)
+PNR_RESULTS := $(PNR_WORK)/results/asap7/$(DESIGN)/base
+PNR_REPORTS := $(PNR_WORK)/reports/asap7/$(DESIGN)/base
+PNR_LOGS := $(PNR_WORK)/logs/asap7/$(DESIGN)/base
+PNR_EXE := /usr/local/bin/laypnr
+PNR_THREADS := 8
+PNR_VERSION := $(shell $(PNR_EXE) -version 2>/dev/null | tail -1) $(shell git -C $(FLOW_HOME)/.. describe --always 2>/dev/null)
+
+# The platform sets DONT_USE_CELLS itself, so it is given here. Flops without a scan twin stay out.
+PNR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R ICG* DFFHQx4_* DFFLQ* DFFASRHQNx1_* SDFL*
+
+PNR_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(PNR_WORK) \
+	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) \
+	SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) DONT_USE_CELLS='$(PNR_DONT_USE)'
+
+# Inputs of each stage
+PNR_CONFIG := flow/config.mk tools/pnr.mk
+FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(SYNTH_SDC) $(PNR_CONFIG) flow/plan.tcl flow/floorplan.tcl \
+	flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/keepouts.tcl flow/pdn.tcl \
+	flow/global_route.tcl
+PLACE_INPUTS := $(PNR_RESULTS)/2_floorplan.odb $(PNR_CONFIG) flow/scan_stitch.tcl flow/place.tcl
+CTS_INPUTS := $(PNR_RESULTS)/3_place.odb $(PNR_CONFIG)
+GROUTE_INPUTS := $(PNR_RESULTS)/4_cts.odb $(PNR_CONFIG) flow/global_route.tcl
+
+.PHONY: floorplan place cts groute floorplan-check layout-picture \
+	pnr-floorplan pnr-place pnr-cts pnr-groute
+
+floorplan: synth
+	$(HASHRUN) -o $(PNR_RESULTS)/2_floorplan.odb -k "$(PNR_VERSION)" -l $(PNR_DIR)/floorplan.log \
+	    $(PNR_DIR)/floorplan.sha256 $(FLOORPLAN_INPUTS) -- $(MAKE) --no-print-directory pnr-floorplan
+
+place: floorplan
+	$(HASHRUN) -o $(PNR_DIR)/placed.def -o $(PNR_DIR)/placed.v -k "$(PNR_VERSION)" \
+	    -l $(PNR_DIR)/place.log $(PNR_DIR)/place.sha256 $(PLACE_INPUTS) -- \
+	    $(MAKE) --no-print-directory pnr-place
+
+cts: place
+	$(HASHRUN) -o $(PNR_RESULTS)/4_cts.odb -k "$(PNR_VERSION)" -l $(PNR_DIR)/cts.log \
+	    $(PNR_DIR)/cts.sha256 $(CTS_INPUTS) -- $(MAKE) --no-print-directory pnr-cts
+
+groute: cts
+	$(HASHRUN) -o $(PNR_RESULTS)/5_1_grt.odb -k "$(PNR_VERSION)" -l $(PNR_DIR)/groute.log \
+	    $(PNR_DIR)/groute.sha256 $(GROUTE_INPUTS) -- $(MAKE) --no-print-directory pnr-groute
+
+# Stages without their dependency checks, for hashrun
+pnr-floorplan:
+	mkdir -p $(PNR_RESULTS)
+	cp $(SYNTH_NETLIST) $(PNR_RESULTS)/1_2_yosys.v
+	cp $(SYNTH_SDC) $(PNR_RESULTS)/1_2_yosys.sdc
+	$(PNR_MAKE) do-1_synth
+	$(PNR_MAKE) do-floorplan
+
+pnr-place:
+	$(PNR_MAKE) do-place
+	cp $(PNR_RESULTS)/3_place.def $(PNR_DIR)/placed.def
+	cp $(PNR_RESULTS)/3_place.v $(PNR_DIR)/placed.v
+
+pnr-cts:
+	$(PNR_MAKE) do-cts
+
+pnr-groute:
+	$(PNR_MAKE) do-grt
+	cp $(PNR_REPORTS)/congestion.rpt $(PNR_DIR)/congestion.rpt
+
+# Floorplan and scan targets on the placed design, and on a design that breaks them
+FLOORPLAN_CHECK := openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+floorplan-check: place
+	$(FLOORPLAN_CHECK) $(PNR_DIR)/placed.def
+	status=0; $(FLOORPLAN_CHECK) $(PNR_DIR)/placed.def tests/cases/floorplan_broken.tcl || status=$$?; \
+	    test $$status -ne 0 || { echo "check_floorplan.tcl passed a broken floorplan" >&2; exit 1; }
+
+layout-picture: place
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/layout_picture.tcl \
+	    $(PNR_DIR)/placed.def $(PNR_DIR)/layout.png
