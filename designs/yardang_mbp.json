@@ -18,26 +18,72 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.847, "target_ns": 0.847},
-    {"port": "ahb_hclk", "period_ns": 2.5, "target_ns": 2.5}
+    {
+      "port": "core_clk",
+      "period_ns": 0.847,
+      "target_ns": 0.847
+    },
+    {
+      "port": "ahb_hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "ahb_hresetn", "active": "low", "sync": true}
+    {
+      "port": "ahb_hresetn",
+      "active": "low",
+      "sync": true
+    }
   ],
   "bench": {
     "top": "yardang_mbp_tb",
-    "files": ["tb/yardang_mbp_tb.sv"],
-    "inc": ["tb"],
+    "files": [
+      "tb/yardang_mbp_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=hazards",
+      "+test=books",
+      "+test=tables",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=review"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/mbp_reference.sv",
-  "macros": ["fakeram_256x64", "fakeram_256x128", "fakeram7_256x32"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": ["A New Approach to Constructing Optimal Prefix Circuits with Small Depth (Lin and Hsiao)"]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "A New Approach to Constructing Optimal Prefix Circuits with Small Depth (Lin and Hsiao)"
+    ]
+  }
 }
