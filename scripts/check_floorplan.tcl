@@ -1,0 +1,212 @@
+# Floorplan and scan targets of a placed layout: CHECK_DEF in, CHECK_BREAK optionally sourced first
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach lef [glob $platform/lef/asap7sc7p5t_28_*_1x_220121a.lef] {
+  read_lef $lef
+}
+foreach macro {fakeram_256x64 fakeram_256x128 fakeram7_256x32} {
+  read_lef $platform/lef/$macro.lef
+}
+read_def $::env(CHECK_DEF)
+if {[info exists ::env(CHECK_BREAK)] && $::env(CHECK_BREAK) ne ""} {
+  source $::env(CHECK_BREAK)
+}
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set failures 0
+proc fail {text} {
+  global failures
+  puts "FAIL $text"
+  incr failures
+}
+
+# Utilization of the row area
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+set macro_area 0.0
+set cell_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    lappend macros $inst
+  } elseif {[$master getType] ni {CORE_WELLTAP CORE_SPACER ENDCAP}} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set blocked 0.0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  set blocked [expr {$blocked + double([$box dx]) * [$box dy] / $dbu / $dbu}]
+}
+set rows [expr {$core_area - $macro_area - $blocked}]
+set utilization [expr {100.0 * $cell_area / $rows}]
+puts [format "core %.2f x %.2f um, macros %.1f um2, keep-outs %.1f um2, cells %.1f um2, utilization %.1f%% of the row area" \
+  [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}] $macro_area $blocked $cell_area $utilization]
+set aspect [expr {double([$core dx]) / [$core dy]}]
+if {abs($aspect - 1.5) > 0.01} {
+  fail [format "core aspect ratio %.3f, not 1.5" $aspect]
+}
+# Placement adds buffers, so the placed figure may stand some points above the 58% of the outline.
+if {$utilization > 66.0} {
+  fail [format "utilization %.1f%% of the row area" $utilization]
+}
+
+# Macros: inside the core, facing their channels, clear of each other and of standard cells
+foreach inst $macros {
+  set orient [$inst getOrient]
+  if {$orient ni {MY R0}} {
+    fail "[$inst getName] is placed $orient, not MY or R0"
+  }
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
+    fail "[$inst getName] lies outside the core"
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    fail "[$inst getName] is not fixed"
+  }
+}
+set overlaps 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set cell [$inst getBBox]
+  foreach macro $macros {
+    set box [$macro getBBox]
+    if {[$cell xMin] < [$box xMax] && [$cell xMax] > [$box xMin] && [$cell yMin] < [$box yMax] && [$cell yMax] > [$box yMin]} {
+      incr overlaps
+    }
+  }
+}
+if {$overlaps} {
+  fail "$overlaps standard cells overlap a macro"
+}
+
+# Pin edges
+proc edge_of {bterm core} {
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set die [[ord::get_db_block] getDieArea]
+  set distances [list west [expr {$x - [$die xMin]}] east [expr {[$die xMax] - $x}] \
+    south [expr {$y - [$die yMin]}] north [expr {[$die yMax] - $y}]]
+  set best ""
+  set least ""
+  foreach {side distance} $distances {
+    if {$least eq "" || $distance < $least} {
+      set least $distance
+      set best $side
+    }
+  }
+  list $best $x
+}
+set die [$block getDieArea]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  lassign [edge_of $bterm $core] side x
+  switch -glob $name {
+    upd_* { set want west }
+    pub_* { set want east }
+    default { set want south }
+  }
+  if {$side ne $want} {
+    fail "pin $name on the $side edge, not $want"
+  }
+  if {$name eq "core_clk" && ($x - [$die xMin]) > 0.1 * [$die dx]} {
+    fail "core_clk is not at the southwest corner"
+  }
+}
+
+# Signal layers
+set top_signal [[ord::get_db_tech] findLayer M7]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    foreach shape [$wire getShapes] {
+      set layer [$shape getTechLayer]
+      if {$layer ne "NULL" && [$layer getRoutingLevel] > [$top_signal getRoutingLevel]} {
+        fail "net [$net getName] is routed on [$layer getName]"
+        break
+      }
+    }
+  }
+}
+set config [open [file join [file dirname [info script]] .. flow config.mk]]
+set settings [read $config]
+close $config
+if {![regexp -line {^export MAX_ROUTING_LAYER = M7$} $settings]} {
+  fail "the flow does not end signal routing at M7"
+}
+
+# Scan chains: from each scan input through SI pins and lockup latches to its scan output
+set lengths {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set length 0
+  set ended 0
+  for {set step 0} {$step < 100000 && $net ne "NULL"} {incr step} {
+    if {[$net getName] eq "scan_out\[$chain\]" || [lsearch -exact [lmap bterm [$net getBTerms] { $bterm getName }] "scan_out\[$chain\]"] >= 0} {
+      set ended 1
+      break
+    }
+    set next "NULL"
+    set frontier [list $net]
+    for {set hop 0} {$hop < 16 && $next eq "NULL" && [llength $frontier]} {incr hop} {
+      set buffered {}
+      foreach candidate $frontier {
+        foreach iterm [$candidate getITerms] {
+          set pin [[$iterm getMTerm] getName]
+          set inst [$iterm getInst]
+          set cell [[$inst getMaster] getName]
+          if {$pin eq "SI"} {
+            incr length
+            set next [[$inst findITerm QN] getNet]
+            break
+          }
+          if {$pin eq "D" && [string match DLL* $cell]} {
+            set next [[$inst findITerm Q] getNet]
+            break
+          }
+          if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} $cell]} {
+            lappend buffered [[$inst findITerm Y] getNet]
+          }
+        }
+        if {$next ne "NULL"} {
+          break
+        }
+        if {[lsearch -exact [lmap bterm [$candidate getBTerms] { $bterm getName }] "scan_out\[$chain\]"] >= 0} {
+          set next $candidate
+          break
+        }
+      }
+      set frontier $buffered
+    }
+    set net $next
+  }
+  if {!$ended} {
+    fail "scan chain $chain does not reach scan_out\[$chain\] (after $length flops)"
+  }
+  lappend lengths $length
+}
+set shortest [tcl::mathfunc::min {*}$lengths]
+set longest [tcl::mathfunc::max {*}$lengths]
+puts "scan chains: 16, flops $shortest to $longest"
+if {$longest - $shortest > 1} {
+  fail "scan chains differ by [expr {$longest - $shortest}] flops"
+}
+
+if {$failures} {
+  puts "floorplan check: $failures failures"
+  exit 1
+}
+puts "floorplan check: pass"
