@@ -71,10 +71,11 @@ pnr-groute:
 # Floorplan and scan targets on the placed design, and on a design that breaks them
 FLOORPLAN_CHECK := openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 floorplan-check: place
-	$(FLOORPLAN_CHECK) $(PNR_DIR)/placed.def
-	status=0; $(FLOORPLAN_CHECK) $(PNR_DIR)/placed.def tests/cases/floorplan_broken.tcl || status=$$?; \
+	CHECK_DEF=$(PNR_DIR)/placed.def $(FLOORPLAN_CHECK)
+	status=0; CHECK_DEF=$(PNR_DIR)/placed.def CHECK_BREAK=tests/cases/floorplan_broken.tcl \
+	    $(FLOORPLAN_CHECK) || status=$$?; \
 	    test $$status -ne 0 || { echo "check_floorplan.tcl passed a broken floorplan" >&2; exit 1; }
 
 layout-picture: place
-	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/layout_picture.tcl \
-	    $(PNR_DIR)/placed.def $(PNR_DIR)/layout.png
+	LAYOUT_DEF=$(PNR_DIR)/placed.def LAYOUT_PNG=$(PNR_DIR)/layout.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit scripts/layout_picture.tcl
