@@ -1,0 +1,57 @@
+====
+Runs
+====
+
+One row a run of the flow at full size. Slacks are at the slow corner in the
+functional mode for setup and at the fast corner for hold, in ps. Area is the
+standard-cell area with scan flops, in um2, without the macros. Runs that
+decided something have a record of their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 14 8 8 8 9 7 10 12
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - Synthesis 1, DEPTH 8
+     - 04d5bff
+     - synthesis
+     - -209
+     - -157,704
+     - not run
+     - not run
+     - not run
+     - 5,338 (plain flops)
+     - ``first_synthesis.rst``
+   * - Floorplan 1
+     - b516962
+     - floorplan, failed
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 6,761
+     - ``floorplan_channels.rst``
+   * - Placement 1
+     - d97a4f0
+     - placement
+     - -61
+     - -78
+     - -9
+     - not run
+     - not run
+     - 7,189
+     - ``first_placement.rst``
+
+The synthesis slacks are the synthesis tool's own estimate with ideal clocks
+and wires by fan-out, before any repair. The placement slacks are estimated
+from placement with ideal clocks.
