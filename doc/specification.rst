@@ -8,9 +8,9 @@ outright updates arrive on a 128-bit valid/ready stream. The block keeps
 DEPTH price levels per side of each instrument in SRAM and publishes each
 changed outright level and each changed implied level on a second 128-bit
 stream. It is one flat block in ASAP7, clocked at 1.18 GHz (847 ps), with a
-32-bit AHB-Lite port at 400 MHz for table loads and status. About 80,000
-cells and 24 SRAM macros are planned at DEPTH 8. The gateway carries four
-of these blocks, one per product group.
+32-bit AHB-Lite port at 400 MHz for table loads and status. About 38,000
+synthesized cells and 28 SRAM macros are planned at DEPTH 10. The gateway
+carries four of these blocks, one per product group.
 
 The ports, the AHB-Lite behaviour and the registers are given in the
 YARDANG-MBP interface specification.
@@ -76,8 +76,8 @@ compare the result with their implied stores and publish what changed.
      - Eight-entry coalescing buffer ahead of ``pub_*``
 
 The top is ``yardang_mbp``. DEPTH is its one sizing parameter, 4 to 10 with a
-default of 8. It sets the number of level banks (2 x DEPTH) and the width of
-the level datapath. Throughput and latency do not depend on it.
+default of 10 (see `Size`_). It sets the number of level banks (2 x DEPTH)
+and the width of the level datapath. Throughput and latency do not depend on it.
 
 We number cycles from the clock edge that accepts an update, which is edge 0.
 Cycle n is the cycle that ends at edge n. A book is one side of one
@@ -103,7 +103,7 @@ write slot on each macro it uses.
      - Word
    * - Level banks, bank = side x DEPTH + level
      - ``fakeram_256x64``
-     - 2 x DEPTH (16)
+     - 2 x DEPTH (20)
      - Price [63:32] in signed ticks, quantity [31:0]. Quantity 0 is an
        empty level.
    * - Leg mirrors, bid copy 0 and 1, ask copy 0 and 1
@@ -708,12 +708,45 @@ stitching.
 Crossing
 --------
 
-All control and status registers live in the core domain. The AHB-Lite
-slave reaches it through a two-phase request/acknowledge handshake in which
-the address, the write data and the read data are held stable while the
-request or acknowledge crosses (a qualified crossing). Only the request and
-acknowledge toggles and the reset and sweep indications pass through
-synchronizers.
+FABRIC_STATUS lives in the AHB-Lite slave and is answered after one wait
+state, without crossing. All other control and status registers live in the
+core domain. The slave reaches them through a four-phase request/acknowledge
+handshake, in which the request and the acknowledge are levels. The fabric
+side holds the address and the write data, and the core side holds the read
+data. Only the request, the acknowledge and the reset and sweep indications
+pass through synchronizers.
+
+A register access crosses in five steps.
+
+1. The fabric raises the request once it sees the acknowledge low.
+2. The core samples the held address and write data at the first edge at
+   which it sees the request. It starts the access only after four core
+   edges with the request high, and it drops the sample if the request falls
+   before then.
+3. The core raises the acknowledge when the access is done.
+4. The fabric completes a write at the first edge at which it sees the
+   acknowledge. It takes the read data of a read at that edge and completes
+   the read after four fabric edges with the acknowledge high. In both cases
+   it then lowers the request.
+5. The core lowers the acknowledge when it sees the request fall.
+
+Each side resets its synchronizer of the incoming request or acknowledge
+to 1. After a reset the core therefore waits for the request to fall, and the
+fabric waits for the acknowledge to fall, before the next request. While the
+core is down, in reset or in the clear sweep, the fabric ends a waiting
+transfer with ERROR reason 1 and lowers its request. A read whose
+acknowledge falls before its fourth edge also ends with ERROR reason 1. A
+fabric reset during a table access lets the access finish, but the core
+sends no acknowledge for it.
+
+The handshake has four phases because of the crossing model (see `Model
+findings`_). It showed that the two-phase toggles of the original plan
+deadlock after a core reset unless three things are added. The fabric would
+have to clear its request toggle when it sees the core down, the fabric reset
+indication would have to reach the core, and writes would also have to be
+confirmed on four edges. The four-phase handshake needs none of them. The
+core still takes the synchronized ``ahb_hresetn``, because without it a
+fabric reset needs two ``ahb_hclk`` edges instead of one.
 
 Resets
 ------
@@ -764,7 +797,7 @@ SRAM clear sweep
 ----------------
 
 When the core reset ends, the register block writes zero at addresses 0 to
-255 of all 24 macros at once, one address per cycle, which takes 256
+255 of all 28 macros at once, one address per cycle, which takes 256
 ``core_clk`` cycles. During the sweep ``upd_ready`` stays low, the walker
 issues no job, and AHB-Lite accesses to core-domain addresses get ERROR. After
 the sweep all books are empty, all dependency counts are 0, all definitions
@@ -965,6 +998,44 @@ both.
 Floorplan
 =========
 
+Size
+----
+
+The original estimate was about 80,000 cells at DEPTH 8. The first synthesis
+gave far fewer, so DEPTH is set to 10, the value within the accepted 4 to 10
+that comes nearest that size. The block then has 28 macros, 20 of them level
+banks. The planned size is about 38,000 synthesized cells, and nothing is
+added to pad the block.
+
+.. list-table:: Synthesis results
+   :header-rows: 1
+   :widths: 28 10 14 14 14 20
+
+   * - Netlist
+     - DEPTH
+     - Cells
+     - Registers
+     - Clock gates
+     - SLVT share of the standard cells
+   * - First synthesis
+     - 8
+     - 35,988
+     - 10,146
+     - not recorded
+     - not recorded
+   * - First synthesis
+     - 10
+     - 37,557
+     - 10,418
+     - not recorded
+     - not recorded
+   * - Current RTL
+     - 10
+     - 37,826
+     - 10,420
+     - 78
+     - 6.7%
+
 Outline and utilization
 -----------------------
 
@@ -975,7 +1046,7 @@ the macros and their keep-outs. At RTL freeze the outline is computed so that
 the base netlist sits at 58%, and it never grows. The final revision then
 lands near 63% in the same outline.
 
-.. list-table:: Macro sizes at DEPTH 8
+.. list-table:: Macro sizes at DEPTH 10
    :header-rows: 1
    :widths: 25 20 15 10 15 15
 
@@ -988,8 +1059,8 @@ lands near 63% in the same outline.
    * - ``fakeram_256x64``
      - 16.72 x 42
      - 702.24
-     - 16
-     - 11,235.8
+     - 20
+     - 14,044.8
      - 139
    * - ``fakeram_256x128``
      - 16.72 x 84
@@ -1006,33 +1077,43 @@ lands near 63% in the same outline.
    * - All
      -
      -
-     - 24
-     - 21,418.3
+     - 28
+     - 24,227.3
      -
 
 The core area is the cell area over 0.58, plus the macro area, plus the
 keep-outs. The height is the square root of the core area over 1.5, and the
 width is 1.5 times the height.
 
-.. list-table:: Outline
+The outline is not yet frozen. It is fixed at RTL freeze. The first
+floorplan was built as follows.
+
+.. list-table:: Outline of the first floorplan
    :header-rows: 1
    :widths: 50 50
 
    * - Figure
      - Value
-   * - Utilization at freeze
+   * - Utilization target at freeze
      - 58% of the row area
    * - Aspect ratio
      - 1.5 : 1 (width : height)
-   * - Macro area
-     - 21,418.3 um2
-   * - Cell count, cell area and outline
-     - To be set from the first synthesis
-
-For planning only, the mission's estimate of 80,000 cells at about 0.125 um2
-each gives 10,000 um2 of cells and a core of about 241 x 161 um with small
-keep-outs. This estimate sizes the column plan below and is replaced by the
-figure from the first synthesis.
+   * - Core
+     - 233.28 x 155.52 um (36,280 um2)
+   * - Die
+     - 236.52 x 157.68 um
+   * - Standard-cell area with scan flops
+     - 6,761 um2
+   * - Macros
+     - 24,227 um2
+   * - Keep-outs
+     - 283 um2
+   * - Rows
+     - 11,770 um2
+   * - Utilization
+     - 57.4% of the row area
+   * - Tall macros
+     - One per column, not stacked
 
 Macro columns
 -------------
@@ -1045,12 +1126,14 @@ columns abut. The columns stand flush with the north core edge, which leaves
 a band along the south edge for the register block and the AHB-Lite slave
 beside their pins.
 
-Two 84 um macros (168 um) do not stack in a core of about 161 um. A column
-therefore holds at most 126 um of macros, either one 84 um macro with a 42 um
-macro on it, or three banks. That makes 11 columns (184 um of macro width) in
-six channels.
+Two 84 um macros (168 um) do not stack in a core 155.52 um tall. A column
+therefore holds at most 126 um of macros, either three banks or one bank
+under an 84 um macro. At DEPTH 10 that makes 13 columns (217.36 um of macro
+width). Twelve of them face each other in six channels, and the last column
+holds the two tables and faces the east band with its pins. Each column below
+lists its macros from south to north.
 
-.. list-table:: Column plan at DEPTH 8
+.. list-table:: Column plan at DEPTH 10, west to east
    :header-rows: 1
    :widths: 12 44 44
 
@@ -1061,20 +1144,23 @@ six channels.
      - Bid banks 0, 1, 2
      - Ask banks 0, 1, 2
    * - 2
-     - Bid banks 3, 4
-     - Ask banks 3, 4
+     - Bid banks 3, 4, 5
+     - Ask banks 3, 4, 5
    * - 3
-     - Mirror bid copy 0 with bid bank 5
-     - Mirror ask copy 0 with ask bank 5
+     - Bid bank 6
+     - Ask bank 6
    * - 4
-     - Mirror bid copy 1 with bid bank 6
-     - Mirror ask copy 1 with ask bank 6
+     - Bid bank 7, mirror bid copy 0
+     - Ask bank 7, mirror ask copy 1
    * - 5
-     - Implied store bid with bid bank 7
-     - Implied store ask with ask bank 7
+     - Bid bank 8, mirror ask copy 0
+     - Ask bank 8, mirror bid copy 1
    * - 6
-     - Dependency table with the definition table
-     -
+     - Bid bank 9, implied store bid
+     - Ask bank 9, implied store ask
+   * - East band
+     - Definition table, dependency table
+     - None
 
 Data flows west to east. The ingress and hazard unit sits at the west edge
 beside the update pins, and the publisher at the east edge beside the publish
@@ -1086,10 +1172,15 @@ east.
 
 The floorplan script places the macros by query on the manufacturing grid,
 derives each channel's width from the pin count of the macros that face it,
-and fails when the outline leaves less. If the keep-outs that the pin escape
-needs make the core taller than 168 um plus a channel, the tall macros stack
-in pairs instead. The first floorplan settles the column plan at the outline
-that the first synthesis predicts.
+and fails when the outline leaves less. Each pin's net is taken to leave the
+channel on the M3, M5 and M7 tracks along it, on M7 over the columns that
+face it, or on the M6 tracks across those columns. M6 over a macro is free
+but for the straps. The backs of two columns abut, so the M6 tracks over such
+a pair serve the two channels that it faces, half each. Without the M6 term
+the columns and channels needed 269.5 um of width, and the core at the real
+cell count was 241.4 um wide. If the keep-outs that the pin escape needs make
+the core taller than 168 um plus a channel, the tall macros stack in pairs
+instead.
 
 Pins, layers and power
 ----------------------
@@ -1103,7 +1194,7 @@ Signals route on M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps
 over the macros' M4 supply pins, and an M8 and M9 mesh that carries power
 only, with the block's supply pins on M9. Static IR drop is at most 3% on VDD
 and on VSS, with 1.2 mW per 256x64, 2.0 mW per 256x128 and 0.8 mW per 256x32
-macro (34 mW for the 24, estimates). SLVT is at most 35% of the standard
+macro (38.8 mW for the 28, estimates). SLVT is at most 35% of the standard
 cells, counted by a script of the project.
 
 
@@ -1223,9 +1314,11 @@ would have sent the new set ahead of the change that caused it.
 Models
 ======
 
-The hazard rules and the table-access handshake are model-checked in Murphi
-before their RTL is written, at the smallest size at which requests collide.
-``make model`` runs both models outside CI.
+The hazard rules and the register access crossing are model-checked in
+Murphi before their RTL is written, at the smallest size at which requests
+collide. ``make model`` runs both models outside CI, and ``make -C model
+variants`` runs the fault variants of the pipeline model, each of which must
+fail.
 
 * The crossing model covers the request/acknowledge crossing of the AHB-Lite
   slave and the core half, with a reset of either side at every step. A
@@ -1247,3 +1340,135 @@ Model findings
 
 This section lists what the models found and what had to be decided to
 write them.
+
+Crossing model
+~~~~~~~~~~~~~~
+
+The crossing model explored 2,600,033 states in 39 s with three threads and
+found no error. The liveness property holds, and all six cover points are
+reached. The model runs 2 to 4 ``core_clk`` edges per ``ahb_hclk`` edge. The
+first stage of each synchronizer is modelled as settling to either value
+after its input changed, and a held word sampled in that state is a bad
+word.
+
+The model found that the two-phase toggles of the original plan deadlock
+after a core reset, and that the four-phase handshake does not (see
+`Crossing`_). It also gives the shortest resets and the number of
+confirmation edges.
+
+.. list-table:: Shortest resets that pass in the crossing model
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Reset
+     - Shortest that passes
+   * - ``ahb_hresetn``
+     - 1 ``ahb_hclk`` edge that spans at least 2 ``core_clk`` edges
+   * - Core reset, without the sweep
+     - 12 ``core_clk`` edges, or 4 ``ahb_hclk`` edges
+
+Shorter resets fail, either on an acknowledge that arrives after the fabric
+gave up or on the core serving a request that the fabric is aborting. Both
+shortest resets are below the minimum lengths in `Resets`_. Three
+confirmation edges instead of four fail on both sides.
+
+The model leaves out the AHB-Lite bus beyond one transfer at a time,
+FABRIC_STATUS and the decode errors, the clear sweep, which acts as a longer
+core reset, and the ``core_rst_n`` synchronizer. It uses 3 tags and at most 2
+resets between two moments when both halves are idle. An access may still
+start within the 3 core edges after the request is withdrawn, because the
+core cannot learn of the withdrawal faster than its synchronizer allows. The
+model accepts such an access.
+
+Pipeline model
+~~~~~~~~~~~~~~
+
+The pipeline model fires one rule per ``core_clk`` cycle. It runs the
+ingress hazard rules (chain, second chain, book in flight and bank slot), the
+mirror room and publish room holds, the level pipeline with its write-back
+and mirror requests, the mirror write buffers with the bypass, the walker's
+pending set and dependency lists, the job phase rule and the implied queue
+room rule, the lanes with the forward from the job one ahead, and both
+publish queues with outright priority under a stalling ``pub_ready``.
+
+.. list-table:: Pipeline model sizes
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Size
+   * - Instruments
+     - 2
+   * - DEPTH
+     - 2
+   * - Prices and quantities
+     - 1 and 2
+   * - Spreads
+     - 1, with instruments 0 and 1 as its legs
+   * - Updates after reset
+     - at most 2
+   * - Ingress entries
+     - 2
+   * - Mirror write buffer, outright queue, implied queue
+     - 6, 8 and 16 entries, as in the design
+   * - Quiet cycles allowed for draining
+     - 40
+
+It checks the banks, the mirrors with their buffers and the implied stores
+against a sequential reference, and the published implied levels against
+the stores. It checks each outright message and its order against the
+reference, that no implied message leaves ahead of the outright message of
+its update, and that each job's leg snapshot holds every update that passed
+L3. It also checks that no bank or implied store is read and written in one
+cycle, that no buffer or queue overflows, and that everything drains when
+the updates stop. It leaves out the format checks, resets and the clear sweep,
+table access and the refresh set, the speculative dependency read at I1 and
+conflation.
+
+.. list-table:: Fault variants of the pipeline model
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Variant
+     - Change
+   * - ``no_mirror_room``
+     - No mirror room hold
+   * - ``mirror_two_entries``
+     - No mirror room hold and a mirror write buffer of 2 entries, as in
+       the original plan
+   * - ``no_phase_rule``
+     - No job phase rule
+   * - ``mirror_last_of_run``
+     - Mirror request only from the last job of a run
+
+Runs of commit d97a4f0
+~~~~~~~~~~~~~~~~~~~~~~
+
+Both models were run with four threads.
+
+.. list-table:: Model runs of commit d97a4f0
+   :header-rows: 1
+   :widths: 30 20 15 35
+
+   * - Run
+     - States
+     - Time
+     - Result
+   * - Crossing model
+     - 2,600,033 (7,797,968 rules fired)
+     - 32 s
+     - No error. Liveness holds and all six cover points are reached.
+   * - Pipeline model
+     - 102,044 (325,608 rules fired)
+     - 2 s
+     - No error
+   * - Fault variants
+     - none explored
+     - none
+     - Not checked. The target fails.
+
+The fault variants did not run at this commit. The ``variants`` target builds
+each variant with a ``sed`` command that breaks at the spaces in its
+pattern, so every variant model came out empty. The target then reported all
+four variants as not detected and failed. No fault variant has yet been shown
+to fail.
