@@ -313,7 +313,7 @@ Address map
      - ID
      - RO
      - core
-     - 0x5942_0000 + DEPTH (0x5942_0008)
+     - 0x5942_0000 + DEPTH (0x5942_000A)
      - [31:16] 0x5942, [15:0] DEPTH
    * - 0x0104
      - CONTROL
@@ -537,7 +537,8 @@ here with its outcome, or with the statement that the order is free.
        then taken normally.
    * - An AHB-Lite reset while a core-domain access waits on the crossing
      - No response is given. A table access that had reached the core
-       completes there, and both halves of the crossing return to idle.
+       completes there without an acknowledge, and both halves of the
+       crossing return to idle.
    * - Both resets together
      - Each domain resets as for its own reset, and the sweep follows the
        core reset.
