@@ -69,12 +69,13 @@ Faults found in the plan
      - ``+test=hazards`` (insert then change, insert then rejected update,
        read back by later deletes)
    * - R6
-     - 80,000 cells give a core of about 241 x 161 um at 58%. Two 84 um
+     - The original estimate of 80,000 cells gave a core of about 241 x
+       161 um at 58%. Two 84 um
        macros do not stack, and 13 columns left under 5 um for each of six
        channels that carry 2 x 139 or 2 x 267 pins.
      - high
      - A column holds at most 126 um of macros, giving 11 columns in six
-       channels. The floorplan script derives each channel's width from its
+       channels at DEPTH 8. The floorplan script derives each channel's width from its
        pins and fails when the outline leaves less.
      - Floorplan check in CI, a global route with no overflow at the
        predicted freeze outline
@@ -101,8 +102,9 @@ Cases found when the plan was read again
 ========================================
 
 These cases were found while the issue holds, the slot schedules and the
-crossing were written down in detail. Each was settled in the specification
-as the table says.
+crossing were written down in detail, and the last two by the crossing model
+and the first floorplan. Each was settled in the specification as the table
+says.
 
 .. list-table::
    :header-rows: 1
@@ -172,3 +174,24 @@ as the table says.
        queue has room for its messages and those of the jobs in flight.
      - ``+test=workload`` (``spread_jobs_per_cycle``), ``+test=review``,
        pipeline model
+   * - 8
+     - A core reset while a register access crosses. The crossing model
+       showed that the plan's two-phase toggles deadlock after the reset
+       unless the fabric clears its request toggle when it sees the core
+       down, the fabric reset indication reaches the core and writes are
+       confirmed on four edges.
+     - high
+     - Fixed by a four-phase handshake of levels, which needs none of the
+       three. The core confirms each request and the fabric each read's
+       acknowledge on four edges, and each side resets its incoming
+       synchronizer to 1.
+     - Crossing model, ``+test=resets``, the unit testbench of the AHB-Lite
+       slave
+   * - 9
+     - The first floorplan at DEPTH 10. At the real cell count the outline at
+       58% was 241.4 um wide, and the columns and channels needed 269.5 um.
+     - high
+     - Fixed. A channel also counts the M6 tracks across the columns that
+       face it, half to each of the two channels that a back-to-back pair of
+       columns serves, because M6 over a macro is free but for the straps.
+     - Floorplan check and a global route, not yet run
