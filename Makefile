@@ -93,4 +93,4 @@ check-tools: check-synth-tools
 	@command -v signoff >/dev/null || { echo "signoff is not installed" >&2; exit 1; }
 
 # Continuous integration, in order
-ci: check-tools test-vt-share check-bench synth count place early equiv-placed floorplan-check
+ci: check-tools test-vt-share check-bench sim synth count equiv place early equiv-placed floorplan-check
