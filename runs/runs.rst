@@ -51,7 +51,18 @@ decided something have a record of their own.
      - not run
      - 7,189
      - ``first_placement.rst``
+   * - Global route 1
+     - d97a4f0
+     - global route
+     - -183
+     - -20,263
+     - not read
+     - 3,454 over the derated capacity, 0 short of tracks
+     - not run
+     - 8,672
+     - ``first_global_route.rst``
 
 The synthesis slacks are the synthesis tool's own estimate with ideal clocks
 and wires by fan-out, before any repair. The placement slacks are estimated
-from placement with ideal clocks.
+from placement with ideal clocks, and those of the global route from its
+wires with the clock tree built.
