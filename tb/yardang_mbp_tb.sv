@@ -318,7 +318,7 @@ module yardang_mbp_tb;
         if ((response || request.write) && ahb_hrdata !== 32'd0)
           fail($sformatf("HRDATA %h on a %s at %h, expected 0", ahb_hrdata, response ? "ERROR" : "write",
                          request.address));
-        if (!core_address(request.address) && !response && waits > 1)
+        if (!core_address(request.address) && !response && waits != 1)
           fail($sformatf("FABRIC_STATUS access took %0d wait states, expected one", waits));
         if (core_address(request.address) && !response &&
             ahb_cycle - request.issue_cycle > ((request.address == TABLE_COMMAND) ? 18 : 16))
