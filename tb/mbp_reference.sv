@@ -21,16 +21,6 @@ package mbp_reference;
   localparam int ACTION_SET = 0;
   localparam int ACTION_CLEAR = 2;
 
-  typedef enum int {
-    RESULT_APPLIED,
-    RESULT_OPCODE,
-    RESULT_PRICE,
-    RESULT_QUANTITY,
-    RESULT_EXISTS,
-    RESULT_MISSING,
-    RESULT_FULL
-  } result_t;
-
   typedef struct {
     bit [127:0] message;
     int index;
@@ -133,7 +123,7 @@ package mbp_reference;
     return $sformatf("%0d x %0d", $signed(level[63:32]), level[31:0]);
   endfunction
 
-  // Deterministic generator, same stream in every simulator
+  // Generator of the bench's own, so that both simulators draw one stream
   class mbp_random;
     bit [63:0] state;
 
@@ -247,11 +237,10 @@ package mbp_reference;
     int book_price[INSTRUMENTS][2][MAX_DEPTH];
     bit [31:0] book_quantity[INSTRUMENTS][2][MAX_DEPTH];
 
-    // applied updates since the last core reset
+    // applied updates
     int applied;
     int index_of_sequence[bit [31:0]];
     top_entry_t top_history[INSTRUMENTS * 2][$];
-    longint accept_cycle_of_index[$];
     expected_t expected[$];
     int delivered_index;
 
@@ -260,7 +249,7 @@ package mbp_reference;
     bit [31:0] definition[SPREADS];
     bit [31:0] definition_candidates[SPREADS][$];
 
-    // receiver view of the implied levels
+    // receiver view
     bit [63:0] view[SPREADS][2][2];
     int last_implied_index;
     bit unlisted_change[SPREADS];
@@ -277,13 +266,9 @@ package mbp_reference;
     bit [31:0] count_outright;
     bit [31:0] count_implied;
 
-    // final revision with publish conflation enabled
+    // conflation enabled
     bit conflation;
 
-    // last update result, for tests
-    result_t last_result;
-    int last_level;
-    bit last_top_changed;
 
     function new(int depth_value = 8);
       depth = depth_value;
@@ -313,8 +298,6 @@ package mbp_reference;
       end
       applied = 0;
       index_of_sequence.delete();
-      accept_cycle_of_index.delete();
-      accept_cycle_of_index.push_back(0);
       expected.delete();
       delivered_index = 0;
       last_implied_index = 0;
@@ -327,9 +310,6 @@ package mbp_reference;
       count_full = 0;
       count_outright = 0;
       count_implied = 0;
-      last_result = RESULT_APPLIED;
-      last_level = 0;
-      last_top_changed = 0;
       conflation = 0;
     endfunction
 
@@ -390,7 +370,8 @@ package mbp_reference;
       stale_from[spread] = index;
     endfunction
 
-    // lower is the last update known to have passed L3 before the write
+    // Table writes. The lower bound names the last update known to have passed
+    // L3 before the write began, so the job that the write starts sees it.
     function void write_definition(int spread, bit [31:0] word, int lower);
       definition[spread] = word;
       trigger_spread(spread, lower);
@@ -407,7 +388,7 @@ package mbp_reference;
           trigger_spread(s, lower);
     endfunction
 
-    // Implied levels of one spread at a snapshot, bid pair then ask pair
+    // Implied levels at a snapshot
     function void implied_at(bit [31:0] word, int index, output bit [127:0] bid_pair, output bit [127:0] ask_pair);
       int leg_a;
       int leg_b;
@@ -456,29 +437,23 @@ package mbp_reference;
       price = $signed(word[63:32]);
       quantity = word[31:0];
       count_accepted++;
-      last_top_changed = 0;
-      last_level = -1;
 
       // format checks
       if (op == 3) begin
         count_opcode++;
-        last_result = RESULT_OPCODE;
         return;
       end
       if (price > PRICE_LIMIT || price < -PRICE_LIMIT) begin
         count_price++;
-        last_result = RESULT_PRICE;
         return;
       end
       if (op != OP_DELETE && quantity == 0) begin
         count_quantity++;
-        last_result = RESULT_QUANTITY;
         return;
       end
 
       applied++;
       index_of_sequence[sequence_number] = applied;
-      accept_cycle_of_index.push_back(cycle);
       top_before = top_pair(instrument, side);
 
       // book checks and the change
@@ -486,7 +461,6 @@ package mbp_reference;
       if (op == OP_ADD) begin
         if (level >= 0) begin
           count_exists++;
-          last_result = RESULT_EXISTS;
           return;
         end
         level = 0;
@@ -495,7 +469,6 @@ package mbp_reference;
             level = l + 1;
         if (level >= depth) begin
           count_full++;
-          last_result = RESULT_FULL;
           return;
         end
         for (int l = depth - 1; l > level; l--) begin
@@ -508,7 +481,6 @@ package mbp_reference;
       end else if (op == OP_CHANGE) begin
         if (level < 0) begin
           count_missing++;
-          last_result = RESULT_MISSING;
           return;
         end
         book_quantity[instrument][side][level] = quantity;
@@ -516,7 +488,6 @@ package mbp_reference;
       end else begin
         if (level < 0) begin
           count_missing++;
-          last_result = RESULT_MISSING;
           return;
         end
         for (int l = level; l < depth - 1; l++) begin
@@ -527,8 +498,6 @@ package mbp_reference;
         book_quantity[instrument][side][depth - 1] = 0;
         push_expected(make_message(0, ACTION_DELETE, side, level, instrument, sequence_number, price, 0), cycle);
       end
-      last_result = RESULT_APPLIED;
-      last_level = level;
 
       // leg change
       top_after = top_pair(instrument, side);
@@ -537,7 +506,6 @@ package mbp_reference;
         entry.index = applied;
         entry.top = top_after;
         top_history[instrument * 2 + side].push_back(entry);
-        last_top_changed = 1;
         for (int s = 0; s < SPREADS; s++) begin
           if (listed(instrument, s))
             trigger_spread(s, applied);
@@ -559,7 +527,8 @@ package mbp_reference;
       return first[127:126] == second[127:126] && first[123:111] == second[123:111];
     endfunction
 
-    // A waiting change that a newer change of its level replaced, with no insert or delete between them
+    // Conflation may drop a waiting change for a newer change of its level,
+    // unless an insert or a delete waits between them.
     function bit replaceable(int entry);
       if (expected[entry].message[125:124] != ACTION_CHANGE)
         return 0;
@@ -572,7 +541,7 @@ package mbp_reference;
       return 0;
     endfunction
 
-    // Outright message on the port; returns "" when it matches
+    // Outright message check
     function string check_outright(bit [127:0] message, output longint accept_cycle);
       expected_t head;
       accept_cycle = -1;
@@ -600,7 +569,7 @@ package mbp_reference;
       return "";
     endfunction
 
-    // Implied message on the port; returns "" when it obeys every rule
+    // Implied message check
     function string check_implied(bit [127:0] message);
       int action;
       int side;
@@ -630,7 +599,7 @@ package mbp_reference;
       if (action == ACTION_CLEAR && got != 0)
         return $sformatf("implied clear with price or quantity: %s", describe_message(message));
 
-      // snapshot named by the sequence number
+      // snapshot of the message
       if (sequence_number == 0 && !index_of_sequence.exists(sequence_number))
         index = 0;
       else if (index_of_sequence.exists(sequence_number))
@@ -645,7 +614,7 @@ package mbp_reference;
         return $sformatf("implied message overtakes the outright message of update %0d (%s): %s",
                          expected[0].index, describe_message(expected[0].message), describe_message(message));
 
-      // price and quantity from the books at that snapshot
+      // level at that snapshot
       matched = 0;
       candidates = "";
       for (int k = 0; k < definition_candidates[spread].size(); k++) begin
@@ -677,7 +646,7 @@ package mbp_reference;
       return "";
     endfunction
 
-    // Quiescent state: receiver view against the final books
+    // End state
     function string check_end_state();
       string report;
       int errors;
@@ -715,7 +684,7 @@ package mbp_reference;
       return "";
     endfunction
 
-    // Forget replaced definitions once nothing is in flight
+    // Settle after quiescence
     function void settle();
       for (int s = 0; s < SPREADS; s++) begin
         definition_candidates[s].delete();

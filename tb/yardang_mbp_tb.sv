@@ -28,7 +28,6 @@ module yardang_mbp_tb;
   localparam int TABLE_DEPENDENCY = 0;
   localparam int TABLE_DEFINITION = 1;
 
-  localparam int REASON_NONE = 0;
   localparam int REASON_RESET = 1;
   localparam int REASON_CLEARING = 2;
   localparam int REASON_ADDRESS = 3;
@@ -76,7 +75,7 @@ module yardang_mbp_tb;
   logic [15:0] scan_in = '0;
   wire [15:0] scan_out;
 
-  // single slave, so HREADY is its own HREADYOUT
+  // single slave, HREADY looped
   assign ahb_hready = ahb_hreadyout;
 
   yardang_mbp dut (
@@ -161,19 +160,20 @@ module yardang_mbp_tb;
   int ahb_reset_edges = 0;
   bit ahb_last_first_error = 1'b0;
 
-  // staged table word, as far as the bench knows it
+  // staged table word
   bit [31:0] staged[4];
   bit staged_known[4];
   bit [31:0] staged_index = '0;
   bit staged_index_known = 1'b0;
 
-  // spread plan kept by the bench
+  // spread plan
   int dependency_plan[INSTRUMENTS][$];
   int expected_jobs = -1;
   bit [31:0] last_spread_jobs = '0;
   int recent_books[$];
 
-  // Bench procedures, kept as class methods so that they are compiled out of line
+  // The procedures are class methods because Verilator inlines module tasks,
+  // and one test body inlined whole took the C++ compiler most of an hour.
   class mbp_bench;
 
     // failure
@@ -303,7 +303,7 @@ module yardang_mbp_tb;
       ahb_drive_idle();
     endtask
 
-    // Completion checks of one transfer at its last edge
+    // Transfer completion
     task ahb_complete(ahb_list batch, int index, bit response, int waits, bit first_error);
       ahb_request_t request;
       request = batch.items[index];
@@ -331,7 +331,7 @@ module yardang_mbp_tb;
       batch.items[index].finish_cycle = ahb_cycle;
     endtask
 
-    // Runs a list in order, pipelined; start_now when the caller stands at a falling edge
+    // Pipelined run of a list
     task ahb_run(ahb_list batch, bit start_now = 0);
       int address_index;
       int data_index;
@@ -475,7 +475,8 @@ module yardang_mbp_tb;
       model.reset();
       model.depth = depth;
 
-      // the shadow restarts with what still waits on the stream
+      // The shadow books restart with the updates that still wait on the
+      // stream, because those are accepted after the sweep.
       shadow.reset();
       shadow.depth = depth;
       if (upd_valid)
@@ -490,7 +491,7 @@ module yardang_mbp_tb;
       last_pub_valid = 1'b0;
     endtask
 
-    // Low for 20 core edges, 8 fabric edges and at least 20 ns at the nominal clocks
+    // Core reset minimum
     task core_reset_hold(real extra = 0.0);
       real start;
       real needed;
@@ -515,7 +516,8 @@ module yardang_mbp_tb;
       core_reset_release();
     endtask
 
-    // Fabric reset changes just after falling edges of ahb_hclk, so its edges are synchronous
+    // The fabric reset changes just after falling edges of ahb_hclk, so that
+    // its release is synchronous as AHB-Lite requires.
     function int ahb_reset_cycles();
       int cycles;
       cycles = 4;
@@ -531,7 +533,7 @@ module yardang_mbp_tb;
       ahb_drive_idle();
     endtask
 
-    // Returns at the falling edge at which the pin rises
+    // Fabric reset minimum
     task ahb_reset_hold_release();
       longint core_start;
       core_start = cycle;
@@ -565,7 +567,7 @@ module yardang_mbp_tb;
       shadow.depth = depth;
     endtask
 
-    // Both resets from time 0, each at its minimum length
+    // Power-on reset
     task power_on();
       ahb_hresetn = 1'b0;
       ahb_drive_idle();
@@ -586,7 +588,7 @@ module yardang_mbp_tb;
       $display("TEST %s seed %0d core period %0.3f ns DEPTH %0d", test_name, seed, core_period, depth);
     endtask
 
-    // The final revision takes CONTROL bit 0, the base reads it as 0
+    // Conflation, final revision only
     task enable_conflation();
       bit [31:0] value;
       write_register(CONTROL, 32'h0000_0001);
@@ -707,7 +709,7 @@ module yardang_mbp_tb;
         dependency_plan[i].delete();
     endfunction
 
-    // Definitions first, then the dependency words of every leg they use
+    // Definitions, then dependency words
     task define_spreads(int spreads[$], int legs_a[$], int legs_b[$]);
       bit used[INSTRUMENTS];
       for (int i = 0; i < INSTRUMENTS; i++)
@@ -808,7 +810,7 @@ module yardang_mbp_tb;
       return 20000 + instrument * 40 + side * 8;
     endfunction
 
-    // One update for a book, valid most of the time, built against the shadow books
+    // Random update to one book
     function void send_random(int instrument, int side, int reject_percent, int gap);
       int full;
       int level;
@@ -855,7 +857,7 @@ module yardang_mbp_tb;
       end
     endfunction
 
-    // Books are picked with locality so that chains and books in flight occur
+    // Books picked with locality
     function void send_random_traffic(int pool[$], int count, int reject_percent, int gap_percent,
                                                 int gap_longest);
       for (int n = 0; n < count; n++) begin
@@ -900,7 +902,7 @@ module yardang_mbp_tb;
         send(OP_ADD, side, instrument, (side == BID) ? best - l * step : best + l * step, quantity + l, gap);
     endfunction
 
-    // Rate of a burst from the acceptance log
+    // Burst rate
     function real burst_rate(int first, int count);
       longint span;
       if (accept_log.size() < first + count)
@@ -950,7 +952,8 @@ module yardang_mbp_tb;
       power_on();
       enable_conflation();
 
-      // legs A 16 to 29 bid at one-tick steps, legs B 48 to 62 ask at three-tick steps
+      // Legs A step one tick and legs B three, so that no two candidates share
+      // a price and each job publishes exactly one message.
       for (int k = 0; k < 14; k++) begin
         build_book(16 + k, BID, 3000 + 10 * k, 1, 3, 50);
         build_book(16 + k, ASK, 3004 + 10 * k, 1, 3, 60);
@@ -969,7 +972,7 @@ module yardang_mbp_tb;
       define_spreads(spreads, legs_a, legs_b);
       quiesce("workload tables");
 
-      // outright latency, each update into an idle design
+      // outright latency
       latency_outright = 0;
       for (int n = 0; n < 8; n++) begin
         start_capture();
@@ -992,7 +995,7 @@ module yardang_mbp_tb;
       end
       quiesce("workload outright latency");
 
-      // implied latency and step, one message per job
+      // implied latency and step
       latency_implied = 0;
       latency_step = 0;
       for (int k = 0; k < 4; k++) begin
@@ -1022,7 +1025,7 @@ module yardang_mbp_tb;
       end
       quiesce("workload implied latency");
 
-      // one book, a leg of 15 spreads
+      // same-side burst
       start_capture();
       for (int n = 0; n < 240; n++) begin
         case (n % 4)
@@ -1040,7 +1043,7 @@ module yardang_mbp_tb;
         fail($sformatf("same_side_updates_per_cycle %0.3f below 1.0", rate));
       quiesce("workload same-side burst");
 
-      // new books on one side: all distinct, rotations of three and four
+      // new-side bursts
       figure_new = 2.0;
       start_capture();
       for (int n = 0; n < 240; n++)
@@ -1091,7 +1094,7 @@ module yardang_mbp_tb;
         fail($sformatf("alternating bid and ask books ran at %0.3f per cycle", rate));
       quiesce("workload new-side bursts");
 
-      // spread jobs: 14 legs of 15 spreads each, one message per job
+      // spread-job burst
       clear_seen();
       start_capture();
       for (int k = 0; k < 14; k++)
@@ -1133,7 +1136,7 @@ module yardang_mbp_tb;
       if (latency_step > 2)
         fail($sformatf("implied_latency_step_cycles %0d above 2", latency_step));
 
-      // sustained load for the power analysis
+      // sustained load for power
       for (int i = 16; i < 30; i++)
         pool.push_back(i);
       for (int i = 48; i < 63; i++)
@@ -1150,7 +1153,7 @@ module yardang_mbp_tb;
       quiesce("workload sustained load");
     endtask
 
-    // Random traffic with backpressure and table changes
+    // Random traffic
     task test_random();
       int pool[$];
       int spreads[$];
@@ -1239,7 +1242,7 @@ module yardang_mbp_tb;
       quiesce("random fourth phase");
     endtask
 
-    // de Bruijn sequence B(4, 5) from the Lyndon words whose length divides 5
+    // de Bruijn sequence B(4, 5)
     function void debruijn(ref int result[$]);
       int word[6];
       int length;
@@ -1262,7 +1265,7 @@ module yardang_mbp_tb;
       end
     endfunction
 
-    // Hazards: every window of five over four books, with the spread path behind them
+    // Hazards
     task test_hazards();
       int symbols[$];
       int books[4];
@@ -1288,7 +1291,8 @@ module yardang_mbp_tb;
         build_book(i, ASK, base_price(i, ASK) + 8, 2, 4, 30);
       end
 
-      // W reads X, Y and Z as leg B; X - Y is last in X's list and first in Y's
+      // X - Y stands last in the list of X and first in that of Y, so that its
+      // two jobs can follow each other.
       for (int k = 0; k < 12; k++) begin
         spreads.push_back(40 + k);
         legs_a.push_back(w);
@@ -1315,7 +1319,7 @@ module yardang_mbp_tb;
       if (symbols.size() != 1024)
         fail($sformatf("de Bruijn sequence has %0d symbols", symbols.size()));
 
-      // every window back to back, rejects among them
+      // windows back to back
       stall_percent = 0;
       for (int n = 0; n < 1024; n++) begin
         int book;
@@ -1329,7 +1333,7 @@ module yardang_mbp_tb;
       end
       quiesce("hazards windows back to back");
 
-      // the same windows with gaps of up to three cycles and backpressure
+      // windows with gaps
       stall_percent = 20;
       stall_longest = 5;
       for (int n = 0; n < 1024; n++) begin
@@ -1344,7 +1348,7 @@ module yardang_mbp_tb;
       end
       quiesce("hazards windows with gaps");
 
-      // inserts followed by chained changes and rejects, read back later by deletes
+      // chained inserts, read back
       stall_percent = 0;
       for (int gap = 0; gap < 3; gap++) begin
         int instrument;
@@ -1367,7 +1371,7 @@ module yardang_mbp_tb;
       end
       quiesce("hazards chained inserts read back");
 
-      // two jobs for one spread: both legs of X - Y move in consecutive cycles
+      // two jobs for one spread
       for (int n = 0; n < 24; n++) begin
         send(OP_CHANGE, BID, x, shadow.book_price[x][BID][0], 100 + n);
         send(OP_CHANGE, ASK, y, shadow.book_price[y][ASK][0], 200 + n, n % 3);
@@ -1378,7 +1382,7 @@ module yardang_mbp_tb;
       end
       quiesce("hazards two jobs for one spread");
 
-      // mirror writes of a leg in each cycle after a spread read of it
+      // mirror write after spread read
       for (int distance = 0; distance < 16; distance++) begin
         send(OP_CHANGE, BID, w, shadow.book_price[w][BID][0], 400 + distance);
         for (int n = 0; n < 6; n++)
@@ -1388,7 +1392,7 @@ module yardang_mbp_tb;
       end
       quiesce("hazards mirror write after spread read");
 
-      // a leg change at the head of a run of rejected updates
+      // leg change, then rejects
       for (int n = 0; n < 4; n++) begin
         send(OP_ADD, BID, x, shadow.book_price[x][BID][0] + 1, 9 + n);
         for (int r = 0; r < 20; r++)
@@ -1398,7 +1402,7 @@ module yardang_mbp_tb;
       quiesce("hazards leg change before rejected updates");
     endtask
 
-    // Books: full and empty books, every rejected update
+    // Books
     task test_books();
       int instruments[3];
       int spreads[$];
@@ -1431,7 +1435,7 @@ module yardang_mbp_tb;
           best = base_price(instrument, side);
           sign = (side == BID) ? -1 : 1;
 
-          // empty book: change and delete miss
+          // empty book
           send(OP_CHANGE, side, instrument, best, 5);
           send(OP_DELETE, side, instrument, best, 0);
 
@@ -1450,7 +1454,7 @@ module yardang_mbp_tb;
           foreach (order[k])
             send(OP_ADD, side, instrument, best + sign * 2 * order[k], 10 + order[k], k % 3);
 
-          // full book: worse than all is dropped, inside pushes the last out, repeats are rejected
+          // full book
           send(OP_ADD, side, instrument, best + sign * 2 * depth, 3);
           send(OP_ADD, side, instrument, best + sign * (2 * depth + 5), 3);
           send(OP_ADD, side, instrument, best + sign * 3, 33);
@@ -1465,7 +1469,7 @@ module yardang_mbp_tb;
           send(OP_DELETE, side, instrument, best + sign * (2 * depth + 5), 0);
           drain_updates();
 
-          // empty the book from the middle, the top and the bottom
+          // emptied in mixed order
           while (shadow.full_levels(instrument, side) > 0) begin
             int full;
             int level;
@@ -1503,7 +1507,7 @@ module yardang_mbp_tb;
         send(OP_DELETE, n % 2, 7, 900 + n, 0, 0, rng.below(1 << 20));
       quiesce("books format rejects");
 
-      // rejects inside runs on one book
+      // rejects inside runs
       for (int n = 0; n < 60; n++)
         send_random(0, (n % 2 == 0) ? BID : ASK, 40, 0);
       for (int n = 0; n < 60; n++)
@@ -1511,7 +1515,7 @@ module yardang_mbp_tb;
       quiesce("books rejects in runs");
     endtask
 
-    // Tables: registers, errors, table words, changes in mid-traffic
+    // Tables and registers
     task test_tables();
       bit [31:0] value;
       bit [127:0] word;
@@ -1554,7 +1558,7 @@ module yardang_mbp_tb;
       for (int i = 0; i < 4; i++)
         expect_register(TABLE_DATA0 + 4 * i, 32'h1234_5670 + i, "TABLE_DATA after commands 0 and 3");
 
-      // writes to read-only registers are taken and ignored
+      // read-only registers
       write_register(ID, 32'h0);
       write_register(STATUS, 32'h0);
       write_register(UPDATES_ACCEPTED, 32'hFFFF);
@@ -1589,7 +1593,7 @@ module yardang_mbp_tb;
       expect_register(TABLE_DATA0, 32'h1234_5670, "TABLE_DATA0 after a refused write");
       expect_register(FABRIC_STATUS, 32'h0000_0300, "FABRIC_STATUS keeps the last reason");
 
-      // idle, busy and unselected transfers take no wait state; SEQ acts as NONSEQ
+      // idle, busy, unselected and SEQ
       batch = new();
       batch.add(ID, 0, 0, 3'd2, TRANS_IDLE);
       batch.add(TABLE_INDEX, 1, 32'h0000_0011, 3'd2, TRANS_BUSY);
@@ -1631,7 +1635,7 @@ module yardang_mbp_tb;
         fail("ID read after a FABRIC_STATUS write");
       forget_staged();
 
-      // table words round trip, every bit as written
+      // table word round trip
       for (int n = 0; n < 8; n++) begin
         for (int i = 0; i < 4; i++)
           written[n][32 * i +: 32] = rng.next();
@@ -1658,7 +1662,7 @@ module yardang_mbp_tb;
         fail($sformatf("dependency word 3 reads %h after the sweep", word));
       quiesce("tables round trip");
 
-      // spreads over eight instruments, loaded in mid-traffic
+      // loads in mid-traffic
       for (int i = 0; i < 8; i++)
         pool.push_back(30 + i);
       for (int k = 0; k < 12; k++) begin
@@ -1700,7 +1704,7 @@ module yardang_mbp_tb;
       join
       quiesce("tables changed in mid-traffic");
 
-      // a dependency word written while its leg is quiet recomputes the new spreads
+      // dependency word on a quiet leg
       stall_percent = 0;
       begin
         bit [63:0] quiet_levels[2][2];
@@ -1718,7 +1722,7 @@ module yardang_mbp_tb;
           for (int l = 0; l < 2; l++)
             quiet_levels[side][l] = model.view_level(121, side, l);
 
-        // legs move with no list, then the count admits only part of a list
+        // count field limits the list
         clear_seen();
         send(OP_ADD, BID, 40, 7005, 9);
         send(OP_ADD, ASK, 40, 6999, 9);
@@ -1785,7 +1789,7 @@ module yardang_mbp_tb;
                        batch.items[2].rdata));
     endtask
 
-    // Checks the ports from the end of a core reset to the first update after the sweep
+    // From core reset to first update
     task after_core_reset(string label);
       longint released;
       released = core_reset_end;
@@ -1811,7 +1815,7 @@ module yardang_mbp_tb;
       check_counters();
     endtask
 
-    // Fabric reset at its minimum length, with a write and a read in the first cycle after it
+    // Fabric reset, then access
     task ahb_reset_with_access(string label);
       bit [31:0] pattern;
       ahb_list batch;
@@ -1848,7 +1852,7 @@ module yardang_mbp_tb;
       traffic(pool, 300, 4, 20, 2);
       quiesce("resets start");
 
-      // core reset alone in mid-traffic, an update waiting through it; books come back before the tables
+      // core reset in mid-traffic
       traffic(pool, 200, 4, 0, 1);
       core_wait(60);
       core_reset_assert();
@@ -1865,7 +1869,7 @@ module yardang_mbp_tb;
       traffic(pool, 300, 4, 20, 2);
       quiesce("after the core reset");
 
-      // fabric reset alone in mid-traffic: books and streams go on
+      // fabric reset in mid-traffic
       traffic(pool, 400, 4, 10, 2);
       core_wait(40);
       ahb_reset_with_access("fabric reset in mid-traffic");
@@ -1891,7 +1895,7 @@ module yardang_mbp_tb;
       traffic(pool, 200, 4, 10, 2);
       quiesce("after both resets");
 
-      // a core reset in each cycle of a table write
+      // core reset across a transfer
       stall_percent = 0;
       for (int offset = 0; offset < 10; offset++) begin
         bit [31:0] definition;
@@ -1929,7 +1933,7 @@ module yardang_mbp_tb;
       load_reset_tables();
       quiesce("after core resets during transfers");
 
-      // a fabric reset in each cycle of a table write and of a register read
+      // fabric reset across a transfer
       for (int offset = 0; offset < 18; offset++) begin
         bit [31:0] definition;
         bit [15:0] address;
@@ -1952,7 +1956,7 @@ module yardang_mbp_tb;
         join
         read_table(TABLE_DEFINITION, 80 + offset, word);
         if (address == TABLE_COMMAND) begin
-          // a write that reached the core completes there, one that did not leaves the word
+          // old or new word
           if (word[31:0] != definition && word[31:0] != 0)
             fail($sformatf("definition %0d holds %h after a fabric reset during its write of %h", 80 + offset,
                            word[31:0], definition));
@@ -1978,7 +1982,7 @@ module yardang_mbp_tb;
       quiesce("resets end");
     endtask
 
-    // Review findings and the cases of the second reading
+    // Review findings
     task test_review();
       int spreads[$];
       int legs_a[$];
@@ -1988,7 +1992,7 @@ module yardang_mbp_tb;
 
       power_on();
 
-      // R1: three dependent spreads, and a leg of 15 with one spread on both legs
+      // R1 store read and write
       $display("CASE R1 implied store read and write");
       for (int i = 10; i <= 26; i++) begin
         build_book(i, BID, 8000 + 20 * i, 1, 2, 30 + i);
@@ -2023,7 +2027,7 @@ module yardang_mbp_tb;
       end
       quiesce("R1 back-to-back jobs");
 
-      // R2: three updates to one book in consecutive cycles
+      // R2 chain and book in flight
       $display("CASE R2 chain and book in flight");
       for (int n = 0; n < 10; n++) begin
         start_capture();
@@ -2039,7 +2043,7 @@ module yardang_mbp_tb;
       end
       quiesce("R2");
 
-      // R3: two books alternating on one side
+      // R3 alternating books
       $display("CASE R3 two books alternating");
       build_book(28, BID, 5100, 1, 2, 5);
       build_book(29, BID, 5200, 1, 2, 5);
@@ -2056,7 +2060,7 @@ module yardang_mbp_tb;
         fail($sformatf("two books alternating on one side ran at %0.3f per cycle", rate));
       quiesce("R3");
 
-      // R4: 200 level-0 changes on a leg of 15 spreads keep one per cycle
+      // R4 outright priority
       $display("CASE R4 outright priority");
       start_capture();
       for (int n = 0; n < 200; n++)
@@ -2069,7 +2073,7 @@ module yardang_mbp_tb;
         fail($sformatf("same-book burst on a leg of 15 spreads ran at %0.3f per cycle", rate));
       quiesce("R4");
 
-      // R5: a chain keeps every bank write
+      // R5 chained writes
       $display("CASE R5 chained writes");
       build_book(90, BID, 100, 2, 4, 10);
       drain_updates();
@@ -2096,7 +2100,7 @@ module yardang_mbp_tb;
       end
       quiesce("R5");
 
-      // R6: every macro row holds its own word
+      // R6 every macro row
       $display("CASE R6 macro rows");
       for (int i = 0; i < 256; i++) begin
         send(OP_ADD, BID, i, 300 + i, 1 + i);
@@ -2128,7 +2132,7 @@ module yardang_mbp_tb;
           send(OP_CHANGE, BID, (s * 7 + 3) % 256, shadow.book_price[(s * 7 + 3) % 256][BID][0], 999);
       quiesce("R6");
 
-      // R7: prices at the limits and one tick beyond
+      // R7 price limits
       $display("CASE R7 price limits");
       clear_plan();
       spreads.delete();
@@ -2160,7 +2164,7 @@ module yardang_mbp_tb;
         fail($sformatf("R7: implied ask of spread 150 is %s, expected -2147483646 x 7",
                        describe_level(model.view_level(150, ASK, 0))));
 
-      // R8: disable, redefine, reload after a core reset
+      // R8 loads and resets
       $display("CASE R8 table loads and resets");
       build_book(40, BID, 9000, 1, 2, 20);
       build_book(40, ASK, 9002, 1, 2, 20);
@@ -2205,7 +2209,7 @@ module yardang_mbp_tb;
       write_dependency(40);
       write_dependency(41);
 
-      // case 1: jobs of a refresh and of a leg change overlap
+      // case 1 refresh and leg change
       $display("CASE 1 refresh and leg change overlap");
       build_book(50, BID, 6100, 1, 2, 15);
       build_book(50, ASK, 6104, 1, 2, 15);
@@ -2250,7 +2254,7 @@ module yardang_mbp_tb;
       end
       quiesce("case 1");
 
-      // case 2: P Q P P P on level 0 while spreads read the mirrors every other cycle
+      // case 2 mirror buffer
       $display("CASE 2 mirror buffer under spread reads");
       clear_plan();
       spreads.delete();
@@ -2287,7 +2291,7 @@ module yardang_mbp_tb;
       end
       quiesce("case 2");
 
-      // case 3: a dependency word that lists the spread only after its leg moved
+      // case 3 late dependency word
       $display("CASE 3 dependency word written after a leg change");
       begin
         bit [63:0] quiet_levels[2][2];
@@ -2319,7 +2323,7 @@ module yardang_mbp_tb;
           fail("case 3: writing the dependency word did not recompute spread 200");
       end
 
-      // case 4: a write and a read in the first fabric cycle after the reset
+      // case 4 access after fabric reset
       $display("CASE 4 access in the first cycle after the fabric reset");
       for (int n = 0; n < 6; n++) begin
         ahb_stretch = 0.37 * n;
@@ -2327,7 +2331,7 @@ module yardang_mbp_tb;
       end
       expect_register(ID, 32'h5942_0000 | depth, "ID after case 4");
 
-      // case 5: a raise of the best bid followed by 20 rejected updates to the book
+      // case 5 rejects behind leg change
       $display("CASE 5 rejected updates behind a leg change");
       build_book(94, BID, 1500, 1, 2, 12);
       build_book(94, ASK, 1502, 1, 2, 12);
@@ -2420,7 +2424,7 @@ module yardang_mbp_tb;
     pub_taken = (pub_valid === 1'b1) && (pub_ready === 1'b1);
 
     if (core_blind) begin
-      // assertion reaches the core through its synchronizer
+      // through the core synchronizer
       if (core_rst_n === 1'b0 && cycle - core_reset_start > 4) begin
         core_reset_effective = 1'b1;
         if (upd_ready !== 1'b0)
