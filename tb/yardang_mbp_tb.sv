@@ -75,34 +75,74 @@ module yardang_mbp_tb;
   logic [15:0] scan_in = '0;
   wire [15:0] scan_out;
 
+
+  // design pins
+  logic pin_core_rst_n;
+  logic pin_upd_valid;
+  logic [127:0] pin_upd_data;
+  logic pin_pub_ready;
+  logic pin_ahb_hresetn;
+  logic pin_ahb_hsel;
+  logic [15:0] pin_ahb_haddr;
+  logic [1:0] pin_ahb_htrans;
+  logic pin_ahb_hwrite;
+  logic [2:0] pin_ahb_hsize;
+  logic [2:0] pin_ahb_hburst;
+  logic [3:0] pin_ahb_hprot;
+  logic [31:0] pin_ahb_hwdata;
+  logic pin_scan_en;
+  logic [15:0] pin_scan_in;
+
+  // The simulator does not re-evaluate a netlist's continuous logic after a
+  // class method writes an input, so a module process copies the drive
+  // variables to the pins every 10 ps.
+  always begin
+    pin_core_rst_n = core_rst_n;
+    pin_upd_valid = upd_valid;
+    pin_upd_data = upd_data;
+    pin_pub_ready = pub_ready;
+    pin_ahb_hresetn = ahb_hresetn;
+    pin_ahb_hsel = ahb_hsel;
+    pin_ahb_haddr = ahb_haddr;
+    pin_ahb_htrans = ahb_htrans;
+    pin_ahb_hwrite = ahb_hwrite;
+    pin_ahb_hsize = ahb_hsize;
+    pin_ahb_hburst = ahb_hburst;
+    pin_ahb_hprot = ahb_hprot;
+    pin_ahb_hwdata = ahb_hwdata;
+    pin_scan_en = scan_en;
+    pin_scan_in = scan_in;
+    #0.01;
+  end
+
   // single slave, HREADY looped
   assign ahb_hready = ahb_hreadyout;
 
   yardang_mbp dut (
     .core_clk      (core_clk),
-    .core_rst_n    (core_rst_n),
-    .upd_valid     (upd_valid),
+    .core_rst_n    (pin_core_rst_n),
+    .upd_valid     (pin_upd_valid),
     .upd_ready     (upd_ready),
-    .upd_data      (upd_data),
+    .upd_data      (pin_upd_data),
     .pub_valid     (pub_valid),
-    .pub_ready     (pub_ready),
+    .pub_ready     (pin_pub_ready),
     .pub_data      (pub_data),
     .ahb_hclk      (ahb_hclk),
-    .ahb_hresetn   (ahb_hresetn),
-    .ahb_hsel      (ahb_hsel),
-    .ahb_haddr     (ahb_haddr),
-    .ahb_htrans    (ahb_htrans),
-    .ahb_hwrite    (ahb_hwrite),
-    .ahb_hsize     (ahb_hsize),
-    .ahb_hburst    (ahb_hburst),
-    .ahb_hprot     (ahb_hprot),
-    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hresetn   (pin_ahb_hresetn),
+    .ahb_hsel      (pin_ahb_hsel),
+    .ahb_haddr     (pin_ahb_haddr),
+    .ahb_htrans    (pin_ahb_htrans),
+    .ahb_hwrite    (pin_ahb_hwrite),
+    .ahb_hsize     (pin_ahb_hsize),
+    .ahb_hburst    (pin_ahb_hburst),
+    .ahb_hprot     (pin_ahb_hprot),
+    .ahb_hwdata    (pin_ahb_hwdata),
     .ahb_hready    (ahb_hready),
     .ahb_hreadyout (ahb_hreadyout),
     .ahb_hresp     (ahb_hresp),
     .ahb_hrdata    (ahb_hrdata),
-    .scan_en       (scan_en),
-    .scan_in       (scan_in),
+    .scan_en       (pin_scan_en),
+    .scan_in       (pin_scan_in),
     .scan_out      (scan_out)
   );
 
