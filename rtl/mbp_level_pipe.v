@@ -49,9 +49,10 @@ module mbp_level_pipe #(
 
     // job in L1
     reg                  l1_valid;
-    reg                  l1_read;
+    reg  [DEPTH-1:0]     l1_read_level;
+    reg  [DEPTH-1:0]     l1_second_chain_level;
+    reg  [DEPTH-1:0]     l1_side_level;
     reg                  l1_chain;
-    reg                  l1_second_chain;
     reg                  l1_add;
     reg                  l1_change;
     reg                  l1_delete;
@@ -196,13 +197,14 @@ module mbp_level_pipe #(
     // is taken the other way round.
     always @(posedge l1_clock) begin
         if (rst) begin
-            l1_read <= 1'b0;
             l1_chain <= 1'b0;
-            l1_second_chain <= 1'b0;
             l1_add <= 1'b0;
             l1_change <= 1'b0;
             l1_delete <= 1'b0;
             l1_side <= 1'b0;
+            l1_read_level <= {DEPTH{1'b0}};
+            l1_second_chain_level <= {DEPTH{1'b0}};
+            l1_side_level <= {DEPTH{1'b0}};
             l1_instr <= 8'd0;
             l1_seq <= 32'd0;
             l1_price <= 32'd0;
@@ -210,13 +212,14 @@ module mbp_level_pipe #(
             l1_key_one <= 32'd0;
             l1_key_zero <= 32'd0;
         end else begin
-            l1_read <= issue_read;
             l1_chain <= issue_chain;
-            l1_second_chain <= issue_second_chain;
             l1_add <= (issue_op == 2'd0);
             l1_change <= (issue_op == 2'd1);
             l1_delete <= (issue_op == 2'd2);
             l1_side <= issue_side;
+            l1_read_level <= {DEPTH{issue_read}};
+            l1_second_chain_level <= {DEPTH{issue_second_chain}};
+            l1_side_level <= {DEPTH{issue_side}};
             l1_instr <= issue_instr;
             l1_seq <= issue_seq;
             l1_price <= issue_price;
@@ -227,9 +230,15 @@ module mbp_level_pipe #(
     end
 
     // L1: side select of the read data
+    // Each level has its own copy of the read, second-chain and side flags, so that a select
+    // fans out over its own 64 bits and not over the whole side.
     wire [DEPTH*64-1:0] side_words;
 
-    assign side_words = l1_side ? bank_rdata[BANKS*64-1:DEPTH*64] : bank_rdata[DEPTH*64-1:0];
+    generate
+        for (i = 0; i < DEPTH; i = i + 1) begin : gen_side
+            assign side_words[i*64 +: 64] = l1_side_level[i] ? bank_rdata[(DEPTH+i)*64 +: 64] : bank_rdata[i*64 +: 64];
+        end
+    endgenerate
 
     // L1: compare sources
     // Level i is compared with the side's read data for a new book, with the L3 register for a
@@ -245,7 +254,7 @@ module mbp_level_pipe #(
             wire        full;
 
             if (i < DEPTH) begin : gen_level_source
-                assign word = l1_read ? side_words[i*64 +: 64] : (l1_second_chain ? l3_words[i*64 +: 64] : level_in[i*64 +: 64]);
+                assign word = l1_read_level[i] ? side_words[i*64 +: 64] : (l1_second_chain_level[i] ? l3_words[i*64 +: 64] : level_in[i*64 +: 64]);
             end else begin : gen_ahead_source
                 assign word = {l2_price, l2_quantity};
             end
@@ -335,12 +344,12 @@ module mbp_level_pipe #(
 
             mbp_clock_gate u_gate (
                 .clk         (clk),
-                .enable      (rst | (l1_valid & (l1_read | l1_second_chain))),
+                .enable      (rst | (l1_valid & (l1_read_level[i] | l1_second_chain_level[i]))),
                 .test_enable (scan_en),
                 .gated_clk   (read_clock)
             );
 
-            assign read_next = l1_read ? side_words[i*64 +: 64] : l3_words[i*64 +: 64];
+            assign read_next = l1_read_level[i] ? side_words[i*64 +: 64] : l3_words[i*64 +: 64];
 
             always @(posedge read_clock) begin
                 if (rst) begin
