@@ -1,12 +1,18 @@
 -- Level pipeline, mirror buffer and spread path of YARDANG-MBP, one rule firing per core_clk cycle.
--- Run by make -C model; the fault variants (constant FAULT, sizes) are run by make -C model variants.
+-- make -C model runs it; make -C model variants runs it with each FAULT below, and each must fail.
+
+-- Size cut to stay within five minutes: three updates, depth 2, prices 1 and 2, adds of quantity 1
+-- and changes to 1 or 2, one spread. Left out: full-book drops (need a third price), format rejects
+-- (never issued), the speculative dependency read at I1, table writes and the refresh set, and
+-- saturation of merged quantities (never reached). With two instruments a coalescing mirror buffer never holds more
+-- than two entries per side, so the mirror room rule never holds an issue at six entries.
 
 const
   INSTRUMENTS: 2;
   DEPTH: 2;
   PRICE_MAX: 2;
   QUANTITY_MAX: 2;
-  UPDATES: 2;
+  UPDATES: 3;
   SPREADS: 1;
 
   INGRESS_ENTRIES: 2;
@@ -523,22 +529,25 @@ end;
 
 procedure cycle(arrival: boolean; update: update_t; stall: boolean);
 var
-  old_l1: job_t;
-  old_l2: job_t;
-  old_l3: job_t;
-  old_s2: spread_job_t;
-  old_s3: spread_job_t;
-  old_s4: spread_job_t;
-  old_s5: spread_job_t;
-  old_sequence: sequence_t;
+  l1_valid: boolean;
+  l1_side: side_t;
+  l1_instrument: instrument_t;
+  l2_valid: boolean;
+  l2_chain: boolean;
+  l2_side: side_t;
+  l2_instrument: instrument_t;
+  l3: job_t;
+  s2_valid: boolean;
+  lane_jobs: 0..4;
+  ahead_valid: boolean;
+  ahead_spread: spread_t;
   mirror_free: array [side_t] of 0..MIRROR_ENTRIES;
   outright_free: 0..OUTRIGHT_ENTRIES;
   implied_free: 0..IMPLIED_ENTRIES;
+  message: implied_message_t;
   job: job_t;
-  spread_job: spread_job_t;
   result: result_t;
   head: update_t;
-  dropped: boolean;
   bank_written: array [side_t] of boolean;
   store_read: boolean;
   store_written: boolean;
@@ -552,19 +561,50 @@ var
   compare: implied_t;
   instrument: instrument_t;
   matched: boolean;
-  lane_jobs: 0..4;
-  levels: top_t;
   picked: boolean;
   candidate: instrument_t;
 begin
-  old_l1 := model.stage_l1;
-  old_l2 := model.stage_l2;
-  old_l3 := model.stage_l3;
-  old_s2 := model.stage_s2;
-  old_s3 := model.stage_s3;
-  old_s4 := model.stage_s4;
-  old_s5 := model.stage_s5;
-  old_sequence := model.applied_sequence;
+  -- start-of-cycle values
+  l1_valid := model.stage_l1.valid;
+  l2_valid := model.stage_l2.valid;
+  l2_chain := l2_valid & model.stage_l2.kind = CHAIN;
+  undefine l1_side;
+  undefine l1_instrument;
+  undefine l2_side;
+  undefine l2_instrument;
+  if l1_valid then
+    l1_side := model.stage_l1.update.side;
+    l1_instrument := model.stage_l1.update.instrument;
+  end;
+  if l2_valid then
+    l2_side := model.stage_l2.update.side;
+    l2_instrument := model.stage_l2.update.instrument;
+  end;
+  l3 := model.stage_l3;
+
+  s2_valid := model.stage_s2.valid;
+  lane_jobs := 0;
+  ahead_valid := false;
+  undefine ahead_spread;
+  if model.stage_s5.valid then
+    lane_jobs := lane_jobs + 1;
+    ahead_valid := true;
+    ahead_spread := model.stage_s5.spread;
+  end;
+  if model.stage_s4.valid then
+    lane_jobs := lane_jobs + 1;
+    ahead_valid := true;
+    ahead_spread := model.stage_s4.spread;
+  end;
+  if model.stage_s3.valid then
+    lane_jobs := lane_jobs + 1;
+    ahead_valid := true;
+    ahead_spread := model.stage_s3.spread;
+  end;
+  if s2_valid then
+    lane_jobs := lane_jobs + 1;
+  end;
+
   for side: side_t do
     mirror_free[side] := MIRROR_ENTRIES - model.mirror_buffer[side].count;
     bank_written[side] := false;
@@ -580,208 +620,194 @@ begin
   -- publish port
   if !stall then
     if model.outright_count > 0 then
-      assert model.expected_count > 0 "outright message not model.expected";
+      assert model.expected_count > 0 "outright message not expected";
       assert model.outright_queue[0] = model.expected[0] "outright message differs from the reference";
       for n: 0..OUTRIGHT_ENTRIES-2 do
-        model.outright_queue[n] := model.outright_queue[n+1];
+        if n + 1 < model.outright_count then
+          model.outright_queue[n] := model.outright_queue[n+1];
+        end;
       end;
-      undefine model.outright_queue[OUTRIGHT_ENTRIES-1];
+      undefine model.outright_queue[model.outright_count-1];
       model.outright_count := model.outright_count - 1;
       for n: 0..UPDATES-2 do
-        model.expected[n] := model.expected[n+1];
+        if n + 1 < model.expected_count then
+          model.expected[n] := model.expected[n+1];
+        end;
       end;
-      undefine model.expected[UPDATES-1];
+      undefine model.expected[model.expected_count-1];
       model.expected_count := model.expected_count - 1;
     elsif model.implied_count > 0 then
-      assert model.expected_count = 0 | model.expected[0].sequence > model.implied_queue[0].sequence
+      message := model.implied_queue[0];
+      assert model.expected_count = 0 | model.expected[0].sequence > message.sequence
         "implied message ahead of the outright message of its update";
-      if model.implied_queue[0].set then
-        model.receiver[model.implied_queue[0].spread][model.implied_queue[0].side][model.implied_queue[0].level].price := model.implied_queue[0].price;
-        model.receiver[model.implied_queue[0].spread][model.implied_queue[0].side][model.implied_queue[0].level].quantity := model.implied_queue[0].quantity;
+      if message.set then
+        model.receiver[message.spread][message.side][message.level].price := message.price;
+        model.receiver[message.spread][message.side][message.level].quantity := message.quantity;
       else
-        model.receiver[model.implied_queue[0].spread][model.implied_queue[0].side][model.implied_queue[0].level].price := 0;
-        model.receiver[model.implied_queue[0].spread][model.implied_queue[0].side][model.implied_queue[0].level].quantity := 0;
+        model.receiver[message.spread][message.side][message.level].price := 0;
+        model.receiver[message.spread][message.side][message.level].quantity := 0;
       end;
       for n: 0..IMPLIED_ENTRIES-2 do
-        model.implied_queue[n] := model.implied_queue[n+1];
+        if n + 1 < model.implied_count then
+          model.implied_queue[n] := model.implied_queue[n+1];
+        end;
       end;
-      undefine model.implied_queue[IMPLIED_ENTRIES-1];
+      undefine model.implied_queue[model.implied_count-1];
       model.implied_count := model.implied_count - 1;
     end;
   end;
 
-  -- S2: model.mirror bypass, model.store read
-  if old_s2.valid then
-    spread_job := old_s2;
-    for leg: 0..1 do
-      for side: side_t do
-        instrument := leg_instrument(spread_job.spread, leg);
-        for n: 0..MIRROR_ENTRIES-1 do
-          if n < model.mirror_buffer[side].count then
-            if model.mirror_buffer[side].entry[n].instrument = instrument then
-              spread_job.legs[leg][side] := model.mirror_buffer[side].entry[n].data;
-            end;
-          end;
-        end;
-        assert spread_job.legs[leg][side] = top(model.passed[side][instrument])
-          "leg snapshot misses an update that model.passed L3";
-      end;
-    end;
-    spread_job.sequence := old_sequence;
-    spread_job.stored := model.store[spread_job.spread];
-    store_read := true;
-    spread_job.result := implied(spread_job.legs);
-    undefine spread_job.legs;
-    spread_job.forward := false;
-    if old_s3.valid then
-      spread_job.forward := old_s3.spread = spread_job.spread;
-    elsif old_s4.valid then
-      spread_job.forward := old_s4.spread = spread_job.spread;
-    elsif old_s5.valid then
-      spread_job.forward := old_s5.spread = spread_job.spread;
-    end;
-    model.stage_s3 := spread_job;
-  else
-    clear_spread_job(model.stage_s3);
-  end;
-
-  -- S3, S4
-  model.stage_s4 := old_s3;
-  model.stage_s5 := old_s4;
-
-  -- S5: model.store write-back and implied messages
-  if old_s5.valid then
-    if old_s5.forward then
-      assert model.lane_last_spread = old_s5.spread "forwarded result of another spread";
+  -- S5: store write-back and implied messages
+  if model.stage_s5.valid then
+    if model.stage_s5.forward then
+      assert model.lane_last_spread = model.stage_s5.spread "forwarded result of another spread";
       compare := model.lane_last;
     else
-      compare := old_s5.stored;
+      compare := model.stage_s5.stored;
     end;
-    if old_s5.result != compare then
-      model.store[old_s5.spread] := old_s5.result;
+    if model.stage_s5.result != compare then
       store_written := true;
     end;
     for side: side_t do
       for level: 0..1 do
-        push_implied(old_s5.spread, side, level, old_s5.result[side][level], compare[side][level], old_s5.sequence);
+        push_implied(model.stage_s5.spread, side, level, model.stage_s5.result[side][level], compare[side][level], model.stage_s5.sequence);
       end;
     end;
-    model.lane_last_spread := old_s5.spread;
-    model.lane_last := old_s5.result;
+    model.lane_last_spread := model.stage_s5.spread;
+    model.lane_last := model.stage_s5.result;
   end;
-  assert !(store_read & store_written) "implied model.store read and written in one cycle";
 
-  -- L3: write-back, model.mirror request, outright message
-  if old_l3.valid then
-    dropped := old_l2.valid & old_l2.kind = CHAIN;
-    result := apply(model.passed[old_l3.update.side][old_l3.update.instrument], old_l3.update);
-    assert result.book = old_l3.book "L3 result differs from the reference book";
-    model.passed[old_l3.update.side][old_l3.update.instrument] := result.book;
-    model.applied_sequence := old_l3.update.sequence;
-    if !dropped then
+  -- S4, S3
+  model.stage_s5 := model.stage_s4;
+  model.stage_s4 := model.stage_s3;
+
+  -- S2: mirror bypass, store read
+  if s2_valid then
+    for leg: 0..1 do
+      for side: side_t do
+        instrument := leg_instrument(model.stage_s2.spread, leg);
+        for n: 0..MIRROR_ENTRIES-1 do
+          if n < model.mirror_buffer[side].count then
+            if model.mirror_buffer[side].entry[n].instrument = instrument then
+              model.stage_s2.legs[leg][side] := model.mirror_buffer[side].entry[n].data;
+            end;
+          end;
+        end;
+        assert model.stage_s2.legs[leg][side] = top(model.passed[side][instrument])
+          "leg snapshot misses an update that passed L3";
+      end;
+    end;
+    model.stage_s2.sequence := model.applied_sequence;
+    model.stage_s2.stored := model.store[model.stage_s2.spread];
+    store_read := true;
+    model.stage_s2.result := implied(model.stage_s2.legs);
+    undefine model.stage_s2.legs;
+    model.stage_s2.forward := ahead_valid & ahead_spread = model.stage_s2.spread;
+  end;
+  model.stage_s3 := model.stage_s2;
+  assert !(store_read & store_written) "implied store read and written in one cycle";
+  if store_written then
+    model.store[model.lane_last_spread] := model.lane_last;
+  end;
+
+  -- L3: write-back, mirror request, outright message
+  if l3.valid then
+    result := apply(model.passed[l3.update.side][l3.update.instrument], l3.update);
+    assert result.book = l3.book "L3 result differs from the reference book";
+    model.passed[l3.update.side][l3.update.instrument] := result.book;
+    model.applied_sequence := l3.update.sequence;
+    if !l2_chain then
       for i: level_index_t do
-        if old_l3.mask[i] then
-          model.bank[old_l3.update.side][old_l3.update.instrument][i] := old_l3.book[i];
-          bank_written[old_l3.update.side] := true;
+        if l3.mask[i] then
+          model.bank[l3.update.side][l3.update.instrument][i] := l3.book[i];
+          bank_written[l3.update.side] := true;
         end;
       end;
     end;
     if FAULT = 3 then
-      request := !dropped & old_l3.run_top;
+      request := !l2_chain & l3.run_top;
     else
-      request := old_l3.own_top;
+      request := l3.own_top;
     end;
     if request then
-      request_side := old_l3.update.side;
-      request_entry.instrument := old_l3.update.instrument;
-      request_entry.data := top(old_l3.book);
+      request_side := l3.update.side;
+      request_entry.instrument := l3.update.instrument;
+      request_entry.data := top(l3.book);
     end;
-    if old_l3.publish then
+    if l3.publish then
       assert model.outright_count < OUTRIGHT_ENTRIES "outright queue overflow";
-      model.outright_queue[model.outright_count] := old_l3.message;
+      model.outright_queue[model.outright_count] := l3.message;
       model.outright_count := model.outright_count + 1;
     end;
   end;
 
   -- L2: insert loop
-  if old_l2.valid then
-    job := old_l2;
-    if job.kind = CHAIN then
-      assert old_l3.valid & old_l3.update.side = job.update.side & old_l3.update.instrument = job.update.instrument
+  if l2_valid then
+    if l2_chain then
+      assert l3.valid & l3.update.side = l2_side & l3.update.instrument = l2_instrument
         "chain without its leader at L3";
-      result := apply(old_l3.book, job.update);
+      result := apply(l3.book, model.stage_l2.update);
       for i: level_index_t do
-        job.mask[i] := old_l3.mask[i] | result.mask[i];
+        model.stage_l2.mask[i] := l3.mask[i] | result.mask[i];
       end;
     else
-      result := apply(job.book, job.update);
-      job.mask := result.mask;
+      result := apply(model.stage_l2.book, model.stage_l2.update);
+      model.stage_l2.mask := result.mask;
     end;
-    job.book := result.book;
-    job.own_top := result.mask[0] | result.mask[1];
-    job.run_top := job.mask[0] | job.mask[1];
-    job.publish := result.applied;
-    if result.applied then
-      job.message := result.message;
-    else
-      undefine job.message;
-    end;
-    model.stage_l3 := job;
-  else
-    clear_job(model.stage_l3);
+    model.stage_l2.book := result.book;
+    model.stage_l2.own_top := result.mask[0] | result.mask[1];
+    model.stage_l2.run_top := model.stage_l2.mask[0] | model.stage_l2.mask[1];
+    model.stage_l2.publish := result.applied;
+    model.stage_l2.message := result.message;
   end;
+  model.stage_l3 := model.stage_l2;
 
   -- L1: read register
-  if old_l1.valid then
-    job := old_l1;
-    if job.kind = SECOND_CHAIN then
-      assert old_l3.valid & old_l3.update.side = job.update.side & old_l3.update.instrument = job.update.instrument
-        "second chain without its leader at L3";
-      job.book := old_l3.book;
-    end;
-    model.stage_l2 := job;
-  else
-    clear_job(model.stage_l2);
+  if l1_valid & model.stage_l1.kind = SECOND_CHAIN then
+    assert l3.valid & l3.update.side = l1_side & l3.update.instrument = l1_instrument
+      "second chain without its leader at L3";
+    model.stage_l1.book := l3.book;
   end;
+  model.stage_l2 := model.stage_l1;
 
-  -- I1: hazard decision and model.bank read
+  -- I1: hazard decision and bank read
   issue := false;
   if model.ingress_count > 0 then
     head := model.ingress[0];
     in_flight := 0;
     side_in_flight := 0;
-    if old_l1.valid then
+    if l1_valid then
       in_flight := in_flight + 1;
-      if old_l1.update.side = head.side then side_in_flight := side_in_flight + 1; end;
+      if l1_side = head.side then side_in_flight := side_in_flight + 1; end;
     end;
-    if old_l2.valid then
+    if l2_valid then
       in_flight := in_flight + 1;
-      if old_l2.update.side = head.side then side_in_flight := side_in_flight + 1; end;
+      if l2_side = head.side then side_in_flight := side_in_flight + 1; end;
     end;
-    if old_l3.valid then
+    if l3.valid then
       in_flight := in_flight + 1;
-      if old_l3.update.side = head.side then side_in_flight := side_in_flight + 1; end;
+      if l3.update.side = head.side then side_in_flight := side_in_flight + 1; end;
     end;
 
     undefine job;
     job.valid := true;
     job.update := head;
-    if same_book(old_l1, head) then
+    if l1_valid & l1_side = head.side & l1_instrument = head.instrument then
       job.kind := CHAIN;
       issue := true;
-    elsif same_book(old_l2, head) then
+    elsif l2_valid & l2_side = head.side & l2_instrument = head.instrument then
       job.kind := SECOND_CHAIN;
       issue := true;
-    elsif same_book(old_l3, head) then
+    elsif same_book(l3, head) then
       issue := false;
-    elsif old_l3.valid & old_l3.update.side = head.side & !(old_l2.valid & old_l2.kind = CHAIN) then
+    elsif l3.valid & l3.update.side = head.side & !l2_chain then
       issue := false;
     else
       job.kind := READ;
       issue := true;
     end;
 
-    -- model.mirror room and publish room
+    -- mirror room and publish room
     if FAULT != 1 & mirror_free[head.side] <= side_in_flight then
       issue := false;
     end;
@@ -791,14 +817,14 @@ begin
 
     if issue then
       if job.kind = READ then
-        assert !bank_written[head.side] "model.bank read and written in one cycle";
+        assert !bank_written[head.side] "bank read and written in one cycle";
         job.book := model.bank[head.side][head.instrument];
       end;
       model.stage_l1 := job;
-      for n: 0..INGRESS_ENTRIES-2 do
-        model.ingress[n] := model.ingress[n+1];
+      if model.ingress_count > 1 then
+        model.ingress[0] := model.ingress[1];
       end;
-      undefine model.ingress[INGRESS_ENTRIES-1];
+      undefine model.ingress[model.ingress_count-1];
       model.ingress_count := model.ingress_count - 1;
     end;
   end;
@@ -806,39 +832,33 @@ begin
     clear_job(model.stage_l1);
   end;
 
-  -- S1: walker issue and model.mirror read
+  -- S1: walker issue and mirror read
   s1_read := false;
-  lane_jobs := 0;
-  if old_s2.valid then lane_jobs := lane_jobs + 1; end;
-  if old_s3.valid then lane_jobs := lane_jobs + 1; end;
-  if old_s4.valid then lane_jobs := lane_jobs + 1; end;
-  if old_s5.valid then lane_jobs := lane_jobs + 1; end;
+  clear_spread_job(model.stage_s2);
   if model.definition_valid
      & (FAULT = 2 | model.phase = 0)
-     & !old_s2.valid
+     & !s2_valid
      & implied_free >= 4 * lane_jobs + 4 then
     s1_read := true;
-    undefine spread_job;
-    spread_job.valid := true;
-    spread_job.spread := model.definition_spread;
+    model.stage_s2.valid := true;
+    model.stage_s2.spread := model.definition_spread;
     for leg: 0..1 do
       for side: side_t do
-        spread_job.legs[leg][side] := model.mirror[side][leg_instrument(model.definition_spread, leg)];
+        model.stage_s2.legs[leg][side] := model.mirror[side][leg_instrument(model.definition_spread, leg)];
       end;
     end;
-    model.stage_s2 := spread_job;
-  else
-    clear_spread_job(model.stage_s2);
   end;
 
-  -- model.mirror buffer: drain, then the L3 request
+  -- mirror buffer: drain, then the L3 request
   for side: side_t do
     if !s1_read & model.mirror_buffer[side].count > 0 then
       model.mirror[side][model.mirror_buffer[side].entry[0].instrument] := model.mirror_buffer[side].entry[0].data;
       for n: 0..MIRROR_ENTRIES-2 do
-        model.mirror_buffer[side].entry[n] := model.mirror_buffer[side].entry[n+1];
+        if n + 1 < model.mirror_buffer[side].count then
+          model.mirror_buffer[side].entry[n] := model.mirror_buffer[side].entry[n+1];
+        end;
       end;
-      undefine model.mirror_buffer[side].entry[MIRROR_ENTRIES-1];
+      undefine model.mirror_buffer[side].entry[model.mirror_buffer[side].count-1];
       model.mirror_buffer[side].count := model.mirror_buffer[side].count - 1;
     end;
   end;
@@ -853,13 +873,13 @@ begin
       end;
     end;
     if !matched then
-      assert model.mirror_buffer[request_side].count < MIRROR_ENTRIES "model.mirror buffer overflow";
+      assert model.mirror_buffer[request_side].count < MIRROR_ENTRIES "mirror buffer overflow";
       model.mirror_buffer[request_side].entry[model.mirror_buffer[request_side].count] := request_entry;
       model.mirror_buffer[request_side].count := model.mirror_buffer[request_side].count + 1;
     end;
   end;
 
-  -- walker: definition read, dependency read, model.pending set
+  -- walker: definition read, dependency read, pending set
   if s1_read then
     model.definition_valid := false;
     undefine model.definition_spread;
@@ -902,7 +922,7 @@ begin
 
   -- accept
   if arrival then
-    assert model.ingress_count < INGRESS_ENTRIES "model.ingress overflow";
+    assert model.ingress_count < INGRESS_ENTRIES "ingress overflow";
     model.ingress[model.ingress_count] := update;
     model.ingress_count := model.ingress_count + 1;
     result := apply(model.accepted[update.side][update.instrument], update);
@@ -982,7 +1002,7 @@ end;
 
 ruleset op: op_t; side: side_t; instrument: instrument_t; price: 1..PRICE_MAX; quantity: 1..QUANTITY_MAX; stall: boolean do
   rule "update"
-    model.accepted_count < UPDATES & model.ingress_count < INGRESS_ENTRIES & (op != DELETE | quantity = 1)
+    model.accepted_count < UPDATES & model.ingress_count < INGRESS_ENTRIES & (op = CHANGE | quantity = 1)
   ==>
   var
     update: update_t;
