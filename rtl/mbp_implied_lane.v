@@ -219,8 +219,24 @@ module mbp_implied_lane #(
     wire          change_0;
     wire          change_1;
 
+    // Level 1 is compared in each of its forms at once, and the price order only selects the
+    // result, so that the 32-bit magnitude compare and the 64-bit word compare run side by side.
+    wire          differs_merged;
+    wire          differs_01;
+    wire          differs_10;
+    wire          stored_1_full;
+
+    assign differs_merged = {s4_price_01, quantity_merged} != s4_stored[127:64];
+    assign differs_01 = {s4_price_01, s4_quantity_01} != s4_stored[127:64];
+    assign differs_10 = {s4_price_10, s4_quantity_10} != s4_stored[127:64];
+    assign stored_1_full = |s4_stored[127:64];
+
     assign change_0 = level_0 != s4_stored[63:0];
-    assign change_1 = level_1 != s4_stored[127:64];
+    assign change_1 = (s4_valid_01 & s4_valid_10 & same_price) ? differs_merged :
+                      (s4_valid_01 & s4_valid_10 & first_better) ? differs_01 :
+                      s4_valid_10 ? differs_10 :
+                      s4_valid_01 ? differs_01 :
+                      stored_1_full;
 
     // S5 registers
     wire          s5_clk;
