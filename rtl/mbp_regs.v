@@ -257,8 +257,20 @@ module mbp_regs #(
                 table_index <= access_wdata[8:0];
             end
 
-            if (write_data) begin
-                staged[data_word*32 +: 32] <= access_wdata;
+            if (write_data & (data_word == 2'd0)) begin
+                staged[31:0] <= access_wdata;
+            end
+
+            if (write_data & (data_word == 2'd1)) begin
+                staged[63:32] <= access_wdata;
+            end
+
+            if (write_data & (data_word == 2'd2)) begin
+                staged[95:64] <= access_wdata;
+            end
+
+            if (write_data & (data_word == 2'd3)) begin
+                staged[127:96] <= access_wdata;
             end
 
             if (table_request) begin
