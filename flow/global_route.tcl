@@ -1,5 +1,7 @@
-# Global routing layers and their derating
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  $::env(MBP_ROUTING_ADJUSTMENT)
+# Global routing layers and their derating. The layers above M4 see no cell pins, so they keep a
+# smaller share back for the detailed router.
+dict for {layer adjustment} $::env(MBP_ROUTING_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

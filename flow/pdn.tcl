@@ -1,6 +1,4 @@
 # Power grid: M1 and M2 rails, M5 and M6 straps over the macros' M4 pins, M7 to an M8 and M9 mesh
-source [file join [file dirname [info script]] plan.tcl]
-
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
@@ -31,7 +29,5 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Macros: their M4 supply pins join the M5 straps that cross them
-set halo [plan_pin_halo]
-define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 MY} \
-  -halo [list $halo [plan_end_halo] $halo 0] -default
+define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 MY} -halo {0 0 0 0} -default
 add_pdn_connect -grid macros -layers {M4 M5}

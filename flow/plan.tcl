@@ -80,7 +80,7 @@ proc plan_site {} {
 proc plan_tracks {layer_name strap} {
   set layer [[ord::get_db_tech] findLayer $layer_name]
   set pitch [plan_um [$layer getPitch]]
-  set density [expr {(1.0 - $::env(MBP_ROUTING_ADJUSTMENT)) / $pitch}]
+  set density [expr {(1.0 - [dict get $::env(MBP_ROUTING_ADJUSTMENT) $layer_name]) / $pitch}]
   if {$strap ne ""} {
     lassign $strap width spacing strap_pitch
     set min_space [plan_um [$layer getSpacing]]
@@ -218,21 +218,26 @@ proc plan_channel {roles slot} {
   dict create pins $pins height $height width $width density $density
 }
 
-# Keep-out area outside the macros: halos and the share of the channels that their density
-# limit keeps free
+# Row-free halo on a pin face: the access vias, and the share of the face's part of the channel
+# that the pins' stubs take from cells
+proc plan_face_halo {channel face_pins} {
+  set depth [expr {[dict get $channel width] * $face_pins / [dict get $channel pins]}]
+  lassign [plan_site] site_width
+  plan_snap [expr {[plan_pin_halo] + (1.0 - [dict get $channel density]) * $depth}] $site_width
+}
+
+# Keep-out area outside the macros: the halos on the pin faces and at the columns' feet
 proc plan_keepout_area {roles slots} {
   set area 0.0
   foreach slot $slots {
     set channel [plan_channel $roles $slot]
-    set area [expr {$area + [dict get $channel width] * [dict get $channel height] \
-      * (1.0 - [dict get $channel density])}]
     foreach column $slot {
       if {$column eq ""} {
         continue
       }
-      lassign [plan_column_size $roles $column] column_width column_height
-      set area [expr {$area + [plan_pin_halo] * $column_height \
-        + [plan_end_halo] * $column_width}]
+      lassign [plan_column_size $roles $column] column_width column_height column_pins
+      set halo [plan_face_halo $channel $column_pins]
+      set area [expr {$area + $halo * $column_height + [plan_end_halo] * ($column_width + $halo)}]
     }
   }
   return $area
@@ -315,8 +320,8 @@ proc plan_outline {} {
     utilization [expr {$cells / $rows}] step $step
 }
 
-# Column x positions within the core width. The slack beyond what the channels need is shared
-# out evenly between the west band and every channel.
+# Column x positions within the core width, the first flush with its west edge. The slack beyond
+# what the channels need is shared out evenly between the channels.
 proc plan_columns {plan} {
   set roles [dict get $plan roles]
   lassign [plan_site] site_width
@@ -337,10 +342,10 @@ proc plan_columns {plan} {
     utl::error FLW 906 [format "The core is %.2f um wide and the columns and channels need %.2f um." \
       [dict get $plan width] $needed]
   }
-  set share [expr {floor($slack / ([llength $channels] + 1) / $site_width) * $site_width}]
+  set share [expr {floor($slack / [llength $channels] / $site_width) * $site_width}]
 
   set columns {}
-  set x $share
+  set x 0.0
   foreach slot [dict get $plan slots] channel $channels {
     lassign $slot west east
     lassign [plan_column_size $roles $west] west_width

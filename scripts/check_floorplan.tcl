@@ -37,15 +37,16 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set blocked 0.0
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  set blocked [expr {$blocked + double([$box dx]) * [$box dy] / $dbu / $dbu}]
+# The rows stop at the macros' halos, so their area is the core less the macros and keep-outs.
+set rows 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set rows [expr {$rows + double([$box dx]) * [$box dy] / $dbu / $dbu}]
 }
-set rows [expr {$core_area - $macro_area - $blocked}]
+set keepouts [expr {$core_area - $macro_area - $rows}]
 set utilization [expr {100.0 * $cell_area / $rows}]
 puts [format "core %.2f x %.2f um, macros %.1f um2, keep-outs %.1f um2, cells %.1f um2, utilization %.1f%% of the row area" \
-  [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}] $macro_area $blocked $cell_area $utilization]
+  [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}] $macro_area $keepouts $cell_area $utilization]
 set aspect [expr {double([$core dx]) / [$core dy]}]
 if {abs($aspect - 1.5) > 0.01} {
   fail [format "core aspect ratio %.3f, not 1.5" $aspect]
@@ -67,6 +68,10 @@ foreach inst $macros {
   }
   if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
     fail "[$inst getName] is not fixed"
+  }
+  set halo [$inst getHalo]
+  if {$halo eq "NULL" || [$halo xMin] <= 0 || [$halo xMax] <= 0} {
+    fail "[$inst getName] has no keep-out on its pin face"
   }
 }
 set overlaps 0

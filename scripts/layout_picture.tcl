@@ -9,13 +9,10 @@ foreach macro {fakeram_256x64 fakeram_256x128 fakeram7_256x32} {
 }
 read_def $::env(LAYOUT_DEF)
 
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Blockages/*" visible true
-gui::set_display_controls "Misc/Instances/*" visible true
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Layers/M8" visible false
-gui::set_display_controls "Layers/M9" visible false
-save_image -width 800 $::env(LAYOUT_PNG)
+# Cells and macros over the signal layers, without the supply nets
+save_image -width 1200 \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  -display_option {Layers/M8 false} \
+  -display_option {Layers/M9 false} \
+  $::env(LAYOUT_PNG)
