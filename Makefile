@@ -73,7 +73,7 @@ early-synth: synth
 check-bench:
 	$(HASHRUN) -l $(BUILD)/signoff-bench.log $(BUILD)/signoff-bench.sha256 \
 	    $(SIGNOFF_INPUTS) rtl tb sim -- \
-	    signoff run -j 4 $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-bench
+	    signoff run -j 8 $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff-bench
 
 model:
 	$(MAKE) -C model

@@ -61,6 +61,26 @@ decided something have a record of their own.
      - not run
      - 8,672
      - ``first_global_route.rst``
+   * - Placement 2
+     - 7b33bab
+     - placement
+     - -43
+     - -163
+     - -0.1
+     - not run
+     - not run
+     - not read
+     - ``placement_fixes.rst``
+   * - Placement 3, global route 2
+     - f7433e3
+     - global route
+     - -59 (placed)
+     - -179 (placed)
+     - -7 (placed)
+     - 5,050 over the derated capacity, 0 short of tracks
+     - not run
+     - not read
+     - ``placement_fixes.rst``
 
 The synthesis slacks are the synthesis tool's own estimate with ideal clocks
 and wires by fan-out, before any repair. The placement slacks are estimated
