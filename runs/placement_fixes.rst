@@ -48,3 +48,9 @@ select ahead of the read by reading only the side's banks into one register.
 The global route of run 3 left 5,050 tracks over the derated capacity on
 4,514 gcell edges, again with no edge short of tracks, so the outline is
 still not shown to route without overflow.
+
+Placement 4 (commit a2ca045, the run of ``make ci`` from a clean clone) adds
+the flow's keep-outs as row-free halos on the macro pin faces, with the first
+column flush with the west core edge. Its worst setup slack at placement is
+-18.1 ps (total -54.0 ps, hold -5.8 ps before any hold repair), inside the
+-42 ps goal. Its global route was not run in this record.

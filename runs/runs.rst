@@ -81,6 +81,16 @@ decided something have a record of their own.
      - not run
      - not read
      - ``placement_fixes.rst``
+   * - Placement 4
+     - a2ca045
+     - placement
+     - -18
+     - -54
+     - -6
+     - not run
+     - not run
+     - not read
+     - ``placement_fixes.rst``
 
 The synthesis slacks are the synthesis tool's own estimate with ideal clocks
 and wires by fan-out, before any repair. The placement slacks are estimated
