@@ -53,4 +53,6 @@ Placement 4 (commit a2ca045, the run of ``make ci`` from a clean clone) adds
 the flow's keep-outs as row-free halos on the macro pin faces, with the first
 column flush with the west core edge. Its worst setup slack at placement is
 -18.1 ps (total -54.0 ps, hold -5.8 ps before any hold repair), inside the
--42 ps goal. Its global route was not run in this record.
+-42 ps goal. Its global route (run 3) leaves 515 tracks over the derated
+capacity on 491 gcell edges and none short of tracks, down from 5,050 in
+run 2, so the outline is still not shown to route without overflow.

@@ -81,13 +81,13 @@ decided something have a record of their own.
      - not run
      - not read
      - ``placement_fixes.rst``
-   * - Placement 4
+   * - Placement 4, global route 3
      - a2ca045
-     - placement
-     - -18
-     - -54
-     - -6
-     - not run
+     - global route
+     - -18 (placed)
+     - -54 (placed)
+     - -6 (placed)
+     - 515 over the derated capacity on 491 edges, 0 short of tracks
      - not run
      - not read
      - ``placement_fixes.rst``
