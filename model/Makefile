@@ -12,8 +12,7 @@ CFLAGS := -O2 -mcx16 -pthread
 TIMEOUT := timeout 300
 
 # name and constant changes of each fault variant of pipeline.m
-VARIANTS := no_mirror_room:FAULT=1 \
-            mirror_two_entries:MIRROR_ENTRIES=2,FAULT=1 \
+VARIANTS := no_mirror_room:MIRROR_ENTRIES=1,FAULT=1 \
             no_phase_rule:FAULT=2 \
             mirror_last_of_run:FAULT=3
 
@@ -34,7 +33,7 @@ $(BUILD)/%: $(BUILD)/%.c
 
 # a time-out or a verifier without its pass line fails
 $(addprefix run-,$(MODELS)): run-%: $(BUILD)/%
-	$(TIMEOUT) $< > $(BUILD)/$*.log 2>&1; status=$$?; \
+	@$(TIMEOUT) $< > $(BUILD)/$*.log 2>&1; status=$$?; \
 	tail -n 4 $(BUILD)/$*.log; \
 	if [ $$status -ne 0 ] || ! grep -q "No error found" $(BUILD)/$*.log; then \
 	  echo "$*: FAILED (exit $$status), see $(BUILD)/$*.log"; exit 1; fi
@@ -42,17 +41,19 @@ $(addprefix run-,$(MODELS)): run-%: $(BUILD)/%
 variants: | $(BUILD)
 	@failed=0; \
 	for variant in $(VARIANTS); do \
-	  name=$${variant%%:*}; changes=$${variant#*:}; \
-	  script=""; \
-	  for change in $$(echo $$changes | tr ',' ' '); do \
-	    script="$$script -e s/^\(  $${change%%=*}:\).*/\1 $${change#*=};/"; \
+	  name=$${variant%%:*}; \
+	  source=$(BUILD)/pipeline_$$name.m; \
+	  cp pipeline.m $$source; \
+	  for change in $$(echo $${variant#*:} | tr ',' ' '); do \
+	    constant=$${change%%=*}; value=$${change#*=}; \
+	    sed -i "s/^\( *$$constant:\).*/\1 $$value;/" $$source; \
+	    grep -q "^ *$$constant: $$value;" $$source || { echo "$$name: no constant $$constant"; exit 1; }; \
 	  done; \
-	  sed $$script pipeline.m > $(BUILD)/pipeline_$$name.m; \
-	  $(RUMUR) $(RUMUR_FLAGS) --output $(BUILD)/pipeline_$$name.c $(BUILD)/pipeline_$$name.m && \
+	  $(RUMUR) $(RUMUR_FLAGS) --output $(BUILD)/pipeline_$$name.c $$source && \
 	  $(CC) $(CFLAGS) -o $(BUILD)/pipeline_$$name $(BUILD)/pipeline_$$name.c || exit 1; \
 	  $(TIMEOUT) $(BUILD)/pipeline_$$name > $(BUILD)/pipeline_$$name.log 2>&1; status=$$?; \
 	  if [ $$status -ne 124 ] && grep -q "error(s) found" $(BUILD)/pipeline_$$name.log; then \
-	    echo "$$name: fails as expected: $$(grep -m1 -A1 'error trace' $(BUILD)/pipeline_$$name.log | tail -n 1)"; \
+	    echo "$$name: fails as expected: $$(grep -m1 'failed' $(BUILD)/pipeline_$$name.log)"; \
 	  else \
 	    echo "$$name: NOT detected (exit $$status), see $(BUILD)/pipeline_$$name.log"; failed=1; \
 	  fi; \

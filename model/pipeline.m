@@ -4,8 +4,12 @@
 -- Size cut to stay within five minutes: three updates, depth 2, prices 1 and 2, adds of quantity 1
 -- and changes to 1 or 2, one spread. Left out: full-book drops (need a third price), format rejects
 -- (never issued), the speculative dependency read at I1, table writes and the refresh set, and
--- saturation of merged quantities (never reached). With two instruments a coalescing mirror buffer never holds more
--- than two entries per side, so the mirror room rule never holds an issue at six entries.
+-- saturation of merged quantities (never reached).
+
+-- With two instruments a coalescing mirror buffer never holds more than two entries per side, so
+-- removing the mirror room rule fails only with a one-entry buffer (MIRROR_ENTRIES 1, FAULT 1).
+-- Without the room rule a two-entry buffer did not overflow either with three instruments, two
+-- spreads and four bid updates with the output never stalled, because rules 3 and 4 already limit new books on a side.
 
 const
   INSTRUMENTS: 2;
@@ -21,7 +25,14 @@ const
   OUTRIGHT_ENTRIES: 8;
   IMPLIED_ENTRIES: 16;
 
-  -- fault variants: 0 none, 1 no mirror room rule, 2 no phase rule, 3 mirror request by the last job of a run only
+  -- Fault variants, with the counterexample found (cycle 0 is the first update's acceptance edge,
+  -- pub_ready high throughout, updates as side instrument op price quantity):
+  -- 1 no mirror room rule, one entry: 0 bid 0 add 1 1, 3 ask 0 add 1 1, 4 ask 1 add 1 1; the ask
+  --   buffer overflows at 8, the S1 cycle of the spread job of the first update.
+  -- 2 no phase rule: 0 bid 0 add 2 1, 1 ask 0 add 1 1, 4 ask 1 add 1 1; the third spread job
+  --   reads the implied store at 13 while the second writes it.
+  -- 3 mirror request by the last job of a run only: 0 bid 1 add 1 1, 3 bid 0 add 1 1, 4 bid 0
+  --   add 1 1 (rejected, chains); at 9 a spread job's leg snapshot misses the second update.
   FAULT: 0;
 
 type
@@ -622,14 +633,14 @@ begin
     if model.outright_count > 0 then
       assert model.expected_count > 0 "outright message not expected";
       assert model.outright_queue[0] = model.expected[0] "outright message differs from the reference";
-      for n: 0..OUTRIGHT_ENTRIES-2 do
+      for n: 0..OUTRIGHT_ENTRIES-1 do
         if n + 1 < model.outright_count then
           model.outright_queue[n] := model.outright_queue[n+1];
         end;
       end;
       undefine model.outright_queue[model.outright_count-1];
       model.outright_count := model.outright_count - 1;
-      for n: 0..UPDATES-2 do
+      for n: 0..UPDATES-1 do
         if n + 1 < model.expected_count then
           model.expected[n] := model.expected[n+1];
         end;
@@ -647,7 +658,7 @@ begin
         model.receiver[message.spread][message.side][message.level].price := 0;
         model.receiver[message.spread][message.side][message.level].quantity := 0;
       end;
-      for n: 0..IMPLIED_ENTRIES-2 do
+      for n: 0..IMPLIED_ENTRIES-1 do
         if n + 1 < model.implied_count then
           model.implied_queue[n] := model.implied_queue[n+1];
         end;
@@ -853,7 +864,7 @@ begin
   for side: side_t do
     if !s1_read & model.mirror_buffer[side].count > 0 then
       model.mirror[side][model.mirror_buffer[side].entry[0].instrument] := model.mirror_buffer[side].entry[0].data;
-      for n: 0..MIRROR_ENTRIES-2 do
+      for n: 0..MIRROR_ENTRIES-1 do
         if n + 1 < model.mirror_buffer[side].count then
           model.mirror_buffer[side].entry[n] := model.mirror_buffer[side].entry[n+1];
         end;
