@@ -27,6 +27,10 @@ SIGNOFF_INPUTS := $(SIGNOFF_CONFIG) $(SIGNOFF_LIMITS) $(DESIGN_JSON) $(CONSTRAIN
 include tools/synth.mk
 -include tools/pnr.mk
 
+# Own checks, each in a fragment of its own; the commands of the tools they run stand in tools/
+-include $(sort $(filter-out tools/synth.mk tools/pnr.mk,$(wildcard tools/*.mk)))
+-include $(sort $(wildcard checks/*.mk))
+
 # Placed layout and its netlist, from the physical flow
 PLACED_DEF ?= $(BUILD)/pnr/placed.def
 PLACED_NETLIST ?= $(BUILD)/pnr/placed.v
