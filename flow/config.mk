@@ -57,6 +57,5 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place.tcl
 export PLACE_DENSITY = 0.68
 
-# Global route
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route.tcl
-export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_report.tcl
+# Clock tree, routing and the final stages, which the floorplan and placement do not read
+include $(FLOW_SCRIPTS)/route.mk

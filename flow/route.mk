@@ -1,0 +1,25 @@
+# YARDANG-MBP settings from the clock tree on
+
+# Clock tree: one tree from the southwest pin, its long first wire buffered to the centre of the
+# sinks, upper levels on M5 and above with a wider rule, and skew bounded below the target so that
+# routing keeps a reserve
+export MBP_SDC = $(PROJECT_ROOT)/constraints/func.sdc
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts.tcl
+export CTS_ARGS = -root_buf BUFx24_ASAP7_75t_L -tree_buf BUFx12f_ASAP7_75t_L \
+  -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+  -max_skew 35 -apply_ndr half
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
+
+# Repair margins at both corners, in ps
+export SETUP_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 10
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route.tcl
+
+# Detailed route
+export DETAILED_ROUTE_END_ITERATION = 64
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_report.tcl
