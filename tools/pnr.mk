@@ -25,11 +25,14 @@ FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(SYNTH_SDC) $(PNR_CONFIG) flow/plan.tcl fl
 	flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/keepouts.tcl flow/pdn.tcl \
 	flow/global_route.tcl
 PLACE_INPUTS := $(PNR_RESULTS)/2_floorplan.odb $(PNR_CONFIG) flow/scan_stitch.tcl flow/place.tcl
-CTS_INPUTS := $(PNR_RESULTS)/3_place.odb $(PNR_CONFIG)
-GROUTE_INPUTS := $(PNR_RESULTS)/4_cts.odb $(PNR_CONFIG) flow/global_route.tcl
+ROUTE_CONFIG := $(PNR_CONFIG) flow/route.mk
+CTS_INPUTS := $(PNR_RESULTS)/3_place.odb $(ROUTE_CONFIG) flow/cts.tcl flow/cts_repair.tcl $(SYNTH_SDC)
+GROUTE_INPUTS := $(PNR_RESULTS)/4_cts.odb $(ROUTE_CONFIG) flow/global_route.tcl
+DROUTE_INPUTS := $(PNR_RESULTS)/5_1_grt.odb $(ROUTE_CONFIG)
+FINAL_INPUTS := $(PNR_RESULTS)/5_route.odb $(ROUTE_CONFIG) flow/final_report.tcl
 
-.PHONY: floorplan place cts groute floorplan-check layout-picture \
-	pnr-floorplan pnr-place pnr-cts pnr-groute
+.PHONY: floorplan place cts groute droute final floorplan-check layout-picture \
+	pnr-floorplan pnr-place pnr-cts pnr-groute pnr-droute pnr-final
 
 floorplan: synth
 	$(HASHRUN) -o $(PNR_RESULTS)/2_floorplan.odb -k "$(PNR_VERSION)" -l $(PNR_DIR)/floorplan.log \
@@ -47,6 +50,15 @@ cts: place
 groute: cts
 	$(HASHRUN) -o $(PNR_RESULTS)/5_1_grt.odb -k "$(PNR_VERSION)" -l $(PNR_DIR)/groute.log \
 	    $(PNR_DIR)/groute.sha256 $(GROUTE_INPUTS) -- $(MAKE) --no-print-directory pnr-groute
+
+droute: groute
+	$(HASHRUN) -o $(PNR_RESULTS)/5_route.odb -k "$(PNR_VERSION)" -l $(PNR_DIR)/droute.log \
+	    $(PNR_DIR)/droute.sha256 $(DROUTE_INPUTS) -- $(MAKE) --no-print-directory pnr-droute
+
+final: droute
+	$(HASHRUN) -o $(PNR_DIR)/final.def -o $(PNR_DIR)/final.gds -o $(PNR_DIR)/final.v \
+	    -k "$(PNR_VERSION)" -l $(PNR_DIR)/final.log $(PNR_DIR)/final.sha256 $(FINAL_INPUTS) -- \
+	    $(MAKE) --no-print-directory pnr-final
 
 # Stages without their dependency checks, for hashrun
 pnr-floorplan:
@@ -67,6 +79,16 @@ pnr-cts:
 pnr-groute:
 	$(PNR_MAKE) do-grt
 	cp $(PNR_REPORTS)/congestion.rpt $(PNR_DIR)/congestion.rpt
+
+pnr-droute:
+	$(PNR_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+pnr-final:
+	$(PNR_MAKE) do-finish
+	$(PNR_MAKE) do-gds
+	cp $(PNR_RESULTS)/6_final.def $(PNR_DIR)/final.def
+	cp $(PNR_RESULTS)/6_final.gds $(PNR_DIR)/final.gds
+	cp $(PNR_RESULTS)/6_final.v $(PNR_DIR)/final.v
 
 # Floorplan and scan targets on the placed design, and on a design that breaks them
 FLOORPLAN_CHECK := openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
