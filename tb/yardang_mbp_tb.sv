@@ -1882,6 +1882,7 @@ module yardang_mbp_tb;
     task test_resets();
       int pool[$];
       bit [127:0] word;
+      int cut_reads;
 
       power_on();
       for (int i = 20; i < 26; i++)
@@ -1969,6 +1970,51 @@ module yardang_mbp_tb;
         if (word[31:0] != 0)
           fail($sformatf("definition %0d holds %h after the core reset and sweep", 70 + offset, word[31:0]));
       end
+
+      // core reset across a read
+      cut_reads = 0;
+      for (int offset = 0; offset < 12; offset++) begin
+        bit [15:0] address;
+        bit [31:0] expected;
+        bit [31:0] status;
+        ahb_list batch;
+        if (offset % 2 == 0) begin
+          address = ID;
+          expected = 32'h5942_0000 | depth;
+        end else begin
+          address = TABLE_DATA0 + 12;
+          expected = rng.next();
+          stage_word(3, expected);
+        end
+        ahb_stretch = 0.05 + 0.17 * offset;
+        batch = new();
+        batch.add(address, 0, 0);
+        fork
+          ahb_run(batch);
+          begin
+            @(negedge ahb_hclk);
+            repeat (3 + offset / 2) @(posedge ahb_hclk);
+            #(0.1 + 1.23 * (offset % 2) + 0.09 * offset);
+            core_reset_pulse(0.0);
+          end
+        join
+        if (!batch.items[0].done)
+          fail($sformatf("read of %h with a core reset %0d cycles into it never completed", address, offset));
+        if (batch.items[0].error) begin
+          cut_reads++;
+          read_register(FABRIC_STATUS, status);
+          if (status[9:8] != REASON_RESET)
+            fail($sformatf("read of %h ended by a core reset: FABRIC_STATUS %h, expected reason 1", address,
+                           status));
+        end else if (batch.items[0].rdata !== expected) begin
+          fail($sformatf("read of %h across a core reset returned %h, expected %h", address,
+                         batch.items[0].rdata, expected));
+        end
+        after_core_reset($sformatf("core reset %0d steps into a read", offset));
+      end
+      if (cut_reads == 0 || cut_reads == 12)
+        fail($sformatf("%0d of 12 reads across a core reset ended in ERROR, expected some but not all", cut_reads));
+      $display("NOTE %0d of 12 reads across a core reset ended in ERROR", cut_reads);
       build_reset_books();
       load_reset_tables();
       quiesce("after core resets during transfers");
