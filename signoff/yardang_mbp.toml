@@ -32,3 +32,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
+
+[[coverage.exclude]]
+module = "mbp_ahb"
+text = ["default: begin"]
+reason = "the slave's state register is written only with its five named codes, from reset and from its own case items, so no input brings it to the codes 5 to 7 of the default arm"
+
+[[coverage.exclude]]
+module = "mbp_regs"
+text = ["default: begin"]
+reason = "the crossing state register is written only with its five named codes, from reset and from its own case items, so no input brings it to the codes 5 to 7 of the default arm"
