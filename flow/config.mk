@@ -28,6 +28,7 @@ export MBP_UTILIZATION = 0.58
 export MBP_ASPECT_RATIO = 1.5
 export MBP_SCAN_CELL = SDFH
 export MACRO_PLACE_HALO = 0 0
+export MBP_MACRO_GAP_TRACKS = 4
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/pins.tcl

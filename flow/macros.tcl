@@ -6,14 +6,19 @@ lassign [plan_columns $plan] columns channels slack
 set roles [dict get $plan roles]
 set top [plan_column_top $plan]
 
+# Stacked macros keep a gap of a few M4 tracks, because a macro's lowest pin lies 48 nm above its
+# edge and the wire that enters it otherwise comes too close to the M4 obstruction below.
+set track [plan_um [[[ord::get_db_tech] findLayer M4] getPitch]]
+set gap [expr {$::env(MBP_MACRO_GAP_TRACKS) * $track}]
+
 foreach column $columns {
   set x [expr {[dict get $plan x0] + [dict get $column x]}]
   set width [dict get $column width]
-  set y $top
+  set y [expr {$top + $gap}]
   foreach role [lreverse [dict get $column roles]] {
     set inst [dict get $roles $role]
     set master [$inst getMaster]
-    set y [expr {$y - [plan_um [$master getHeight]]}]
+    set y [expr {$y - $gap - [plan_um [$master getHeight]]}]
     # A narrow macro keeps its back on the column's back, so that the room before its pins
     # stays open to the channel.
     set macro_x $x

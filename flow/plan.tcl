@@ -183,6 +183,8 @@ proc plan_column_size {roles column} {
     set height [expr {$height + [plan_um [$master getHeight]]}]
     incr pins [plan_signal_pins $master]
   }
+  set track [plan_um [[[ord::get_db_tech] findLayer M4] getPitch]]
+  set height [expr {$height + ([llength $column] - 1) * $::env(MBP_MACRO_GAP_TRACKS) * $track}]
   list $width $height $pins
 }
 
