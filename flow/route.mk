@@ -23,3 +23,4 @@ export DETAILED_ROUTE_END_ITERATION = 64
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_report.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/route_summary.tcl
