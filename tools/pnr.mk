@@ -14,13 +14,16 @@ PNR_VERSION := $(shell $(PNR_EXE) -version 2>/dev/null | tail -1) $(shell git -C
 # The platform sets DONT_USE_CELLS itself, so it is given here. Flops without a scan twin stay out.
 PNR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R ICG* DFFHQx4_* DFFLQ* DFFASRHQNx1_* SDFL*
 
+PNR_KEY = $(PNR_VERSION) threads $(PNR_THREADS) dont-use $(PNR_DONT_USE)
+
 PNR_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(PNR_WORK) \
 	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) \
 	SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) DONT_USE_CELLS='$(PNR_DONT_USE)'
 
 # Inputs of each stage
-PNR_CONFIG := flow/config.mk tools/pnr.mk
+# Stages hash the settings they read: the make include itself only through its cell list and threads
+PNR_CONFIG := flow/config.mk
 FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(SYNTH_SDC) $(PNR_CONFIG) flow/plan.tcl flow/floorplan.tcl \
 	flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/keepouts.tcl flow/pdn.tcl \
 	flow/global_route.tcl
@@ -29,35 +32,35 @@ ROUTE_CONFIG := $(PNR_CONFIG) flow/route.mk
 CTS_INPUTS := $(PNR_RESULTS)/3_place.odb $(ROUTE_CONFIG) flow/cts.tcl flow/cts_repair.tcl $(SYNTH_SDC)
 GROUTE_INPUTS := $(PNR_RESULTS)/4_cts.odb $(ROUTE_CONFIG) flow/global_route.tcl
 DROUTE_INPUTS := $(PNR_RESULTS)/5_1_grt.odb $(ROUTE_CONFIG)
-FINAL_INPUTS := $(PNR_RESULTS)/5_route.odb $(ROUTE_CONFIG) flow/final_report.tcl
+FINAL_INPUTS := $(PNR_RESULTS)/5_route.odb $(ROUTE_CONFIG) flow/final_report.tcl flow/route_summary.tcl $(CONSTRAINTS)
 
 .PHONY: floorplan place cts groute droute final floorplan-check layout-picture \
 	pnr-floorplan pnr-place pnr-cts pnr-groute pnr-droute pnr-final
 
 floorplan: synth
-	$(HASHRUN) -o $(PNR_RESULTS)/2_floorplan.odb -k "$(PNR_VERSION)" -l $(PNR_DIR)/floorplan.log \
+	$(HASHRUN) -o $(PNR_RESULTS)/2_floorplan.odb -k "$(PNR_KEY)" -l $(PNR_DIR)/floorplan.log \
 	    $(PNR_DIR)/floorplan.sha256 $(FLOORPLAN_INPUTS) -- $(MAKE) --no-print-directory pnr-floorplan
 
 place: floorplan
-	$(HASHRUN) -o $(PNR_DIR)/placed.def -o $(PNR_DIR)/placed.v -k "$(PNR_VERSION)" \
+	$(HASHRUN) -o $(PNR_DIR)/placed.def -o $(PNR_DIR)/placed.v -k "$(PNR_KEY)" \
 	    -l $(PNR_DIR)/place.log $(PNR_DIR)/place.sha256 $(PLACE_INPUTS) -- \
 	    $(MAKE) --no-print-directory pnr-place
 
 cts: place
-	$(HASHRUN) -o $(PNR_RESULTS)/4_cts.odb -k "$(PNR_VERSION)" -l $(PNR_DIR)/cts.log \
+	$(HASHRUN) -o $(PNR_RESULTS)/4_cts.odb -k "$(PNR_KEY)" -l $(PNR_DIR)/cts.log \
 	    $(PNR_DIR)/cts.sha256 $(CTS_INPUTS) -- $(MAKE) --no-print-directory pnr-cts
 
 groute: cts
-	$(HASHRUN) -o $(PNR_RESULTS)/5_1_grt.odb -k "$(PNR_VERSION)" -l $(PNR_DIR)/groute.log \
+	$(HASHRUN) -o $(PNR_RESULTS)/5_1_grt.odb -k "$(PNR_KEY)" -l $(PNR_DIR)/groute.log \
 	    $(PNR_DIR)/groute.sha256 $(GROUTE_INPUTS) -- $(MAKE) --no-print-directory pnr-groute
 
 droute: groute
-	$(HASHRUN) -o $(PNR_RESULTS)/5_route.odb -k "$(PNR_VERSION)" -l $(PNR_DIR)/droute.log \
+	$(HASHRUN) -o $(PNR_RESULTS)/5_route.odb -k "$(PNR_KEY)" -l $(PNR_DIR)/droute.log \
 	    $(PNR_DIR)/droute.sha256 $(DROUTE_INPUTS) -- $(MAKE) --no-print-directory pnr-droute
 
 final: droute
 	$(HASHRUN) -o $(PNR_DIR)/final.def -o $(PNR_DIR)/final.gds -o $(PNR_DIR)/final.v \
-	    -k "$(PNR_VERSION)" -l $(PNR_DIR)/final.log $(PNR_DIR)/final.sha256 $(FINAL_INPUTS) -- \
+	    -k "$(PNR_KEY)" -l $(PNR_DIR)/final.log $(PNR_DIR)/final.sha256 $(FINAL_INPUTS) -- \
 	    $(MAKE) --no-print-directory pnr-final
 
 # Stages without their dependency checks, for hashrun
