@@ -8,6 +8,15 @@ set insertion_limit 380.0
 set skew_limit 60.0
 set_thread_count 2
 
+set def_file $root/build/pnr/final.def
+if {[info exists ::env(CLOCK_DEF)] && $::env(CLOCK_DEF) ne ""} {
+  set def_file $::env(CLOCK_DEF)
+}
+if {![file readable $def_file]} {
+  puts "FAIL no layout at $def_file"
+  exit 1
+}
+
 set failures 0
 proc fail {text} {
   global failures
@@ -55,14 +64,6 @@ foreach corner $corners {
 }
 
 # Layout
-set def_file $root/build/pnr/final.def
-if {[info exists ::env(CLOCK_DEF)] && $::env(CLOCK_DEF) ne ""} {
-  set def_file $::env(CLOCK_DEF)
-}
-if {![file readable $def_file]} {
-  puts "FAIL no layout at $def_file"
-  exit 1
-}
 # The database names every cell of the later corners as a cell without a LEF view, one a line,
 # because it matches them against the first corner's only. That list is dropped from the log.
 sta::redirect_string_begin
@@ -348,8 +349,9 @@ foreach corner $corners {
       [get_full_name $latest_pin] $skew_limit]
   }
 }
-puts "All in ps from the core_clk port, as late arrivals of the rising edge at each sink. The OCV spread is the"
-puts "largest late less early arrival at one sink, and the OCV skew the latest late less the earliest early arrival."
+puts "All in ps from the core_clk port, as late arrivals of the rising edge at each sink, with the constraints'"
+puts "derates. The OCV spread is the largest late less early arrival at one sink, and the OCV skew the latest late"
+puts "less the earliest early arrival."
 
 puts ""
 dict for {corner row} $rows {
