@@ -95,7 +95,7 @@ if {[info exists ::env(CLOCK_BREAK)] && $::env(CLOCK_BREAK) ne ""} {
 
 # Clock tree from the port
 # Buffers, inverters and clock gates pass the clock on. The sinks are the clock pins of registers,
-# latches, clock gates and macros.
+# latches and macros; the clock gates' own clock pins are listed apart.
 proc driven_nets {inst} {
   set nets {}
   foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
@@ -315,6 +315,11 @@ foreach corner $corners {
     }
     set late [expr {$late - $origin}]
     set early [expr {$early - $origin}]
+    # A clock gate is a node of the tree, not an end of it: its registers are counted instead.
+    if {$kind eq "gate"} {
+      dict lappend by_kind $kind $late
+      continue
+    }
     incr count
     if {$kind eq "sram"} {
       incr srams
