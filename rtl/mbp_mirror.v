@@ -159,9 +159,16 @@ module mbp_mirror (
             end
 
             // Copy write port
+            // Padded to eight entries of zero, so that every head value reads a defined word
+            // (head only takes 0 to 5).
+            wire [63:0]   instr_table;
+            wire [1023:0] data_table;
+
+            assign instr_table = {16'd0, instr_flat};
+            assign data_table = {256'd0, data_flat};
             assign copy_write[side] = drain;
-            assign copy_write_addr[8 * side +: 8] = instr_flat[8 * head +: 8];
-            assign copy_write_data[128 * side +: 128] = data_flat[128 * head +: 128];
+            assign copy_write_addr[8 * side +: 8] = instr_table[8 * head +: 8];
+            assign copy_write_data[128 * side +: 128] = data_table[128 * head +: 128];
 
             // Bypass at S2
             // Entries hold distinct instruments, so at most one entry matches each leg.

@@ -345,6 +345,7 @@ module mbp_regs #(
     wire [31:0]  id_word;
     wire [31:0]  status_word;
     wire [3:0]   counter_index;
+    wire [511:0] counter_table;
     reg [31:0]   read_word;
     reg [31:0]   rdata;
 
@@ -352,12 +353,15 @@ module mbp_regs #(
     assign status_word = {29'd0, publish_empty, pipe_idle & mirror_empty, walker_idle};
     assign counter_index = access_addr[3:0] - INDEX_COUNTER[3:0];
 
+    // Padded to sixteen words of zero, so that every index value reads a defined word.
+    assign counter_table = {192'd0, counter_value};
+
     always @(*) begin
         case (access_addr)
             INDEX_ID: read_word = id_word;
             INDEX_STATUS: read_word = status_word;
-            8'h44, 8'h45, 8'h46, 8'h47, 8'h48: read_word = counter_value[counter_index*32 +: 32];
-            8'h49, 8'h4a, 8'h4b, 8'h4c, 8'h4d: read_word = counter_value[counter_index*32 +: 32];
+            8'h44, 8'h45, 8'h46, 8'h47, 8'h48: read_word = counter_table[counter_index*32 +: 32];
+            8'h49, 8'h4a, 8'h4b, 8'h4c, 8'h4d: read_word = counter_table[counter_index*32 +: 32];
             INDEX_TABLE_INDEX: read_word = {23'd0, table_index};
             8'h84, 8'h85, 8'h86, 8'h87: read_word = staged[data_word*32 +: 32];
             INDEX_CONTROL, INDEX_TABLE_COMMAND: read_word = 32'd0;
