@@ -1,10 +1,11 @@
 // Publisher of the outright and implied message streams.
 // Outright messages wait in an 8-entry queue and implied messages in a 16-entry queue, which
-// takes up to four messages a cycle from the two lanes in job order. A two-slot output stage
-// drives pub_* from flops, and a slot is refilled only once it is seen empty at the start of
-// a cycle, so pub_ready reaches nothing but the slot pointer, the slot valid flags and the
-// transfer counters. Outright messages have strict priority, and an empty queue passes its
-// incoming message straight into a free slot.
+// takes up to four messages a cycle from the two lanes in job order. pub_valid and pub_data are
+// an output register, and a skid register behind it takes the message that arrives while the
+// output stalls. A message enters the output stage only while the skid register is empty at the
+// start of the cycle, so pub_ready reaches nothing but these two registers and the transfer
+// counters. Outright messages have strict priority, and an empty queue passes its incoming
+// message straight to the output stage.
 module mbp_publisher (
     input  wire          clk,
     input  wire          rst,
@@ -22,9 +23,9 @@ module mbp_publisher (
     input  wire [127:0]  imp_ask_msg1,
     output reg  [4:0]    imp_free,
 
-    output wire          pub_valid,
+    output reg           pub_valid,
     input  wire          pub_ready,
-    output wire [127:0]  pub_data,
+    output reg  [127:0]  pub_data,
 
     output reg           cnt_out_msg,
     output reg           cnt_imp_msg,
@@ -33,21 +34,14 @@ module mbp_publisher (
 
     genvar entry;
 
-    // Output slots
-    reg  [1:0]    slot_valid;
-    reg           slot_read;
-    wire [255:0]  slot_data;
-
+    // Output stage state
+    reg           skid_valid;
+    reg  [127:0]  skid_data;
     wire          take;
-    wire          slot_open;
-    wire          fill_index;
+    wire          stage_open;
 
-    assign pub_valid = slot_read ? slot_valid[1] : slot_valid[0];
-    assign pub_data = slot_read ? slot_data[255:128] : slot_data[127:0];
     assign take = pub_ready & pub_valid;
-
-    assign slot_open = ~(slot_valid[0] & slot_valid[1]);
-    assign fill_index = (slot_read ? slot_valid[1] : slot_valid[0]) ? ~slot_read : slot_read;
+    assign stage_open = ~skid_valid;
 
     // Queue state
     reg  [2:0]    out_write_pointer;
@@ -73,20 +67,22 @@ module mbp_publisher (
     assign imp_valid = {imp_ask_push[1], imp_ask_push[0], imp_bid_push[1], imp_bid_push[0]};
     assign imp_message = {imp_ask_msg1, imp_ask_msg0, imp_bid_msg1, imp_bid_msg0};
 
-    // Slot fill source
+    // Fill source
     wire          fill_out_queue;
     wire          fill_out_direct;
     wire          fill_imp_queue;
     wire          fill_imp_direct;
+    wire          waiting;
     wire          fill;
     wire [127:0]  imp_first;
     wire [127:0]  fill_data;
 
-    assign fill_out_queue = slot_open & out_queued;
-    assign fill_out_direct = slot_open & ~out_queued & out_push;
-    assign fill_imp_queue = slot_open & ~out_queued & ~out_push & imp_queued;
-    assign fill_imp_direct = slot_open & ~out_queued & ~out_push & ~imp_queued & (|imp_valid);
-    assign fill = fill_out_queue | fill_out_direct | fill_imp_queue | fill_imp_direct;
+    assign fill_out_queue = stage_open & out_queued;
+    assign fill_out_direct = stage_open & ~out_queued & out_push;
+    assign fill_imp_queue = stage_open & ~out_queued & ~out_push & imp_queued;
+    assign fill_imp_direct = stage_open & ~out_queued & ~out_push & ~imp_queued & (|imp_valid);
+    assign waiting = out_queued | out_push | imp_queued | (|imp_valid);
+    assign fill = stage_open & waiting;
 
     assign imp_first = imp_valid[0] ? imp_message[127:0] :
                        imp_valid[1] ? imp_message[255:128] :
@@ -99,7 +95,7 @@ module mbp_publisher (
                        imp_first;
 
     // Implied compaction
-    // The message that goes straight to a slot is taken out before the rest are packed.
+    // The message that goes straight to the output stage is taken out before the rest are packed.
     wire [3:0]    imp_first_onehot;
     wire [3:0]    imp_write;
     wire [1:0]    imp_rank_1;
@@ -217,45 +213,51 @@ module mbp_publisher (
         end
     end
 
-    // Slot data
-    generate
-        for (entry = 0; entry < 2; entry = entry + 1) begin : gen_slot
-            wire          write;
-            wire          slot_clk;
-            reg  [127:0]  data;
+    // Skid register
+    // It is written only in a stalled cycle, when the new message cannot enter the output register.
+    wire          skid_write;
+    wire          skid_clk;
 
-            assign write = fill & (fill_index == entry);
+    assign skid_write = fill & pub_valid & ~pub_ready;
 
-            mbp_clock_gate u_gate (
-                .clk         (clk),
-                .enable      (write | rst),
-                .test_enable (scan_en),
-                .gated_clk   (slot_clk)
-            );
+    mbp_clock_gate u_skid_gate (
+        .clk         (clk),
+        .enable      (skid_write | rst),
+        .test_enable (scan_en),
+        .gated_clk   (skid_clk)
+    );
 
-            always @(posedge slot_clk) begin
-                if (rst) begin
-                    data <= 128'd0;
-                end else begin
-                    data <= fill_data;
-                end
-            end
-
-            assign slot_data[128 * entry +: 128] = data;
+    always @(posedge skid_clk) begin
+        if (rst) begin
+            skid_data <= 128'd0;
+        end else begin
+            skid_data <= fill_data;
         end
-    endgenerate
+    end
 
-    // Slot control
-    // A slot is filled only when it was empty at the start of the cycle, and only the
-    // presented slot can be taken, so a fill and a take never meet on one slot.
     always @(posedge clk) begin
         if (rst) begin
-            slot_valid <= 2'b00;
-            slot_read <= 1'b0;
+            skid_valid <= 1'b0;
         end else begin
-            slot_valid[0] <= (fill & ~fill_index) | (slot_valid[0] & ~(take & ~slot_read));
-            slot_valid[1] <= (fill & fill_index) | (slot_valid[1] & ~(take & slot_read));
-            slot_read <= slot_read ^ take;
+            skid_valid <= skid_write | (skid_valid & ~pub_ready);
+        end
+    end
+
+    // Output register
+    // It has no clock gate, so pub_* launch at the clock arrival of ordinary registers.
+    wire          load;
+
+    assign load = (take | ~pub_valid) & (skid_valid | waiting);
+
+    always @(posedge clk) begin
+        if (rst) begin
+            pub_valid <= 1'b0;
+            pub_data <= 128'd0;
+        end else begin
+            pub_valid <= skid_valid | fill | (pub_valid & ~pub_ready);
+            if (load) begin
+                pub_data <= skid_valid ? skid_data : fill_data;
+            end
         end
     end
 
@@ -270,6 +272,6 @@ module mbp_publisher (
         end
     end
 
-    assign publish_empty = ~out_queued & ~imp_queued & ~slot_valid[0] & ~slot_valid[1];
+    assign publish_empty = ~out_queued & ~imp_queued & ~pub_valid & ~skid_valid;
 
 endmodule
