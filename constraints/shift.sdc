@@ -53,3 +53,14 @@ set_input_delay {*}$core_edge -min 0 [get_ports core_rst_n]
 # setup check, and its hold check has no meaning.
 set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] 10000
 set_false_path -hold -from [get_ports core_rst_n]
+
+# Crossings between the clocks
+# In shift the scan enable holds every scan flop on SI, so the functional crossings, which end at
+# D, keep only the bound that the functional mode gives them. The chain hops through the lockup
+# latches end at SI and keep their hold check.
+set core_data [get_pins -of_objects [all_registers -clock core_clk -edge_triggered] -filter "name == D"]
+set fabric_data [get_pins -of_objects [all_registers -clock ahb_hclk -edge_triggered] -filter "name == D"]
+set_max_delay -ignore_clock_latency -from [get_clocks ahb_hclk] -to $core_data 847
+set_false_path -hold -from [get_clocks ahb_hclk] -to $core_data
+set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to $fabric_data 847
+set_false_path -hold -from [get_clocks core_clk] -to $fabric_data
