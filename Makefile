@@ -34,9 +34,10 @@ include tools/synth.mk
 # Placed layout and its netlist, from the physical flow
 PLACED_DEF ?= $(BUILD)/pnr/placed.def
 PLACED_NETLIST ?= $(BUILD)/pnr/placed.v
+FINAL_NETLIST ?= $(BUILD)/pnr/final.v
 
-.PHONY: all synth count equiv equiv-placed early early-synth check-bench model sim \
-	test-vt-share check-tools ci
+.PHONY: all synth count equiv equiv-placed equiv-final early early-synth check-bench model sim \
+	test-vt-share check-tools ci signoff own-checks
 
 all: synth count
 
@@ -62,6 +63,11 @@ equiv-placed: synth place
 	    $(RTL) $(PLACED_NETLIST) $(SYNTH_DIR)/stages $(EQUIV_SCRIPT) -- \
 	    $(EQUIV_COMMAND) $(BUILD)/equiv-placed $(PLACED_NETLIST) $(SYNTH_DIR)/stages "$(CLOCKS)" scan
 
+equiv-final: synth final
+	$(HASHRUN) -k "$(EQUIV_VERSION)" -l $(BUILD)/equiv-final/run.log $(BUILD)/equiv-final.sha256 \
+	    $(RTL) $(FINAL_NETLIST) $(SYNTH_DIR)/stages $(EQUIV_SCRIPT) -- \
+	    $(EQUIV_COMMAND) $(BUILD)/equiv-final $(FINAL_NETLIST) $(SYNTH_DIR)/stages "$(CLOCKS)" scan
+
 # Constraints and taps before routing
 early: place
 	$(HASHRUN) -l $(BUILD)/signoff-early.log $(BUILD)/signoff-early.sha256 \
@@ -77,7 +83,7 @@ early-synth: synth
 check-bench:
 	$(HASHRUN) -l $(BUILD)/signoff-bench.log $(BUILD)/signoff-bench.sha256 \
 	    $(SIGNOFF_INPUTS) rtl tb sim -- \
-	    signoff run -j 8 $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff-bench
+	    signoff run -j 8 $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-bench
 
 model:
 	$(MAKE) -C model
@@ -97,4 +103,14 @@ check-tools: check-synth-tools
 	@command -v signoff >/dev/null || { echo "signoff is not installed" >&2; exit 1; }
 
 # Continuous integration, in order
-ci: check-tools test-vt-share check-bench sim synth count equiv place early equiv-placed floorplan-check
+ci: check-tools test-vt-share check-bench sim synth count equiv place early equiv-placed floorplan-check \
+	route-check equiv-final
+
+# Sign-off of the routed level, then the project's own checks, outside CI
+signoff: final
+	-signoff run -j 4 $(SIGNOFF_CONFIG) --out $(BUILD)/signoff 2>&1 | tee $(BUILD)/signoff.log
+	$(MAKE) -k own-checks
+	tail -1 $(BUILD)/signoff.log | grep -q '^SIGNOFF \(PASS\|OPEN\)'
+
+own-checks: count floorplan-check route-check scan-flush scan-flush-broken xprop-reset \
+	xprop-reset-broken clock-tree clock-tree-broken
