@@ -987,12 +987,31 @@ registers stand at the east edge.
 Clock tree
 ----------
 
-The core clock enters at the southwest corner. A buffered trunk on M6 and M7
-with a non-default rule runs to the tree root at the centre of the bank area,
-and one tree below the root reaches all registers and SRAM clock pins.
-The targets are at most 380 ps insertion delay and at most 60 ps skew over all
-core sinks, SRAMs included, at every corner. A script of the project measures
-both.
+The core clock enters at the southwest corner, and one tree reaches all
+registers and all 28 SRAM clock pins from there. The tree builder buffers the
+long first wire from the pin to the centre of the sinks, and below that point
+the tree branches over the bank area. Its upper levels run on M5 and above
+with a wider rule, and the wire estimates during the build use M5's
+resistance, because the platform's figure for clock wires is nearly three
+times that of M5. The build bounds the skew at 35 ps, so that routing keeps
+a reserve below the 60 ps target. The SRAMs are sinks of the same tree, so
+their clock pins arrive within the registers' range rather than ahead of it.
+The 78 clock gates are nodes of the tree, and their registers are balanced
+against the ungated ones.
+
+The targets are at most 380 ps insertion delay and at most 60 ps skew over
+all core sinks (register and SRAM clock pins), at every corner.
+``scripts/clock_tree.tcl`` measures both on the routed layout, with
+parasitics extracted from the routed clock nets and the 5% late derate of
+the constraints. The clock gates' own pins are listed apart, because they
+are nodes and not ends of the tree.
+
+Once the tree stands, the constraints are read again, so that the port
+budgets count from the mean clock arrival at the port registers, and setup
+and hold are repaired at both corners. The hold repair after the tree works
+mostly on the scan chains, where a flop's output feeds the next flop's scan
+input with no logic between them (the worst hold endpoints before repair are
+scan inputs, 6,747 of them in the first routed run).
 
 
 Floorplan
