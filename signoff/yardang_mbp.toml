@@ -48,14 +48,14 @@ reason = "the synchronized core reset reaches the fabric domain only through the
 scheme = "synchroniser"
 from = ["ahb_hresetn"]
 to = ["u_regs.u_hresetn_sync.sync_meta"]
-gated_by = ["u_core_reset_sync.sync_out"]
-reason = "the fabric reset tells the core side of the crossing that the slave is down, through a two-flop synchronizer that the core reset clears"
+gated_by = ["u_core_reset_sync.sync_out", "u_regs.down"]
+reason = "the fabric reset tells the core side of the crossing that the slave is down, through a two-flop synchronizer that the core reset and the core-down flag clear"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb.request"]
-gated_by = ["u_core_reset_sync.sync_out"]
-reason = "request of the four-phase handshake, two-flop synchronizer in the core domain that the core reset clears"
+gated_by = ["u_core_reset_sync.sync_out", "u_regs.down"]
+reason = "request of the four-phase handshake, two-flop synchronizer in the core domain that the core reset and the core-down flag clear"
 
 [[crossing]]
 scheme = "synchroniser"
