@@ -59,7 +59,8 @@
       "+test=books",
       "+test=tables",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=review"
+      "+test=review",
+      "+test=edges"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2457,6 +2457,82 @@ module yardang_mbp_tb;
       quiesce("case 5");
     endtask
 
+    // Edge cases
+    task test_edges();
+      power_on();
+      edges_price_bits();
+    endtask
+
+    // Standard levels put back after a test insert pushed the last one off
+    function void refill_book(int instrument, int side, int best, int step, bit [31:0] quantity);
+      for (int l = 0; l < depth; l++) begin
+        int price;
+        price = (side == BID) ? best - l * step : best + l * step;
+        if (shadow.full_levels(instrument, side) < depth && shadow.find_price(instrument, side, price) < 0)
+          send(OP_ADD, side, instrument, price, quantity + l);
+      end
+    endfunction
+
+    function void remove_price(int instrument, int side, int price);
+      if (shadow.find_price(instrument, side, price) >= 0)
+        send(OP_DELETE, side, instrument, price, 0);
+    endfunction
+
+    // Prices one bit away from a level and from the job ahead
+    // Bits 30 and 31 of a price in range are always equal, so bits 0 to 29 are the ones that
+    // can differ alone.
+    task edges_price_bits();
+      int instrument;
+      instrument = 12;
+      $display("CASE E1 prices one bit away from a level");
+      for (int side = 0; side < 2; side++) begin
+        int best;
+        int step;
+        best = (side == BID) ? 1000 : -5000;
+        step = (side == BID) ? 2 : 3;
+        build_book(instrument, side, best, step, depth, 40);
+        drain_updates();
+
+        // changes next to every level
+        for (int k = 0; k < 30; k++)
+          for (int l = 0; l < depth; l++)
+            send(OP_CHANGE, side, instrument, shadow.book_price[instrument][side][l] ^ (1 << k), 5 + l,
+                 ((k + l) % 4 == 0) ? 1 : 0);
+
+        // inserts next to a level
+        for (int k = 0; k < 30; k++) begin
+          int price;
+          price = shadow.book_price[instrument][side][k % depth] ^ (1 << k);
+          send(OP_ADD, side, instrument, price, 6, k % 2);
+          remove_price(instrument, side, price);
+          refill_book(instrument, side, best, step, 40);
+        end
+
+        // changes and inserts next to the job ahead
+        for (int k = 0; k < 30; k++) begin
+          int level;
+          int price;
+          int inserted;
+          level = k % (depth - 1);
+          price = shadow.book_price[instrument][side][level];
+          inserted = (side == BID) ? price - 1 : price + 1;
+          core_wait(k % 3);
+          send(OP_CHANGE, side, instrument, price, 70 + k);
+          send(OP_CHANGE, side, instrument, price ^ (1 << k), 3);
+          send(OP_ADD, side, instrument, inserted, 80 + k, 2);
+          send(OP_CHANGE, side, instrument, inserted ^ (1 << k), 4);
+          remove_price(instrument, side, inserted);
+          refill_book(instrument, side, best, step, 40);
+          send(OP_ADD, side, instrument, inserted, 90 + k, 2);
+          send(OP_ADD, side, instrument, inserted ^ (1 << k), 5);
+          remove_price(instrument, side, inserted);
+          remove_price(instrument, side, inserted ^ (1 << k));
+          refill_book(instrument, side, best, step, 40);
+        end
+      end
+      quiesce("E1");
+    endtask
+
   endclass
 
   mbp_bench bench = new();
@@ -2658,6 +2734,10 @@ module yardang_mbp_tb;
       "review": begin
         watchdog_limit = 80000;
         bench.test_review();
+      end
+      "edges": begin
+        watchdog_limit = 40000;
+        bench.test_edges();
       end
       default:
         bench.fail($sformatf("unknown test %s", test_name));
