@@ -2461,6 +2461,7 @@ module yardang_mbp_tb;
     task test_edges();
       power_on();
       edges_price_bits();
+      edges_implied_zero();
     endtask
 
     // Standard levels put back after a test insert pushed the last one off
@@ -2531,6 +2532,77 @@ module yardang_mbp_tb;
         end
       end
       quiesce("E1");
+    endtask
+
+    // Receiver view of a spread against the current books
+    task await_implied(int spread, string label);
+      bit [127:0] bid_pair;
+      bit [127:0] ask_pair;
+      longint start;
+      drain_updates();
+      model.implied_at(model.definition[spread], model.applied, bid_pair, ask_pair);
+      start = cycle;
+      while (model.view_level(spread, BID, 0) != level_word(bid_pair, 0) ||
+             model.view_level(spread, BID, 1) != level_word(bid_pair, 1) ||
+             model.view_level(spread, ASK, 0) != level_word(ask_pair, 0) ||
+             model.view_level(spread, ASK, 1) != level_word(ask_pair, 1)) begin
+        if (cycle - start > 200)
+          fail($sformatf("%s: spread %0d expected bid %s, %s ask %s, %s; received bid %s, %s ask %s, %s", label,
+                         spread, describe_level(level_word(bid_pair, 0)), describe_level(level_word(bid_pair, 1)),
+                         describe_level(level_word(ask_pair, 0)), describe_level(level_word(ask_pair, 1)),
+                         describe_level(model.view_level(spread, BID, 0)), describe_level(model.view_level(spread, BID, 1)),
+                         describe_level(model.view_level(spread, ASK, 0)), describe_level(model.view_level(spread, ASK, 1))));
+        @(negedge core_clk);
+      end
+    endtask
+
+    // Implied level 1 at price 0, with one quantity bit set
+    task edges_implied_zero();
+      int leg_a;
+      int leg_b;
+      int spread;
+      leg_a = 20;
+      leg_b = 21;
+      spread = 30;
+      $display("CASE E2 implied levels at price 0");
+      send(OP_ADD, BID, leg_a, 200, 9);
+      send(OP_ADD, ASK, leg_a, 100, 7);
+      send(OP_ADD, BID, leg_b, 110, 32'hFFFF_FFFF);
+      send(OP_ADD, ASK, leg_b, 190, 32'hFFFF_FFFF);
+      drain_updates();
+      clear_plan();
+      plan_spread(spread, leg_a, leg_b);
+      write_definition(spread, 1, leg_a, leg_b);
+      write_dependency(leg_a);
+      write_dependency(leg_b);
+      quiesce("E2 tables");
+
+      // Second levels of leg A at the prices of leg B's first levels give 0 x 2^j in both lanes.
+      for (int j = 0; j < 32; j++) begin
+        send(OP_ADD, BID, leg_a, 190, 32'd1 << j);
+        send(OP_ADD, ASK, leg_a, 110, 32'd1 << j);
+        await_implied(spread, $sformatf("E2 set at 0 x %0d", 32'd1 << j));
+        if (model.view_level(spread, BID, 1) != {32'd0, 32'd1 << j} ||
+            model.view_level(spread, ASK, 1) != {32'd0, 32'd1 << j})
+          fail($sformatf("E2: implied levels 1 are bid %s and ask %s, expected 0 x %0d",
+                         describe_level(model.view_level(spread, BID, 1)),
+                         describe_level(model.view_level(spread, ASK, 1)), 32'd1 << j));
+        if (j % 2 == 0) begin
+          send(OP_DELETE, BID, leg_a, 190, 0);
+          send(OP_DELETE, ASK, leg_a, 110, 0);
+          await_implied(spread, $sformatf("E2 clear of 0 x %0d by leg A", 32'd1 << j));
+        end else begin
+          send(OP_DELETE, ASK, leg_b, 190, 0);
+          send(OP_DELETE, BID, leg_b, 110, 0);
+          await_implied(spread, $sformatf("E2 clear of 0 x %0d by leg B", 32'd1 << j));
+          send(OP_DELETE, BID, leg_a, 190, 0);
+          send(OP_DELETE, ASK, leg_a, 110, 0);
+          send(OP_ADD, BID, leg_b, 110, 32'hFFFF_FFFF);
+          send(OP_ADD, ASK, leg_b, 190, 32'hFFFF_FFFF);
+          await_implied(spread, "E2 leg B back");
+        end
+      end
+      quiesce("E2");
     endtask
 
   endclass
