@@ -2462,6 +2462,7 @@ module yardang_mbp_tb;
       power_on();
       edges_price_bits();
       edges_implied_zero();
+      edges_service_order();
     endtask
 
     // Standard levels put back after a test insert pushed the last one off
@@ -2603,6 +2604,74 @@ module yardang_mbp_tb;
         end
       end
       quiesce("E2");
+    endtask
+
+    // Service order of the pending set
+    // Each round raises leg changes on instruments 40 and 50 while the walker serves a list of
+    // 15 undefined spreads, and the spreads of 40 and 50 must then run in the order of the set
+    // after the last served index, whatever order the changes came in.
+    task edges_service_order();
+      bit [127:0] walk_word;
+      bit [127:0] word;
+      $display("CASE E3 service order of the pending set");
+      build_book(60, BID, 3000, 1, 2, 50);
+      build_book(60, ASK, 3004, 1, 2, 60);
+      build_book(40, BID, 5000, 1, 2, 20);
+      build_book(50, BID, 6000, 1, 2, 30);
+      build_book(5, BID, 800, 1, 2, 10);
+      build_book(45, BID, 900, 1, 2, 10);
+      drain_updates();
+      write_definition(140, 1, 40, 60);
+      write_definition(150, 1, 50, 60);
+      word = 0;
+      word[123:120] = 1;
+      word[7:0] = 140;
+      write_dependency_word(40, word);
+      word[7:0] = 150;
+      write_dependency_word(50, word);
+      walk_word = 0;
+      walk_word[123:120] = 15;
+      for (int n = 0; n < 15; n++)
+        walk_word[8 * n +: 8] = 220 + n;
+      write_dependency_word(45, walk_word);
+      write_dependency_word(5, walk_word);
+      quiesce("E3 tables");
+
+      for (int round = 0; round < 2; round++) begin
+        int lead;
+        int first;
+        int second;
+        int expected_first;
+        int seen_first;
+        if (round == 0) begin
+          lead = 5;
+          first = 50;
+          second = 40;
+          expected_first = 140;
+        end else begin
+          write_dependency_word(45, walk_word);
+          wait_idle();
+          lead = 45;
+          first = 40;
+          second = 50;
+          expected_first = 150;
+        end
+        start_capture();
+        send(OP_ADD, BID, lead, shadow.book_price[lead][BID][0] + 1, 11 + round);
+        send(OP_ADD, BID, first, shadow.book_price[first][BID][0] + 1, 21 + round);
+        send(OP_ADD, BID, second, shadow.book_price[second][BID][0] + 1, 31 + round);
+        wait_idle();
+        stop_capture();
+        seen_first = -1;
+        foreach (publish_log[m])
+          if (seen_first < 0 && publish_log[m].data[127:126] == 1 &&
+              (publish_log[m].data[118:111] == 140 || publish_log[m].data[118:111] == 150))
+            seen_first = publish_log[m].data[118:111];
+        if (seen_first != expected_first)
+          fail($sformatf("E3 round %0d: last served instrument %0d, leg changes on %0d then %0d; spread %0d published first, expected %0d",
+                         round, lead, first, second, seen_first, expected_first));
+      end
+      quiesce("E3");
     endtask
 
   endclass
