@@ -2463,6 +2463,7 @@ module yardang_mbp_tb;
       edges_price_bits();
       edges_implied_zero();
       edges_service_order();
+      edges_table_port();
     endtask
 
     // Standard levels put back after a test insert pushed the last one off
@@ -2672,6 +2673,63 @@ module yardang_mbp_tb;
                          round, lead, first, second, seen_first, expected_first));
       end
       quiesce("E3");
+    endtask
+
+    // Dependency table access while the walker reads its own words
+    // Leg changes on 32 unlisted instruments keep the pending set full, so the walker reads a
+    // dependency word in most service slots while the table words of 200 to 207 are read and
+    // written.
+    task edges_table_port();
+      bit [127:0] word;
+      bit done;
+      $display("CASE E4 dependency table access under a walker backlog");
+      for (int i = 0; i < 32; i++)
+        build_book(100 + i, BID, 4000 + 10 * i, 1, 2, 5);
+      drain_updates();
+      for (int n = 0; n < 8; n++) begin
+        word = {rng.next(), rng.next()};
+        word[123:120] = 0;
+        write_dependency_word(200 + n, word);
+      end
+      quiesce("E4 tables");
+
+      done = 0;
+      fork
+        begin
+          for (int n = 0; n < 16; n++) begin
+            int index;
+            index = 200 + (n * 3) % 8;
+            if (n % 4 == 3) begin
+              word = {rng.next(), rng.next()};
+              word[123:120] = 0;
+              write_dependency_word(index, word);
+            end else begin
+              read_table(TABLE_DEPENDENCY, index, word);
+              if (word !== model.dependency[index])
+                fail($sformatf("E4: dependency word %0d reads %h, last written %h", index, word,
+                               model.dependency[index]));
+            end
+          end
+          done = 1;
+        end
+        begin
+          int n;
+          n = 0;
+          while (!done) begin
+            send(OP_CHANGE, BID, 100 + n % 32, shadow.book_price[100 + n % 32][BID][0], 1 + n % 53);
+            n++;
+            while (update_queue.size() > 8)
+              @(negedge core_clk);
+          end
+        end
+      join
+      quiesce("E4 after the backlog");
+      for (int n = 0; n < 8; n++) begin
+        read_table(TABLE_DEPENDENCY, 200 + n, word);
+        if (word !== model.dependency[200 + n])
+          fail($sformatf("E4: dependency word %0d reads %h after the backlog, last written %h", 200 + n, word,
+                         model.dependency[200 + n]));
+      end
     endtask
 
   endclass
