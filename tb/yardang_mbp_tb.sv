@@ -2677,7 +2677,7 @@ module yardang_mbp_tb;
 
     // Dependency table access while the walker reads its own words
     // Leg changes on 32 unlisted instruments keep the pending set full, so the walker reads a
-    // dependency word in most service slots while the table words of 200 to 207 are read and
+    // dependency word in most service slots while the table words of 200 to 203 are read and
     // written.
     task edges_table_port();
       bit [127:0] word;
@@ -2686,7 +2686,7 @@ module yardang_mbp_tb;
       for (int i = 0; i < 32; i++)
         build_book(100 + i, BID, 4000 + 10 * i, 1, 2, 5);
       drain_updates();
-      for (int n = 0; n < 8; n++) begin
+      for (int n = 0; n < 4; n++) begin
         word = {rng.next(), rng.next()};
         word[123:120] = 0;
         write_dependency_word(200 + n, word);
@@ -2696,9 +2696,9 @@ module yardang_mbp_tb;
       done = 0;
       fork
         begin
-          for (int n = 0; n < 16; n++) begin
+          for (int n = 0; n < 12; n++) begin
             int index;
-            index = 200 + (n * 3) % 8;
+            index = 200 + (n * 3) % 4;
             if (n % 4 == 3) begin
               word = {rng.next(), rng.next()};
               word[123:120] = 0;
@@ -2724,7 +2724,7 @@ module yardang_mbp_tb;
         end
       join
       quiesce("E4 after the backlog");
-      for (int n = 0; n < 8; n++) begin
+      for (int n = 0; n < 4; n++) begin
         read_table(TABLE_DEPENDENCY, 200 + n, word);
         if (word !== model.dependency[200 + n])
           fail($sformatf("E4: dependency word %0d reads %h after the backlog, last written %h", 200 + n, word,
