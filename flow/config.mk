@@ -24,6 +24,11 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(call DRIVER_LIB,SS) $(ADDITIONAL_
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(call DRIVER_LIB,FF) $(ADDITIONAL_LIBS)
 
 # Floorplan
+# Outline frozen at the RTL freeze (commit 9f5a81e), as the floorplan script derived it from that
+# netlist at 58% of the row area: core 233.28 x 155.52 um, die 236.52 x 157.68 um (37,294.5 um2).
+# The outline never grows; the script still prints what a netlist would ask for.
+export CORE_AREA = 1.620 1.080 234.900 156.600
+export DIE_AREA = 0 0 236.520 157.680
 export MBP_UTILIZATION = 0.58
 export MBP_ASPECT_RATIO = 1.5
 export MBP_SCAN_CELL = SDFH

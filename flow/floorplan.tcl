@@ -13,7 +13,7 @@ set core [list $margin_x $margin_y [expr {$margin_x + $width}] [expr {$margin_y 
 set die [list 0 0 [expr {$width + 2 * $margin_x}] [expr {$height + 2 * $margin_y}]]
 
 if {[env_var_exists_and_non_empty CORE_AREA]} {
-  puts "Outline frozen at CORE_AREA $::env(CORE_AREA)"
+  puts "Outline frozen at CORE_AREA $::env(CORE_AREA), DIE_AREA $::env(DIE_AREA); the netlist asks for:"
 } else {
   set ::env(CORE_AREA) [lmap value $core { format %.3f $value }]
   set ::env(DIE_AREA) [lmap value $die { format %.3f $value }]
