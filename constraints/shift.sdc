@@ -60,7 +60,11 @@ set_false_path -hold -from [get_ports core_rst_n]
 # latches end at SI and keep their hold check.
 set core_data [get_pins -of_objects [all_registers -clock core_clk -edge_triggered] -filter "name == D"]
 set fabric_data [get_pins -of_objects [all_registers -clock ahb_hclk -edge_triggered] -filter "name == D"]
-set_max_delay -ignore_clock_latency -from [get_clocks ahb_hclk] -to $core_data 847
-set_false_path -hold -from [get_clocks ahb_hclk] -to $core_data
-set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to $fabric_data 847
-set_false_path -hold -from [get_clocks core_clk] -to $fabric_data
+set_max_delay -ignore_clock_latency -from [all_registers -clock ahb_hclk] -to $core_data 847
+set_false_path -hold -from [all_registers -clock ahb_hclk] -to $core_data
+set_max_delay -ignore_clock_latency -from [all_registers -clock core_clk] -to $fabric_data 847
+set_false_path -hold -from [all_registers -clock core_clk] -to $fabric_data
+# ahb_hresetn stays asynchronous to the core in shift, as core_rst_n does. One tester period bounds
+# its way into the core synchronizer of the crossing, and its hold check there has no meaning.
+set_max_delay -ignore_clock_latency -from [get_ports ahb_hresetn] -to [get_clocks core_clk] 10000
+set_false_path -hold -from [get_ports ahb_hresetn] -to [get_clocks core_clk]
