@@ -115,6 +115,6 @@ floorplan-check: place
 	    $(FLOORPLAN_CHECK) || status=$$?; \
 	    test $$status -ne 0 || { echo "check_floorplan.tcl passed a broken floorplan" >&2; exit 1; }
 
-layout-picture: place
-	LAYOUT_DEF=$(PNR_DIR)/placed.def LAYOUT_PNG=$(PNR_DIR)/layout.png QT_QPA_PLATFORM=offscreen \
+layout-picture: final
+	LAYOUT_DEF=$(PNR_DIR)/final.def LAYOUT_PNG=$(PNR_DIR)/layout.png QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -exit scripts/layout_picture.tcl
