@@ -10,7 +10,7 @@ foreach macro {fakeram_256x64 fakeram_256x128 fakeram7_256x32} {
 read_def $::env(LAYOUT_DEF)
 
 # Cells and macros over the signal layers, without the supply nets
-save_image -width 1200 \
+save_image -width 700 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Layers/M8 false} \
