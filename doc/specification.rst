@@ -8,7 +8,7 @@ outright updates arrive on a 128-bit valid/ready stream. The block keeps
 DEPTH price levels per side of each instrument in SRAM and publishes each
 changed outright level and each changed implied level on a second 128-bit
 stream. It is one flat block in ASAP7, clocked at 1.18 GHz (847 ps), with a
-32-bit AHB-Lite port at 400 MHz for table loads and status. About 38,000
+32-bit AHB-Lite port at 400 MHz for table loads and status. About 38,500
 synthesized cells and 28 SRAM macros are planned at DEPTH 10. The gateway
 carries four of these blocks, one per product group.
 
@@ -482,7 +482,8 @@ is served again.
 
 The walker serves the two sets round-robin, one service from each in turn
 when both hold bits. Within a set, the next service goes to the first set bit
-after the last served index, wrapping at 255.
+after the last served index, wrapping at 255. A service from the early read
+at I1 (below) leaves the last served index where it was.
 
 * For a pending instrument the walker reads the dependency word, then one
   definition every two cycles in list order, and issues one job for each
@@ -1048,12 +1049,12 @@ added to pad the block.
      - 10,418
      - not recorded
      - not recorded
-   * - Current RTL
+   * - RTL freeze (9f5a81e)
      - 10
-     - 37,826
-     - 10,420
-     - 78
-     - 6.7%
+     - 38,486
+     - 10,447
+     - 77
+     - 4.5%
 
 Outline and utilization
 -----------------------
@@ -1104,35 +1105,41 @@ The core area is the cell area over 0.58, plus the macro area, plus the
 keep-outs. The height is the square root of the core area over 1.5, and the
 width is 1.5 times the height.
 
-The outline is not yet frozen. It is fixed at RTL freeze. The first
-floorplan was built as follows.
+The RTL was frozen at commit 9f5a81e, and the outline with it. From the
+freeze on, every RTL change needs a reason from a report, a review or a
+failing test. The floorplan script derived the outline below from the
+netlist of that commit, and ``flow/config.mk`` now fixes it.
 
-.. list-table:: Outline of the first floorplan
+.. list-table:: Outline frozen at RTL freeze
    :header-rows: 1
    :widths: 50 50
 
    * - Figure
      - Value
-   * - Utilization target at freeze
+   * - Utilization target
      - 58% of the row area
    * - Aspect ratio
      - 1.5 : 1 (width : height)
    * - Core
-     - 233.28 x 155.52 um (36,280 um2)
+     - 233.28 x 155.52 um (36,279.7 um2)
    * - Die
-     - 236.52 x 157.68 um
+     - 236.52 x 157.68 um (37,294.5 um2)
    * - Standard-cell area with scan flops
-     - 6,761 um2
+     - 6,786.4 um2
    * - Macros
-     - 24,227 um2
+     - 24,227.3 um2
    * - Keep-outs
-     - 283 um2
+     - 297.9 um2
    * - Rows
-     - 11,770 um2
+     - 11,754.6 um2
    * - Utilization
-     - 57.4% of the row area
+     - 57.7% of the row area
    * - Tall macros
      - One per column, not stacked
+
+After the clock tree, hold repair, taps and fill the routed layout of this
+netlist holds 8,340 um2 of standard cells (taps and fill excluded), about 71%
+of the row area.
 
 Macro columns
 -------------
