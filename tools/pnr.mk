@@ -65,12 +65,16 @@ final: droute
 
 # Hand-off views of the routed block: GDS, LEF, Liberty of each corner, netlist, SPEF and SDC.
 # Each corner's timing view is written in a session of its own, because with both corners loaded
-# the fast view takes the slow corner's clock-to-output times.
+# the fast view takes the slow corner's clock-to-output times. The views come from the constraints
+# without their port drivers, which name the slow library and would count the driver into every arc.
 HANDOFF_DIR := $(BUILD)/handoff
 handoff: final
 	mkdir -p $(HANDOFF_DIR)
+	cp $(PNR_RESULTS)/6_final.odb $(PNR_RESULTS)/6_abstract.odb
+	cp $(PNR_RESULTS)/6_final.spef $(PNR_RESULTS)/6_abstract.spef
+	grep -v '^set_driving_cell' $(PNR_RESULTS)/6_final.sdc > $(PNR_RESULTS)/6_abstract.sdc
 	for corner in slow fast; do \
-	    $(PNR_MAKE) do-generate_abstract CORNERS=$$corner || exit 1; \
+	    $(PNR_MAKE) do-generate_abstract CORNERS=$$corner ABSTRACT_SOURCE=6_abstract || exit 1; \
 	    cp $(PNR_RESULTS)/$(DESIGN)_$$corner.lib $(HANDOFF_DIR)/ || exit 1; \
 	done
 	cp $(PNR_RESULTS)/$(DESIGN).lef $(PNR_DIR)/final.gds $(PNR_DIR)/final.v $(HANDOFF_DIR)/
