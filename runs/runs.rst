@@ -91,8 +91,41 @@ decided something have a record of their own.
      - not run
      - not read
      - ``placement_fixes.rst``
+   * - Route run 1
+     - c170a40
+     - detailed route, final report refused
+     - +27 (global route)
+     - 0 (global route)
+     - not read
+     - 661 over the derated capacity, 0 short of tracks
+     - 16
+     - not read
+     - ``first_route.rst``
+   * - Route run 2, sign-off run 1
+     - 51684d0
+     - GDS, sign-off
+     - +68.0
+     - 0
+     - +6.1 (func), -161 (shift)
+     - 222 over the derated capacity, 0 short of tracks
+     - 0
+     - 8,340
+     - ``first_route.rst``
+   * - Route run 3, sign-off run 2
+     - b9c7a30
+     - GDS, sign-off
+     - +32.5 (flow)
+     - 0 (flow)
+     - +1.2 (flow)
+     - 188 over the derated capacity, 0 short of tracks
+     - 0
+     - not read
+     - ``first_route.rst``
 
 The synthesis slacks are the synthesis tool's own estimate with ideal clocks
 and wires by fan-out, before any repair. The placement slacks are estimated
 from placement with ideal clocks, and those of the global route from its
-wires with the clock tree built.
+wires with the clock tree built. The route runs give the sign-off
+command's slacks where a sign-off run judged them, and otherwise the flow's
+final report ("flow"), with one set of extracted parasitics for both
+corners.
