@@ -77,8 +77,10 @@ Faults found in the plan
      - A column holds at most 126 um of macros, giving 11 columns in six
        channels at DEPTH 8. The floorplan script derives each channel's width from its
        pins and fails when the outline leaves less.
-     - Floorplan check in CI, a global route with no overflow at the
-       predicted freeze outline
+     - Floorplan check in CI. At the frozen outline the global route ends
+       with 188 tracks over the router's derated capacity and none short of
+       tracks, and the detailed route ends with no marker (route run 3).
+       The derated overflow stays open.
    * - R7
      - Prices of +2^30 and -2^30 were accepted, and their difference 2^31
        wrapped to -2^31, so the bid lane ranked its best candidate last.
