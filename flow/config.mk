@@ -61,7 +61,7 @@ export MBP_LOCKUP_CELL = DLLx1_ASAP7_75t_L
 export MBP_SYNC_PATTERN = *sync*
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place.tcl
-export PLACE_DENSITY = 0.68
+export PLACE_DENSITY = 0.62
 
 # Clock tree, routing and the final stages, which the floorplan and placement do not read
 include $(FLOW_SCRIPTS)/route.mk
