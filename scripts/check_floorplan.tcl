@@ -182,7 +182,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
             set next [[$inst findITerm Q] getNet]
             break
           }
-          if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} $cell]} {
+          if {[$iterm isInputSignal] && [regexp {^(BUF|INV|CKINV|HB)} $cell]} {
             lappend buffered [[$inst findITerm Y] getNet]
           }
         }
