@@ -1,8 +1,8 @@
 First full pass: clock tree, routing, GDS and sign-off
 ======================================================
 
-Three route runs took the base revision from placement to GDS, and two whole
-sign-off runs judged the last two. Each run used eight threads for the
+Four route runs took the base revision from placement to GDS, and three
+whole sign-off runs judged the last three. Each run used eight threads for the
 flow and four for sign-off.
 
 Clock tree
@@ -49,6 +49,10 @@ check now lists the gates apart and measures the registers and SRAMs:
      - 29.1
      - 152.8 to 181.9
      - 155.4 to 174.7
+
+On route run 3, with the registered publish outputs, the same check gave
+328.4 ps of insertion delay and 46.5 ps of skew at SS, 33.5 ps at TT and
+26.8 ps at FF, within both targets.
 
 Global route
 ------------
@@ -109,6 +113,25 @@ Route run 3 took the RTL with the registered publish outputs (commit
      - 8,556
      - 8,340 (sign-off's figure)
 
+Route run 4 took the frozen outline and a placement density of 0.62 in
+place of 0.68 (commit 5a9c09a). The overflow of route run 3 sat where the
+placer had packed the cells of the converging data paths, at the east corner
+of the open area below the level-6 bank pair (x = 100 to 120 um). With the
+lower target the placer's routability passes still raised the density to
+0.64, and the global route ended with 89 tracks over the derated capacity
+on 89 edges. Of the overflow in the last congestion report (93 tracks, 70
+of them on M6), 41 lies over macro columns, most at x = 160 to 180 um, where
+only M6 runs east and west and spreading cells cannot help, and the rest in
+the rows at x = 100 to 120 um::
+
+    [INFO GRT-9010] 89 gcell edges exceed the adjusted capacity by 89 tracks; all have free tracks.
+
+The flow's final report gave +38.7 ps of setup and +3.5 ps of hold (+32.5
+and +1.2 in route run 3), and the detailed route again ended with no
+marker. The outline is the same, because the frozen ``CORE_AREA`` equals
+what the floorplan script derived (route run 3 with the frozen outline gave
+the same DEF as before).
+
 The slacks of this table come from the flow's final report, with one set of
 extracted parasitics for both corners.
 
@@ -144,5 +167,60 @@ Sign-off run 2 on route run 3 then found that the request and fabric-reset
 synchronizers are also cleared by the core-down flag, which their entries
 had not named.
 
-Not checked in these runs: the hand-off views, and the shift-mode timing
-with the new constraints (sign-off run 2 read them; see ``runs.rst``).
+Sign-off run 2 also failed setup in the shift mode by 2.57 ns, because the
+new crossing exception started at the fabric clock and so took
+``ahb_hresetn``'s input path into the core synchronizer under the 847 ps
+bound. The exceptions now start at each clock's registers, and
+``ahb_hresetn`` keeps one tester period to the core, as ``core_rst_n`` does.
+A sign-off run of the timing checks and crossings on route run 3 then passed
+every item. Sign-off run 2 passed everything else, with setup +33.3 ps at SS
+and hold +1.9 ps at FF in the functional mode, IR drop 2.81%, and mutants 27
+of 30 and 18 of 20 (the five survivors got tests afterwards).
+
+Sign-off run 3 on route run 4 (commit 5a9c09a, with ``--record``) took 48
+minutes and ended::
+
+    SIGNOFF PASS yardang_mbp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Sign-off run 1
+     - Sign-off run 2
+     - Sign-off run 3
+   * - Setup, func, SS (ps)
+     - +68.0
+     - +33.3
+     - +38.4
+   * - Hold, func, FF (ps)
+     - +6.1
+     - +1.9
+     - +4.8
+   * - Hold, shift, worst corner (ps)
+     - -161
+     - +1.9
+     - +4.8
+   * - IR drop
+     - 2.69%
+     - 2.81%
+     - 2.89%
+   * - Power (mW)
+     - 146.2
+     - 146.9
+     - 147.0
+   * - Standard-cell area (um2)
+     - 8,340
+     - 8,385
+     - 8,551
+   * - Mutants caught
+     - 28 of 30, 16 of 20
+     - 27 of 30, 18 of 20
+     - 30 of 30, 20 of 20
+
+The project's own checks (``make own-checks``) on route run 4 passed, once
+the floorplan check also traced the chains through ``CKINV`` cells, which
+placement's repair had put on one chain net: before that fix it stopped
+chain 3 after 326 flops. ``make handoff`` wrote the hand-off views of route
+run 3. Not checked: the hand-off views of route run 4, and anything beyond
+the sign-off command's own checks on the Liberty and LEF abstracts.

@@ -114,12 +114,22 @@ decided something have a record of their own.
    * - Route run 3, sign-off run 2
      - b9c7a30
      - GDS, sign-off
-     - +32.5 (flow)
-     - 0 (flow)
-     - +1.2 (flow)
+     - +33.3
+     - 0
+     - +1.9 (func), -2,566 setup (shift)
      - 188 over the derated capacity, 0 short of tracks
      - 0
-     - not read
+     - 8,385
+     - ``first_route.rst``
+   * - Route run 4, sign-off run 3
+     - 5a9c09a
+     - GDS, sign-off (SIGNOFF PASS)
+     - +38.4
+     - 0
+     - +4.8
+     - 89 over the derated capacity, 0 short of tracks
+     - 0
+     - 8,551
      - ``first_route.rst``
 
 The synthesis slacks are the synthesis tool's own estimate with ideal clocks
@@ -129,3 +139,6 @@ wires with the clock tree built. The route runs give the sign-off
 command's slacks where a sign-off run judged them, and otherwise the flow's
 final report ("flow"), with one set of extracted parasitics for both
 corners.
+
+``runs/signoff.csv`` holds the main figures of sign-off run 3 as
+``signoff run --record`` wrote them. Later runs are held to within 2% of it.
