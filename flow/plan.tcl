@@ -162,8 +162,28 @@ proc plan_slots {depth stacked} {
     set level_a [expr {$depth - 3}]
     set level_b [expr {$depth - 2}]
     set level_c [expr {$depth - 1}]
-    lappend slots [list [list bank_bid_$level_a mirror_bid_0] [list bank_ask_$level_a mirror_ask_1]]
-    lappend slots [list [list bank_bid_$level_b mirror_ask_0] [list bank_ask_$level_b mirror_bid_1]]
+    # A bank slot with fewer than three levels leaves an open area below its columns, where the
+    # placer puts the mirror write buffer, the lanes and the publish queues. The columns beside it
+    # turn their pins to it: the single banks stand back to back in its middle, and the bid mirror
+    # copy 1 and the ask mirror copy 0 face it from the west and the east, each with a bank of the
+    # level next to it. Their other copies face channels of their own one column further out.
+    # Without an open area, the two copies of one side share a channel, since they share their
+    # write data.
+    set open {}
+    if {[llength [lindex $slots end 0]] < $per_column} {
+      set open [lindex $slots end]
+      set slots [lrange $slots 0 end-1]
+    }
+    if {$open ne ""} {
+      lassign $open open_bid open_ask
+      lappend slots [list [list bank_bid_$level_a mirror_bid_0] {}]
+      lappend slots [list [list bank_ask_$level_a mirror_bid_1] $open_bid]
+      lappend slots [list $open_ask [list bank_bid_$level_b mirror_ask_0]]
+      lappend slots [list {} [list bank_ask_$level_b mirror_ask_1]]
+    } else {
+      lappend slots [list [list bank_bid_$level_a mirror_bid_0] [list bank_ask_$level_a mirror_bid_1]]
+      lappend slots [list [list bank_bid_$level_b mirror_ask_0] [list bank_ask_$level_b mirror_ask_1]]
+    }
     lappend slots [list [list bank_bid_$level_c store_bid] [list bank_ask_$level_c store_ask]]
     lappend slots [list [list def dep] {}]
   } else {
@@ -348,11 +368,16 @@ proc plan_columns {plan} {
 
   set columns {}
   set x 0.0
+  set last [expr {[llength [dict get $plan slots]] - 1}]
+  set index 0
   foreach slot [dict get $plan slots] channel $channels {
     lassign $slot west east
-    lassign [plan_column_size $roles $west] west_width
-    lappend columns [dict create roles $west orient MY x $x width $west_width]
-    set face [expr {$x + $west_width}]
+    set face $x
+    if {$west ne ""} {
+      lassign [plan_column_size $roles $west] west_width
+      lappend columns [dict create roles $west orient MY x $x width $west_width]
+      set face [expr {$x + $west_width}]
+    }
     set x [expr {$face + [dict get $channel width] + $share}]
     dict set channel x $face
     dict set channel width [expr {$x - $face}]
@@ -360,12 +385,11 @@ proc plan_columns {plan} {
       lassign [plan_column_size $roles $east] east_width
       lappend columns [dict create roles $east orient R0 x $x width $east_width]
       set x [expr {$x + $east_width}]
-    } elseif {$slot ne [lindex [dict get $plan slots] end]} {
-      utl::error FLW 907 "Only the east-most column may stand alone."
-    } else {
+    } elseif {$index == $last} {
       dict set channel width [expr {[dict get $plan width] - $face}]
     }
     lappend placed_channels $channel
+    incr index
   }
   list $columns $placed_channels $slack
 }

@@ -1,4 +1,4 @@
-# Scan chains, stitched by location after the first global placement
+# Scan chains, stitched by location once global placement has ended
 set block [ord::get_db_block]
 
 # Clock port behind a register: back through clock gates, buffers and inverters
@@ -40,16 +40,60 @@ proc scan_center {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Snake through a set of flops: north along the west half, south along the east half
+# The macro columns' x ranges, west to east. A flop's gap is the number of columns that end west
+# of it: two flops in different gaps above the columns' feet can only be joined over a column.
+set ::scan_columns {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend ::scan_columns [list [$box xMin] [$box xMax]]
+  }
+}
+set ::scan_columns [lsort -unique -integer -index 1 $::scan_columns]
+
+proc scan_gap {x} {
+  set gap 0
+  foreach column $::scan_columns {
+    if {[lindex $column 1] <= $x} {
+      incr gap
+    }
+  }
+  return $gap
+}
+
+# Snake through a set of flops: north along the west half, south along the east half. Within a
+# half, the flops of one gap between columns come together, and the direction turns from gap to
+# gap, so that the chain passes from one gap to the next at the columns' feet or tops, not to and
+# fro over a column at every flop.
 proc scan_snake {flops} {
   if {[llength $flops] < 2} {
     return $flops
   }
   set by_x [lsort -integer -index 1 $flops]
   set half [expr {[llength $by_x] / 2}]
-  set west [lsort -integer -index 2 [lrange $by_x 0 [expr {$half - 1}]]]
-  set east [lsort -integer -decreasing -index 2 [lrange $by_x $half end]]
-  concat $west $east
+  set order {}
+  set north 1
+  foreach part [list [lrange $by_x 0 [expr {$half - 1}]] [lrange $by_x $half end]] {
+    set gaps [dict create]
+    foreach flop $part {
+      dict lappend gaps [scan_gap [lindex $flop 1]] $flop
+    }
+    set keys [lsort -integer [dict keys $gaps]]
+    if {!$north} {
+      set keys [lreverse $keys]
+    }
+    set direction $north
+    foreach key $keys {
+      if {$direction} {
+        set order [concat $order [lsort -integer -index 2 [dict get $gaps $key]]]
+      } else {
+        set order [concat $order [lsort -integer -decreasing -index 2 [dict get $gaps $key]]]
+      }
+      set direction [expr {!$direction}]
+    }
+    set north 0
+  }
+  return $order
 }
 
 # Registers, their clocks and the synchronizers' first stages
