@@ -59,6 +59,7 @@ export MBP_M9_STRAP = 1.6 1.6 21.6
 export MBP_SCAN_CHAINS = 16
 export MBP_LOCKUP_CELL = DLLx1_ASAP7_75t_L
 export MBP_SYNC_PATTERN = *sync*
+export MBP_PORT_BUFFER = BUFx2_ASAP7_75t_L
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_pins.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place.tcl
 export PLACE_DENSITY = 0.62

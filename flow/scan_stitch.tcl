@@ -96,6 +96,19 @@ proc scan_snake {flops} {
   return $order
 }
 
+# The same flops with the last one that is not a synchronizer's first stage moved to the end
+proc scan_last_not_sync {order sync_first} {
+  set last [expr {[llength $order] - 1}]
+  for {set position $last} {$position > 0 && [lindex $order $position] in $sync_first} {
+    incr position -1
+  } {}
+  if {$position == $last} {
+    return $order
+  }
+  concat [lrange $order 0 [expr {$position - 1}]] [lrange $order [expr {$position + 1}] end] \
+    [list [lindex $order $position]]
+}
+
 # Registers, their clocks and the synchronizers' first stages
 set flops {}
 set sync_first {}
@@ -134,27 +147,82 @@ puts "Scan flops: $count, synchronizer first stages: [llength $sync_first]"
 # Chains cut from west to east, equal to one flop
 set by_x [lsort -integer -index 1 $flops]
 set start 0
-set lockups 0
+set groups {}
 for {set chain 0} {$chain < $chains} {incr chain} {
   set length [expr {$count / $chains + ($chain < $count % $chains ? 1 : 0)}]
-  set members [lrange $by_x $start [expr {$start + $length - 1}]]
+  lappend groups [lrange $by_x $start [expr {$start + $length - 1}]]
   incr start $length
+}
+
+# A chain whose fabric flops are all synchronizers' first stages would end its fabric part on one,
+# which would then feed the lockup latch as well as its second stage. Such flops move to the next
+# chain east that has another fabric flop, and as many of that chain's westmost core flops come
+# back, so that the lengths stay.
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set members [lindex $groups $chain]
+  set fabric [lsearch -all -inline -exact -index 3 $members ahb_hclk]
+  set core [lsearch -all -inline -not -exact -index 3 $members ahb_hclk]
+  if {[llength $fabric] == 0 || [llength $core] == 0} {
+    continue
+  }
+  set plain 0
+  foreach flop $fabric {
+    if {[lindex $flop 0] ni $sync_first} {
+      set plain 1
+      break
+    }
+  }
+  if {$plain} {
+    continue
+  }
+  set taker ""
+  for {set other [expr {$chain + 1}]} {$other < $chains && $taker eq ""} {incr other} {
+    foreach flop [lindex $groups $other] {
+      if {[lindex $flop 3] eq "ahb_hclk" && [lindex $flop 0] ni $sync_first} {
+        set taker $other
+        break
+      }
+    }
+  }
+  if {$taker eq ""} {
+    utl::error FLW 924 "Chain $chain has only synchronizer first stages on ahb_hclk, and no chain east of it can take them."
+  }
+  set theirs [lindex $groups $taker]
+  set given [lrange [lsort -integer -index 1 [lsearch -all -inline -not -exact -index 3 $theirs ahb_hclk]] \
+    0 [expr {[llength $fabric] - 1}]]
+  set kept {}
+  foreach flop $theirs {
+    if {$flop ni $given} {
+      lappend kept $flop
+    }
+  }
+  lset groups $taker [concat $kept $fabric]
+  lset groups $chain [concat $core $given]
+  puts "Chain $chain gives [llength $fabric] synchronizer first stage(s) to chain $taker"
+}
+
+set lockups 0
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set members [lindex $groups $chain]
 
   # Fabric clock flops lead, so that the chain changes clock once at most.
-  set fabric [scan_snake [lsearch -all -inline -exact -index 3 $members ahb_hclk]]
-  set core [scan_snake [lsearch -all -inline -not -exact -index 3 $members ahb_hclk]]
-  set order [lmap flop [concat $fabric $core] { lindex $flop 0 }]
+  set fabric [lmap flop [scan_snake [lsearch -all -inline -exact -index 3 $members ahb_hclk]] {
+    lindex $flop 0
+  }]
+  set core [lmap flop [scan_snake [lsearch -all -inline -not -exact -index 3 $members ahb_hclk]] {
+    lindex $flop 0
+  }]
 
-  # No chain ends on a synchronizer's first stage.
-  set last [expr {[llength $order] - 1}]
-  for {set position $last} {$position > 0 && [lindex $order $position] in $sync_first} {incr position -1} {}
-  if {$position != $last} {
-    set order [concat [lrange $order 0 [expr {$position - 1}]] \
-      [lrange $order [expr {$position + 1}] end] [list [lindex $order $position]]]
+  # A synchronizer's first stage feeds its second stage and nothing else: no chain ends on one,
+  # and none stands last among the fabric flops, where it would feed the lockup latch.
+  set fabric [scan_last_not_sync $fabric $sync_first]
+  set core [scan_last_not_sync $core $sync_first]
+  foreach part [list $fabric $core] {
+    if {[llength $part] > 0 && [lindex $part end] in $sync_first} {
+      utl::error FLW 922 "Chain $chain can only end a part on a synchronizer's first stage."
+    }
   }
-  if {[lindex $order end] in $sync_first} {
-    utl::error FLW 922 "Chain $chain can only end on a synchronizer's first stage."
-  }
+  set order [concat $fabric $core]
 
   set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
   if {$previous eq "NULL"} {
