@@ -153,12 +153,38 @@ if {![regexp -line {^export MAX_ROUTING_LAYER = M7$} $settings]} {
   fail "the flow does not end signal routing at M7"
 }
 
+# Synchronizers' first stages: flops named as synchronizers whose data comes from elsewhere. Such
+# a stage may feed its second stage alone, so no chain may carry its bit on into a lockup latch
+# or a scan output.
+set sync_flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]] && [string match *sync* [$inst getName]]} {
+    lappend sync_flops $inst
+  }
+}
+set sync_first {}
+foreach inst $sync_flops {
+  set net [[$inst findITerm D] getNet]
+  set driver ""
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+  }
+  if {$driver eq "" || $driver ni $sync_flops} {
+    lappend sync_first $inst
+  }
+}
+
 # Scan chains: from each scan input through SI pins and lockup latches to its scan output
 set lengths {}
 for {set chain 0} {$chain < 16} {incr chain} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set length 0
   set ended 0
+  set last_flop ""
   for {set step 0} {$step < 100000 && $net ne "NULL"} {incr step} {
     if {[$net getName] eq "scan_out\[$chain\]" || [lsearch -exact [lmap bterm [$net getBTerms] { $bterm getName }] "scan_out\[$chain\]"] >= 0} {
       set ended 1
@@ -176,9 +202,13 @@ for {set chain 0} {$chain < 16} {incr chain} {
           if {$pin eq "SI"} {
             incr length
             set next [[$inst findITerm QN] getNet]
+            set last_flop $inst
             break
           }
           if {$pin eq "D" && [string match DLL* $cell]} {
+            if {$last_flop ne "" && $last_flop in $sync_first} {
+              fail "scan chain $chain carries synchronizer first stage [$last_flop getName] into [$inst getName]"
+            }
             set next [[$inst findITerm Q] getNet]
             break
           }
@@ -200,12 +230,14 @@ for {set chain 0} {$chain < 16} {incr chain} {
   }
   if {!$ended} {
     fail "scan chain $chain does not reach scan_out\[$chain\] (after $length flops)"
+  } elseif {$last_flop ne "" && $last_flop in $sync_first} {
+    fail "scan chain $chain carries synchronizer first stage [$last_flop getName] into scan_out\[$chain\]"
   }
   lappend lengths $length
 }
 set shortest [tcl::mathfunc::min {*}$lengths]
 set longest [tcl::mathfunc::max {*}$lengths]
-puts "scan chains: 16, flops $shortest to $longest"
+puts "scan chains: 16, flops $shortest to $longest; synchronizer first stages: [llength $sync_first]"
 if {$longest - $shortest > 1} {
   fail "scan chains differ by [expr {$longest - $shortest}] flops"
 }
