@@ -119,6 +119,11 @@ floorplan-check: place
 	status=0; CHECK_DEF=$(PNR_DIR)/placed.def CHECK_BREAK=tests/cases/floorplan_broken.tcl \
 	    $(FLOORPLAN_CHECK) || status=$$?; \
 	    test $$status -ne 0 || { echo "check_floorplan.tcl passed a broken floorplan" >&2; exit 1; }
+	status=0; CHECK_DEF=$(PNR_DIR)/placed.def CHECK_BREAK=tests/cases/floorplan_sync_lockup.tcl \
+	    $(FLOORPLAN_CHECK) > $(PNR_DIR)/floorplan_sync_lockup.log 2>&1 || status=$$?; \
+	    test $$status -ne 0 && grep -q '^FAIL scan chain .* carries synchronizer first stage' \
+	    $(PNR_DIR)/floorplan_sync_lockup.log || \
+	    { echo "check_floorplan.tcl passed a chain through a synchronizer's first stage" >&2; exit 1; }
 
 layout-picture: final
 	LAYOUT_DEF=$(PNR_DIR)/final.def LAYOUT_PNG=$(PNR_DIR)/layout.png QT_QPA_PLATFORM=offscreen \
