@@ -15,8 +15,11 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
 export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN = 10
 
-# Global route
+# Global route; afterwards a leaf buffer that drives one register alone follows that register when
+# repair has moved it further than this many microns
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/clock_leaves.tcl
+export MBP_CLOCK_LEAF_REACH = 20
 
 # Detailed route
 export DETAILED_ROUTE_END_ITERATION = 64

@@ -47,8 +47,12 @@ for {set chain 0} {$chain < $::env(MBP_SCAN_CHAINS)} {incr chain} {
   if {$driver eq ""} {
     utl::error FLW 927 "scan_out\[$chain\] has no driver."
   }
+  # The port's own net carries the port's name, as the flow's other port buffers leave it.
   $port disconnect
-  set outer [odb::dbNet_create $block "scan_out_${chain}_buffered"]
+  if {[$block findNet "scan_out\[$chain\]"] ne "NULL"} {
+    utl::error FLW 928 "A net scan_out\[$chain\] stands apart from its port."
+  }
+  set outer [odb::dbNet_create $block "scan_out\[$chain\]"]
   $port connect $outer
   lassign [$driver getAvgXY] ok x y
   scan_port_buffer $block $buffer_master "scan_out_buffer_$chain" $net $outer $x $y

@@ -1,0 +1,41 @@
+# After the repairs of the global route stage: setup repair may move a register far from the leaf
+# buffer of the clock tree that drives it alone, which leaves a long, weakly driven clock wire. Such
+# a buffer follows its register, and the nets it touches are routed again.
+set block [ord::get_db_block]
+set reach [expr {round($::env(MBP_CLOCK_LEAF_REACH) * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+global_route -start_incremental
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_* [$inst getName]]} {
+    continue
+  }
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  if {[llength $sinks] != 1} {
+    continue
+  }
+  lassign [$output getAvgXY] ok x0 y0
+  lassign [[lindex $sinks 0] getAvgXY] ok x1 y1
+  if {abs($x1 - $x0) + abs($y1 - $y0) <= $reach} {
+    continue
+  }
+  lassign [[[lindex $sinks 0] getInst] getLocation] x y
+  puts [format "Clock leaf %s follows %s over %.1f um" [$inst getName] \
+    [[[lindex $sinks 0] getInst] getName] [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / 1000.0}]]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr moved
+}
+if {$moved} {
+  detailed_placement
+}
+global_route -end_incremental
+puts "Clock leaves moved to their registers: $moved"
