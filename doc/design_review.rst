@@ -78,9 +78,11 @@ Faults found in the plan
        channels at DEPTH 8. The floorplan script derives each channel's width from its
        pins and fails when the outline leaves less.
      - Floorplan check in CI. At the frozen outline the global route ends
-       with 89 tracks over the router's derated capacity and none short of
-       tracks, and the detailed route ends with no marker (route run 4).
-       The derated overflow stays open.
+       with 8 tracks over the router's derated capacity on 8 edges and
+       none short of tracks, and the detailed route ends with no marker
+       (route run 7, with the columns turned to the open area; 89 tracks
+       before, and 31 and 17 with two other placement draws). The derated
+       overflow stays open.
    * - R7
      - Prices of +2^30 and -2^30 were accepted, and their difference 2^31
        wrapped to -2^31, so the bid lane ranked its best candidate last.

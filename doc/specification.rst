@@ -700,8 +700,9 @@ pipeline, the lane registers, the queue entries and the counters. A gate
 is enabled while its domain is in reset, so the synchronous reset reaches
 all flops.
 
-Scan uses 16 chains balanced to one flop, stitched by location after global
-placement. Where a chain passes from ``ahb_hclk`` flops to ``core_clk`` flops
+Scan uses 16 chains balanced to one flop, stitched by location once global
+placement has ended, with the flops of one gap between macro columns kept
+together in a chain. Where a chain passes from ``ahb_hclk`` flops to ``core_clk`` flops
 it goes through a lockup latch. The RTL declares ``scan_en``,
 ``scan_in[15:0]`` and ``scan_out[15:0]``, with the outputs tied low until
 stitching.
@@ -982,8 +983,10 @@ budget meets a flop within one cell of its pin.
      - 1229 after clock to output
 
 The publish outputs have the least room, because the packetizer is across
-the die and the 10 fF load sits behind the pin, so the publisher's output
-registers stand at the east edge.
+the die and the 10 fF load sits behind the pin. The plan put the publisher's
+output registers at the east edge; the placer puts them 57 to 135 um from
+the pins (see Macro columns), and their 298 ps after clock to output still
+held at sign-off.
 
 Clock tree
 ----------
@@ -1009,7 +1012,10 @@ are nodes and not ends of the tree.
 
 Once the tree stands, the constraints are read again, so that the port
 budgets count from the mean clock arrival at the port registers, and setup
-and hold are repaired at both corners. The hold repair after the tree works
+and hold are repaired at both corners. After the global route stage's repairs, a
+leaf buffer that drives one register alone and now stands more than 20 um
+from it (setup repair moves registers) is moved next to it, and the touched
+nets are routed again. The hold repair after the tree works
 mostly on the scan chains, where a flop's output feeds the next flop's scan
 input with no logic between them (the worst hold endpoints before repair are
 scan inputs, 6,747 of them in the first routed run).
@@ -1145,23 +1151,32 @@ Macro columns
 -------------
 
 Each fakeram has all its pins on its west edge on M4, so the macros stand in
-columns that face each other in pairs across a shared channel. The column
-west of a channel is mirrored (MY) and the column east of it is unmirrored
-(R0), so both face the channel with their pins, and the backs of neighbouring
-columns abut. The columns stand flush with the north core edge, which leaves
-a band along the south edge for the register block and the AHB-Lite slave
-beside their pins.
+columns that face channels with their pins. A column west of its channel is
+mirrored (MY) and one east of it is unmirrored (R0), and the backs of
+neighbouring columns abut. The columns stand flush with the north core edge,
+which leaves a band along the south edge for the level datapath, the
+register block and the AHB-Lite slave beside their pins.
 
 Two 84 um macros (168 um) do not stack in a core 155.52 um tall. A column
 therefore holds at most 126 um of macros, either three banks or one bank
 under an 84 um macro. At DEPTH 10 that makes 13 columns (217.36 um of macro
-width). Twelve of them face each other in six channels, and the last column
-holds the two tables and faces the east band with its pins. Each column below
-lists its macros from south to north.
+width): four columns of three banks for levels 0 to 5, two single banks for
+level 6, six columns of a bank under a tall macro for levels 7 to 9, and
+the two tables at the east edge.
+
+The single banks of level 6 leave an open area of about 37 x 84 um below
+them, the one wide place for cells north of the south band. The placer puts
+the mirror write buffer and much of the lanes and the publish queues there,
+and the columns beside it turn their pins to it. The level-6 banks stand back to
+back in its middle. The bid mirror copy 1 faces it from the west and the ask
+mirror copy 0 from the east, each above a bank of the next levels, and the
+other two copies face channels of their own one column further out. The
+implied stores share a channel further east, and the tables face the east
+band. Each column below lists its macros from south to north.
 
 .. list-table:: Column plan at DEPTH 10, west to east
    :header-rows: 1
-   :widths: 12 44 44
+   :widths: 16 42 42
 
    * - Channel
      - West column (MY)
@@ -1173,15 +1188,18 @@ lists its macros from south to north.
      - Bid banks 3, 4, 5
      - Ask banks 3, 4, 5
    * - 3
-     - Bid bank 6
-     - Ask bank 6
-   * - 4
      - Bid bank 7, mirror bid copy 0
-     - Ask bank 7, mirror ask copy 1
-   * - 5
+     - None (the back of the next column)
+   * - 4, west part of the open area
+     - Ask bank 7, mirror bid copy 1
+     - Bid bank 6
+   * - 5, east part of the open area
+     - Ask bank 6
      - Bid bank 8, mirror ask copy 0
-     - Ask bank 8, mirror bid copy 1
    * - 6
+     - None (the back of the previous column)
+     - Ask bank 8, mirror ask copy 1
+   * - 7
      - Bid bank 9, implied store bid
      - Ask bank 9, implied store ask
    * - East band
@@ -1189,12 +1207,26 @@ lists its macros from south to north.
      - None
 
 Data flows west to east. The ingress and hazard unit sits at the west edge
-beside the update pins, and the publisher at the east edge beside the publish
-pins. The bank columns take the west and the centre, level 0 nearest the
-ingress, and the bid and ask banks of one level face the same channel. The
-level datapath is bit-sliced by level in the channels and in the band beside
-the columns. The walker and the lanes stand with the tall columns in the
-east.
+beside the update pins, and the publish pins are on the east edge. The
+placer spreads the publish queues over the south band and the open area,
+and puts the output register of ``pub_data`` between 101 and 179 um from
+the west edge (route run 7), so the publish outputs run up to about 135 um to
+their pins; their budget holds at sign-off. The bank columns take the west
+and the centre, level 0 nearest the ingress. The bid and ask banks of levels 0 to 5
+and of level 9 face the same channel, and the level datapath is bit-sliced
+by level in the channels and in the south band. Levels 6, 7 and 8 depart
+from that rule, because their banks stand beside the open area: the two
+banks of one level share their write data, so the write data of level 6
+runs across the open area, and that of levels 7 and 8 crosses one column.
+The walker stands with the tables in the east.
+
+This plan replaced one in which both mirror pairs stood east of the open
+area, up to three columns from the write buffer and the lanes, and every
+mirror net crossed the columns on M6, the one horizontal layer over a macro.
+On the same netlist the change, with the scan chains stitched after global
+placement, cut the global-route wire by 10% and the overflow above the
+router's derated capacity from 89 to 8 tracks (route run 7,
+``runs/open_area.rst``).
 
 The floorplan script places the macros by query on the manufacturing grid,
 derives each channel's width from the pin count of the macros that face it,

@@ -131,6 +131,47 @@ decided something have a record of their own.
      - 0
      - 8,551
      - ``first_route.rst``
+   * - Trials of the column plan and the scan stitch (20 runs, not
+       committed)
+     - on 3047eaa to dae6ad8
+     - global route
+     - not read
+     - not read
+     - not read
+     - 13 to 96 over the derated capacity, 0 short of tracks
+     - not run
+     - not read
+     - ``open_area.rst``
+   * - Route run 5, sign-off run 4 (stopped after 20 checks)
+     - dae6ad8
+     - GDS, part of sign-off (crossings and electrical failed)
+     - +65.0 (flow)
+     - 0 (flow)
+     - +8.4 (flow)
+     - 13 over the derated capacity, 0 short of tracks
+     - 0
+     - not read
+     - ``open_area.rst``
+   * - Route run 6, sign-off run 5
+     - b10f740
+     - GDS, sign-off (clock slew failed)
+     - +58.7
+     - 0
+     - +6.4
+     - 11 over the derated capacity, 0 short of tracks
+     - 0
+     - 8,202
+     - ``open_area.rst``
+   * - Route run 7, sign-off run 6
+     - a2cb592
+     - GDS, sign-off (SIGNOFF PASS)
+     - +58.4
+     - 0
+     - +8.0
+     - 8 over the derated capacity, 0 short of tracks
+     - 0
+     - 8,202
+     - ``open_area.rst``
 
 The synthesis slacks are the synthesis tool's own estimate with ideal clocks
 and wires by fan-out, before any repair. The placement slacks are estimated
@@ -140,5 +181,5 @@ command's slacks where a sign-off run judged them, and otherwise the flow's
 final report ("flow"), with one set of extracted parasitics for both
 corners.
 
-``runs/signoff.csv`` holds the main figures of sign-off run 3 as
+``runs/signoff.csv`` holds the main figures of sign-off run 6 as
 ``signoff run --record`` wrote them. Later runs are held to within 2% of it.

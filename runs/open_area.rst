@@ -1,0 +1,255 @@
+Columns around the open area: the global route of the frozen outline
+=====================================================================
+
+Route run 4 left the global route of the frozen outline 89 tracks over the
+router's derated capacity (review case R6). This record follows the cause
+through the trials that decided the present floorplan and scan stitch, and
+the trials that did not help. Every run is the full design (RTL 9f5a81e,
+38,486 cells) on the frozen outline, with eight threads for the flow, and
+the figures are the global router's own count at the end of the global
+route stage (``GRT-9010``) unless a line says otherwise.
+
+Where the overflow sat
+----------------------
+
+In route run 4 every overflowing gcell edge was horizontal. Most had a
+derated capacity of 7 tracks, which is M6 alone: over a fakeram only M5 to
+M7 are free, and M6 is the one horizontal layer among them. They lay along
+the edges of the columns at x = 108, 125 and 160 um, and in the south band
+at x = 109 um where it meets the open area below the level-6 banks.
+
+The open area is the one wide place for cells north of the south band. A
+count of the named registers by 20 um of x showed that the placer had put
+the mirror write buffer there (1,865 of its 2,267 flops at x = 80 to
+120 um), while all four mirror copies stood in the two column pairs east of
+it, one and three columns away, and the implied stores two pairs further.
+The nets that crossed the hot edges were mostly the mirrors' write data and
+address (each net goes to both copies of one side), their read data, and
+logic between the open area and the channels east of it. Scan hops added to
+them: the chains had been stitched after the first, rough global placement,
+and the cells that moved afterwards left 75 hops with a macro wholly between
+their two flops.
+
+Trials
+------
+
+Each trial changed one thing on top of the one before it, unless it says
+"instead". The trials ran in scratch copies of the project, not as commits;
+those that were kept became commits 6036390, dae6ad8 and f8744a6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Trial
+     - Over the derated capacity (tracks)
+     - Global-route wire (um)
+     - Kept
+   * - Route run 4 (3047eaa), the starting point
+     - 89
+     - 818,651
+     -
+   * - Mirror slots on both sides of the open area, copies paired as before
+     - 41
+     - 783,698
+     - no (next line)
+   * - The two copies of one side share a channel (they share write data)
+     - 43
+     - 773,643
+     - no (superseded)
+   * - Instead: gaps of 24 M4 tracks between stacked macros
+     - 53
+     - 773,903
+     - no: the placer filled the gaps
+   * - Scan chains stitched after the final global placement
+     - 35
+     - 751,888
+     - no: the scan ports, unconnected when the pins were placed, stood far
+       from their chains (setup -22.8 ps on ``scan_in[15]`` after the tree)
+   * - Instead: chains stitched as before, reordered after global placement
+       with the same members
+     - 51
+     - 786,106
+     - no: the members had moved apart (34,251 um of scan wire)
+   * - Instead: chains stitched as before, stitched again after global
+       placement
+     - 54
+     - 775,439
+     - no
+   * - Stitched after global placement, then the pins placed again
+     - 30
+     - 752,763
+     - yes
+   * - Instead: narrower M6 straps over the macros (0.16 um every 21.6 um)
+     - 38
+     - 760,351
+     - no
+   * - The columns beside the open area turn their pins to it
+     - 19
+     - 747,362
+     - yes
+   * - Within a chain, the flops of one gap between columns kept together
+     - 13
+     - 742,951
+     - yes: route run 5 (dae6ad8)
+   * - Instead: the level-6 banks facing each other in a channel of their own
+     - 96
+     - 744,918
+     - no
+   * - Instead: narrower M6 straps over the macros, three placement draws
+     - 23, 35, 32
+     - 744,124 (first)
+     - no (route run 5's flow gave 13, 24, 18)
+   * - Instead: M6 straps 0.16 um wide everywhere, two placement draws
+     - 27, 22
+     - not kept
+     - no
+   * - Instead: the router given 100 rounds in place of 30
+     - 13
+     - not kept
+     - no: it stopped after 22 rounds
+   * - Instead: the router without timing weights, two placement draws
+     - 22, 17
+     - not kept
+     - no
+   * - Route run 6 (f8744a6): no synchronizer first stage before a lockup
+       latch, buffers on the scan ports
+     - 11
+     - 734,334
+     - yes
+   * - Route run 7 (0ffbb3c): a clock leaf buffer follows the register that
+       it drives alone when repair has moved it away
+     - 8
+     - 734,334 before the move
+     - yes
+
+"Placement draws" are runs of the same flow with the global placer's random
+seed set to 2 and 3 (``GLOBAL_PLACEMENT_ARGS``); the flow itself uses the
+placer's default. Three more trials moved the column east of the open area,
+or its mirror alone, by less than a gcell (+0.108 and -0.216 um for the
+column, +0.25 um for the mirror) and gave 59, 32 and 83 tracks. So below
+about 30 tracks the count follows the draw of placement more than any
+single change, and a change is judged over several draws.
+
+What the kept changes did
+-------------------------
+
+The present column plan (``doc/specification.rst``, Macro columns) puts the
+bid mirror copy 1 and the ask mirror copy 0 on the two sides of the open
+area with their pins facing it, and the other copies one column further
+out. Moving the mirror slots to the open area and pairing the copies of one
+side took the overflow from 89 to 41 and the wire down by 5%. Stitching the
+chains after the last global placement, with the pins placed again, cut the
+scan wire from 33,117 um to 25,468 um and the hops with a macro wholly
+between their flops from 75 to 5. Turning
+the columns to the open area halved what was left, and keeping each gap's
+flops together in a chain took the last scan hops off the columns.
+
+Route run 5 (commit dae6ad8) then failed two items of a sign-off run that
+was stopped after 20 checks: a chain carried the first stage of the fabric
+reset synchronizer into its lockup latch (crossings), and the 14 scan ports
+that were stitched after the port buffers met their flops directly
+(electrical). Route run 6 (commit f8744a6) fixes both, and the floorplan
+check now fails such a chain (commit 07d65ef). Sign-off run 5 on route run 6
+(commit b10f740) passed every check but one: setup repair in the global
+route stage had moved ``u_level_pipe.l1_side_level[1]`` 89 um from the leaf
+buffer that drove it alone, and its clock slew at TT was 62.3 ps against
+the limit of 60. The project's scan flush could not trace that layout's
+chains either, because the scan outputs sat on nets named apart from their
+ports. Route run 7 (commit 0ffbb3c) moves such a leaf buffer to its register
+after the repairs (two leaves, 89.4 and 44.9 um) and names the nets as the
+ports. Moving the two leaves and routing their nets again also took the
+global route from 11 to 8 tracks over the derated capacity.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - Figure
+     - Route run 4
+     - Route run 5
+     - Route run 6
+     - Route run 7
+   * - Commit
+     - 3047eaa
+     - dae6ad8
+     - f8744a6
+     - 0ffbb3c
+   * - Over the derated capacity (tracks)
+     - 89
+     - 13
+     - 11
+     - 8
+   * - Global-route wire (um)
+     - 818,651
+     - 742,951
+     - 734,334
+     - 734,334 (before the leaf move)
+   * - Detailed-route wire (um)
+     - not kept
+     - 617,581
+     - 611,323
+     - 611,341
+   * - Router markers
+     - 0
+     - 0
+     - 0
+     - 0
+   * - Setup, flow's final report (ps)
+     - +38.7
+     - +65.0
+     - +52.6
+     - +53.4
+   * - Hold, flow's final report (ps)
+     - +3.5
+     - +8.4
+     - +5.7
+     - +7.5
+   * - Hold buffers (after the tree, after global route)
+     - 9,295, 3,976
+     - 8,913, 2,249
+     - 7,628, 2,260
+     - 7,628, 2,260
+
+What stays open
+---------------
+
+The overflow that is left lies, in the stage's first congestion report of
+route runs 6 and 7, at the pin face of the column east of the open area (x =
+144.8 to 145.9 um, y = 46 to 85 um), where the gcells that hold the pins
+keep only M6 for the horizontal wires, with a few edges over that column and
+in the south band, where the level datapath runs east and west below the
+bank columns. Every such edge is one track over its derated capacity and has
+free tracks, and the detailed router leaves no marker. The M6 tracks at that
+face carry the wires to the pins of the ask mirror copy 0 and bid bank 8,
+and the nets between the open area and everything east of it: the ask mirror
+copy 1, the implied stores, the tables, banks 8 and 9 and the publish pins.
+Adding M6 capacity there (narrower or sparser straps) did not lower the
+count over two or three draws, and neither did more rounds of the router.
+Route run 6's flow with the placer's seed at 2 and 3 gave 33 and 17 tracks,
+and route run 7's 31 and 17. R6 stays open in ``signoff/pending`` with route
+run 7's figure.
+
+Sign-off run 6
+--------------
+
+``signoff run -j 6 signoff/yardang_mbp.toml --record`` on route run 7
+(commit a2cb592, whole level, both modes, SS, TT and FF) took 21 minutes.
+Its last lines::
+
+    PASS  clocks       16 of 16 items passed, 891 s
+    PASS  ir           2 of 2 items passed, 956 s
+    PASS  drc          3 of 3 items passed, 1107 s
+    PASS  mutants      2 of 2 items passed, 1245 s
+    SIGNOFF PASS yardang_mbp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its items give setup +58.4 ps (func, SS, a mirror read register into the
+bid lane), hold +8.0 ps (FF, a scan input in the publish queue), the
+``pub_data`` outputs +127.3 ps at SS, the clock slew at TT at most 42.8 ps,
+IR drop 2.33% on VDD and 2.30% on VSS, 145.7 mW on the workload, coverage
+99.6% of lines and 99.4% of branches, and 30 of 30 and 20 of 20 mutants.
+``runs/signoff.csv`` holds its figures. ``make own-checks`` passed on the
+same layout (clock tree 316.5 ps insertion and 36.6 ps skew at SS, 29.0 ps
+at FF; sixteen chains of 652 or 653 flops flushed; no unknown control
+output after reset; floorplan and route checks), and ``make handoff`` wrote
+the hand-off views of route run 7.
