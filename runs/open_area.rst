@@ -253,3 +253,8 @@ same layout (clock tree 316.5 ps insertion and 36.6 ps skew at SS, 29.0 ps
 at FF; sixteen chains of 652 or 653 flops flushed; no unknown control
 output after reset; floorplan and route checks), and ``make handoff`` wrote
 the hand-off views of route run 7.
+
+``make signoff`` as one target then ran on commit 1093eee (the same layout,
+``-j 4``) and ended: the whole sign-off gave SIGNOFF PASS with 29 checks,
+the record check among them (its figures within 2% of ``runs/signoff.csv``),
+and the project's own checks that it runs after it passed.
