@@ -81,8 +81,9 @@ Faults found in the plan
        with 8 tracks over the router's derated capacity on 8 edges and
        none short of tracks, and the detailed route ends with no marker
        (route run 7, with the columns turned to the open area; 89 tracks
-       before, and 31 and 17 with two other placement draws). The derated
-       overflow stays open.
+       before, and 31 and 17 with two other placement draws). Ten further
+       arrangements gave 7 to 35 tracks over three draws each
+       (``runs/open_area.rst``). The derated overflow stays open.
    * - R7
      - Prices of +2^30 and -2^30 were accepted, and their difference 2^31
        wrapped to -2^31, so the bid lane ranked its best candidate last.

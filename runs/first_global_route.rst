@@ -8,11 +8,8 @@ budgets.
 
 Congestion. The global router ends with no gcell edge short of tracks, but
 with 3,337 edges over the capacity that its 0.25 routing adjustment leaves,
-by 3,454 tracks in all::
-
-    [INFO GRT-9010] 3337 gcell edges exceed the adjusted capacity by 3454 tracks; all have free tracks.
-    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
-    Total          3154072       1249888           39.63%             7 /  3 / 3375
+by 3,454 tracks in all; its final congestion table gave 39.63% of all
+routing resources in use (``tools/README.rst`` quotes the router's lines).
 
 The worst edges are horizontal, around x = 109 um and y = 20 to 31 um, in the
 band of standard cells south of the macro columns. That band holds most of

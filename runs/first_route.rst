@@ -122,9 +122,8 @@ lower target the placer's routability passes still raised the density to
 on 89 edges. Of the overflow in the last congestion report (93 tracks, 70
 of them on M6), 41 lies over macro columns, most at x = 160 to 180 um, where
 only M6 runs east and west and spreading cells cannot help, and the rest in
-the rows at x = 100 to 120 um::
-
-    [INFO GRT-9010] 89 gcell edges exceed the adjusted capacity by 89 tracks; all have free tracks.
+the rows at x = 100 to 120 um (``tools/README.rst`` quotes the router's
+line).
 
 The flow's final report gave +38.7 ps of setup and +3.5 ps of hold (+32.5
 and +1.2 in route run 3), and the detailed route again ended with no

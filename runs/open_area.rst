@@ -7,7 +7,8 @@ through the trials that decided the present floorplan and scan stitch, and
 the trials that did not help. Every run is the full design (RTL 9f5a81e,
 38,486 cells) on the frozen outline, with eight threads for the flow, and
 the figures are the global router's own count at the end of the global
-route stage (``GRT-9010``) unless a line says otherwise.
+route stage (the line that ``tools/README.rst`` quotes) unless a line says
+otherwise.
 
 Where the overflow sat
 ----------------------
@@ -227,8 +228,85 @@ copy 1, the implied stores, the tables, banks 8 and 9 and the publish pins.
 Adding M6 capacity there (narrower or sparser straps) did not lower the
 count over two or three draws, and neither did more rounds of the router.
 Route run 6's flow with the placer's seed at 2 and 3 gave 33 and 17 tracks,
-and route run 7's 31 and 17. R6 stays open in ``signoff/pending`` with route
-run 7's figure.
+and route run 7's 31 and 17. The trials below did not lower it either. R6
+stays open in ``signoff/pending`` with route run 7's figure.
+
+Trials on the flow of route run 7
+--------------------------------
+
+Thirty more runs to the end of the global route stage, from the same
+netlist and the flow of commit acdd4e6 (the same flow as route run 7), tried
+ten more ideas in a scratch copy of the project, each with the placer's
+default seed and its seeds 2 and 3. The unchanged flow, run there once more,
+gave 8 tracks again, as in route run 7. Two runs that met in one scratch
+folder were run again alone, and a first try of the vertically mirrored
+macros stopped at the router's pin access, because their pins then lay off
+the M4 tracks; the mirrored macros were moved by half a track and run
+again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Trial
+     - Over the derated capacity, default seed, 2, 3 (tracks)
+     - Global-route wire, default seed (um)
+   * - Route run 7's flow (seeds 2 and 3 from the runs before)
+     - 8, 31, 17
+     - 734,334
+   * - No rows in the channel between the ask mirror columns (channel 6):
+       its cells move to channel 7
+     - 25, 10, 15
+     - 746,189
+   * - No rows in channels 6 and 7
+     - 20, 35, 20
+     - 748,683
+   * - A gap of 36 M4 tracks (1.73 um) without rows between the bank and
+       the tall macro of every tall column, the banks moved down into the
+       south band
+     - 13, 12, 8
+     - 739,571
+   * - The same gap, and no rows in channel 6
+     - 11, 7, 12
+     - 740,817
+   * - A gap of 72 M4 tracks (3.46 um) in every tall column
+     - 22, 7, 18
+     - 740,060
+   * - A gap of 72 M4 tracks in the two ask mirror columns only
+     - 7, 17, 13
+     - 744,525
+   * - The ask implied store facing the open area in place of the ask
+       mirror copy 0, which moves beside the bid store
+     - 26, 24, 18
+     - 759,554
+   * - The same, with the two ask mirror copies swapped
+     - 35, 18, 12
+     - 758,926
+   * - Keep-out 1.51 um deeper in front of the column east of the open area
+     - 16, 17, 21
+     - 746,175
+   * - The four tall macros east of the open area mirrored vertically, so
+       that their read data pins sit at their north ends
+     - 11, 15, 33
+     - 751,112
+
+The route guides of these runs show why none of them helped. Over the
+column east of the open area, between y = 30 and 100 um, 95 of the 123
+gcell rows carry 7 M6 wires across its pin face in route run 7's flow,
+which is the derated capacity of a row there, and 10 of the others lie
+under the straps. About two thirds of these wires turn onto M5 or M7 over
+the column to reach their row further east, so the rows that they cross in
+follow where the cells that talk to the east sit. Every trial left those
+rows as full (715 to 790 M6 wires across the face in them with the
+default seed, against 772 in route run 7's flow), and the tightest area
+that the router names in its log (110 to 115% of what detailed routing can
+fill) stayed at the same face, between y = 30 and 89 um, in every run.
+Taking the store to the open area cut the nets that span the column from
+1,156 to between 1,007 and 1,116, and the gaps carried 50 to 100 wires on
+M2 and M4, but the freed tracks filled again with nets that had taken the
+south band or the rows above. Only the two trials with the 36-track gap
+kept all three draws at 13 tracks or less, with default draws no better
+than route run 7's; no trial came near zero, so none was kept.
 
 Sign-off run 6
 --------------

@@ -172,6 +172,17 @@ decided something have a record of their own.
      - 0
      - 8,202
      - ``open_area.rst``
+   * - Trials on route run 7's flow (30 runs and one of the unchanged
+       flow, not committed)
+     - on acdd4e6
+     - global route
+     - not read
+     - not read
+     - not read
+     - 7 to 35 over the derated capacity, 0 short of tracks
+     - not run
+     - not read
+     - ``open_area.rst``
 
 The synthesis slacks are the synthesis tool's own estimate with ideal clocks
 and wires by fan-out, before any repair. The placement slacks are estimated
