@@ -82,8 +82,8 @@ Faults found in the plan
        none short of tracks, and the detailed route ends with no marker
        (route run 7, with the columns turned to the open area; 89 tracks
        before, and 31 and 17 with two other placement draws). Ten further
-       arrangements gave 7 to 35 tracks over three draws each
-       (``runs/open_area.rst``). The derated overflow stays open.
+       arrangements gave 7 to 35 tracks over three draws each, and an open
+       area further east 141 (``runs/open_area.rst``). The derated overflow stays open.
    * - R7
      - Prices of +2^30 and -2^30 were accepted, and their difference 2^31
        wrapped to -2^31, so the bid lane ranked its best candidate last.

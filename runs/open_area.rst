@@ -234,10 +234,11 @@ stays open in ``signoff/pending`` with route run 7's figure.
 Trials on the flow of route run 7
 --------------------------------
 
-Thirty more runs to the end of the global route stage, from the same
+Thirty-one more runs to the end of the global route stage, from the same
 netlist and the flow of commit acdd4e6 (the same flow as route run 7), tried
-ten more ideas in a scratch copy of the project, each with the placer's
-default seed and its seeds 2 and 3. The unchanged flow, run there once more,
+eleven more ideas in a scratch copy of the project, each with the placer's
+default seed and its seeds 2 and 3 but the last, whose first draw was far
+worse. The unchanged flow, run there once more,
 gave 8 tracks again, as in route run 7. Two runs that met in one scratch
 folder were run again alone, and a first try of the vertically mirrored
 macros stopped at the router's pin access, because their pins then lay off
@@ -289,6 +290,12 @@ again.
        that their read data pins sit at their north ends
      - 11, 15, 33
      - 751,112
+   * - Instead: the open area one column pair further east (the level-6
+       banks between the ask mirror columns and the store columns), so that
+       all four mirror copies stand west of it and the stores face it from
+       the east
+     - 141 (default seed only)
+     - not kept
 
 The route guides of these runs show why none of them helped. Over the
 column east of the open area, between y = 30 and 100 um, 95 of the 123
@@ -306,7 +313,10 @@ Taking the store to the open area cut the nets that span the column from
 M2 and M4, but the freed tracks filled again with nets that had taken the
 south band or the rows above. Only the two trials with the 36-track gap
 kept all three draws at 13 tracks or less, with default draws no better
-than route run 7's; no trial came near zero, so none was kept.
+than route run 7's; no trial came near zero, so none was kept. Moving the
+open area east took its west face to the columns of the ask mirrors, and
+the overflow there (mostly at x = 136 to 143 um) rose to 141 tracks, since
+every mirror copy then stood one to three columns from it.
 
 Sign-off run 6
 --------------

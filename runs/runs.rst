@@ -172,14 +172,14 @@ decided something have a record of their own.
      - 0
      - 8,202
      - ``open_area.rst``
-   * - Trials on route run 7's flow (30 runs and one of the unchanged
+   * - Trials on route run 7's flow (31 runs and one of the unchanged
        flow, not committed)
      - on acdd4e6
      - global route
      - not read
      - not read
      - not read
-     - 7 to 35 over the derated capacity, 0 short of tracks
+     - 7 to 141 over the derated capacity, 0 short of tracks
      - not run
      - not read
      - ``open_area.rst``
