@@ -83,7 +83,11 @@ Faults found in the plan
        (route run 7, with the columns turned to the open area; 89 tracks
        before, and 31 and 17 with two other placement draws). Ten further
        arrangements gave 7 to 35 tracks over three draws each, and an open
-       area further east 141 (``runs/open_area.rst``). The derated overflow stays open.
+       area further east 141. On route run 7's fixed placement the M6 rows across
+       that face want about 3% more than their derated capacity, and a scan
+       reorder by clock leaf (9, 17 and 15 tracks) and a turned level-8 bank
+       (18) did not lower the count (``runs/open_area.rst``). The derated
+       overflow stays open.
    * - R7
      - Prices of +2^30 and -2^30 were accepted, and their difference 2^31
        wrapped to -2^31, so the bid lane ranked its best candidate last.

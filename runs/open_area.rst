@@ -232,7 +232,7 @@ and route run 7's 31 and 17. The trials below did not lower it either. R6
 stays open in ``signoff/pending`` with route run 7's figure.
 
 Trials on the flow of route run 7
---------------------------------
+---------------------------------
 
 Thirty-one more runs to the end of the global route stage, from the same
 netlist and the flow of commit acdd4e6 (the same flow as route run 7), tried
@@ -346,3 +346,127 @@ the hand-off views of route run 7.
 ``-j 4``) and ended: the whole sign-off gave SIGNOFF PASS with 29 checks,
 the record check among them (its figures within 2% of ``runs/signoff.csv``),
 and the project's own checks that it runs after it passed.
+
+The router on route run 7's placement
+-------------------------------------
+
+Because every floorplan trial also draws a new placement, we then held the
+placement still. Scratch scripts, not kept in the project, read route run
+7's clock-tree database, changed one thing, and ran the global route as the
+stage runs its first one (the same layers, derating and 30 rounds, but on
+four threads). As built this gave 18 tracks over the derated capacity,
+where the stage itself, on eight threads, gives 14 before its repairs and 8
+at its end. The second figure counts the M6 wires that the route guides
+take across the pin face of the column east of the open area (x = 145.35
+um) in the 137 gcell rows between y = 30 and 108 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 22 22
+
+   * - Change to the database or the router (diagnosis only)
+     - Over the derated capacity (tracks)
+     - M6 wires across the face, y = 30 to 108 um
+   * - None
+     - 18
+     - 852
+   * - M6 not derated
+     - 0
+     - 881
+   * - M6 derated by 0.05 or 0.10 in place of 0.15
+     - 3 and 3
+     - 879 (0.10)
+   * - M6 straps and their vias taken off the macros
+     - 17
+     - not counted
+   * - M6 straps and their vias taken off everywhere
+     - 14
+     - 876
+   * - The 7,628 hold buffers of the tree stage taken out, their nets joined
+     - 5
+     - not counted
+   * - The same, M6 not derated
+     - 1
+     - 873
+
+At the flow's derating these rows carry 852 wires, about what they hold, and
+with M6 not derated 881, so the nets whose shortest way crosses there want
+about 3% more than the band gives. Free tracks at the strap rows alone do
+not help (17 and 14), since the rows between the straps stay full. One more
+track in every row (M6 derated by 0.10, which makes 8 of a row's 9) leaves
+3 tracks. Taking the hold buffers out hardly changes the band (873) but
+leaves 5 tracks. They stand mostly in the south band (6,365 of the 9,863 at
+the end of route run 7's global route stage), where the router puts the
+nets that the band can't hold, and 7,202 of the 9,863 end at a scan input.
+In the tree database 3,102 of the 10,447 scan hops join two flops on one
+clock leaf, and they have 2 hold buffers between them. The 7,345 hops
+between leaves have 5,775, because of the skew between leaves in shift.
+
+Trials on those findings
+------------------------
+
+Three changes followed from this, in scratch copies of commit 4499389,
+each routed globally with the placer's default seed and, where the first
+draw gave no reason to stop, seeds 2 and 3. The unchanged flow gave 8, 31
+and 17 again.
+
+The first reorders each scan chain once the tree stands. A run of flops in
+one gap between columns keeps its members and its first and last flop, and
+in between the next flop is the cheapest of the next candidates in stitch
+order, where a hop to another leaf costs as much as 2 um more wire (a hop
+between leaves took 0.79 hold buffers with about 1.5 um of wire each). The
+second turns the bid bank of level 8 to channel 6, so that both banks of
+the level face one channel as those of levels 0 to 5 and 9 do, and their
+write data and read data leave the face. The third bounds the tree's skew
+at 15 ps in place of 35, to shrink the skew between leaves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 18 38
+
+   * - Trial
+     - Over the derated capacity, seeds 1, 2, 3 (tracks)
+     - Other figures, default seed
+   * - Scan reorder, 16 candidates
+     - 14, 21, 10
+     - hold buffers at the tree 5,248 (7,628), scan wire 17.2 mm (22.0),
+       hops between leaves 4,182 (7,139)
+   * - Scan reorder, 64 candidates
+     - 9, 17, 15
+     - 4,948 hold buffers, 18.0 mm, 3,837 hops
+   * - Scan reorder, 64 candidates, a leaf hop costing 4 um
+     - 10
+     - 4,189 hold buffers, 20.4 mm, 2,955 hops
+   * - Scan reorder leaf by leaf (the nearest flop on the leaf, then the
+       nearest on another)
+     - 8
+     - 3,201 hold buffers, 26.1 mm, 1,772 hops
+   * - The same with the leaves taken by their mean height
+     - 16
+     - 3,220 hold buffers, 27.5 mm, 1,772 hops
+   * - Bid bank 8 facing channel 6
+     - 18
+     - with M6 not derated, 908 M6 wires across the face (881), and 187
+       level-pipe nets among the nets across it (150)
+   * - Tree skew bounded at 15 ps
+     - not routed
+     - 8,937 hold buffers at the tree stage (7,628), 680 setup buffers
+
+The scan reorder with 64 candidates takes a third of the tree's hold buffers
+and a fifth of the scan wire away, and lowered the mean over three draws
+from 18.7 to 13.7 tracks, but no draw came below route run 7's 8. A full
+leaf order takes more hold buffers away, but its longer scan wire gives back
+what they freed. With bank 8 turned away from the open area more level-pipe
+nets crossed the face (187 against 150), not fewer. A tighter skew bound
+took more hold buffers, not fewer. None of the three was kept, since none
+changes R6's figure and each would change the signed layout.
+
+Together with the trials above, this places the cause in the netlist and the
+outline, not in one arrangement. The band of M6 rows at the face is the
+shortest way for about 3% more nets than it holds at the flow's derating,
+the other ways across the column are longer, and the router ends a few
+tracks over in that band whatever the arrangement and the draw. Only more M6
+tracks in every row, that is a lighter derating than the flow's reserve,
+took it to 3 tracks or none. R6 stays open in ``signoff/pending`` with route
+run 7's figure. The scan reorder is worth taking into the flow of the final
+revision, whose routed layout has yet to be built.

@@ -183,6 +183,19 @@ decided something have a record of their own.
      - not run
      - not read
      - ``open_area.rst``
+   * - Router diagnostics on route run 7's tree database (eight global
+       routes) and trials of a scan reorder and a turned bank (13 runs),
+       not committed
+     - on 4499389
+     - global route
+     - not read
+     - not read
+     - not read
+     - 0 to 31 over the derated capacity (0 and 3 only with less M6
+       derating), 0 short of tracks
+     - not run
+     - not read
+     - ``open_area.rst``
 
 The synthesis slacks are the synthesis tool's own estimate with ideal clocks
 and wires by fan-out, before any repair. The placement slacks are estimated
