@@ -388,19 +388,27 @@ um) in the 137 gcell rows between y = 30 and 108 um.
    * - The same, M6 not derated
      - 1
      - 873
+   * - M6 capacity over the column cut by a further 5% between y = 30 and
+       108 um
+     - 198 against the cut capacity, 16 against the flow's, most in the
+       south band
+     - 779
 
 At the flow's derating these rows carry 852 wires, about what they hold, and
 with M6 not derated 881, so the nets whose shortest way crosses there want
 about 3% more than the band gives. Free tracks at the strap rows alone do
 not help (17 and 14), since the rows between the straps stay full. One more
-track in every row (M6 derated by 0.10, which makes 8 of a row's 9) leaves
-3 tracks. Taking the hold buffers out hardly changes the band (873) but
-leaves 5 tracks. They stand mostly in the south band (6,365 of the 9,863 at
-the end of route run 7's global route stage), where the router puts the
-nets that the band can't hold, and 7,202 of the 9,863 end at a scan input.
-In the tree database 3,102 of the 10,447 scan hops join two flops on one
-clock leaf, and they have 2 hold buffers between them. The 7,345 hops
-between leaves have 5,775, because of the skew between leaves in shift.
+track in every row (M6 derated by 0.10, which makes 8 of a row's 9) leaves 3
+tracks. Cutting the band's capacity further pushes nets out of it (779
+wires, and no M6 edge in the column above the flow's capacity), but the
+south band then takes the overflow. Taking the hold buffers out hardly
+changes the band (873) but leaves 5 tracks. They stand mostly in the south
+band (6,365 of the 9,863 at the end of route run 7's global route stage),
+where the router puts the nets that the band can't hold, and 7,202 of the
+9,863 end at a scan input. In the tree database 3,102 of the 10,447 scan
+hops join two flops on one clock leaf, and they have 2 hold buffers between
+them. The 7,345 hops between leaves have 5,775, because of the skew between
+leaves in shift.
 
 Trials on those findings
 ------------------------

@@ -183,7 +183,7 @@ decided something have a record of their own.
      - not run
      - not read
      - ``open_area.rst``
-   * - Router diagnostics on route run 7's tree database (eight global
+   * - Router diagnostics on route run 7's tree database (nine global
        routes) and trials of a scan reorder and a turned bank (13 runs),
        not committed
      - on 4499389
