@@ -1,10 +1,10 @@
-# YARDANG-MBP limits from the specification, for both revisions
+# YARDANG-MBP base revision: limits from the specification
 
 kind = "block"
 kit = "asap7"
 
-# Ceiling on synthesized cells: twice the planned 80,000
-cells = 160000
+# Ceiling on synthesized cells: twice the corrected estimate of 38,500 at DEPTH 10
+cells = 77000
 
 [limits]
 ir_drop_pct = 3
@@ -109,3 +109,8 @@ max = 12
 [[goal]]
 figure = "bench_implied_latency_step_cycles"
 max = 2
+
+# Outline frozen at the RTL freeze: die 236.52 x 157.68 um at 58% utilization, 1.5:1
+[[goal]]
+figure = "die_area_um2"
+max = 37294.5
