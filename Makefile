@@ -1,12 +1,24 @@
 # YARDANG-MBP build: each stage keeps its result under build/ and runs again only when the
 # content of its inputs changes (scripts/hashrun).
 
+# Two revisions build from one tree: the base (REVISION=base, the default) and the final drop
+# with publish conflation (REVISION=final). Both have the top yardang_mbp; each has its own
+# design description, sign-off configuration and build folder.
+REVISION ?= base
 DESIGN := yardang_mbp
 DEPTH := 10
+ifeq ($(REVISION),base)
+CONFIG_NAME := yardang_mbp
 BUILD := build
-DESIGN_JSON := designs/$(DESIGN).json
-SIGNOFF_CONFIG := signoff/$(DESIGN).toml
-SIGNOFF_LIMITS := signoff/$(DESIGN).limits.toml
+else ifeq ($(REVISION),final)
+CONFIG_NAME := yardang_mbp_final
+BUILD := build/final
+else
+$(error REVISION is base or final, not $(REVISION))
+endif
+DESIGN_JSON := designs/$(CONFIG_NAME).json
+SIGNOFF_CONFIG := signoff/$(CONFIG_NAME).toml
+SIGNOFF_LIMITS := signoff/$(CONFIG_NAME).limits.toml
 HASHRUN := scripts/hashrun
 
 # Sources, as the design description lists them
