@@ -9,8 +9,9 @@ DEPTH price levels per side of each instrument in SRAM and publishes each
 changed outright level and each changed implied level on a second 128-bit
 stream. It is one flat block in ASAP7, clocked at 1.18 GHz (847 ps), with a
 32-bit AHB-Lite port at 400 MHz for table loads and status. About 38,500
-synthesized cells and 28 SRAM macros are planned at DEPTH 10. The gateway
-carries four of these blocks, one per product group.
+synthesized cells and 28 SRAM macros are planned at DEPTH 10. The final
+revision adds publish conflation and about 3,000 cells in the same outline.
+The gateway carries four of these blocks, one per product group.
 
 The ports, the AHB-Lite behaviour and the registers are given in the
 YARDANG-MBP interface specification.
@@ -73,7 +74,9 @@ compare the result with their implied stores and publish what changed.
      - Every macro, clock gate and synchronizer sits behind one of these
    * - Conflation (final revision)
      - ``mbp_conflate``
-     - Eight-entry coalescing buffer ahead of ``pub_*``
+     - Eight waiting entries between the publish queues and the output
+       register of ``pub_*``, in place of the skid register, where a newer
+       message for a level can replace a waiting one
 
 The top is ``yardang_mbp``. DEPTH is its one sizing parameter, 4 to 10 with a
 default of 10 (see `Size`_). It sets the number of level banks (2 x DEPTH)
@@ -646,6 +649,34 @@ Otherwise the order between the two kinds is free. The publish room hold
 and of the lanes. A backlog of leg changes waits in the pending set, so
 nothing is lost while ``pub_ready`` is low.
 
+Output stage
+------------
+
+``pub_valid`` and ``pub_data`` come from an output register. In each cycle
+the publisher selects one message and offers it to the output stage. It
+takes the head of the outright queue, or, with that queue empty, the
+outright message that L3 sends in that cycle. Only when there is neither
+does it take the head of the implied queue, or, with that queue empty, the
+first in job order of the implied messages that the lanes send in that
+cycle. An empty queue therefore passes its incoming message straight on.
+
+In the base revision a skid register stands behind the output register. The
+publisher offers a message only while the skid register is empty at the
+start of the cycle. The offered message goes into the output register when
+that register is empty or is taken in that cycle, and into the skid register
+otherwise. The message in the skid register moves into the output register
+when that register is taken. The offer depends on registered state alone, so
+``pub_ready`` reaches nothing but these two registers and the transfer
+counters. While ``pub_ready`` stays low, the two registers hold two messages
+and the rest wait in the queues.
+
+In the final revision the conflation buffer takes the place of the skid
+register and can keep eight messages waiting behind the output register. The
+orders above hold in both revisions for the messages that leave. With
+conflation enabled, a waiting message can be removed in favour of a newer
+one, which adds one order rule (see `Publish conflation in the final
+revision`_).
+
 
 Sequence number of implied messages
 ===================================
@@ -661,6 +692,12 @@ before S2 as its snapshot, and all messages of the job carry it. The leg
 data of the job, mirror and bypass together, hold all mirror requests made
 up to the same cycle, so the snapshot names the last update whose
 effect the implied levels include.
+
+No outright message carries the snapshot when that update was rejected in
+L2 or dropped as an add to a full book. With conflation enabled in the final
+revision, the update's outright message may also have been removed by a
+replacement. The implied message then leaves after the outright message that
+replaced it, which carries the sequence number of its own, newer update.
 
 
 Clocks, resets and modes
@@ -771,7 +808,8 @@ reset also reaches the other domain through a synchronizer there.
      - 20 ``core_clk`` cycles and 8 ``ahb_hclk`` cycles, which is 20 ns at
        the nominal clocks
      - Resets all core-domain flops: the ingress unit, the pipeline, the
-       mirror buffers, the walker sets, the lanes, the publish queues, the
+       mirror buffers, the walker sets, the lanes, the publish queues and
+       output stage (with the conflation buffer in the final revision), the
        registers and the counters, and the core half of the crossing. The
        SRAM clear sweep follows. In the fabric domain the slave aborts a
        transfer waiting on the crossing with ERROR, drops its request and
@@ -781,8 +819,9 @@ reset also reaches the other domain through a synchronizer there.
        ``ahb_hclk`` cycles (12.5 ns) at the nominal clocks, because the pin
        changes on ``ahb_hclk`` edges
      - Resets the AHB-Lite slave, and through the synchronizer the core half
-       of the crossing. Books, tables, registers, counters and both streams
-       are not affected. A table access that had reached the core completes.
+       of the crossing. Books, tables, registers, counters, both streams
+       and the conflation buffer are not affected. A table access that had
+       reached the core completes.
 
 The minimum lengths cover the reset's own synchronizer, the clearing of the
 pipeline and the handshake, and the synchronizer on the other side, so that
@@ -792,8 +831,9 @@ step.
 While ``core_rst`` is asserted, ``upd_ready`` and ``pub_valid`` are low, and
 a message waiting on ``pub_*`` is withdrawn. Updates accepted in the cycles
 before the synchronized reset asserts are lost with the rest of the book
-state. The receiver must treat a core reset as the loss of all books and
-implied levels.
+state, and so are the messages in the publish queues and in the skid
+register or the conflation buffer. The receiver must treat a core reset as
+the loss of all books and implied levels.
 
 SRAM clear sweep
 ----------------
@@ -1341,32 +1381,272 @@ The same workload gives the switching activity for the power analysis.
 Publish conflation in the final revision
 ========================================
 
-The final revision adds ``mbp_conflate``, an eight-entry coalescing buffer
-ahead of ``pub_*``, enabled by bit 0 of CONTROL. It is not built in the base
-revision, where that bit reads 0. The final revision keeps the base outline,
-pins and macro placement, and it adds no cycle while ``pub_ready`` is
-high.
+The final revision adds publish conflation. While the publish stream is
+stalled, a newer message for an outright or implied level can take the place
+of an older message for the same level that still waits in the block. The
+receiver then gets the latest content of the level sooner, and the stream
+carries fewer messages. Both revisions ship, because the exchange operator
+has not yet approved conflated feeds. The final revision conflates only while
+software sets the enable, bit 0 of CONTROL, and the base revision has no
+conflation at all.
 
-While the output is stalled, messages wait in the buffer in order. A message
-that holds a level's content is an outright change, an implied set or an
-implied clear. Conflation follows these rules:
+Conflation stage
+----------------
 
-* A new message matches a waiting one when both hold a level's content and
-  agree in kind, id, side and level.
-* On a match, the waiting entry is removed and the new message is appended at
-  the tail.
-* An insert or a delete waiting behind the matching entry prevents the
-  replacement, and the new message is then appended without removing
-  anything.
-* Inserts and deletes are never replaced.
+In the final revision the conflation buffer (``mbp_conflate``) takes the
+place of the publisher's skid register. The publish queues and the strict
+priority of outright messages are unchanged, and the message that the
+publisher selects in a cycle (see `Output stage`_) enters the conflation
+stage. ``pub_valid`` and ``pub_data`` still come straight from the output
+register. The message in the output register is on the stream. It stays
+unchanged while ``pub_valid`` is high and ``pub_ready`` is low, so it is
+never replaced or withdrawn, and it is not part of the buffer.
 
-Appending at the tail keeps outright messages in update order, and no
-implied message overtakes the outright message that caused it. For example,
-an implied set of bid level 0 of spread 9 waits, and behind it waits an
-outright change of leg A of spread 9. The job that this change causes then
-publishes a new set of bid level 0 of spread 9. The waiting set is removed
-and the new one goes behind the change. Replacing the waiting set in place
-would have sent the new set ahead of the change that caused it.
+Behind the output register the buffer keeps up to eight waiting entries in
+arrival order. A message arrives in the cycle in which the publisher offers
+it, and an offered message is always taken. The publisher offers a message
+only while at least one of the eight entries is free at the start of the
+cycle. The condition uses registered state alone, so that ``pub_ready``
+reaches nothing but the output register, the valid bits of the entries and
+the counter pulses, as in the base. With eight entries waiting the buffer
+takes nothing, not even a message that could replace one of them. That
+message waits in its publisher queue, and as the queues fill, the publish
+room hold (rule 6) and the implied queue room rule stall the pipeline and
+the walker as in the base. No message is ever dropped.
+
+We call the output register open in a cycle when it is empty or is taken at
+the end of that cycle. At each edge the stage moves messages as follows:
+
+* When the output register is open and entries wait, the oldest entry moves
+  into it.
+* When the output register is open and no entry waits, an arriving message
+  goes straight into it, exactly as in the base.
+* In every other case an arriving message becomes the newest waiting entry,
+  either appended or in a replacement (see `Replacement rule`_).
+
+Entries therefore wait only while ``pub_valid`` is high. While ``pub_ready``
+is high and nothing waits, every message goes straight into the output
+register, so conflation adds no cycle. The latencies of the budget (5 cycles
+to the outright message, 10 or 11 to the first implied message and 2 more
+for each further spread) and the workload figures are those of the base.
+
+For example, ``pub_ready`` falls while the output register holds message a.
+Messages b, c and d arrive in the next three cycles and wait as entries 1, 2
+and 3. In the cycle in which ``pub_ready`` rises again, a is taken, b moves
+into the output register, and a message e that arrives in that cycle waits
+behind d.
+
+Replacement rule
+----------------
+
+A message holds a level's content when it is an outright change, an implied
+set or an implied clear, because each of these gives the whole content of
+one level. An outright insert or delete also moves the levels below it, so
+it never replaces a waiting entry and is never replaced.
+
+Replacement applies only while the enable is 1 in the cycle in which the
+message arrives. An arriving message that holds a level's content matches a
+waiting entry that also holds a level's content and agrees with it in kind
+(outright or implied), id (instrument or spread), side and level. A set and
+a clear of one implied level therefore match. Only the newest matching entry
+is a candidate, and older matching entries stay. The candidate is removed,
+and the arriving message is appended as the newest entry. It is never
+written in the candidate's place. One entry is freed and one taken, so the
+number of waiting entries stays the same, less one when the oldest entry
+moves into the output register at the same edge. Each replacement counts
+one in CONFLATED_MESSAGES.
+
+The replacement is prevented, and the arriving message is simply appended,
+when one of these holds:
+
+1. An outright insert or delete of the same book (same instrument and side)
+   waits behind the candidate, that is, arrived after it.
+2. The candidate is an outright change, and an implied message of any spread
+   waits behind it.
+3. The candidate is the oldest entry and moves into the output register at
+   the same edge.
+
+After an insert or delete, the same level number can name another price,
+so the two changes of case 1 may not be about one level. Case 1 concerns
+outright candidates only, because an implied level does not move when the
+levels of its legs move. In case 2 the implied message may have been
+caused by the update of the candidate. Removing the candidate and appending
+the newer change would send that implied message before any outright
+message that carries its cause's level. The message in the output register
+is never a candidate, so a message that matches only that one is appended.
+
+Orders and the receiver's view
+------------------------------
+
+With or without conflation, the stream keeps these orders:
+
+* Outright messages leave in update order. A removed message simply does not
+  leave.
+* Implied messages leave in job order, and within a job in the order that
+  `Publisher`_ gives.
+* An implied message never leaves before the outright message of the update
+  that caused it. When that message was removed by a replacement, the
+  implied message never leaves before the message that replaced it, nor
+  before the last message of a chain of such replacements.
+* Otherwise the relative order of the two kinds is free, as in the base.
+
+After the stream drains, the receiver's view of every book and every implied
+level, built by applying the messages in stream order, equals the books in
+the banks and the levels in the implied stores, exactly as in the base.
+
+Appending at the tail gives these orders, because a replacement only ever
+moves a level's content later in the stream. Outright messages enter the
+stage in update order and implied messages in job order, so an arriving
+message is the newest of its kind, and an arriving implied message already
+has the outright message of its cause ahead of it. Case 2 keeps a waiting
+implied message behind the outright message that carries its cause's level.
+Case 1 makes the removed and the appended change name the same price, so
+the receiver's books end as the block's.
+
+Examples
+--------
+
+The examples use spread 9, the calendar of instrument 12 (leg A) against
+instrument 40 (leg B). The enable is 1, and the output register holds a
+message that is not taken throughout. Entries are listed oldest first, with
+the sequence field of each message in parentheses. We assume that each job
+changes implied bid level 0 only.
+
+In the first example, entry 1 is a set of implied bid level 0 of spread 9
+(500). Update 501 changes the quantity at bid level 0 of instrument 12, and
+its outright change waits as entry 2. The job that this update causes then
+publishes a new set of implied bid level 0 of spread 9 (501). It matches
+entry 1, and nothing prevents the replacement, so entry 1 is removed and the
+new set waits behind the change.
+
+.. list-table:: A spread and its leg
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Entry
+     - Before the new set arrives
+     - After
+   * - 1
+     - Implied set, spread 9, bid, level 0 (500)
+     - Outright change, instrument 12, bid, level 0 (501)
+   * - 2
+     - Outright change, instrument 12, bid, level 0 (501)
+     - Implied set, spread 9, bid, level 0 (501)
+
+Writing the new set in place of entry 1 would have sent it ahead of the
+change that caused it.
+
+In the second example, update 502 then changes the same bid level of
+instrument 12 again. Its change matches entry 1, but the implied set in
+entry 2 waits behind entry 1 (case 2), so the change is appended as entry 3.
+The job of update 502 then publishes a set of implied bid level 0 of spread
+9 (502). It matches entry 2 and replaces it.
+
+.. list-table:: An implied message behind a change
+   :header-rows: 1
+   :widths: 10 30 30 30
+
+   * - Entry
+     - Before
+     - After the change
+     - After the set
+   * - 1
+     - Change, instrument 12 (501)
+     - Change, instrument 12 (501)
+     - Change, instrument 12 (501)
+   * - 2
+     - Set, spread 9 (501)
+     - Set, spread 9 (501)
+     - Change, instrument 12 (502)
+   * - 3
+     -
+     - Change, instrument 12 (502)
+     - Set, spread 9 (502)
+
+Had the change of update 502 replaced entry 1, the set of 501 would have
+left before any outright message that carries the leg level it was priced
+from.
+
+In the third example, the bid book of instrument 20 holds 101 x 2, 100 x 5,
+98 x 3 and 96 x 1, and nothing waits. Four updates arrive while the output
+stalls: a change of 98 to 7, an add of 99 x 4, a change of 99 to 6 and a
+change of 99 to 8. They publish four messages at level 2: a change to
+98 x 7, an insert of 99 x 4, a change to 99 x 6 and a change to 99 x 8.
+Level 2 is not a leg level, so no spread job follows. The third message
+matches the first, but the insert waits behind the first (case 1), so the
+third is appended. The fourth matches the third, which has nothing behind
+it, and replaces it.
+
+.. list-table:: An insert behind a change, after all four messages
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Entry
+     - Message
+   * - 1
+     - Outright change, instrument 20, bid, level 2, 98 x 7
+   * - 2
+     - Outright insert, instrument 20, bid, level 2, 99 x 4
+   * - 3
+     - Outright change, instrument 20, bid, level 2, 99 x 8
+
+The receiver ends with 101 x 2, 100 x 5, 99 x 8, 98 x 7 and 96 x 1, which is
+the block's book. Had the third message replaced the first, the receiver
+would have kept 98 x 3.
+
+Conflation enable
+-----------------
+
+The enable is bit 0 of CONTROL. It can be read and written over AHB-Lite,
+and it is 0 after a core reset, so the final revision behaves as the base
+until software sets it. In the base revision the bit reads 0 and ignores
+writes.
+
+With the enable at 0 the buffer only queues, and nothing is removed. The
+stream carries every message that enters the stage, in arrival order, and
+while ``pub_ready`` is high it is the base's stream, cycle for cycle. Only
+the stall behaviour differs. Eight messages can wait behind the output
+register, where the base has room for one in its skid register, so the
+publish room hold and the implied queue room rule apply later. The outright
+messages are still the base's, in the base's order. Jobs may issue in other
+cycles than in the base, though, and leg changes may then coalesce
+differently in the pending set, so under stalls the implied messages and
+their places among the outright ones can differ from the base's. They keep
+the same orders and give the same drained view.
+
+The core writes CONTROL at the edge at which its half of the crossing
+carries out the access (see `Crossing`_). A message uses the enable as it
+stands in its arrival cycle, so a new value applies to the messages that
+arrive after that edge. The write's OKAY response comes later, and the order
+between the write and the messages that arrive while it crosses is free.
+Entries that already wait stay and leave in order when the enable changes,
+and clearing the enable removes nothing. With the enable set again, a later
+message may replace an entry that arrived while it was 0.
+
+Counter, status and resets
+--------------------------
+
+CONFLATED_MESSAGES (0x0138, final revision only) counts the waiting messages
+removed by a replacement, one per replacement. Every message that enters the
+stage is therefore transferred, counted in CONFLATED_MESSAGES or still
+waiting, unless a core reset clears it. In the final revision STATUS bit 2 is
+1 when both publish queues and the conflation buffer are empty and
+``pub_valid`` is low.
+
+A core reset clears the waiting entries and the output register with the
+rest of the core state. ``pub_valid`` is low while ``core_rst`` is asserted,
+and the waiting messages are lost as in the base (see `Resets`_). The
+enable and CONFLATED_MESSAGES return to 0. A fabric reset alone touches
+neither the buffer nor the enable.
+
+Size and placement
+------------------
+
+The drop adds about 8% logic, about 3,000 of the 41,500 synthesized cells
+planned for the final revision. The final revision keeps the base's frozen
+outline, pin positions and macro placement, which it must match exactly, and
+lands near 63% of the row area. The buffer sits next to the publisher, on
+its east side.
 
 
 Models
@@ -1389,6 +1669,10 @@ fail.
   hazard rules, issue holds, bypasses and forwards of this specification and
   no others. It checks the book and implied data against a sequential
   reference, the order of the messages, and deadlock.
+
+The conflation buffer of the final revision is model-checked in the same
+way before its RTL is written, against the rules of `Publish conflation in
+the final revision`_.
 
 Each counterexample becomes a test of the testbench. What each model leaves
 out to stay within five minutes is stated with its findings.
