@@ -248,7 +248,10 @@ Once ``pub_valid`` is high, it stays high and ``pub_data`` stays unchanged
 until the transfer. The one exception is a core reset, which withdraws a
 waiting message. ``pub_ready`` may change in any cycle, and the block holds
 any number of messages back while it is low, as the specification's queue
-and issue rules describe.
+and issue rules describe. In the final revision with conflation enabled, a
+message that still waits inside the block can be removed in favour of a
+newer message for the same level, as the specification's conflation rules
+describe. A message on ``pub_*`` is never removed.
 
 
 AHB-Lite slave
@@ -320,13 +323,14 @@ Address map
      - RW
      - core
      - 0x0000_0000
-     - [0] conflation enable in the final revision, 0 in the base
+     - [0] conflation enable (final revision), reads 0 and ignores writes
+       in the base revision
    * - 0x0108
      - STATUS
      - RO
      - core
      - 0x0000_0007 after the sweep
-     - [0] walker idle, [1] pipeline idle, [2] publish queues empty
+     - [0] walker idle, [1] pipeline idle, [2] publish path empty
    * - 0x0110
      - UPDATES_ACCEPTED
      - RO
@@ -387,6 +391,12 @@ Address map
      - core
      - 0
      - [31:0] count
+   * - 0x0138
+     - CONFLATED_MESSAGES
+     - RO
+     - core
+     - 0
+     - [31:0] count, final revision only
    * - 0x0200
      - TABLE_INDEX
      - RW
@@ -424,10 +434,11 @@ Address map
      - 0x0000_0000
      - Staged word bits [127:96]
 
-Every address not in the table is unmapped. Bits not listed read 0 and
-ignore writes. The core-domain registers take their reset values at a core
-reset. FABRIC_STATUS takes its reset value at an AHB-Lite reset, and bits 0
-and 1 follow the core through synchronizers at all times.
+Every address not in the table is unmapped, and so is 0x0138 in the base
+revision. Bits not listed read 0 and ignore writes. The core-domain
+registers take their reset values at a core reset. FABRIC_STATUS takes its
+reset value at an AHB-Lite reset, and bits 0 and 1 follow the core through
+synchronizers at all times.
 
 Registers
 ---------
@@ -436,10 +447,19 @@ FABRIC_STATUS reason codes are 0 (none since the AHB-Lite reset), 1 (core in
 reset), 2 (core clearing) and 3 (bad size, alignment or address). The
 reason of the last ERROR stays until the next ERROR or AHB-Lite reset.
 
+CONTROL bit 0 enables publish conflation in the final revision. It is 0
+after a core reset, and an AHB-Lite reset leaves it as it is. A write
+applies to the messages that reach the conflation buffer after the core has
+carried it out. Messages that already wait stay and leave in order, and a
+later message may replace one of them whenever the bit is 1 at its arrival,
+even one that arrived while the bit was 0. In the base revision the bit
+reads 0, and a write completes with OKAY and has no effect.
+
 STATUS bit 0 is 1 when both walker sets are empty and no spread job is in
 flight. Bit 1 is 1 when no update waits in the ingress unit, no job is in I1
 to L3 and both mirror write buffers are empty. Bit 2 is 1 when both publish
-queues are empty and ``pub_valid`` is low.
+queues are empty and ``pub_valid`` is low, and in the final revision also
+the conflation buffer is empty.
 
 The counters are 32 bits wide and wrap. They count these events:
 
@@ -460,6 +480,9 @@ The counters are 32 bits wide and wrap. They count these events:
      - Transfers on the publish stream of each kind
    * - SPREAD_JOBS
      - Spread jobs entering S1
+   * - CONFLATED_MESSAGES (final revision only)
+     - Waiting messages removed from the conflation buffer by a
+       replacement, one per replacement
 
 A counter read returns the count at one cycle during the access.
 
@@ -521,7 +544,9 @@ here with its outcome, or with the statement that the order is free.
    * - An outright and an implied message both waiting for ``pub_*``
      - The outright message goes first. An implied message never leaves
        before the outright message of the update that caused it, and
-       otherwise the order of the two kinds is free.
+       otherwise the order of the two kinds is free. In the final revision
+       with conflation enabled, an implied message also never leaves before
+       the message that replaced the outright message of its cause.
    * - A core-domain access during a core reset or the SRAM clear sweep
      - ERROR, with reason 1 or 2 in FABRIC_STATUS. FABRIC_STATUS itself is
        answered with OKAY.
@@ -549,7 +574,45 @@ here with its outcome, or with the statement that the order is free.
      - ``upd_ready`` is low, so no update is taken.
    * - A counter read while the counter counts
      - The order of the read and the count is free.
+   * - A message for a level while an older message for the same level
+       waits in the conflation buffer (final revision, enable 1)
+     - The newest matching entry is removed, the new message is appended
+       as the newest entry, and CONFLATED_MESSAGES counts one. The
+       replacement is prevented, and the new message appended, when an
+       outright insert or delete of the same book waits behind that entry,
+       or when the entry is an outright change and an implied message waits
+       behind it. Inserts and deletes are never replaced.
+   * - A message that arrives in the cycle in which the newest entry that it
+       matches moves into the output register (final revision)
+     - No replacement. The message is appended, both messages leave in
+       order, and nothing is counted.
+   * - A replacement in the cycle in which another entry moves into the
+       output register (final revision)
+     - Both take place, and the number of waiting entries falls by one.
+   * - A message that matches the message in the output register (final
+       revision)
+     - No replacement. The message is appended, because the message in the
+       output register is on the stream and is never replaced.
+   * - A message that matches a waiting entry while all eight entries wait
+       (final revision)
+     - The publisher does not offer it, even if the output register is taken
+       in that cycle. The message waits in its publisher queue, and as the
+       queues fill, the publish room hold and the implied queue room rule
+       stall the pipeline and the walker as in the base. The message is
+       offered once an entry is free at the start of a cycle, and then
+       matched against the entries as they stand. Nothing is lost.
    * - A CONTROL write of the conflation enable while messages wait (final
        revision)
-     - The new value applies to messages that arrive after the write.
-       Waiting messages leave in order.
+     - The new value applies to messages that arrive after the core carries
+       out the write. The order between the write and the messages that
+       arrive while it crosses is free. Waiting entries stay and leave in
+       order, and with the enable set again, a later message may replace an
+       entry that arrived while it was 0.
+   * - A core reset while messages wait in the conflation buffer (final
+       revision)
+     - All entries and the output register are cleared, ``pub_valid`` is low
+       while the reset is asserted, and the messages are lost, as with the
+       publish queues. The enable and CONFLATED_MESSAGES return to 0.
+   * - An AHB-Lite reset while messages wait in the conflation buffer (final
+       revision)
+     - No effect on the buffer, the stream or the enable.
