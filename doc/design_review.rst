@@ -200,3 +200,86 @@ says.
        face it, half to each of the two channels that a back-to-back pair of
        columns serves, because M6 over a macro is free but for the straps.
      - Floorplan check and a global route, not yet run
+
+
+Review of publish conflation
+============================
+
+Conflation changes the architecture, so its specification was checked in
+the same way before its RTL was written, against the requirements alone.
+The cases worked through it were the orders of the stream, stalls of every
+length, a full buffer, the enable switched in a stall, both resets, the
+drained view of the receiver, and the publish output budget. No fault was
+found in the orders, the drained view, the resets or the budget arithmetic.
+The faults below were shown with a failing case and are fixed in the
+specification. Entries are listed oldest first, with the enable at 1 and
+the output register not taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Spread 9 has leg A at bid level 0 of instrument 12, and that level
+       changes in every other cycle of a stall. The buffer holds the change
+       of 501 and the implied set of 501. The change of 502 matches the
+       first entry, but the set behind it prevents appending, so the change
+       is added. The buffer grows by one change of one level every two
+       cycles, and a leg level is never conflated.
+     - medium
+     - An outright change with only implied messages behind it is replaced
+       in place, and the new change keeps its age. No outright message is
+       passed, and the implied messages stay behind it. With an outright
+       message also behind it, the replacement is prevented (case 2).
+     - Conflation model, final revision runs of the testbench
+   * - C2
+     - Changes to level 0 of instruments 1 to 8 fill the eight entries in a
+       stall. Further changes to the same levels are never offered, so the
+       outright queue fills and the publish room hold stops the feed,
+       although every held message would replace a waiting one.
+     - medium
+     - With eight entries waiting, the publisher still offers the head of
+       the outright queue, or with that queue empty the head of the implied
+       queue, when it would replace an entry and nothing prevents it. The
+       decision uses registered state alone.
+     - Conflation model, final revision runs of the testbench
+   * - C3
+     - The output register holds a and one entry b waits. Whether a is taken
+       decides in the same cycle the load of the output register, the valid
+       bits and the counters, so ``pub_ready`` does not go straight into a
+       flop, and a buffer that shifts its entries would let it steer the
+       data of every entry.
+     - low
+     - The entries are slots in an age order, and no message moves between
+       slots. ``pub_ready`` reaches only the output register's load enable,
+       the entries' valid bits and age order, and the counter pulses, as
+       the interface specification now says.
+     - Sign-off timing of ``pub_ready`` in the final revision
+   * - C4
+     - Software writes CONTROL with 1, and ``ahb_hresetn`` falls while the
+       core confirms the request. The write may or may not take place, and
+       no outcome was stated.
+     - low
+     - Stated in the interface specification: a write that the core has
+       carried out stays, one not yet carried out is dropped, and software
+       reads CONTROL back after an AHB-Lite reset.
+     - Crossing model (the write is one of its accesses)
+   * - C5
+     - The feed stays at one update per cycle after a stall of 30 cycles
+       with the enable at 0. The final revision then holds 17 messages where
+       the base holds 10, and later updates reach the stream about seven
+       cycles later than in the base while the feed keeps up.
+     - low
+     - Stated in the specification: no cycle is added while nothing waits,
+       and a backlog after a stall is contention, to which the latency
+       targets do not apply.
+     - ``+test=workload`` on the final revision (latencies with
+       ``pub_ready`` high)
+
+Case 6 of the table above is kept as settled: a replacement never sends a
+message ahead of a message that depends on it.

@@ -232,8 +232,10 @@ stitched.
 
 Every input with a budget goes into a flop within one cell of its pin, and
 every output with a budget comes from a flop through at most one cell.
-``upd_ready`` and ``pub_valid`` are registered, and ``pub_ready`` goes
-straight into a flop.
+``upd_ready`` and ``pub_valid`` are registered. ``pub_ready`` reaches only
+the load enable of the output register, the valid bits of the skid register
+(in the final revision, the valid bits and age order of the conflation
+buffer's entries) and the transfer counters.
 
 
 Streams
@@ -576,12 +578,15 @@ here with its outcome, or with the statement that the order is free.
      - The order of the read and the count is free.
    * - A message for a level while an older message for the same level
        waits in the conflation buffer (final revision, enable 1)
-     - The newest matching entry is removed, the new message is appended
-       as the newest entry, and CONFLATED_MESSAGES counts one. The
-       replacement is prevented, and the new message appended, when an
-       outright insert or delete of the same book waits behind that entry,
-       or when the entry is an outright change and an implied message waits
-       behind it. Inserts and deletes are never replaced.
+     - The newest matching entry is removed and the new message is
+       appended as the newest entry, or, when that entry is an outright
+       change with only implied messages behind it, the new change is
+       written in its place and keeps its age. CONFLATED_MESSAGES counts
+       one. The replacement is prevented, and the new message appended,
+       when an outright insert or delete of the same book waits behind that
+       entry, or when the entry is an outright change and both an implied
+       and an outright message wait behind it. Inserts and deletes are
+       never replaced.
    * - A message that arrives in the cycle in which the newest entry that it
        matches moves into the output register (final revision)
      - No replacement. The message is appended, both messages leave in
@@ -595,12 +600,14 @@ here with its outcome, or with the statement that the order is free.
        output register is on the stream and is never replaced.
    * - A message that matches a waiting entry while all eight entries wait
        (final revision)
-     - The publisher does not offer it, even if the output register is taken
-       in that cycle. The message waits in its publisher queue, and as the
-       queues fill, the publish room hold and the implied queue room rule
-       stall the pipeline and the walker as in the base. The message is
-       offered once an entry is free at the start of a cycle, and then
-       matched against the entries as they stand. Nothing is lost.
+     - When the message is the head of the outright queue, or of the implied
+       queue with the outright queue empty, and nothing prevents its
+       replacement, the publisher offers it and it replaces the entry. A
+       message that L3 or the lanes send in that cycle, or one whose
+       replacement is prevented, is not offered. It waits in its publisher
+       queue, and as the queues fill, the publish room hold and the implied
+       queue room rule stall the pipeline and the walker as in the base.
+       Nothing is lost.
    * - A CONTROL write of the conflation enable while messages wait (final
        revision)
      - The new value applies to messages that arrive after the core carries
@@ -616,3 +623,8 @@ here with its outcome, or with the statement that the order is free.
    * - An AHB-Lite reset while messages wait in the conflation buffer (final
        revision)
      - No effect on the buffer, the stream or the enable.
+   * - An AHB-Lite reset while a CONTROL write crosses (final revision)
+     - No response is given. A write that the core has carried out before
+       it sees the request fall stays, and one that it has not yet carried
+       out is dropped, so the enable may end at either value. Software
+       reads CONTROL back after an AHB-Lite reset.

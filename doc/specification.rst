@@ -1402,15 +1402,29 @@ register. The message in the output register is on the stream. It stays
 unchanged while ``pub_valid`` is high and ``pub_ready`` is low, so it is
 never replaced or withdrawn, and it is not part of the buffer.
 
-Behind the output register the buffer keeps up to eight waiting entries in
-arrival order. A message arrives in the cycle in which the publisher offers
-it, and an offered message is always taken. The publisher offers a message
-only while at least one of the eight entries is free at the start of the
-cycle. The condition uses registered state alone, so that ``pub_ready``
-reaches nothing but the output register, the valid bits of the entries and
-the counter pulses, as in the base. With eight entries waiting the buffer
-takes nothing, not even a message that could replace one of them. That
-message waits in its publisher queue, and as the queues fill, the publish
+Behind the output register the buffer keeps up to eight waiting entries.
+Each entry is a slot that holds one message from its arrival until it moves
+into the output register, and an age order over the slots gives the arrival
+order. A message arrives in the cycle in which the publisher offers it, and
+an offered message is always taken.
+
+The publisher offers a message only when one of these holds at the start of
+the cycle:
+
+* At least one of the eight entries is free. The message is then selected
+  as in the base (see `Output stage`_).
+* All eight entries wait, and the head of the outright queue, or with that
+  queue empty the head of the implied queue, would replace a waiting entry
+  by the `Replacement rule`_ (cases 1 and 2 checked). That head is offered.
+  A message that L3 or the lanes send in that cycle is not offered while
+  eight entries wait.
+
+Both conditions use registered state alone (the entries, their age order and
+the queue heads), so that ``pub_ready`` reaches nothing but the output
+register, the valid bits and age order of the entries and the counter
+pulses, as in the base. No message ever moves from one slot to another, so
+``pub_ready`` never steers the data of an entry. A message that is not
+offered waits in its publisher queue, and as the queues fill, the publish
 room hold (rule 6) and the implied queue room rule stall the pipeline and
 the walker as in the base. No message is ever dropped.
 
@@ -1429,6 +1443,14 @@ is high and nothing waits, every message goes straight into the output
 register, so conflation adds no cycle. The latencies of the budget (5 cycles
 to the outright message, 10 or 11 to the first implied message and 2 more
 for each further spread) and the workload figures are those of the base.
+
+"No added cycle" holds while nothing waits. After a stall the waiting
+messages drain at one a cycle ahead of newer ones, as queued messages do in
+the base, and because eight can wait where the base has room for one, a
+backlog can take longer to drain. With the feed held at one update per cycle
+after a long stall, for example, updates can reach the stream up to seven
+cycles later than in the base until the feed pauses. This is contention, to
+which the latency targets of the requirements do not apply.
 
 For example, ``pub_ready`` falls while the output register holds message a.
 Messages b, c and d arrive in the next three cycles and wait as entries 1, 2
@@ -1449,31 +1471,45 @@ message arrives. An arriving message that holds a level's content matches a
 waiting entry that also holds a level's content and agrees with it in kind
 (outright or implied), id (instrument or spread), side and level. A set and
 a clear of one implied level therefore match. Only the newest matching entry
-is a candidate, and older matching entries stay. The candidate is removed,
-and the arriving message is appended as the newest entry. It is never
-written in the candidate's place. One entry is freed and one taken, so the
-number of waiting entries stays the same, less one when the oldest entry
-moves into the output register at the same edge. Each replacement counts
-one in CONFLATED_MESSAGES.
+is a candidate, and older matching entries stay. The arriving message takes
+the candidate's place in the stream in one of two ways:
+
+* Appended. The candidate is removed and the arriving message becomes the
+  newest entry. This is the usual way, and the only one for an implied
+  candidate.
+* In place. The candidate is an outright change, one or more entries wait
+  behind it, and every one of them is an implied message. The arriving
+  change is then written into the candidate's slot and keeps the
+  candidate's age.
+
+Either way one message is removed and none is added, so the number of
+waiting entries stays the same, less one when the oldest entry moves into
+the output register at the same edge. Each replacement counts one in
+CONFLATED_MESSAGES.
 
 The replacement is prevented, and the arriving message is simply appended,
 when one of these holds:
 
 1. An outright insert or delete of the same book (same instrument and side)
    waits behind the candidate, that is, arrived after it.
-2. The candidate is an outright change, and an implied message of any spread
-   waits behind it.
+2. The candidate is an outright change, and behind it wait both an implied
+   message (of any spread) and an outright message (of any book).
 3. The candidate is the oldest entry and moves into the output register at
-   the same edge.
+   the same edge. The arriving message is then appended, and nothing counts
+   as conflated.
 
 After an insert or delete, the same level number can name another price,
 so the two changes of case 1 may not be about one level. Case 1 concerns
 outright candidates only, because an implied level does not move when the
-levels of its legs move. In case 2 the implied message may have been
-caused by the update of the candidate. Removing the candidate and appending
-the newer change would send that implied message before any outright
-message that carries its cause's level. The message in the output register
-is never a candidate, so a message that matches only that one is appended.
+levels of its legs move. An implied message behind an outright change may
+have been caused by the update of that change, so the newer change must
+stay ahead of it. Written in place, the newer change stays ahead of every
+implied message behind the candidate, and no outright message is passed,
+because none waits behind. Appending it would send those implied messages
+before any outright message that carries their cause's level, and writing
+it in place past an outright message of a later update would break update
+order, hence case 2. The message in the output register is never a
+candidate, so a message that matches only that one is appended.
 
 Orders and the receiver's view
 ------------------------------
@@ -1494,12 +1530,13 @@ After the stream drains, the receiver's view of every book and every implied
 level, built by applying the messages in stream order, equals the books in
 the banks and the levels in the implied stores, exactly as in the base.
 
-Appending at the tail gives these orders, because a replacement only ever
-moves a level's content later in the stream. Outright messages enter the
+The two ways of replacement give these orders. Outright messages enter the
 stage in update order and implied messages in job order, so an arriving
 message is the newest of its kind, and an arriving implied message already
-has the outright message of its cause ahead of it. Case 2 keeps a waiting
-implied message behind the outright message that carries its cause's level.
+has the outright message of its cause ahead of it. A change written in place
+passes no outright message, and the implied messages behind it stay behind
+it. Case 2 keeps a waiting implied message behind the outright message that
+carries its cause's level.
 Case 1 makes the removed and the appended change name the same price, so
 the receiver's books end as the block's.
 
@@ -1537,12 +1574,12 @@ Writing the new set in place of entry 1 would have sent it ahead of the
 change that caused it.
 
 In the second example, update 502 then changes the same bid level of
-instrument 12 again. Its change matches entry 1, but the implied set in
-entry 2 waits behind entry 1 (case 2), so the change is appended as entry 3.
-The job of update 502 then publishes a set of implied bid level 0 of spread
-9 (502). It matches entry 2 and replaces it.
+instrument 12 again. Its change matches entry 1, and only the implied set in
+entry 2 waits behind it, so the change is written in place of entry 1 and
+keeps its age. The job of update 502 then publishes a set of implied bid
+level 0 of spread 9 (502). It matches entry 2 and is appended in its place.
 
-.. list-table:: An implied message behind a change
+.. list-table:: A change written in place
    :header-rows: 1
    :widths: 10 30 30 30
 
@@ -1552,20 +1589,19 @@ The job of update 502 then publishes a set of implied bid level 0 of spread
      - After the set
    * - 1
      - Change, instrument 12 (501)
-     - Change, instrument 12 (501)
-     - Change, instrument 12 (501)
+     - Change, instrument 12 (502)
+     - Change, instrument 12 (502)
    * - 2
      - Set, spread 9 (501)
      - Set, spread 9 (501)
-     - Change, instrument 12 (502)
-   * - 3
-     -
-     - Change, instrument 12 (502)
      - Set, spread 9 (502)
 
-Had the change of update 502 replaced entry 1, the set of 501 would have
-left before any outright message that carries the leg level it was priced
-from.
+A run of changes to one leg level therefore keeps two entries, however long
+the stall. Appending the change of 502 would have sent the set of 501 ahead
+of any outright message that carries the leg level it was priced from. If
+an outright change of another book had also waited behind the set, the
+change of 502 could have been neither appended nor written in place
+(case 2), so it would have waited as a third entry.
 
 In the third example, the bid book of instrument 20 holds 101 x 2, 100 x 5,
 98 x 3 and 96 x 1, and nothing waits. Four updates arrive while the output
