@@ -268,7 +268,7 @@ the output register not taken.
      - Stated in the interface specification: a write that the core has
        carried out stays, one not yet carried out is dropped, and software
        reads CONTROL back after an AHB-Lite reset.
-     - Crossing model (the write is one of its accesses)
+     - Crossing model (writes, with a reset of either side at every step)
    * - C5
      - The feed stays at one update per cycle after a stall of 30 cycles
        with the enable at 0. The final revision then holds 17 messages where
