@@ -35,7 +35,7 @@ GROUTE_INPUTS := $(PNR_RESULTS)/4_cts.odb $(ROUTE_CONFIG) flow/global_route.tcl 
 DROUTE_INPUTS := $(PNR_RESULTS)/5_1_grt.odb $(ROUTE_CONFIG)
 FINAL_INPUTS := $(PNR_RESULTS)/5_route.odb $(ROUTE_CONFIG) flow/final_report.tcl flow/route_summary.tcl $(CONSTRAINTS)
 
-.PHONY: floorplan place cts groute droute final handoff floorplan-check layout-picture \
+.PHONY: floorplan place cts groute droute final floorplan-check layout-picture \
 	pnr-floorplan pnr-place pnr-cts pnr-groute pnr-droute pnr-final
 
 floorplan: synth
@@ -63,24 +63,6 @@ final: droute
 	$(HASHRUN) -o $(PNR_DIR)/final.def -o $(PNR_DIR)/final.gds -o $(PNR_DIR)/final.v \
 	    -k "$(PNR_KEY)" -l $(PNR_DIR)/final.log $(PNR_DIR)/final.sha256 $(FINAL_INPUTS) -- \
 	    $(MAKE) --no-print-directory pnr-final
-
-# Hand-off views of the routed block: GDS, LEF, Liberty of each corner, netlist, SPEF and SDC.
-# Each corner's timing view is written in a session of its own, because with both corners loaded
-# the fast view takes the slow corner's clock-to-output times. The views come from the constraints
-# without their port drivers, which name the slow library and would count the driver into every arc.
-HANDOFF_DIR := $(BUILD)/handoff
-handoff: final
-	mkdir -p $(HANDOFF_DIR)
-	cp $(PNR_RESULTS)/6_final.odb $(PNR_RESULTS)/6_abstract.odb
-	cp $(PNR_RESULTS)/6_final.spef $(PNR_RESULTS)/6_abstract.spef
-	grep -v '^set_driving_cell' $(PNR_RESULTS)/6_final.sdc > $(PNR_RESULTS)/6_abstract.sdc
-	for corner in slow fast; do \
-	    $(PNR_MAKE) do-generate_abstract CORNERS=$$corner ABSTRACT_SOURCE=6_abstract || exit 1; \
-	    cp $(PNR_RESULTS)/$(DESIGN)_$$corner.lib $(HANDOFF_DIR)/ || exit 1; \
-	done
-	cp $(PNR_RESULTS)/$(DESIGN).lef $(PNR_DIR)/final.gds $(PNR_DIR)/final.v $(HANDOFF_DIR)/
-	cp $(PNR_RESULTS)/6_final.spef $(HANDOFF_DIR)/$(DESIGN).spef
-	cp $(PNR_RESULTS)/6_final.sdc $(HANDOFF_DIR)/$(DESIGN).sdc
 
 # Stages without their dependency checks, for hashrun
 pnr-floorplan:
