@@ -39,7 +39,7 @@ SIGNOFF_INPUTS := $(SIGNOFF_CONFIG) $(SIGNOFF_LIMITS) $(DESIGN_JSON) $(CONSTRAIN
 include tools/synth.mk
 -include tools/pnr.mk
 
-# Own checks, each in a fragment of its own; the commands of the tools they run stand in tools/
+# Own checks and the hand-off, each in a fragment of its own; the commands of the tools they run stand in tools/
 -include $(sort $(filter-out tools/synth.mk tools/pnr.mk,$(wildcard tools/*.mk)))
 -include $(sort $(wildcard checks/*.mk))
 
@@ -49,7 +49,7 @@ PLACED_NETLIST ?= $(BUILD)/pnr/placed.v
 FINAL_NETLIST ?= $(BUILD)/pnr/final.v
 
 .PHONY: all synth count equiv equiv-placed equiv-final early early-synth check-bench model sim \
-	test-vt-share check-tools ci signoff own-checks
+	test-vt-share check-tools ci signoff own-checks pin-order interface-timing
 
 all: synth count
 
@@ -119,10 +119,24 @@ ci: check-tools test-vt-share check-bench sim synth count equiv place early equi
 	route-check equiv-final
 
 # Sign-off of the routed level, then the project's own checks, outside CI
-signoff: final
+signoff: final pin-order
 	-signoff run -j 4 $(SIGNOFF_CONFIG) --out $(BUILD)/signoff 2>&1 | tee $(BUILD)/signoff.log
 	$(MAKE) -k own-checks
 	tail -1 $(BUILD)/signoff.log | grep -q '^SIGNOFF \(PASS\|OPEN\)'
 
 own-checks: count floorplan-check route-check scan-flush scan-flush-broken xprop-reset \
 	xprop-reset-broken clock-tree clock-tree-broken
+
+# Hand-off: the pin order from the routed layout, which sign-off compares with the committed copy,
+# and the interface timing that the views give
+pin-order: $(HANDOFF_STAGE)
+	mkdir -p $(HANDOFF_DIR)
+	python3 scripts/pin_order.py $(HANDOFF_DEF) $(HANDOFF_DIR)/pin_order.csv
+
+interface-timing: handoff
+	for corner in slow fast; do \
+	    status=0; VIEWS_DIR=$(HANDOFF_DIR) CORNER=$$corner sta -no_splash -exit scripts/interface_timing.tcl \
+	        > $(HANDOFF_DIR)/interface_timing_$$corner.txt 2>&1 || status=$$?; \
+	    cat $(HANDOFF_DIR)/interface_timing_$$corner.txt; \
+	    test $$status -eq 0 || exit 1; \
+	done
