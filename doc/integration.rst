@@ -489,6 +489,9 @@ Estimates and unchecked items
 * The macro power in the IR-drop analysis is the specification's estimate,
   so the IR drop is an estimate too.
 * The views hold no power data, and the abstract holds no antenna data.
+* No chip-level route or grid has been tried against the abstract. Its
+  obstructions cover M1 to M9 over the whole block, the area of the M9 supply
+  straps included.
 * The views leave out the bounds of the crossing (see Timing from the
   views), and no view covers the shift mode.
 * The margins against the budgets above were worked by hand from the views.
