@@ -19,9 +19,13 @@ libs=()
 for lib in $SYNTH_LIBS; do
     libs+=(--lib "$lib")
 done
+defines=()
+for define in ${SYNTH_DEFINES:-}; do
+    defines+=(-D "$define")
+done
 removed=()
 [ "$scan" = scan ] && removed=(--remove-port scan_out)
-gatesyn ref --top "$SYNTH_TOP" -G "DEPTH=$SYNTH_DEPTH" "${libs[@]}" "${removed[@]}" \
+gatesyn ref --top "$SYNTH_TOP" -G "DEPTH=$SYNTH_DEPTH" "${defines[@]}" "${libs[@]}" "${removed[@]}" \
     --findings "$run/in/ref.findings" -o "$run/in/ref.v" $SYNTH_RTL
 
 # Netlist, without the scan outputs once the chains are stitched

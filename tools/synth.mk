@@ -15,21 +15,22 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
 SYNTH_COMMAND = env SYNTH_TOP='$(DESIGN)' SYNTH_DEPTH='$(DEPTH)' SYNTH_OUT='$(SYNTH_DIR)' \
-	SYNTH_SDC='$(SYNTH_SDC)' SYNTH_RTL='$(RTL)' SYNTH_LIBS='$(SYNTH_LIBS)' \
+	SYNTH_SDC='$(SYNTH_SDC)' SYNTH_RTL='$(RTL)' SYNTH_DEFINES='$(DEFINES)' SYNTH_LIBS='$(SYNTH_LIBS)' \
 	SYNTH_DRIVER_LIB='$(SYNTH_DRIVER_LIB)' SYNTH_MACRO_LIBS='$(SYNTH_MACRO_LIBS)' \
 	SYNTH_DONT_USE='$(SYNTH_DONT_USE)' gatesyn $(SYNTH_SCRIPT)
 
-# Equivalence with the RTL
+# Equivalence with the RTL: $(call EQUIV_RUN,SOURCES,DEFINES) takes the reference from other sources
 EQUIV_SCRIPT := tools/eqcheck.sh
 EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null) $(SYNTH_VERSION)
-EQUIV_COMMAND = env SYNTH_TOP='$(DESIGN)' SYNTH_DEPTH='$(DEPTH)' SYNTH_RTL='$(RTL)' \
+EQUIV_RUN = env SYNTH_TOP='$(DESIGN)' SYNTH_DEPTH='$(DEPTH)' SYNTH_RTL='$(1)' SYNTH_DEFINES='$(2)' \
 	SYNTH_LIBS='$(SYNTH_LIBS) $(SYNTH_DRIVER_LIB) $(SYNTH_MACRO_LIBS)' \
 	$(EQUIV_SCRIPT)
+EQUIV_COMMAND = $(call EQUIV_RUN,$(RTL),$(DEFINES))
 
 # Simulator
 SIM_VERSION := $(shell poppy --version 2>/dev/null)
 SIM_COMMAND = poppy sim --threads 4 --build-threads 4 --top $(BENCH_TOP) -seed 1 \
-	$(addprefix -I ,$(BENCH_INC)) $(RTL) $(SIM_MODELS) $(BENCH_FILES)
+	$(addprefix -D ,$(DEFINES)) $(addprefix -I ,$(BENCH_INC)) $(RTL) $(SIM_MODELS) $(BENCH_FILES)
 
 .PHONY: check-synth-tools
 check-synth-tools:

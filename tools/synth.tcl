@@ -21,7 +21,11 @@ set_keep_registers
 set_tie_cells -low {TIELOx1_ASAP7_75t_L L} -high {TIEHIx1_ASAP7_75t_L H} -per_port
 
 # Design and constraints
-read_rtl -top $top -parameter DEPTH=$::env(SYNTH_DEPTH) {*}$::env(SYNTH_RTL)
+set defines {}
+foreach define $::env(SYNTH_DEFINES) {
+    lappend defines -define $define
+}
+read_rtl -top $top -parameter DEPTH=$::env(SYNTH_DEPTH) {*}$defines {*}$::env(SYNTH_RTL)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # Build
