@@ -24,6 +24,7 @@ HASHRUN := scripts/hashrun
 # Sources, as the design description lists them
 field = $(shell python3 scripts/design_field.py $(DESIGN_JSON) $(1))
 RTL := $(call field,files)
+DEFINES := $(shell python3 scripts/design_field.py --optional $(DESIGN_JSON) defines)
 CLOCKS := $(call field,clocks.port)
 BENCH_TOP := $(call field,bench.top)
 BENCH_FILES := $(call field,bench.files)
