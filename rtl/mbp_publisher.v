@@ -6,7 +6,9 @@
 // start of the cycle, so pub_ready reaches nothing but these two registers and the transfer
 // counters. Outright messages have strict priority, and an empty queue passes its incoming
 // message straight to the output stage.
-module mbp_publisher (
+module mbp_publisher #(
+    parameter CONFLATION = 0
+) (
     input  wire          clk,
     input  wire          rst,
     input  wire          scan_en,

@@ -6,7 +6,8 @@
 // writes zero at every SRAM address, and the crossing stays in reset until
 // the sweep ends.
 module mbp_regs #(
-    parameter DEPTH = 8
+    parameter DEPTH = 8,
+    parameter CONFLATION = 0
 ) (
     input  wire          core_clk,
     input  wire          core_rst,

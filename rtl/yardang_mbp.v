@@ -37,6 +37,13 @@ module yardang_mbp #(
     output wire [15:0]   scan_out
 );
 
+    // Publish conflation, final revision only
+`ifdef MBP_CONFLATION
+    localparam CONFLATION = 1;
+`else
+    localparam CONFLATION = 0;
+`endif
+
     // Core reset synchronizer
     wire core_rst_n_sync;
     wire core_rst;
@@ -286,7 +293,9 @@ module yardang_mbp #(
     );
 
     // Publisher
-    mbp_publisher u_publisher (
+    mbp_publisher #(
+        .CONFLATION (CONFLATION)
+    ) u_publisher (
         .clk           (core_clk),
         .rst           (core_rst),
         .scan_en       (scan_en),
@@ -345,7 +354,8 @@ module yardang_mbp #(
 
     // Register block, core domain
     mbp_regs #(
-        .DEPTH (DEPTH)
+        .DEPTH      (DEPTH),
+        .CONFLATION (CONFLATION)
     ) u_regs (
         .core_clk         (core_clk),
         .core_rst         (core_rst),
