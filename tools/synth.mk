@@ -27,6 +27,11 @@ EQUIV_RUN = env SYNTH_TOP='$(DESIGN)' SYNTH_DEPTH='$(DEPTH)' SYNTH_RTL='$(1)' SY
 	$(EQUIV_SCRIPT)
 EQUIV_COMMAND = $(call EQUIV_RUN,$(RTL),$(DEFINES))
 
+# The checker's last line, and how it ends when it finds a difference (2 is no answer)
+EQUIV_VERDICT := Verdict:
+EQUIV_DIFFERENT := Verdict: NOT-EQUIVALENT
+EQUIV_DIFFERENT_STATUS := 1
+
 # Simulator
 SIM_VERSION := $(shell poppy --version 2>/dev/null)
 SIM_COMMAND = poppy sim --threads 4 --build-threads 4 --top $(BENCH_TOP) -seed 1 \
