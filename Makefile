@@ -115,9 +115,12 @@ test-vt-share:
 check-tools: check-synth-tools
 	@command -v signoff >/dev/null || { echo "signoff is not installed" >&2; exit 1; }
 
+# The base netlist against the RTL of the freeze, which only the base revision has
+FROZEN_TARGETS := $(if $(filter base,$(REVISION)),equiv-frozen)
+
 # Continuous integration, in order
-ci: check-tools test-vt-share check-bench sim synth count equiv place early equiv-placed floorplan-check \
-	route-check equiv-final
+ci: check-tools test-vt-share check-bench sim synth count equiv $(FROZEN_TARGETS) place early equiv-placed \
+	floorplan-check route-check equiv-final
 
 # Sign-off of the routed level, then the project's own checks, outside CI
 signoff: final pin-order
@@ -126,7 +129,7 @@ signoff: final pin-order
 	tail -1 $(BUILD)/signoff.log | grep -q '^SIGNOFF \(PASS\|OPEN\)'
 
 own-checks: count floorplan-check route-check scan-flush scan-flush-broken xprop-reset \
-	xprop-reset-broken clock-tree clock-tree-broken
+	xprop-reset-broken clock-tree clock-tree-broken $(FROZEN_TARGETS) $(addsuffix -broken,$(FROZEN_TARGETS))
 
 # Hand-off: the pin order from the routed layout, which sign-off compares with the committed copy,
 # and the interface timing that the views give
