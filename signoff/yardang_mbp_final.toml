@@ -27,6 +27,11 @@ model = ["sim/fakeram_256x128.v"]
 name = "fakeram7_256x32"
 model = ["sim/fakeram7_256x32.v"]
 
+# Pin order of the routed layout, which must equal the base revision's
+[[rebuilt]]
+committed = "doc/pin_order.csv"
+built = "build/final/handoff/pin_order.csv"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
