@@ -33,6 +33,13 @@ package mbp_reference;
   } top_entry_t;
 
   typedef struct {
+    bit has_message;
+    bit [127:0] message;
+    int leg;
+    int index;
+  } effect_t;
+
+  typedef struct {
     bit [15:0] address;
     bit write;
     bit [31:0] wdata;
@@ -251,9 +258,16 @@ package mbp_reference;
 
     // receiver view
     bit [63:0] view[SPREADS][2][2];
+    int seen_price[INSTRUMENTS][2][MAX_DEPTH];
+    bit [31:0] seen_quantity[INSTRUMENTS][2][MAX_DEPTH];
     int last_implied_index;
     bit unlisted_change[SPREADS];
     int stale_from[SPREADS];
+
+    // what each applied update sent, for the stage model
+    bit record_effects;
+    effect_t effects[$];
+    bit [31:0] sequence_at[int];
 
     // counters
     bit [31:0] count_accepted;
@@ -265,6 +279,7 @@ package mbp_reference;
     bit [31:0] count_full;
     bit [31:0] count_outright;
     bit [31:0] count_implied;
+    int count_removed;
 
     // conflation enabled
     bit conflation;
@@ -281,6 +296,8 @@ package mbp_reference;
           for (int l = 0; l < MAX_DEPTH; l++) begin
             book_price[i][s][l] = 0;
             book_quantity[i][s][l] = 0;
+            seen_price[i][s][l] = 0;
+            seen_quantity[i][s][l] = 0;
           end
           top_history[i * 2 + s].delete();
         end
@@ -298,6 +315,9 @@ package mbp_reference;
       end
       applied = 0;
       index_of_sequence.delete();
+      sequence_at.delete();
+      effects.delete();
+      record_effects = 0;
       expected.delete();
       delivered_index = 0;
       last_implied_index = 0;
@@ -310,6 +330,7 @@ package mbp_reference;
       count_full = 0;
       count_outright = 0;
       count_implied = 0;
+      count_removed = 0;
       conflation = 0;
     endfunction
 
@@ -454,6 +475,15 @@ package mbp_reference;
 
       applied++;
       index_of_sequence[sequence_number] = applied;
+      sequence_at[applied] = sequence_number;
+      if (record_effects) begin
+        effect_t effect;
+        effect.has_message = 0;
+        effect.message = 0;
+        effect.leg = -1;
+        effect.index = applied;
+        effects.push_back(effect);
+      end
       top_before = top_pair(instrument, side);
 
       // book checks and the change
@@ -506,6 +536,8 @@ package mbp_reference;
         entry.index = applied;
         entry.top = top_after;
         top_history[instrument * 2 + side].push_back(entry);
+        if (record_effects)
+          effects[effects.size() - 1].leg = instrument;
         for (int s = 0; s < SPREADS; s++) begin
           if (listed(instrument, s))
             trigger_spread(s, applied);
@@ -521,43 +553,87 @@ package mbp_reference;
       entry.index = applied;
       entry.accept_cycle = cycle;
       expected.push_back(entry);
+      if (record_effects) begin
+        effects[effects.size() - 1].has_message = 1;
+        effects[effects.size() - 1].message = message;
+      end
     endfunction
 
-    function bit content_key_same(bit [127:0] first, bit [127:0] second);
-      return first[127:126] == second[127:126] && first[123:111] == second[123:111];
+    function bit [31:0] sequence_of(int index);
+      return sequence_at.exists(index) ? sequence_at[index] : 32'd0;
     endfunction
 
-    // Conflation may drop a waiting change for a newer change of its level,
-    // unless an insert or a delete waits between them.
-    function bit replaceable(int entry);
-      if (expected[entry].message[125:124] != ACTION_CHANGE)
+    // A waiting change can be removed only for the next change of its level,
+    // with no insert or delete of its book in between.
+    function bit removable(int entry);
+      bit [127:0] waiting;
+      waiting = expected[entry].message;
+      if (waiting[125:124] != ACTION_CHANGE)
         return 0;
       for (int later = entry + 1; later < expected.size(); later++) begin
-        if (expected[later].message[125:124] != ACTION_CHANGE)
-          return 0;
-        if (content_key_same(expected[later].message, expected[entry].message))
-          return 1;
+        bit [127:0] message;
+        message = expected[later].message;
+        if (message[123] == waiting[123] && message[118:111] == waiting[118:111]) begin
+          if (message[125:124] != ACTION_CHANGE)
+            return 0;
+          if (message[122:119] == waiting[122:119])
+            return 1;
+        end
       end
       return 0;
+    endfunction
+
+    // Receiver's book
+    function void apply_seen(bit [127:0] message);
+      int side;
+      int level;
+      int instrument;
+      side = message[123];
+      level = message[122:119];
+      instrument = message[118:111];
+      if (level >= depth)
+        return;
+      if (message[125:124] == ACTION_INSERT) begin
+        for (int l = depth - 1; l > level; l--) begin
+          seen_price[instrument][side][l] = seen_price[instrument][side][l - 1];
+          seen_quantity[instrument][side][l] = seen_quantity[instrument][side][l - 1];
+        end
+      end else if (message[125:124] == ACTION_DELETE) begin
+        for (int l = level; l < depth - 1; l++) begin
+          seen_price[instrument][side][l] = seen_price[instrument][side][l + 1];
+          seen_quantity[instrument][side][l] = seen_quantity[instrument][side][l + 1];
+        end
+        seen_price[instrument][side][depth - 1] = 0;
+        seen_quantity[instrument][side][depth - 1] = 0;
+        return;
+      end
+      seen_price[instrument][side][level] = $signed(message[63:32]);
+      seen_quantity[instrument][side][level] = message[31:0];
     endfunction
 
     // Outright message check
     function string check_outright(bit [127:0] message, output longint accept_cycle);
       expected_t head;
+      int found;
       accept_cycle = -1;
       if (expected.size() == 0)
         return $sformatf("unexpected outright message: got %s", describe_message(message));
+      found = 0;
       if (conflation && message != expected[0].message) begin
-        int found;
         found = -1;
-        for (int k = 1; k < expected.size() && found < 0; k++) begin
-          if (!replaceable(k - 1))
-            break;
+        for (int k = 1; k < expected.size() && found < 0; k++)
           if (expected[k].message == message)
             found = k;
-        end
+        if (found < 0)
+          found = 0;
         for (int k = 0; k < found; k++)
+          if (!removable(k))
+            return $sformatf("outright message %s leaves while %s, which no later change of its level can replace, has not left",
+                             describe_message(message), describe_message(expected[k].message));
+        for (int k = 0; k < found; k++) begin
           void'(expected.pop_front());
+          count_removed++;
+        end
       end
       head = expected.pop_front();
       accept_cycle = head.accept_cycle;
@@ -566,6 +642,7 @@ package mbp_reference;
                          describe_message(head.message), describe_message(message));
       delivered_index = head.index;
       count_outright++;
+      apply_seen(message);
       return "";
     endfunction
 
@@ -681,6 +758,38 @@ package mbp_reference;
       end
       if (errors > 0)
         return $sformatf("%0d spreads hold implied levels other than those of the final books:%s", errors, report);
+      return check_seen_books();
+    endfunction
+
+    // Receiver's books against the banks
+    function string check_seen_books();
+      string report;
+      int errors;
+      report = "";
+      errors = 0;
+      for (int i = 0; i < INSTRUMENTS; i++) begin
+        for (int side = 0; side < 2; side++) begin
+          bit same;
+          string held;
+          string received;
+          same = 1;
+          held = "";
+          received = "";
+          for (int l = 0; l < depth; l++) begin
+            if (seen_quantity[i][side][l] != book_quantity[i][side][l] ||
+                (book_quantity[i][side][l] != 0 && seen_price[i][side][l] != book_price[i][side][l]))
+              same = 0;
+            held = {held, " ", describe_level({book_price[i][side][l], book_quantity[i][side][l]})};
+            received = {received, " ", describe_level({seen_price[i][side][l], seen_quantity[i][side][l]})};
+          end
+          if (!same && errors < 4)
+            report = {report, $sformatf("\n  instrument %0d side %0d: book%s; received%s", i, side, held, received)};
+          if (!same)
+            errors++;
+        end
+      end
+      if (errors > 0)
+        return $sformatf("%0d books as received differ from the books:%s", errors, report);
       return "";
     endfunction
 
@@ -694,6 +803,238 @@ package mbp_reference;
 
     function bit [63:0] view_level(int spread, int side, int level);
       return view[spread][side][level];
+    endfunction
+  endclass
+
+  // Output stage, cycle by cycle, for directed cases whose messages are known.
+  // The base revision is a capacity of one without replacement (the skid
+  // register), the final revision a capacity of eight with it.
+  class mbp_stage;
+    mbp_model model;
+    int capacity;
+    bit conflating;
+
+    bit [127:0] entries[$];
+    bit output_valid;
+    bit [127:0] output_message;
+    bit [127:0] outright_queue[$];
+    bit [127:0] implied_queue[$];
+    bit [127:0] sent_outright[$];
+    bit [127:0] sent_implied[$];
+    bit [127:0] left[$];
+    int removed;
+    int in_place;
+    int most_waiting;
+    string fault;
+
+    // implied stores as the lanes hold them
+    bit [63:0] store[SPREADS][2][2];
+
+    function new(mbp_model model_handle, int capacity_value, bit conflating_value);
+      model = model_handle;
+      capacity = capacity_value;
+      conflating = conflating_value;
+      output_valid = 0;
+      output_message = 0;
+      removed = 0;
+      in_place = 0;
+      most_waiting = 0;
+      fault = "";
+      for (int s = 0; s < SPREADS; s++)
+        for (int side = 0; side < 2; side++)
+          for (int l = 0; l < 2; l++)
+            store[s][side][l] = model.view_level(s, side, l);
+    endfunction
+
+    // Messages that L3 or the lanes send in the next cycle
+    function void send(bit [127:0] message);
+      if (message[127:126] == 0)
+        sent_outright.push_back(message);
+      else
+        sent_implied.push_back(message);
+    endfunction
+
+    // Job of one spread at a snapshot, against the lane stores
+    function void job(int spread, bit [31:0] word, int index);
+      bit [127:0] pair[2];
+      model.implied_at(word, index, pair[BID], pair[ASK]);
+      for (int side = 0; side < 2; side++) begin
+        for (int l = 0; l < 2; l++) begin
+          bit [63:0] now;
+          bit [63:0] stored;
+          now = level_word(pair[side], l);
+          stored = store[spread][side][l];
+          if (now[31:0] != 0 && now != stored)
+            send(make_message(1, ACTION_SET, side, l, spread, model.sequence_of(index), $signed(now[63:32]),
+                              now[31:0]));
+          else if (now[31:0] == 0 && stored[31:0] != 0)
+            send(make_message(1, ACTION_CLEAR, side, l, spread, model.sequence_of(index), 0, 0));
+          store[spread][side][l] = now;
+        end
+      end
+    endfunction
+
+    // Jobs of a leg change, in list order
+    function void leg_jobs(int instrument, int index);
+      bit [127:0] word;
+      word = model.dependency[instrument];
+      for (int n = 0; n < 15; n++) begin
+        int spread;
+        spread = word[8 * n +: 8];
+        if (n < word[123:120] && model.definition[spread][31])
+          job(spread, model.definition[spread], index);
+      end
+    endfunction
+
+    function bit holds_content(bit [127:0] message);
+      if (message[127:126] == 0)
+        return message[125:124] == ACTION_CHANGE;
+      return 1;
+    endfunction
+
+    function bit same_level(bit [127:0] first, bit [127:0] second);
+      return first[127:126] == second[127:126] && first[123:111] == second[123:111];
+    endfunction
+
+    // Newest matching entry
+    function int candidate(bit [127:0] message, bit enable);
+      if (!conflating || !enable || !holds_content(message))
+        return -1;
+      for (int k = entries.size() - 1; k >= 0; k--)
+        if (holds_content(entries[k]) && same_level(entries[k], message))
+          return k;
+      return -1;
+    endfunction
+
+    // Cases 1 and 2
+    function bit prevented(int k);
+      bit implied_behind;
+      bit outright_behind;
+      if (entries[k][127:126] != 0)
+        return 0;
+      implied_behind = 0;
+      outright_behind = 0;
+      for (int later = k + 1; later < entries.size(); later++) begin
+        if (entries[later][127:126] != 0) begin
+          implied_behind = 1;
+        end else begin
+          outright_behind = 1;
+          if (entries[later][125:124] != ACTION_CHANGE && entries[later][123] == entries[k][123] &&
+              entries[later][118:111] == entries[k][118:111])
+            return 1;
+        end
+      end
+      return implied_behind && outright_behind;
+    endfunction
+
+    function bit replaces(bit [127:0] message, bit enable);
+      int k;
+      k = candidate(message, enable);
+      return k >= 0 && !prevented(k);
+    endfunction
+
+    function void arrive(bit [127:0] message, bit enable, bit oldest_moves);
+      int k;
+      k = candidate(message, enable);
+      if (k >= 0 && !(k == 0 && oldest_moves) && !prevented(k)) begin
+        bit only_implied;
+        removed++;
+        only_implied = entries[k][127:126] == 0 && k < entries.size() - 1;
+        for (int later = k + 1; later < entries.size(); later++)
+          if (entries[later][127:126] == 0)
+            only_implied = 0;
+        if (only_implied) begin
+          entries[k] = message;
+          in_place++;
+          return;
+        end
+        entries.delete(k);
+      end
+      entries.push_back(message);
+    endfunction
+
+    // One cycle and the edge that ends it
+    function void cycle(bit ready, bit enable);
+      bit offered;
+      bit open;
+      bit oldest_moves;
+      bit [127:0] message;
+
+      // offer, on the state at the start of the cycle
+      offered = 0;
+      message = 0;
+      if (entries.size() < capacity) begin
+        offered = 1;
+        if (outright_queue.size() > 0)
+          message = outright_queue.pop_front();
+        else if (sent_outright.size() > 0)
+          message = sent_outright.pop_front();
+        else if (implied_queue.size() > 0)
+          message = implied_queue.pop_front();
+        else if (sent_implied.size() > 0)
+          message = sent_implied.pop_front();
+        else
+          offered = 0;
+      end else if (conflating) begin
+        if (outright_queue.size() > 0) begin
+          if (replaces(outright_queue[0], enable)) begin
+            message = outright_queue.pop_front();
+            offered = 1;
+          end
+        end else if (implied_queue.size() > 0 && replaces(implied_queue[0], enable)) begin
+          message = implied_queue.pop_front();
+          offered = 1;
+        end
+      end
+      while (sent_outright.size() > 0)
+        outright_queue.push_back(sent_outright.pop_front());
+      while (sent_implied.size() > 0)
+        implied_queue.push_back(sent_implied.pop_front());
+
+      // edge
+      open = !output_valid || ready;
+      if (output_valid && ready) begin
+        left.push_back(output_message);
+        output_valid = 0;
+      end
+      oldest_moves = open && entries.size() > 0;
+      if (offered) begin
+        if (open && entries.size() == 0) begin
+          output_message = message;
+          output_valid = 1;
+        end else begin
+          arrive(message, enable, oldest_moves);
+        end
+      end
+      if (oldest_moves) begin
+        output_message = entries.pop_front();
+        output_valid = 1;
+      end
+      if (entries.size() > most_waiting)
+        most_waiting = entries.size();
+      if (entries.size() > capacity && fault == "")
+        fault = $sformatf("stage model holds %0d entries", entries.size());
+    endfunction
+
+    function bit busy();
+      return output_valid || entries.size() > 0 || outright_queue.size() > 0 || implied_queue.size() > 0 ||
+             sent_outright.size() > 0 || sent_implied.size() > 0;
+    endfunction
+
+    // Stalled cycles until nothing more can move
+    function void settle(bit enable);
+      for (int n = 0; n < 48; n++)
+        cycle(0, enable);
+    endfunction
+
+    // pub_ready high until empty
+    function void drain(bit enable);
+      for (int n = 0; n < 256 && busy(); n++)
+        cycle(1, enable);
+    endfunction
+
+    function int waiting();
+      return entries.size();
     endfunction
   endclass
 
