@@ -21,6 +21,7 @@ module yardang_mbp_tb;
   localparam bit [15:0] OUTRIGHT_MESSAGES = 16'h012C;
   localparam bit [15:0] IMPLIED_MESSAGES = 16'h0130;
   localparam bit [15:0] SPREAD_JOBS = 16'h0134;
+  localparam bit [15:0] CONFLATED_MESSAGES = 16'h0138;
   localparam bit [15:0] TABLE_INDEX = 16'h0200;
   localparam bit [15:0] TABLE_COMMAND = 16'h0204;
   localparam bit [15:0] TABLE_DATA0 = 16'h0210;
@@ -194,6 +195,28 @@ module yardang_mbp_tb;
   int stall_longest = 4;
   int stall_remaining = 0;
 
+  // pub_ready held by a directed case, with an optional one-cycle pulse after an acceptance
+  bit ready_forced = 1'b0;
+  bit ready_value = 1'b0;
+  longint ready_pulse_cycle = -1;
+  bit pulse_armed = 1'b0;
+  int pulse_offset = 0;
+
+  // Revision and conflation enable. On the final revision every run of the base
+  // list alternates the enable at each checkpoint (+conflation=phases, the
+  // default), so that each run sees both settings; +conflation=on or off holds
+  // it. The base revision reads CONTROL as 0 and gets no further writes.
+  string conflation_plan = "phases";
+  bit final_revision = 1'b0;
+  bit conflation_enabled = 1'b0;
+  bit alternate_phases = 1'b0;
+  bit hold_enable = 1'b0;
+  bit conflation_used = 1'b0;
+  bit [31:0] conflated_last = '0;
+  bit defer_conflated = 1'b0;
+  mbp_stage stage;
+  bit negative_prices = 1'b0;
+
   // AHB-Lite master state
   int ahb_timeout = 600;
   bit ahb_reset_effective = 1'b0;
@@ -235,6 +258,10 @@ module yardang_mbp_tb;
                        cycle - core_reset_end));
       if (first_accept_after_reset < 0)
         first_accept_after_reset = cycle;
+      if (pulse_armed) begin
+        ready_pulse_cycle = cycle + pulse_offset;
+        pulse_armed = 0;
+      end
       model.accept(word, cycle);
       if (capture_on) begin
         event_t entry;
@@ -527,6 +554,9 @@ module yardang_mbp_tb;
 
       forget_staged();
       clear_seen();
+      conflation_enabled = 0;
+      conflation_used = 0;
+      conflated_last = 0;
       core_blind = 1'b0;
       last_pub_valid = 1'b0;
     endtask
@@ -626,19 +656,51 @@ module yardang_mbp_tb;
       wait_core_ready();
       read_depth();
       $display("TEST %s seed %0d core period %0.3f ns DEPTH %0d", test_name, seed, core_period, depth);
+      probe_revision();
     endtask
 
-    // Conflation, final revision only
-    task enable_conflation();
+    // Revision from CONTROL, which holds the enable only in the final revision
+    task probe_revision();
       bit [31:0] value;
       write_register(CONTROL, 32'h0000_0001);
       read_register(CONTROL, value);
       if (value == 32'h0000_0001) begin
+        final_revision = 1;
+        conflation_enabled = 1;
+        conflation_used = 1;
         model.conflation = 1;
-        $display("NOTE final revision: publish conflation enabled");
+        $display("NOTE final revision, conflation plan %s", conflation_plan);
+        if (conflation_plan == "off")
+          set_conflation(0);
       end else if (value != 32'h0) begin
         fail($sformatf("CONTROL reads %h after a write of 1", value));
       end
+    endtask
+
+    // Enable write. Messages that wait may still leave around a removed one
+    // after the enable falls, so the model keeps allowing removal until the
+    // next checkpoint unless the design is quiet.
+    task set_conflation(bit on, bit quiet = 1);
+      if (!final_revision)
+        return;
+      write_register(CONTROL, {31'd0, on});
+      conflation_enabled = on;
+      if (on) begin
+        conflation_used = 1;
+        model.conflation = 1;
+      end else if (quiet) begin
+        model.conflation = 0;
+        read_register(CONFLATED_MESSAGES, conflated_last);
+        conflation_used = 0;
+      end
+    endtask
+
+    // First phase of a run with +conflation=phases
+    task first_phase(bit on);
+      alternate_phases = (conflation_plan == "phases");
+      hold_enable = (conflation_plan == "on");
+      if (alternate_phases && !on)
+        set_conflation(0);
     endtask
 
     // Table access
@@ -810,11 +872,32 @@ module yardang_mbp_tb;
       if (expected_jobs >= 0 && jobs != expected_jobs)
         fail($sformatf("counter SPREAD_JOBS: expected %0d, got %0d", expected_jobs, jobs));
       last_spread_jobs = jobs;
+      if (final_revision && !defer_conflated)
+        check_conflated(jobs);
+    endtask
+
+    // Every message that entered has left or was removed. Removed outright
+    // messages are known, removed implied ones only bounded by the jobs.
+    task check_conflated(bit [31:0] jobs);
+      bit [31:0] conflated;
+      read_register(CONFLATED_MESSAGES, conflated);
+      if (conflated < model.count_removed)
+        fail($sformatf("counter CONFLATED_MESSAGES: %0d, but %0d outright messages were removed", conflated,
+                       model.count_removed));
+      if (longint'(conflated) - model.count_removed + model.count_implied > 4 * longint'(jobs))
+        fail($sformatf("counter CONFLATED_MESSAGES: %0d, with %0d outright removed and %0d implied transferred from %0d jobs",
+                       conflated, model.count_removed, model.count_implied, jobs));
+      if (!conflation_used && conflated != conflated_last)
+        fail($sformatf("counter CONFLATED_MESSAGES went from %0d to %0d with the enable at 0", conflated_last,
+                       conflated));
+      conflated_last = conflated;
+      conflation_used = conflation_enabled;
     endtask
 
     task quiesce(string label);
       string error;
       wait_idle();
+      model.conflation = conflation_enabled;
       if (model.expected.size() != 0)
         fail($sformatf("%s: %0d outright messages never arrived, first %s", label, model.expected.size(),
                        describe_message(model.expected[0].message)));
@@ -825,6 +908,10 @@ module yardang_mbp_tb;
       model.settle();
       $display("CHECK %s at cycle %0d: %0d updates, %0d outright and %0d implied messages agree", label, cycle,
                model.count_accepted, model.count_outright, model.count_implied);
+      if (alternate_phases)
+        set_conflation(!conflation_enabled);
+      else if (hold_enable && !conflation_enabled)
+        set_conflation(1);
     endtask
 
     // Random traffic
@@ -847,6 +934,8 @@ module yardang_mbp_tb;
     endfunction
 
     function int base_price(int instrument, int side);
+      if (negative_prices && instrument % 2 == 1)
+        return -(1 << 29) - instrument * 40 + side * 8;
       return 20000 + instrument * 40 + side * 8;
     endfunction
 
@@ -976,6 +1065,74 @@ module yardang_mbp_tb;
       return 1;
     endfunction
 
+    // Latencies on idle books. Pass 1 repeats pass 0 on other books, so that
+    // every update still publishes.
+    task measure_latencies(int pass, output longint latency_outright, output longint latency_implied,
+                           output longint latency_step);
+      int order;
+      int leg;
+      int book[8];
+      order = 200 + 2 * pass;
+      leg = 16 + 4 * pass;
+      book[4] = (pass == 0) ? 24 : 28;
+      book[5] = (pass == 0) ? 25 : 29;
+      book[6] = (pass == 0) ? 26 : 22;
+      book[7] = (pass == 0) ? 27 : 23;
+
+      // outright latency
+      latency_outright = 0;
+      for (int n = 0; n < 8; n++) begin
+        start_capture();
+        case (n)
+          0: send(OP_ADD, BID, order, 5000, 7);
+          1: send(OP_ADD, ASK, order + 1, 5100, 9);
+          2: send(OP_CHANGE, BID, order, 5000, 8);
+          3: send(OP_DELETE, ASK, order + 1, 5100, 0);
+          4: send(OP_ADD, BID, book[4], shadow.book_price[book[4]][BID][0] + 1, 70);
+          5: send(OP_CHANGE, BID, book[5], shadow.book_price[book[5]][BID][1], 71);
+          6: send(OP_DELETE, BID, book[6], shadow.book_price[book[6]][BID][2], 0);
+          default: send(OP_ADD, ASK, book[7], shadow.book_price[book[7]][ASK][2] + 5, 72);
+        endcase
+        wait_idle();
+        stop_capture();
+        foreach (publish_log[k]) begin
+          if (publish_log[k].data[127:126] == 0 && publish_log[k].cycle - accept_log[0].cycle > latency_outright)
+            latency_outright = publish_log[k].cycle - accept_log[0].cycle;
+        end
+      end
+      quiesce("workload outright latency");
+
+      // implied latency and step
+      latency_implied = 0;
+      latency_step = 0;
+      for (int k = 0; k < 4; k++) begin
+        longint previous;
+        int seen;
+        start_capture();
+        send(OP_CHANGE, BID, leg + k, shadow.book_price[leg + k][BID][0], 20 + 20 * pass + k);
+        wait_idle();
+        stop_capture();
+        previous = -1;
+        seen = 0;
+        foreach (publish_log[m]) begin
+          if (publish_log[m].data[127:126] == 1) begin
+            seen++;
+            if (previous < 0) begin
+              if (publish_log[m].cycle - accept_log[0].cycle > latency_implied)
+                latency_implied = publish_log[m].cycle - accept_log[0].cycle;
+            end else if (publish_log[m].cycle - previous > latency_step) begin
+              latency_step = publish_log[m].cycle - previous;
+            end
+            previous = publish_log[m].cycle;
+          end
+        end
+        if (seen != 15)
+          fail($sformatf("leg %0d with 15 dependent spreads gave %0d implied messages, expected one per spread",
+                         leg + k, seen));
+      end
+      quiesce("workload implied latency");
+    endtask
+
     // Workload: figures and switching activity
     task test_workload();
       int spreads[$];
@@ -990,7 +1147,10 @@ module yardang_mbp_tb;
       real start_ns;
 
       power_on();
-      enable_conflation();
+
+      // The figures keep the base's cycles, so the counter of the final
+      // revision is read only after them.
+      defer_conflated = 1;
 
       // Legs A step one tick and legs B three, so that no two candidates share
       // a price and each job publishes exactly one message.
@@ -1012,58 +1172,7 @@ module yardang_mbp_tb;
       define_spreads(spreads, legs_a, legs_b);
       quiesce("workload tables");
 
-      // outright latency
-      latency_outright = 0;
-      for (int n = 0; n < 8; n++) begin
-        start_capture();
-        case (n)
-          0: send(OP_ADD, BID, 200, 5000, 7);
-          1: send(OP_ADD, ASK, 201, 5100, 9);
-          2: send(OP_CHANGE, BID, 200, 5000, 8);
-          3: send(OP_DELETE, ASK, 201, 5100, 0);
-          4: send(OP_ADD, BID, 24, shadow.book_price[24][BID][0] + 1, 70);
-          5: send(OP_CHANGE, BID, 25, shadow.book_price[25][BID][1], 71);
-          6: send(OP_DELETE, BID, 26, shadow.book_price[26][BID][2], 0);
-          default: send(OP_ADD, ASK, 27, shadow.book_price[27][ASK][2] + 5, 72);
-        endcase
-        wait_idle();
-        stop_capture();
-        foreach (publish_log[k]) begin
-          if (publish_log[k].data[127:126] == 0 && publish_log[k].cycle - accept_log[0].cycle > latency_outright)
-            latency_outright = publish_log[k].cycle - accept_log[0].cycle;
-        end
-      end
-      quiesce("workload outright latency");
-
-      // implied latency and step
-      latency_implied = 0;
-      latency_step = 0;
-      for (int k = 0; k < 4; k++) begin
-        longint previous;
-        int seen;
-        start_capture();
-        send(OP_CHANGE, BID, 16 + k, shadow.book_price[16 + k][BID][0], 20 + k);
-        wait_idle();
-        stop_capture();
-        previous = -1;
-        seen = 0;
-        foreach (publish_log[m]) begin
-          if (publish_log[m].data[127:126] == 1) begin
-            seen++;
-            if (previous < 0) begin
-              if (publish_log[m].cycle - accept_log[0].cycle > latency_implied)
-                latency_implied = publish_log[m].cycle - accept_log[0].cycle;
-            end else if (publish_log[m].cycle - previous > latency_step) begin
-              latency_step = publish_log[m].cycle - previous;
-            end
-            previous = publish_log[m].cycle;
-          end
-        end
-        if (seen != 15)
-          fail($sformatf("leg %0d with 15 dependent spreads gave %0d implied messages, expected one per spread",
-                         16 + k, seen));
-      end
-      quiesce("workload implied latency");
+      measure_latencies(0, latency_outright, latency_implied, latency_step);
 
       // same-side burst
       start_capture();
@@ -1176,6 +1285,27 @@ module yardang_mbp_tb;
       if (latency_step > 2)
         fail($sformatf("implied_latency_step_cycles %0d above 2", latency_step));
 
+      // The final revision ran the figures with the enable at 1. It repeats the
+      // latencies with the enable at 0, and both must be the base's.
+      if (final_revision) begin
+        longint off_outright;
+        longint off_implied;
+        longint off_step;
+        defer_conflated = 0;
+        expect_register(CONFLATED_MESSAGES, 32'h0, "CONFLATED_MESSAGES after the figures, with pub_ready high throughout");
+        if (latency_outright != 5 || latency_implied != 11 || latency_step != 2)
+          fail($sformatf("latencies with the enable at 1 are %0d, %0d and %0d cycles, the base's are 5, 11 and 2",
+                         latency_outright, latency_implied, latency_step));
+        set_conflation(0);
+        measure_latencies(1, off_outright, off_implied, off_step);
+        $display("NOTE latencies with the enable at 0: outright %0d, implied %0d, step %0d cycles", off_outright,
+                 off_implied, off_step);
+        if (off_outright != 5 || off_implied < 10 || off_implied > 11 || off_step != 2)
+          fail($sformatf("latencies with the enable at 0 are %0d, %0d and %0d cycles, expected 5, 10 or 11, and 2",
+                         off_outright, off_implied, off_step));
+        set_conflation(1);
+      end
+
       // sustained load for power
       for (int i = 16; i < 30; i++)
         pool.push_back(i);
@@ -1202,7 +1332,7 @@ module yardang_mbp_tb;
       int pool_size;
 
       power_on();
-      enable_conflation();
+      first_phase(seed % 2 == 1);
       sequence_step_max = 3;
       pool_size = (seed % 2 == 1) ? 20 : 10;
       pool.push_back(0);
@@ -1318,6 +1448,7 @@ module yardang_mbp_tb;
       int w;
 
       power_on();
+      first_phase(1);
       x = 3;
       y = 4;
       z = 5;
@@ -1450,6 +1581,7 @@ module yardang_mbp_tb;
       int legs_b[$];
 
       power_on();
+      first_phase(1);
       instruments[0] = 0;
       instruments[1] = 255;
       instruments[2] = 7;
@@ -1569,21 +1701,26 @@ module yardang_mbp_tb;
       ahb_list batch;
 
       power_on();
+      first_phase(1);
 
       // registers
       expect_register(ID, 32'h5942_0000 | depth, "ID");
       expect_register(STATUS, 32'h0000_0007, "STATUS when idle");
       expect_register(FABRIC_STATUS, 32'h0000_0000, "FABRIC_STATUS after reset");
-      expect_register(CONTROL, 32'h0000_0000, "CONTROL after reset");
+      expect_register(CONTROL, {31'd0, conflation_enabled}, "CONTROL after the revision probe");
       expect_register(TABLE_INDEX, 32'h0000_0000, "TABLE_INDEX after reset");
       for (int i = 0; i < 4; i++)
         expect_register(TABLE_DATA0 + 4 * i, 32'h0000_0000, "TABLE_DATA after reset");
       write_register(CONTROL, 32'hFFFF_FFFF);
       read_register(CONTROL, value);
-      if (value != 32'h0 && value != 32'h1)
-        fail($sformatf("CONTROL reads %h after a write of all ones, only bit 0 exists", value));
+      if (value != {31'd0, final_revision})
+        fail($sformatf("CONTROL reads %h after a write of all ones, expected %h", value, {31'd0, final_revision}));
       write_register(CONTROL, 32'h0000_0000);
       expect_register(CONTROL, 32'h0000_0000, "CONTROL after a write of 0");
+      write_register(CONTROL, 32'hFFFF_FFFE);
+      expect_register(CONTROL, 32'h0000_0000, "CONTROL after a write of all ones but bit 0");
+      conflation_enabled = 0;
+      model.conflation = 0;
       write_register(TABLE_INDEX, 32'hFFFF_FFFF);
       expect_register(TABLE_INDEX, 32'h0000_01FF, "TABLE_INDEX");
       write_register(TABLE_INDEX, 32'h0000_005A);
@@ -1615,7 +1752,14 @@ module yardang_mbp_tb;
       expect_error(16'h0004, 0, 3'd2, REASON_ADDRESS, "unmapped address");
       expect_error(16'h00FC, 1, 3'd2, REASON_ADDRESS, "unmapped address");
       expect_error(16'h010C, 0, 3'd2, REASON_ADDRESS, "unmapped address");
-      expect_error(16'h0138, 0, 3'd2, REASON_ADDRESS, "unmapped address");
+      if (final_revision) begin
+        expect_register(CONFLATED_MESSAGES, 32'h0, "CONFLATED_MESSAGES after reset");
+        write_register(CONFLATED_MESSAGES, 32'hFFFF_FFFF);
+        expect_register(CONFLATED_MESSAGES, 32'h0, "CONFLATED_MESSAGES after a write");
+        expect_error(16'h013C, 0, 3'd2, REASON_ADDRESS, "unmapped address");
+      end else begin
+        expect_error(16'h0138, 0, 3'd2, REASON_ADDRESS, "unmapped address");
+      end
       expect_error(16'h0208, 1, 3'd2, REASON_ADDRESS, "unmapped address");
       expect_error(16'h0220, 0, 3'd2, REASON_ADDRESS, "unmapped address");
       expect_error(16'h0300, 1, 3'd2, REASON_ADDRESS, "unmapped address");
@@ -1885,6 +2029,7 @@ module yardang_mbp_tb;
       int cut_reads;
 
       power_on();
+      first_phase(1);
       for (int i = 20; i < 26; i++)
         pool.push_back(i);
       build_reset_books();
@@ -2077,6 +2222,7 @@ module yardang_mbp_tb;
       bit [31:0] jobs_before;
 
       power_on();
+      first_phase(1);
 
       // R1 store read and write
       $display("CASE R1 implied store read and write");
@@ -2460,6 +2606,7 @@ module yardang_mbp_tb;
     // Edge cases
     task test_edges();
       power_on();
+      first_phase(1);
       edges_price_bits();
       edges_implied_zero();
       edges_service_order();
@@ -2732,6 +2879,613 @@ module yardang_mbp_tb;
       end
     endtask
 
+
+    // Directed conflation cases
+    // A case holds pub_ready low and sends its updates far enough apart that
+    // each one's messages have entered the output stage before the next. The
+    // stage model then gives the exact stream of either revision, and on the
+    // final revision the exact count of removed messages.
+    task case_begin(string label);
+      wait_idle();
+      $display("CASE %s", label);
+      stage = new(model, final_revision ? 8 : 1, final_revision);
+      model.effects.delete();
+      model.record_effects = 1;
+      ready_forced = 1;
+      ready_value = 0;
+      start_capture();
+    endtask
+
+    // Effects of the updates accepted since the last call, in order
+    task case_feed();
+      while (model.effects.size() > 0) begin
+        effect_t effect;
+        effect = model.effects.pop_front();
+        if (effect.has_message) begin
+          stage.send(effect.message);
+          stage.cycle(0, conflation_enabled);
+        end
+        if (effect.leg >= 0)
+          stage.leg_jobs(effect.leg, effect.index);
+        stage.settle(conflation_enabled);
+      end
+    endtask
+
+    // The base revision stops taking updates once its queues fill, so the
+    // wait for acceptance is bounded and the rest is fed after the release.
+    task case_step(int settle_cycles = 36);
+      longint start;
+      start = cycle;
+      while ((update_queue.size() > 0 || upd_valid) && cycle - start < 400)
+        @(negedge core_clk);
+      core_wait(settle_cycles);
+      case_feed();
+    endtask
+
+    task case_send(int op, int side, int instrument, int price, bit [31:0] quantity);
+      send(op, side, instrument, price, quantity);
+      case_step();
+    endtask
+
+    task case_change(int side, int instrument, int level, bit [31:0] quantity);
+      case_send(OP_CHANGE, side, instrument, shadow.book_price[instrument][side][level], quantity);
+    endtask
+
+    // Refresh job of a definition written in a stall
+    task case_define(int spread, int leg_a, int leg_b);
+      write_definition(spread, 1, leg_a, leg_b);
+      core_wait(36);
+      stage.job(spread, model.definition[spread], model.applied);
+      stage.settle(conflation_enabled);
+    endtask
+
+    // One cycle of pub_ready high
+    task case_pulse();
+      @(negedge core_clk);
+      ready_pulse_cycle = cycle + 2;
+      core_wait(40);
+      stage.cycle(1, conflation_enabled);
+      stage.settle(conflation_enabled);
+      case_feed();
+    endtask
+
+    // STATUS and the counter while messages wait
+    task case_status(string label, bit modelled = 1);
+      bit [31:0] value;
+      read_register(STATUS, value);
+      if (value != 32'h0000_0003)
+        fail($sformatf("%s: STATUS %h while messages wait behind a stalled stream, expected 3", label, value));
+      if (final_revision && modelled)
+        expect_register(CONFLATED_MESSAGES, conflated_last + stage.removed, {label, ": CONFLATED_MESSAGES in the stall"});
+    endtask
+
+    task compare_stream(string label);
+      int count;
+      count = (publish_log.size() > stage.left.size()) ? publish_log.size() : stage.left.size();
+      if (stage.fault != "")
+        fail($sformatf("%s: %s", label, stage.fault));
+      for (int k = 0; k < count; k++) begin
+        if (k >= publish_log.size() || k >= stage.left.size() || publish_log[k].data != stage.left[k]) begin
+          string report;
+          report = "";
+          for (int m = 0; m < count && m < 24; m++)
+            report = {report, $sformatf("\n  %0d: expected %s\n     got %s", m,
+                                        (m < stage.left.size()) ? describe_message(stage.left[m]) : "nothing",
+                                        (m < publish_log.size()) ? describe_message(publish_log[m].data) : "nothing")};
+          fail($sformatf("%s: stream differs from the stage model at message %0d:%s", label, k, report));
+        end
+      end
+    endtask
+
+    // Release and compare. The count of removals is the case's own claim on
+    // the final revision, so a wrong stage model cannot make a case empty.
+    task case_release(string label, int removals, bit exact_on_base = 1);
+      ready_forced = 0;
+      wait_idle();
+      case_feed();
+      stage.drain(conflation_enabled);
+      stop_capture();
+      model.record_effects = 0;
+      model.effects.delete();
+      if (final_revision || exact_on_base)
+        compare_stream(label);
+      if (final_revision) begin
+        if (stage.removed != removals)
+          fail($sformatf("%s: the stage model removes %0d messages, the case expects %0d", label, stage.removed,
+                         removals));
+        expect_register(CONFLATED_MESSAGES, conflated_last + stage.removed, {label, ": CONFLATED_MESSAGES"});
+        conflated_last = conflated_last + stage.removed;
+        conflation_used = conflation_enabled;
+      end
+      $display("NOTE %s: %0d messages, %0d removed, %0d of them in place, at most %0d waiting", label,
+               publish_log.size(), stage.removed, stage.in_place, stage.most_waiting);
+    endtask
+
+    // Books and spreads of the directed cases
+    task conflation_setup();
+      clear_plan();
+      build_book(12, BID, 100, 1, 1, 5);
+      build_book(40, ASK, 40, 1, 1, 1000);
+      build_book(41, BID, 300, 1, 1, 9);
+      build_book(41, ASK, 30, 1, 1, 2000);
+      send(OP_ADD, BID, 20, 101, 2);
+      send(OP_ADD, BID, 20, 100, 5);
+      send(OP_ADD, BID, 20, 98, 3);
+      send(OP_ADD, BID, 20, 96, 1);
+      for (int b = 0; b < 8; b++)
+        build_book(100 ^ (1 << b), BID, base_price(100 ^ (1 << b), BID), 2, depth, 10 + b);
+      build_book(100, BID, base_price(100, BID), 2, depth, 9);
+      build_book(100, ASK, base_price(100, ASK), 2, depth, 30);
+      build_book(30, ASK, base_price(30, ASK), 2, 4, 60);
+      for (int i = 30; i <= 31; i++)
+        build_book(i, BID, base_price(i, BID), 2, depth, 40 + i);
+      for (int i = 44; i <= 45; i++)
+        build_book(i, BID, base_price(i, BID), 2, 4, 50 + i);
+      for (int i = 60; i <= 67; i++)
+        build_book(i, BID, base_price(i, BID), 2, 4, 20 + i);
+      build_book(70, BID, base_price(70, BID), 2, 3, 70);
+      for (int i = 1; i <= 8; i++)
+        build_book(i, BID, base_price(i, BID), 2, 2, 80 + i);
+      drain_updates();
+
+      // spread 9 over 12 and 40, spread 12 listed on 41 but not yet defined
+      plan_spread(9, 12, 40);
+      plan_spread(12, 41, 40);
+      write_definition(9, 1, 12, 40);
+      write_dependency(12);
+      write_dependency(40);
+      write_dependency(41);
+      quiesce("conflation tables");
+    endtask
+
+    // Replacement of outright changes
+    task conflation_outright();
+
+      case_begin("delete behind a change (case 1)");
+      case_change(BID, 70, 1, 71);
+      case_change(BID, 30, 2, 101);
+      case_send(OP_DELETE, BID, 30, shadow.book_price[30][BID][5], 0);
+      case_change(BID, 30, 2, 102);
+      case_status("delete behind a change");
+      case_release("delete behind a change", 0);
+
+      case_begin("insert and delete of other books behind a change");
+      case_change(BID, 70, 1, 72);
+      case_change(BID, 30, 2, 103);
+      case_send(OP_ADD, ASK, 30, shadow.book_price[30][ASK][0] - 1, 7);
+      case_send(OP_DELETE, BID, 31, shadow.book_price[31][BID][3], 0);
+      case_change(BID, 30, 2, 104);
+      case_release("insert and delete of other books behind a change", 1);
+
+      // Each near miss differs from the key in one bit of the id, or in the
+      // side or one bit of the level, and waits behind the entry that matches.
+      case_begin("near misses of the id, full buffer");
+      case_change(BID, 70, 1, 73);
+      case_change(BID, 100, 1, 111);
+      for (int b = 0; b < 7; b++)
+        case_change(BID, 100 ^ (1 << b), 1, 120 + b);
+      case_status("near misses of the id");
+      case_change(BID, 100, 1, 112);
+      case_release("near misses of the id, full buffer", 1);
+
+      case_begin("near misses of the id, side and level");
+      case_change(BID, 70, 1, 74);
+      case_change(BID, 100, 1, 113);
+      case_change(BID, 228, 1, 130);
+      case_change(ASK, 100, 1, 131);
+      case_change(BID, 100, 0, 132);
+      case_change(BID, 100, 3, 133);
+      case_change(BID, 100, 5, 134);
+      if (depth > 9)
+        case_change(BID, 100, 9, 135);
+      case_change(BID, 100, 1, 114);
+      case_release("near misses of the id, side and level", 1);
+
+      case_begin("match only with the output register");
+      case_change(BID, 44, 2, 60);
+      case_change(BID, 44, 2, 61);
+      case_change(BID, 44, 2, 62);
+      case_release("match only with the output register", 1);
+
+      // enable, both ways in one stall
+      case_begin("enable switched in a stall, from 1");
+      case_change(BID, 70, 1, 75);
+      case_change(BID, 30, 3, 140);
+      set_conflation(0, 0);
+      case_change(BID, 30, 3, 141);
+      set_conflation(1, 0);
+      case_change(BID, 30, 3, 142);
+      set_conflation(0, 0);
+      case_change(BID, 30, 3, 143);
+      case_release("enable switched in a stall, from 1", 1);
+
+      case_begin("enable switched in a stall, from 0");
+      case_change(BID, 70, 1, 76);
+      case_change(BID, 30, 3, 144);
+      set_conflation(1, 0);
+      case_change(BID, 30, 3, 145);
+      case_release("enable switched in a stall, from 0", 1);
+
+      case_begin("enable at 0");
+      set_conflation(0, 0);
+      case_change(BID, 70, 1, 77);
+      case_change(BID, 30, 3, 146);
+      case_change(BID, 30, 3, 147);
+      case_release("enable at 0", 0);
+      set_conflation(1);
+      quiesce("conflation of outright changes");
+    endtask
+
+    // The arriving change meets the oldest entry in each cycle around the
+    // one in which that entry moves into the output register (case 3).
+    task conflation_same_edge();
+      for (int offset = 1; offset <= 7; offset++) begin
+        longint accepted;
+        effect_t effect;
+        string label;
+        if (offset < 4)
+          label = $sformatf("change arriving %0d cycle%s after a release of one cycle", 4 - offset,
+                            (offset == 3) ? "" : "s");
+        else if (offset == 4)
+          label = "change arriving at the edge of a release of one cycle";
+        else
+          label = $sformatf("change arriving %0d cycle%s before a release of one cycle", offset - 4,
+                            (offset == 5) ? "" : "s");
+        case_begin(label);
+        case_change(BID, 44, 2, 80 + offset);
+        case_change(BID, 45, 2, 90 + offset);
+        pulse_offset = offset;
+        pulse_armed = 1;
+        send(OP_CHANGE, BID, 45, shadow.book_price[45][BID][2], 100 + offset);
+        drain_updates();
+        accepted = ready_pulse_cycle - offset;
+        core_wait(30);
+        effect = model.effects.pop_front();
+        for (longint c = accepted + 1; c <= accepted + 12; c++) begin
+          if (c == accepted + 4)
+            stage.send(effect.message);
+          stage.cycle(c == accepted + offset, conflation_enabled);
+        end
+        stage.settle(conflation_enabled);
+        case_release(label, (offset > 4) ? 1 : 0);
+      end
+      quiesce("conflation at the release edge");
+    endtask
+
+    // Implied sets and clears, and changes of their legs
+    task conflation_implied();
+      case_begin("implied set of a spread whose id is an instrument's");
+      case_change(BID, 70, 1, 78);
+      case_change(BID, 12, 0, 6);
+      case_define(12, 41, 40);
+      case_change(BID, 12, 0, 7);
+      case_status("implied set of a spread whose id is an instrument's");
+      case_release("implied set of a spread whose id is an instrument's", 2);
+
+      case_begin("implied set, clear and set");
+      case_change(BID, 70, 1, 79);
+      case_change(BID, 12, 0, 8);
+      case_send(OP_DELETE, BID, 12, 100, 0);
+      case_send(OP_ADD, BID, 12, 100, 9);
+      case_release("implied set, clear and set", 2);
+
+      case_begin("implied candidate with an insert of its leg behind");
+      case_change(BID, 70, 1, 80);
+      case_change(BID, 12, 0, 10);
+      case_send(OP_ADD, BID, 12, 98, 3);
+      case_change(BID, 12, 0, 11);
+      case_release("implied candidate with an insert of its leg behind", 1);
+      send(OP_DELETE, BID, 12, 98, 0);
+
+      case_begin("change behind an implied set and an outright change (case 2)");
+      case_change(BID, 70, 1, 81);
+      case_change(BID, 12, 0, 12);
+      case_change(BID, 70, 2, 82);
+      case_change(BID, 12, 0, 13);
+      case_release("change behind an implied set and an outright change (case 2)", 1);
+
+      // Entries 1 to 8 are the leg change of 12 with its set and six changes.
+      // The change of 70 then waits in the outright queue, so the refreshed set
+      // of spread 9 is not offered until it is the only head.
+      case_begin("full buffer, outright head ahead of an implied head that replaces");
+      case_change(BID, 70, 1, 83);
+      case_change(BID, 12, 0, 14);
+      for (int i = 61; i <= 66; i++)
+        case_change(BID, i, 2, 200 + i);
+      case_change(BID, 70, 2, 84);
+      case_define(9, 12, 41);
+      case_status("full buffer with a head in each queue");
+      case_pulse();
+      case_release("full buffer, outright head ahead of an implied head that replaces", 1, 0);
+      write_definition(9, 1, 12, 40);
+
+      // the head of the outright queue would be prevented (case 1)
+      case_begin("full buffer, outright head that would be prevented");
+      case_change(BID, 70, 1, 85);
+      case_change(BID, 60, 2, 210);
+      case_send(OP_ADD, BID, 60, shadow.book_price[60][BID][3] - 1, 211);
+      for (int i = 62; i <= 66; i++)
+        case_change(BID, i, 2, 220 + i);
+      case_change(BID, 61, 2, 281);
+      case_change(BID, 60, 2, 212);
+      case_change(BID, 61, 2, 213);
+      case_release("full buffer, outright head that would be prevented", 1);
+      send(OP_DELETE, BID, 60, shadow.book_price[60][BID][3], 0);
+      quiesce("conflation of implied levels");
+    endtask
+
+    // Worked examples of the specification, and the findings of the review
+    // and of the conflation model
+    task conflation_examples();
+      case_begin("third example, an insert behind a change");
+      case_change(BID, 70, 1, 86);
+      case_send(OP_CHANGE, BID, 20, 98, 7);
+      case_send(OP_ADD, BID, 20, 99, 4);
+      case_send(OP_CHANGE, BID, 20, 99, 6);
+      case_send(OP_CHANGE, BID, 20, 99, 8);
+      case_release("third example, an insert behind a change", 1);
+
+      case_begin("first example, a spread and its leg");
+      case_change(BID, 70, 1, 87);
+      case_define(9, 12, 41);
+      case_change(BID, 12, 0, 15);
+      case_release("first example, a spread and its leg", 1);
+      write_definition(9, 1, 12, 40);
+
+      case_begin("second example, a change written in place");
+      case_change(BID, 70, 1, 88);
+      case_change(BID, 12, 0, 16);
+      case_change(BID, 12, 0, 17);
+      case_release("second example, a change written in place", 2);
+      quiesce("conflation examples");
+
+      finding_leg_run();
+      finding_full_buffer();
+      finding_fabric_reset();
+    endtask
+
+    // C1: a leg level changed in every other cycle of a stall keeps two entries
+    task finding_leg_run();
+      bit [31:0] jobs_before;
+      bit [31:0] jobs_after;
+      bit [127:0] last_change;
+      bit [127:0] prime;
+      longint start;
+      read_register(SPREAD_JOBS, jobs_before);
+      case_begin("C1 leg level changed in every other cycle of a stall");
+      case_change(BID, 70, 1, 89);
+      prime = stage.output_message;
+      start = cycle;
+      for (int n = 0; n < 30; n++)
+        send(OP_CHANGE, BID, 12, 100, 300 + n, 1);
+      while ((update_queue.size() > 0 || upd_valid) && cycle - start < 400)
+        @(negedge core_clk);
+      if (final_revision && (update_queue.size() > 0 || upd_valid))
+        fail("C1: the feed stopped while one leg level changed through a stall");
+      core_wait(60);
+      last_change = model.expected[model.expected.size() - 1].message;
+      if (final_revision)
+        case_status("C1", 0);
+      ready_forced = 0;
+      wait_idle();
+      stop_capture();
+      model.record_effects = 0;
+      model.effects.delete();
+      read_register(SPREAD_JOBS, jobs_after);
+      if (final_revision) begin
+        bit [31:0] conflated;
+        if (publish_log.size() != 3 || publish_log[0].data != prime || publish_log[1].data != last_change ||
+            publish_log[2].data[127:126] != 1 || publish_log[2].data[118:111] != 9 ||
+            publish_log[2].data[95:64] != last_change[95:64])
+          fail($sformatf("C1: %0d messages left, expected the first, the last change %s and the last set of spread 9",
+                         publish_log.size(), describe_message(last_change)));
+        read_register(CONFLATED_MESSAGES, conflated);
+        if (conflated - conflated_last < 29 || conflated - conflated_last - 29 + 1 > jobs_after - jobs_before)
+          fail($sformatf("C1: CONFLATED_MESSAGES rose by %0d with 29 changes removed and %0d jobs",
+                         conflated - conflated_last, jobs_after - jobs_before));
+        conflated_last = conflated;
+      end
+      $display("NOTE C1: %0d messages left, %0d jobs", publish_log.size(), jobs_after - jobs_before);
+      quiesce("C1");
+    endtask
+
+    // C2: changes to the levels of eight waiting entries keep the feed going
+    task finding_full_buffer();
+      longint start;
+      case_begin("C2 changes to the levels of eight waiting entries");
+      case_change(BID, 70, 1, 90);
+      start = cycle;
+      for (int round = 0; round < 6; round++)
+        for (int i = 1; i <= 8; i++)
+          send(OP_CHANGE, BID, i, shadow.book_price[i][BID][0], 100 * round + i);
+      while ((update_queue.size() > 0 || upd_valid) && cycle - start < 400)
+        @(negedge core_clk);
+      if (final_revision && (update_queue.size() > 0 || upd_valid))
+        fail("C2: the feed stopped with eight entries waiting that each later change replaces");
+      case_step(20);
+      case_release("C2 changes to the levels of eight waiting entries", 40);
+      quiesce("C2");
+    endtask
+
+    // C4: a fabric reset during a CONTROL write leaves either value
+    task finding_fabric_reset();
+      int kept;
+      kept = 0;
+      $display("CASE C4 fabric reset during a CONTROL write");
+      for (int offset = 0; offset < 8; offset++) begin
+        bit [31:0] value;
+        bit previous;
+        ahb_list batch;
+        previous = conflation_enabled;
+        ahb_stretch = 0.13 + 0.29 * offset;
+        batch = new();
+        batch.add(CONTROL, 1, {31'd0, !previous});
+        fork
+          ahb_run(batch);
+          begin
+            @(negedge ahb_hclk);
+            repeat (offset) @(posedge ahb_hclk);
+            ahb_reset_with_access("C4");
+          end
+        join
+        read_register(CONTROL, value);
+        if (!final_revision && value != 0)
+          fail($sformatf("C4: CONTROL reads %h in the base revision", value));
+        if (final_revision && value != {31'd0, previous} && value != {31'd0, !previous})
+          fail($sformatf("C4: CONTROL reads %h after a fabric reset during a write of %0d", value, !previous));
+        if (final_revision && value[0] == previous)
+          kept++;
+        conflation_enabled = value[0];
+        model.conflation = value[0];
+        conflation_used = 1;
+      end
+      $display("NOTE C4: %0d of 8 writes cut by a fabric reset left CONTROL as it was", kept);
+      set_conflation(1);
+      quiesce("C4");
+    endtask
+
+    // Core reset with entries waiting, then an access in its first cycle
+    task conflation_core_reset();
+      case_begin("core reset with entries waiting");
+      case_change(BID, 70, 1, 91);
+      case_change(BID, 30, 2, 150);
+      case_change(BID, 31, 2, 151);
+      case_change(BID, 30, 2, 152);
+      case_change(BID, 12, 0, 18);
+      case_status("core reset with entries waiting");
+      core_reset_assert();
+      core_reset_hold(0.23);
+      core_reset_release();
+      ready_forced = 0;
+      stop_capture();
+      first_access_after_core_reset();
+      wait_core_ready();
+      read_depth();
+      expect_register(CONTROL, 32'h0, "CONTROL after a core reset with entries waiting");
+      expect_register(STATUS, 32'h0000_0007, "STATUS after a core reset with entries waiting");
+      if (final_revision)
+        expect_register(CONFLATED_MESSAGES, 32'h0, "CONFLATED_MESSAGES after a core reset");
+      if (publish_log.size() != 0)
+        fail($sformatf("%0d messages left across the core reset", publish_log.size()));
+
+      // the buffer again after the reset
+      set_conflation(1);
+      build_book(30, BID, base_price(30, BID), 2, 4, 40);
+      build_book(70, BID, base_price(70, BID), 2, 3, 70);
+      drain_updates();
+      quiesce("after the core reset with entries waiting");
+      case_begin("stall after the core reset");
+      case_change(BID, 70, 1, 92);
+      case_change(BID, 30, 2, 153);
+      case_change(BID, 70, 0, 93);
+      case_change(BID, 30, 2, 154);
+      case_release("stall after the core reset", 1);
+      quiesce("conflation end");
+    endtask
+
+    task test_conflation();
+      power_on();
+      set_conflation(1);
+      conflation_setup();
+      conflation_outright();
+      conflation_same_edge();
+      conflation_implied();
+      conflation_examples();
+      conflation_core_reset();
+    endtask
+
+    // Random traffic under long and short stalls of pub_ready
+    task stall_phase(string label, int pool[$], bit on, int percent, int longest, int count, bit toggle);
+      bit [31:0] start_count;
+      if (conflation_enabled != on)
+        set_conflation(on);
+      start_count = conflated_last;
+      stall_percent = percent;
+      stall_longest = longest;
+      fork
+        traffic(pool, count, 3, 15, 2);
+        if (toggle) begin
+          for (int n = 0; n < 6; n++) begin
+            core_wait(rng.range(80, 260));
+            set_conflation(!conflation_enabled, 0);
+          end
+        end
+      join
+      stall_percent = 0;
+      quiesce(label);
+      $display("NOTE %s: CONFLATED_MESSAGES rose by %0d", label, conflated_last - start_count);
+      if (final_revision && on && !toggle && longest > 20 && conflated_last == start_count)
+        fail($sformatf("%s: nothing was removed under long stalls with the enable at 1", label));
+    endtask
+
+    function bit contains(int list[$], int value);
+      foreach (list[k])
+        if (list[k] == value)
+          return 1;
+      return 0;
+    endfunction
+
+    task test_stalls();
+      int pool[$];
+      int spreads[$];
+      int legs_a[$];
+      int legs_b[$];
+      int edge_ids[5];
+
+      power_on();
+      edge_ids[0] = 0;
+      edge_ids[1] = 1;
+      edge_ids[2] = 127;
+      edge_ids[3] = 128;
+      edge_ids[4] = 255;
+      negative_prices = 1;
+      sequence_step_max = 3;
+      next_sequence = 32'hFFFF_F000 + 32'(seed) * 32'h100;
+      foreach (edge_ids[k]) begin
+        pool.push_back(edge_ids[k]);
+        spreads.push_back(edge_ids[k]);
+      end
+      while (pool.size() < 8) begin
+        int candidate;
+        candidate = rng.below(256);
+        if (!contains(pool, candidate))
+          pool.push_back(candidate);
+      end
+      while (spreads.size() < 12) begin
+        int candidate;
+        candidate = rng.below(256);
+        if (!contains(spreads, candidate))
+          spreads.push_back(candidate);
+      end
+      foreach (spreads[k]) begin
+        int leg_a;
+        int leg_b;
+        leg_a = pool[rng.below(pool.size())];
+        leg_b = pool[rng.below(pool.size())];
+        if (leg_b == leg_a)
+          leg_b = pool[(k + 3) % pool.size()];
+        if (leg_b == leg_a)
+          leg_b = pool[(k + 5) % pool.size()];
+        legs_a.push_back(leg_a);
+        legs_b.push_back(leg_b);
+      end
+      set_conflation(1);
+      stall_percent = 10;
+      stall_longest = 30;
+      fork
+        define_spreads(spreads, legs_a, legs_b);
+        traffic(pool, 300, 3, 20, 2);
+      join
+      stall_percent = 0;
+      quiesce("stalls tables");
+
+      stall_phase("long stalls with the enable at 1", pool, 1, 3, 90, 450, 0);
+      stall_phase("long stalls with the enable at 0", pool, 0, 3, 90, 350, 0);
+      stall_phase("short stalls with the enable at 1", pool, 1, 45, 2, 450, 0);
+      stall_phase("long stalls with the enable switched", pool, 1, 4, 60, 450, 1);
+      stall_phase("queues full with the enable at 1", pool, 1, 55, 40, 350, 0);
+    endtask
+
   endclass
 
   mbp_bench bench = new();
@@ -2750,6 +3504,8 @@ module yardang_mbp_tb;
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 0.847;
     trace = $test$plusargs("trace");
+    if (!$value$plusargs("conflation=%s", conflation_plan))
+      conflation_plan = "phases";
     period_ps = int'(core_period * 1000.0);
     core_high = (period_ps / 2) / 1000.0;
     core_low = (period_ps - period_ps / 2) / 1000.0;
@@ -2839,7 +3595,9 @@ module yardang_mbp_tb;
     if (!upd_valid)
       upd_data = {stall_rng.next(), stall_rng.next()};
 
-    if (stall_remaining > 0) begin
+    if (ready_forced) begin
+      pub_ready = ready_value || (cycle + 1 == ready_pulse_cycle);
+    end else if (stall_remaining > 0) begin
       pub_ready = 1'b0;
       stall_remaining--;
     end else if (stall_percent > 0 && stall_rng.chance(stall_percent)) begin
@@ -2937,6 +3695,14 @@ module yardang_mbp_tb;
       "edges": begin
         watchdog_limit = 40000;
         bench.test_edges();
+      end
+      "conflation": begin
+        watchdog_limit = 60000;
+        bench.test_conflation();
+      end
+      "stalls": begin
+        watchdog_limit = 80000;
+        bench.test_stalls();
       end
       default:
         bench.fail($sformatf("unknown test %s", test_name));
