@@ -55,15 +55,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=hazards",
-      "+test=books",
-      "+test=tables",
-      "+test=resets +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=review",
-      "+test=edges"
+      "+test=workload +conflation=phases",
+      "+test=random +seed=1 +conflation=phases",
+      "+test=random +seed=2 +conflation=phases",
+      "+test=hazards +conflation=phases",
+      "+test=books +conflation=phases",
+      "+test=tables +conflation=phases",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+11 +conflation=phases",
+      "+test=review +conflation=phases",
+      "+test=edges +conflation=phases",
+      "+test=conflation",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2"
     ]
   },
   "spec": "doc/specification.rst",
