@@ -3344,6 +3344,19 @@ module yardang_mbp_tb;
       quiesce("C4");
     endtask
 
+    // Fabric reset with entries waiting, which leaves the buffer and the enable
+    task conflation_fabric_reset();
+      case_begin("fabric reset with entries waiting");
+      case_change(BID, 70, 1, 95);
+      case_change(BID, 30, 2, 157);
+      case_change(BID, 31, 2, 158);
+      ahb_reset_with_access("fabric reset with entries waiting");
+      expect_register(CONTROL, {31'd0, conflation_enabled}, "CONTROL after a fabric reset with entries waiting");
+      case_change(BID, 30, 2, 159);
+      case_status("fabric reset with entries waiting");
+      case_release("fabric reset with entries waiting", 1);
+    endtask
+
     // Core reset with entries waiting, then an access in its first cycle
     task conflation_core_reset();
       case_begin("core reset with entries waiting");
@@ -3391,6 +3404,7 @@ module yardang_mbp_tb;
       conflation_same_edge();
       conflation_implied();
       conflation_examples();
+      conflation_fabric_reset();
       conflation_core_reset();
     endtask
 
