@@ -6,7 +6,9 @@
 // and write data held, and completes when the acknowledge has been seen on
 // four edges in a row (one edge for a write), while bad transfers and
 // core-domain transfers with the core down get the two-cycle ERROR.
-module mbp_ahb (
+module mbp_ahb #(
+    parameter CONFLATION = 0
+) (
     input  wire         ahb_hclk,
     input  wire         ahb_hresetn,
     input  wire         ahb_hsel,
@@ -130,6 +132,7 @@ module mbp_ahb (
             8'h40, 8'h41, 8'h42: phase_core = 1'b1;
             8'h44, 8'h45, 8'h46, 8'h47, 8'h48: phase_core = 1'b1;
             8'h49, 8'h4a, 8'h4b, 8'h4c, 8'h4d: phase_core = 1'b1;
+            8'h4e: phase_core = CONFLATION != 0;
             8'h80, 8'h81: phase_core = 1'b1;
             8'h84, 8'h85, 8'h86, 8'h87: phase_core = 1'b1;
             default: phase_core = 1'b0;

@@ -4,7 +4,8 @@
 // in a row, its access then runs exactly once, and the acknowledge rises when
 // the access is done and falls after the request. After core_rst the sweep
 // writes zero at every SRAM address, and the crossing stays in reset until
-// the sweep ends.
+// the sweep ends. The final revision adds the conflation enable in CONTROL
+// and the CONFLATED_MESSAGES counter.
 module mbp_regs #(
     parameter DEPTH = 8,
     parameter CONFLATION = 0
@@ -38,6 +39,8 @@ module mbp_regs #(
     input  wire          pipe_idle,
     input  wire          mirror_empty,
     input  wire          publish_empty,
+    input  wire          conflation_empty,
+    output wire          conflation_enable,
 
     input  wire          cnt_accept,
     input  wire          cnt_rej_opcode,
@@ -48,7 +51,8 @@ module mbp_regs #(
     input  wire          cnt_full_drop,
     input  wire          cnt_out_msg,
     input  wire          cnt_imp_msg,
-    input  wire          cnt_spread_job
+    input  wire          cnt_spread_job,
+    input  wire          cnt_conflated
 );
 
     localparam CROSS_WAIT_LOW = 3'd0;
@@ -61,12 +65,15 @@ module mbp_regs #(
     localparam INDEX_CONTROL       = 8'h41;
     localparam INDEX_STATUS        = 8'h42;
     localparam INDEX_COUNTER       = 8'h44;
+    localparam INDEX_CONFLATED     = 8'h4e;
     localparam INDEX_TABLE_INDEX   = 8'h80;
     localparam INDEX_TABLE_COMMAND = 8'h81;
     localparam INDEX_TABLE_DATA    = 8'h84;
 
     localparam COMMAND_WRITE = 32'd1;
     localparam COMMAND_READ  = 32'd2;
+
+    localparam COUNTERS = CONFLATION ? 11 : 10;
 
     // Clear sweep
     reg          down;
@@ -300,11 +307,42 @@ module mbp_regs #(
     assign tbl_addr = table_index[7:0];
     assign tbl_wdata = staged;
 
-    // Counters
-    wire [9:0]   counter_pulse;
-    wire [319:0] counter_value;
+    // Conflation enable and status
+    wire [31:0]  control_word;
+    wire         publish_idle;
 
-    assign counter_pulse = {
+    generate
+        if (CONFLATION) begin : gen_conflation
+            wire         write_control;
+            reg          enable;
+
+            assign write_control = commit_write & (access_addr == INDEX_CONTROL);
+
+            always @(posedge core_clk) begin
+                if (core_rst) begin
+                    enable <= 1'b0;
+                end else if (write_control) begin
+                    enable <= access_wdata[0];
+                end
+            end
+
+            assign conflation_enable = enable;
+            assign control_word = {31'd0, enable};
+            assign publish_idle = publish_empty & conflation_empty;
+        end else begin : gen_no_conflation
+            assign conflation_enable = 1'b0;
+            assign control_word = 32'd0;
+            assign publish_idle = publish_empty;
+        end
+    endgenerate
+
+    // Counters
+    wire [10:0]  counter_event;
+    wire [COUNTERS-1:0] counter_pulse;
+    wire [COUNTERS*32-1:0] counter_value;
+
+    assign counter_event = {
+        cnt_conflated,
         cnt_spread_job,
         cnt_imp_msg,
         cnt_out_msg,
@@ -317,9 +355,11 @@ module mbp_regs #(
         cnt_accept
     };
 
+    assign counter_pulse = counter_event[COUNTERS-1:0];
+
     genvar index;
     generate
-        for (index = 0; index < 10; index = index + 1) begin : gen_counter
+        for (index = 0; index < COUNTERS; index = index + 1) begin : gen_counter
             wire         counter_clk;
             reg [31:0]   count;
 
@@ -351,11 +391,11 @@ module mbp_regs #(
     reg [31:0]   rdata;
 
     assign id_word = 32'h59420000 | DEPTH;
-    assign status_word = {29'd0, publish_empty, pipe_idle & mirror_empty, walker_idle};
+    assign status_word = {29'd0, publish_idle, pipe_idle & mirror_empty, walker_idle};
     assign counter_index = access_addr[3:0] - INDEX_COUNTER[3:0];
 
     // Padded to sixteen words of zero, so that every index value reads a defined word.
-    assign counter_table = {192'd0, counter_value};
+    assign counter_table = {{(16 - COUNTERS) * 32{1'b0}}, counter_value};
 
     always @(*) begin
         case (access_addr)
@@ -363,9 +403,11 @@ module mbp_regs #(
             INDEX_STATUS: read_word = status_word;
             8'h44, 8'h45, 8'h46, 8'h47, 8'h48: read_word = counter_table[counter_index*32 +: 32];
             8'h49, 8'h4a, 8'h4b, 8'h4c, 8'h4d: read_word = counter_table[counter_index*32 +: 32];
+            INDEX_CONFLATED: read_word = CONFLATION ? counter_table[counter_index*32 +: 32] : 32'd0;
             INDEX_TABLE_INDEX: read_word = {23'd0, table_index};
             8'h84, 8'h85, 8'h86, 8'h87: read_word = staged[data_word*32 +: 32];
-            INDEX_CONTROL, INDEX_TABLE_COMMAND: read_word = 32'd0;
+            INDEX_CONTROL: read_word = control_word;
+            INDEX_TABLE_COMMAND: read_word = 32'd0;
             default: read_word = 32'd0;
         endcase
     end

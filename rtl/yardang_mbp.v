@@ -327,7 +327,9 @@ module yardang_mbp #(
     wire          core_down;
 
     // AHB-Lite slave, fabric domain
-    mbp_ahb u_ahb (
+    mbp_ahb #(
+        .CONFLATION (CONFLATION)
+    ) u_ahb (
         .ahb_hclk      (ahb_hclk),
         .ahb_hresetn   (ahb_hresetn),
         .ahb_hsel      (ahb_hsel),
