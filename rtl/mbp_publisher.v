@@ -1,11 +1,12 @@
 // Publisher of the outright and implied message streams.
 // Outright messages wait in an 8-entry queue and implied messages in a 16-entry queue, which
-// takes up to four messages a cycle from the two lanes in job order. pub_valid and pub_data are
-// an output register, and a skid register behind it takes the message that arrives while the
-// output stalls. A message enters the output stage only while the skid register is empty at the
-// start of the cycle, so pub_ready reaches nothing but these two registers and the transfer
-// counters. Outright messages have strict priority, and an empty queue passes its incoming
-// message straight to the output stage.
+// takes up to four messages a cycle from the two lanes in job order. Each cycle one message is
+// offered to the output stage, outright messages first, and an empty queue passes its incoming
+// message straight on. In the base revision the output stage is an output register with a skid
+// register behind it, and a message is offered only while the skid register is empty at the
+// start of the cycle. In the final revision the conflation stage takes their place and tells the
+// publisher from its registers alone whether an entry is free or the queue head would replace
+// one, so pub_ready never reaches the offer.
 module mbp_publisher #(
     parameter CONFLATION = 0
 ) (
@@ -31,19 +32,20 @@ module mbp_publisher #(
 
     output reg           cnt_out_msg,
     output reg           cnt_imp_msg,
-    output wire          publish_empty
+    output wire          publish_empty,
+
+    output wire          offer_valid,
+    output wire [127:0]  offer_data,
+    output wire [127:111] queue_head,
+    input  wire          entry_free,
+    input  wire          head_replaces
 );
 
     genvar entry;
 
-    // Output stage state
+    // Skid register state, base revision
     reg           skid_valid;
     reg  [127:0]  skid_data;
-    wire          take;
-    wire          stage_open;
-
-    assign take = pub_ready & pub_valid;
-    assign stage_open = ~skid_valid;
 
     // Queue state
     reg  [2:0]    out_write_pointer;
@@ -70,6 +72,11 @@ module mbp_publisher #(
     assign imp_message = {imp_ask_msg1, imp_ask_msg0, imp_bid_msg1, imp_bid_msg0};
 
     // Fill source
+    // With all entries of the conflation stage waiting, a queue head that would replace one is
+    // still offered, but a message that L3 or the lanes send in that cycle is not.
+    wire          head_open;
+    wire          push_open;
+    wire          select_out_push;
     wire          fill_out_queue;
     wire          fill_out_direct;
     wire          fill_imp_queue;
@@ -79,12 +86,25 @@ module mbp_publisher #(
     wire [127:0]  imp_first;
     wire [127:0]  fill_data;
 
-    assign fill_out_queue = stage_open & out_queued;
-    assign fill_out_direct = stage_open & ~out_queued & out_push;
-    assign fill_imp_queue = stage_open & ~out_queued & ~out_push & imp_queued;
-    assign fill_imp_direct = stage_open & ~out_queued & ~out_push & ~imp_queued & (|imp_valid);
+    generate
+        if (CONFLATION == 0) begin : gen_skid_offer
+            assign head_open = ~skid_valid;
+            assign push_open = ~skid_valid;
+            assign select_out_push = out_push;
+            assign fill = head_open & waiting;
+        end else begin : gen_conflation_offer
+            assign head_open = entry_free | head_replaces;
+            assign push_open = entry_free;
+            assign select_out_push = out_push & entry_free;
+            assign fill = fill_out_queue | fill_out_direct | fill_imp_queue | fill_imp_direct;
+        end
+    endgenerate
+
+    assign fill_out_queue = head_open & out_queued;
+    assign fill_out_direct = push_open & ~out_queued & out_push;
+    assign fill_imp_queue = head_open & ~out_queued & ~select_out_push & imp_queued;
+    assign fill_imp_direct = push_open & ~out_queued & ~out_push & ~imp_queued & (|imp_valid);
     assign waiting = out_queued | out_push | imp_queued | (|imp_valid);
-    assign fill = stage_open & waiting;
 
     assign imp_first = imp_valid[0] ? imp_message[127:0] :
                        imp_valid[1] ? imp_message[255:128] :
@@ -92,7 +112,7 @@ module mbp_publisher #(
                        imp_message[511:384];
 
     assign fill_data = out_queued ? out_head :
-                       out_push ? out_msg :
+                       select_out_push ? out_msg :
                        imp_queued ? imp_head :
                        imp_first;
 
@@ -215,65 +235,87 @@ module mbp_publisher #(
         end
     end
 
-    // Skid register
-    // It is written only in a stalled cycle, when the new message cannot enter the output register.
-    wire          skid_write;
-    wire          skid_clk;
+    // Offer to the conflation stage
+    assign offer_valid = fill;
+    assign offer_data = fill_data;
+    assign queue_head = out_queued ? out_head[127:111] : imp_head[127:111];
 
-    assign skid_write = fill & pub_valid & ~pub_ready;
+    // Output stage
+    generate
+        if (CONFLATION == 0) begin : gen_output_stage
+            wire          take;
 
-    mbp_clock_gate u_skid_gate (
-        .clk         (clk),
-        .enable      (skid_write | rst),
-        .test_enable (scan_en),
-        .gated_clk   (skid_clk)
-    );
+            assign take = pub_ready & pub_valid;
 
-    always @(posedge skid_clk) begin
-        if (rst) begin
-            skid_data <= 128'd0;
-        end else begin
-            skid_data <= fill_data;
-        end
-    end
+            // Skid register
+            // It is written only in a stalled cycle, when the new message cannot enter the output register.
+            wire          skid_write;
+            wire          skid_clk;
 
-    always @(posedge clk) begin
-        if (rst) begin
-            skid_valid <= 1'b0;
-        end else begin
-            skid_valid <= skid_write | (skid_valid & ~pub_ready);
-        end
-    end
+            assign skid_write = fill & pub_valid & ~pub_ready;
 
-    // Output register
-    // It has no clock gate, so pub_* launch at the clock arrival of ordinary registers.
-    wire          load;
+            mbp_clock_gate u_skid_gate (
+                .clk         (clk),
+                .enable      (skid_write | rst),
+                .test_enable (scan_en),
+                .gated_clk   (skid_clk)
+            );
 
-    assign load = (take | ~pub_valid) & (skid_valid | waiting);
-
-    always @(posedge clk) begin
-        if (rst) begin
-            pub_valid <= 1'b0;
-            pub_data <= 128'd0;
-        end else begin
-            pub_valid <= skid_valid | fill | (pub_valid & ~pub_ready);
-            if (load) begin
-                pub_data <= skid_valid ? skid_data : fill_data;
+            always @(posedge skid_clk) begin
+                if (rst) begin
+                    skid_data <= 128'd0;
+                end else begin
+                    skid_data <= fill_data;
+                end
             end
-        end
-    end
 
-    // Transfer pulses
-    always @(posedge clk) begin
-        if (rst) begin
-            cnt_out_msg <= 1'b0;
-            cnt_imp_msg <= 1'b0;
-        end else begin
-            cnt_out_msg <= take & ~pub_data[126];
-            cnt_imp_msg <= take & pub_data[126];
-        end
-    end
+            always @(posedge clk) begin
+                if (rst) begin
+                    skid_valid <= 1'b0;
+                end else begin
+                    skid_valid <= skid_write | (skid_valid & ~pub_ready);
+                end
+            end
 
-    assign publish_empty = ~out_queued & ~imp_queued & ~pub_valid & ~skid_valid;
+            // Output register
+            // It has no clock gate, so pub_* launch at the clock arrival of ordinary registers.
+            wire          load;
+
+            assign load = (take | ~pub_valid) & (skid_valid | waiting);
+
+            always @(posedge clk) begin
+                if (rst) begin
+                    pub_valid <= 1'b0;
+                    pub_data <= 128'd0;
+                end else begin
+                    pub_valid <= skid_valid | fill | (pub_valid & ~pub_ready);
+                    if (load) begin
+                        pub_data <= skid_valid ? skid_data : fill_data;
+                    end
+                end
+            end
+
+            // Transfer pulses
+            always @(posedge clk) begin
+                if (rst) begin
+                    cnt_out_msg <= 1'b0;
+                    cnt_imp_msg <= 1'b0;
+                end else begin
+                    cnt_out_msg <= take & ~pub_data[126];
+                    cnt_imp_msg <= take & pub_data[126];
+                end
+            end
+
+            assign publish_empty = ~out_queued & ~imp_queued & ~pub_valid & ~skid_valid;
+        end else begin : gen_external_stage
+            assign publish_empty = ~out_queued & ~imp_queued;
+
+            // The conflation stage drives pub_* and the transfer pulses.
+            assign pub_valid = 1'b0;
+            assign pub_data = 128'd0;
+            assign cnt_out_msg = 1'b0;
+            assign cnt_imp_msg = 1'b0;
+        end
+    endgenerate
 
 endmodule
