@@ -90,6 +90,8 @@ module yardang_mbp #(
     wire          pipe_idle;
     wire          mirror_empty;
     wire          publish_empty;
+    wire          conflation_empty;
+    wire          cnt_conflated;
 
     // Issue interface
     wire          issue_valid;
@@ -292,6 +294,18 @@ module yardang_mbp #(
         .imp_msg1     (imp_ask_msg1)
     );
 
+    // Output stage signals
+    wire          publisher_valid;
+    wire [127:0]  publisher_data;
+    wire          publisher_out_msg;
+    wire          publisher_imp_msg;
+    wire          offer_valid;
+    wire [127:0]  offer_data;
+    wire [127:111] queue_head;
+    wire          entry_free;
+    wire          head_replaces;
+    wire          conflation_enable;
+
     // Publisher
     mbp_publisher #(
         .CONFLATION (CONFLATION)
@@ -309,13 +323,51 @@ module yardang_mbp #(
         .imp_ask_msg0  (imp_ask_msg0),
         .imp_ask_msg1  (imp_ask_msg1),
         .imp_free      (imp_free),
-        .pub_valid     (pub_valid),
+        .pub_valid     (publisher_valid),
         .pub_ready     (pub_ready),
-        .pub_data      (pub_data),
-        .cnt_out_msg   (cnt_out_msg),
-        .cnt_imp_msg   (cnt_imp_msg),
-        .publish_empty (publish_empty)
+        .pub_data      (publisher_data),
+        .cnt_out_msg   (publisher_out_msg),
+        .cnt_imp_msg   (publisher_imp_msg),
+        .publish_empty (publish_empty),
+        .offer_valid   (offer_valid),
+        .offer_data    (offer_data),
+        .queue_head    (queue_head),
+        .entry_free    (entry_free),
+        .head_replaces (head_replaces)
     );
+
+    // Conflation stage in the final revision, the publisher's own output register in the base
+    generate
+        if (CONFLATION) begin : gen_conflation
+            mbp_conflate u_conflate (
+                .clk              (core_clk),
+                .rst              (core_rst),
+                .scan_en          (scan_en),
+                .enable           (conflation_enable),
+                .offer_valid      (offer_valid),
+                .offer_data       (offer_data),
+                .queue_head       (queue_head),
+                .entry_free       (entry_free),
+                .head_replaces    (head_replaces),
+                .pub_valid        (pub_valid),
+                .pub_ready        (pub_ready),
+                .pub_data         (pub_data),
+                .cnt_out_msg      (cnt_out_msg),
+                .cnt_imp_msg      (cnt_imp_msg),
+                .cnt_conflated    (cnt_conflated),
+                .conflation_empty (conflation_empty)
+            );
+        end else begin : gen_output_register
+            assign pub_valid = publisher_valid;
+            assign pub_data = publisher_data;
+            assign cnt_out_msg = publisher_out_msg;
+            assign cnt_imp_msg = publisher_imp_msg;
+            assign entry_free = 1'b0;
+            assign head_replaces = 1'b0;
+            assign cnt_conflated = 1'b0;
+            assign conflation_empty = 1'b1;
+        end
+    endgenerate
 
     // Clock-domain crossing
     wire          cross_req;
@@ -359,41 +411,44 @@ module yardang_mbp #(
         .DEPTH      (DEPTH),
         .CONFLATION (CONFLATION)
     ) u_regs (
-        .core_clk         (core_clk),
-        .core_rst         (core_rst),
-        .scan_en          (scan_en),
-        .ahb_hresetn      (ahb_hresetn),
-        .cross_req        (cross_req),
-        .cross_addr       (cross_addr),
-        .cross_write      (cross_write),
-        .cross_wdata      (cross_wdata),
-        .cross_ack        (cross_ack),
-        .cross_rdata      (cross_rdata),
-        .core_down        (core_down),
-        .clear_active     (clear_active),
-        .clear_addr       (clear_addr),
-        .core_ready       (core_ready),
-        .tbl_req          (tbl_req),
-        .tbl_sel          (tbl_sel),
-        .tbl_write        (tbl_write),
-        .tbl_addr         (tbl_addr),
-        .tbl_wdata        (tbl_wdata),
-        .tbl_done         (tbl_done),
-        .tbl_rdata        (tbl_rdata),
-        .walker_idle      (walker_idle),
-        .pipe_idle        (pipe_idle),
-        .mirror_empty     (mirror_empty),
-        .publish_empty    (publish_empty),
-        .cnt_accept       (cnt_accept),
-        .cnt_rej_opcode   (cnt_rej_opcode),
-        .cnt_rej_price    (cnt_rej_price),
-        .cnt_rej_quantity (cnt_rej_quantity),
-        .cnt_rej_exists   (cnt_rej_exists),
-        .cnt_rej_missing  (cnt_rej_missing),
-        .cnt_full_drop    (cnt_full_drop),
-        .cnt_out_msg      (cnt_out_msg),
-        .cnt_imp_msg      (cnt_imp_msg),
-        .cnt_spread_job   (cnt_spread_job)
+        .core_clk          (core_clk),
+        .core_rst          (core_rst),
+        .scan_en           (scan_en),
+        .ahb_hresetn       (ahb_hresetn),
+        .cross_req         (cross_req),
+        .cross_addr        (cross_addr),
+        .cross_write       (cross_write),
+        .cross_wdata       (cross_wdata),
+        .cross_ack         (cross_ack),
+        .cross_rdata       (cross_rdata),
+        .core_down         (core_down),
+        .clear_active      (clear_active),
+        .clear_addr        (clear_addr),
+        .core_ready        (core_ready),
+        .tbl_req           (tbl_req),
+        .tbl_sel           (tbl_sel),
+        .tbl_write         (tbl_write),
+        .tbl_addr          (tbl_addr),
+        .tbl_wdata         (tbl_wdata),
+        .tbl_done          (tbl_done),
+        .tbl_rdata         (tbl_rdata),
+        .walker_idle       (walker_idle),
+        .pipe_idle         (pipe_idle),
+        .mirror_empty      (mirror_empty),
+        .publish_empty     (publish_empty),
+        .conflation_empty  (conflation_empty),
+        .conflation_enable (conflation_enable),
+        .cnt_accept        (cnt_accept),
+        .cnt_rej_opcode    (cnt_rej_opcode),
+        .cnt_rej_price     (cnt_rej_price),
+        .cnt_rej_quantity  (cnt_rej_quantity),
+        .cnt_rej_exists    (cnt_rej_exists),
+        .cnt_rej_missing   (cnt_rej_missing),
+        .cnt_full_drop     (cnt_full_drop),
+        .cnt_out_msg       (cnt_out_msg),
+        .cnt_imp_msg       (cnt_imp_msg),
+        .cnt_spread_job    (cnt_spread_job),
+        .cnt_conflated     (cnt_conflated)
     );
 
 endmodule
