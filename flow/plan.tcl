@@ -336,10 +336,19 @@ proc plan_outline {} {
     utl::error FLW 905 "Columns of $tallest um do not fit a core $height um tall."
   }
   set width [expr {$height * $::env(MBP_ASPECT_RATIO)}]
+  dict merge [plan_row_use $roles $slots $width $height] \
+    [dict create depth $depth roles $roles slots $slots stacked $stacked width $width \
+    height $height step $step]
+}
+
+# Row area of a core and the netlist's share of it: the core less the macros and their keep-outs
+proc plan_row_use {roles slots width height} {
+  set cells [plan_cell_area]
+  set macros [plan_macro_area $roles]
+  set keepouts [plan_keepout_area $roles $slots]
   set rows [expr {$width * $height - $macros - $keepouts}]
-  dict create depth $depth roles $roles slots $slots stacked $stacked width $width \
-    height $height cells $cells macros $macros keepouts $keepouts rows $rows \
-    utilization [expr {$cells / $rows}] step $step
+  dict create cells $cells macros $macros keepouts $keepouts rows $rows \
+    utilization [expr {$cells / $rows}]
 }
 
 # Column x positions within the core width, the first flush with its west edge. The slack beyond
