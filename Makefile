@@ -122,10 +122,11 @@ FROZEN_TARGETS := $(if $(filter base,$(REVISION)),equiv-frozen)
 ci: check-tools test-vt-share check-bench sim synth count equiv $(FROZEN_TARGETS) place early equiv-placed \
 	floorplan-check route-check equiv-final
 
-# Sign-off of the routed level, then the project's own checks, outside CI
-signoff: final pin-order
+# Sign-off of the routed level after its ECO, then the project's own checks on the same layout,
+# outside CI. The sign-off configuration names the ECO's DEF and GDS.
+signoff: eco pin-order
 	-signoff run -j 4 $(SIGNOFF_CONFIG) --out $(BUILD)/signoff 2>&1 | tee $(BUILD)/signoff.log
-	$(MAKE) -k own-checks
+	$(MAKE) -k own-checks CLOCK_DEF=$(ECO_DIR)/final.def NETSIM_NETLIST=$(ECO_DIR)/final.v
 	tail -1 $(BUILD)/signoff.log | grep -q '^SIGNOFF \(PASS\|OPEN\)'
 
 own-checks: count floorplan-check route-check scan-flush scan-flush-broken xprop-reset \

@@ -4,8 +4,8 @@ design = "designs/yardang_mbp.json"
 
 [files]
 synth = "build/synth/yardang_mbp.v"
-def = "build/pnr/final.def"
-gds = "build/pnr/final.gds"
+def = "build/eco/final.def"
+gds = "build/eco/final.gds"
 
 [[mode]]
 name = "func"
