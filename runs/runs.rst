@@ -196,6 +196,17 @@ decided something have a record of their own.
      - not run
      - not read
      - ``open_area.rst``
+   * - ECO stage on route run 7, as it was and with 18 hold buffers
+       taken out (two runs)
+     - 8b9f5b3
+     - ECO and part of sign-off
+     - +58.4
+     - 0
+     - +8.0 (no change), +1.2 (after the repair)
+     - not run
+     - 0
+     - not read
+     - ``eco_trial.rst``
 
 The synthesis slacks are the synthesis tool's own estimate with ideal clocks
 and wires by fan-out, before any repair. The placement slacks are estimated
