@@ -8,7 +8,7 @@ PNR_RESULTS := $(PNR_WORK)/results/asap7/$(DESIGN)/base
 PNR_REPORTS := $(PNR_WORK)/reports/asap7/$(DESIGN)/base
 PNR_LOGS := $(PNR_WORK)/logs/asap7/$(DESIGN)/base
 PNR_EXE := /usr/local/bin/laypnr
-PNR_THREADS := 8
+PNR_THREADS := $(THREADS)
 PNR_VERSION := $(shell $(PNR_EXE) -version 2>/dev/null | tail -1) $(shell git -C $(FLOW_HOME)/.. describe --always 2>/dev/null)
 
 # The platform sets DONT_USE_CELLS itself, so it is given here. Flops without a scan twin stay out.
