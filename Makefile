@@ -3,16 +3,19 @@
 
 # Two revisions build from one tree: the base (REVISION=base, the default) and the final drop
 # with publish conflation (REVISION=final). Both have the top yardang_mbp; each has its own
-# design description, sign-off configuration and build folder.
+# design description, sign-off configuration and build folder. The final revision's steps run on
+# four threads and the base's on eight, so that CI can build both side by side on 15 cores.
 REVISION ?= base
 DESIGN := yardang_mbp
 DEPTH := 10
 ifeq ($(REVISION),base)
 CONFIG_NAME := yardang_mbp
 BUILD := build
+THREADS := 8
 else ifeq ($(REVISION),final)
 CONFIG_NAME := yardang_mbp_final
 BUILD := build/final
+THREADS := 4
 else
 $(error REVISION is base or final, not $(REVISION))
 endif
@@ -50,7 +53,7 @@ PLACED_NETLIST ?= $(BUILD)/pnr/placed.v
 FINAL_NETLIST ?= $(BUILD)/pnr/final.v
 
 .PHONY: all synth count equiv equiv-placed equiv-final early early-synth check-bench model sim \
-	test-vt-share check-tools ci signoff own-checks pin-order interface-timing
+	test-vt-share check-tools ci ci-one ci-base ci-final signoff own-checks pin-order interface-timing
 
 all: synth count
 
@@ -96,7 +99,7 @@ early-synth: synth
 check-bench:
 	$(HASHRUN) -l $(BUILD)/signoff-bench.log $(BUILD)/signoff-bench.sha256 \
 	    $(SIGNOFF_INPUTS) rtl tb sim -- \
-	    signoff run -j 8 $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-bench
+	    signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-bench
 
 model:
 	$(MAKE) -C model
@@ -118,9 +121,23 @@ check-tools: check-synth-tools
 # The base netlist against the RTL of the freeze, which only the base revision has
 FROZEN_TARGETS := $(if $(filter base,$(REVISION)),equiv-frozen)
 
-# Continuous integration, in order
-ci: check-tools test-vt-share check-bench sim synth count equiv $(FROZEN_TARGETS) place early equiv-placed \
+# Continuous integration of one revision, in order. The final revision also reports its
+# utilization of the row area.
+CI_STEPS := check-tools test-vt-share check-bench sim synth count equiv $(FROZEN_TARGETS) place early equiv-placed \
 	floorplan-check route-check equiv-final
+ifeq ($(REVISION),final)
+CI_STEPS += utilization
+endif
+ci-one: $(CI_STEPS)
+
+# Both revisions side by side, each in its own make on its own thread count, then the final
+# revision's outline, pins and macros against the base's
+ci:
+	$(MAKE) -j 2 --output-sync=recurse ci-base ci-final
+	$(MAKE) REVISION=final layout-compare layout-compare-broken
+
+ci-base ci-final: ci-%:
+	$(MAKE) -j 1 REVISION=$* ci-one
 
 # Sign-off of the routed level after its ECO, then the project's own checks on the same layout,
 # outside CI. The sign-off configuration names the ECO's DEF and GDS.
