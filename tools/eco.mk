@@ -1,6 +1,4 @@
-# ECO of the routed layout with laypnr, included by the top-level Makefile. The sign-off extracts the
-# routed layout, flow/eco.tcl repairs what its parasitics show, and the flow's GDS merge streams the
-# patched DEF. Outputs and the record stand in build/eco.
+# ECO of the routed layout with laypnr, included by the top-level Makefile
 
 ECO_DIR := $(BUILD)/eco
 ECO_RESULTS := $(PNR_WORK)/results/asap7/$(DESIGN)/eco
