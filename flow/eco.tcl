@@ -1,5 +1,4 @@
-# ECO of the routed layout: sizing and buffering where the sign-off's parasitics show a violation,
-# legalization of the new and resized cells alone, and an incremental route of the nets they touch
+# ECO of the routed layout on the sign-off's parasitics
 source $::env(SCRIPTS_DIR)/util.tcl
 source [file join [file dirname [info script]] eco_timing.tcl]
 

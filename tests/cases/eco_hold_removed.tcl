@@ -1,5 +1,4 @@
-# Routed database with the hold buffers in front of the worst hold ends at FF taken out, end by end
-# until hold misses by 5 ps, and the nets they joined left without wires, for the ECO's broken case
+# Routed database with hold buffers taken out before the worst hold ends, for the ECO's broken case
 source [file join [file dirname [info script]] .. .. flow eco_timing.tcl]
 
 proc worst_hold {} {
@@ -16,6 +15,7 @@ proc worst_hold {} {
 set block [ord::get_db_block]
 set ends [lmap path [find_timing_paths -path_delay min -scenes FF -group_path_count 40 \
   -endpoint_path_count 1 -sort_by_slack] { sta::sta_to_db_pin [get_property $path endpoint] }]
+# Worst end first, until hold misses by 5 ps. The nets that a removed buffer joined keep no wires.
 set removed {}
 foreach end $ends {
   set buffers {}

@@ -1,5 +1,4 @@
-"""Copy of a DEF with its first macro (a fakeram) or its first signal pin moved, for the layout
-compare's broken cases. Prints the name of what it moved."""
+"""Copy of a DEF with its first fakeram or first signal pin moved; prints the moved object's name."""
 import re
 import sys
 
