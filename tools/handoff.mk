@@ -1,12 +1,11 @@
 # Hand-off views of the routed and signed block, written with laypnr on the stock OpenROAD-flow-scripts
 
 # Source layout
-# These name the final stage's outputs. A stage that follows it, such as an ECO, takes over here and
-# only here, for example with HANDOFF_STAGE := eco and HANDOFF_DEF := $(ECO_DEF).
-HANDOFF_STAGE := final
-HANDOFF_DEF := $(PNR_DIR)/final.def
-HANDOFF_GDS := $(PNR_DIR)/final.gds
-HANDOFF_NETLIST := $(PNR_DIR)/final.v
+# The ECO stage's outputs, which the sign-off configurations name (tools/eco.mk)
+HANDOFF_STAGE := eco
+HANDOFF_DEF := $(ECO_DIR)/final.def
+HANDOFF_GDS := $(ECO_DIR)/final.gds
+HANDOFF_NETLIST := $(ECO_DIR)/final.v
 
 # The whole sign-off run of that layout: its report must name the DEF and GDS, and its parasitics
 # of each corner go into the views.
