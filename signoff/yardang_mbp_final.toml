@@ -4,8 +4,8 @@ design = "designs/yardang_mbp_final.json"
 
 [files]
 synth = "build/final/synth/yardang_mbp.v"
-def = "build/final/pnr/final.def"
-gds = "build/final/pnr/final.gds"
+def = "build/final/eco/final.def"
+gds = "build/final/eco/final.gds"
 
 [[mode]]
 name = "func"
