@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] scan_reorder.tcl]
+
 # Port budgets count from the mean clock arrival, which exists only once the tree stands, so the
 # constraints are read again here.
 set ::clock_tree_built 1

@@ -11,6 +11,11 @@ export CTS_ARGS = -root_buf BUFx24_ASAP7_75t_L -tree_buf BUFx12f_ASAP7_75t_L \
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
 
+# Scan reorder once the tree stands: within a gap between columns, the next flop of a chain is the
+# cheapest of this many candidates, and a hop to another clock leaf costs this many microns more
+export MBP_SCAN_REORDER_WINDOW = 64
+export MBP_SCAN_LEAF_COST = 2
+
 # Repair margins at both corners, in ps
 export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN = 10
