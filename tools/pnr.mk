@@ -30,7 +30,8 @@ FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(SYNTH_SDC) $(PNR_CONFIG) flow/plan.tcl fl
 PLACE_INPUTS := $(PNR_RESULTS)/2_floorplan.odb $(PNR_CONFIG) flow/scan_stitch.tcl flow/scan_pins.tcl \
 	flow/place.tcl
 ROUTE_CONFIG := $(PNR_CONFIG) flow/route.mk
-CTS_INPUTS := $(PNR_RESULTS)/3_place.odb $(ROUTE_CONFIG) flow/cts.tcl flow/cts_repair.tcl $(SYNTH_SDC)
+CTS_INPUTS := $(PNR_RESULTS)/3_place.odb $(ROUTE_CONFIG) flow/cts.tcl flow/cts_repair.tcl \
+	flow/scan_reorder.tcl $(SYNTH_SDC)
 GROUTE_INPUTS := $(PNR_RESULTS)/4_cts.odb $(ROUTE_CONFIG) flow/global_route.tcl flow/clock_leaves.tcl
 DROUTE_INPUTS := $(PNR_RESULTS)/5_1_grt.odb $(ROUTE_CONFIG)
 FINAL_INPUTS := $(PNR_RESULTS)/5_route.odb $(ROUTE_CONFIG) flow/final_report.tcl flow/route_summary.tcl $(CONSTRAINTS)
