@@ -95,6 +95,14 @@ pnr-final:
 	cp $(PNR_RESULTS)/6_final.gds $(PNR_DIR)/final.gds
 	cp $(PNR_RESULTS)/6_final.v $(PNR_DIR)/final.v
 
+# The router's result lines of the global route, for the route check: one that leaves every gcell
+# edge with free tracks, and one that counts the edges short of real tracks (first group). A route
+# without overflow prints neither, only a congestion table whose total row is all zero. The
+# excerpt ends on a short line, for the route check's broken case.
+PNR_GRT_FREE := GRT-9010\] [0-9]+ gcell edges exceed the adjusted capacity by [0-9]+ tracks; all have free tracks|^Total +[0-9]+ +[0-9]+ +[0-9.]+% +0 / +0 / +0$$
+PNR_GRT_SHORT := GRT-[0-9]+\].* ([0-9]+) (gcell edges )?have more wires than free tracks
+PNR_GRT_SHORT_CASE := tools/global_route_short.log
+
 # Floorplan and scan targets on the placed design, and on a design that breaks them
 FLOORPLAN_CHECK := openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 floorplan-check: place
