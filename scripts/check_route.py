@@ -1,11 +1,21 @@
 #!/usr/bin/env python3
 """Hold the routed design to the route targets, unless signoff/pending lists the miss."""
+import argparse
 import re
 import sys
 
-if len(sys.argv) != 5:
-    sys.exit("usage: check_route.py SUMMARY DRC_REPORT LOG PENDING")
-summary_path, drc_path, log_path, pending_path = sys.argv[1:]
+parser = argparse.ArgumentParser(description=__doc__)
+parser.add_argument("summary")
+parser.add_argument("drc_report")
+parser.add_argument("log")
+parser.add_argument("pending")
+parser.add_argument("--global-route-log", required=True, help="log of the global route stage")
+parser.add_argument("--free", required=True, metavar="PATTERN",
+                    help="a result line of the global route with no gcell edge short of tracks")
+parser.add_argument("--short", required=True, metavar="PATTERN",
+                    help="a result line with gcell edges short of tracks, their count as the first group")
+args = parser.parse_args()
+summary_path, drc_path, log_path, pending_path = args.summary, args.drc_report, args.log, args.pending
 
 # Figures from the flow's summary; every one must be there
 expected = ["unrouted_nets", "unconnected_supply_pins", "illegal_placement", "setup_slack",
@@ -28,6 +38,20 @@ with open(log_path) as log:
     unmatched = [line.rstrip() for line in log
                  if re.search(r"WARNING STA-\d+.*(not found|matched nothing|no objects)", line)]
 
+# Edges short of real tracks, by the last result line of the global route
+short_edges = None
+with open(args.global_route_log) as log:
+    for line in log:
+        found = re.search(args.short, line)
+        if found:
+            short_edges = int(found.group(1))
+        elif re.search(args.free, line):
+            short_edges = 0
+if short_edges is None:
+    tracks_text = f"no global route result in {args.global_route_log}"
+else:
+    tracks_text = f"{short_edges} gcell edges short of tracks at the end of the global route"
+
 pending = set()
 with open(pending_path) as rows:
     for row in rows:
@@ -45,6 +69,7 @@ checks = [
     ("route_unconstrained", figures["unconstrained_endpoints"] == 0,
      f"{figures['unconstrained_endpoints']:.0f} unconstrained endpoints"),
     ("route_sdc", not unmatched, f"{len(unmatched)} constraint lines match nothing"),
+    ("route_tracks", short_edges == 0, tracks_text),
 ]
 
 failed = 0
