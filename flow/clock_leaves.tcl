@@ -1,9 +1,12 @@
-# After the repairs of the global route stage: setup repair may move a register far from the leaf
-# buffer of the clock tree that drives it alone, which leaves a long, weakly driven clock wire. Such
-# a buffer follows its register, and the nets it touches are routed again.
+# After the repairs of the global route stage: the scan enable tree is repaired for slew, and a leaf
+# buffer of the clock tree that drives one register alone follows it when setup repair has moved the
+# register far away, which would leave a long, weakly driven clock wire. The nets that change are
+# routed again.
 set block [ord::get_db_block]
 set reach [expr {round($::env(MBP_CLOCK_LEAF_REACH) * [[ord::get_db_tech] getDbUnitsPerMicron])}]
 global_route -start_incremental
+source [file join [file dirname [info script]] scan_enable.tcl]
+
 set moved 0
 foreach inst [$block getInsts] {
   if {![string match clkbuf_leaf_* [$inst getName]]} {
@@ -34,8 +37,6 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus PLACED
   incr moved
 }
-if {$moved} {
-  detailed_placement
-}
+detailed_placement
 global_route -end_incremental
 puts "Clock leaves moved to their registers: $moved"

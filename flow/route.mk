@@ -28,6 +28,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/clock_leaves.tcl
 export MBP_CLOCK_LEAF_REACH = 20
 
+# The scan enable tree's slew repair in the same step keeps this share of each slew limit in hand,
+# in percent
+export MBP_SCAN_ENABLE_SLEW_MARGIN = 10
+
 # Detailed route
 export DETAILED_ROUTE_END_ITERATION = 64
 
