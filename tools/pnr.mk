@@ -32,7 +32,8 @@ PLACE_INPUTS := $(PNR_RESULTS)/2_floorplan.odb $(PNR_CONFIG) flow/scan_stitch.tc
 ROUTE_CONFIG := $(PNR_CONFIG) flow/route.mk
 CTS_INPUTS := $(PNR_RESULTS)/3_place.odb $(ROUTE_CONFIG) flow/cts.tcl flow/cts_repair.tcl \
 	flow/scan_reorder.tcl $(SYNTH_SDC)
-GROUTE_INPUTS := $(PNR_RESULTS)/4_cts.odb $(ROUTE_CONFIG) flow/global_route.tcl flow/clock_leaves.tcl
+GROUTE_INPUTS := $(PNR_RESULTS)/4_cts.odb $(ROUTE_CONFIG) flow/global_route.tcl flow/clock_leaves.tcl \
+	flow/scan_enable.tcl
 DROUTE_INPUTS := $(PNR_RESULTS)/5_1_grt.odb $(ROUTE_CONFIG)
 FINAL_INPUTS := $(PNR_RESULTS)/5_route.odb $(ROUTE_CONFIG) flow/final_report.tcl flow/route_summary.tcl $(CONSTRAINTS)
 
