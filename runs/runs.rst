@@ -17,7 +17,7 @@ decided something have a record of their own.
      - WNS
      - TNS
      - Hold
-     - Overflow
+     - Congestion, tracks over the derated capacity
      - DRC
      - Area
      - Record
@@ -208,6 +208,35 @@ decided something have a record of their own.
      - not read
      - ``eco_trial.rst``
 
+   * - Scan reorder by clock leaf with a hold margin of 4 ps (route run 8
+       without the scan enable repair), sign-off limited to slack, clocks
+       and electrical
+     - 27d0beb
+     - GDS, part of sign-off (slew of the scan enable tree failed)
+     - +57.4
+     - 0
+     - +6.1
+     - 14 over the derated capacity, 0 short of tracks
+     - 0
+     - not read
+     - ``scan_reorder.rst``
+   * - Route run 8, sign-off run 7
+     - 43527ce
+     - GDS, sign-off (SIGNOFF PASS)
+     - +58.4
+     - 0
+     - +5.8
+     - 14 over the derated capacity, 0 short of tracks
+     - 0
+     - 7,915
+     - ``scan_reorder.rst``
+
+The congestion column counts the tracks by which the global route's last
+result exceeds the router's derated capacity. That derating is a reserve
+that the global router keeps back for the detailed router, so the figure
+measures congestion and is not a target. A gcell edge with more wires than
+real tracks, or a marker of the detailed router, stays a miss.
+
 The synthesis slacks are the synthesis tool's own estimate with ideal clocks
 and wires by fan-out, before any repair. The placement slacks are estimated
 from placement with ideal clocks, and those of the global route from its
@@ -216,5 +245,5 @@ command's slacks where a sign-off run judged them, and otherwise the flow's
 final report ("flow"), with one set of extracted parasitics for both
 corners.
 
-``runs/signoff.csv`` holds the main figures of sign-off run 6 as
+``runs/signoff.csv`` holds the main figures of sign-off run 7 as
 ``signoff run --record`` wrote them. Later runs are held to within 2% of it.
