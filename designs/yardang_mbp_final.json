@@ -12,6 +12,7 @@
     "rtl/mbp_walker.v",
     "rtl/mbp_implied_lane.v",
     "rtl/mbp_publisher.v",
+    "rtl/mbp_conflate.v",
     "rtl/mbp_regs.v",
     "rtl/mbp_ahb.v",
     "rtl/yardang_mbp.v"
