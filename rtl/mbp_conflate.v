@@ -37,6 +37,7 @@ module mbp_conflate (
 
     // Entry state
     reg  [SLOTS-1:0]         valid;
+    reg  [SLOTS-1:0]         superseded;
     reg  [SLOTS-1:0]         book_behind;
     reg  [SLOTS*(SLOTS-1)/2-1:0] pair_order;
     wire [SLOTS*128-1:0]     entry_flat;
@@ -62,12 +63,16 @@ module mbp_conflate (
     endgenerate
 
     // Entry classes
+    // A slot is eligible when a message for its level would replace it: it holds a level's
+    // content, no newer entry holds the same level, and cases 1 and 2 do not apply.
     wire [SLOTS-1:0]         entry_outright;
     wire [SLOTS-1:0]         entry_content;
     wire [SLOTS-1:0]         oldest;
     wire [SLOTS-1:0]         implied_behind;
     wire [SLOTS-1:0]         outright_behind;
     wire [SLOTS-1:0]         blocked;
+    wire [SLOTS-1:0]         newest_match;
+    wire [SLOTS-1:0]         eligible;
     wire [SLOTS-1:0]         free_first;
 
     generate
@@ -93,6 +98,9 @@ module mbp_conflate (
             assign blocked[slot] = entry_outright[slot] &
                                    (book_behind[slot] | (implied_behind[slot] & outright_behind[slot]));
 
+            assign newest_match[slot] = valid[slot] & entry_content[slot] & ~superseded[slot] & enable;
+            assign eligible[slot] = newest_match[slot] & ~blocked[slot];
+
             if (slot == 0) begin : gen_free_first
                 assign free_first[slot] = ~valid[slot];
             end else begin : gen_free_next
@@ -107,9 +115,9 @@ module mbp_conflate (
     assign entry_free = ~(&valid);
 
     // Candidate of the arriving message
-    wire [SLOTS-1:0]         offer_match;
-    wire [SLOTS-1:0]         offer_candidate;
+    wire [SLOTS-1:0]         offer_level;
     wire [SLOTS-1:0]         offer_same_book;
+    wire [SLOTS-1:0]         offer_candidate;
     wire                     offer_outright;
     wire                     offer_content;
     wire                     offer_book_move;
@@ -126,22 +134,18 @@ module mbp_conflate (
 
             assign data = entry_flat[slot * 128 +: 128];
             assign offer_same_book[slot] = (data[123] == offer_data[123]) & (data[118:111] == offer_data[118:111]);
-            assign offer_match[slot] = valid[slot] & entry_content[slot] & offer_content & enable &
+            assign offer_level[slot] = offer_content & entry_content[slot] & offer_same_book[slot] &
                                        (data[127:126] == offer_data[127:126]) &
-                                       (data[122:119] == offer_data[122:119]) & offer_same_book[slot];
-        end
-
-        for (slot = 0; slot < SLOTS; slot = slot + 1) begin : gen_offer_candidate
-            assign offer_candidate[slot] = offer_match[slot] & ~(|(offer_match & behind[slot * SLOTS +: SLOTS]));
+                                       (data[122:119] == offer_data[122:119]);
         end
     endgenerate
 
-    assign replace = |(offer_candidate & ~blocked);
+    assign offer_candidate = offer_level & newest_match;
+    assign replace = |(offer_level & eligible);
     assign in_place = |(offer_candidate & entry_outright & implied_behind & ~outright_behind);
 
     // Candidate of the queue head
-    wire [SLOTS-1:0]         head_match;
-    wire [SLOTS-1:0]         head_candidate;
+    wire [SLOTS-1:0]         head_level;
     wire                     head_outright;
     wire                     head_content;
 
@@ -153,17 +157,12 @@ module mbp_conflate (
             wire [127:0]        data;
 
             assign data = entry_flat[slot * 128 +: 128];
-            assign head_match[slot] = valid[slot] & entry_content[slot] & head_content & enable &
-                                      (data[127:126] == queue_head[127:126]) &
+            assign head_level[slot] = (data[127:126] == queue_head[127:126]) &
                                       (data[123:111] == queue_head[123:111]);
-        end
-
-        for (slot = 0; slot < SLOTS; slot = slot + 1) begin : gen_head_candidate
-            assign head_candidate[slot] = head_match[slot] & ~(|(head_match & behind[slot * SLOTS +: SLOTS]));
         end
     endgenerate
 
-    assign head_replaces = |(head_candidate & ~blocked);
+    assign head_replaces = head_content & (|(head_level & eligible));
 
     // Slot of the arriving message
     // The candidate's slot takes the message in every replacement, and a message with none takes
@@ -218,14 +217,19 @@ module mbp_conflate (
         end
     endgenerate
 
-    // Valid bits and insert or delete flags
+    // Valid bits and the flags of later arrivals
+    // The flags of the other slots are set as if every arrival were the newest entry. A change
+    // written in place sets nothing new that way, because its candidate already counted for the
+    // older entries of its level and is a change of the same book.
     always @(posedge clk) begin
         if (rst) begin
             valid <= {SLOTS{1'b0}};
+            superseded <= {SLOTS{1'b0}};
             book_behind <= {SLOTS{1'b0}};
         end else begin
             valid <= (valid & ~(leaves ? oldest : {SLOTS{1'b0}})) | (straight ? {SLOTS{1'b0}} : write);
             if (offer_valid) begin
+                superseded <= (superseded | offer_level) & ~target;
                 book_behind <= (book_behind | (offer_book_move ? offer_same_book : {SLOTS{1'b0}})) & ~target;
             end
         end
@@ -239,10 +243,8 @@ module mbp_conflate (
                 always @(posedge clk) begin
                     if (rst) begin
                         pair_order[other * (other - 1) / 2 + slot] <= 1'b0;
-                    end else if (offer_valid & ~keep_age & target[other]) begin
-                        pair_order[other * (other - 1) / 2 + slot] <= 1'b1;
-                    end else if (offer_valid & ~keep_age & target[slot]) begin
-                        pair_order[other * (other - 1) / 2 + slot] <= 1'b0;
+                    end else if (offer_valid & ~keep_age & (target[other] | target[slot])) begin
+                        pair_order[other * (other - 1) / 2 + slot] <= target[other];
                     end
                 end
             end
@@ -250,8 +252,11 @@ module mbp_conflate (
     endgenerate
 
     // Output register
-    // It has no clock gate, so pub_* launch at the clock arrival of ordinary registers.
+    // It has no clock gate, so pub_* launch at the clock arrival of ordinary registers. The next
+    // message, or the held one when there is none, is chosen before open, so that pub_ready only
+    // selects between it and the current message.
     reg  [127:0]  oldest_data;
+    wire [127:0]  next_data;
     integer       index;
 
     always @(*) begin
@@ -261,14 +266,18 @@ module mbp_conflate (
         end
     end
 
+    assign next_data = any_waiting ? oldest_data :
+                       offer_valid ? offer_data :
+                       pub_data;
+
     always @(posedge clk) begin
         if (rst) begin
             pub_valid <= 1'b0;
             pub_data <= 128'd0;
         end else begin
             pub_valid <= any_waiting | offer_valid | (pub_valid & ~pub_ready);
-            if (open & (any_waiting | offer_valid)) begin
-                pub_data <= any_waiting ? oldest_data : offer_data;
+            if (open) begin
+                pub_data <= next_data;
             end
         end
     end
