@@ -53,7 +53,7 @@ PLACED_NETLIST ?= $(BUILD)/pnr/placed.v
 FINAL_NETLIST ?= $(BUILD)/pnr/final.v
 
 .PHONY: all synth count equiv equiv-placed equiv-final early early-synth check-bench model sim \
-	test-vt-share check-tools ci ci-one ci-base ci-final signoff own-checks pin-order interface-timing
+	test-vt-share check-tools ci ci-one ci-base ci-final signoff signoff-one release release-one own-checks pin-order interface-timing
 
 all: synth count
 
@@ -118,6 +118,9 @@ test-vt-share:
 check-tools: check-synth-tools
 	@command -v signoff >/dev/null || { echo "signoff is not installed" >&2; exit 1; }
 
+# The final revision's utilization, and its signed outline, pins and macros against the base's
+FINAL_CHECKS := $(if $(filter final,$(REVISION)),utilization layout-compare layout-compare-broken)
+
 # The base netlist against the RTL of the freeze, which only the base revision has
 FROZEN_TARGETS := $(if $(filter base,$(REVISION)),equiv-frozen)
 
@@ -139,14 +142,31 @@ ci:
 ci-base ci-final: ci-%:
 	$(MAKE) -j 1 REVISION=$* ci-one
 
-# Sign-off of the routed level after its ECO, then the project's own checks on the same layout,
-# outside CI. The sign-off configuration names the ECO's DEF and GDS.
-signoff: eco pin-order
+# Sign-off of both revisions, one after the other, because only one whole sign-off run fits the
+# machine at a time. Each signs its routed level after the ECO and then runs the project's own
+# checks on the same layout, outside CI. The sign-off configurations name the ECO's DEF and GDS.
+signoff:
+	$(MAKE) REVISION=base signoff-one
+	$(MAKE) REVISION=final signoff-one
+
+signoff-one: eco pin-order
 	-signoff run -j 4 $(SIGNOFF_CONFIG) --out $(BUILD)/signoff 2>&1 | tee $(BUILD)/signoff.log
-	$(MAKE) -k own-checks CLOCK_DEF=$(ECO_DIR)/final.def NETSIM_NETLIST=$(ECO_DIR)/final.v
+	$(MAKE) -k own-checks CLOCK_DEF=$(ECO_DIR)/final.def NETSIM_NETLIST=$(ECO_DIR)/final.v \
+	    LAYOUT_BASE_DEF=build/eco/final.def LAYOUT_FINAL_DEF=$(ECO_DIR)/final.def
 	tail -1 $(BUILD)/signoff.log | grep -q '^SIGNOFF \(PASS\|OPEN\)'
 
-own-checks: count floorplan-check route-check scan-flush scan-flush-broken xprop-reset \
+# Release of both revisions: the views of each signed layout, then the sign-off's release bars,
+# which allow no open item and hold the figures to runs/signoff.csv
+release:
+	$(MAKE) REVISION=base release-one
+	$(MAKE) REVISION=final release-one
+
+release-one: handoff interface-timing
+	signoff run -j 4 $(SIGNOFF_CONFIG) --release --out $(BUILD)/signoff-release 2>&1 \
+	    | tee $(BUILD)/signoff-release.log
+	tail -1 $(BUILD)/signoff-release.log | grep -q '^SIGNOFF PASS'
+
+own-checks: count $(FINAL_CHECKS) floorplan-check route-check scan-flush scan-flush-broken xprop-reset \
 	xprop-reset-broken clock-tree clock-tree-broken $(FROZEN_TARGETS) $(addsuffix -broken,$(FROZEN_TARGETS))
 
 # Hand-off: the pin order from the routed layout, which sign-off compares with the committed copy,
