@@ -1,5 +1,5 @@
 # Murphi models of the design, checked with rumur
-# make runs every model here; make variants runs the pipeline model's fault variants, each of which must fail
+# make runs every model here; make variants runs the fault variants of the models, each of which must fail
 
 BUILD := ../build/model
 THREADS := 4
@@ -11,10 +11,13 @@ CC := cc
 CFLAGS := -O2 -mcx16 -pthread
 TIMEOUT := timeout 300
 
-# name and constant changes of each fault variant of pipeline.m
-VARIANTS := no_mirror_room:MIRROR_ENTRIES=1,FAULT=1 \
-            no_phase_rule:FAULT=2 \
-            mirror_last_of_run:FAULT=3
+# model, name and constant changes of each fault variant
+VARIANTS := pipeline:no_mirror_room:MIRROR_ENTRIES=1,FAULT=1 \
+            pipeline:no_phase_rule:FAULT=2 \
+            pipeline:mirror_last_of_run:FAULT=3 \
+            conflation:no_move_blocker:FAULT=1 \
+            conflation:no_implied_blocker:FAULT=2 \
+            conflation:replace_in_place:FAULT=3
 
 .SECONDARY:
 
@@ -38,24 +41,27 @@ $(addprefix run-,$(MODELS)): run-%: $(BUILD)/%
 	if [ $$status -ne 0 ] || ! grep -q "No error found" $(BUILD)/$*.log; then \
 	  echo "$*: FAILED (exit $$status), see $(BUILD)/$*.log"; exit 1; fi
 
+# A variant fails as expected only on an assertion or invariant, because a cover point that a fault
+# makes unreachable also counts as an error.
 variants: | $(BUILD)
 	@failed=0; \
 	for variant in $(VARIANTS); do \
-	  name=$${variant%%:*}; \
-	  source=$(BUILD)/pipeline_$$name.m; \
-	  cp pipeline.m $$source; \
-	  for change in $$(echo $${variant#*:} | tr ',' ' '); do \
+	  model=$${variant%%:*}; rest=$${variant#*:}; \
+	  name=$${rest%%:*}; changes=$${rest#*:}; \
+	  base=$(BUILD)/$${model}_$$name; \
+	  cp $$model.m $$base.m; \
+	  for change in $$(echo $$changes | tr ',' ' '); do \
 	    constant=$${change%%=*}; value=$${change#*=}; \
-	    sed -i "s/^\( *$$constant:\).*/\1 $$value;/" $$source; \
-	    grep -q "^ *$$constant: $$value;" $$source || { echo "$$name: no constant $$constant"; exit 1; }; \
+	    sed -i "s/^\( *$$constant:\).*/\1 $$value;/" $$base.m; \
+	    grep -q "^ *$$constant: $$value;" $$base.m || { echo "$$model $$name: no constant $$constant"; exit 1; }; \
 	  done; \
-	  $(RUMUR) $(RUMUR_FLAGS) --output $(BUILD)/pipeline_$$name.c $$source && \
-	  $(CC) $(CFLAGS) -o $(BUILD)/pipeline_$$name $(BUILD)/pipeline_$$name.c || exit 1; \
-	  $(TIMEOUT) $(BUILD)/pipeline_$$name > $(BUILD)/pipeline_$$name.log 2>&1; status=$$?; \
-	  if [ $$status -ne 124 ] && grep -q "error(s) found" $(BUILD)/pipeline_$$name.log; then \
-	    echo "$$name: fails as expected: $$(grep -m1 'failed' $(BUILD)/pipeline_$$name.log)"; \
+	  $(RUMUR) $(RUMUR_FLAGS) --output $$base.c $$base.m && \
+	  $(CC) $(CFLAGS) -o $$base $$base.c || exit 1; \
+	  $(TIMEOUT) $$base > $$base.log 2>&1; status=$$?; \
+	  if [ $$status -ne 124 ] && grep -q "error(s) found" $$base.log && grep -q "failed" $$base.log; then \
+	    echo "$$model $$name: fails as expected: $$(grep -m1 'failed' $$base.log)"; \
 	  else \
-	    echo "$$name: NOT detected (exit $$status), see $(BUILD)/pipeline_$$name.log"; failed=1; \
+	    echo "$$model $$name: NOT detected (exit $$status), see $$base.log"; failed=1; \
 	  fi; \
 	done; \
 	exit $$failed
