@@ -1,11 +1,12 @@
--- Conflation buffer of the final revision behind the level pipeline, mirror buffer and spread path,
+-- Conflation buffer of the final revision behind the pipeline model's pipeline and spread path,
 -- one rule firing per core_clk cycle, with pub_ready and the enable chosen freely in every cycle.
--- make -C model runs it; make -C model variants runs it with FAULT 1 to 3 below, and each must fail.
+-- make -C model runs it; make -C model variants runs it with each FAULT below, and each must fail.
 
--- Three entries are the fewest at which the rules can be broken: a candidate, a message behind it
--- that blocks the replacement or is passed by it, and a free entry, because a full buffer takes
--- nothing. Each rule looks only at the candidate, the arriving message and the entries between them,
--- so more entries only lengthen that gap.
+-- Four entries are the fewest at which replacement and order collide. Case 2 holds back a change
+-- that has an implied and an outright message behind its candidate, and the change is then appended
+-- behind those three. Cases 1 and 3, a change written in place and the offer to a full buffer all
+-- show with three entries or fewer. Each rule asks only whether an entry of some kind waits behind
+-- the candidate, so a longer buffer adds more of the same kinds and no new outcome.
 
 -- Size cut to stay within five minutes: four updates, only those that the book accepts (a reject
 -- publishes nothing), and only the books of the implied bid lane, instrument 0 bids at prices 1 and 2
@@ -25,22 +26,15 @@ const
   MIRROR_ENTRIES: 6;
   OUTRIGHT_ENTRIES: 8;
   IMPLIED_ENTRIES: 16;
-  CONFLATION_ENTRIES: 3;
+  CONFLATION_ENTRIES: 4;
 
-  -- Fault variants, with the counterexample found (cycle 0 is the first update's acceptance edge,
-  -- enable 1, updates as side instrument op price quantity, each message with its sequence field):
-  -- 1 no blocker for an insert or delete behind: 0 bid 0 add 1 1, 1 bid 0 change 1 2, 2 bid 0 add
-  --   2 1, 3 bid 0 change 2 1, pub_ready low in 5 to 7. At 7 the change (4) at level 0 replaces the
-  --   change (2) across the insert (3), and the receiver ends with 2 x 1, 1 x 1 instead of 2 x 1, 1 x 2.
-  -- 2 no blocker for an implied message behind a change: 0 bid 0 add 1 1, 1 ask 1 add 1 1, 2 bid 0
-  --   change 1 1, 9 bid 0 change 1 1, pub_ready low in 6 to 13. The implied bid level 0 set (3) waits
-  --   behind the change (3) from 12, the change (4) replaces that change at 13, and the set leaves
-  --   at 14 ahead of it.
-  -- 3 replacement in place: 0 bid 0 add 1 1, 1 ask 1 add 1 1, 2 bid 0 change 1 1, 9 bid 0 add 2 1,
-  --   pub_ready low in 7 to 20. At 20 the implied bid level 0 set (4) takes the place of the set (3),
-  --   ahead of the insert (4) of its own update, and leaves first.
-  -- 4 no blocker for the oldest entry moving out (the next entry or the arriving message goes into
-  --   the output register instead): passes, with the other cover points reached.
+  -- Fault variants
+  -- 1 no case 1 blocker (insert or delete of the book behind the candidate)
+  -- 2 no case 2 blocker (implied and outright message behind an outright candidate)
+  -- 3 outright change appended where it goes in place
+  -- 4 no offer to a full buffer
+  -- 5 implied level written in place
+  -- 6 outright change written in place past an outright message
   FAULT: 0;
 
 type
@@ -739,13 +733,132 @@ begin
   end;
 end;
 
+-- newest waiting entry that the arriving message matches, CONFLATION_ENTRIES for none
+function candidate_of(arriving: message_t): 0..CONFLATION_ENTRIES;
+var
+  candidate: 0..CONFLATION_ENTRIES;
+begin
+  candidate := CONFLATION_ENTRIES;
+  if holds_content(arriving) then
+    for n: 0..CONFLATION_ENTRIES-1 do
+      if n < model.waiting_count then
+        if holds_content(model.waiting[n]) & same_level(model.waiting[n], arriving) then
+          candidate := n;
+        end;
+      end;
+    end;
+  end;
+  return candidate;
+end;
+
+function implied_behind(candidate: 0..CONFLATION_ENTRIES-1): boolean;
+begin
+  return exists n: 0..CONFLATION_ENTRIES-1 do
+    n > candidate & n < model.waiting_count & model.waiting[n].implied end;
+end;
+
+function outright_behind(candidate: 0..CONFLATION_ENTRIES-1): boolean;
+begin
+  return exists n: 0..CONFLATION_ENTRIES-1 do
+    n > candidate & n < model.waiting_count & !model.waiting[n].implied end;
+end;
+
+function move_behind(candidate: 0..CONFLATION_ENTRIES-1): boolean;
+begin
+  return exists n: 0..CONFLATION_ENTRIES-1 do
+    n > candidate & n < model.waiting_count
+    & moves_levels(model.waiting[n], model.waiting[candidate].outright.side,
+                   model.waiting[candidate].outright.instrument) end;
+end;
+
+-- cases 1 and 2
+function prevented(candidate: 0..CONFLATION_ENTRIES-1): boolean;
+begin
+  if model.waiting[candidate].implied then
+    return false;
+  end;
+  if FAULT != 1 & move_behind(candidate) then
+    return true;
+  end;
+  return FAULT != 2 & FAULT != 6 & implied_behind(candidate) & outright_behind(candidate);
+end;
+
+function in_place(candidate: 0..CONFLATION_ENTRIES-1): boolean;
+begin
+  if model.waiting[candidate].implied then
+    return FAULT = 5;
+  end;
+  if FAULT = 3 then
+    return false;
+  end;
+  if FAULT = 6 then
+    return implied_behind(candidate);
+  end;
+  return implied_behind(candidate) & !outright_behind(candidate);
+end;
+
+-- The offer to a full buffer decides on registered state, so case 3 is not looked at here. When
+-- the candidate is the oldest entry and moves out, the message is appended in the slot it frees.
+function would_replace(arriving: message_t; enable: boolean): boolean;
+var
+  candidate: 0..CONFLATION_ENTRIES;
+begin
+  if !enable then
+    return false;
+  end;
+  candidate := candidate_of(arriving);
+  return candidate < CONFLATION_ENTRIES & !prevented(candidate);
+end;
+
+-- head of the outright queue, or with that queue empty the head of the implied queue
+function queue_head(): message_t;
+var
+  head: message_t;
+begin
+  undefine head;
+  if model.outright_count > 0 then
+    head.implied := false;
+    head.outright := model.outright_queue[0];
+  elsif model.implied_count > 0 then
+    head.implied := true;
+    head.level := model.implied_queue[0];
+  end;
+  return head;
+end;
+
+function queued(): boolean;
+begin
+  return model.outright_count > 0 | model.implied_count > 0;
+end;
+
+procedure pop_outright();
+begin
+  for n: 0..OUTRIGHT_ENTRIES-1 do
+    if n + 1 < model.outright_count then
+      model.outright_queue[n] := model.outright_queue[n+1];
+    end;
+  end;
+  undefine model.outright_queue[model.outright_count-1];
+  model.outright_count := model.outright_count - 1;
+end;
+
+procedure pop_implied();
+begin
+  for n: 0..IMPLIED_ENTRIES-1 do
+    if n + 1 < model.implied_count then
+      model.implied_queue[n] := model.implied_queue[n+1];
+    end;
+  end;
+  undefine model.implied_queue[model.implied_count-1];
+  model.implied_count := model.implied_count - 1;
+end;
+
 -- one edge of the conflation stage; arriving is the message that the publisher offered
 procedure stage(offered: boolean; arriving: message_t; stall: boolean; enable: boolean);
 var
   open: boolean;
   moving: boolean;
-  found: boolean;
-  candidate: 0..CONFLATION_ENTRIES-1;
+  candidate: 0..CONFLATION_ENTRIES;
   replace: boolean;
   count: 0..CONFLATION_ENTRIES;
 begin
@@ -760,52 +873,36 @@ begin
 
   -- replacement
   replace := false;
-  if offered & enable & holds_content(arriving) then
-    found := false;
-    undefine candidate;
-    for n: 0..CONFLATION_ENTRIES-1 do
-      if n < model.waiting_count then
-        if holds_content(model.waiting[n]) & same_level(model.waiting[n], arriving) then
-          found := true;
-          candidate := n;
-        end;
-      end;
-    end;
-    if found then
-      replace := true;
-      for n: 0..CONFLATION_ENTRIES-1 do
-        if n > candidate & n < model.waiting_count then
-          if FAULT != 1 & !arriving.implied
-             & moves_levels(model.waiting[n], arriving.outright.side, arriving.outright.instrument) then
-            cover "replacement prevented by an insert or delete behind" replace;
-            replace := false;
-          end;
-          if FAULT != 2 & !model.waiting[candidate].implied & model.waiting[n].implied then
-            cover "replacement prevented by an implied message behind a change" replace;
-            replace := false;
-          end;
-        end;
-      end;
-      if FAULT != 4 & candidate = 0 & moving then
-        cover "replacement prevented by the oldest entry moving out" replace;
-        replace := false;
-      end;
-    end;
-    if replace then
-      cover "outright change replaced" !arriving.implied;
-      cover "implied level replaced" arriving.implied;
-      cover "replacement behind another entry" candidate + 1 < model.waiting_count;
-      conflate(model.waiting[candidate], arriving);
-      if FAULT = 3 then
-        model.waiting[candidate] := arriving;
+  if offered & enable then
+    candidate := candidate_of(arriving);
+    if candidate < CONFLATION_ENTRIES then
+      if prevented(candidate) then
+        cover "replacement prevented by an insert or delete behind" move_behind(candidate);
+        cover "replacement prevented by an implied and an outright message behind"
+          implied_behind(candidate) & outright_behind(candidate);
+      elsif candidate = 0 & moving then
+        cover "replacement prevented by the oldest entry moving out" true;
       else
-        for n: 0..CONFLATION_ENTRIES-1 do
-          if n >= candidate & n + 1 < model.waiting_count then
-            model.waiting[n] := model.waiting[n+1];
-          end;
-        end;
-        model.waiting[model.waiting_count-1] := arriving;
+        replace := true;
       end;
+    end;
+  end;
+  if replace then
+    cover "outright change written in place" !arriving.implied & in_place(candidate);
+    cover "outright change appended" !arriving.implied & !in_place(candidate);
+    cover "implied level replaced" arriving.implied;
+    cover "replacement behind another entry" candidate + 1 < model.waiting_count;
+    cover "replacement with every entry waiting" model.waiting_count = CONFLATION_ENTRIES & !moving;
+    conflate(model.waiting[candidate], arriving);
+    if in_place(candidate) then
+      model.waiting[candidate] := arriving;
+    else
+      for n: 0..CONFLATION_ENTRIES-1 do
+        if n >= candidate & n + 1 < model.waiting_count then
+          model.waiting[n] := model.waiting[n+1];
+        end;
+      end;
+      model.waiting[model.waiting_count-1] := arriving;
     end;
   end;
 
@@ -1023,15 +1120,8 @@ begin
   if model.waiting_count < CONFLATION_ENTRIES then
     if model.outright_count > 0 then
       offered := true;
-      offer.implied := false;
-      offer.outright := model.outright_queue[0];
-      for n: 0..OUTRIGHT_ENTRIES-1 do
-        if n + 1 < model.outright_count then
-          model.outright_queue[n] := model.outright_queue[n+1];
-        end;
-      end;
-      undefine model.outright_queue[model.outright_count-1];
-      model.outright_count := model.outright_count - 1;
+      offer := queue_head();
+      pop_outright();
     elsif outright_sent then
       offered := true;
       offer.implied := false;
@@ -1039,24 +1129,30 @@ begin
       outright_sent := false;
     elsif model.implied_count > 0 then
       offered := true;
-      offer.implied := true;
-      offer.level := model.implied_queue[0];
-      for n: 0..IMPLIED_ENTRIES-1 do
-        if n + 1 < model.implied_count then
-          model.implied_queue[n] := model.implied_queue[n+1];
-        end;
-      end;
-      undefine model.implied_queue[model.implied_count-1];
-      model.implied_count := model.implied_count - 1;
+      offer := queue_head();
+      pop_implied();
     elsif sent.count > 0 then
       offered := true;
       offer.implied := true;
       offer.level := sent.message[0];
       first_sent := 1;
     end;
-  else
-    cover "offer held by a full buffer" model.outright_count > 0 | outright_sent | model.implied_count > 0 | sent.count > 0;
+  elsif FAULT != 4 & queued() then
+    if would_replace(queue_head(), enable) then
+      offered := true;
+      offer := queue_head();
+      if offer.implied then
+        pop_implied();
+      else
+        pop_outright();
+      end;
+    end;
   end;
+  cover "full buffer offers a queued message" offered & model.waiting_count = CONFLATION_ENTRIES;
+  cover "full buffer holds a message that matches an entry" !offered & model.waiting_count = CONFLATION_ENTRIES
+    & queued() & candidate_of(queue_head()) < CONFLATION_ENTRIES;
+  cover "full buffer holds a message" !offered & model.waiting_count = CONFLATION_ENTRIES
+    & (queued() | outright_sent | sent.count > 0);
   if outright_sent then
     assert model.outright_count < OUTRIGHT_ENTRIES "outright queue overflow";
     model.outright_queue[model.outright_count] := outright_message;
@@ -1420,6 +1516,29 @@ begin
   assert all_idle() "stream does not drain when inputs stop and pub_ready stays high";
   assert model.receiver_books = model.accepted "receiver's books differ from the banks after the drain";
   assert model.receiver = model.store "receiver's implied levels differ from the stores after the drain";
+  model := saved;
+end;
+
+-- With the buffer full and the feed finished, hold pub_ready low with the enable set until no more
+-- messages are offered. A queued message that would still replace an entry then waits for good,
+-- and in the block it would fill the queue and stop the feed through the publish room hold.
+rule "stall check"
+  model.output_valid & model.waiting_count = CONFLATION_ENTRIES & spread_idle()
+==>
+var
+  saved: model_t;
+  update: update_t;
+  queued_before: 0..OUTRIGHT_ENTRIES+IMPLIED_ENTRIES;
+begin
+  saved := model;
+  undefine update;
+  queued_before := OUTRIGHT_ENTRIES + IMPLIED_ENTRIES;
+  while model.outright_count + model.implied_count < queued_before do
+    queued_before := model.outright_count + model.implied_count;
+    cycle(false, update, true, true);
+  end;
+  assert !(queued() & would_replace(queue_head(), true))
+    "stalled stream keeps a queued message that would replace a waiting entry";
   model := saved;
 end;
 
