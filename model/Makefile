@@ -16,8 +16,11 @@ VARIANTS := pipeline:no_mirror_room:MIRROR_ENTRIES=1,FAULT=1 \
             pipeline:no_phase_rule:FAULT=2 \
             pipeline:mirror_last_of_run:FAULT=3 \
             conflation:no_move_blocker:FAULT=1 \
-            conflation:no_implied_blocker:FAULT=2 \
-            conflation:replace_in_place:FAULT=3
+            conflation:no_mixed_blocker:FAULT=2 \
+            conflation:change_appended:FAULT=3 \
+            conflation:no_full_offer:FAULT=4 \
+            conflation:implied_in_place:FAULT=5 \
+            conflation:in_place_past_outright:FAULT=6
 
 .SECONDARY:
 
