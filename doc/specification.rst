@@ -1690,9 +1690,8 @@ Models
 
 The hazard rules and the register access crossing are model-checked in
 Murphi before their RTL is written, at the smallest size at which requests
-collide. ``make model`` runs both models outside CI, and ``make -C model
-variants`` runs the fault variants of the pipeline model, each of which must
-fail.
+collide. ``make model`` runs the models outside CI, and ``make -C model
+variants`` runs the fault variants of each model, each of which must fail.
 
 * The crossing model covers the request/acknowledge crossing of the AHB-Lite
   slave and the core half, with a reset of either side at every step. A
@@ -1850,3 +1849,165 @@ each variant with a ``sed`` command that breaks at the spaces in its
 pattern, so every variant model came out empty. The target then reported all
 four variants as not detected and failed. No fault variant has yet been shown
 to fail.
+
+Conflation model
+~~~~~~~~~~~~~~~~
+
+The conflation model puts the conflation stage behind the pipeline model's
+pipeline and spread path, with the publisher's selection, the output register
+and the waiting entries in age order. ``pub_ready`` and the enable are chosen
+freely in every cycle, and a message uses the enable of its arrival cycle. It
+runs appended and in-place replacement of the newest matching entry, cases
+1 to 3, and the offer to a full buffer.
+
+.. list-table:: Conflation model sizes
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Size
+   * - Instruments, DEPTH, spreads
+     - 2, 2 and 1, as in the pipeline model
+   * - Books
+     - Instrument 0 bids at prices 1 and 2, instrument 1 asks at price 1
+   * - Quantities
+     - 1 and 2
+   * - Updates after reset
+     - at most 4, only those that the book accepts
+   * - Conflation buffer
+     - 4 entries
+   * - Mirror write buffer, outright queue, implied queue
+     - 6, 8 and 16 entries, as in the design
+   * - Quiet cycles allowed for draining
+     - 60
+
+Four entries are the fewest at which replacement and order collide. Case 2
+holds back a change whose candidate has an implied and an outright message
+behind it, and the change is then appended behind those three. Case 1, case
+3, a change written in place and the offer to a full buffer all show with
+three entries or fewer. Each rule only asks whether an entry of some kind
+waits behind the candidate, so a longer buffer adds more entries of the same
+kinds and no new outcome. "Full" in the model therefore means four entries
+waiting.
+
+The model checks that outright messages leave in update order and equal the
+reference, that implied messages leave in job order, and that no implied
+message leaves while an outright message of an update up to its sequence
+field has neither left nor been replaced by a message that has left (or by
+the last of a chain of replacements). This is stronger than the rule for the
+update that caused the job. After every state the stream is drained with
+``pub_ready`` high and no update, and it must empty within 60 cycles with the
+receiver's books and implied levels equal to the banks and the stores. From
+every state with four entries waiting and the spread path idle,
+``pub_ready`` is held low with the enable set until no more messages are
+offered, and no queued message that would replace an entry may be left. The
+pipeline model's checks on the banks, mirrors, stores and leg snapshots are
+kept.
+
+To stay within five minutes the model leaves out the message widths and
+field encodings, more books, levels and spreads, the ask lane, rejected
+updates and full-book drops, CONFLATED_MESSAGES, STATUS bit 2 and both
+resets, and the parts that the pipeline model leaves out. The enable is a
+free value in every cycle, which covers any timing of the AHB-Lite crossing,
+because the order between a CONTROL write and the messages is free. The
+slots of the buffer and the timing of ``pub_ready`` (review finding C3) are
+not modelled.
+
+.. list-table:: Conflation model, commit 7960e7d, two threads
+   :header-rows: 1
+   :widths: 30 30 15 25
+
+   * - Run
+     - States
+     - Time
+     - Result
+   * - Conflation model
+     - 2,035,617 (11,258,126 rules fired)
+     - 158 s
+     - No error. All 13 cover points are reached.
+
+The run needs about four more minutes to generate and compile the verifier,
+which the five-minute time-out does not include.
+
+Each fault variant fails on the check in the table. In the cases below,
+cycle 0 is the first cycle after reset, an update is accepted in the cycle
+given, updates are written as side, instrument, operation, price and
+quantity, and the enable is 0 wherever it is not given as 1. After the last
+cycle listed, ``pub_ready`` is high and the enable is 1 until the stream
+drains. The messages of update n carry sequence number n.
+
+.. list-table:: Fault variants of the conflation model
+   :header-rows: 1
+   :widths: 20 25 25 10 20
+
+   * - Variant
+     - Change
+     - Check that fails
+     - States
+     - Case
+   * - ``no_move_blocker``
+     - No case 1
+     - Receiver's books after the drain
+     - 154,895
+     - 1
+   * - ``no_mixed_blocker``
+     - No case 2, change appended
+     - Implied message ahead of its cause
+     - 258,152
+     - 2
+   * - ``change_appended``
+     - Change appended where it goes in place
+     - Implied message ahead of its cause
+     - 76,037
+     - 3
+   * - ``no_full_offer``
+     - No offer to a full buffer
+     - Stall check (starvation, not deadlock)
+     - 109,222
+     - 4
+   * - ``implied_in_place``
+     - Implied level written in place
+     - Implied message ahead of its cause
+     - 114,968
+     - 5
+   * - ``in_place_past_outright``
+     - No case 2, change written in place
+     - Outright messages in update order
+     - 424,918
+     - 6
+
+Each case is a directed test for the final revision's testbench. The cases
+for a full buffer fill four entries, so on the block four more messages of
+another book must wait first, sent with the enable at 0.
+
+1. Case 1. Cycles 0 to 3: bid 0 add 1 x 1, bid 0 change 1 to 2, bid 0 add
+   2 x 1, bid 0 change 2 to 1. ``pub_ready`` low in cycles 5 to 7, enable 1
+   in cycle 7. The change of 4 matches the change of 2 at level 0, but the
+   insert of 3 waits behind it, so the change is appended. The receiver must
+   end with 2 x 1, 1 x 2.
+2. Case 2. Cycle 1 bid 0 add 2 x 1, cycle 3 bid 0 change 2 to 2, cycle 8
+   ask 1 add 1 x 1, cycle 17 bid 0 change 2 to 1. ``pub_ready`` low in
+   cycles 6 to 21, enable 1 in cycle 21. The change of 4 matches the change
+   of 2, with the insert and the implied bid set of 3 behind it, so it is
+   appended, and the set of 3 must leave after the change of 2.
+3. In place. Cycles 0 to 2: bid 0 add 2 x 1, ask 1 add 1 x 1, bid 0 change
+   2 to 1, cycle 9 bid 0 change 2 to 1. ``pub_ready`` low in cycles 6 to
+   13, enable 1 in cycle 13. Only the implied set of 3 waits behind the
+   change of 3, so the change of 4 is written in its place and must leave
+   ahead of that set.
+4. Full buffer. Cycles 0 to 2: bid 0 add 2 x 1, bid 0 change 2 to 1, ask 1
+   add 1 x 1, cycle 4 bid 0 delete 2. ``pub_ready`` low from cycle 5 on,
+   and the enable set once the feed has stopped (the model sets it after
+   cycle 18). The change of 2, the insert and set of 3 and the delete of 4
+   fill the buffer, and the outright queue is empty. The implied clear of 4
+   heads the implied queue and matches the set of 3, so it must be offered
+   and replace the set while ``pub_ready`` stays low.
+5. Implied level. Cycles 0 to 2: bid 0 add 1 x 1, bid 0 change 1 to 1, ask
+   1 add 1 x 1, cycle 9 bid 0 add 2 x 1. ``pub_ready`` low in cycles 6 to
+   19. The implied bid set of 4 replaces the set of 3 after the insert of 4
+   and must leave behind that insert.
+6. Case 2 in place. Cycle 0 bid 0 add 2 x 1, cycle 1 bid 0 change 2 to 1,
+   cycle 10 ask 1 add 1 x 1, cycle 19 bid 0 change 2 to 1. ``pub_ready`` low
+   in cycles 5 to 23, enable 1 in cycle 23. The change of 4 matches the
+   change of 2, with the insert and the implied set of 3 behind it. It must
+   be appended, and the insert of 3 must leave before it.
