@@ -105,9 +105,10 @@ Pin order
 
 The pin order is committed as ``doc/pin_order.csv``. ``make pin-order``
 writes it again from the routed DEF, and sign-off fails when the rebuilt copy
-differs from the committed one. Both revisions give the same file. It starts
-with comment lines (``#``) that say how it was made, followed by one row for
-each pin shape:
+differs from the committed one. Both revisions give the same file, because
+the final revision's layout takes its pins from this file rather than placing
+them itself. It starts with comment lines (``#``) that say how it was made,
+followed by one row for each pin shape:
 
 .. list-table::
    :header-rows: 1

@@ -1295,6 +1295,19 @@ and on VSS, with 1.2 mW per 256x64, 2.0 mW per 256x128 and 0.8 mW per 256x32
 macro (38.8 mW for the 28, estimates). SLVT is at most 35% of the standard
 cells, counted by a script of the project.
 
+The final revision keeps the base's pins exactly, whatever its netlist. The
+pin placer would put them beside the logic that they connect to, so a
+different netlist would move them. Instead, the final revision's flow fixes
+every signal pin at the place, layer and size that the base's pin order
+gives (YARDANG-MBP integration notes, Pin order) right after the floorplan,
+so global placement already sees them, and the scan chains are stitched
+without moving them. Its macros stand where the base's do, since the column
+plan follows from the core and the macros' roles alone. With more cells in
+the same rows, the final revision's target placement density rises with its
+utilization from the base's 0.62 to 0.67 (62.4% against 57.7% of the row
+area, by ``make utilization`` on the final RTL of commit e4b744b and by the
+base's floorplan).
+
 
 Latency and throughput
 ======================
