@@ -16,14 +16,24 @@ PNR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R ICG* DFFHQx4_* DFFLQ* DFF
 
 PNR_KEY = $(PNR_VERSION) threads $(PNR_THREADS) dont-use $(PNR_DONT_USE)
 
+# The final revision runs on its own settings (flow/final.mk), which read the base's and put every
+# pin where the base has it. Only the final revision's stages hash the files that this adds.
+ifeq ($(REVISION),final)
+PNR_DESIGN_CONFIG := flow/final.mk
+PNR_REVISION_INPUTS := flow/final.mk flow/pins_base.tcl flow/scan_pins_base.tcl doc/pin_order.csv
+else
+PNR_DESIGN_CONFIG := flow/config.mk
+PNR_REVISION_INPUTS :=
+endif
+
 PNR_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(PNR_WORK) \
+	DESIGN_CONFIG=$(abspath $(PNR_DESIGN_CONFIG)) WORK_HOME=$(PNR_WORK) \
 	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) \
 	SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) DONT_USE_CELLS='$(PNR_DONT_USE)'
 
 # Inputs of each stage
 # Stages hash the settings they read: the make include itself only through its cell list and threads
-PNR_CONFIG := flow/config.mk
+PNR_CONFIG := flow/config.mk $(PNR_REVISION_INPUTS)
 FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(SYNTH_SDC) $(PNR_CONFIG) flow/plan.tcl flow/floorplan.tcl \
 	flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/keepouts.tcl flow/pdn.tcl \
 	flow/global_route.tcl
