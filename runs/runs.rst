@@ -230,6 +230,38 @@ decided something have a record of their own.
      - 0
      - 7,915
      - ``scan_reorder.rst``
+   * - Final revision with the base's netlist standing in (final
+       revision's flow)
+     - bdc020c
+     - placement
+     - +35.2 (placed)
+     - 0 (placed)
+     - -10.6 (placed)
+     - not run
+     - not run
+     - not read
+     - ``final_revision.rst``
+   * - Final route run 1, RTL e4b744b
+     - bdc020c
+     - global route
+     - +22.1
+     - 0
+     - +4.2
+     - 19 over the derated capacity, 0 short of tracks
+     - not run
+     - not read
+     - ``final_revision.rst``
+   * - Final route run 2, RTL 4b28391, with its ECO, sign-off limited
+       to slack and electrical
+     - bdc020c
+     - GDS, ECO, part of sign-off (slack and electrical passed)
+     - +53.1
+     - 0
+     - +5.5 (-1.8 before the ECO)
+     - 32 over the derated capacity, 0 short of tracks
+     - 0
+     - 8,634
+     - ``final_revision.rst``
 
 The congestion column counts the tracks by which the global route's last
 result exceeds the router's derated capacity. That derating is a reserve
