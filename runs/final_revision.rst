@@ -186,6 +186,28 @@ must. ``make REVISION=final utilization`` reads 62.3% of the row area. The
 route check passed every item of run 2's routed layout except its hold
 (-0.2 ps), which the ECO stage is there to mend.
 
+``make REVISION=final pin-order`` wrote the pin order of the ECO's DEF
+byte for byte equal to ``doc/pin_order.csv``, which is what sign-off's
+rebuilt item compares.
+
+Floorplan check
+---------------
+
+``make REVISION=final floorplan-check`` fails on run 2's placed layout, on
+its utilization alone::
+
+    core 233.28 x 155.52 um, macros 24227.3 um2, keep-outs 412.3 um2, cells 7770.7 um2, utilization 66.8% of the row area
+    FAIL utilization 66.8% of the row area
+
+The check allows 66% on the placed layout, "some points above the 58% of
+the outline". The base's placed layout reads 61.9% there. Both grow about
+6% in cell area from the netlist to placement, nearly all of it buffers that
+the timing-driven global placement keeps (4,425 new ``rebuffer`` cells,
+385 um2, in run 2, and 4,444 cells, 352 um2, in the base), so a netlist at
+62.3% of the row area places at about 66.8%. The limit was not changed, so
+CI fails this step for the final revision until the limit for the final
+revision, or its netlist, is settled.
+
 What was not checked
 --------------------
 
