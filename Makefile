@@ -12,10 +12,12 @@ ifeq ($(REVISION),base)
 CONFIG_NAME := yardang_mbp
 BUILD := build
 THREADS := 8
+UTILIZATION_TARGET := 58
 else ifeq ($(REVISION),final)
 CONFIG_NAME := yardang_mbp_final
 BUILD := build/final
 THREADS := 4
+UTILIZATION_TARGET := 63
 else
 $(error REVISION is base or final, not $(REVISION))
 endif
@@ -23,6 +25,9 @@ DESIGN_JSON := designs/$(CONFIG_NAME).json
 SIGNOFF_CONFIG := signoff/$(CONFIG_NAME).toml
 SIGNOFF_LIMITS := signoff/$(CONFIG_NAME).limits.toml
 HASHRUN := scripts/hashrun
+
+# Utilization of the row area that the requirements give each revision, for the floorplan check
+export CHECK_UTILIZATION_TARGET := $(UTILIZATION_TARGET)
 
 # Sources, as the design description lists them
 field = $(shell python3 scripts/design_field.py $(DESIGN_JSON) $(1))

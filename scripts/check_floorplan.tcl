@@ -51,9 +51,11 @@ set aspect [expr {double([$core dx]) / [$core dy]}]
 if {abs($aspect - 1.5) > 0.01} {
   fail [format "core aspect ratio %.3f, not 1.5" $aspect]
 }
-# Placement adds buffers, so the placed figure may stand some points above the 58% of the outline.
-if {$utilization > 66.0} {
-  fail [format "utilization %.1f%% of the row area" $utilization]
+# Placement adds buffers, so the placed figure may stand up to 8 points above the revision's
+# target (58% for the base, 63% for the final revision in the same outline).
+set ceiling [expr {$::env(CHECK_UTILIZATION_TARGET) + 8.0}]
+if {$utilization > $ceiling} {
+  fail [format "utilization %.1f%% of the row area, over %.1f%%" $utilization $ceiling]
 }
 
 # Macros: inside the core, facing their channels, clear of each other and of standard cells
