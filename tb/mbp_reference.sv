@@ -284,6 +284,10 @@ package mbp_reference;
     // conflation enabled
     bit conflation;
 
+    // removal across an insert or delete of the book allowed, for a fault
+    // that only the receiver's books show
+    bit lenient;
+
 
     function new(int depth_value = 8);
       depth = depth_value;
@@ -574,10 +578,30 @@ package mbp_reference;
         bit [127:0] message;
         message = expected[later].message;
         if (message[123] == waiting[123] && message[118:111] == waiting[118:111]) begin
-          if (message[125:124] != ACTION_CHANGE)
+          if (message[125:124] != ACTION_CHANGE && !lenient)
             return 0;
           if (message[122:119] == waiting[122:119])
             return 1;
+        end
+      end
+      return 0;
+    endfunction
+
+    // A change at the head that a later change of its level follows, with an
+    // insert or delete at or above that level in between
+    function bit passed_over_insert(bit [127:0] message);
+      bit moved;
+      if (expected.size() == 0 || expected[0].message != message)
+        return 0;
+      moved = 0;
+      for (int later = 1; later < expected.size(); later++) begin
+        bit [127:0] other;
+        other = expected[later].message;
+        if (other[123] == message[123] && other[118:111] == message[118:111]) begin
+          if (other[125:124] != ACTION_CHANGE && other[122:119] <= message[122:119])
+            moved = 1;
+          else if (other[125:124] == ACTION_CHANGE && other[122:119] == message[122:119])
+            return moved;
         end
       end
       return 0;
@@ -822,6 +846,7 @@ package mbp_reference;
     bit [127:0] sent_outright[$];
     bit [127:0] sent_implied[$];
     bit [127:0] left[$];
+    int entered;
     int removed;
     int in_place;
     int most_waiting;
@@ -836,6 +861,7 @@ package mbp_reference;
       conflating = conflating_value;
       output_valid = 0;
       output_message = 0;
+      entered = 0;
       removed = 0;
       in_place = 0;
       most_waiting = 0;
@@ -986,6 +1012,8 @@ package mbp_reference;
           offered = 1;
         end
       end
+      if (offered)
+        entered++;
       while (sent_outright.size() > 0)
         outright_queue.push_back(sent_outright.pop_front());
       while (sent_implied.size() > 0)

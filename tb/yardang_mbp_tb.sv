@@ -49,6 +49,13 @@ module yardang_mbp_tb;
   longint watchdog_limit = 60000;
   bit trace = 1'b0;
 
+  // One fault in the stream as the reference model sees it (+inject=NAME),
+  // for showing that its order and receiver checks fail. No listed run sets it.
+  string inject = "";
+  bit injected = 1'b0;
+  bit holding = 1'b0;
+  bit [127:0] held_message;
+
   // ports
   logic core_clk = 1'b0;
   logic core_rst_n = 1'b0;
@@ -194,6 +201,8 @@ module yardang_mbp_tb;
   int stall_percent = 0;
   int stall_longest = 4;
   int stall_remaining = 0;
+  int stall_length = 0;
+  int stall_length_most = 0;
 
   // pub_ready held by a directed case, with an optional one-cycle pulse after an acceptance
   bit ready_forced = 1'b0;
@@ -235,6 +244,9 @@ module yardang_mbp_tb;
   bit [31:0] last_spread_jobs = '0;
   int recent_books[$];
 
+  // transfer counters at the start of a directed case
+  bit [31:0] case_transfers = '0;
+
   // The procedures are class methods because Verilator inlines module tasks,
   // and one test body inlined whole took the C++ compiler most of an hour.
   class mbp_bench;
@@ -272,8 +284,6 @@ module yardang_mbp_tb;
     endtask
 
     task take_message(bit [127:0] word);
-      string error;
-      longint accepted_at;
       last_transfer_cycle = cycle;
       if (capture_on) begin
         event_t entry;
@@ -281,6 +291,46 @@ module yardang_mbp_tb;
         entry.data = word;
         publish_log.push_back(entry);
       end
+      if (inject != "" && !injected && inject_fault(word))
+        return;
+      check_message(word);
+      if (holding) begin
+        holding = 0;
+        check_message(held_message);
+      end
+    endtask
+
+    // A message that goes missing or leaves late
+    function bit inject_fault(bit [127:0] word);
+      bit outright;
+      bit change;
+      outright = word[127:126] == 0;
+      change = outright && word[125:124] == ACTION_CHANGE;
+      case (inject)
+        "drop_insert":
+          injected = model.conflation && outright && !change;
+        "drop_implied":
+          injected = !outright;
+        "late_outright": begin
+          injected = outright && word[122:119] <= 1 && model.dependency[word[118:111]][123:120] != 0;
+          held_message = word;
+          holding = injected;
+        end
+        "case1": begin
+          model.lenient = 1;
+          injected = change && model.passed_over_insert(word);
+        end
+        default:
+          fail($sformatf("unknown fault %s", inject));
+      endcase
+      if (injected)
+        $display("NOTE fault %s on %s", inject, describe_message(word));
+      return injected;
+    endfunction
+
+    task check_message(bit [127:0] word);
+      string error;
+      longint accepted_at;
       if (word[127:126] == 0) begin
         error = model.check_outright(word, accepted_at);
         if (error != "")
@@ -2886,7 +2936,12 @@ module yardang_mbp_tb;
     // stage model then gives the exact stream of either revision, and on the
     // final revision the exact count of removed messages.
     task case_begin(string label);
+      bit [31:0] outright;
+      bit [31:0] implied;
       wait_idle();
+      read_register(OUTRIGHT_MESSAGES, outright);
+      read_register(IMPLIED_MESSAGES, implied);
+      case_transfers = outright + implied;
       $display("CASE %s", label);
       stage = new(model, final_revision ? 8 : 1, final_revision);
       model.effects.delete();
@@ -2949,14 +3004,33 @@ module yardang_mbp_tb;
       case_feed();
     endtask
 
-    // STATUS and the counter while messages wait
-    task case_status(string label, bit modelled = 1);
+    // STATUS and the counters while messages wait. Every message that entered
+    // the stage has been transferred, removed, or still waits.
+    task case_status(string label, bit modelled = 1, bit [31:0] status = 32'h0000_0003);
       bit [31:0] value;
+      bit [31:0] outright;
+      bit [31:0] implied;
+      bit [31:0] conflated;
+      int waiting;
       read_register(STATUS, value);
-      if (value != 32'h0000_0003)
-        fail($sformatf("%s: STATUS %h while messages wait behind a stalled stream, expected 3", label, value));
-      if (final_revision && modelled)
-        expect_register(CONFLATED_MESSAGES, conflated_last + stage.removed, {label, ": CONFLATED_MESSAGES in the stall"});
+      if (value != status)
+        fail($sformatf("%s: STATUS %h while messages wait behind a stalled stream, expected %h", label, value,
+                       status));
+      if (!modelled)
+        return;
+      read_register(OUTRIGHT_MESSAGES, outright);
+      read_register(IMPLIED_MESSAGES, implied);
+      conflated = conflated_last;
+      if (final_revision)
+        read_register(CONFLATED_MESSAGES, conflated);
+      waiting = stage.waiting() + stage.output_valid;
+      if (conflated - conflated_last != stage.removed)
+        fail($sformatf("%s: CONFLATED_MESSAGES rose by %0d in the stall, the stage model removes %0d", label,
+                       conflated - conflated_last, stage.removed));
+      if (outright + implied - case_transfers + conflated - conflated_last + waiting != stage.entered)
+        fail($sformatf("%s: %0d messages entered the stage, but %0d were transferred, %0d removed and %0d wait",
+                       label, stage.entered, outright + implied - case_transfers, conflated - conflated_last,
+                       waiting));
     endtask
 
     task compare_stream(string label);
@@ -2996,6 +3070,15 @@ module yardang_mbp_tb;
         expect_register(CONFLATED_MESSAGES, conflated_last + stage.removed, {label, ": CONFLATED_MESSAGES"});
         conflated_last = conflated_last + stage.removed;
         conflation_used = conflation_enabled;
+      end
+      if (final_revision || exact_on_base) begin
+        bit [31:0] outright;
+        bit [31:0] implied;
+        read_register(OUTRIGHT_MESSAGES, outright);
+        read_register(IMPLIED_MESSAGES, implied);
+        if (outright + implied - case_transfers + stage.removed != stage.entered)
+          fail($sformatf("%s: %0d messages entered the stage, but %0d were transferred and %0d removed", label,
+                         stage.entered, outright + implied - case_transfers, stage.removed));
       end
       $display("NOTE %s: %0d messages, %0d removed, %0d of them in place, at most %0d waiting", label,
                publish_log.size(), stage.removed, stage.in_place, stage.most_waiting);
@@ -3116,12 +3199,30 @@ module yardang_mbp_tb;
       quiesce("conflation of outright changes");
     endtask
 
+    // Change of bid level 2 of an instrument, accepted offset cycles before
+    // a one-cycle release. Its message reaches the stage at edge 4.
+    task pulse_change(int instrument, bit [31:0] quantity, int offset);
+      longint accepted;
+      effect_t effect;
+      pulse_offset = offset;
+      pulse_armed = 1;
+      send(OP_CHANGE, BID, instrument, shadow.book_price[instrument][BID][2], quantity);
+      drain_updates();
+      accepted = ready_pulse_cycle - offset;
+      core_wait(30);
+      effect = model.effects.pop_front();
+      for (longint c = accepted + 1; c <= accepted + 12; c++) begin
+        if (c == accepted + 4)
+          stage.send(effect.message);
+        stage.cycle(c == accepted + offset, conflation_enabled);
+      end
+      stage.settle(conflation_enabled);
+    endtask
+
     // The arriving change meets the oldest entry in each cycle around the
     // one in which that entry moves into the output register (case 3).
     task conflation_same_edge();
       for (int offset = 1; offset <= 7; offset++) begin
-        longint accepted;
-        effect_t effect;
         string label;
         if (offset < 4)
           label = $sformatf("change arriving %0d cycle%s after a release of one cycle", 4 - offset,
@@ -3134,21 +3235,18 @@ module yardang_mbp_tb;
         case_begin(label);
         case_change(BID, 44, 2, 80 + offset);
         case_change(BID, 45, 2, 90 + offset);
-        pulse_offset = offset;
-        pulse_armed = 1;
-        send(OP_CHANGE, BID, 45, shadow.book_price[45][BID][2], 100 + offset);
-        drain_updates();
-        accepted = ready_pulse_cycle - offset;
-        core_wait(30);
-        effect = model.effects.pop_front();
-        for (longint c = accepted + 1; c <= accepted + 12; c++) begin
-          if (c == accepted + 4)
-            stage.send(effect.message);
-          stage.cycle(c == accepted + offset, conflation_enabled);
-        end
-        stage.settle(conflation_enabled);
+        pulse_change(45, 100 + offset, offset);
         case_release(label, (offset > 4) ? 1 : 0);
       end
+
+      // A newer entry is replaced at the edge at which the oldest moves out.
+      case_begin("replacement at the edge at which the oldest entry moves");
+      case_change(BID, 44, 2, 88);
+      case_change(BID, 30, 2, 160);
+      case_change(BID, 45, 2, 98);
+      pulse_change(45, 108, 4);
+      case_status("replacement at the edge at which the oldest entry moves");
+      case_release("replacement at the edge at which the oldest entry moves", 1);
       quiesce("conflation at the release edge");
     endtask
 
@@ -3184,6 +3282,18 @@ module yardang_mbp_tb;
       case_change(BID, 12, 0, 13);
       case_release("change behind an implied set and an outright change (case 2)", 1);
 
+      // Two entries of one level wait from a stall with the enable at 0, and
+      // with the enable back at 1 a message may replace only the newer one.
+      case_begin("only the newest matching entries");
+      case_change(BID, 70, 1, 98);
+      set_conflation(0, 0);
+      case_change(BID, 12, 0, 19);
+      case_change(BID, 12, 0, 20);
+      set_conflation(1, 0);
+      case_change(BID, 12, 0, 21);
+      case_status("only the newest matching entries");
+      case_release("only the newest matching entries", 2);
+
       // Entries 1 to 8 are the leg change of 12 with its set and six changes.
       // The change of 70 then waits in the outright queue, so the refreshed set
       // of spread 9 is not offered until it is the only head.
@@ -3212,6 +3322,63 @@ module yardang_mbp_tb;
       case_release("full buffer, outright head that would be prevented", 1);
       send(OP_DELETE, BID, 60, shadow.book_price[60][BID][3], 0);
       quiesce("conflation of implied levels");
+    endtask
+
+    // Changes that replace nothing fill the entries and the outright queue in
+    // a stall of several hundred cycles. The publish room hold then stops the
+    // feed, and nothing is lost. The ingress unit holds up to two more updates.
+    task conflation_held();
+      int books[$];
+      bit [31:0] start_count;
+      bit [31:0] accepted;
+      int least;
+      books = '{60, 61, 62, 63, 64, 65, 66, 67};
+      least = (final_revision ? 8 : 1) + 8;
+      case_begin("changes that replace nothing, held in a long stall");
+      case_change(BID, 70, 1, 99);
+      start_count = model.count_accepted;
+      for (int level = 2; level <= 3; level++)
+        foreach (books[k])
+          send(OP_CHANGE, BID, books[k], shadow.book_price[books[k]][BID][level], 300 + 10 * level + k);
+      books = '{30, 31, 44, 45};
+      for (int level = 2; level <= 3; level++)
+        foreach (books[k])
+          send(OP_CHANGE, BID, books[k], shadow.book_price[books[k]][BID][level], 400 + 10 * level + k);
+      core_wait(150);
+      accepted = model.count_accepted - start_count;
+      core_wait(250);
+      if (model.count_accepted - start_count != accepted)
+        fail($sformatf("held changes: %0d updates accepted after 150 cycles of a stall and %0d after 400",
+                       accepted, model.count_accepted - start_count));
+      if (accepted < least || accepted > least + 2)
+        fail($sformatf("held changes: the feed stopped after %0d updates, expected %0d to %0d", accepted, least,
+                       least + 2));
+      $display("NOTE held changes: the feed stopped after %0d updates", accepted);
+      case_feed();
+      case_status("changes that replace nothing, held in a long stall", 1, 32'h0000_0001);
+      case_release("changes that replace nothing, held in a long stall", 0);
+      quiesce("held changes");
+    endtask
+
+    // The set of spread 9 waits in each of the eight slots in turn, behind
+    // changes that replace nothing, and the refresh job of a new definition
+    // replaces it. With seven changes ahead, the buffer is full.
+    task conflation_implied_slots();
+      int books[7];
+      books = '{60, 61, 62, 63, 64, 65, 66};
+      for (int slot = 0; slot < 8; slot++) begin
+        string label;
+        label = $sformatf("implied set in slot %0d, replaced by a refresh job", slot);
+        case_begin(label);
+        for (int k = 0; k < slot; k++)
+          case_change(BID, books[k], 1, 500 + 10 * slot + k);
+        case_change(BID, 12, 0, 30 + slot);
+        case_define(9, 12, 41);
+        case_status(label);
+        case_release(label, 1);
+        write_definition(9, 1, 12, 40);
+      end
+      quiesce("implied sets in every slot");
     endtask
 
     // Worked examples of the specification, and the findings of the review
@@ -3381,12 +3548,18 @@ module yardang_mbp_tb;
       if (publish_log.size() != 0)
         fail($sformatf("%0d messages left across the core reset", publish_log.size()));
 
-      // the buffer again after the reset
-      set_conflation(1);
+      // the buffer again after the reset, first with the enable still at 0
       build_book(30, BID, base_price(30, BID), 2, 4, 40);
       build_book(70, BID, base_price(70, BID), 2, 3, 70);
       drain_updates();
       quiesce("after the core reset with entries waiting");
+      case_begin("stall after the core reset, enable at 0");
+      case_change(BID, 70, 1, 94);
+      case_change(BID, 30, 2, 155);
+      case_change(BID, 30, 2, 156);
+      case_status("stall after the core reset, enable at 0");
+      case_release("stall after the core reset, enable at 0", 0);
+      set_conflation(1);
       case_begin("stall after the core reset");
       case_change(BID, 70, 1, 92);
       case_change(BID, 30, 2, 153);
@@ -3403,6 +3576,8 @@ module yardang_mbp_tb;
       conflation_outright();
       conflation_same_edge();
       conflation_implied();
+      conflation_held();
+      conflation_implied_slots();
       conflation_examples();
       conflation_fabric_reset();
       conflation_core_reset();
@@ -3414,6 +3589,7 @@ module yardang_mbp_tb;
       if (conflation_enabled != on)
         set_conflation(on);
       start_count = conflated_last;
+      stall_length_most = 0;
       stall_percent = percent;
       stall_longest = longest;
       fork
@@ -3427,7 +3603,10 @@ module yardang_mbp_tb;
       join
       stall_percent = 0;
       quiesce(label);
-      $display("NOTE %s: CONFLATED_MESSAGES rose by %0d", label, conflated_last - start_count);
+      $display("NOTE %s: CONFLATED_MESSAGES rose by %0d, longest stall %0d cycles", label,
+               conflated_last - start_count, stall_length_most);
+      if (longest >= 200 && stall_length_most < 100)
+        fail($sformatf("%s: the longest stall was %0d cycles", label, stall_length_most));
       if (final_revision && on && !toggle && longest > 20 && conflated_last == start_count)
         fail($sformatf("%s: nothing was removed under long stalls with the enable at 1", label));
     endtask
@@ -3497,6 +3676,7 @@ module yardang_mbp_tb;
       stall_phase("long stalls with the enable at 0", pool, 0, 3, 90, 350, 0);
       stall_phase("short stalls with the enable at 1", pool, 1, 45, 2, 450, 0);
       stall_phase("long stalls with the enable switched", pool, 1, 4, 60, 450, 1);
+      stall_phase("stalls of hundreds of cycles with the enable at 1", pool, 1, 2, 400, 250, 0);
       stall_phase("queues full with the enable at 1", pool, 1, 55, 40, 350, 0);
     endtask
 
@@ -3518,6 +3698,7 @@ module yardang_mbp_tb;
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 0.847;
     trace = $test$plusargs("trace");
+    void'($value$plusargs("inject=%s", inject));
     if (!$value$plusargs("conflation=%s", conflation_plan))
       conflation_plan = "phases";
     period_ps = int'(core_period * 1000.0);
@@ -3609,6 +3790,13 @@ module yardang_mbp_tb;
     if (!upd_valid)
       upd_data = {stall_rng.next(), stall_rng.next()};
 
+    if (!ready_forced && pub_ready === 1'b0) begin
+      stall_length++;
+      if (stall_length > stall_length_most)
+        stall_length_most = stall_length;
+    end else begin
+      stall_length = 0;
+    end
     if (ready_forced) begin
       pub_ready = ready_value || (cycle + 1 == ready_pulse_cycle);
     end else if (stall_remaining > 0) begin
