@@ -291,8 +291,11 @@ module yardang_mbp_tb;
         entry.data = word;
         publish_log.push_back(entry);
       end
-      if (inject != "" && !injected && inject_fault(word))
-        return;
+      if (inject != "" && !injected) begin
+        inject_fault(word);
+        if (injected)
+          return;
+      end
       check_message(word);
       if (holding) begin
         holding = 0;
@@ -301,7 +304,7 @@ module yardang_mbp_tb;
     endtask
 
     // A message that goes missing or leaves late
-    function bit inject_fault(bit [127:0] word);
+    task inject_fault(bit [127:0] word);
       bit outright;
       bit change;
       outright = word[127:126] == 0;
@@ -325,8 +328,7 @@ module yardang_mbp_tb;
       endcase
       if (injected)
         $display("NOTE fault %s on %s", inject, describe_message(word));
-      return injected;
-    endfunction
+    endtask
 
     task check_message(bit [127:0] word);
       string error;
@@ -2727,6 +2729,12 @@ module yardang_mbp_tb;
           send(OP_ADD, side, instrument, inserted ^ (1 << k), 5);
           remove_price(instrument, side, inserted);
           remove_price(instrument, side, inserted ^ (1 << k));
+          refill_book(instrument, side, best, step, 40);
+
+          // the price that the job ahead has just inserted
+          send(OP_ADD, side, instrument, inserted, 60 + k, 2);
+          send(OP_CHANGE, side, instrument, inserted, 65 + k);
+          remove_price(instrument, side, inserted);
           refill_book(instrument, side, best, step, 40);
         end
       end
