@@ -1305,7 +1305,7 @@ without moving them. Its macros stand where the base's do, since the column
 plan follows from the core and the macros' roles alone. With more cells in
 the same rows, the final revision's target placement density rises with its
 utilization from the base's 0.62 to 0.67 (62.4% against 57.7% of the row
-area, by ``make utilization`` on the final RTL of commit e4b744b and by the
+area, by ``make utilization`` on the final RTL of commit 1d64d55 and by the
 base's floorplan).
 
 
@@ -1926,7 +1926,7 @@ because the order between a CONTROL write and the messages is free. The
 slots of the buffer and the timing of ``pub_ready`` (review finding C3) are
 not modelled.
 
-.. list-table:: Conflation model, commit 7960e7d, two threads
+.. list-table:: Conflation model, commit 6576bf2, two threads
    :header-rows: 1
    :widths: 30 30 15 25
 

@@ -11,6 +11,6 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_pins_base.tcl
 
 # Placement
 # The final netlist fills 62.4% of the row area where the base's filled 57.7% (make utilization on
-# RTL commit e4b744b, and the base's floorplan log), so the target density keeps the base's ratio
+# RTL commit 1d64d55, and the base's floorplan log), so the target density keeps the base's ratio
 # to it: 0.62 x 62.4 / 57.7 = 0.67.
 export PLACE_DENSITY = 0.67

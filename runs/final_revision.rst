@@ -7,7 +7,7 @@ the frozen core and the macros' roles, so they came out equal without any
 change. The pins did not, because the pin placer puts them after global
 placement, beside whatever they connect to, and a new netlist moves them.
 
-The final revision's flow (commits ce4fa5e and bdc020c) therefore fixes every
+The final revision's flow (commits 8caf781 and bf3e89a) therefore fixes every
 signal pin at the place, layer and size of the base's pin order
 (``doc/pin_order.csv``) right after the floorplan, and looks at them again
 after the scan hook. The base's stages hash the same inputs as at commit
@@ -71,12 +71,12 @@ base's ratio of the target density to the utilization of the row area:
      - 57.7%
      - 60.2%
      - 0.62
-   * - Final (RTL e4b744b)
+   * - Final (RTL 1d64d55)
      - 7,330.7
      - 62.4%
      - 65.0%
      - 0.62 x 62.4 / 57.7 = 0.67
-   * - Final (RTL 4b28391)
+   * - Final (RTL 084fe37)
      - 7,317.6
      - 62.3%
      - 64.9%
@@ -85,8 +85,8 @@ base's ratio of the target density to the utilization of the row area:
 Final route runs
 ----------------
 
-Final route run 1 took the first conflation RTL (e4b744b, 40,905 cells) to
-global route. The second RTL (4b28391, 40,889 cells) replaced it before the
+Final route run 1 took the first conflation RTL (1d64d55, 40,905 cells) to
+global route. The second RTL (084fe37, 40,889 cells) replaced it before the
 detailed route, and final route run 2 took that one through the detailed
 route, the final stage and the ECO stage. Both placed the level pipe's insert
 loop as the worst path (``u_level_pipe.l2_better[6]`` and ``[7]``, about

@@ -232,7 +232,7 @@ decided something have a record of their own.
      - ``scan_reorder.rst``
    * - Final revision with the base's netlist standing in (final
        revision's flow)
-     - bdc020c
+     - bf3e89a
      - placement
      - +35.2 (placed)
      - 0 (placed)
@@ -241,8 +241,8 @@ decided something have a record of their own.
      - not run
      - not read
      - ``final_revision.rst``
-   * - Final route run 1, RTL e4b744b
-     - bdc020c
+   * - Final route run 1, RTL 1d64d55
+     - bf3e89a
      - global route
      - +22.1
      - 0
@@ -251,9 +251,9 @@ decided something have a record of their own.
      - not run
      - not read
      - ``final_revision.rst``
-   * - Final route run 2, RTL 4b28391, with its ECO, sign-off limited
+   * - Final route run 2, RTL 084fe37, with its ECO, sign-off limited
        to slack and electrical
-     - bdc020c
+     - bf3e89a
      - GDS, ECO, part of sign-off (slack and electrical passed)
      - +53.1
      - 0
