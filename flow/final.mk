@@ -14,3 +14,9 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_pins_base.tcl
 # RTL commit 1d64d55, and the base's floorplan log), so the target density keeps the base's ratio
 # to it: 0.62 x 62.4 / 57.7 = 0.67.
 export PLACE_DENSITY = 0.67
+
+# Hold repair
+# In final route run 2 a mirror data input of a macro met hold by 7.2 ps at global route and missed
+# it by 1.8 ps at sign-off, a gap of 9 ps, where the base's worst gap was under 4 ps. The margin
+# covers that gap, so that the flow's own hold is met before the ECO.
+export HOLD_SLACK_MARGIN = 10
