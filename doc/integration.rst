@@ -13,10 +13,13 @@ the same layout, so one set of views serves all four.
 
 Every figure in these notes comes from the base revision's route run 7
 (commit a2cb592) and sign-off run 6 on it, unless another run is named. The
-views were written by ``make handoff`` at commit 86cdc59 from that layout.
-The final revision has not been signed off yet, and its figures will replace
-these once it has.
-
+release 1.0 layout of the base is route run 9, which sign-off run 8 and the
+release run passed at commit 084fe37, and whose views ``make handoff`` wrote
+at that commit. Its pins, outline and macros are those of route run 7, but
+its clock tree, hold buffers and timing differ, and the detailed figures
+below have not yet been measured again on it. The final revision is not
+signed off (its clock slew at TT is open), and its views have not been
+built.
 
 Revisions
 =========
@@ -38,8 +41,9 @@ interchangeable in the floorplan of the chip.
    * - final
      - Adds an eight-entry coalescing buffer ahead of ``pub_*``. While the
        output is stalled, a new message for a level that already waits
-       removes the waiting one and joins the tail. It is enabled by CONTROL
-       bit 0 (address 0x0104), which resets to 0.
+       takes the waiting one's place, at the tail or in its slot, unless a
+       message behind it prevents that. It is enabled by CONTROL bit 0
+       (address 0x0104), which resets to 0.
      - ``make REVISION=final handoff``, views in ``build/final/handoff``
 
 Take the final revision where the exchange operator has approved conflated
@@ -499,4 +503,5 @@ Estimates and unchecked items
 * The global route of route run 7 ends 8 tracks over the router's derated
   capacity, which stays open for the base revision, although the detailed
   route has no violation and DRC is clean.
-* The final revision's views have not been built yet.
+* The final revision's views have not been built yet, and it is not
+  signed off.

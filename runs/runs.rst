@@ -262,6 +262,38 @@ decided something have a record of their own.
      - 0
      - 8,634
      - ``final_revision.rst``
+   * - Route run 9, sign-off run 8 and the release run (route run 8's
+       flow rebuilt from an empty build folder on another machine)
+     - eebd776, release run at 084fe37
+     - GDS, ECO (no change), sign-off (SIGNOFF PASS, also with
+       ``--release``)
+     - +58.4
+     - 0
+     - +5.8
+     - 14 over the derated capacity, 0 short of tracks
+     - 0
+     - 7,915
+     - ``release.rst``
+   * - Final route run 2 with its ECO, sign-off run F1
+     - 438b2bc
+     - GDS, ECO, sign-off (clock slew at TT failed)
+     - +53.1
+     - 0
+     - +5.5
+     - 32 over the derated capacity, 0 short of tracks
+     - 0
+     - 8,634
+     - ``release.rst``
+   * - Final route run 3, hold margin 10 ps
+     - f7ef587
+     - GDS, route check (flow's report)
+     - +45.2 (flow)
+     - 0 (flow)
+     - +3.1 (flow)
+     - 41 over the derated capacity, 0 short of tracks
+     - 0
+     - not read
+     - ``release.rst``
 
 The congestion column counts the tracks by which the global route's last
 result exceeds the router's derated capacity. That derating is a reserve
