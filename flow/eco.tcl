@@ -63,10 +63,37 @@ proc eco_table {record title slacks} {
   puts $record "\nSlew violations $slew, capacitance $capacitance, fanout $fanout\n"
 }
 
+# Clock pins' slew at the typical corner in both modes. The sign-off holds every register's clock
+# pin to 60 ps there on this kit, which neither the tree builder nor the Liberty limits ask for.
+set clock_slew_limit 60.0
+proc eco_clock_slews {limit} {
+  set scenes [list [sta::find_scene TT] [sta::find_scene shift_TT]]
+  set over [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set vertex [lindex [$pin vertices] 0]
+    set slew [expr {max([$vertex slew_scenes_string rise $scenes max 0 2], \
+      [$vertex slew_scenes_string fall $scenes max 0 2])}]
+    if {$slew > $limit} {
+      dict set over [get_full_name $pin] [list $pin $slew]
+    }
+  }
+  return $over
+}
+
+proc eco_clock_table {record title over limit} {
+  puts $record "$title: [dict size $over] clock pins over $limit ps at TT"
+  dict for {name entry} $over {
+    puts $record [format "  %-60s %6.1f ps" $name [lindex $entry 1]]
+  }
+  puts $record ""
+}
+
 set before [eco_slacks]
 puts $record "ECO of $::env(MBP_ECO_START)"
 puts $record "Parasitics of the sign-off from $::env(MBP_ECO_PARASITICS)\n"
 eco_table $record "Before the ECO, on the sign-off's parasitics" $before
+set clock_before [eco_clock_slews $clock_slew_limit]
+eco_clock_table $record "Before the ECO, on the sign-off's parasitics" $clock_before $clock_slew_limit
 
 set setup_failing 0
 set hold_failing 0
@@ -86,7 +113,7 @@ foreach net [$block getNets] {
 }
 puts $record "Signal nets without wires: [llength $unrouted]\n"
 
-if {$setup_failing + $hold_failing + $electrical + [llength $unrouted] == 0} {
+if {$setup_failing + $hold_failing + $electrical + [llength $unrouted] + [dict size $clock_before] == 0} {
   puts $record "Violations: before 0, after 0"
   puts $record "No violation: the ECO changed nothing, and its outputs are the routed layout's."
   close $record
@@ -122,6 +149,77 @@ foreach inst [$block getInsts] {
 
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
+
+# A clock pin over the limit is the drive of its leaf: the driver of its net takes the smallest
+# stronger cell of its own family and threshold voltage whose loads then all meet a target a few
+# ps below the limit, since the rerouted net's parasitics come from the router. The wires stay as
+# they are until the reroute, so the sign-off's parasitics still price the net. The clock arrival
+# at the leaf moves by a few ps, which the setup and hold repairs below see.
+set clock_slew_target [expr {$clock_slew_limit - 4.0}]
+set clock_drivers [dict create]
+dict for {name entry} $clock_before {
+  set net [get_nets -of_objects [lindex $entry 0]]
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  dict set clock_drivers [get_full_name $driver] $driver
+}
+set clock_resized {}
+set clock_ladders {
+  {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+  {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+}
+dict for {name driver} $clock_drivers {
+  set inst [$driver instance]
+  set from [get_name [$inst liberty_cell]]
+  regexp {^([^_]+)(_.*)$} $from -> size flavor
+  set stronger {}
+  foreach ladder $clock_ladders {
+    set at [lsearch -exact $ladder $size]
+    if {$at >= 0} {
+      foreach other [lrange $ladder [expr {$at + 1}] end] {
+        set cell [get_lib_cells -quiet */$other$flavor]
+        if {[llength $cell] && ![get_property [lindex $cell 0] dont_use]} {
+          lappend stronger [lindex $cell 0]
+        }
+      }
+    }
+  }
+  set loads [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"]
+  set chosen $from
+  set worst ""
+  foreach cell $stronger {
+    replace_cell $inst $cell
+    set chosen [get_name $cell]
+    set worst 0.0
+    foreach load $loads {
+      set vertex [lindex [$load vertices] 0]
+      foreach edge {rise fall} {
+        set slew [$vertex slew_scenes_string $edge [list [sta::find_scene TT] [sta::find_scene shift_TT]] max 0 2]
+        set worst [expr {max($worst, $slew)}]
+      }
+    }
+    if {$worst <= $clock_slew_target} {
+      break
+    }
+  }
+  if {$worst eq ""} {
+    set worst "no stronger cell"
+  }
+  lappend clock_resized [list [get_full_name $inst] $from $chosen $worst]
+}
+# The stronger drivers move their leaves' clock arrivals, so the ends that miss are counted again.
+if {[llength $clock_resized]} {
+  set setup_failing 0
+  set hold_failing 0
+  set resized_slacks [eco_slacks]
+  dict for {scene sides} $resized_slacks {
+    if {$scene ne "electrical"} {
+      incr setup_failing [lindex [dict get $sides max] 1]
+      incr hold_failing [lindex [dict get $sides min] 1]
+    }
+  }
+  set electrical [expr {[eco_violations $resized_slacks] - $setup_failing - $hold_failing}]
+  eco_table $record "After the clock leaf drivers, on the sign-off's parasitics" $resized_slacks
+}
 
 # Repairs at the cause: slew, capacitance and fanout first, then setup, then hold. Logic, pins and
 # other cells' places stay as they are.
@@ -227,7 +325,13 @@ puts $record "Cells added: [llength $added], of them buffers at ends that hold r
 puts $record "Cells resized: [llength $resized]"
 puts $record "Cells removed: $removed"
 puts $record "Nets rerouted: [dict size $touched]"
-puts $record "Router violations after the ECO's detailed route: $markers\n"
+puts $record "Router violations after the ECO's detailed route: $markers"
+puts $record "Clock leaf drivers made stronger: [llength $clock_resized]"
+foreach entry $clock_resized {
+  lassign $entry inst from to worst
+  puts $record "  $inst $from -> $to, worst load $worst ps at TT on the sign-off's parasitics"
+}
+puts $record ""
 if {$markers} {
   close $record
   utl::error FLW 922 "The ECO's detailed route left $markers violations."
@@ -236,7 +340,9 @@ if {$markers} {
 eco_extract 6_final
 set after [eco_slacks]
 eco_table $record "After the ECO, extracted by the flow" $after
-puts $record "Violations: before [expr {[eco_violations $before] + [llength $unrouted]}], after [eco_violations $after]\n"
+set clock_after [eco_clock_slews $clock_slew_limit]
+eco_clock_table $record "After the ECO, extracted by the flow" $clock_after $clock_slew_limit
+puts $record "Violations: before [expr {[eco_violations $before] + [llength $unrouted] + [dict size $clock_before]}], after [expr {[eco_violations $after] + [dict size $clock_after]}]\n"
 
 puts $record "Added"
 foreach inst $added {
