@@ -12,7 +12,7 @@ ECO_INPUTS := $(ECO_START) $(ECO_ROUTED) $(ECO_PARASITICS) $(ROUTE_CONFIG) flow/
 ECO_RUN = $(PNR_MAKE) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=eco \
 	MBP_SHIFT_SDC=$(abspath constraints/shift.sdc) MBP_ECO_PARASITICS=$(abspath $(ECO_PARASITICS))
 
-.PHONY: eco eco-parasitics eco-broken pnr-eco-parasitics pnr-eco
+.PHONY: eco eco-parasitics eco-broken eco-broken-clock pnr-eco-parasitics pnr-eco
 
 # The sign-off configuration names the ECO's outputs, so the routed layout is put there first and
 # the sign-off extracts it from there. A slack or limit that fails is what the ECO is for, so only
@@ -61,3 +61,20 @@ eco-broken:
 	grep -qE '^Violations: before [1-9][0-9]*, after 0$$' $(ECO_BROKEN)/eco.rpt && \
 	    grep -qE '^Cells added: [1-9]' $(ECO_BROKEN)/eco.rpt || \
 	    { echo "the ECO did not repair the hold buffers taken out (record in $(ECO_BROKEN)/eco.rpt)" >&2; exit 1; }
+
+# The routed database with the leaf driver of the worst clock pins swapped for the smallest buffer
+# of its family. The ECO must find the clock pins over 60 ps at TT, make that driver stronger and
+# end with none.
+ECO_BROKEN_CLOCK := $(ECO_DIR)/broken_clock
+eco-broken-clock:
+	mkdir -p $(ECO_BROKEN_CLOCK)
+	$(PNR_MAKE) run RUN_SCRIPT=$(abspath tests/cases/eco_clock_weakened.tcl) RUN_LOG_NAME_STEM=eco_broken_clock \
+	    MBP_SHIFT_SDC=$(abspath constraints/shift.sdc) MBP_ECO_PARASITICS=$(abspath $(ECO_PARASITICS)) \
+	    MBP_ECO_START=$(ECO_START) MBP_ECO_BROKEN=$(abspath $(ECO_BROKEN_CLOCK)/clock_weakened.odb)
+	$(ECO_RUN) FLOW_VARIANT=eco_broken_clock MBP_ECO_START=$(abspath $(ECO_BROKEN_CLOCK)/clock_weakened.odb) \
+	    MBP_ECO_RECORD=$(abspath $(ECO_BROKEN_CLOCK)/eco.rpt) > $(ECO_BROKEN_CLOCK)/eco.log 2>&1 || \
+	    { tail -n 20 $(ECO_BROKEN_CLOCK)/eco.log; exit 1; }
+	grep -E '^(Violations|Cells|Nets|Clock|After|Before)' $(ECO_BROKEN_CLOCK)/eco.rpt
+	grep -qE '^Violations: before [1-9][0-9]*, after 0$$' $(ECO_BROKEN_CLOCK)/eco.rpt && \
+	    grep -qE '^Clock leaf drivers made stronger: [1-9]' $(ECO_BROKEN_CLOCK)/eco.rpt || \
+	    { echo "the ECO did not repair the weakened clock leaf (record in $(ECO_BROKEN_CLOCK)/eco.rpt)" >&2; exit 1; }
