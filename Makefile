@@ -150,12 +150,15 @@ ci-base ci-final: ci-%:
 # Sign-off of both revisions, one after the other, because only one whole sign-off run fits the
 # machine at a time. Each signs its routed level after the ECO and then runs the project's own
 # checks on the same layout, outside CI. The sign-off configurations name the ECO's DEF and GDS.
+# SIGNOFF_RECORD=--record writes each run's figures to runs/signoff.csv, which the release holds
+# them to.
+SIGNOFF_RECORD ?=
 signoff:
 	$(MAKE) REVISION=base signoff-one
 	$(MAKE) REVISION=final signoff-one
 
 signoff-one: eco pin-order
-	-signoff run -j 4 $(SIGNOFF_CONFIG) --out $(BUILD)/signoff 2>&1 | tee $(BUILD)/signoff.log
+	-signoff run -j 4 $(SIGNOFF_CONFIG) $(SIGNOFF_RECORD) --out $(BUILD)/signoff 2>&1 | tee $(BUILD)/signoff.log
 	$(MAKE) -k own-checks CLOCK_DEF=$(ECO_DIR)/final.def NETSIM_NETLIST=$(ECO_DIR)/final.v \
 	    LAYOUT_BASE_DEF=build/eco/final.def LAYOUT_FINAL_DEF=$(ECO_DIR)/final.def
 	tail -1 $(BUILD)/signoff.log | grep -q '^SIGNOFF \(PASS\|OPEN\)'
