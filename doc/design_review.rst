@@ -236,7 +236,8 @@ the output register not taken.
        in place, and the new change keeps its age. No outright message is
        passed, and the implied messages stay behind it. With an outright
        message also behind it, the replacement is prevented (case 2).
-     - Conflation model, final revision runs of the testbench
+     - Conflation model; the final revision's ``+test=conflation`` run,
+       case "C1 leg level changed in every other cycle of a stall"
    * - C2
      - Changes to level 0 of instruments 1 to 8 fill the eight entries in a
        stall. Further changes to the same levels are never offered, so the
@@ -247,7 +248,8 @@ the output register not taken.
        the outright queue, or with that queue empty the head of the implied
        queue, when it would replace an entry and nothing prevents it. The
        decision uses registered state alone.
-     - Conflation model, final revision runs of the testbench
+     - Conflation model; the final revision's ``+test=conflation`` run,
+       case "C2 changes to the levels of eight waiting entries"
    * - C3
      - The output register holds a and one entry b waits. Whether a is taken
        decides in the same cycle the load of the output register, the valid
