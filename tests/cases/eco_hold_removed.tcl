@@ -13,7 +13,7 @@ proc worst_hold {} {
 }
 
 set block [ord::get_db_block]
-set ends [lmap path [find_timing_paths -path_delay min -scenes FF -group_path_count 40 \
+set ends [lmap path [find_timing_paths -path_delay min -scenes FF -group_path_count 2000 \
   -endpoint_path_count 1 -sort_by_slack] { sta::sta_to_db_pin [get_property $path endpoint] }]
 # Worst end first, until hold misses by 5 ps. The nets that a removed buffer joined keep no wires.
 set removed {}
