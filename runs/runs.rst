@@ -294,6 +294,63 @@ decided something have a record of their own.
      - 0
      - not read
      - ``release.rst``
+   * - ECO broken case, route run 3 with its worst clock leaf's driver
+       swapped for BUFx2 (``make REVISION=final eco-broken-clock``)
+     - bcaf7b3
+     - ECO (clock pins 101.4 and 102.1 ps over 60 at TT, one driver made
+       BUFx5, 0 pins over after)
+     - +45.2 (flow)
+     - 0 (flow)
+     - +3.1 (flow)
+     - not read
+     - 0
+     - not read
+     - ``release.rst``
+   * - Final route run 3 with its ECO (no change), sign-off run F2 with
+       ``--record``
+     - 91ec3e8
+     - GDS, ECO, sign-off (SIGNOFF PASS, 29 checks, record written),
+       own checks passed
+     - +49.4
+     - 0
+     - +1.2
+     - 41 over the derated capacity, 0 short of tracks
+     - 0
+     - 8,689
+     - ``release.rst``
+   * - Base and final rebuilt from an empty build folder in a fresh clone
+       (``make eco``, ``make REVISION=final eco``)
+     - 91ec3e8
+     - ECO (no change); DEF and netlist equal to route runs 9 and 3 byte
+       for byte
+     - as route runs 9 and 3
+     - 0
+     - as route runs 9 and 3
+     - as route runs 9 and 3
+     - 0
+     - 7,915 and 8,689
+     - ``release.rst``
+   * - Base release run
+     - 91ec3e8
+     - ``signoff run --release`` (SIGNOFF PASS, record 21 of 21)
+     - +58.4
+     - 0
+     - +5.8
+     - 14 over the derated capacity, 0 short of tracks
+     - 0
+     - 7,915
+     - ``release.rst``
+   * - Final release run, with the views of final route run 3
+     - 31aca48
+     - ``make REVISION=final release-one``: views, interface timing,
+       ``signoff run --release`` (SIGNOFF PASS, record 21 of 21)
+     - +49.4
+     - 0
+     - +1.2
+     - 41 over the derated capacity, 0 short of tracks
+     - 0
+     - 8,689
+     - ``release.rst``
 
 The congestion column counts the tracks by which the global route's last
 result exceeds the router's derated capacity. That derating is a reserve
@@ -309,5 +366,6 @@ command's slacks where a sign-off run judged them, and otherwise the flow's
 final report ("flow"), with one set of extracted parasitics for both
 corners.
 
-``runs/signoff.csv`` holds the main figures of sign-off run 7 as
-``signoff run --record`` wrote them. Later runs are held to within 2% of it.
+``runs/signoff.csv`` holds the main figures of the base's sign-off run 7
+and of the final revision's sign-off run F2 as ``signoff run --record``
+wrote them. Later runs are held to within 2% of them.
