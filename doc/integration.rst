@@ -11,15 +11,18 @@ at 1.18 GHz (``core_clk``, 847 ps) with a 400 MHz fabric clock (``ahb_hclk``).
 The gateway carries four copies, one for each product group. Every copy is
 the same layout, so one set of views serves all four.
 
-Every figure in these notes comes from the base revision's route run 7
-(commit a2cb592) and sign-off run 6 on it, unless another run is named. The
-release 1.0 layout of the base is route run 9, which sign-off run 8 and the
-release run passed at commit 084fe37, and whose views ``make handoff`` wrote
-at that commit. Its pins, outline and macros are those of route run 7, but
-its clock tree, hold buffers and timing differ, and the detailed figures
-below have not yet been measured again on it. The final revision is not
-signed off (its clock slew at TT is open), and its views have not been
-built.
+The figures in these notes come from the release 1.0 layouts of the two
+revisions, and each table names the run behind it. The base is route run 9
+with its ECO, which changed nothing. Sign-off run 8 (commit eebd776) passed
+it with 30 checks. The release runs passed it again, and the latest of them
+(commit 91ec3e8) gave the same figures. The final revision is final route
+run 3 with its ECO, which changed nothing either, and sign-off run F2 passed
+it with 29 checks at commit 91ec3e8.
+
+The views of each revision were written by ``make handoff`` from the layout
+that its sign-off run judged. Those of the base were written at commit
+084fe37 from the DEF with sha256 61ff7ea92f9d, and those of the final
+revision at commit 31aca48 from the DEF with sha256 6e67679c8a47.
 
 Revisions
 =========
@@ -47,11 +50,10 @@ interchangeable in the floorplan of the chip.
      - ``make REVISION=final handoff``, views in ``build/final/handoff``
 
 Take the final revision where the exchange operator has approved conflated
-feeds, and the base revision otherwise. The base is also the fallback if the
-final revision does not sign off. In the final revision, conflation is off
-after every core reset until software writes 1 to CONTROL bit 0. The rules
-of conflation are given in the YARDANG-MBP specification, section Publish
-conflation in the final revision.
+feeds, and the base revision otherwise. In the final revision, conflation
+is off after every core reset until software writes 1 to CONTROL bit 0. The
+rules of conflation are given in the YARDANG-MBP specification, section
+Publish conflation in the final revision.
 
 
 Outline and pins
@@ -151,43 +153,100 @@ both clock pins take the tester's 100 MHz clock. One tree reaches all
 registers and the 28 SRAM clock pins of ``core_clk`` from its pin. For
 balancing with the neighbours, ``make clock-tree`` gives these figures of
 ``core_clk`` from the pin to its sinks, as late arrivals of the rising edge
-with the 5% derate:
+with the 5% derate. They come from the check's own runs on route run 9 and
+final route run 3, each after its ECO.
 
-.. list-table::
+.. list-table:: ``core_clk`` tree, from ``make clock-tree`` (ps)
    :header-rows: 1
-   :widths: 16 21 21 21 21
+   :widths: 16 12 18 18 18 18
 
-   * - Corner
-     - Insertion delay (ps)
-     - Earliest sink (ps)
-     - Register mean (ps)
-     - Skew (ps)
-   * - SS
-     - 316.5
-     - 279.8
-     - 295.4
-     - 36.6
-   * - TT
-     - 238.6
-     - 207.8
-     - 220.6
+   * - Revision
+     - Corner
+     - Insertion delay
+     - Earliest sink
+     - Register mean
+     - Skew
+   * - base
+     - SS
+     - 321.8
+     - 281.7
+     - 298.6
+     - 40.1
+   * - base
+     - TT
+     - 242.7
+     - 209.7
+     - 223.4
+     - 33.1
+   * - base
+     - FF
+     - 200.4
+     - 169.6
+     - 181.2
      - 30.8
-   * - FF
-     - 196.9
-     - 167.8
-     - 178.6
-     - 29.0
+   * - final
+     - SS
+     - 326.8
+     - 273.9
+     - 290.5
+     - 53.0
+   * - final
+     - TT
+     - 247.7
+     - 202.4
+     - 214.9
+     - 45.4
+   * - final
+     - FF
+     - 202.8
+     - 161.5
+     - 172.6
+     - 41.3
 
 The targets are at most 380 ps of insertion delay and 60 ps of skew at every
-corner. The check extracts the clock nets itself. With sign-off run 6's
-parasitics, which add the via resistance, the same check gives 327.1, 249.7
-and 206.9 ps of insertion delay and 37.8, 32.5 and 29.7 ps of skew.
+corner. The check extracts the clock nets itself. The final revision's tree
+drives 11,344 sinks through 85 clock gates, against the base's 10,363 sinks
+and 77 gates.
 
 The Liberty views carry the tree as clock tree path arcs on each clock pin,
 with early and late derates, which a chip-level tree builder can read. At
-20 ps transition on the pin they give 256.5 to 307.2 ps for ``core_clk`` and
-55.3 to 61.4 ps for ``ahb_hclk`` at SS, and 162.3 to 197.0 ps and 35.2 to
-39.8 ps at FF.
+20 ps transition on the pin, ``make interface-timing`` reads these
+insertion delays from the views of route run 9 and final route run 3:
+
+.. list-table:: Clock tree arcs of the views (ps)
+   :header-rows: 1
+   :widths: 16 16 17 17 17 17
+
+   * - Revision
+     - Clock
+     - SS earliest
+     - SS latest
+     - FF earliest
+     - FF latest
+   * - base
+     - ``core_clk``
+     - 260.2
+     - 311.1
+     - 164.9
+     - 201.1
+   * - base
+     - ``ahb_hclk``
+     - 55.2
+     - 61.2
+     - 35.2
+     - 39.7
+   * - final
+     - ``core_clk``
+     - 243.9
+     - 312.8
+     - 151.9
+     - 201.4
+   * - final
+     - ``ahb_hclk``
+     - 52.2
+     - 59.5
+     - 33.5
+     - 39.1
 
 
 Resets
@@ -278,9 +337,30 @@ not part of them. Every minimum delay is 0. Inputs are driven by a
 ``core_rst_n`` is bounded at 847 ps from its pin to the first synchronizer
 stage and has no hold check. ``ahb_hresetn`` has one core period more than
 its 1100 ps budget (1947 ps) into the core-domain synchronizer of the
-crossing. Sign-off run 6 put the mean clock
-arrival at the registers at 282.3 ps (SS) and 175.4 ps (FF) for ``core_clk``,
-and at 64.1 ps and 38.6 ps for ``ahb_hclk``.
+crossing.
+
+The mean clock arrival at the registers differs between the revisions,
+because each has its own tree. The clocks check of each sign-off run gives:
+
+.. list-table:: Mean clock arrival at the registers (ps)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Revision
+     - ``core_clk`` SS
+     - ``core_clk`` FF
+     - ``ahb_hclk`` SS
+     - ``ahb_hclk`` FF
+   * - base (sign-off run 8)
+     - 285.5
+     - 178.1
+     - 64.0
+     - 38.5
+   * - final (sign-off run F2)
+     - 276.5
+     - 168.3
+     - 61.3
+     - 37.1
 
 Timing from the views
 ---------------------
@@ -290,8 +370,10 @@ the clocks propagated at 20 ps transition on every input and the loads above
 on the outputs. All times are in ps from the clock edge at the block's clock
 pin. Setup and hold are the worst over the interface's timed inputs, and
 clock to output is the latest (SS) and the earliest (FF) over its outputs.
+The base's views are those written at commit 084fe37 from route run 9, and
+the final revision's those written at commit 31aca48 from final route run 3.
 
-.. list-table::
+.. list-table:: Base, views of route run 9 (ps)
    :header-rows: 1
    :widths: 18 12 10 10 10 10 10 10 10
 
@@ -306,35 +388,35 @@ clock to output is the latest (SS) and the earliest (FF) over its outputs.
      - Budget
    * - Update
      - ``core_clk``
-     - -7.8
-     - -27.4
-     - 181.8
-     - 128.4
-     - 448.8
-     - 249.4
+     - 10.8
+     - -22.1
+     - 171.2
+     - 124.0
+     - 451.6
+     - 251.9
      - 340
    * - Publish
      - ``core_clk``
-     - 32.2
-     - 10.0
-     - 191.3
-     - 126.2
-     - 543.8
-     - 244.1
+     - 29.3
+     - 6.4
+     - 195.1
+     - 129.3
+     - 534.0
+     - 249.3
      - 425
    * - AHB-Lite
      - ``ahb_hclk``
-     - 40.5
-     - 18.7
-     - 9.1
-     - 13.3
-     - 250.8
-     - 93.3
+     - 42.1
+     - 19.7
+     - 17.7
+     - 17.1
+     - 243.3
+     - 93.4
      - 1100
    * - ``core_rst_n``
      - ``core_clk``
-     - -214.3
-     - -137.8
+     - -216.5
+     - -139.7
      - none
      - none
      -
@@ -342,70 +424,162 @@ clock to output is the latest (SS) and the earliest (FF) over its outputs.
      - 424
    * - ``ahb_hresetn``
      - ``ahb_hclk``
-     - 209.8
-     - 104.6
-     - -32.8
-     - -12.9
+     - 210.7
+     - 105.3
+     - -34.1
+     - -13.7
      -
      -
      - 1100
    * - Scan (``scan_in``, ``scan_out``)
      - ``core_clk``
-     - -73.0
-     - -64.9
-     - 202.6
-     - 134.9
-     - 524.0
-     - 212.7
+     - -69.9
+     - -63.9
+     - 211.1
+     - 142.7
+     - 516.0
+     - 215.3
      - 424
 
-Two of the sixteen scan chains start on ``ahb_hclk`` flops, and their
-``scan_in`` pins have setup of -13.7 ps (SS) and hold of 52.5 ps (SS) on that
-clock.
+.. list-table:: Final revision, views of final route run 3 (ps)
+   :header-rows: 1
+   :widths: 18 12 10 10 10 10 10 10 10
+
+   * - Interface
+     - Clock
+     - Setup SS
+     - Setup FF
+     - Hold SS
+     - Hold FF
+     - Output SS latest
+     - Output FF earliest
+     - Budget
+   * - Update
+     - ``core_clk``
+     - 69.2
+     - 11.2
+     - 155.8
+     - 114.6
+     - 415.7
+     - 231.8
+     - 340
+   * - Publish
+     - ``core_clk``
+     - 54.9
+     - 28.2
+     - 164.7
+     - 113.4
+     - 519.0
+     - 240.8
+     - 425
+   * - AHB-Lite
+     - ``ahb_hclk``
+     - 61.2
+     - 28.1
+     - 10.1
+     - 13.0
+     - 255.0
+     - 94.7
+     - 1100
+   * - ``core_rst_n``
+     - ``core_clk``
+     - -197.2
+     - -123.8
+     - none
+     - none
+     -
+     -
+     - 424
+   * - ``ahb_hresetn``
+     - ``ahb_hclk``
+     - 230.5
+     - 119.4
+     - -22.2
+     - -4.2
+     -
+     -
+     - 1100
+   * - Scan (``scan_in``, ``scan_out``)
+     - ``core_clk``
+     - -45.5
+     - -47.9
+     - 191.8
+     - 124.1
+     - 498.2
+     - 210.3
+     - 424
+
+Two of the sixteen scan chains start on ``ahb_hclk`` flops. Their
+``scan_in`` pins have setup of -13.5 ps and hold of 52.6 ps at SS on that
+clock in the base's views, and -10.4 ps and 48.8 ps in the final revision's.
 
 A budget and a view figure compare through the mean clock arrival L. With
 the period P, the budget D and the uncertainties, the margins are
 P - 25 - setup - (L + D) for input setup, P - 25 + L - D - latest for output
 setup, L - hold - 8 for input hold and earliest - L - 8 for output hold. For
-the update inputs at SS, the view accepts data up to 847 - 25 + 7.8 =
-829.8 ps after the clock edge at the pin, and the budget lets the neighbour
-take 282.3 + 340 = 622.3 ps, which leaves 207.5 ps.
+the base's update inputs at SS, the view accepts data up to
+847 - 25 - 10.8 = 811.2 ps after the clock edge at the pin, and the budget
+lets the neighbour take 285.5 + 340 = 625.5 ps, which leaves 185.7 ps.
 
-.. list-table::
+.. list-table:: Margins against the budgets (ps)
    :header-rows: 1
-   :widths: 20 20 20 20 20
+   :widths: 20 12 17 17 17 17
 
    * - Interface
+     - Revision
      - Input setup, SS
      - Output setup, SS
      - Input hold, FF
      - Output hold, FF
    * - Update
-     - 207.5
-     - 315.5
-     - 39.0
-     - 66.0
+     - base
+     - 185.7
+     - 315.9
+     - 46.1
+     - 65.8
+   * - Update
+     - final
+     - 136.3
+     - 342.8
+     - 45.7
+     - 55.5
    * - Publish
-     - 82.5
-     - 135.5
-     - 41.2
-     - 60.7
+     - base
+     - 82.2
+     - 148.5
+     - 40.8
+     - 63.2
+   * - Publish
+     - final
+     - 65.6
+     - 154.5
+     - 46.9
+     - 64.5
    * - AHB-Lite
-     - 1270.4
-     - 1188.3
-     - 17.3
-     - 46.7
+     - base
+     - 1268.9
+     - 1195.7
+     - 13.4
+     - 46.9
+   * - AHB-Lite
+     - final
+     - 1252.5
+     - 1181.3
+     - 16.1
+     - 49.6
 
-These margins (ps) are worked by hand from the view figures and the mean
-arrivals above. Sign-off run 6 timed the same paths on the layout itself.
+These margins are worked by hand from the view figures and the mean
+arrivals above. Sign-off runs 8 and F2 timed the same paths on the layouts
+themselves.
 
 Some ports have no arc in the views. ``scan_en`` is held at 0 in the
 functional mode, so its timing is in the shift SDC alone. The inputs that the
 block never reads (``ahb_hburst``, ``ahb_hprot``, ``ahb_htrans[0]`` and the
 reserved bits ``upd_data[116:96]``) have none either. The views also time
 ``ahb_hresetn`` into the core-domain synchronizer as an ordinary ``core_clk``
-input (setup -32.9 ps, hold 146.6 ps at SS), because the model writer leaves
-out the exceptions of the crossing. At the chip, that path is a crossing and
+input (setup -36.2 ps and hold 150.9 ps at SS in the base's views, -97.2 ps
+and 182.4 ps in the final revision's), because the model writer leaves out
+the exceptions of the crossing. At the chip, that path is a crossing and
 should be bounded as in the block's own constraints.
 
 
@@ -420,13 +594,31 @@ strap. Inside the block the grid has M1 and M2 rails, M5 and M6 straps that
 cross the macros' M4 supply pins, M7 straps, and an M8 and M9 mesh that
 carries power alone.
 
-Sign-off run 6 measured a static IR drop of 2.33% on ``VDD`` (16.3 mV) and
-2.30% on ``VSS``, against a limit of 3% on each rail. The analysis holds
-every M9 strap at the ideal supply and takes 1.2 mW for each 256x64 macro,
-2.0 mW for each 256x128 and 0.8 mW for the 256x32, 38.8 mW for the 28. The
-power of the testbench's workload was 145.7 mW at TT. The chip's own drop to
-the straps adds to the block's, so the chip's share of the supply budget must
-allow for the 2.33%.
+The sign-off runs measured this static IR drop against a limit of 3% on
+each rail:
+
+.. list-table:: Static IR drop
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Rail
+     - Base (sign-off run 8)
+     - Final (sign-off run F2)
+   * - ``VDD``
+     - 2.33% (16.3 mV)
+     - 2.32% (16.2 mV)
+   * - ``VSS``
+     - 2.30% (16.1 mV)
+     - 2.32% (16.2 mV)
+
+The analysis holds every M9 strap at the ideal supply and takes the power
+of the testbench's workload at TT. That is 145.6 mW for the base and
+145.9 mW for the final revision, whose workload switches the conflation
+enable at each checkpoint. The 28 macros take 134.0 mW of it in both. This
+is their typical Liberty power plus the specification's estimate, which adds
+1.2 mW to each 256x64 macro, 2.0 mW to each 256x128 and 0.8 mW to the
+256x32 (38.8 mW for the 28). The chip's own drop to the straps adds to the
+block's, so the chip's share of the supply budget must allow for the 2.33%.
 
 
 Registers
@@ -491,8 +683,8 @@ Estimates and unchecked items
 * The fakeram macros have typical Liberty views only, which are timed with a
   10% derate in place of the corners. Every timing figure that passes
   through a macro, its clock pin included, is an estimate.
-* The macro power in the IR-drop analysis is the specification's estimate,
-  so the IR drop is an estimate too.
+* The macro power in the power and IR-drop analyses is the macros' typical
+  Liberty power plus the specification's estimate, so both are estimates.
 * The views hold no power data, and the abstract holds no antenna data.
 * No chip-level route or grid has been tried against the abstract. Its
   obstructions cover M1 to M9 over the whole block, the area of the M9 supply
@@ -500,8 +692,12 @@ Estimates and unchecked items
 * The views leave out the bounds of the crossing (see Timing from the
   views), and no view covers the shift mode.
 * The margins against the budgets above were worked by hand from the views.
-* The global route of route run 7 ends 8 tracks over the router's derated
-  capacity, which stays open for the base revision, although the detailed
-  route has no violation and DRC is clean.
-* The final revision's views have not been built yet, and it is not
-  signed off.
+* The final revision's worst hold slack at FF is +1.2 ps in sign-off run
+  F2 (the base's is +5.8 ps in sign-off run 8). It ends at a data input of
+  the mirror macro ``u_mirror.u_mirror_bid_0``, so it rests on the estimated
+  macro timing.
+* The base's views were written at commit 084fe37. Its layout has not
+  changed since, and the release runs judged the same DEF (sha256
+  61ff7ea92f9d).
+* The route check finds no gcell edge short of tracks at the end of the
+  global route of route run 9 or of final route run 3.
