@@ -16,8 +16,9 @@ revisions, and each table names the run behind it. The base is route run 9
 with its ECO, which changed nothing. Sign-off run 8 (commit eebd776) passed
 it with 30 checks. The release runs passed it again, and the latest of them
 (commit 91ec3e8) gave the same figures. The final revision is final route
-run 3 with its ECO, which changed nothing either, and sign-off run F2 passed
-it with 29 checks at commit 91ec3e8.
+run 3 with its ECO, which changed nothing either. Sign-off run F2 passed it
+with 29 checks at commit 91ec3e8 and recorded its figures, and the release
+run at commit 31aca48 passed it again with 30 checks and the same figures.
 
 The views of each revision were written by ``make handoff`` from the layout
 that its sign-off run judged. Those of the base were written at commit
