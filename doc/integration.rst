@@ -51,7 +51,9 @@ interchangeable in the floorplan of the chip.
      - ``make REVISION=final handoff``, views in ``build/final/handoff``
 
 Take the final revision where the exchange operator has approved conflated
-feeds, and the base revision otherwise. In the final revision, conflation
+feeds, and the base revision otherwise. Both are signed off, and the base
+stays the fallback, since the two are interchangeable in the chip's
+floorplan. In the final revision, conflation
 is off after every core reset until software writes 1 to CONTROL bit 0. The
 rules of conflation are given in the YARDANG-MBP specification, section
 Publish conflation in the final revision.
