@@ -1796,7 +1796,7 @@ publish queues with outright priority under a stalling ``pub_ready``.
    * - Spreads
      - 1, with instruments 0 and 1 as its legs
    * - Updates after reset
-     - at most 2
+     - at most 3
    * - Ingress entries
      - 2
    * - Mirror write buffer, outright queue, implied queue
@@ -1822,23 +1822,24 @@ conflation.
    * - Variant
      - Change
    * - ``no_mirror_room``
-     - No mirror room hold
-   * - ``mirror_two_entries``
-     - No mirror room hold and a mirror write buffer of 2 entries, as in
-       the original plan
+     - No mirror room hold, with a mirror write buffer of one entry. With
+       two instruments a coalescing buffer never holds more than two
+       entries a side, so a larger buffer cannot fill in the model.
    * - ``no_phase_rule``
      - No job phase rule
    * - ``mirror_last_of_run``
      - Mirror request only from the last job of a run
 
-Runs of commit d97a4f0
+Runs of commit 7473f9d
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Both models were run with four threads.
+``make model`` and ``make -C model variants`` were run with four threads on
+the models as they stand at commit 7473f9d. Generating and compiling each
+verifier took up to four minutes more, outside the time-out.
 
-.. list-table:: Model runs of commit d97a4f0
+.. list-table:: Model runs of commit 7473f9d
    :header-rows: 1
-   :widths: 30 20 15 35
+   :widths: 30 25 10 35
 
    * - Run
      - States
@@ -1846,22 +1847,59 @@ Both models were run with four threads.
      - Result
    * - Crossing model
      - 2,600,033 (7,797,968 rules fired)
-     - 32 s
-     - No error. Liveness holds and all six cover points are reached.
-   * - Pipeline model
-     - 102,044 (325,608 rules fired)
-     - 2 s
+     - 29 s
      - No error
-   * - Fault variants
-     - none explored
-     - none
-     - Not checked. The target fails.
+   * - Pipeline model
+     - 2,646,748 (10,186,512 rules fired)
+     - 58 s
+     - No error
+   * - Conflation model
+     - 2,035,617 (11,258,126 rules fired)
+     - 81 s
+     - No error
 
-The fault variants did not run at this commit. The ``variants`` target builds
-each variant with a ``sed`` command that breaks at the spaces in its
-pattern, so every variant model came out empty. The target then reported all
-four variants as not detected and failed. No fault variant has yet been shown
-to fail.
+Each of the nine fault variants failed on an assertion, as it must:
+
+.. list-table:: Fault variants, commit 7473f9d
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Variant
+     - States
+     - Check that failed
+   * - pipeline ``no_mirror_room``
+     - 89,731
+     - Mirror buffer overflow
+   * - pipeline ``no_phase_rule``
+     - 7,015
+     - Implied store read and written in one cycle
+   * - pipeline ``mirror_last_of_run``
+     - 82,842
+     - Leg snapshot misses an update that passed L3
+   * - conflation ``no_move_blocker``
+     - 239,426
+     - Receiver's books after the drain
+   * - conflation ``no_mixed_blocker``
+     - 87,817
+     - Implied message ahead of its cause
+   * - conflation ``change_appended``
+     - 137,247
+     - Implied message ahead of its cause
+   * - conflation ``no_full_offer``
+     - 21,357
+     - Stall check
+   * - conflation ``implied_in_place``
+     - 16,486
+     - Implied messages in job order
+   * - conflation ``in_place_past_outright``
+     - 360,751
+     - Outright messages in update order
+
+The state counts at which a variant fails depend on the search order, which
+changes with the number of threads, and with four threads
+``implied_in_place`` met the job order check before the check that the
+two-thread run below reports. At commit d97a4f0 the ``variants`` target
+built empty models, so no variant ran there.
 
 Conflation model
 ~~~~~~~~~~~~~~~~
