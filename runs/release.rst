@@ -223,3 +223,24 @@ bars on it, holding its figures to the record of sign-off run F2::
 Its worst setup and hold paths are those of sign-off run F2 above, to the
 digit (setup 0.049402 ns at ``pub_ready``, hold 0.001176 ns at the mirror
 macro's ``wd_in[64]``).
+
+``make signoff`` in a fresh clone
+---------------------------------
+
+The fresh clone that rebuilt both layouts at commit 91ec3e8 was brought to
+commit 7473f9d, whose changes after 91ec3e8 are records, notes and the ECO
+hold case, and ``make signoff`` ran there once, the base and then the final
+revision, in 110 minutes with exit status 0. Each whole sign-off passed
+with the figures recorded in ``runs/signoff.csv``::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS yardang_mbp: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS yardang_mbp_final: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+The project's own checks then passed on each layout, with every broken case
+failing as it must. The lock check was not applicable there, because the
+reference copy of the locked limits is kept outside the repository and the
+clone had none. In the project's own checkout the lock check passed in
+every run above.
+

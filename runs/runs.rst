@@ -340,6 +340,17 @@ decided something have a record of their own.
      - 0
      - 7,915
      - ``release.rst``
+   * - ``make signoff`` in a fresh clone, both revisions
+     - 7473f9d (layouts built at 91ec3e8)
+     - ECO (no change), whole sign-off of each (SIGNOFF PASS, record 21 of
+       21, lock not applicable), own checks passed; 110 minutes
+     - +58.4 and +49.4
+     - 0
+     - +5.8 and +1.2
+     - 14 and 41 over the derated capacity, 0 short of tracks
+     - 0
+     - 7,915 and 8,689
+     - ``release.rst``
    * - Final release run, with the views of final route run 3
      - 31aca48
      - ``make REVISION=final release-one``: views, interface timing,
