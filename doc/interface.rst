@@ -333,6 +333,12 @@ Address map
      - core
      - 0x0000_0007 after the sweep
      - [0] walker idle, [1] pipeline idle, [2] publish path empty
+   * - 0x010C
+     - REVISION
+     - RO
+     - core
+     - 0x0000_0000 (base), 0x0000_0100 (final), at release 1.1
+     - [3:0] ECO level, [11:8] revision code (0 base, 1 final)
    * - 0x0110
      - UPDATES_ACCEPTED
      - RO
@@ -456,6 +462,16 @@ carried it out. Messages that already wait stay and leave in order, and a
 later message may replace one of them whenever the bit is 1 at its arrival,
 even one that arrived while the bit was 0. In the base revision the bit
 reads 0, and a write completes with OKAY and has no effect.
+
+REVISION tells the two revisions apart and carries the ECO level of the
+metal layers. The revision code is 0 in the base revision and 1 in the final
+revision. The ECO level is 0 at release 1.1, and each metal-only change
+after it raises the level by one. The level bits come from tie cells
+(specification, ECO resources), so the value is fixed by the layout and
+needs no reset: a read returns it at any time after the core has left reset
+and its SRAM clear sweep. Like every read-only register, REVISION completes a
+write with OKAY and is not changed by it. For example, the final revision
+after its second metal ECO reads 0x0000_0102.
 
 STATUS bit 0 is 1 when both walker sets are empty and no spread job is in
 flight. Bit 1 is 1 when no update waits in the ingress unit, no job is in I1

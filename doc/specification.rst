@@ -1309,6 +1309,152 @@ area, by ``make utilization`` on the final RTL of commit 1d64d55 and by the
 base's floorplan).
 
 
+ECO resources
+-------------
+
+A change after masks costs every layer unless the gates it needs are
+already on the silicon. From release 1.1 on, both revisions therefore carry
+islands of spare cells, which the flow places and the RTL does not contain,
+and a REVISION register whose ECO level a change of routing alone can set
+(YARDANG-MBP interface specification, REVISION). A late change then touches
+metal and vias only, and software can tell which metal it runs on.
+
+Spare cell islands
+~~~~~~~~~~~~~~~~~~
+
+Every island holds the same 18 cells, all LVT at the smallest drive outside
+the platform's barred sizes (``*xp*`` and ``*x1p*``). They are enough to
+build a small function without a neighbour's help: an inversion, a buffered
+copy, a two-level gate, a two-input mux (AOI21 with an inverter), a parity
+bit, or a gated flop stage.
+
+.. list-table:: Cells of one island
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Cell
+     - Count
+     - Use in an ECO
+   * - ``INVx1_ASAP7_75t_L``
+     - 4
+     - Inversions, the second stage of AND and OR
+   * - ``BUFx2_ASAP7_75t_L``
+     - 2
+     - A buffered copy, a hold delay
+   * - ``NAND2x1_ASAP7_75t_L``
+     - 2
+     - Two-input gates
+   * - ``NOR2x1_ASAP7_75t_L``
+     - 2
+     - Two-input gates
+   * - ``AOI21x1_ASAP7_75t_L``
+     - 1
+     - A gate added into a cone, a mux with an inverter
+   * - ``OAI21x1_ASAP7_75t_L``
+     - 1
+     - A gate added into a cone
+   * - ``XOR2x1_ASAP7_75t_L``
+     - 1
+     - Inverting a signal under control, a parity bit
+   * - ``SDFHx1_ASAP7_75t_L``
+     - 2
+     - A flop stage, of the design's scan flop type
+   * - ``ICGx1_ASAP7_75t_L``
+     - 1
+     - A clock gate, of the type that ``mbp_clock_gate`` holds
+   * - ``TIEHIx1_ASAP7_75t_L``
+     - 1
+     - A constant one, output open
+   * - ``TIELOx1_ASAP7_75t_L``
+     - 1
+     - Ties every spare input of the island low
+
+An island takes 7.99 um of row, 2.16 um2. Every spare input is tied through
+the island's tie-low cell and every spare output is open, so an ECO cuts an
+input off the tie net and joins the wires it needs. Instance names begin
+with ``spare_``, followed by the island's name, the cell kind and an index
+(``spare_band_3_nand2_1``).
+
+The two spare flops of each island hang on the core clock tree, with D, SI
+and SE tied low and QN open. We do not tie their clock pins, because a
+register whose clock pin is tied has no clock, and the constraints check
+reports it as an unclocked register (seen in a timing session of a flop
+with its clock pin tied). On the tree, a flop is also ready for an ECO that
+adds a stage: only its D and QN are wired again. They add two sinks an
+island, about 70 of some 11,500 clock pins, and the tree balances them with
+the other registers. The spare clock gate has its clock pin tied low,
+because a gate on the tree without loads would give the tree a branch with
+no sinks. An ECO that uses it wires its clock pin to a leaf net together
+with its loads. Spare flops are on ``core_clk``, which clocks every unit but
+the AHB-Lite slave. No spare joins a scan chain.
+
+The flow places the islands after global placement and after the scan
+chains are stitched, before detailed placement, so the placer legalizes the
+other cells around them. Spares are created fixed and marked don't-touch, so
+that placement, repair, the clock tree, the ECO stage and the final stages
+neither move, size nor remove them. The flops take the don't-touch mark
+only once the tree stands, because the tree builder must connect their
+clock pins to its leaves.
+
+Islands stand on a regular grid with a pitch of 40 um in both directions.
+The standard-cell rows lie in three kinds of region, which the placement
+script finds from the rows: the south band along the whole core (233 x
+29 um), the wide places north of it (the open area under the level 6 banks,
+37 x 84 um, and the east band beside the tables), and the channels between
+macro columns (1.57 um of row, 126 um tall). Along the band's middle line
+islands stand every 40 um, and in every channel and wide place north of the
+band they stand on the grid lines 40, 80 and 120 um north of that line,
+where the region has rows. A grid point in a region is moved to the nearest
+place where the island fits between fixed cells (taps, macro keep-outs).
+The pitch keeps every standard cell within about 30 um of an island: in
+the band the farthest point is 20 um along and 14.5 um across from one
+(24.7 um), in a channel 20 um along and under 1 um across, and in the open
+area 20 um along and 18.5 um across (27.2 um). A finer pitch would double
+the area for little gain, and a coarser one would leave parts of the band
+over 30 um from an island.
+
+An island is packed into rows as wide as its region allows: three rows of
+up to 3 um in the band and the wide places, and six rows of 29 sites in a
+channel. The cells of an island are never more than 3 um apart in the band,
+so an ECO inside one island stays short.
+
+Four more islands stand beside the units that a late change most likely
+touches: the publisher, the conflation buffer (final revision only), the
+register block and the ingress and hazard unit. Each is placed at the
+centre of its unit's cells after global placement, found by the instance
+names' unit prefix. The register block's island stands beside the four ECO
+level tie cells of REVISION, so that each level bit can be joined to the
+island's tie-high cell by a short wire.
+
+With 33 islands in the base and 34 in the final revision, the spares take
+about 72 um2, 1.1% of the base's standard-cell area (6,786 um2) and 1.0% of
+the final's (7,323 um2), within the 2% that the final revision's row
+utilization can take. The placement script writes the list of spares by
+island (cells, place and nearest unit) into the build, ``make spares``
+summarizes it and draws it on the layout, and ``make spares-check`` finds
+every listed spare in the routed layout at its place, with its inputs tied
+and its outputs open.
+
+REVISION register
+~~~~~~~~~~~~~~~~~
+
+REVISION at 0x010C carries a revision code from the RTL (0 for the base, 1
+for the final revision) and a four-bit ECO level. Each level bit comes from
+a tie-low cell behind the wrapper ``mbp_tie`` in the register block, as the
+clock gates and synchronizers sit behind theirs. Synthesis keeps the four
+cells and their nets, and every flow stage keeps them as don't-touch. The
+ECO level reads 0 at release 1.1. To raise it, an ECO moves a bit's net off
+its tie-low cell and onto the tie-high cell of the register block's island,
+which is a change of metal and vias alone. The register reads its fields
+straight from the RTL constants and the tie nets, so it has no flops and
+needs no reset.
+
+REVISION is the base revision's first RTL change since its freeze. The base
+netlist is from then on proved equal to the RTL of the commit that adds
+REVISION, which becomes the base's frozen RTL, and the outline stays the
+one frozen at commit 9f5a81e.
+
+
 Latency and throughput
 ======================
 
