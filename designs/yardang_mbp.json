@@ -3,6 +3,7 @@
   "files": [
     "rtl/mbp_sync.v",
     "rtl/mbp_clock_gate.v",
+    "rtl/mbp_tie.v",
     "rtl/mbp_sram_256x64.v",
     "rtl/mbp_sram_256x128.v",
     "rtl/mbp_sram_256x32.v",

@@ -129,7 +129,7 @@ module mbp_ahb #(
 
     always @(*) begin
         case (phase_index)
-            8'h40, 8'h41, 8'h42: phase_core = 1'b1;
+            8'h40, 8'h41, 8'h42, 8'h43: phase_core = 1'b1;
             8'h44, 8'h45, 8'h46, 8'h47, 8'h48: phase_core = 1'b1;
             8'h49, 8'h4a, 8'h4b, 8'h4c, 8'h4d: phase_core = 1'b1;
             8'h4e: phase_core = CONFLATION != 0;

@@ -64,6 +64,7 @@ module mbp_regs #(
     localparam INDEX_ID            = 8'h40;
     localparam INDEX_CONTROL       = 8'h41;
     localparam INDEX_STATUS        = 8'h42;
+    localparam INDEX_REVISION      = 8'h43;
     localparam INDEX_COUNTER       = 8'h44;
     localparam INDEX_CONFLATED     = 8'h4e;
     localparam INDEX_TABLE_INDEX   = 8'h80;
@@ -385,6 +386,8 @@ module mbp_regs #(
     // Read data
     wire [31:0]  id_word;
     wire [31:0]  status_word;
+    wire [3:0]   eco_level;
+    wire [31:0]  revision_word;
     wire [3:0]   counter_index;
     wire [511:0] counter_table;
     reg [31:0]   read_word;
@@ -392,6 +395,21 @@ module mbp_regs #(
 
     assign id_word = 32'h59420000 | DEPTH;
     assign status_word = {29'd0, publish_idle, pipe_idle & mirror_empty, walker_idle};
+
+    // ECO level from tie cells, so that a metal change alone can set each bit
+    genvar level_bit;
+    generate
+        for (level_bit = 0; level_bit < 4; level_bit = level_bit + 1) begin : gen_eco_level
+            mbp_tie #(
+                .VALUE (0)
+            ) u_tie (
+                .value (eco_level[level_bit])
+            );
+        end
+    endgenerate
+
+    assign revision_word = {20'd0, CONFLATION != 0 ? 4'd1 : 4'd0, 4'd0, eco_level};
+
     assign counter_index = access_addr[3:0] - INDEX_COUNTER[3:0];
 
     // Padded to sixteen words of zero, so that every index value reads a defined word.
@@ -401,6 +419,7 @@ module mbp_regs #(
         case (access_addr)
             INDEX_ID: read_word = id_word;
             INDEX_STATUS: read_word = status_word;
+            INDEX_REVISION: read_word = revision_word;
             8'h44, 8'h45, 8'h46, 8'h47, 8'h48: read_word = counter_table[counter_index*32 +: 32];
             8'h49, 8'h4a, 8'h4b, 8'h4c, 8'h4d: read_word = counter_table[counter_index*32 +: 32];
             INDEX_CONFLATED: read_word = CONFLATION ? counter_table[counter_index*32 +: 32] : 32'd0;

@@ -1,7 +1,7 @@
 # Unit testbench of the AHB-Lite slave, the crossing and the register block
 ROOT := $(abspath ../../..)
 BUILD := $(ROOT)/build/unit_ahb
-RTL := $(ROOT)/rtl/mbp_ahb.v $(ROOT)/rtl/mbp_regs.v
+RTL := $(ROOT)/rtl/mbp_ahb.v $(ROOT)/rtl/mbp_regs.v $(ROOT)/rtl/mbp_tie.v $(ROOT)/sim/TIELOx1_ASAP7_75t_L.v $(ROOT)/sim/TIEHIx1_ASAP7_75t_L.v
 GATE := $(ROOT)/rtl/mbp_clock_gate.v $(ROOT)/sim/ICGx1_ASAP7_75t_L.v
 SEEDS ?= 1 2 3 4 5 6 7 8
 VERILATOR_FLAGS := --binary --timing --timescale 1ps/100fs -j 3 -Wno-fatal -Wno-lint -Wno-style
@@ -14,7 +14,7 @@ all: lint test
 lint:
 	verilator --lint-only -Wall --top-module mbp_sync $(ROOT)/rtl/mbp_sync.v
 	verilator --lint-only -Wall --top-module mbp_ahb $(ROOT)/rtl/mbp_sync.v $(ROOT)/rtl/mbp_ahb.v
-	verilator --lint-only -Wall --top-module mbp_regs -Wno-DECLFILENAME -Wno-LATCH $(ROOT)/rtl/mbp_sync.v $(ROOT)/rtl/mbp_regs.v $(GATE)
+	verilator --lint-only -Wall --top-module mbp_regs -Wno-DECLFILENAME -Wno-LATCH $(ROOT)/rtl/mbp_sync.v $(ROOT)/rtl/mbp_regs.v $(ROOT)/rtl/mbp_tie.v $(ROOT)/sim/TIELOx1_ASAP7_75t_L.v $(ROOT)/sim/TIEHIx1_ASAP7_75t_L.v $(GATE)
 
 # Each seed draws the start state, the fabric period and the clock phase. The
 # second build replaces the synchronizers by ones whose first flop settles
