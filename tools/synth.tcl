@@ -28,6 +28,10 @@ foreach define $::env(SYNTH_DEFINES) {
 read_rtl -top $top -parameter DEPTH=$::env(SYNTH_DEPTH) {*}$defines {*}$::env(SYNTH_RTL)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# The ECO level's tie cells stay as written, so that a metal change can move each bit to
+# another tie.
+set_dont_touch [get_cells -hierarchical *gen_eco_level*]
+
 # Build
 file delete -force $out/stages
 synthesize -stages $out/stages
