@@ -1,6 +1,8 @@
 # Base netlist against the RTL of the freeze, taken from git at run time, and against an altered copy
 
-FROZEN_COMMIT := 9f5a81e
+# The base RTL was frozen at 9f5a81e and changed once since, when release 1.1 added the REVISION
+# register (9381090). The outline stays the one of the freeze.
+FROZEN_COMMIT := 9381090
 FROZEN_DIR := $(BUILD)/equiv-frozen
 FROZEN_SOURCE := $(FROZEN_DIR)/source
 FROZEN_BROKEN := $(FROZEN_DIR)/broken
