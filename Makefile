@@ -153,11 +153,20 @@ ci-base ci-final: ci-%:
 # SIGNOFF_RECORD=--record writes each run's figures to runs/signoff.csv, which the release holds
 # them to.
 SIGNOFF_RECORD ?=
+
+# The final revision's sign-off compares its outline and pins with the base's signed layout, which
+# is built first.
+FROZEN_START := $(if $(filter final,$(REVISION)),base-layout)
+
+.PHONY: base-layout
+base-layout:
+	$(MAKE) REVISION=base eco
+
 signoff:
 	$(MAKE) REVISION=base signoff-one
 	$(MAKE) REVISION=final signoff-one
 
-signoff-one: eco pin-order
+signoff-one: eco pin-order $(FROZEN_START)
 	-signoff run -j 4 $(SIGNOFF_CONFIG) $(SIGNOFF_RECORD) --out $(BUILD)/signoff 2>&1 | tee $(BUILD)/signoff.log
 	$(MAKE) -k own-checks CLOCK_DEF=$(ECO_DIR)/final.def NETSIM_NETLIST=$(ECO_DIR)/final.v \
 	    LAYOUT_BASE_DEF=build/eco/final.def LAYOUT_FINAL_DEF=$(ECO_DIR)/final.def
@@ -169,7 +178,7 @@ release:
 	$(MAKE) REVISION=base release-one
 	$(MAKE) REVISION=final release-one
 
-release-one: handoff interface-timing
+release-one: handoff interface-timing $(FROZEN_START)
 	signoff run -j 4 $(SIGNOFF_CONFIG) --release --out $(BUILD)/signoff-release 2>&1 \
 	    | tee $(BUILD)/signoff-release.log
 	tail -1 $(BUILD)/signoff-release.log | grep -q '^SIGNOFF PASS'

@@ -32,6 +32,12 @@ model = ["sim/fakeram7_256x32.v"]
 committed = "doc/pin_order.csv"
 built = "build/final/handoff/pin_order.csv"
 
+# Outline and pins of the base revision's signed layout, which make builds first. Macro places and
+# orientations are compared by the project's own layout compare, since this table does not hold them.
+[frozen]
+start = "build/eco/final.def"
+keep = ["outline", "pins", "pin_order"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
