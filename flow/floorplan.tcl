@@ -26,3 +26,11 @@ puts [format "Outline: cells %.1f um2, macros %.1f um2, keep-outs %.1f um2, rows
 puts [format "Outline: utilization %.1f%% of the row area, DEPTH %d, %s tall columns" \
   [expr {100 * [dict get $plan utilization]}] [dict get $plan depth] \
   [expr {[dict get $plan stacked] ? "stacked" : "single"}]]
+
+# The ECO level's tie cells keep their names, places and nets through every stage, so that the
+# floorplan's tie repair, which gives each load a tie of its own, leaves them as they are.
+set eco_ties [get_cells -hierarchical *gen_eco_level*]
+if {[llength $eco_ties] != 4} {
+  utl::error FLW 930 "Expected the ECO level's four tie cells, found [llength $eco_ties]."
+}
+set_dont_touch $eco_ties
