@@ -285,3 +285,107 @@ the output register not taken.
 
 Case 6 of the table above is kept as settled: a replacement never sends a
 message ahead of a message that depends on it.
+
+
+Review of the ECO resources
+===========================
+
+Release 1.1 adds spare cell islands and the REVISION register
+(specification, ECO resources; interface specification, REVISION). The plan
+was checked again against the requirements by working concrete cases
+through it: each kind of change that metal alone must make, the islands'
+reach from every unit, what each flow stage does to spare and tie cells,
+the final revision's utilization in the frozen outline, and the base's
+equivalence with its frozen RTL. The cases were run on the release 1.0
+layouts where a run could show them. The faults below are fixed in the
+specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The base flow placed its pins with the pin placer after global
+       placement. On the release 1.0 base floorplan, four tie cells and four
+       AND gates added beside the register block moved 361 of 396 pins by up
+       to 141 um, so the base would no longer match its pin order, and the
+       final revision, which is fixed to that pin order, would no longer
+       match the base.
+     - high
+     - Both revisions fix every signal pin from the pin order at the
+       floorplan and again after the scan hook.
+     - The base's sign-off (pin order rebuilt equal to the committed one),
+       the final's ``[frozen]`` pins and pin order, ``make layout-compare``
+   * - E2
+     - The floorplan's tie repair replaces every tie cell that is not
+       don't-touch in the database by one tie per load and deletes the
+       original. The mark given in synthesis does not reach the netlist,
+       so the ECO level's tie cells would be renamed (``g0_2``) and the
+       register block's island could not find them.
+     - high
+     - The floorplan marks the four cells don't-touch before the repair
+       and stops unless it finds exactly four.
+     - Floorplan log, ``make spares-check`` (the four cells by name, each
+       driving its read net, beside the island's tie-high cell)
+   * - E3
+     - The scan check counts every scan flop and fails on any that is on no
+       chain. Two spare flops added to the release 1.0 netlist gave "2 scan
+       flops on no chain" and the scan flush failed.
+     - medium
+     - The scan check sets ``spare_*`` flops aside after checking that D,
+       SI and SE are tied and QN is open, and still fails on any other flop
+       off the chains.
+     - ``make scan-flush`` and ``scan-flush-broken`` on the signed layouts
+   * - E4
+     - The clock tree check fails on any clock gate whose clock pin gets
+       no clock. A spare clock gate with its clock pin tied, added to the
+       release 1.0 base layout, gave "1 clock pins receive no clock".
+     - medium
+     - The clock tree check sets ``spare_*`` clock gates aside by name,
+       with the reason in the script.
+     - ``make clock-tree`` and ``clock-tree-broken`` on the signed layouts
+   * - E5
+     - The testbench and the AHB-Lite unit testbench both expected an ERROR
+       at 0x010C as an unmapped address, and nothing read REVISION.
+     - medium
+     - Both lists of unmapped addresses take another address, and the
+       testbench reads REVISION in both revisions after reset, after a write
+       and during a core reset.
+     - ``make sim`` in both revisions, the AHB-Lite unit testbench, ``make
+       revision-mutants``
+   * - E6
+     - With the islands of the open area on the grid's columns, they fall at
+       x = 141.6 um at the area's east edge, and the point (115.95, 75.7)
+       of the open area is 32.5 um from the nearest island.
+     - low
+     - In a channel or a wide place the islands stand on the region's
+       centre line.
+     - ``make spares`` (worst distance from the rows to an island)
+   * - E7
+     - A metal change that moves a level bit to a tie-high cell makes the
+       layout read level 1 while the RTL still holds a tie-low cell, so the
+       changed layout is no longer equal to its RTL.
+     - low
+     - The RTL of a level ECO sets that bit's ``mbp_tie`` to 1 in a patch
+       that make applies to a copy of the RTL.
+     - The ECO's own sign-off (equivalence with the patched RTL)
+
+These cases held: each change in the list can be built from one island
+(an inversion from an inverter or the XOR gate, a condition ANDed into an
+enable from a NAND gate and an inverter, a flop stage from a spare flop and
+an inverter since the scan flop has only QN, a counter stopped by logic from
+two inverters and an AOI21 gate, or by the island's clock gate, and any ECO
+level from 0 to 15 with the island's tie-high cell); the band, channel and
+east band islands reach every cell within 25 um; a 29-site channel row
+holds the widest spare, and an island packs into six such rows; spares
+raise the final revision's placed utilization by about 0.6 points against
+its ceiling of 71%; no flow stage moves, resizes or removes a fixed,
+don't-touch spare, and the scan stitch and reorder never pick one up; a
+small case with a spare flop and a tied clock gate stayed equivalent to
+its reference; and the base RTL at the REVISION commit differs from the
+freeze only in REVISION.

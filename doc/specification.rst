@@ -1301,7 +1301,11 @@ different netlist would move them. Instead, the final revision's flow fixes
 every signal pin at the place, layer and size that the base's pin order
 gives (YARDANG-MBP integration notes, Pin order) right after the floorplan,
 so global placement already sees them, and the scan chains are stitched
-without moving them. Its macros stand where the base's do, since the column
+without moving them. From release 1.1 on the base revision's flow does the
+same, because the pins were handed to chip integration with release 1.0
+and the REVISION register changes the base netlist. Four tie cells and a few
+gates beside the register block moved 361 of 396 pins by up to 141 um when
+the pin placer ran on such a netlist. Its macros stand where the base's do, since the column
 plan follows from the core and the macros' roles alone. With more cells in
 the same rows, the final revision's target placement density rises with its
 utilization from the base's 0.62 to 0.67 (62.4% against 57.7% of the row
@@ -1385,8 +1389,11 @@ island, about 70 of some 11,500 clock pins, and the tree balances them with
 the other registers. The spare clock gate has its clock pin tied low,
 because a gate on the tree without loads would give the tree a branch with
 no sinks. An ECO that uses it wires its clock pin to a leaf net together
-with its loads. Spare flops are on ``core_clk``, which clocks every unit but
-the AHB-Lite slave. No spare joins a scan chain.
+with its loads. The project's clock tree check therefore sets spare clock
+gates aside by name, and its scan check sets spare flops aside by name,
+after checking that their inputs are tied and their outputs open. Spare
+flops are on ``core_clk``, which clocks every unit but the AHB-Lite slave.
+No spare joins a scan chain.
 
 The flow places the islands after global placement and after the scan
 chains are stitched, before detailed placement, so the placer legalizes the
@@ -1404,12 +1411,13 @@ script finds from the rows: the south band along the whole core (233 x
 macro columns (1.57 um of row, 126 um tall). Along the band's middle line
 islands stand every 40 um, and in every channel and wide place north of the
 band they stand on the grid lines 40, 80 and 120 um north of that line,
-where the region has rows. A grid point in a region is moved to the nearest
-place where the island fits between fixed cells (taps, macro keep-outs).
-The pitch keeps every standard cell within about 30 um of an island: in
-the band the farthest point is 20 um along and 14.5 um across from one
-(24.7 um), in a channel 20 um along and under 1 um across, and in the open
-area 20 um along and 18.5 um across (27.2 um). A finer pitch would double
+where the region has rows. In a channel or a wide place the islands stand
+on the region's centre line, and in the band on the grid's columns. A grid
+point is moved to the nearest place where the island fits between fixed
+cells (taps, macro keep-outs). The pitch keeps every standard cell within
+about 30 um of an island: in the band the farthest point is 20 um along and
+14.5 um across from one (24.7 um), in a channel 20 um along and under 1 um
+across, and in the open area 20 um along and 18.5 um across (27.2 um). A finer pitch would double
 the area for little gain, and a coarser one would leave parts of the band
 over 30 um from an island.
 
@@ -1447,7 +1455,9 @@ ECO level reads 0 at release 1.1. To raise it, an ECO moves a bit's net off
 its tie-low cell and onto the tie-high cell of the register block's island,
 which is a change of metal and vias alone. The register reads its fields
 straight from the RTL constants and the tie nets, so it has no flops and
-needs no reset.
+needs no reset. The RTL of such an ECO sets that bit's ``mbp_tie`` to the
+value 1 in a patch that make applies to a copy of the RTL, so that the
+changed layout is still proved equal to its RTL.
 
 REVISION is the base revision's first RTL change since its freeze. The base
 netlist is from then on proved equal to the RTL of the commit that adds
