@@ -36,7 +36,11 @@ export MACRO_PLACE_HALO = 0 0
 export MBP_MACRO_GAP_TRACKS = 4
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
-export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/pins.tcl
+# Every signal pin stays where release 1.0 handed it to chip integration, as its pin order lists
+# it. The pins are placed at the floorplan, so that global placement sees them, and checked again
+# after the scan hook.
+export MBP_BASE_PINS = $(PROJECT_ROOT)/doc/pin_order.csv
+export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/pins_base.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/keepouts.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
@@ -60,7 +64,7 @@ export MBP_SCAN_CHAINS = 16
 export MBP_LOCKUP_CELL = DLLx1_ASAP7_75t_L
 export MBP_SYNC_PATTERN = *sync*
 export MBP_PORT_BUFFER = BUFx2_ASAP7_75t_L
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_pins_base.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place.tcl
 export PLACE_DENSITY = 0.62
 

@@ -1,14 +1,6 @@
 # YARDANG-MBP final revision: the base's settings on the base's outline, pins and macro places
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
-# Pins
-# Every signal pin is fixed where the base's routed layout has it, as the pin order that the base
-# hands off lists it (doc/pin_order.csv, written by make pin-order). They are placed at the
-# floorplan, so that global placement sees them, and checked again after the scan hook.
-export MBP_BASE_PINS = $(PROJECT_ROOT)/doc/pin_order.csv
-export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/pins_base.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_pins_base.tcl
-
 # Placement
 # The final netlist fills 62.4% of the row area where the base's filled 57.7% (make utilization on
 # RTL commit 1d64d55, and the base's floorplan log), so the target density keeps the base's ratio

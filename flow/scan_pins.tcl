@@ -1,6 +1,6 @@
-# After global placement: the scan chains are stitched by the cells' final places, each scan port
-# gets the buffer that the flow gave the other ports before global placement, when the scan ports
-# had no net yet, and the pins are placed again beside what they now connect to.
+# After global placement: the scan chains are stitched by the cells' final places, and each scan
+# port gets the buffer that the flow gave the other ports before global placement, when the scan
+# ports had no net yet.
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
 set block [ord::get_db_block]
@@ -59,5 +59,3 @@ for {set chain 0} {$chain < $::env(MBP_SCAN_CHAINS)} {incr chain} {
   incr buffered
 }
 puts "Scan port buffers: $buffered"
-
-place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V)
