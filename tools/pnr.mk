@@ -16,11 +16,11 @@ PNR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R ICG* DFFHQx4_* DFFLQ* DFF
 
 PNR_KEY = $(PNR_VERSION) threads $(PNR_THREADS) dont-use $(PNR_DONT_USE)
 
-# The final revision runs on its own settings (flow/final.mk), which read the base's and put every
-# pin where the base has it. Only the final revision's stages hash the files that this adds.
+# The final revision runs on its own settings (flow/final.mk), which read the base's. Only the
+# final revision's stages hash the file that this adds.
 ifeq ($(REVISION),final)
 PNR_DESIGN_CONFIG := flow/final.mk
-PNR_REVISION_INPUTS := flow/final.mk flow/pins_base.tcl flow/scan_pins_base.tcl doc/pin_order.csv
+PNR_REVISION_INPUTS := flow/final.mk
 else
 PNR_DESIGN_CONFIG := flow/config.mk
 PNR_REVISION_INPUTS :=
@@ -33,12 +33,12 @@ PNR_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # Inputs of each stage
 # Stages hash the settings they read: the make include itself only through its cell list and threads
-PNR_CONFIG := flow/config.mk $(PNR_REVISION_INPUTS)
+PNR_CONFIG := flow/config.mk doc/pin_order.csv $(PNR_REVISION_INPUTS)
 FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(SYNTH_SDC) $(PNR_CONFIG) flow/plan.tcl flow/floorplan.tcl \
-	flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/keepouts.tcl flow/pdn.tcl \
+	flow/scan_swap.tcl flow/pins_base.tcl flow/macros.tcl flow/keepouts.tcl flow/pdn.tcl \
 	flow/global_route.tcl
 PLACE_INPUTS := $(PNR_RESULTS)/2_floorplan.odb $(PNR_CONFIG) flow/scan_stitch.tcl flow/scan_pins.tcl \
-	flow/place.tcl
+	flow/scan_pins_base.tcl flow/pins_base.tcl flow/place.tcl
 ROUTE_CONFIG := $(PNR_CONFIG) flow/route.mk
 CTS_INPUTS := $(PNR_RESULTS)/3_place.odb $(ROUTE_CONFIG) flow/cts.tcl flow/cts_repair.tcl \
 	flow/scan_reorder.tcl $(SYNTH_SDC)
