@@ -11,6 +11,7 @@ module yardang_mbp_tb;
   localparam bit [15:0] ID = 16'h0100;
   localparam bit [15:0] CONTROL = 16'h0104;
   localparam bit [15:0] STATUS = 16'h0108;
+  localparam bit [15:0] REVISION = 16'h010C;
   localparam bit [15:0] UPDATES_ACCEPTED = 16'h0110;
   localparam bit [15:0] REJECT_OPCODE = 16'h0114;
   localparam bit [15:0] REJECT_PRICE = 16'h0118;
@@ -38,6 +39,16 @@ module yardang_mbp_tb;
   localparam int TRANS_NONSEQ = 2;
 
   localparam int SWEEP_CYCLES = 256;
+
+  // revision of the build, from the define that the RTL takes
+`ifdef MBP_CONFLATION
+  localparam bit BUILD_FINAL = 1'b1;
+`else
+  localparam bit BUILD_FINAL = 1'b0;
+`endif
+
+  // REVISION at release 1.1: ECO level 0, revision code 1 in the final revision
+  localparam bit [31:0] REVISION_VALUE = BUILD_FINAL ? 32'h0000_0100 : 32'h0000_0000;
 
   // run settings
   string test_name = "workload";
@@ -727,6 +738,9 @@ module yardang_mbp_tb;
       end else if (value != 32'h0) begin
         fail($sformatf("CONTROL reads %h after a write of 1", value));
       end
+      if (final_revision != BUILD_FINAL)
+        fail($sformatf("CONTROL behaves as in the %s revision, but the bench was built for the %s revision",
+                       final_revision ? "final" : "base", BUILD_FINAL ? "final" : "base"));
     endtask
 
     // Enable write. Messages that wait may still leave around a removed one
@@ -1758,6 +1772,7 @@ module yardang_mbp_tb;
       // registers
       expect_register(ID, 32'h5942_0000 | depth, "ID");
       expect_register(STATUS, 32'h0000_0007, "STATUS when idle");
+      expect_register(REVISION, REVISION_VALUE, "REVISION after reset");
       expect_register(FABRIC_STATUS, 32'h0000_0000, "FABRIC_STATUS after reset");
       expect_register(CONTROL, {31'd0, conflation_enabled}, "CONTROL after the revision probe");
       expect_register(TABLE_INDEX, 32'h0000_0000, "TABLE_INDEX after reset");
@@ -1790,11 +1805,13 @@ module yardang_mbp_tb;
       // read-only registers
       write_register(ID, 32'h0);
       write_register(STATUS, 32'h0);
+      write_register(REVISION, ~REVISION_VALUE);
       write_register(UPDATES_ACCEPTED, 32'hFFFF);
       write_register(SPREAD_JOBS, 32'hFFFF);
       write_register(FABRIC_STATUS, 32'hFFFF_FFFF);
       expect_register(ID, 32'h5942_0000 | depth, "ID after a write");
       expect_register(STATUS, 32'h0000_0007, "STATUS after a write");
+      expect_register(REVISION, REVISION_VALUE, "REVISION after a write");
       expect_register(UPDATES_ACCEPTED, 32'h0, "UPDATES_ACCEPTED after a write");
       expect_register(SPREAD_JOBS, 32'h0, "SPREAD_JOBS after a write");
       expect_register(FABRIC_STATUS, 32'h0, "FABRIC_STATUS after a write");
@@ -1803,7 +1820,7 @@ module yardang_mbp_tb;
       // errors and their reasons
       expect_error(16'h0004, 0, 3'd2, REASON_ADDRESS, "unmapped address");
       expect_error(16'h00FC, 1, 3'd2, REASON_ADDRESS, "unmapped address");
-      expect_error(16'h010C, 0, 3'd2, REASON_ADDRESS, "unmapped address");
+      expect_error(16'h01FC, 0, 3'd2, REASON_ADDRESS, "unmapped address");
       if (final_revision) begin
         expect_register(CONFLATED_MESSAGES, 32'h0, "CONFLATED_MESSAGES after reset");
         write_register(CONFLATED_MESSAGES, 32'hFFFF_FFFF);
@@ -2011,6 +2028,7 @@ module yardang_mbp_tb;
       batch = new();
       batch.add(FABRIC_STATUS, 0, 0);
       batch.add(ID, 0, 0);
+      batch.add(REVISION, 0, 0);
       batch.add(FABRIC_STATUS, 0, 0);
       ahb_run(batch);
       if (batch.items[0].error)
@@ -2020,9 +2038,12 @@ module yardang_mbp_tb;
                        batch.items[0].rdata));
       if (!batch.items[1].error)
         fail("ID read got OKAY right after the core reset, before the clear sweep ended");
-      if (batch.items[2].error || (batch.items[2].rdata[9:8] != REASON_RESET && batch.items[2].rdata[9:8] != REASON_CLEARING))
-        fail($sformatf("FABRIC_STATUS after the refused ID read: error %b value %h", batch.items[2].error,
+      if (!batch.items[2].error)
+        fail($sformatf("REVISION read got OKAY (%h) right after the core reset, before the clear sweep ended",
                        batch.items[2].rdata));
+      if (batch.items[3].error || (batch.items[3].rdata[9:8] != REASON_RESET && batch.items[3].rdata[9:8] != REASON_CLEARING))
+        fail($sformatf("FABRIC_STATUS after the refused reads: error %b value %h", batch.items[3].error,
+                       batch.items[3].rdata));
     endtask
 
     // From core reset to first update
@@ -2044,6 +2065,7 @@ module yardang_mbp_tb;
       $display("NOTE %s: first update accepted %0d cycles after core_rst_n rose", label,
                first_accept_after_reset - released);
       read_depth();
+      expect_register(REVISION, REVISION_VALUE, "REVISION after a core reset");
       expect_register(CONTROL, 32'h0, "CONTROL after a core reset");
       expect_register(TABLE_INDEX, 32'h0, "TABLE_INDEX after a core reset");
       expect_register(TABLE_DATA0 + 12, 32'h0, "TABLE_DATA3 after a core reset");
