@@ -6,6 +6,9 @@ module tb_ahb;
     localparam int DEPTH = 8;
     localparam real CORE_HALF = 423.5;
 
+    // REVISION at release 1.1 of the base revision, which CONFLATION's default builds
+    localparam logic [31:0] REVISION_VALUE = 32'h00000000;
+
     // Reset lengths of the specification
     localparam int CORE_RESET_CORE = 20;
     localparam int CORE_RESET_FABRIC = 8;
@@ -16,6 +19,7 @@ module tb_ahb;
     localparam logic [15:0] ADDR_ID            = 16'h0100;
     localparam logic [15:0] ADDR_CONTROL       = 16'h0104;
     localparam logic [15:0] ADDR_STATUS        = 16'h0108;
+    localparam logic [15:0] ADDR_REVISION      = 16'h010C;
     localparam logic [15:0] ADDR_COUNTER       = 16'h0110;
     localparam logic [15:0] ADDR_TABLE_INDEX   = 16'h0200;
     localparam logic [15:0] ADDR_TABLE_COMMAND = 16'h0204;
@@ -579,6 +583,7 @@ module tb_ahb;
         read_expect(ADDR_ID, 32'h59420000 | DEPTH);
         read_expect(ADDR_CONTROL, 32'd0);
         read_expect(ADDR_STATUS, {29'd0, publish_empty, pipe_idle & mirror_empty, walker_idle});
+        read_expect(ADDR_REVISION, REVISION_VALUE);
         for (int i = 0; i < 10; i++) begin
             read_expect(ADDR_COUNTER + 16'(4 * i), 32'(model_count[i]));
         end
@@ -599,6 +604,7 @@ module tb_ahb;
         write_expect(ADDR_ID, 32'hffffffff, OKAY);
         write_expect(ADDR_CONTROL, 32'hffffffff, OKAY);
         write_expect(ADDR_STATUS, 32'hffffffff, OKAY);
+        write_expect(ADDR_REVISION, ~REVISION_VALUE, OKAY);
         write_expect(ADDR_COUNTER, 32'h12345678, OKAY);
         write_expect(ADDR_FABRIC_STATUS, 32'hffffffff, OKAY);
 
@@ -726,7 +732,7 @@ module tb_ahb;
     task automatic test_errors();
         logic [15:0] unmapped [10];
         $display("test: ERROR responses");
-        unmapped = '{16'h0004, 16'h00fc, 16'h010c, 16'h0138, 16'h01fc, 16'h0208, 16'h020c, 16'h0220, 16'h0300, 16'h8100};
+        unmapped = '{16'h0004, 16'h00fc, 16'h0138, 16'h013c, 16'h01fc, 16'h0208, 16'h020c, 16'h0220, 16'h0300, 16'h8100};
         foreach (unmapped[i]) begin
             read_error(unmapped[i]);
             status_expect(1'b0, 1'b0, 2'd3);
@@ -852,6 +858,8 @@ module tb_ahb;
         fabric_cycle(4);
         read_error(ADDR_ID);
         status_expect(1'b1, 1'b0, 2'd1);
+        read_error(ADDR_REVISION);
+        status_expect(1'b1, 1'b0, 2'd1);
         write_expect(ADDR_TABLE_DATA, 32'h77777777, ERROR);
         core_reset_hold();
         model_reset();
@@ -862,6 +870,8 @@ module tb_ahb;
             fail("no sweep after the core reset");
         end
         read_error(ADDR_ID);
+        status_expect(1'b0, 1'b1, 2'd2);
+        read_error(ADDR_REVISION);
         status_expect(1'b0, 1'b1, 2'd2);
         wait_core_ready();
         status_expect(1'b0, 1'b0, 2'd2);
