@@ -10,11 +10,12 @@ VERILATOR_FLAGS := --binary --timing --timescale 1ps/100fs -j 3 -Wno-fatal -Wno-
 
 all: lint test
 
-# the latch warnings come from the clock gate cell model
+# the latch warnings come from the clock gate cell model, and mbp_regs is linted in both revisions
 lint:
 	verilator --lint-only -Wall --top-module mbp_sync $(ROOT)/rtl/mbp_sync.v
 	verilator --lint-only -Wall --top-module mbp_ahb $(ROOT)/rtl/mbp_sync.v $(ROOT)/rtl/mbp_ahb.v
-	verilator --lint-only -Wall --top-module mbp_regs -Wno-DECLFILENAME -Wno-LATCH $(ROOT)/rtl/mbp_sync.v $(ROOT)/rtl/mbp_regs.v $(ROOT)/rtl/mbp_tie.v $(ROOT)/sim/TIELOx1_ASAP7_75t_L.v $(ROOT)/sim/TIEHIx1_ASAP7_75t_L.v $(GATE)
+	verilator --lint-only -Wall --top-module mbp_regs -Wno-DECLFILENAME -Wno-LATCH lint_base.vlt $(ROOT)/rtl/mbp_sync.v $(ROOT)/rtl/mbp_regs.v $(ROOT)/rtl/mbp_tie.v $(ROOT)/sim/TIELOx1_ASAP7_75t_L.v $(ROOT)/sim/TIEHIx1_ASAP7_75t_L.v $(GATE)
+	verilator --lint-only -Wall --top-module mbp_regs -GCONFLATION=1 -Wno-DECLFILENAME -Wno-LATCH $(ROOT)/rtl/mbp_sync.v $(ROOT)/rtl/mbp_regs.v $(ROOT)/rtl/mbp_tie.v $(ROOT)/sim/TIELOx1_ASAP7_75t_L.v $(ROOT)/sim/TIEHIx1_ASAP7_75t_L.v $(GATE)
 
 # Each seed draws the start state, the fabric period and the clock phase. The
 # second build replaces the synchronizers by ones whose first flop settles
