@@ -32,10 +32,11 @@ EQUIV_VERDICT := Verdict:
 EQUIV_DIFFERENT := Verdict: NOT-EQUIVALENT
 EQUIV_DIFFERENT_STATUS := 1
 
-# Simulator
+# Simulator: $(call SIM_RUN,SOURCES) runs the bench on other RTL
 SIM_VERSION := $(shell poppy --version 2>/dev/null)
-SIM_COMMAND = poppy sim --threads 4 --build-threads 4 --top $(BENCH_TOP) -seed 1 \
-	$(addprefix -D ,$(DEFINES)) $(addprefix -I ,$(BENCH_INC)) $(RTL) $(SIM_MODELS) $(BENCH_FILES)
+SIM_RUN = poppy sim --threads 4 --build-threads 4 --top $(BENCH_TOP) -seed 1 \
+	$(addprefix -D ,$(DEFINES)) $(addprefix -I ,$(BENCH_INC)) $(1) $(SIM_MODELS) $(BENCH_FILES)
+SIM_COMMAND = $(call SIM_RUN,$(RTL))
 
 .PHONY: check-synth-tools
 check-synth-tools:
