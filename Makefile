@@ -131,7 +131,7 @@ FROZEN_TARGETS := $(if $(filter base,$(REVISION)),equiv-frozen)
 
 # Continuous integration of one revision, in order. The final revision also reports its
 # utilization of the row area.
-CI_STEPS := check-tools test-vt-share check-bench sim synth count equiv $(FROZEN_TARGETS) place early equiv-placed \
+CI_STEPS := check-tools test-vt-share check-bench sim revision-mutants synth count equiv $(FROZEN_TARGETS) place early equiv-placed \
 	floorplan-check route-check equiv-final
 ifeq ($(REVISION),final)
 CI_STEPS += utilization
