@@ -2,7 +2,7 @@
 # make runs every model here; make variants runs the fault variants of the models, each of which must fail
 
 BUILD := ../build/model
-THREADS := 4
+THREADS := 3
 MODELS := $(basename $(wildcard *.m))
 
 RUMUR := rumur
@@ -22,19 +22,56 @@ VARIANTS := pipeline:no_mirror_room:MIRROR_ENTRIES=1,FAULT=1 \
             conflation:implied_in_place:FAULT=5 \
             conflation:in_place_past_outright:FAULT=6
 
+comma := ,
+field = $(word $(2),$(subst :, ,$(1)))
+VARIANT_NAMES := $(foreach variant,$(VARIANTS),$(call field,$(variant),1)_$(call field,$(variant),2))
+
+MODEL_VERIFIERS := $(addprefix $(BUILD)/,$(MODELS))
+VARIANT_VERIFIERS := $(addprefix $(BUILD)/,$(VARIANT_NAMES))
+
 .SECONDARY:
+.DELETE_ON_ERROR:
 
-.PHONY: all variants clean $(addprefix run-,$(MODELS))
+.PHONY: all variants clean $(addprefix run-,$(MODELS) $(VARIANT_NAMES))
 
-all: $(addprefix run-,$(MODELS))
+# Each compile of a verifier takes one thread for minutes, and each run takes THREADS threads for
+# seconds to a few minutes. We compile THREADS verifiers at a time and then run them one after
+# another, so the models never keep more than THREADS threads busy.
+all:
+	$(MAKE) -j $(THREADS) $(MODEL_VERIFIERS)
+	$(MAKE) -j 1 -k $(addprefix run-,$(MODELS))
+
+variants:
+	$(MAKE) -j $(THREADS) $(VARIANT_VERIFIERS)
+	$(MAKE) -j 1 -k $(addprefix run-,$(VARIANT_NAMES))
 
 $(BUILD):
 	mkdir -p $@
 
-$(BUILD)/%.c: %.m | $(BUILD)
+# Variant sources
+define variant_source
+$(BUILD)/$(1)_$(2).m: $(1).m Makefile
+$(BUILD)/$(1)_$(2).m: CHANGES := $(subst $(comma), ,$(3))
+endef
+$(foreach variant,$(VARIANTS),$(eval $(call variant_source,$(call field,$(variant),1),$(call field,$(variant),2),$(call field,$(variant),3))))
+
+$(addsuffix .m,$(VARIANT_VERIFIERS)): | $(BUILD)
+	cp $< $@.tmp
+	for change in $(CHANGES); do \
+	  constant=$${change%%=*}; value=$${change#*=}; \
+	  sed -i "s/^\( *$$constant:\).*/\1 $$value;/" $@.tmp; \
+	  grep -q "^ *$$constant: $$value;" $@.tmp || { echo "$@: no constant $$constant"; exit 1; }; \
+	done
+	mv $@.tmp $@
+
+# Verifiers
+$(addsuffix .c,$(MODEL_VERIFIERS)): $(BUILD)/%.c: %.m Makefile | $(BUILD)
 	$(RUMUR) $(RUMUR_FLAGS) --output $@ $<
 
-$(BUILD)/%: $(BUILD)/%.c
+$(addsuffix .c,$(VARIANT_VERIFIERS)): $(BUILD)/%.c: $(BUILD)/%.m
+	$(RUMUR) $(RUMUR_FLAGS) --output $@ $<
+
+$(MODEL_VERIFIERS) $(VARIANT_VERIFIERS): %: %.c
 	$(CC) $(CFLAGS) -o $@ $<
 
 # a time-out or a verifier without its pass line fails
@@ -46,28 +83,12 @@ $(addprefix run-,$(MODELS)): run-%: $(BUILD)/%
 
 # A variant fails as expected only on an assertion or invariant, because a cover point that a fault
 # makes unreachable also counts as an error.
-variants: | $(BUILD)
-	@failed=0; \
-	for variant in $(VARIANTS); do \
-	  model=$${variant%%:*}; rest=$${variant#*:}; \
-	  name=$${rest%%:*}; changes=$${rest#*:}; \
-	  base=$(BUILD)/$${model}_$$name; \
-	  cp $$model.m $$base.m; \
-	  for change in $$(echo $$changes | tr ',' ' '); do \
-	    constant=$${change%%=*}; value=$${change#*=}; \
-	    sed -i "s/^\( *$$constant:\).*/\1 $$value;/" $$base.m; \
-	    grep -q "^ *$$constant: $$value;" $$base.m || { echo "$$model $$name: no constant $$constant"; exit 1; }; \
-	  done; \
-	  $(RUMUR) $(RUMUR_FLAGS) --output $$base.c $$base.m && \
-	  $(CC) $(CFLAGS) -o $$base $$base.c || exit 1; \
-	  $(TIMEOUT) $$base > $$base.log 2>&1; status=$$?; \
-	  if [ $$status -ne 124 ] && grep -q "error(s) found" $$base.log && grep -q "failed" $$base.log; then \
-	    echo "$$model $$name: fails as expected: $$(grep -m1 'failed' $$base.log)"; \
-	  else \
-	    echo "$$model $$name: NOT detected (exit $$status), see $$base.log"; failed=1; \
-	  fi; \
-	done; \
-	exit $$failed
+$(addprefix run-,$(VARIANT_NAMES)): run-%: $(BUILD)/%
+	@$(TIMEOUT) $< > $(BUILD)/$*.log 2>&1; status=$$?; \
+	if [ $$status -ne 124 ] && grep -q "error(s) found" $(BUILD)/$*.log && grep -q "failed" $(BUILD)/$*.log; then \
+	  echo "$*: fails as expected: $$(grep -m1 'failed' $(BUILD)/$*.log)"; \
+	else \
+	  echo "$*: NOT detected (exit $$status), see $(BUILD)/$*.log"; exit 1; fi
 
 clean:
 	rm -rf $(BUILD)
