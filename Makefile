@@ -58,7 +58,7 @@ PLACED_NETLIST ?= $(BUILD)/pnr/placed.v
 FINAL_NETLIST ?= $(BUILD)/pnr/final.v
 
 .PHONY: all synth count equiv equiv-placed equiv-final early early-synth check-bench model sim \
-	test-vt-share check-tools ci ci-one ci-base ci-final signoff signoff-one release release-one own-checks pin-order interface-timing
+	test-vt-share check-tools ci ci-one ci-base ci-final ci-model signoff signoff-one release release-one own-checks pin-order interface-timing
 
 all: synth count
 
@@ -138,14 +138,18 @@ CI_STEPS += utilization
 endif
 ci-one: $(CI_STEPS)
 
-# Both revisions side by side, each in its own make on its own thread count, then the final
-# revision's outline, pins and macros against the base's
+# Both revisions and the models side by side, each in its own make on its own thread count, then
+# the final revision's outline, pins and macros against the base's. The models keep at most three
+# threads busy, the three that the base's eight and the final's four leave on 15 cores.
 ci:
-	$(MAKE) -j 2 --output-sync=recurse ci-base ci-final
+	$(MAKE) -j 3 --output-sync=recurse ci-base ci-final ci-model
 	$(MAKE) REVISION=final layout-compare layout-compare-broken
 
 ci-base ci-final: ci-%:
 	$(MAKE) -j 1 REVISION=$* ci-one
+
+ci-model: model
+	$(MAKE) -C model variants
 
 # Sign-off of both revisions, one after the other, because only one whole sign-off run fits the
 # machine at a time. Each signs its routed level after the ECO and then runs the project's own
