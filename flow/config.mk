@@ -64,5 +64,10 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_pins.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place.tcl
 export PLACE_DENSITY = 0.62
 
+# Spare cell islands: grid pitch in um, and the units that get an island of their own (island
+# name, instance prefix)
+export MBP_SPARE_PITCH = 40
+export MBP_SPARE_UNITS = publisher u_publisher regs u_regs ingress u_ingress
+
 # Clock tree, routing and the final stages, which the floorplan and placement do not read
 include $(FLOW_SCRIPTS)/route.mk

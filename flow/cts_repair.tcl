@@ -1,3 +1,10 @@
+# Spare flops are sinks of the tree now, and are kept from here on like the other spares.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 source [file join [file dirname [info script]] scan_reorder.tcl]
 
 # Port budgets count from the mean clock arrival, which exists only once the tree stands, so the

@@ -15,6 +15,10 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_pins_base.tcl
 # to it: 0.62 x 62.4 / 57.7 = 0.67.
 export PLACE_DENSITY = 0.67
 
+# The conflation buffer gets a spare island of its own.
+export MBP_SPARE_UNITS = publisher u_publisher conflate gen_conflation.u_conflate regs u_regs \
+  ingress u_ingress
+
 # Hold repair
 # In final route run 2 a mirror data input of a macro met hold by 7.2 ps at global route and missed
 # it by 1.8 ps at sign-off, a gap of 9 ps, where the base's worst gap was under 4 ps. The margin

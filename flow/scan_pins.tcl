@@ -1,6 +1,7 @@
 # After global placement: the scan chains are stitched by the cells' final places, each scan port
 # gets the buffer that the flow gave the other ports before global placement, when the scan ports
-# had no net yet, and the pins are placed again beside what they now connect to.
+# had no net yet, and the pins are placed again beside what they now connect to. The spare cell
+# islands come last, off the chains.
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
 set block [ord::get_db_block]
@@ -61,3 +62,5 @@ for {set chain 0} {$chain < $::env(MBP_SCAN_CHAINS)} {incr chain} {
 puts "Scan port buffers: $buffered"
 
 place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V)
+
+source [file join [file dirname [info script]] spares.tcl]
