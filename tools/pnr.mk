@@ -38,7 +38,7 @@ FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(SYNTH_SDC) $(PNR_CONFIG) flow/plan.tcl fl
 	flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/keepouts.tcl flow/pdn.tcl \
 	flow/global_route.tcl
 PLACE_INPUTS := $(PNR_RESULTS)/2_floorplan.odb $(PNR_CONFIG) flow/scan_stitch.tcl flow/scan_pins.tcl \
-	flow/place.tcl
+	flow/spares.tcl flow/place.tcl
 ROUTE_CONFIG := $(PNR_CONFIG) flow/route.mk
 CTS_INPUTS := $(PNR_RESULTS)/3_place.odb $(ROUTE_CONFIG) flow/cts.tcl flow/cts_repair.tcl \
 	flow/scan_reorder.tcl $(SYNTH_SDC)
@@ -55,7 +55,7 @@ floorplan: synth
 	    $(PNR_DIR)/floorplan.sha256 $(FLOORPLAN_INPUTS) -- $(MAKE) --no-print-directory pnr-floorplan
 
 place: floorplan
-	$(HASHRUN) -o $(PNR_DIR)/placed.def -o $(PNR_DIR)/placed.v -k "$(PNR_KEY)" \
+	$(HASHRUN) -o $(PNR_DIR)/placed.def -o $(PNR_DIR)/placed.v -o $(PNR_DIR)/spares.txt -k "$(PNR_KEY)" \
 	    -l $(PNR_DIR)/place.log $(PNR_DIR)/place.sha256 $(PLACE_INPUTS) -- \
 	    $(MAKE) --no-print-directory pnr-place
 
@@ -88,6 +88,7 @@ pnr-place:
 	$(PNR_MAKE) do-place
 	cp $(PNR_RESULTS)/3_place.def $(PNR_DIR)/placed.def
 	cp $(PNR_RESULTS)/3_place.v $(PNR_DIR)/placed.v
+	cp $(PNR_RESULTS)/spares.txt $(PNR_DIR)/spares.txt
 
 pnr-cts:
 	$(PNR_MAKE) do-cts
