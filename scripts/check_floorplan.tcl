@@ -26,6 +26,8 @@ set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set macro_area 0.0
 set cell_area 0.0
+set spare_area 0.0
+set spares 0
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -35,6 +37,10 @@ foreach inst [$block getInsts] {
     lappend macros $inst
   } elseif {[$master getType] ni {CORE_WELLTAP CORE_SPACER ENDCAP}} {
     set cell_area [expr {$cell_area + $area}]
+    if {[string match spare_* [$inst getName]]} {
+      set spare_area [expr {$spare_area + $area}]
+      incr spares
+    }
   }
 }
 # The rows stop at the macros' halos, so their area is the core less the macros and keep-outs.
@@ -47,6 +53,8 @@ set keepouts [expr {$core_area - $macro_area - $rows}]
 set utilization [expr {100.0 * $cell_area / $rows}]
 puts [format "core %.2f x %.2f um, macros %.1f um2, keep-outs %.1f um2, cells %.1f um2, utilization %.1f%% of the row area" \
   [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}] $macro_area $keepouts $cell_area $utilization]
+puts [format "spares %d cells, %.1f um2, %.2f points of the utilization above" $spares $spare_area \
+  [expr {100.0 * $spare_area / $rows}]]
 set aspect [expr {double([$core dx]) / [$core dy]}]
 if {abs($aspect - 1.5) > 0.01} {
   fail [format "core aspect ratio %.3f, not 1.5" $aspect]

@@ -142,10 +142,16 @@ if {![dict size $sinks]} {
   fail "no sink found on core_clk"
 }
 
-# Clock pins of every register, gate and macro, whichever clock drives them
-set clock_pins [all_registers -clock_pins]
+# Clock pins of every register, gate and macro, whichever clock drives them. A spare clock gate
+# keeps its clock pin tied low until an ECO wires it, so it is left out.
+set clock_pins {}
+foreach pin [all_registers -clock_pins] {
+  if {![string match spare_*_icg_* [get_full_name $pin]]} {
+    lappend clock_pins $pin
+  }
+}
 foreach inst [get_cells -hierarchical *] {
-  if {[get_property $inst is_clock_gate]} {
+  if {[get_property $inst is_clock_gate] && ![string match spare_* [get_full_name $inst]]} {
     foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
       if {[get_property [$pin liberty_port] is_clock]} {
         lappend clock_pins $pin

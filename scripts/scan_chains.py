@@ -182,16 +182,19 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--chains", type=int, default=16)
     parser.add_argument("--sync", default="*sync*", help="name pattern of synchronizer flops")
+    parser.add_argument("--spares", default="spare_*", help="name pattern of spare cells, which no chain takes")
     parser.add_argument("--list", help="write every chain's members here")
     parser.add_argument("--plusargs", help="write each chain's length and inversion here")
     args = parser.parse_args()
 
     netlist = Netlist(args.netlist)
     flops = {name for name in netlist.master if netlist.kind(name) == "flop"}
+    spares = {name for name in flops if fnmatch.fnmatchcase(name, args.spares)}
+    flops -= spares
     sync = {name for name in flops if fnmatch.fnmatchcase(name, args.sync)}
     sync_first = first_stages(netlist, sync)
     print(f"{args.netlist}: {len(flops)} scan flops, {len(sync)} synchronizer flops, "
-          f"{len(sync_first)} of them first stages")
+          f"{len(sync_first)} of them first stages, {len(spares)} spare flops")
 
     errors = []
     chains = [trace(netlist, chain, errors) for chain in range(args.chains)]
@@ -215,6 +218,8 @@ def main():
     traced = [result for result in chains if result is not None]
     if len(traced) == args.chains:
         on_chains = [name for members, _, _ in traced for name in members]
+        for name in sorted(spares & set(on_chains)):
+            errors.append(f"spare flop {name} is on a chain")
         missing = flops - set(on_chains)
         if missing:
             errors.append(f"{len(missing)} scan flops on no chain, for example {sorted(missing)[0]}")
