@@ -132,11 +132,14 @@ FROZEN_TARGETS := $(if $(filter base,$(REVISION)),equiv-frozen)
 # Continuous integration of one revision, in order. The final revision also reports its
 # utilization of the row area.
 CI_STEPS := check-tools test-vt-share check-bench sim synth count equiv $(FROZEN_TARGETS) place early equiv-placed \
-	floorplan-check route-check equiv-final
+	floorplan-check route-check spares-check spares-check-broken equiv-final
 ifeq ($(REVISION),final)
 CI_STEPS += utilization
 endif
 ci-one: $(CI_STEPS)
+
+# CI has no ECO, so its spares are checked on the flow's routed layout.
+ci-one: SPARES_DEF = $(BUILD)/pnr/final.def
 
 # Both revisions side by side, each in its own make on its own thread count, then the final
 # revision's outline, pins and macros against the base's
@@ -175,7 +178,8 @@ release-one: handoff interface-timing
 	tail -1 $(BUILD)/signoff-release.log | grep -q '^SIGNOFF PASS'
 
 own-checks: count $(FINAL_CHECKS) floorplan-check route-check scan-flush scan-flush-broken xprop-reset \
-	xprop-reset-broken clock-tree clock-tree-broken $(FROZEN_TARGETS) $(addsuffix -broken,$(FROZEN_TARGETS))
+	xprop-reset-broken clock-tree clock-tree-broken spares-check spares-check-broken $(FROZEN_TARGETS) \
+	$(addsuffix -broken,$(FROZEN_TARGETS))
 
 # Hand-off: the pin order from the routed layout, which sign-off compares with the committed copy,
 # and the interface timing that the views give

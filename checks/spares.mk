@@ -1,0 +1,30 @@
+# Spare cell islands: the check of a layout against the list that placement wrote
+
+SPARES_LIST ?= $(BUILD)/pnr/spares.txt
+SPARES_DEF ?= $(BUILD)/eco/final.def
+SPARES_DIR := $(BUILD)/spares
+SPARES_LEFS := $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef)
+SPARES_CHECK := python3 scripts/check_spares.py
+SPARES_BROKEN := removed:'is not in the layout' open:'is on no net'
+
+.PHONY: spares-check spares-check-broken
+
+spares-check:
+	@test -n "$(SPARES_LEFS)" || { echo "no ASAP7 LVT LEF under $(FLOW_HOME)" >&2; exit 1; }
+	$(SPARES_CHECK) $(SPARES_DEF) $(SPARES_LIST) --lef $(SPARES_LEFS)
+
+# Each copy of the layout must fail on its spare alone, after the check has read it to the end.
+spares-check-broken:
+	@test -n "$(SPARES_LEFS)" || { echo "no ASAP7 LVT LEF under $(FLOW_HOME)" >&2; exit 1; }
+	mkdir -p $(SPARES_DIR)
+	for case in $(SPARES_BROKEN); do \
+	    kind=$${case%%:*}; pattern=$${case#*:}; copy=$(SPARES_DIR)/$$kind.def; log=$(SPARES_DIR)/$$kind.log; \
+	    name=$$(python3 tests/cases/spares_broken.py $$kind $(SPARES_LIST) $(SPARES_DEF) $$copy) || exit 1; \
+	    status=0; $(SPARES_CHECK) $$copy $(SPARES_LIST) --lef $(SPARES_LEFS) > $$log 2>&1 || status=$$?; \
+	    rm -f $$copy; \
+	    if test $$status -eq 1 && test "$$(grep -c '^FAIL' $$log)" -eq 1 && grep -qF "$$name $$pattern" $$log; then \
+	        echo "spare $$name $$kind: fails as it must"; \
+	    else \
+	        echo "check_spares.py did not fail on spare $$name $$kind (exit $$status, log in $$log)" >&2; exit 1; \
+	    fi; \
+	done
