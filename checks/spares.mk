@@ -1,4 +1,4 @@
-# Spare cell islands: the check of a layout against the list that placement wrote
+# Spare cell islands: the list by island with a picture, and the check of a layout against the list
 
 SPARES_LIST ?= $(BUILD)/pnr/spares.txt
 SPARES_DEF ?= $(BUILD)/eco/final.def
@@ -7,7 +7,17 @@ SPARES_LEFS := $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_2
 SPARES_CHECK := python3 scripts/check_spares.py
 SPARES_BROKEN := removed:'is not in the layout' open:'is on no net'
 
-.PHONY: spares-check spares-check-broken
+.PHONY: spares spares-check spares-check-broken
+
+spares:
+	@test -n "$(SPARES_LEFS)" || { echo "no ASAP7 LVT LEF under $(FLOW_HOME)" >&2; exit 1; }
+	mkdir -p $(SPARES_DIR)
+	rm -f $(SPARES_DIR)/summary.txt $(SPARES_DIR)/spares.png
+	python3 scripts/spares_summary.py $(SPARES_LIST) --lef $(SPARES_LEFS) > $(SPARES_DIR)/summary.txt
+	cat $(SPARES_DIR)/summary.txt
+	SPARES_DEF=$(SPARES_DEF) SPARES_PNG=$(SPARES_DIR)/spares.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit scripts/spares_picture.tcl
+	test -s $(SPARES_DIR)/spares.png
 
 spares-check:
 	@test -n "$(SPARES_LEFS)" || { echo "no ASAP7 LVT LEF under $(FLOW_HOME)" >&2; exit 1; }
