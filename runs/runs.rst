@@ -362,6 +362,17 @@ decided something have a record of their own.
      - 0
      - 8,689
      - ``release.rst``
+   * - Spare islands on route run 9's synthesis and floorplan (base, four
+       threads)
+     - 5d93d6c
+     - GDS, no ECO or sign-off
+     - +60.9 (flow)
+     - 0 (flow)
+     - +5.6 (flow)
+     - 15 over the derated capacity, 0 short of tracks
+     - 0
+     - 8,033
+     - ``spare_islands.rst``
 
 The congestion column counts the tracks by which the global route's last
 result exceeds the router's derated capacity. That derating is a reserve
