@@ -30,6 +30,12 @@ foreach {kind name count} $spare_kinds {
   }
 }
 
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    utl::error FLW 949 "The design has spare cells already, such as [$inst getName]."
+  }
+}
+
 # Clock of the spare flops, before the tree
 set clock_port [$block findBTerm core_clk]
 if {$clock_port eq "NULL" || [$clock_port getNet] eq "NULL"} {
