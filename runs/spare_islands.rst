@@ -143,6 +143,12 @@ placed and final netlists passed. Without the changes to the checks, the
 chain trace failed with 62 scan flops on no chain, and the clock tree check
 with 31 clock pins that receive no clock (the spare clock gates).
 
-Not run: the ECO, the sign-off of the layout, the final revision, and the
-ECO level tie cells, whose code path in ``flow/spares.tcl`` waits for the
-RTL that adds them.
+The netlist has no ECO level tie cells yet, so four TIELOx1 cells with
+their names (``u_regs.gen_eco_level[N].u_tie.u_cell``), each on a net of
+its own, were added to release 1.0's global placement database for a trial
+of the script there. They were placed in the register block island's row
+beside its tie-high cell, 0.16 to 0.65 um from it, fixed and don't-touch,
+and the placement stayed legal. The spares check found them there, and
+failed with one of them moved 25.65 um away.
+
+Not run: the ECO, the sign-off of the layout and the final revision.
