@@ -222,7 +222,7 @@ proc spare_fit {used target_x target_y reach} {
   return $best
 }
 
-# Largest free run, in sites, of the row under a point
+# Width in sites of the free run nearest a point, in the rows at its height
 proc spare_room {x y} {
   global spare_rows spare_rows_at spare_x0 spare_y0 spare_site spare_row
   set number [expr {($y - $spare_y0) / $spare_row}]
