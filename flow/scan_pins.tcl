@@ -1,6 +1,6 @@
 # After global placement: the scan chains are stitched by the cells' final places, and each scan
 # port gets the buffer that the flow gave the other ports before global placement, when the scan
-# ports had no net yet.
+# ports had no net yet. The spare cell islands come last, off the chains.
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
 set block [ord::get_db_block]
@@ -59,3 +59,5 @@ for {set chain 0} {$chain < $::env(MBP_SCAN_CHAINS)} {incr chain} {
   incr buffered
 }
 puts "Scan port buffers: $buffered"
+
+source [file join [file dirname [info script]] spares.tcl]
