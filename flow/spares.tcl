@@ -359,12 +359,12 @@ foreach inst [$block getInsts] {
 # ECO level tie cells of REVISION, which stand beside the register block's tie-high cell
 set eco_ties {}
 foreach inst [$block getInsts] {
-  if {[regexp {^u_regs\.gen_eco_level\[(\d+)\]\.u_tie\.u_cell$} [string map {\\ {}} [$inst getName]] -> level]} {
+  if {[regexp {^u_regs\.gen_eco_level\[(\d+)\]\.u_tie\.gen_(?:low|high)\.u_cell$} [string map {\\ {}} [$inst getName]] -> level]} {
     lappend eco_ties [list $level $inst]
   }
 }
 set eco_ties [lmap entry [lsort -integer -index 0 $eco_ties] { lindex $entry 1 }]
-if {[llength $eco_ties] && [llength $eco_ties] != 4} {
+if {[llength $eco_ties] != 4} {
   utl::error FLW 945 "Found [llength $eco_ties] ECO level tie cells, not 4."
 }
 foreach inst $eco_ties {
@@ -383,12 +383,8 @@ foreach {name prefix} $::env(MBP_SPARE_UNITS) {
   set y [expr {round([tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / double([llength $points]))}]
   set tied {}
   if {$prefix eq "u_regs"} {
-    if {[llength $eco_ties]} {
-      set tied $eco_ties
-      puts "ECO level tie cells: 4, moved beside the tie-high cell of island $name"
-    } else {
-      puts "ECO level tie cells: none in this netlist, so island $name stands at the centre of $prefix"
-    }
+    set tied $eco_ties
+    puts "ECO level tie cells: 4, moved beside the tie-high cell of island $name"
   }
   spare_island $name $x $y $tied $prefix
 }

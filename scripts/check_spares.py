@@ -7,7 +7,7 @@ import sys
 
 DEF_ORIENT = {"R0": "N", "R90": "W", "R180": "S", "R270": "E",
               "MY": "FN", "MYR90": "FE", "MX": "FS", "MXR90": "FW"}
-ECO_TIE = re.compile(r"^u_regs\.gen_eco_level\\?\[(\d+)\\?\]\.u_tie\.u_cell$")
+ECO_TIE = re.compile(r"^u_regs\.gen_eco_level\\?\[(\d+)\\?\]\.u_tie\.gen_(?:low|high)\.u_cell$")
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 PLACEMENT = re.compile(r"\+\s*(FIXED|PLACED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)")
 
