@@ -19,7 +19,7 @@ HANDOFF_OUTPUTS := $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .lef .v _slow.lib _
 	_fast.spef _func.sdc _shift.sdc) $(HANDOFF_DIR)/handoff.txt
 HANDOFF_INPUTS := $(HANDOFF_DEF) $(HANDOFF_GDS) $(HANDOFF_NETLIST) $(HANDOFF_SIGNOFF)/report.json \
 	$(call HANDOFF_SPEF,SS) $(call HANDOFF_SPEF,FF) $(CONSTRAINTS) $(PNR_CONFIG) flow/mode_sdc.tcl \
-	flow/views.tcl scripts/signed_layout.py
+	flow/views.tcl flow/abstract.tcl scripts/signed_layout.py
 
 # Each session runs one of the layout's own scripts in the flow's environment.
 HANDOFF_RUN = $(PNR_MAKE) run RUN_SCRIPT=$(abspath flow/$(1).tcl) RUN_LOG_NAME_STEM=handoff_$(2) \
@@ -34,7 +34,8 @@ handoff: $(HANDOFF_STAGE) pin-order
 # The mode SDCs are written with both corners loaded, so that the register pin that each names as
 # the mean clock arrival is right at both. The timing views are written one corner a session,
 # because with both loaded the fast view takes the slow corner's clock-to-output times. They read
-# the functional SDC without its port drivers, which would count the driver into every arc.
+# the functional SDC without its port drivers, which would count the driver into every arc. The
+# abstract is written last, in a session of its own.
 pnr-handoff:
 	mkdir -p $(HANDOFF_DIR)
 	python3 scripts/signed_layout.py $(HANDOFF_SIGNOFF)/report.json $(HANDOFF_DEF) $(HANDOFF_GDS) \
@@ -55,6 +56,7 @@ pnr-handoff:
 	        MBP_HANDOFF_LEF=$(abspath $(HANDOFF_DIR))/$(DESIGN).lef || exit 1; \
 	    cp $(call HANDOFF_SPEF,$$parasitics) $(HANDOFF_DIR)/$(DESIGN)_$$corner.spef || exit 1; \
 	done
+	$(call HANDOFF_RUN,abstract,abstract) MBP_HANDOFF_LEF=$(abspath $(HANDOFF_DIR))/$(DESIGN).lef
 	cp $(HANDOFF_GDS) $(HANDOFF_DIR)/$(DESIGN).gds
 	cp $(HANDOFF_NETLIST) $(HANDOFF_DIR)/$(DESIGN).v
 	mv $(HANDOFF_DIR)/handoff.txt.new $(HANDOFF_DIR)/handoff.txt
