@@ -1,4 +1,4 @@
-# Timing model and abstract of the routed block at one corner
+# Timing model of the routed block at one corner
 
 # One corner a session: with two corners loaded, the fast model takes the slow clock-to-output times.
 foreach library $::env([string toupper $::env(CORNERS)]_LIB_FILES) {
@@ -18,4 +18,3 @@ set_clock_latency -source 0 [all_clocks]
 
 report_clock_latency -digits 1
 write_timing_model $::env(MBP_HANDOFF_LIB)
-write_abstract_lef -bloat_occupied_layers $::env(MBP_HANDOFF_LEF)
