@@ -52,8 +52,7 @@ pnr-handoff:
 	    corner=$${pair%%:*}; parasitics=$${pair#*:}; \
 	    $(call HANDOFF_RUN,views,$$corner) CORNERS=$$corner MBP_HANDOFF_SDC=$(abspath $(PNR_DIR))/handoff_views.sdc \
 	        MBP_HANDOFF_SPEF=$(call HANDOFF_SPEF,$$parasitics) \
-	        MBP_HANDOFF_LIB=$(abspath $(HANDOFF_DIR))/$(DESIGN)_$$corner.lib \
-	        MBP_HANDOFF_LEF=$(abspath $(HANDOFF_DIR))/$(DESIGN).lef || exit 1; \
+	        MBP_HANDOFF_LIB=$(abspath $(HANDOFF_DIR))/$(DESIGN)_$$corner.lib || exit 1; \
 	    cp $(call HANDOFF_SPEF,$$parasitics) $(HANDOFF_DIR)/$(DESIGN)_$$corner.spef || exit 1; \
 	done
 	$(call HANDOFF_RUN,abstract,abstract) MBP_HANDOFF_LEF=$(abspath $(HANDOFF_DIR))/$(DESIGN).lef
