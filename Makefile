@@ -163,13 +163,14 @@ signoff-one: eco pin-order
 	    LAYOUT_BASE_DEF=build/eco/final.def LAYOUT_FINAL_DEF=$(ECO_DIR)/final.def
 	tail -1 $(BUILD)/signoff.log | grep -q '^SIGNOFF \(PASS\|OPEN\)'
 
-# Release of both revisions: the views of each signed layout, then the sign-off's release bars,
-# which allow no open item and hold the figures to runs/signoff.csv
+# Release of both revisions: the views of each signed layout and the chip-level route of its
+# abstract, then the sign-off's release bars, which allow no open item and hold the figures to
+# runs/signoff.csv
 release:
 	$(MAKE) REVISION=base release-one
 	$(MAKE) REVISION=final release-one
 
-release-one: handoff interface-timing
+release-one: handoff interface-timing abstract-route abstract-route-broken
 	signoff run -j 4 $(SIGNOFF_CONFIG) --release --out $(BUILD)/signoff-release 2>&1 \
 	    | tee $(BUILD)/signoff-release.log
 	tail -1 $(BUILD)/signoff-release.log | grep -q '^SIGNOFF PASS'
