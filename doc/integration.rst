@@ -23,7 +23,9 @@ run at commit 31aca48 passed it again with 30 checks and the same figures.
 The views of each revision were written by ``make handoff`` from the layout
 that its sign-off run judged. Those of the base were written at commit
 084fe37 from the DEF with sha256 61ff7ea92f9d, and those of the final
-revision at commit 31aca48 from the DEF with sha256 6e67679c8a47.
+revision at commit 31aca48 from the DEF with sha256 6e67679c8a47. The
+abstract (LEF) of both was written again from the same DEFs at commit
+213288c, and the other views of that run were byte for byte the same.
 
 Revisions
 =========
@@ -105,9 +107,48 @@ The scan pins spread along the edge between them, with ``core_rst_n`` at
 x = 87.37 um. Signal pins are 0.084 x 0.024 um on M4 and 0.024 x 0.084 um
 on M5.
 
-The abstract blocks M1 to M9 over the whole block, so nothing of the chip is
-routed across it. The chip's wires meet the signal pins at the die edge and
-the supply straps on M9.
+Abstract
+--------
+
+The abstract covers each layer where the block has metal. M1 to M7, which
+carry its signal wires, cells and macros, are covered over the whole block,
+so nothing of the chip is routed across it below M8. M8 is covered only over
+the block's own M8 straps, 1.6 um wide in pairs 3.2 um apart every 21.6 um
+(the first pair centred 6.48 and 9.68 um above the block's lower edge), and
+M9 not at all, since its only shapes are the supply straps, which are pins.
+
+Each pin shape is cut out of the cover with the minimum spacing of its layer
+around it, 24 nm on M4 and M5. A chip wire comes in along the pin's own
+track, from outside the die edge, and ends on the pin. The cover of M4 and M5
+carries a design rule width of 24 nm, so that a router asks the minimum
+spacing of it rather than the 72 nm of wide metal. Cut-outs of 72 nm around
+pins two tracks apart would open the track between them, where the block has
+wires of other nets. The hand-off checks that no cut-out holds metal of
+another net and that no wide metal of the block lies within 48 nm of the
+edge, which that narrow width would hide.
+
+The supply straps are reached from below. The chip can run M8 straps across
+the block halfway between its M8 pairs and put vias from them up to its M9
+straps, as the route below does.
+
+Chip-level route
+~~~~~~~~~~~~~~~~
+
+``make abstract-route`` tries the abstract in a chip. It places the block at
+(34.56, 34.56) um in a die of 305.64 x 226.80 um, routes each of the 394
+signal pins to a pin on the die's edge on M2 to M7, and builds an M8 and M9
+grid of 1.6 um straps every 21.6 um whose M8 straps join all 22 M9 straps of
+the block through vias. It requires every strap joined, both supplies
+connected, no marker in the detailed router's report, every net routed with
+no open, and no chip metal over an obstruction.
+
+At commit 213288c it passed on the abstracts of release 1.0, route run 9 and
+final route run 3, which are the same file, with 22 of 22 straps joined, 0
+markers, 394 of 394 nets routed and nothing over an obstruction, in under
+2 s on four threads. The abstract that release 1.0 handed off, written again
+from the same DEFs, failed with no grid built, 0 of 22 straps joined and 394
+chip wires over its obstructions, as ``make abstract-route-broken``
+requires. The run is recorded in ``runs/abstract_route.rst``.
 
 Pin order
 ---------
@@ -593,7 +634,7 @@ The supply pins are straps on M9 that run from y = 1.071 to 156.609 um: 11 for
 ``VDD`` and 11 for ``VSS``, each 1.6 um wide at a pitch of 21.6 um, with a
 ``VSS`` strap 3.2 um west of each ``VDD`` strap (``VDD`` centres at
 x = 10.22 um and every 21.6 um after it). The chip's grid must reach every
-strap. Inside the block the grid has M1 and M2 rails, M5 and M6 straps that
+strap, as section Abstract under Outline and pins describes. Inside the block the grid has M1 and M2 rails, M5 and M6 straps that
 cross the macros' M4 supply pins, M7 straps, and an M8 and M9 mesh that
 carries power alone.
 
@@ -651,7 +692,8 @@ PASS or SIGNOFF OPEN. The views are built, never committed.
    * - ``yardang_mbp.gds``
      - The routed and signed layout
    * - ``yardang_mbp.lef``
-     - Abstract with pins, supply straps and obstructions
+     - Abstract with pins, supply straps and obstructions by layer (see
+       Abstract)
    * - ``yardang_mbp_slow.lib``, ``yardang_mbp_fast.lib``
      - Timing models at SS and FF, each written in a session of its own from
        the functional constraints without their port drivers
@@ -689,9 +731,10 @@ Estimates and unchecked items
 * The macro power in the power and IR-drop analyses is the macros' typical
   Liberty power plus the specification's estimate, so both are estimates.
 * The views hold no power data, and the abstract holds no antenna data.
-* No chip-level route or grid has been tried against the abstract. Its
-  obstructions cover M1 to M9 over the whole block, the area of the M9 supply
-  straps included.
+* The chip-level route took every pin straight out to the nearest edge,
+  and no chip route over the block on M8 or M9 was tried. No chip GDS with
+  the block was merged and checked for DRC. The abstract has no cut
+  layers.
 * The views leave out the bounds of the crossing (see Timing from the
   views), and no view covers the shift mode.
 * The margins against the budgets above were worked by hand from the views.
