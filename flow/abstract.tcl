@@ -19,6 +19,60 @@ proc microns {value} {
   string trimright [string trimright [format %.4f [expr {double($value) / $micron}]] 0] .
 }
 
+# Shapes of a routed wire, as pieces of one segment or one via, each with its rectangles on the
+# routing layers
+proc wire_pieces {wire} {
+  set pieces {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set step [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $step]} {
+      set shape [odb::dbWirePathShape_shape_get $step]
+      if {![$shape isVia]} {
+        lappend pieces [list wire [list [list [[$shape getTechLayer] getName] \
+          [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]]
+        continue
+      }
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      lassign [$shape getViaXY] x y
+      set rects {}
+      foreach box [$via getBoxes] {
+        if {[[$box getTechLayer] getType] eq "ROUTING"} {
+          lappend rects [list [[$box getTechLayer] getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+        }
+      }
+      lappend pieces [list via $rects]
+    }
+  }
+  return $pieces
+}
+
+# Rectangles of a supply wire or via on the routing layers
+proc sbox_rects {sbox} {
+  if {![$sbox isVia]} {
+    return [list [list [[$sbox getTechLayer] getName] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]]
+  }
+  set via [$sbox getBlockVia]
+  if {$via eq "NULL"} {
+    set via [$sbox getTechVia]
+  }
+  lassign [$sbox getViaXY] x y
+  set rects {}
+  foreach box [$via getBoxes] {
+    if {[[$box getTechLayer] getType] eq "ROUTING"} {
+      lappend rects [list [[$box getTechLayer] getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+        [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+    }
+  }
+  return $rects
+}
+
 # Pin cut-outs
 # Each pin shape is cut out with the minimum spacing of its layer around it. That hides no metal
 # of another net in a clean layout, and the check below makes sure of it. The cover around a
@@ -91,30 +145,17 @@ proc inspect {name owner rect} {
 # A layer that carries signal wires, or geometry of a cell or macro, is dense all over the block,
 # so it is covered from edge to edge. Cut layers are left out, as in the tool's own abstract.
 array set whole {}
-set shapes [odb::dbWireShapeItr]
-set shape [odb::dbShape]
 foreach net [$block getNets] {
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  $shapes begin $wire
-  while {[$shapes next $shape]} {
-    if {[$shape isVia]} {
-      set via [$shape getTechVia]
-      if {$via eq "NULL"} {
-        set via [$shape getVia]
+  foreach piece [wire_pieces $wire] {
+    lassign $piece kind shapes
+    foreach shape $shapes {
+      set name [lindex $shape 0]
+      if {$kind eq "wire"} {
+        set whole($name) 1
       }
-      lassign [$shape getViaXY] x y
-      foreach box [$via getBoxes] {
-        set layer [$box getTechLayer]
-        if {[$layer getType] eq "ROUTING"} {
-          inspect [$layer getName] [$net getName] [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
-            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
-        }
-      }
-    } else {
-      set name [[$shape getTechLayer] getName]
-      set whole($name) 1
-      inspect $name [$net getName] [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      inspect $name [$net getName] [lrange $shape 1 end]
     }
   }
 }
@@ -164,12 +205,9 @@ foreach net [$block getNets] {
   if {![$net isSpecial]} continue
   foreach swire [$net getSWires] {
     foreach sbox [$swire getWires] {
-      set pieces [expr {[$sbox isVia] ? [$sbox getViaBoxes] : [list $sbox]}]
-      foreach piece $pieces {
-        set layer [$piece getTechLayer]
-        if {[$layer getType] ne "ROUTING"} continue
-        set name [$layer getName]
-        set rect [list [$piece xMin] [$piece yMin] [$piece xMax] [$piece yMax]]
+      foreach shape [sbox_rects $sbox] {
+        set name [lindex $shape 0]
+        set rect [lrange $shape 1 end]
         inspect $name [$net getName] $rect
         if {![info exists whole($name)]} {
           add_shape $name $rect
