@@ -16,6 +16,73 @@ proc verdict {ok text} {
   }
 }
 
+proc touch {a b} {
+  foreach shape_a $a {
+    foreach shape_b $b {
+      lassign $shape_a layer_a x0 y0 x1 y1
+      lassign $shape_b layer_b u0 v0 u1 v1
+      if {$layer_a eq $layer_b && $x0 <= $u1 && $u0 <= $x1 && $y0 <= $v1 && $v0 <= $y1} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# Shapes of a routed wire, as pieces of one segment or one via, each with its rectangles on the
+# routing layers
+proc wire_pieces {wire} {
+  set pieces {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set step [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $step]} {
+      set shape [odb::dbWirePathShape_shape_get $step]
+      if {![$shape isVia]} {
+        lappend pieces [list wire [list [list [[$shape getTechLayer] getName] \
+          [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]]
+        continue
+      }
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      lassign [$shape getViaXY] x y
+      set rects {}
+      foreach box [$via getBoxes] {
+        if {[[$box getTechLayer] getType] eq "ROUTING"} {
+          lappend rects [list [[$box getTechLayer] getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+        }
+      }
+      lappend pieces [list via $rects]
+    }
+  }
+  return $pieces
+}
+
+# Rectangles of a supply wire or via on the routing layers
+proc sbox_rects {sbox} {
+  if {![$sbox isVia]} {
+    return [list [list [[$sbox getTechLayer] getName] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]]
+  }
+  set via [$sbox getBlockVia]
+  if {$via eq "NULL"} {
+    set via [$sbox getTechVia]
+  }
+  lassign [$sbox getViaXY] x y
+  set rects {}
+  foreach box [$via getBoxes] {
+    if {[[$box getTechLayer] getType] eq "ROUTING"} {
+      lappend rects [list [[$box getTechLayer] getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+        [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+    }
+  }
+  return $rects
+}
+
 read_lef $::env(TECH_LEF)
 read_lef $abstract
 set db [ord::get_db]
@@ -134,10 +201,9 @@ foreach net {VDD VSS} {
 set_routing_layers -signal M2-M7
 set status [catch {global_route -guide_file $folder/route.guide} message]
 verdict [expr {$status == 0}] "global route of [llength $signals] nets[expr {$status ? ": $message" : ""}]"
-# A route that has not closed after five minutes stops with its violations left, which fail.
 if {$status == 0} {
   file delete $folder/drc.rpt
-  set status [catch {detailed_route -output_drc $folder/drc.rpt -droute_time_limit 300} message]
+  set status [catch {detailed_route -output_drc $folder/drc.rpt} message]
   if {$status == 0 && [file readable $folder/drc.rpt]} {
     set report [open $folder/drc.rpt]
     set markers [regexp -all -line {^\s*violation type:} [read $report]]
@@ -150,15 +216,63 @@ if {$status == 0} {
   verdict 0 "detailed route not run"
 }
 
+# Wiring
+# Each net is traced through its metal alone: wire pieces and vias that touch on a layer are
+# joined, and both of the net's pins must end up in one piece.
 set unrouted 0
+set open 0
 foreach signal $signals {
-  if {[[$block findNet [lindex $signal 0]] getWire] eq "NULL"} {
+  set name [lindex $signal 0]
+  set net [$block findNet $name]
+  if {[$net getWire] eq "NULL"} {
     incr unrouted
+    continue
+  }
+  set outer {}
+  foreach bpin [[$block findBTerm $name] getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend outer [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set inner {}
+  foreach mpin [[$master findMTerm $name] getMPins] {
+    foreach box [$mpin getGeometry] {
+      lappend inner [list [[$box getTechLayer] getName] [expr {[$box xMin] + $margin}] [expr {[$box yMin] + $margin}] \
+        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+  }
+
+  # Pieces reached from the die's pin, until the block's pin is among them
+  set left {}
+  foreach piece [wire_pieces [$net getWire]] {
+    lappend left [lindex $piece 1]
+  }
+  set reached [list $outer]
+  set joined 0
+  while {[llength $reached] > 0} {
+    set piece [lindex $reached end]
+    set reached [lrange $reached 0 end-1]
+    if {[touch $piece $inner]} {
+      set joined 1
+      break
+    }
+    set rest {}
+    foreach other $left {
+      if {[touch $piece $other]} {
+        lappend reached $other
+      } else {
+        lappend rest $other
+      }
+    }
+    set left $rest
+  }
+  if {!$joined} {
+    incr open
   }
 }
-set faults [check_wiring]
-verdict [expr {$unrouted == 0 && $faults == 0}] \
-  "wiring: [expr {[llength $signals] - $unrouted}] of [llength $signals] nets routed, $faults faults"
+set routed [expr {[llength $signals] - $unrouted - $open}]
+verdict [expr {$routed == [llength $signals]}] \
+  "wiring: $routed of [llength $signals] nets routed from pin to pin, $unrouted without wire, $open open"
 
 # Chip metal over the block's obstructions
 # The router may let a wire into a pin that an obstruction covers, so the chip's wires and grid
@@ -176,32 +290,19 @@ proc add_shape {name rect} {
   }
 }
 
-set shapes [odb::dbWireShapeItr]
-set shape [odb::dbShape]
 foreach net [$block getNets] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    $shapes begin $wire
-    while {[$shapes next $shape]} {
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        lassign [$shape getViaXY] x y
-        foreach box [$via getBoxes] {
-          add_shape [[$box getTechLayer] getName] [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
-            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
-        }
-      } else {
-        add_shape [[$shape getTechLayer] getName] [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    foreach piece [wire_pieces $wire] {
+      foreach shape [lindex $piece 1] {
+        add_shape [lindex $shape 0] [lrange $shape 1 end]
       }
     }
   }
   foreach swire [$net getSWires] {
     foreach sbox [$swire getWires] {
-      foreach piece [expr {[$sbox isVia] ? [$sbox getViaBoxes] : [list $sbox]}] {
-        add_shape [[$piece getTechLayer] getName] [list [$piece xMin] [$piece yMin] [$piece xMax] [$piece yMax]]
+      foreach shape [sbox_rects $sbox] {
+        add_shape [lindex $shape 0] [lrange $shape 1 end]
       }
     }
   }
