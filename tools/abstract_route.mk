@@ -4,8 +4,11 @@ ABSTRACT_ROUTE_DIR := $(BUILD)/abstract-route
 ABSTRACT_ROUTE_THREADS := 4
 ABSTRACT_ROUTE_LOG = $(ABSTRACT_ROUTE_DIR)/$(1).log
 
-# The test's thread count is its own, whatever the revision's flow runs on.
-ABSTRACT_ROUTE_RUN = $(PNR_MAKE) NUM_CORES=$(ABSTRACT_ROUTE_THREADS) run \
+# The test's thread count is its own, whatever the revision's flow runs on. A session that runs
+# past ten minutes is stopped, with laypnr, and fails.
+ABSTRACT_ROUTE_LIMIT := 600
+ABSTRACT_ROUTE_SESSION = timeout $(ABSTRACT_ROUTE_LIMIT) $(PNR_MAKE) NUM_CORES=$(ABSTRACT_ROUTE_THREADS) run
+ABSTRACT_ROUTE_RUN = $(ABSTRACT_ROUTE_SESSION) \
 	RUN_SCRIPT=$(abspath tests/abstract_route.tcl) RUN_LOG_NAME_STEM=abstract_route_$(1) \
 	MBP_ABSTRACT_LEF=$(abspath $(2)) MBP_ROUTE_DIR=$(abspath $(ABSTRACT_ROUTE_DIR)/$(1)) \
 	> $(call ABSTRACT_ROUTE_LOG,$(1)) 2>&1
@@ -23,7 +26,7 @@ abstract-route: handoff
 # M9 straps and for chip wires over its obstructions, after the test has run to its end.
 abstract-route-broken: $(HANDOFF_STAGE)
 	mkdir -p $(ABSTRACT_ROUTE_DIR)
-	$(PNR_MAKE) NUM_CORES=$(ABSTRACT_ROUTE_THREADS) run RUN_SCRIPT=$(abspath tests/cases/abstract_release.tcl) \
+	$(ABSTRACT_ROUTE_SESSION) RUN_SCRIPT=$(abspath tests/cases/abstract_release.tcl) \
 	    RUN_LOG_NAME_STEM=abstract_release MBP_HANDOFF_DEF=$(abspath $(HANDOFF_DEF)) \
 	    MBP_HANDOFF_LEF=$(abspath $(ABSTRACT_ROUTE_DIR))/release.lef > $(call ABSTRACT_ROUTE_LOG,abstract_release) 2>&1
 	status=0; $(call ABSTRACT_ROUTE_RUN,release,$(ABSTRACT_ROUTE_DIR)/release.lef) || status=$$?; \
