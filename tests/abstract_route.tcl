@@ -29,8 +29,9 @@ proc touch {a b} {
   return 0
 }
 
-# Shapes of a routed wire, as pieces of one segment or one via, each with its rectangles on the
-# routing layers
+# Shapes of a routed wire, as pieces of one segment, patch or via, each with its rectangles on the
+# routing layers. The paths give segments and vias, and the patches are read from the wire's
+# own code, because the paths leave them out.
 proc wire_pieces {wire} {
   set pieces {}
   set paths [odb::dbWirePathItr]
@@ -58,6 +59,17 @@ proc wire_pieces {wire} {
         }
       }
       lappend pieces [list via $rects]
+    }
+  }
+
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set code [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$code == $::odb::dbWireDecoder_RECT} {
+      lassign [$decoder getPoint] x y
+      lassign [$decoder getRect] x0 y0 x1 y1
+      lappend pieces [list wire [list [list [[$decoder getLayer] getName] \
+        [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]]]
     }
   }
   return $pieces
