@@ -24,8 +24,9 @@ The views of each revision were written by ``make handoff`` from the layout
 that its sign-off run judged. Those of the base were written at commit
 084fe37 from the DEF with sha256 61ff7ea92f9d, and those of the final
 revision at commit 31aca48 from the DEF with sha256 6e67679c8a47. The
-abstract (LEF) of both was written again from the same DEFs at commit
-213288c, and the other views of that run were byte for byte the same.
+abstract (LEF) of both was written again from the same DEFs by the
+hand-off's recipe at commit 99ced22, and the other views of that run were
+byte for byte the same.
 
 Revisions
 =========
@@ -142,7 +143,7 @@ the block through vias. It requires every strap joined, both supplies
 connected, no marker in the detailed router's report, every net routed with
 no open, and no chip metal over an obstruction.
 
-At commit 213288c it passed on the abstracts of release 1.0, route run 9 and
+At commit 99ced22 it passed on the abstracts of release 1.0, route run 9 and
 final route run 3, which are the same file, with 22 of 22 straps joined, 0
 markers, 394 of 394 nets routed and nothing over an obstruction, in under
 2 s on four threads. The abstract that release 1.0 handed off, written again
@@ -630,13 +631,13 @@ should be bounded as in the block's own constraints.
 Power
 =====
 
-The supply pins are straps on M9 that run from y = 1.071 to 156.609 um: 11 for
-``VDD`` and 11 for ``VSS``, each 1.6 um wide at a pitch of 21.6 um, with a
-``VSS`` strap 3.2 um west of each ``VDD`` strap (``VDD`` centres at
-x = 10.22 um and every 21.6 um after it). The chip's grid must reach every
-strap, as section Abstract under Outline and pins describes. Inside the block the grid has M1 and M2 rails, M5 and M6 straps that
-cross the macros' M4 supply pins, M7 straps, and an M8 and M9 mesh that
-carries power alone.
+The supply pins are straps on M9 that run from y = 1.071 to 156.609 um: 11
+for ``VDD`` and 11 for ``VSS``, each 1.6 um wide at a pitch of 21.6 um, with
+a ``VSS`` strap 3.2 um west of each ``VDD`` strap (``VDD`` centres at x =
+10.22 um and every 21.6 um after it). The chip's grid must reach every strap,
+as section Abstract under Outline and pins describes. Inside the block the
+grid has M1 and M2 rails, M5 and M6 straps that cross the macros' M4 supply
+pins, M7 straps, and an M8 and M9 mesh that carries power alone.
 
 The sign-off runs measured this static IR drop against a limit of 3% on
 each rail:
