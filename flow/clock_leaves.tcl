@@ -1,7 +1,7 @@
-# After the repairs of the global route stage: the scan enable tree is repaired for slew, and a leaf
-# buffer of the clock tree that drives one register alone follows it when setup repair has moved the
-# register far away, which would leave a long, weakly driven clock wire. The nets that change are
-# routed again.
+# After the repairs of the global route stage: the scan enable tree is repaired for slew, a leaf
+# buffer of the clock tree that drives one register alone follows it if that register stands far
+# away, and the registers and clock gates held since the tree stage are freed. The nets that
+# change are routed again.
 set block [ord::get_db_block]
 set reach [expr {round($::env(MBP_CLOCK_LEAF_REACH) * [[ord::get_db_tech] getDbUnitsPerMicron])}]
 global_route -start_incremental
@@ -40,3 +40,17 @@ foreach inst [$block getInsts] {
 detailed_placement
 global_route -end_incremental
 puts "Clock leaves moved to their registers: $moved"
+
+# Registers and clock gates were held in place from the tree stage on (flow/cts_repair.tcl).
+set freed 0
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && [[$inst getMaster] findMTerm CLK] ne "NULL"} {
+    $inst setPlacementStatus PLACED
+    incr freed
+  }
+}
+puts "Registers and clock gates freed: $freed"
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1

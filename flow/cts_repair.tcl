@@ -10,6 +10,20 @@ estimate_parasitics -placement
 report_clock_skew -setup -digits 1
 report_clock_latency -digits 1 > $::env(REPORTS_DIR)/4_cts_latency.rpt
 
+# Registers and clock gates stay where the tree was built for them until the global route
+# stage's repairs are done (flow/clock_leaves.tcl frees them). The repairs move a register that
+# they size up in a full row to the next gap with room, often a macro column away, and its leaf
+# buffer then drives a long wire. Held firm, registers keep their size as well.
+set block [ord::get_db_block]
+set held 0
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] findMTerm CLK] ne "NULL"} {
+    $inst setPlacementStatus FIRM
+    incr held
+  }
+}
+puts "Registers and clock gates held in place: $held"
+
 # Setup and hold repair at both corners
 repair_timing_helper
 detailed_placement
