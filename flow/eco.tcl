@@ -88,12 +88,42 @@ proc eco_clock_table {record title over limit} {
   puts $record ""
 }
 
+# Hold margin of the ECO, in ps: ends under it at any scene are repaired like ends that miss. The
+# macros' views are typical only, and flat timing at the chip has read hold inside a block 4 to 6
+# ps worse than the block alone (signoff help closing).
+set hold_margin 5.0
+proc eco_thin_holds {margin} {
+  set thin [dict create]
+  foreach scene {SS TT FF shift_SS shift_TT shift_FF} {
+    foreach path [find_timing_paths -path_delay min -scenes $scene -group_path_count 100000 \
+      -endpoint_path_count 1 -slack_max $margin] {
+      set name [get_full_name [get_property $path endpoint]]
+      set slack [get_property $path slack]
+      if {![dict exists $thin $name] || $slack < [dict get $thin $name]} {
+        dict set thin $name $slack
+      }
+    }
+  }
+  return $thin
+}
+
+proc eco_hold_table {record title thin margin} {
+  puts $record "$title: [dict size $thin] hold ends under $margin ps"
+  dict for {name slack} $thin {
+    puts $record [format "  %-60s %+6.1f ps" $name $slack]
+  }
+  puts $record ""
+}
+
 set before [eco_slacks]
 puts $record "ECO of $::env(MBP_ECO_START)"
 puts $record "Parasitics of the sign-off from $::env(MBP_ECO_PARASITICS)\n"
 eco_table $record "Before the ECO, on the sign-off's parasitics" $before
 set clock_before [eco_clock_slews $clock_slew_limit]
 eco_clock_table $record "Before the ECO, on the sign-off's parasitics" $clock_before $clock_slew_limit
+set thin_before [eco_thin_holds $hold_margin]
+eco_hold_table $record "Before the ECO, on the sign-off's parasitics" $thin_before $hold_margin
+set thin $thin_before
 
 set setup_failing 0
 set hold_failing 0
@@ -113,7 +143,8 @@ foreach net [$block getNets] {
 }
 puts $record "Signal nets without wires: [llength $unrouted]\n"
 
-if {$setup_failing + $hold_failing + $electrical + [llength $unrouted] + [dict size $clock_before] == 0} {
+if {$setup_failing + $hold_failing + $electrical + [llength $unrouted] + [dict size $clock_before] \
+  + [dict size $thin_before] == 0} {
   puts $record "Violations: before 0, after 0"
   puts $record "No violation: the ECO changed nothing, and its outputs are the routed layout's."
   close $record
@@ -219,6 +250,7 @@ if {[llength $clock_resized]} {
   }
   set electrical [expr {[eco_violations $resized_slacks] - $setup_failing - $hold_failing}]
   eco_table $record "After the clock leaf drivers, on the sign-off's parasitics" $resized_slacks
+  set thin [eco_thin_holds $hold_margin]
 }
 
 # Repairs at the cause: slew, capacitance and fanout first, then setup, then hold. Logic, pins and
@@ -231,11 +263,11 @@ set keep {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_remap -sk
 if {$setup_failing} {
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) {*}$keep
 }
-# Hold repair takes on the ends that miss and aims them at the flow's margin. Ends that meet hold
-# by less than that margin are left as the route left them.
-if {$hold_failing} {
-  repair_timing -hold -hold_margin 0 -hold_beyond $::env(HOLD_SLACK_MARGIN) -hold_missed_only \
-    -setup_margin 0 {*}$keep
+# Hold repair takes on the ends under the ECO's margin and aims them at the flow's margin past it.
+# Ends that meet the ECO's margin are left as the route left them.
+if {$hold_failing || [dict size $thin]} {
+  repair_timing -hold -hold_margin $hold_margin -hold_beyond $::env(HOLD_SLACK_MARGIN) \
+    -hold_missed_only -setup_margin 0 {*}$keep
 }
 
 # Ends that hold repair left get a buffer in front of their pins, of the size that the flow's hold
@@ -342,6 +374,7 @@ set after [eco_slacks]
 eco_table $record "After the ECO, extracted by the flow" $after
 set clock_after [eco_clock_slews $clock_slew_limit]
 eco_clock_table $record "After the ECO, extracted by the flow" $clock_after $clock_slew_limit
+eco_hold_table $record "After the ECO, extracted by the flow" [eco_thin_holds $hold_margin] $hold_margin
 puts $record "Violations: before [expr {[eco_violations $before] + [llength $unrouted] + [dict size $clock_before]}], after [expr {[eco_violations $after] + [dict size $clock_after]}]\n"
 
 puts $record "Added"
