@@ -362,6 +362,58 @@ decided something have a record of their own.
      - 0
      - 8,689
      - ``release.rst``
+   * - Diagnostics on final route run 3's databases: run 2's tree and
+       routes rebuilt from run 3's placement with a hold margin of 4 ps,
+       tree stage repairs with registers held, the global route hook with
+       its second hold repair on run 3's tree database (not committed)
+     - on 1b6db01 to c4604ba
+     - global route, detailed route
+     - +29.0 to +36.3 (global route)
+     - 0 (global route)
+     - +10.1 (global route, after the second hold repair)
+     - 27 to 32 over the derated capacity, 0 short of tracks
+     - not read
+     - not read
+     - ``clock_margins.rst``
+   * - ECO with a 5 ps hold margin on final route run 3's layout, sign-off
+       limited to slack and electrical
+     - 6ee4734
+     - ECO (four hold buffers), part of sign-off (slack and electrical
+       passed)
+     - +49.4
+     - 0
+     - +8.6 (+1.2 before the ECO)
+     - 41 over the derated capacity, 0 short of tracks
+     - 0
+     - not read
+     - ``clock_margins.rst``
+   * - Final route run 4, registers held in place from the tree stage to
+       the end of the global route stage, with its ECO (no change),
+       sign-off limited to clocks, slack and electrical
+     - c4604ba, ECO at 6ee4734
+     - GDS, ECO, part of sign-off (clocks, slack and electrical passed;
+       clock slew 30.2 ps at TT, skew 37.0 ps at SS)
+     - +40.4
+     - 0
+     - +6.3
+     - 27 over the derated capacity, 0 short of tracks
+     - 0
+     - not read
+     - ``clock_margins.rst``
+   * - Route run 10, base with registers held in place from the tree
+       stage to the end of the global route stage, on four threads, with
+       its ECO (no change), sign-off limited to clocks, slack and
+       electrical
+     - 6ee4734
+     - GDS, ECO, part of sign-off (clocks, slack and electrical passed;
+       clock slew 31.7 ps at TT, skew 33.1 ps at SS)
+     - +42.3
+     - 0
+     - +5.8
+     - 8 over the derated capacity, 0 short of tracks
+     - 0
+     - not read
+     - ``clock_margins.rst``
 
 The congestion column counts the tracks by which the global route's last
 result exceeds the router's derated capacity. That derating is a reserve
