@@ -1422,22 +1422,31 @@ the area for little gain, and a coarser one would leave parts of the band
 over 30 um from an island.
 
 An island is packed into rows as wide as its region allows: three rows of
-up to 3 um in the band and the wide places, and six rows of 29 sites in a
-channel. The cells of an island are never more than 3 um apart in the band,
-so an ECO inside one island stays short.
+up to 55 sites (3 um) in the band and the wide places, and six rows of 25
+sites in a channel, whose rows hold 29 sites with a two-site tap cell at
+each end. The cells of an island are never more than 3 um apart in the
+band, so an ECO inside one island stays short.
 
 Four more islands stand beside the units that a late change most likely
 touches: the publisher, the conflation buffer (final revision only), the
 register block and the ingress and hazard unit. Each is placed at the
 centre of its unit's cells after global placement, found by the instance
-names' unit prefix. The register block's island stands beside the four ECO
+names' unit prefix (``u_publisher``, ``gen_conflation.u_conflate``,
+``u_regs``, ``u_ingress``). Synthesis keeps the unit in the names of
+registers, clock gates and synchronizers only, so the centre is in effect
+that of the unit's registers. The register block's island stands beside the four ECO
 level tie cells of REVISION, so that each level bit can be joined to the
 island's tie-high cell by a short wire.
 
-With 33 islands in the base and 34 in the final revision, the spares take
-about 72 um2, 1.1% of the base's standard-cell area (6,786 um2) and 1.0% of
-the final's (7,323 um2), within the 2% that the final revision's row
-utilization can take. The placement script writes the list of spares by
+The rows of the frozen floorplan hold 28 grid islands: six in the band,
+three in each of the five full channels, two in the open area, one in each
+of the two short channels beside the level 6 banks, one in the east band
+and two in the narrow strip east of the dependency table. With the unit
+islands the base has 31 islands (558 cells, 66.9 um2) and the final
+revision 32 (576 cells, 69.1 um2), 0.92% and 0.89% of the standard-cell area
+at placement, within the 2% that the final revision's row utilization can
+take. The worst row site lies 26.9 um from its nearest island, on the east
+edge of the open area. The placement script writes the list of spares by
 island (cells, place and nearest unit) into the build, ``make spares``
 summarizes it and draws it on the layout, and ``make spares-check`` finds
 every listed spare in the routed layout at its place, with its inputs tied
