@@ -674,6 +674,70 @@ address map, the reset values and the transfer rules (word transfers only,
 ERROR reasons, wait states across the crossing) are given in the YARDANG-MBP
 interface specification, sections AHB-Lite slave and Address map. The
 conflation enable of the final revision is CONTROL bit 0 at 0x0104.
+REVISION at 0x010C tells the revisions apart and gives the ECO level of the
+metal layers (see ECO resources below).
+
+
+ECO resources
+=============
+
+From release 1.1 on, both revisions carry islands of spare cells, so that a
+late change can be made on metal and vias alone. The islands are placed by
+the flow and are not in the RTL. Every island holds the same 18 LVT cells:
+four INVx1, two BUFx2, two NAND2x1, two NOR2x1, one AOI21x1, one OAI21x1,
+one XOR2x1, two SDFHx1 flops, one ICGx1 clock gate, one TIEHIx1 and one
+TIELOx1. Every spare input is tied to the island's tie-low cell and every
+output is open. The spare flops are on the ``core_clk`` tree, with D, SI and
+SE tied low and QN open, and the spare clock gate has its clock pin tied
+low. No spare is on a scan chain. Instance names are
+``spare_<island>_<cell>_<index>``, for example ``spare_band_3_nand2_1``.
+
+.. list-table:: Islands of release 1.1
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - Where
+     - Islands
+     - Names
+   * - South band, every 40 um along its middle line
+     - 6
+     - ``band_0`` to ``band_5``
+   * - Channels between macro columns, open area, east band and the strip
+       east of the dependency table, every 40 um north of the band
+     - 22
+     - ``channel_<channel>_<line>`` (channels 0 to 7, west to east, lines 1
+       to 3 at 40, 80 and 120 um north of the band's middle line) and
+       ``wide_<area>_<line>`` (the open area and the east band)
+   * - Beside the publisher, the register block and the ingress unit
+     - 3
+     - ``publisher``, ``regs``, ``ingress``
+   * - Beside the conflation buffer, final revision only
+     - 1
+     - ``conflate``
+
+The base has 31 islands and the final revision 32. Every standard cell
+lies within about 27 um of an island. ``make spares`` writes the list of
+every spare with its island, place and nearest unit to
+``build/spares/summary.txt`` and draws the islands on the layout, and
+``make spares-check`` finds each listed spare in the routed layout at its
+place, with its inputs tied and its outputs open.
+
+To use a spare, an ECO cuts the inputs it needs off the island's tie-low
+net, joins them to the signals of the change and joins the output to the
+load. A flop needs only D and QN rewired, since its clock pin is already on
+a leaf of the tree; QN is inverted, so a stage of true polarity takes one
+of the island's inverters as well. The clock gate needs its clock pin wired
+to a leaf net with its loads. Every change keeps the base layers, and the
+routed layout's own sign-off judges it with a ``[frozen]`` table that keeps
+the cells and their places.
+
+REVISION reads the revision code in bits [11:8] (0 base, 1 final) and the
+ECO level in bits [3:0], which reads 0 at release 1.1. Each level bit is a
+net from a tie-low cell, ``u_regs.gen_eco_level[N].u_tie.gen_low.u_cell``,
+placed within 3 um of the tie-high cell of the ``regs`` island. A metal
+change raises the level by moving a bit's net from its tie-low cell to that
+tie-high cell. The RTL of such a change sets that bit's ``mbp_tie`` to 1,
+so that the changed layout stays equal to its RTL.
 
 
 Hand-off views
