@@ -5,7 +5,7 @@ SPARES_DEF ?= $(BUILD)/eco/final.def
 SPARES_DIR := $(BUILD)/spares
 SPARES_LEFS := $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef)
 SPARES_CHECK := python3 scripts/check_spares.py
-SPARES_BROKEN := removed:'is not in the layout' open:'is on no net'
+SPARES_BROKEN := removed:'is not in the layout' open:'is on no net' level:'drives no read logic'
 
 .PHONY: spares spares-check spares-check-broken
 

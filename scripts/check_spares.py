@@ -67,7 +67,7 @@ def read_lef(paths):
 
 
 def read_def(path, wanted):
-    """Units, components, and the nets of the pins of wanted components and of tie nets."""
+    """Units, components, and the nets of the pins of wanted components, of tie nets and of ECO level ties."""
     units = None
     components = {}
     pin_net = {}
@@ -107,6 +107,7 @@ def read_def(path, wanted):
             if stripped.startswith("- "):
                 net = stripped.split()[1]
                 head = True
+                connections = []
                 stripped = stripped[2 + len(net) + 1:]
             if net is None:
                 continue
@@ -115,12 +116,16 @@ def read_def(path, wanted):
             if head:
                 part = stripped.split("+", 1)[0]
                 for component, pin in CONNECTION.findall(part):
+                    connections.append((component, pin))
                     if component in wanted or net.startswith("spare_"):
                         pin_net[(component, pin)] = net
                         net_pins.setdefault(net, []).append((component, pin))
                 if "+" in stripped or stripped.endswith(";"):
                     head = False
             if stripped.endswith(";"):
+                # The read logic of an ECO level tie cell, whole
+                if any(ECO_TIE.match(component) for component, pin in connections):
+                    net_pins[net] = connections
                 net = None
     if units is None or not components:
         raise Unreadable(f"{path} has no units or no components")
@@ -201,9 +206,15 @@ def main():
     eco_ties = sorted((int(found.group(1)), name) for name in components
                       for found in [ECO_TIE.match(name)] if found)
     high = [spare for spare in islands.get(args.eco_island, []) if spare["master"].startswith("TIEHI")]
-    if not eco_ties:
-        print("NOTE no ECO level tie cells in this layout")
-    elif len(eco_ties) != 4:
+    tie_loads = {}
+    for net, pins in net_pins.items():
+        for component, pin in pins:
+            if ECO_TIE.match(component) and pin in ("L", "H"):
+                tie_loads[component] = [other for other in pins if other[0] != component]
+    for level, name in eco_ties:
+        if not tie_loads.get(name):
+            failures.append(f"ECO level tie cell {name} drives no read logic")
+    if len(eco_ties) != 4:
         failures.append(f"{len(eco_ties)} ECO level tie cells, not 4")
     elif not high:
         failures.append(f"no tie-high cell in island {args.eco_island} for the ECO level tie cells")
