@@ -5,35 +5,35 @@ yardang_mbp,bench_new_side_updates_per_cycle,0.5
 yardang_mbp,bench_outright_latency_cycles,5
 yardang_mbp,bench_same_side_updates_per_cycle,1
 yardang_mbp,bench_spread_jobs_per_cycle,0.5
-yardang_mbp,cell_area_um2,7915.1
+yardang_mbp,cell_area_um2,7980.8
 yardang_mbp,core_area_um2,36279.7
 yardang_mbp,die_area_um2,37294.5
 yardang_mbp,excepted_endpoints,325
 yardang_mbp,exceptions,17
-yardang_mbp,hold_slack_ns,0.005822
+yardang_mbp,hold_slack_ns,0.005831
 yardang_mbp,max_delays_ns,12.794
 yardang_mbp,period_ns,0.847
-yardang_mbp,power_mw,145.628
-yardang_mbp,setup_slack_ns,0.058366
-yardang_mbp,synth_cells,38458
+yardang_mbp,power_mw,146.176
+yardang_mbp,setup_slack_ns,0.048112
+yardang_mbp,synth_cells,38285
 yardang_mbp,timed_endpoints,46352
-yardang_mbp,wire_length_um,608182
+yardang_mbp,wire_length_um,608689
 yardang_mbp_final,bench_implied_latency_cycles,11
 yardang_mbp_final,bench_implied_latency_step_cycles,2
 yardang_mbp_final,bench_new_side_updates_per_cycle,0.5
 yardang_mbp_final,bench_outright_latency_cycles,5
 yardang_mbp_final,bench_same_side_updates_per_cycle,1
 yardang_mbp_final,bench_spread_jobs_per_cycle,0.5
-yardang_mbp_final,cell_area_um2,8689.26
+yardang_mbp_final,cell_area_um2,8761.98
 yardang_mbp_final,core_area_um2,36279.7
 yardang_mbp_final,die_area_um2,37294.5
 yardang_mbp_final,excepted_endpoints,325
 yardang_mbp_final,exceptions,17
-yardang_mbp_final,hold_slack_ns,0.001176
+yardang_mbp_final,hold_slack_ns,0.007841
 yardang_mbp_final,max_delays_ns,12.794
 yardang_mbp_final,period_ns,0.847
-yardang_mbp_final,power_mw,145.95
-yardang_mbp_final,setup_slack_ns,0.049402
-yardang_mbp_final,synth_cells,40861
+yardang_mbp_final,power_mw,146.231
+yardang_mbp_final,setup_slack_ns,0.039551
+yardang_mbp_final,synth_cells,40826
 yardang_mbp_final,timed_endpoints,50292
-yardang_mbp_final,wire_length_um,630333
+yardang_mbp_final,wire_length_um,626182
