@@ -11,22 +11,23 @@ at 1.18 GHz (``core_clk``, 847 ps) with a 400 MHz fabric clock (``ahb_hclk``).
 The gateway carries four copies, one for each product group. Every copy is
 the same layout, so one set of views serves all four.
 
-The figures in these notes come from the release 1.0 layouts of the two
-revisions, and each table names the run behind it. The base is route run 9
-with its ECO, which changed nothing. Sign-off run 8 (commit eebd776) passed
-it with 30 checks. The release runs passed it again, and the latest of them
-(commit 91ec3e8) gave the same figures. The final revision is final route
-run 3 with its ECO, which changed nothing either. Sign-off run F2 passed it
-with 29 checks at commit 91ec3e8 and recorded its figures, and the release
-run at commit 31aca48 passed it again with 30 checks and the same figures.
+The figures in these notes come from the release 1.1 layouts of the two
+revisions, and each table names the run behind it. Both revisions were built
+and signed off in a fresh clone of commit 437906c. The base is route run 11
+with its ECO, which padded the 41 hold ends that had less than 5 ps of
+margin with 44 cells. Sign-off run 9 passed it with 29 checks and recorded
+its figures. The final revision is final route run 5 with its ECO, which
+changed nothing. Sign-off run F3 passed it with 30 checks and recorded its
+figures.
 
-The views of each revision were written by ``make handoff`` from the layout
-that its sign-off run judged. Those of the base were written at commit
-084fe37 from the DEF with sha256 61ff7ea92f9d, and those of the final
-revision at commit 31aca48 from the DEF with sha256 6e67679c8a47. The
-abstract (LEF) of both was written again from the same DEFs by the
-hand-off's recipe at commit 99ced22, and the other views of that run were
-byte for byte the same.
+The views of each revision were written by ``make handoff`` in the same
+clone from the layout that its sign-off run judged. Those of the base come
+from the DEF with sha256 0acf13cce2f5, and those of the final revision from
+the DEF with sha256 95cbebf6ef6d. Their record names commit 437906c, with
+changes in the clone that were not yet committed. Commit 860bdb1, which
+recorded sign-off runs 9 and F3, changed no input of the views, and
+``make handoff`` at that commit found them up to date. The abstract (LEF)
+of both revisions is the same file.
 
 Revisions
 =========
@@ -143,13 +144,14 @@ the block through vias. It requires every strap joined, both supplies
 connected, no marker in the detailed router's report, every net routed with
 no open, and no chip metal over an obstruction.
 
-At commit 99ced22 it passed on the abstracts of release 1.0, route run 9 and
-final route run 3, which are the same file, with 22 of 22 straps joined, 0
-markers, 394 of 394 nets routed and nothing over an obstruction, in under
-2 s on four threads. The abstract that release 1.0 handed off, written again
-from the same DEFs, failed with no grid built, 0 of 22 straps joined and 394
-chip wires over its obstructions, as ``make abstract-route-broken``
-requires. The run is recorded in ``runs/abstract_route.rst``.
+In the release runs of release 1.1 it passed on the abstracts of route run
+11 and final route run 5, which are the same file, with 22 of 22 straps
+joined, 0 markers, 394 of 394 nets routed and nothing over an obstruction,
+in 0.3 s on four threads. An abstract written from the same DEFs by the
+recipe of release 1.0 failed with no grid built, 0 of 22 straps joined and
+394 chip wires over its obstructions, as ``make abstract-route-broken``
+requires. The check is described in the run record Chip-level route of the
+abstract.
 
 Pin order
 ---------
@@ -157,8 +159,10 @@ Pin order
 The pin order is committed as ``doc/pin_order.csv``. ``make pin-order``
 writes it again from the routed DEF, and sign-off fails when the rebuilt copy
 differs from the committed one. Both revisions give the same file, because
-the final revision's layout takes its pins from this file rather than placing
-them itself. It starts with comment lines (``#``) that say how it was made,
+the layouts of both take their pins from this file rather than placing them
+themselves. The pins of route run 11 and final route run 5 therefore stand
+where release 1.0 put them, and the views of both carry the committed copy.
+The file starts with comment lines (``#``) that say how it was made,
 followed by one row for each pin shape:
 
 .. list-table::
@@ -198,8 +202,8 @@ both clock pins take the tester's 100 MHz clock. One tree reaches all
 registers and the 28 SRAM clock pins of ``core_clk`` from its pin. For
 balancing with the neighbours, ``make clock-tree`` gives these figures of
 ``core_clk`` from the pin to its sinks, as late arrivals of the rising edge
-with the 5% derate. They come from the check's own runs on route run 9 and
-final route run 3, each after its ECO.
+with the 5% derate. They come from the check's own runs on route run 11 and
+final route run 5, each after its ECO, in the sign-off of release 1.1.
 
 .. list-table:: ``core_clk`` tree, from ``make clock-tree`` (ps)
    :header-rows: 1
@@ -213,50 +217,50 @@ final route run 3, each after its ECO.
      - Skew
    * - base
      - SS
-     - 321.8
-     - 281.7
-     - 298.6
-     - 40.1
+     - 330.4
+     - 285.5
+     - 308.9
+     - 44.9
    * - base
      - TT
-     - 242.7
-     - 209.7
-     - 223.4
-     - 33.1
+     - 250.5
+     - 214.6
+     - 230.0
+     - 35.8
    * - base
      - FF
-     - 200.4
-     - 169.6
-     - 181.2
-     - 30.8
+     - 205.1
+     - 171.3
+     - 185.8
+     - 33.9
    * - final
      - SS
-     - 326.8
-     - 273.9
-     - 290.5
-     - 53.0
+     - 317.6
+     - 276.1
+     - 293.4
+     - 41.4
    * - final
      - TT
-     - 247.7
-     - 202.4
-     - 214.9
-     - 45.4
+     - 243.7
+     - 208.6
+     - 222.2
+     - 35.1
    * - final
      - FF
-     - 202.8
-     - 161.5
-     - 172.6
-     - 41.3
+     - 204.2
+     - 168.1
+     - 182.2
+     - 36.1
 
 The targets are at most 380 ps of insertion delay and 60 ps of skew at every
 corner. The check extracts the clock nets itself. The final revision's tree
-drives 11,344 sinks through 85 clock gates, against the base's 10,363 sinks
+drives 11,408 sinks through 85 clock gates, against the base's 10,425 sinks
 and 77 gates.
 
 The Liberty views carry the tree as clock tree path arcs on each clock pin,
 with early and late derates, which a chip-level tree builder can read. At
 20 ps transition on the pin, ``make interface-timing`` reads these
-insertion delays from the views of route run 9 and final route run 3:
+insertion delays from the views of route run 11 and final route run 5:
 
 .. list-table:: Clock tree arcs of the views (ps)
    :header-rows: 1
@@ -270,28 +274,28 @@ insertion delays from the views of route run 9 and final route run 3:
      - FF latest
    * - base
      - ``core_clk``
-     - 260.2
-     - 311.1
-     - 164.9
-     - 201.1
+     - 261.9
+     - 317.0
+     - 163.9
+     - 203.4
    * - base
      - ``ahb_hclk``
-     - 55.2
-     - 61.2
-     - 35.2
-     - 39.7
+     - 55.0
+     - 63.8
+     - 35.9
+     - 42.7
    * - final
      - ``core_clk``
-     - 243.9
-     - 312.8
-     - 151.9
-     - 201.4
+     - 256.0
+     - 308.0
+     - 163.8
+     - 205.0
    * - final
      - ``ahb_hclk``
-     - 52.2
-     - 59.5
-     - 33.5
-     - 39.1
+     - 53.5
+     - 63.7
+     - 34.9
+     - 41.6
 
 
 Resets
@@ -396,16 +400,16 @@ because each has its own tree. The clocks check of each sign-off run gives:
      - ``core_clk`` FF
      - ``ahb_hclk`` SS
      - ``ahb_hclk`` FF
-   * - base (sign-off run 8)
-     - 285.5
-     - 178.1
-     - 64.0
-     - 38.5
-   * - final (sign-off run F2)
-     - 276.5
-     - 168.3
-     - 61.3
-     - 37.1
+   * - base (sign-off run 9)
+     - 294.7
+     - 181.9
+     - 65.1
+     - 39.3
+   * - final (sign-off run F3)
+     - 281.3
+     - 179.7
+     - 64.8
+     - 38.6
 
 Timing from the views
 ---------------------
@@ -415,10 +419,10 @@ the clocks propagated at 20 ps transition on every input and the loads above
 on the outputs. All times are in ps from the clock edge at the block's clock
 pin. Setup and hold are the worst over the interface's timed inputs, and
 clock to output is the latest (SS) and the earliest (FF) over its outputs.
-The base's views are those written at commit 084fe37 from route run 9, and
-the final revision's those written at commit 31aca48 from final route run 3.
+The views are those written at commit 437906c from route run 11 and final
+route run 5.
 
-.. list-table:: Base, views of route run 9 (ps)
+.. list-table:: Base, views of route run 11 (ps)
    :header-rows: 1
    :widths: 18 12 10 10 10 10 10 10 10
 
@@ -433,35 +437,35 @@ the final revision's those written at commit 31aca48 from final route run 3.
      - Budget
    * - Update
      - ``core_clk``
-     - 10.8
-     - -22.1
-     - 171.2
-     - 124.0
-     - 451.6
-     - 251.9
+     - -15.7
+     - -36.9
+     - 210.0
+     - 140.4
+     - 493.8
+     - 270.4
      - 340
    * - Publish
      - ``core_clk``
-     - 29.3
-     - 6.4
-     - 195.1
-     - 129.3
-     - 534.0
-     - 249.3
+     - 11.3
+     - -10.0
+     - 229.3
+     - 142.5
+     - 558.3
+     - 245.4
      - 425
    * - AHB-Lite
      - ``ahb_hclk``
-     - 42.1
-     - 19.7
-     - 17.7
-     - 17.1
-     - 243.3
-     - 93.4
+     - 52.5
+     - 24.1
+     - 21.4
+     - 18.6
+     - 293.6
+     - 93.2
      - 1100
    * - ``core_rst_n``
      - ``core_clk``
-     - -216.5
-     - -139.7
+     - -226.4
+     - -145.6
      - none
      - none
      -
@@ -469,24 +473,24 @@ the final revision's those written at commit 31aca48 from final route run 3.
      - 424
    * - ``ahb_hresetn``
      - ``ahb_hclk``
-     - 210.7
-     - 105.3
-     - -34.1
-     - -13.7
+     - 245.0
+     - 126.8
+     - 10.7
+     - 10.7
      -
      -
      - 1100
    * - Scan (``scan_in``, ``scan_out``)
      - ``core_clk``
-     - -69.9
-     - -63.9
-     - 211.1
-     - 142.7
-     - 516.0
-     - 215.3
+     - -92.9
+     - -76.0
+     - 217.4
+     - 144.8
+     - 528.0
+     - 222.0
      - 424
 
-.. list-table:: Final revision, views of final route run 3 (ps)
+.. list-table:: Final revision, views of final route run 5 (ps)
    :header-rows: 1
    :widths: 18 12 10 10 10 10 10 10 10
 
@@ -501,35 +505,35 @@ the final revision's those written at commit 31aca48 from final route run 3.
      - Budget
    * - Update
      - ``core_clk``
-     - 69.2
-     - 11.2
-     - 155.8
-     - 114.6
-     - 415.7
-     - 231.8
+     - 33.0
+     - -18.0
+     - 159.0
+     - 123.6
+     - 424.3
+     - 243.7
      - 340
    * - Publish
      - ``core_clk``
-     - 54.9
-     - 28.2
-     - 164.7
-     - 113.4
-     - 519.0
-     - 240.8
+     - 55.2
+     - 10.6
+     - 174.0
+     - 127.2
+     - 564.2
+     - 247.5
      - 425
    * - AHB-Lite
      - ``ahb_hclk``
-     - 61.2
-     - 28.1
-     - 10.1
-     - 13.0
-     - 255.0
-     - 94.7
+     - 45.1
+     - 19.8
+     - 12.7
+     - 14.3
+     - 292.8
+     - 93.6
      - 1100
    * - ``core_rst_n``
      - ``core_clk``
-     - -197.2
-     - -123.8
+     - -206.2
+     - -137.1
      - none
      - none
      -
@@ -537,34 +541,35 @@ the final revision's those written at commit 31aca48 from final route run 3.
      - 424
    * - ``ahb_hresetn``
      - ``ahb_hclk``
-     - 230.5
-     - 119.4
-     - -22.2
-     - -4.2
+     - 253.6
+     - 137.6
+     - 11.0
+     - 11.7
      -
      -
      - 1100
    * - Scan (``scan_in``, ``scan_out``)
      - ``core_clk``
-     - -45.5
-     - -47.9
-     - 191.8
-     - 124.1
-     - 498.2
-     - 210.3
+     - -43.2
+     - -57.0
+     - 204.2
+     - 138.6
+     - 527.4
+     - 224.8
      - 424
 
 Two of the sixteen scan chains start on ``ahb_hclk`` flops. Their
-``scan_in`` pins have setup of -13.5 ps and hold of 52.6 ps at SS on that
-clock in the base's views, and -10.4 ps and 48.8 ps in the final revision's.
+``scan_in`` pins have setup of -11.5 ps and hold of 54.4 ps at SS on that
+clock in the base's views, and -11.0 ps and 54.8 ps in the final revision's.
 
 A budget and a view figure compare through the mean clock arrival L. With
 the period P, the budget D and the uncertainties, the margins are
 P - 25 - setup - (L + D) for input setup, P - 25 + L - D - latest for output
 setup, L - hold - 8 for input hold and earliest - L - 8 for output hold. For
-the base's update inputs at SS, the view accepts data up to
-847 - 25 - 10.8 = 811.2 ps after the clock edge at the pin, and the budget
-lets the neighbour take 285.5 + 340 = 625.5 ps, which leaves 185.7 ps.
+the base's update inputs at SS, whose setup is -15.7 ps, the view accepts
+data up to 847 - 25 + 15.7 = 837.7 ps after the clock edge at the pin, and
+the budget lets the neighbour take 294.7 + 340 = 634.7 ps, which leaves
+203.0 ps.
 
 .. list-table:: Margins against the budgets (ps)
    :header-rows: 1
@@ -578,43 +583,43 @@ lets the neighbour take 285.5 + 340 = 625.5 ps, which leaves 185.7 ps.
      - Output hold, FF
    * - Update
      - base
-     - 185.7
-     - 315.9
-     - 46.1
-     - 65.8
+     - 203.0
+     - 282.9
+     - 33.5
+     - 80.5
    * - Update
      - final
-     - 136.3
-     - 342.8
-     - 45.7
+     - 167.7
+     - 339.0
+     - 48.1
+     - 56.0
+   * - Publish
+     - base
+     - 91.0
+     - 133.4
+     - 31.4
      - 55.5
    * - Publish
-     - base
-     - 82.2
-     - 148.5
-     - 40.8
-     - 63.2
-   * - Publish
      - final
-     - 65.6
-     - 154.5
-     - 46.9
-     - 64.5
+     - 60.5
+     - 114.1
+     - 44.5
+     - 59.8
    * - AHB-Lite
      - base
-     - 1268.9
-     - 1195.7
-     - 13.4
-     - 46.9
+     - 1257.4
+     - 1146.5
+     - 12.7
+     - 45.9
    * - AHB-Lite
      - final
-     - 1252.5
-     - 1181.3
-     - 16.1
-     - 49.6
+     - 1265.1
+     - 1147.0
+     - 16.3
+     - 47.0
 
 These margins are worked by hand from the view figures and the mean
-arrivals above. Sign-off runs 8 and F2 timed the same paths on the layouts
+arrivals above. Sign-off runs 9 and F3 timed the same paths on the layouts
 themselves.
 
 Some ports have no arc in the views. ``scan_en`` is held at 0 in the
@@ -622,10 +627,10 @@ functional mode, so its timing is in the shift SDC alone. The inputs that the
 block never reads (``ahb_hburst``, ``ahb_hprot``, ``ahb_htrans[0]`` and the
 reserved bits ``upd_data[116:96]``) have none either. The views also time
 ``ahb_hresetn`` into the core-domain synchronizer as an ordinary ``core_clk``
-input (setup -36.2 ps and hold 150.9 ps at SS in the base's views, -97.2 ps
-and 182.4 ps in the final revision's), because the model writer leaves out
-the exceptions of the crossing. At the chip, that path is a crossing and
-should be bounded as in the block's own constraints.
+input (setup -132.3 ps and hold 222.3 ps at SS in the base's views,
+-27.2 ps and 140.7 ps in the final revision's), because the model writer
+leaves out the exceptions of the crossing. At the chip, that path is a
+crossing and should be bounded as in the block's own constraints.
 
 
 Power
@@ -647,23 +652,25 @@ each rail:
    :widths: 20 40 40
 
    * - Rail
-     - Base (sign-off run 8)
-     - Final (sign-off run F2)
+     - Base (sign-off run 9)
+     - Final (sign-off run F3)
    * - ``VDD``
      - 2.33% (16.3 mV)
-     - 2.32% (16.2 mV)
+     - 2.46% (17.2 mV)
    * - ``VSS``
-     - 2.30% (16.1 mV)
-     - 2.32% (16.2 mV)
+     - 2.39% (16.7 mV)
+     - 2.43% (17.0 mV)
 
 The analysis holds every M9 strap at the ideal supply and takes the power
-of the testbench's workload at TT. That is 145.6 mW for the base and
-145.9 mW for the final revision, whose workload switches the conflation
-enable at each checkpoint. The 28 macros take 134.0 mW of it in both. This
-is their typical Liberty power plus the specification's estimate, which adds
-1.2 mW to each 256x64 macro, 2.0 mW to each 256x128 and 0.8 mW to the
-256x32 (38.8 mW for the 28). The chip's own drop to the straps adds to the
-block's, so the chip's share of the supply budget must allow for the 2.33%.
+of the testbench's workload at TT. That is 146.2 mW in both revisions, and
+the final revision's workload switches the conflation enable at each
+checkpoint. The 28 macros take 133.9 mW of it in the base and 133.8 mW in
+the final revision. This is their typical Liberty power plus the
+specification's estimate, which adds 1.2 mW to each 256x64 macro, 2.0 mW
+to each 256x128 and 0.8 mW to the 256x32 (38.8 mW for the 28). The chip's
+own drop to the straps adds to the block's, so the chip's share of the
+supply budget must allow for the block's worst drop, 2.46% on ``VDD`` in
+the final revision.
 
 
 Registers
@@ -803,12 +810,14 @@ Estimates and unchecked items
 * The views leave out the bounds of the crossing (see Timing from the
   views), and no view covers the shift mode.
 * The margins against the budgets above were worked by hand from the views.
-* The final revision's worst hold slack at FF is +1.2 ps in sign-off run
-  F2 (the base's is +5.8 ps in sign-off run 8). It ends at a data input of
-  the mirror macro ``u_mirror.u_mirror_bid_0``, so it rests on the estimated
-  macro timing.
-* The base's views were written at commit 084fe37. Its layout has not
-  changed since, and the release runs judged the same DEF (sha256
-  61ff7ea92f9d).
+* The final revision's worst hold slack at FF is +7.8 ps in sign-off run
+  F3. It ends at the data input ``wd_in[63]`` of the macro in
+  ``u_level_pipe.gen_bank[10]``. The base's is +5.8 ps in sign-off run 9,
+  at the data input ``wd_in[81]`` of the mirror macro
+  ``u_mirror.u_mirror_bid_0``. Both rest on the typical-only macro views.
+* The release runs of release 1.1 (commit 860bdb1) found every step up to
+  the views up to date, so they judged the same DEFs as sign-off runs 9 and
+  F3 (sha256 0acf13cce2f5 and 95cbebf6ef6d). Both gave SIGNOFF PASS with
+  their figures held to the record.
 * The route check finds no gcell edge short of tracks at the end of the
-  global route of route run 9 or of final route run 3.
+  global route of route run 11 or of final route run 5.

@@ -426,6 +426,56 @@ decided something have a record of their own.
      - not read
      - ``clock_margins.rst``
 
+   * - Route run 11 and final route run 5 (release 1.1 flow: REVISION,
+       spare islands, pins from the pin order, registers held after the
+       tree), ``make ci`` and ``make eco`` in the project's checkout
+     - 437906c
+     - GDS, ECO (base 44 hold buffers, final no change), parasitics, slack
+       and electrical of sign-off passed
+     - +48.1 and +39.6
+     - 0
+     - +5.8 and +7.8
+     - 8 and 15 over the derated capacity, 0 short of tracks
+     - 0
+     - 7,981 and 8,762
+     - ``release_1_1.rst``
+   * - Final route run 5, whole sign-off in the project's checkout before
+       ``make pin-order`` had run
+     - 437906c
+     - sign-off (SIGNOFF FAIL: rebuilt could not find the built pin order;
+       30 other checks passed)
+     - +39.6
+     - 0
+     - +7.8
+     - 15 over the derated capacity, 0 short of tracks
+     - 0
+     - 8,762
+     - ``release_1_1.rst``
+   * - Sign-off runs 9 (base) and F3 (final) with ``--record``, ``make
+       signoff`` in a fresh clone from an empty build folder
+     - 437906c
+     - GDS, ECO, whole sign-off of each (base SIGNOFF PASS, 29 checks;
+       final SIGNOFF PASS, 30 checks), own checks passed; 121.8 minutes
+     - +48.1 and +39.6
+     - 0
+     - +5.8 and +7.8
+     - 8 and 15 over the derated capacity, 0 short of tracks
+     - 0
+     - 7,981 and 8,762
+     - ``release_1_1.rst``
+   * - Release runs of route run 11 and final route run 5
+     - 860bdb1
+     - views, interface timing, chip-level route of the abstract and its
+       broken case, ``signoff run --release`` (base SIGNOFF PASS, 30
+       checks; final SIGNOFF PASS, 31 checks; record 21 of 21 each)
+     - +48.1 and +39.6
+     - 0
+     - +5.8 and +7.8
+     - 8 and 15 over the derated capacity, 0 short of tracks
+     - 0
+     - 7,981 and 8,762
+     - ``release_1_1.rst``
+
 The congestion column counts the tracks by which the global route's last
 result exceeds the router's derated capacity. That derating is a reserve
 that the global router keeps back for the detailed router, so the figure
@@ -440,6 +490,6 @@ command's slacks where a sign-off run judged them, and otherwise the flow's
 final report ("flow"), with one set of extracted parasitics for both
 corners.
 
-``runs/signoff.csv`` holds the main figures of the base's sign-off run 7
-and of the final revision's sign-off run F2 as ``signoff run --record``
-wrote them. Later runs are held to within 2% of them.
+``runs/signoff.csv`` holds the main figures of the base's sign-off run 9
+and of the final revision's sign-off run F3 of release 1.1 as ``signoff run
+--record`` wrote them. Later runs are held to within 2% of them.
