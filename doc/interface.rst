@@ -325,8 +325,9 @@ Address map
      - RW
      - core
      - 0x0000_0000
-     - [0] conflation enable (final revision), reads 0 and ignores writes
-       in the base revision
+     - [0] conflation enable, [1] implied-only conflation (final
+       revision, from release 1.2); both read 0 and ignore writes in the
+       base revision
    * - 0x0108
      - STATUS
      - RO
@@ -337,7 +338,7 @@ Address map
      - REVISION
      - RO
      - core
-     - 0x0000_0000 (base), 0x0000_0100 (final), at release 1.1
+     - 0x0000_0000 (base), 0x0000_0101 (final), at release 1.2
      - [3:0] ECO level, [11:8] revision code (0 base, 1 final)
    * - 0x0110
      - UPDATES_ACCEPTED
@@ -463,10 +464,26 @@ later message may replace one of them whenever the bit is 1 at its arrival,
 even one that arrived while the bit was 0. In the base revision the bit
 reads 0, and a write completes with OKAY and has no effect.
 
+CONTROL bit 1 selects implied-only conflation in the final revision, from
+release 1.2 on, because the exchange operator allows conflation of implied
+levels but not of outright levels. While bits 0 and 1 are both 1, a message
+replaces a waiting one only when both are implied levels, so an outright
+level is never replaced and every outright message leaves the block. While
+bit 0 is 0, bit 1 has no effect. Bit 1 is read-write, 0 after a core reset,
+and an AHB-Lite reset leaves it as it is. It takes effect from the same point
+as bit 0: for the messages that reach the conflation buffer after the core
+has carried out the write. Messages that already wait stay and leave in
+order, and CONFLATED_MESSAGES counts only the replacements made. Both bits are
+written together by one CONTROL write. Bits 31 to 2 read 0 and ignore
+writes. In the base revision bits 0 and 1 read 0, and a write completes with
+OKAY and has no effect.
+
 REVISION tells the two revisions apart and carries the ECO level of the
 metal layers. The revision code is 0 in the base revision and 1 in the final
 revision. The ECO level is 0 at release 1.1, and each metal-only change
-after it raises the level by one. The level bits come from tie cells
+after it raises the level by one: the final revision reads ECO level 1 from
+release 1.2 on, whose metal-only change added CONTROL bit 1, and the base
+revision, which release 1.2 leaves as it was, stays at 0. The level bits come from tie cells
 (specification, ECO resources), so the value is fixed by the layout and
 needs no reset: a read returns it at any time after the core has left reset
 and its SRAM clear sweep. Like every read-only register, REVISION completes a
@@ -603,6 +620,20 @@ here with its outcome, or with the statement that the order is free.
        entry, or when the entry is an outright change and both an implied
        and an outright message wait behind it. Inserts and deletes are
        never replaced.
+   * - A message for a level while an older message for the same level
+       waits in the conflation buffer (final revision, CONTROL bits 0 and 1
+       both 1)
+     - An implied message replaces the newest matching implied entry as
+       with bit 1 clear, and CONFLATED_MESSAGES counts one. An outright
+       message is never a replacement: it is appended as the newest entry,
+       nothing is counted, and the waiting outright entry leaves in order.
+       So an outright message for an instrument and an implied message for
+       the same instrument and side wait side by side and both leave; only
+       a later implied message for the same implied level replaces the
+       implied one.
+   * - CONTROL bit 1 set while bit 0 is clear (final revision)
+     - No replacement takes place, as with bit 1 clear; CONTROL reads
+       0x0000_0002. Setting bit 0 later starts implied-only conflation.
    * - A message that arrives in the cycle in which the newest entry that it
        matches moves into the output register (final revision)
      - No replacement. The message is appended, both messages leave in
@@ -631,16 +662,28 @@ here with its outcome, or with the statement that the order is free.
        arrive while it crosses is free. Waiting entries stay and leave in
        order, and with the enable set again, a later message may replace an
        entry that arrived while it was 0.
+   * - A CONTROL write of bit 1 while messages wait and ``pub_ready`` is
+       low (final revision)
+     - As for bit 0: the write completes, nothing waiting is removed or
+       reordered, and the new value decides for each message that reaches
+       the buffer after the core has carried out the write. With bit 1 set,
+       an outright message that matches a waiting outright entry is
+       appended, or waits in its publisher queue while all eight entries
+       wait (it replaces nothing, so it is not offered), and leaves once
+       ``pub_ready`` rises. With bit 1 cleared again, a later outright
+       message may replace an outright entry that arrived while it was 1.
    * - A core reset while messages wait in the conflation buffer (final
        revision)
      - All entries and the output register are cleared, ``pub_valid`` is low
        while the reset is asserted, and the messages are lost, as with the
-       publish queues. The enable and CONFLATED_MESSAGES return to 0.
+       publish queues. CONTROL bits 0 and 1 and CONFLATED_MESSAGES return
+       to 0, also when the reset comes while ``pub_ready`` is low.
    * - An AHB-Lite reset while messages wait in the conflation buffer (final
        revision)
-     - No effect on the buffer, the stream or the enable.
+     - No effect on the buffer, the stream or CONTROL bits 0 and 1.
    * - An AHB-Lite reset while a CONTROL write crosses (final revision)
      - No response is given. A write that the core has carried out before
        it sees the request fall stays, and one that it has not yet carried
-       out is dropped, so the enable may end at either value. Software
-       reads CONTROL back after an AHB-Lite reset.
+       out is dropped, so bits 0 and 1 may end at their old or their new
+       values, always both from the same write. Software reads CONTROL back
+       after an AHB-Lite reset.

@@ -1465,13 +1465,91 @@ its tie-low cell and onto the tie-high cell of the register block's island,
 which is a change of metal and vias alone. The register reads its fields
 straight from the RTL constants and the tie nets, so it has no flops and
 needs no reset. The RTL of such an ECO sets that bit's ``mbp_tie`` to the
-value 1 in a patch that make applies to a copy of the RTL, so that the
-changed layout is still proved equal to its RTL.
+value 1, so that the changed layout is still proved equal to its RTL. The
+RTL takes the level from the revision (``ECO_LEVEL`` in ``mbp_regs``), so
+the base's elaborated netlist stays as it was when only the final revision
+changes.
 
 REVISION is the base revision's first RTL change since its freeze. The base
 netlist is from then on proved equal to the RTL of the commit that adds
 REVISION, which becomes the base's frozen RTL, and the outline stays the
 one frozen at commit 9f5a81e.
+
+Release 1.2 change on metal
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 adds CONTROL bit 1, implied-only conflation, to the final
+revision (YARDANG-MBP interface specification, CONTROL). The RTL gains one
+register, ``implied_only`` in the register block, written and reset with the
+enable, read as CONTROL bit 1, and one more term in the conflation buffer: a
+slot that holds an outright level is no candidate while the bit is set.
+Because a replacement always needs an entry of the same message type, this
+is exactly the rule that an outright level is never replaced, and it also
+keeps an outright queue head from being offered into a full buffer as a
+replacement. The superseded flags still follow every arrival, so that an
+outright level has one newest entry when the bit is cleared again.
+
+The layout of release 1.1 is the start, and the change uses spare cells
+only. We looked for single nets in the routed netlist that carry the
+signals of the RTL term, and found three that make the patch small:
+
+* The conflation enable reaches the eight per-slot gates of
+  ``newest_match`` (AND4 cells) on one net, driven by an inverter near the
+  middle of the south band. Each of these gates gets its own enable input
+  in place of the shared one.
+* Every slot has a two-input AND of its type bits (``data[127:126]`` both 0,
+  an outright level) on a net of its own, early in the cycle because it
+  comes straight from the slot's registers.
+* The register block has the CONTROL write strobe, its complement, the
+  CONTROL address decode and the core reset each on a net, and the read
+  data bit 1 is formed by one NAND2 whose output feeds only the read data
+  register's input gate.
+
+The slot gating uses the slot's register outputs only, so it adds no path
+from the arriving message. Gating the shared enable with the arriving
+message's type would have been one gate, but it puts the message type
+(590 ps at SS in the release 1.1 layout) in front of a pin that must settle
+by 589 ps, a miss of about 75 ps.
+
+.. list-table:: Spare cells of the release 1.2 change
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Island
+     - Cells
+     - Function
+   * - ``band_5`` (10 um from the register block's CONTROL logic)
+     - SDFH, NAND2 x2, AOI21, OAI21, INV x2
+     - The bit's flop; its next state ``~rst & (write ? wdata[1] : bit)``
+       as NAND2, NAND2 and AOI21; the read term ``read | (decode & bit)``
+       as one OAI21 and two inverters in front of the read data register's
+       input gate
+   * - ``conflate`` and ``publisher`` (8 um from the eight slot gates)
+     - AOI21, OAI21, NAND2, NOR2 and inverters of both
+     - Each slot's enable ``enable & ~(bit & outright)``, four slots an
+       island, with the shared enable and the bit in both polarities
+   * - ``band_4`` (between the two)
+     - BUF
+     - Repeats the bit's 90 um wire from the register block to the
+       conflation buffer
+   * - ``regs`` (beside the ECO level tie cells)
+     - TIEHI
+     - ECO level bit 0: its net moves off ``gen_eco_level[0]``'s tie-low
+       cell onto the island's tie-high cell, so REVISION reads 0x0000_0101
+
+The new flop hangs on its island's clock leaf as placed, and joins a scan
+chain of 714 flops between two neighbours near the island, so the chains
+stay within one flop of each other (715 and 714). Its SE pin moves from the
+island's tie net to the scan enable net of those neighbours. The spare inputs
+that the change uses are cut off their island's tie-low net, and every
+other spare stays tied with its outputs open. The old tie-low cell of level
+bit 0 stays in place with its output open.
+
+Only the wires of the changed nets are new, between M2 and M7 with their
+vias; every other wire keeps its shapes, and M1, M8 and M9 and the vias
+above M7 do not change. Cells, places, fill and the clock tree stay those of
+release 1.1, so the change needs new masks for M2 to M7 and V1 to V6 at
+most. The ECO script writes the layers that really changed into its record.
 
 
 Latency and throughput
