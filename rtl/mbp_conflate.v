@@ -3,11 +3,14 @@
 // keeps their arrival order. A message is written only into the slot that it arrives in and leaves
 // from, so pub_ready steers no entry data. A replacement reuses the candidate's slot, either keeping
 // its age (in place) or taking the newest age (appended), and each one pulses cnt_conflated.
+// With implied_only set (CONTROL bit 1, release 1.2) an outright entry is never a candidate, so
+// only implied levels are replaced.
 module mbp_conflate (
     input  wire          clk,
     input  wire          rst,
     input  wire          scan_en,
     input  wire          enable,
+    input  wire          implied_only,
 
     // Offer from the publisher
     // entry_free and head_replaces may depend on registers and queue_head only, never on the
@@ -64,7 +67,10 @@ module mbp_conflate (
 
     // Entry classes
     // A slot is eligible when a message for its level would replace it: it holds a level's
-    // content, no newer entry holds the same level, and cases 1 and 2 do not apply.
+    // content, no newer entry holds the same level, and cases 1 and 2 do not apply. With
+    // implied_only set, an outright slot is not a candidate at all, so that an outright message
+    // neither replaces it nor is offered as a replacement while all slots wait. Its superseded
+    // flag still follows every arrival, so clearing implied_only later finds one candidate.
     wire [SLOTS-1:0]         entry_outright;
     wire [SLOTS-1:0]         entry_content;
     wire [SLOTS-1:0]         oldest;
@@ -98,7 +104,8 @@ module mbp_conflate (
             assign blocked[slot] = entry_outright[slot] &
                                    (book_behind[slot] | (implied_behind[slot] & outright_behind[slot]));
 
-            assign newest_match[slot] = valid[slot] & entry_content[slot] & ~superseded[slot] & enable;
+            assign newest_match[slot] = valid[slot] & entry_content[slot] & ~superseded[slot] & enable &
+                                        ~(implied_only & entry_outright[slot]);
             assign eligible[slot] = newest_match[slot] & ~blocked[slot];
 
             if (slot == 0) begin : gen_free_first

@@ -5,7 +5,9 @@
 // the access is done and falls after the request. After core_rst the sweep
 // writes zero at every SRAM address, and the crossing stays in reset until
 // the sweep ends. The final revision adds the conflation enable in CONTROL
-// and the CONFLATED_MESSAGES counter.
+// and the CONFLATED_MESSAGES counter, and from release 1.2 on the
+// implied-only conflation bit in CONTROL, which its layout gained by a
+// metal-only change (specification, ECO resources).
 module mbp_regs #(
     parameter DEPTH = 8,
     parameter CONFLATION = 0
@@ -41,6 +43,7 @@ module mbp_regs #(
     input  wire          publish_empty,
     input  wire          conflation_empty,
     output wire          conflation_enable,
+    output wire          conflation_implied_only,
 
     input  wire          cnt_accept,
     input  wire          cnt_rej_opcode,
@@ -316,6 +319,7 @@ module mbp_regs #(
         if (CONFLATION) begin : gen_conflation
             wire         write_control;
             reg          enable;
+            reg          implied_only;
 
             assign write_control = commit_write & (access_addr == INDEX_CONTROL);
 
@@ -327,11 +331,23 @@ module mbp_regs #(
                 end
             end
 
+            // Implied-only conflation, bit 1, added in release 1.2. Its register is a spare
+            // flip-flop of the layout, and its write, reset and read are spare gates.
+            always @(posedge core_clk) begin
+                if (core_rst) begin
+                    implied_only <= 1'b0;
+                end else if (write_control) begin
+                    implied_only <= access_wdata[1];
+                end
+            end
+
             assign conflation_enable = enable;
-            assign control_word = {31'd0, enable};
+            assign conflation_implied_only = implied_only;
+            assign control_word = {30'd0, implied_only, enable};
             assign publish_idle = publish_empty & conflation_empty;
         end else begin : gen_no_conflation
             assign conflation_enable = 1'b0;
+            assign conflation_implied_only = 1'b0;
             assign control_word = 32'd0;
             assign publish_idle = publish_empty;
         end
@@ -396,12 +412,16 @@ module mbp_regs #(
     assign id_word = 32'h59420000 | DEPTH;
     assign status_word = {29'd0, publish_idle, pipe_idle & mirror_empty, walker_idle};
 
-    // ECO level from tie cells, so that a metal change alone can set each bit
+    // ECO level from tie cells, so that a metal change alone can set each bit. The final
+    // revision is at level 1 from release 1.2 on: in its layout the net of bit 0 moved by metal
+    // from this tie-low cell to the tie-high cell of a spare island. The base stays at level 0.
+    localparam [3:0] ECO_LEVEL = CONFLATION ? 4'd1 : 4'd0;
+
     genvar level_bit;
     generate
         for (level_bit = 0; level_bit < 4; level_bit = level_bit + 1) begin : gen_eco_level
             mbp_tie #(
-                .VALUE (0)
+                .VALUE (ECO_LEVEL[level_bit])
             ) u_tie (
                 .value (eco_level[level_bit])
             );

@@ -305,6 +305,7 @@ module yardang_mbp #(
     wire          entry_free;
     wire          head_replaces;
     wire          conflation_enable;
+    wire          conflation_implied_only;
 
     // Publisher
     mbp_publisher #(
@@ -344,6 +345,7 @@ module yardang_mbp #(
                 .rst              (core_rst),
                 .scan_en          (scan_en),
                 .enable           (conflation_enable),
+                .implied_only     (conflation_implied_only),
                 .offer_valid      (offer_valid),
                 .offer_data       (offer_data),
                 .queue_head       (queue_head),
@@ -438,6 +440,7 @@ module yardang_mbp #(
         .publish_empty     (publish_empty),
         .conflation_empty  (conflation_empty),
         .conflation_enable (conflation_enable),
+        .conflation_implied_only (conflation_implied_only),
         .cnt_accept        (cnt_accept),
         .cnt_rej_opcode    (cnt_rej_opcode),
         .cnt_rej_price     (cnt_rej_price),
