@@ -52,10 +52,20 @@ include tools/synth.mk
 -include $(sort $(filter-out tools/synth.mk tools/pnr.mk,$(wildcard tools/*.mk)))
 -include $(sort $(wildcard checks/*.mk))
 
-# Placed layout and its netlist, from the physical flow
-PLACED_DEF ?= $(BUILD)/pnr/placed.def
-PLACED_NETLIST ?= $(BUILD)/pnr/placed.v
+# Placed layout and its netlist, from the physical flow. From release 1.2 on, the final
+# revision's routed netlist is the one that the metal-only change writes (tools/eco.mk).
+PLACED_DEF ?= $(PNR_DIR)/placed.def
+PLACED_NETLIST ?= $(PNR_DIR)/placed.v
+ifeq ($(REVISION),final)
+FINAL_STAGE := eco
+FINAL_NETLIST ?= $(ECO_DIR)/final.v
+NETSIM_NETLIST ?= $(ECO_DIR)/final.v
+CLOCK_DEF ?= $(ECO_DIR)/final.def
+SPARES_USED ?= $(ECO_DIR)/spares_used.tsv
+else
+FINAL_STAGE := final
 FINAL_NETLIST ?= $(BUILD)/pnr/final.v
+endif
 
 .PHONY: all synth count equiv equiv-placed equiv-final early early-synth check-bench model sim \
 	test-vt-share check-tools ci ci-one ci-base ci-final ci-model signoff signoff-one release release-one own-checks pin-order interface-timing
@@ -84,7 +94,7 @@ equiv-placed: synth place
 	    $(RTL) $(PLACED_NETLIST) $(SYNTH_DIR)/stages $(EQUIV_SCRIPT) -- \
 	    $(EQUIV_COMMAND) $(BUILD)/equiv-placed $(PLACED_NETLIST) $(SYNTH_DIR)/stages "$(CLOCKS)" scan
 
-equiv-final: synth final
+equiv-final: synth $(FINAL_STAGE)
 	$(HASHRUN) -k "$(EQUIV_VERSION)" -l $(BUILD)/equiv-final/run.log $(BUILD)/equiv-final.sha256 \
 	    $(RTL) $(FINAL_NETLIST) $(SYNTH_DIR)/stages $(EQUIV_SCRIPT) -- \
 	    $(EQUIV_COMMAND) $(BUILD)/equiv-final $(FINAL_NETLIST) $(SYNTH_DIR)/stages "$(CLOCKS)" scan
@@ -129,24 +139,27 @@ FINAL_CHECKS := $(if $(filter final,$(REVISION)),utilization layout-compare layo
 # The base netlist against the RTL of the freeze, which only the base revision has
 FROZEN_TARGETS := $(if $(filter base,$(REVISION)),equiv-frozen)
 
-# Continuous integration of one revision, in order. The final revision also reports its
-# utilization of the row area.
-CI_STEPS := check-tools test-vt-share check-bench sim revision-mutants synth count equiv $(FROZEN_TARGETS) place early equiv-placed \
-	floorplan-check route-check spares-check spares-check-broken equiv-final
+# Continuous integration of one revision, in order. The base runs its flow to the routed layout,
+# which has no ECO, so its spares are checked there. The final revision is built as release 1.2
+# is: the release 1.1 layout from its commit and the metal-only change on it, whose netlist is
+# proved equal to the RTL and flushed through its scan chains. It also reports its utilization of
+# the row area.
 ifeq ($(REVISION),final)
-CI_STEPS += utilization
+CI_STEPS := check-tools test-vt-share check-bench sim revision-mutants synth count equiv eco floorplan-check \
+	route-check equiv-final spares-check spares-check-broken scan-flush scan-flush-broken utilization
+else
+CI_STEPS := check-tools test-vt-share check-bench sim revision-mutants synth count equiv $(FROZEN_TARGETS) place early \
+	equiv-placed floorplan-check route-check spares-check spares-check-broken equiv-final
+ci-one: SPARES_DEF = $(BUILD)/pnr/final.def
 endif
 ci-one: $(CI_STEPS)
-
-# CI has no ECO, so its spares are checked on the flow's routed layout.
-ci-one: SPARES_DEF = $(BUILD)/pnr/final.def
 
 # Both revisions and the models side by side, each in its own make on its own thread count, then
 # the final revision's outline, pins and macros against the base's. The models keep at most three
 # threads busy, the three that the base's eight and the final's four leave on 15 cores.
 ci:
 	$(MAKE) -j 3 --output-sync=recurse ci-base ci-final ci-model
-	$(MAKE) REVISION=final layout-compare layout-compare-broken
+	$(MAKE) REVISION=final layout-compare layout-compare-broken LAYOUT_FINAL_DEF=build/final/eco/final.def
 
 ci-base ci-final: ci-%:
 	$(MAKE) -j 1 REVISION=$* ci-one

@@ -32,11 +32,14 @@ model = ["sim/fakeram7_256x32.v"]
 committed = "doc/pin_order.csv"
 built = "build/final/handoff/pin_order.csv"
 
-# Outline and pins of the base revision's signed layout, which make builds first. Macro places and
-# orientations are compared by the project's own layout compare, since this table does not hold them.
+# Release 1.2 is a metal-only change of the release 1.1 layout, which make rebuilds from its commit
+# and checks by its hash first. The change routes new wires between M2 and M7 only. The outline,
+# pins and macros are still compared with the base revision's signed layout by the project's own
+# layout compare, and the pin order by the table above.
 [frozen]
-start = "build/eco/final.def"
-keep = ["outline", "pins", "pin_order"]
+start = "build/final/release-1.1/build/final/eco/final.def"
+keep = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline", "ports"]
+layers = ["M1", "V7", "M8", "V8", "M9"]
 
 [[inserted]]
 hold = { scan_en = 0 }
