@@ -610,7 +610,8 @@ here with its outcome, or with the statement that the order is free.
    * - A counter read while the counter counts
      - The order of the read and the count is free.
    * - A message for a level while an older message for the same level
-       waits in the conflation buffer (final revision, enable 1)
+       waits in the conflation buffer (final revision, CONTROL bit 0 is 1
+       and bit 1 is 0)
      - The newest matching entry is removed and the new message is
        appended as the newest entry, or, when that entry is an outright
        change with only implied messages behind it, the new change is

@@ -1393,7 +1393,9 @@ with its loads. The project's clock tree check therefore sets spare clock
 gates aside by name, and its scan check sets spare flops aside by name,
 after checking that their inputs are tied and their outputs open. Spare
 flops are on ``core_clk``, which clocks every unit but the AHB-Lite slave.
-No spare joins a scan chain.
+No unused spare joins a scan chain. A spare flop that an ECO turns into a
+register joins one by metal, as release 1.2's does (see `Release 1.2 change
+on metal`_).
 
 The flow places the islands after global placement and after the scan
 chains are stitched, before detailed placement, so the placer legalizes the
@@ -1521,9 +1523,11 @@ by 589 ps, a miss of about 75 ps.
    * - ``band_5`` (10 um from the register block's CONTROL logic)
      - SDFH, NAND2 x2, AOI21, OAI21, INV x2
      - The bit's flop; its next state ``~rst & (write ? wdata[1] : bit)``
-       as NAND2, NAND2 and AOI21; the read term ``read | (decode & bit)``
-       as one OAI21 and two inverters in front of the read data register's
-       input gate
+       as NAND2, NAND2 and AOI21, which works on complements alone (the
+       flop's QN, the QN of ``access_wdata[1]``, the inverted write strobe),
+       so no inverter is needed there; the read term
+       ``read | (decode & bit)`` as one OAI21 and two inverters in front of
+       the read data register's input gate
    * - ``conflate`` and ``publisher`` (8 um from the eight slot gates)
      - AOI21, OAI21, NAND2, NOR2 and inverters of both
      - Each slot's enable ``enable & ~(bit & outright)``, four slots an
@@ -1723,7 +1727,10 @@ one level. An outright insert or delete also moves the levels below it, so
 it never replaces a waiting entry and is never replaced.
 
 Replacement applies only while the enable is 1 in the cycle in which the
-message arrives. An arriving message that holds a level's content matches a
+message arrives. While CONTROL bit 1 (implied-only conflation, from release
+1.2) is also 1, only implied candidates remain: an outright entry is then no
+candidate, so an arriving outright message is always appended and nothing
+counts (see `Conflation enable`_). An arriving message that holds a level's content matches a
 waiting entry that also holds a level's content and agrees with it in kind
 (outright or implied), id (instrument or spread), side and level. A set and
 a clear of one implied level therefore match. Only the newest matching entry
@@ -1894,6 +1901,19 @@ and it is 0 after a core reset, so the final revision behaves as the base
 until software sets it. In the base revision the bit reads 0 and ignores
 writes.
 
+From release 1.2 on, bit 1 of CONTROL restricts conflation to implied
+levels, because the exchange operator allows conflation of implied levels
+but not of outright ones. While bits 0 and 1 are both 1, an outright entry
+is never a candidate, so every outright message leaves the block. It is
+appended when it arrives, and while all eight entries wait an outright
+queue head is not offered, because it would replace nothing. Implied
+messages are replaced as with bit 1 clear. While bit 0 is 0, bit 1 changes
+nothing. The superseded flags still follow every arrival, so once bit 1 is
+cleared again exactly the newest entry of each outright level is a
+candidate. Bit 1 is written with bit 0 by the same CONTROL write, applies
+from the same edge, and is 0 after a core reset. In the base revision it
+reads 0 and ignores writes.
+
 With the enable at 0 the buffer only queues, and nothing is removed. The
 stream carries every message that enters the stage, in arrival order, and
 while ``pub_ready`` is high it is the base's stream, cycle for cycle. Only
@@ -1927,9 +1947,9 @@ waiting, unless a core reset clears it. In the final revision STATUS bit 2 is
 
 A core reset clears the waiting entries and the output register with the
 rest of the core state. ``pub_valid`` is low while ``core_rst`` is asserted,
-and the waiting messages are lost as in the base (see `Resets`_). The
-enable and CONFLATED_MESSAGES return to 0. A fabric reset alone touches
-neither the buffer nor the enable.
+and the waiting messages are lost as in the base (see `Resets`_). CONTROL
+bits 0 and 1 and CONFLATED_MESSAGES return to 0. A fabric reset alone
+touches neither the buffer nor CONTROL.
 
 Size and placement
 ------------------
