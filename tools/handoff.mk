@@ -19,7 +19,7 @@ HANDOFF_OUTPUTS := $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .lef .v _slow.lib _
 	_fast.spef _func.sdc _shift.sdc) $(HANDOFF_DIR)/handoff.txt
 HANDOFF_INPUTS := $(HANDOFF_DEF) $(HANDOFF_GDS) $(HANDOFF_NETLIST) $(HANDOFF_SIGNOFF)/report.json \
 	$(call HANDOFF_SPEF,SS) $(call HANDOFF_SPEF,FF) $(CONSTRAINTS) $(PNR_CONFIG) flow/mode_sdc.tcl \
-	flow/views.tcl flow/abstract.tcl scripts/signed_layout.py
+	flow/views.tcl flow/abstract.tcl flow/wire_shapes.tcl scripts/signed_layout.py
 
 # Each session runs one of the layout's own scripts in the flow's environment.
 HANDOFF_RUN = $(PNR_MAKE) run RUN_SCRIPT=$(abspath flow/$(1).tcl) RUN_LOG_NAME_STEM=handoff_$(2) \
