@@ -57,7 +57,7 @@ PLACED_DEF ?= $(BUILD)/pnr/placed.def
 PLACED_NETLIST ?= $(BUILD)/pnr/placed.v
 FINAL_NETLIST ?= $(BUILD)/pnr/final.v
 
-.PHONY: all synth count equiv equiv-placed equiv-final early early-synth check-bench model sim \
+.PHONY: all synth count equiv equiv-placed equiv-final early early-synth check-bench model sim unit-ahb \
 	test-vt-share check-tools ci ci-one ci-base ci-final ci-model signoff signoff-one release release-one own-checks pin-order interface-timing
 
 all: synth count
@@ -114,6 +114,11 @@ sim:
 	    $(RTL) $(SIM_MODELS) tb $(DESIGN_JSON) scripts/bench_runs -- \
 	    scripts/bench_runs $(DESIGN_JSON) $(SIM_COMMAND)
 
+# AHB-Lite slave, crossing and register block on their own. Its make runs one step at a time
+# because each build already compiles on three threads.
+unit-ahb:
+	$(MAKE) -j 1 -C tests/unit/ahb
+
 # Project checks
 test-vt-share:
 	python3 scripts/vt_share.py tests/cases/vt_share_under.v
@@ -142,8 +147,9 @@ ci-one: $(CI_STEPS)
 ci-one: SPARES_DEF = $(BUILD)/pnr/final.def
 
 # Both revisions and the models side by side, each in its own make on its own thread count, then
-# the final revision's outline, pins and macros against the base's. The models keep at most three
-# threads busy, the three that the base's eight and the final's four leave on 15 cores.
+# the final revision's outline, pins and macros against the base's. The models, and then the
+# AHB-Lite unit testbench, keep at most three threads busy, the three that the base's eight and the
+# final's four leave on 15 cores.
 ci:
 	$(MAKE) -j 3 --output-sync=recurse ci-base ci-final ci-model
 	$(MAKE) REVISION=final layout-compare layout-compare-broken
@@ -153,6 +159,7 @@ ci-base ci-final: ci-%:
 
 ci-model: model
 	$(MAKE) -C model variants
+	$(MAKE) unit-ahb
 
 # Sign-off of both revisions, one after the other, because only one whole sign-off run fits the
 # machine at a time. Each signs its routed level after the ECO and then runs the project's own
