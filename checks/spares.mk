@@ -3,6 +3,9 @@
 SPARES_LIST ?= $(BUILD)/pnr/spares.txt
 SPARES_DEF ?= $(BUILD)/eco/final.def
 SPARES_DIR := $(BUILD)/spares
+# Record of the spares that a metal ECO connected, empty for a layout that uses none
+SPARES_USED ?=
+SPARES_USED_OPTION = $(if $(SPARES_USED),--used $(SPARES_USED))
 SPARES_LEFS := $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef)
 SPARES_CHECK := python3 scripts/check_spares.py
 SPARES_BROKEN := removed:'is not in the layout' open:'is on no net' level:'drives no read logic'
@@ -21,7 +24,7 @@ spares:
 
 spares-check:
 	@test -n "$(SPARES_LEFS)" || { echo "no ASAP7 LVT LEF under $(FLOW_HOME)" >&2; exit 1; }
-	$(SPARES_CHECK) $(SPARES_DEF) $(SPARES_LIST) --lef $(SPARES_LEFS)
+	$(SPARES_CHECK) $(SPARES_DEF) $(SPARES_LIST) --lef $(SPARES_LEFS) $(SPARES_USED_OPTION)
 
 # Each copy of the layout must fail on its spare alone, after the check has read it to the end.
 spares-check-broken:

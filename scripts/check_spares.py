@@ -1,13 +1,17 @@
 #!/usr/bin/env python3
-"""Check the spare cells of a layout against the placement's list: place, tie net and open outputs."""
+"""Check the spare cells of a layout against the placement's list: place, tie net and open outputs,
+and the wiring of the spares that an ECO's record gives as used."""
 import argparse
 import math
 import re
 import sys
 
+from spares_record import BadRecord, read_record, unescape
+
 DEF_ORIENT = {"R0": "N", "R90": "W", "R180": "S", "R270": "E",
               "MY": "FN", "MYR90": "FE", "MX": "FS", "MXR90": "FW"}
 ECO_TIE = re.compile(r"^u_regs\.gen_eco_level\\?\[(\d+)\\?\]\.u_tie\.gen_(?:low|high)\.u_cell$")
+ECO_NET = re.compile(r"^u_regs\.gen_eco_level\[(\d+)\]\.u_tie\.value$")
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 PLACEMENT = re.compile(r"\+\s*(FIXED|PLACED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)")
 
@@ -66,8 +70,9 @@ def read_lef(paths):
     return masters
 
 
-def read_def(path, wanted):
-    """Units, components, and the nets of the pins of wanted components, of tie nets and of ECO level ties."""
+def read_def(path, wanted, whole=()):
+    """Units, components, and the nets of the pins of wanted components, of tie nets and of ECO level
+    ties; nets that reach an ECO level tie or a component in whole are kept with all their pins."""
     units = None
     components = {}
     pin_net = {}
@@ -117,14 +122,14 @@ def read_def(path, wanted):
                 part = stripped.split("+", 1)[0]
                 for component, pin in CONNECTION.findall(part):
                     connections.append((component, pin))
-                    if component in wanted or net.startswith("spare_"):
+                    if component in wanted or net.startswith("spare_") or ECO_TIE.match(component):
                         pin_net[(component, pin)] = net
                         net_pins.setdefault(net, []).append((component, pin))
                 if "+" in stripped or stripped.endswith(";"):
                     head = False
             if stripped.endswith(";"):
-                # The read logic of an ECO level tie cell, whole
-                if any(ECO_TIE.match(component) for component, pin in connections):
+                # The read logic of an ECO level tie cell or of a used spare, whole
+                if any(ECO_TIE.match(component) or component in whole for component, pin in connections):
                     net_pins[net] = connections
                 net = None
     if units is None or not components:
@@ -132,11 +137,37 @@ def read_def(path, wanted):
     return units, components, pin_net, net_pins, clock_nets
 
 
+def check_used(name, pins, recorded, pin_net, tie_net):
+    """Failures of a used spare's wiring against its record."""
+    failures = []
+    drives = False
+    for pin, (direction, use) in pins.items():
+        if use in ("POWER", "GROUND"):
+            continue
+        net = pin_net.get((name, pin))
+        shown = unescape(net) if net else "no net"
+        want = recorded.get(pin)
+        if net is not None and direction != "INPUT":
+            drives = True
+        if direction == "INPUT" and net == tie_net:
+            failures.append(f"used spare input {name}/{pin} is left on {tie_net}")
+        elif want is None and net is not None:
+            failures.append(f"used spare {name}/{pin} is on {shown}, which the record does not give")
+        elif want is None and direction == "INPUT":
+            failures.append(f"used spare input {name}/{pin} is on no net and not in the record")
+        elif want is not None and shown != want:
+            failures.append(f"used spare {name}/{pin} is on {shown}, recorded on {want}")
+    if not drives:
+        failures.append(f"used spare {name} drives no net")
+    return failures
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("layout", help="DEF of the layout")
     parser.add_argument("spares", help="list of spares written at placement")
     parser.add_argument("--lef", nargs="+", required=True, help="LEF of the standard cells")
+    parser.add_argument("--used", help="record of the spares that an ECO connected")
     parser.add_argument("--eco-island", default="regs", help="island whose tie-high cell the ECO level bits take")
     parser.add_argument("--eco-reach", type=float, default=3.0, help="largest distance in um from an ECO level tie cell to that tie-high cell")
     args = parser.parse_args()
@@ -144,9 +175,10 @@ def main():
     try:
         spares = read_list(args.spares)
         masters = read_lef(args.lef)
+        used = read_record(args.used) if args.used else {}
         wanted = {spare["name"] for spare in spares}
-        units, components, pin_net, net_pins, clock_nets = read_def(args.layout, wanted)
-    except (OSError, Unreadable) as error:
+        units, components, pin_net, net_pins, clock_nets = read_def(args.layout, wanted, set(used))
+    except (OSError, Unreadable, BadRecord) as error:
         print(f"spares check: cannot run: {error}", file=sys.stderr)
         return 2
     for spare in spares:
@@ -158,6 +190,20 @@ def main():
     islands = {}
     for spare in spares:
         islands.setdefault(spare["island"], []).append(spare)
+    listed = {spare["name"]: spare for spare in spares}
+
+    # Record against the list and the cells
+    for name, entry in used.items():
+        spare = listed.get(name)
+        if spare is None:
+            failures.append(f"recorded spare {name} is not in the list of spares")
+            continue
+        if entry["island"] != spare["island"]:
+            failures.append(f"recorded spare {name} is in island {spare['island']}, recorded in {entry['island']}")
+        pins = masters[spare["master"]][2]
+        for pin in entry["pins"]:
+            if pin not in pins or pins[pin][1] in ("POWER", "GROUND"):
+                failures.append(f"recorded spare {name} has no signal pin {pin} ({spare['master']})")
 
     # Place, master and wiring of each spare
     for spare in spares:
@@ -174,6 +220,9 @@ def main():
         if status != "FIXED" or (x, y, orient) != want:
             failures.append(f"spare {name} is {status} at ({x}, {y}) {orient}, listed FIXED at "
                             f"({want[0]}, {want[1]}) {want[2]}")
+        if name in used:
+            failures += check_used(name, masters[master][2], used[name]["pins"], pin_net, tie_net)
+            continue
         for pin, (direction, use) in masters[master][2].items():
             if use in ("POWER", "GROUND"):
                 continue
@@ -202,6 +251,16 @@ def main():
         if foreign:
             failures.append(f"{tie_net} also reaches {', '.join(foreign[:3])}")
 
+    # Level bits that the record moves onto a spare tie-high cell, by the name of the level net
+    moved = {}
+    for name, entry in used.items():
+        if name in listed and listed[name]["master"].startswith("TIEHI"):
+            for pin, net in entry["pins"].items():
+                found = ECO_NET.match(net)
+                if found:
+                    moved[int(found.group(1))] = (name, net)
+    pins_by_net = {unescape(net): pins for net, pins in net_pins.items()}
+
     # ECO level tie cells beside the tie-high cell of their island
     eco_ties = sorted((int(found.group(1)), name) for name in components
                       for found in [ECO_TIE.match(name)] if found)
@@ -212,8 +271,18 @@ def main():
             if ECO_TIE.match(component) and pin in ("L", "H"):
                 tie_loads[component] = [other for other in pins if other[0] != component]
     for level, name in eco_ties:
-        if not tie_loads.get(name):
+        if level in moved:
+            spare_name, net = moved[level]
+            old = pin_net.get((name, "L")) or pin_net.get((name, "H"))
+            if old is not None:
+                failures.append(f"ECO level tie cell {name} drives {old}, though the record moves level {level} "
+                                f"to {spare_name}")
+            if not [pin for pin in pins_by_net.get(net, []) if pin[0] != spare_name]:
+                failures.append(f"ECO level {level} tie-high {spare_name} drives no read logic")
+        elif not tie_loads.get(name):
             failures.append(f"ECO level tie cell {name} drives no read logic")
+    for level in sorted(set(moved) - {level for level, name in eco_ties}):
+        failures.append(f"the record moves ECO level {level}, which has no tie cell in the layout")
     if len(eco_ties) != 4:
         failures.append(f"{len(eco_ties)} ECO level tie cells, not 4")
     elif not high:
@@ -229,7 +298,8 @@ def main():
                 continue
             tie_width, tie_height = masters.get(master, (0.0, 0.0, {}))[0:2]
             distance = math.hypot(x / units + tie_width / 2 - high_x, y / units + tie_height / 2 - high_y)
-            print(f"ECO level {level}: {name} {distance:.2f} um from {high[0]['name']}")
+            source = f", level net moved to {moved[level][0]}" if level in moved else ""
+            print(f"ECO level {level}: {name} {distance:.2f} um from {high[0]['name']}{source}")
             if distance > args.eco_reach:
                 failures.append(f"ECO level tie cell {name} is {distance:.2f} um from {high[0]['name']}, "
                                 f"over {args.eco_reach} um")
@@ -237,6 +307,9 @@ def main():
     for failure in failures:
         print(f"FAIL {failure}")
     print(f"spares check: {len(spares)} spares in {len(islands)} islands, {args.layout}")
+    if used:
+        rows = sum(len(entry["pins"]) for entry in used.values())
+        print(f"spares check: {len(used)} used spares, {rows} pins, {args.used}")
     if failures:
         print(f"spares check: {len(failures)} failures")
         return 1
