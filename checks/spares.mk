@@ -8,7 +8,9 @@ SPARES_USED ?=
 SPARES_USED_OPTION = $(if $(SPARES_USED),--used $(SPARES_USED))
 SPARES_LEFS := $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef)
 SPARES_CHECK := python3 scripts/check_spares.py
-SPARES_BROKEN := removed:'is not in the layout' open:'is on no net' level:'drives no read logic'
+SPARES_BROKEN_USED := used_off:'is on no net, recorded on' used_tied:'is left on' used_level:'drives no read logic'
+SPARES_BROKEN := removed:'is not in the layout' open:'is on no net' level:'drives no read logic' \
+	$(if $(SPARES_USED),$(SPARES_BROKEN_USED))
 
 .PHONY: spares spares-check spares-check-broken
 
@@ -32,8 +34,8 @@ spares-check-broken:
 	mkdir -p $(SPARES_DIR)
 	for case in $(SPARES_BROKEN); do \
 	    kind=$${case%%:*}; pattern=$${case#*:}; copy=$(SPARES_DIR)/$$kind.def; log=$(SPARES_DIR)/$$kind.log; \
-	    name=$$(python3 tests/cases/spares_broken.py $$kind $(SPARES_LIST) $(SPARES_DEF) $$copy) || exit 1; \
-	    status=0; $(SPARES_CHECK) $$copy $(SPARES_LIST) --lef $(SPARES_LEFS) > $$log 2>&1 || status=$$?; \
+	    name=$$(python3 tests/cases/spares_broken.py $$kind $(SPARES_LIST) $(SPARES_DEF) $$copy $(SPARES_USED_OPTION)) || exit 1; \
+	    status=0; $(SPARES_CHECK) $$copy $(SPARES_LIST) --lef $(SPARES_LEFS) $(SPARES_USED_OPTION) > $$log 2>&1 || status=$$?; \
 	    rm -f $$copy; \
 	    if test $$status -eq 1 && test "$$(grep -c '^FAIL' $$log)" -eq 1 && grep -qF "$$name $$pattern" $$log; then \
 	        echo "spare $$name $$kind: fails as it must"; \
