@@ -1,13 +1,7 @@
 # Layout with its spare islands drawn: SPARES_DEF in, SPARES_PNG out
-set platform $::env(FLOW_HOME)/platforms/asap7
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach lef [glob $platform/lef/asap7sc7p5t_28_*_1x_220121a.lef] {
-  read_lef $lef
-}
-foreach macro {fakeram_256x64 fakeram_256x128 fakeram7_256x32} {
-  read_lef $platform/lef/$macro.lef
-}
-read_def $::env(SPARES_DEF)
+set layout_def $::env(SPARES_DEF)
+source [file join [file dirname [info script]] picture_setup.tcl]
+
 set block [ord::get_db_block]
 
 # Island outlines
@@ -41,9 +35,7 @@ dict for {island outline} $boxes {
 }
 puts "Spare islands drawn: [dict size $boxes]"
 
-save_image -width 1000 \
-  -display_option {Nets/Power false} \
-  -display_option {Nets/Ground false} \
+save_image -width 1000 {*}$picture_options \
   -display_option {Nets/Signal false} \
   -display_option {Nets/Clock false} \
   $::env(SPARES_PNG)
