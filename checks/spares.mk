@@ -18,9 +18,9 @@ spares:
 	@test -n "$(SPARES_LEFS)" || { echo "no ASAP7 LVT LEF under $(FLOW_HOME)" >&2; exit 1; }
 	mkdir -p $(SPARES_DIR)
 	rm -f $(SPARES_DIR)/summary.txt $(SPARES_DIR)/spares.png
-	python3 scripts/spares_summary.py $(SPARES_LIST) --lef $(SPARES_LEFS) > $(SPARES_DIR)/summary.txt
+	python3 scripts/spares_summary.py $(SPARES_LIST) --lef $(SPARES_LEFS) $(SPARES_USED_OPTION) > $(SPARES_DIR)/summary.txt
 	cat $(SPARES_DIR)/summary.txt
-	SPARES_DEF=$(SPARES_DEF) SPARES_PNG=$(SPARES_DIR)/spares.png QT_QPA_PLATFORM=offscreen \
+	SPARES_DEF=$(SPARES_DEF) SPARES_USED=$(SPARES_USED) SPARES_PNG=$(SPARES_DIR)/spares.png QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -exit scripts/spares_picture.tcl
 	test -s $(SPARES_DIR)/spares.png
 
