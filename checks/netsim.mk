@@ -3,6 +3,8 @@
 NETSIM_NETLIST ?= $(BUILD)/pnr/final.v
 NETSIM_DIR := $(BUILD)/netsim
 NETSIM_CELLS := $(NETSIM_DIR)/cells.v
+# Spare flops that an ECO record gives as used may stand on the chains
+NETSIM_USED = $(if $(SPARES_USED),--used $(SPARES_USED))
 NETSIM_KIT_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v) \
 	$(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v)
 
@@ -20,7 +22,7 @@ $(NETSIM_CELLS): $(NETSIM_KIT_MODELS) checks/netsim.mk
 	mv $@.tmp $@
 
 scan-flush: $(NETSIM_CELLS)
-	scripts/scan_flush $(NETSIM_NETLIST) $(NETSIM_DIR)/scan-flush $(NETSIM_CELLS) -- \
+	scripts/scan_flush $(NETSIM_USED) $(NETSIM_NETLIST) $(NETSIM_DIR)/scan-flush $(NETSIM_CELLS) -- \
 	    $(call NETSIM_RUN,scan_flush_tb,$(NETSIM_DIR)/scan-flush/files.f)
 
 xprop-reset: $(NETSIM_CELLS)
@@ -35,14 +37,14 @@ NETSIM_BROKEN := $(NETSIM_DIR)/broken
 scan-flush-broken: $(NETSIM_CELLS)
 	mkdir -p $(NETSIM_BROKEN)
 	python3 tests/cases/scan_links_swapped.py $(NETSIM_NETLIST) $(NETSIM_BROKEN)/links_swapped.v
-	status=0; scripts/scan_flush $(NETSIM_BROKEN)/links_swapped.v $(NETSIM_BROKEN)/links_swapped \
+	status=0; scripts/scan_flush $(NETSIM_USED) $(NETSIM_BROKEN)/links_swapped.v $(NETSIM_BROKEN)/links_swapped \
 	    $(NETSIM_CELLS) -- $(call NETSIM_RUN,scan_flush_tb,$(NETSIM_BROKEN)/links_swapped/files.f) \
 	    > $(NETSIM_BROKEN)/links_swapped.log 2>&1 || status=$$?; \
 	    grep '^ERROR' $(NETSIM_BROKEN)/links_swapped.log; \
 	    test $$status -eq 1 && grep -q 'scan flops on no chain' $(NETSIM_BROKEN)/links_swapped.log || \
 	    { echo "scan_flush did not find the swapped links (status $$status)" >&2; exit 1; }
 	python3 tests/cases/scan_enable_tied.py $(NETSIM_NETLIST) $(NETSIM_BROKEN)/enable_tied.v
-	status=0; scripts/scan_flush $(NETSIM_BROKEN)/enable_tied.v $(NETSIM_BROKEN)/enable_tied \
+	status=0; scripts/scan_flush $(NETSIM_USED) $(NETSIM_BROKEN)/enable_tied.v $(NETSIM_BROKEN)/enable_tied \
 	    $(NETSIM_CELLS) -- $(call NETSIM_RUN,scan_flush_tb,$(NETSIM_BROKEN)/enable_tied/files.f) \
 	    > $(NETSIM_BROKEN)/enable_tied.log 2>&1 || status=$$?; \
 	    grep -E 'ERROR|FLUSH' $(NETSIM_BROKEN)/enable_tied.log | tail -n 3; \

@@ -6,6 +6,8 @@ import re
 import sys
 from collections import defaultdict
 
+from spares_record import BadRecord, read_record, unescape
+
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L", "rd_out"}
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\)\s*;", re.S | re.M)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*((?:\\\S+\s+|[^()\\])*?)\s*\)")
@@ -183,9 +185,16 @@ def main():
     parser.add_argument("--chains", type=int, default=16)
     parser.add_argument("--sync", default="*sync*", help="name pattern of synchronizer flops")
     parser.add_argument("--spares", default="spare_*", help="name pattern of spare cells, which no chain takes")
+    parser.add_argument("--used", help="record of the spares that an ECO connected, whose flops may join a chain")
     parser.add_argument("--list", help="write every chain's members here")
     parser.add_argument("--plusargs", help="write each chain's length and inversion here")
     args = parser.parse_args()
+
+    try:
+        used = read_record(args.used) if args.used else {}
+    except (OSError, BadRecord) as error:
+        print(f"scan chains: cannot run: {error}", file=sys.stderr)
+        return 2
 
     netlist = Netlist(args.netlist)
     flops = {name for name in netlist.master if netlist.kind(name) == "flop"}
@@ -193,10 +202,17 @@ def main():
     flops -= spares
     sync = {name for name in flops if fnmatch.fnmatchcase(name, args.sync)}
     sync_first = first_stages(netlist, sync)
+    used_flops = {name for name in spares if unescape(name) in used}
+    shifted = {name for name in used_flops if "SI" in used[unescape(name)]["pins"]}
     print(f"{args.netlist}: {len(flops)} scan flops, {len(sync)} synchronizer flops, "
-          f"{len(sync_first)} of them first stages, {len(spares)} spare flops")
+          f"{len(sync_first)} of them first stages, {len(spares)} spare flops"
+          + (f", {len(used_flops)} of them used, {len(shifted)} with a scan input" if used else ""))
 
     errors = []
+    instances = {unescape(name) for name in netlist.master}
+    for name in used:
+        if name not in instances:
+            errors.append(f"recorded spare {name} is not in the netlist")
     chains = [trace(netlist, chain, errors) for chain in range(args.chains)]
 
     # Lengths and polarity
@@ -218,8 +234,10 @@ def main():
     traced = [result for result in chains if result is not None]
     if len(traced) == args.chains:
         on_chains = [name for members, _, _ in traced for name in members]
-        for name in sorted(spares & set(on_chains)):
+        for name in sorted((spares - used_flops) & set(on_chains)):
             errors.append(f"spare flop {name} is on a chain")
+        for name in sorted(shifted - set(on_chains)):
+            errors.append(f"used spare flop {name} is on no chain, though the record wires its SI")
         missing = flops - set(on_chains)
         if missing:
             errors.append(f"{len(missing)} scan flops on no chain, for example {sorted(missing)[0]}")
