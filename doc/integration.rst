@@ -738,6 +738,27 @@ to a leaf net with its loads. Every change keeps the base layers, and the
 routed layout's own sign-off judges it with a ``[frozen]`` table that keeps
 the cells and their places.
 
+The ECO writes a record of the spares it used, with one tab-separated row
+for each wired pin: instance, island, pin and net. Nets are named as in the
+DEF without its escapes, and lines that begin with ``#`` are comments.
+
+.. code-block:: text
+
+   spare_band_5_sdfh_0	band_5	CLK	clknet_leaf_44_core_clk
+   spare_band_5_sdfh_0	band_5	D	eco_implied_only_next
+   spare_regs_tiehi_0	regs	H	u_regs.gen_eco_level[0].u_tie.value
+
+With the record given as ``SPARES_USED``, ``make spares-check`` requires
+every wired pin of a used spare on its recorded net, no input of it left on
+the tie net or open, and every other spare tied and open as before. A row
+that names an unlisted spare or a pin the cell does not have fails. A level
+bit whose net the record gives to a tie-high cell passes with its old
+tie-low cell's output open. The check finds the bit by the name of its net
+(``u_regs.gen_eco_level[0].u_tie.value``), so the ECO must keep that name.
+``make spares`` counts and lists the used spares by island and draws them in
+a colour of their own, and ``make scan-flush`` lets a used spare flop stand
+on a chain, and requires it there when the record wires its SI.
+
 REVISION reads the revision code in bits [11:8] (0 base, 1 final) and the
 ECO level in bits [3:0], which reads 0 at release 1.1. Each level bit is a
 net from a tie-low cell, ``u_regs.gen_eco_level[N].u_tie.gen_low.u_cell``,
