@@ -389,3 +389,161 @@ don't-touch spare, and the scan stitch and reorder never pick one up; a
 small case with a spare flop and a tied clock gate stayed equivalent to
 its reference; and the base RTL at the REVISION commit differs from the
 freeze only in REVISION.
+
+
+Review of release 1.2
+=====================
+
+Release 1.2 adds CONTROL bit 1, implied-only conflation, to the final
+revision as a change on metal (interface specification, Registers and Where
+requests meet; specification, Release 1.2 change on metal). The plan and
+the RTL of commit e4b6732 were checked against the requirements by working
+these cases through them cycle by cycle: a write of bit 1 while entries
+wait and ``pub_ready`` is low, bit 1 with bit 0 clear, an outright and an
+implied level of one instrument waiting together, a core reset in a stall
+and an AHB-Lite reset during a CONTROL write, a full buffer with bit 1 set,
+bit 1 cleared while two entries of one outright level wait, the new flop in
+scan, and the timing and reach of the new wires. Timing figures come from a
+static timing trial on the release 1.1 final layout (final route run 5 with
+its ECO) with its sign-off parasitics. The new nets were added by hand as
+lumped capacitance of 0.18 fF/um without wire resistance, so they are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 29 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A clean checkout of e4b6732 builds the final revision with
+       ``make REVISION=final``. Synthesis now reads ``implied_only`` and
+       the tie-high level bit from ``rtl/``, so the flow places and routes
+       a new layout with a new flop on some chain. The release 1.1 layout
+       that the metal change starts from is no longer what make rebuilds,
+       and nothing holds the change to the cells, places, fill and clock
+       tree of release 1.1. Fix E7 above already asks for a patch in a copy
+       of the RTL, and the specification (REVISION register) puts
+       ``ECO_LEVEL`` in ``mbp_regs`` itself, so the two disagree.
+     - high
+     - ``rtl/`` keeps the final revision's release 1.1 RTL. The release
+       1.2 RTL change becomes a patch in ``eco/`` that make applies to a
+       copy, the metal change is a script on the rebuilt release 1.1
+       database, and its own sign-off configuration proves the result
+       equal to the patched copy, with a ``[frozen]`` table for cells and
+       places. The REVISION text is brought in line with E7.
+     - Rebuild of the final revision equal to release 1.1 (DEF and netlist
+       sha256), the ECO's equivalence with the patched RTL and its
+       ``[frozen]`` table. To be run.
+   * - F2
+     - The next state ``~rst & (write ? wdata[1] : bit)`` is to be built
+       from NAND2, NAND2 and AOI21, but the spare flop has only QN. The
+       hold term must take the true bit, and QN gives its complement. Wired
+       from QN, software writes CONTROL with 0x3, and in the following
+       cycles bit 1 reads 1, 0, 1 and so on, so outright conflation is off
+       and on in alternate cycles. No arrangement of those three cells on
+       QN, write, its complement, ``wdata[1]`` and the reset gives the next
+       state (all were enumerated).
+     - medium
+     - One more inverter of ``band_5`` (four held, two used) makes the true
+       bit for the hold NAND2. The same net can feed the repeater towards
+       the conflation buffer. The cell table lists three inverters.
+     - The ECO's equivalence with the patched RTL; a testbench case that
+       reads CONTROL in several consecutive cycles after a write. To be
+       run.
+   * - F3
+     - The project's own checks fail on the changed layout. The scan check
+       stops with "spare flop spare_band_5_sdfh_0 is on a chain". The
+       spares check fails on every spare that the change wires, because
+       their inputs leave the tie net and their outputs drive loads, and
+       it fails on "ECO level tie cell u_regs.gen_eco_level[0].u_tie.gen_low.u_cell
+       drives no read logic", because the plan leaves that cell's output
+       open. The specification (Spare cell islands) still says that no
+       spare joins a scan chain.
+     - medium
+     - The ECO writes the spares that it used to its record. The spares
+       check takes that list, checks the used cells against the change's
+       nets, and accepts an open level tie cell whose level net is on the
+       island's tie-high cell. The scan check accepts a spare flop on a
+       chain when the list names it. The Spare cell islands text says that
+       a flop used by an ECO joins a chain.
+     - ``make spares-check``, ``make scan-flush`` and their broken cases
+       on the release 1.2 layout. To be run.
+   * - F4
+     - CONTROL is 0x3, ``pub_ready`` is low, and a change of bid level 2
+       of instrument 20 waits alone. A change of the same level arrives.
+       The specification (Replacement rule, and the offer into a full
+       buffer, which refers to it) and the interface row "final revision,
+       enable 1" say that it replaces the entry and that
+       CONFLATED_MESSAGES counts one. The row for bits 0 and 1 and the RTL
+       append it and count nothing. A testbench written from the
+       specification flags the RTL. The specification sections Conflation
+       enable and Counter, status and resets do not mention bit 1 either,
+       and the conflation model has no bit 1.
+     - medium
+     - The Replacement rule applies to an outright candidate only while
+       bit 1 is 0, the older interface row reads "CONTROL bit 0 is 1 and
+       bit 1 is 0", the reset text names bit 1, and the conflation model
+       gains bit 1, set and cleared at any step.
+     - The final revision's ``+test=conflation`` run with cases a to f of
+       this section; the conflation model with bit 1. To be run.
+
+These cases gave the required outcome in both the plan and the RTL:
+
+* A write of bit 1 while entries wait and ``pub_ready`` is low. The core
+  writes both bits at the edge at which it carries out the access. Nothing
+  waiting is removed, an outright message that matches a waiting outright
+  entry takes the first free slot, and the older entry is marked
+  superseded.
+* Bit 1 with bit 0 clear. ``newest_match`` holds the enable, so no slot is
+  a candidate, and CONTROL reads 0x0000_0002.
+* An outright change of instrument 12 and an implied set of spread 9 wait
+  together. A new change of the same level is appended behind both. A new
+  set of the same implied level then removes the older set and is appended
+  last, so the order is change, change, set and every implied message stays
+  behind the change of its cause.
+* A core reset in a stall with bit 1 set. The reset is synchronous and
+  lasts several ``core_clk`` edges, so the flop, the entries and the
+  output register clear together and ``pub_valid`` is low during the reset.
+  An AHB-Lite reset during a CONTROL write leaves both bits at their old or
+  their new values, because one strobe writes both.
+* Eight entries wait and the outright queue head matches a waiting outright
+  entry with bit 1 set. ``eligible`` is 0 for every outright slot, so
+  ``head_replaces`` is 0 and the head is not offered. It waits in its queue,
+  an implied head is not offered while outright messages wait, and nothing
+  is lost.
+* Bit 1 cleared while two entries of one outright level wait. The
+  superseded flags follow every arrival whatever the enable and the bit,
+  so only the newer entry is a candidate, and cases 1 and 2 still apply to
+  it.
+* The slot term ``enable & ~(bit & outright)`` on each AND4 input equals
+  the RTL's added term of ``newest_match``, since the slot's type AND is
+  ``entry_outright``. The read term ``read | (decode & bit)`` is one OAI21
+  on QN and two inverters. The level tie gives REVISION 0x0000_0101.
+
+Observations:
+
+* The nearest flops to ``band_5`` are on chain 14 (714 flops, on the same
+  clock leaf as the spare flop). Joined there, the chains are five of 715
+  and eleven of 714. Chain 14 then inverts, which the scan flush reads
+  from the netlist. In shift mode at FF the trial gave 14.3 ps of hold at
+  the spare flop's SI and 14.2 ps at the next flop's SI, against 16.2 ps on
+  the link that they replace.
+* The plan gives no figure for the new path. At SS the AND4 input of slot 7
+  (``_47219_``) must settle by 589.1 ps, and the enable reaches it at
+  477.9 ps through an SLVT INVx4. In the trial the bit from the spare flop
+  through the ``band_4`` buffer and two NOR2 gates reached it at 544.9 ps,
+  which leaves 55.6 ps of the path's 111.2 ps. Wire resistance is not in
+  that figure, so setup at SS and hold at FF of every changed net must be
+  checked on the extracted layout after the change.
+* The bit's wire is longer than 90 um. From ``band_5`` (216.8, 15.1) to
+  ``band_4`` (176.8, 15.1) is 40 um, on to the ``conflate`` island (126.5,
+  6.2) about 59 um, and on to the ``publisher`` island (109.7, 14.6) about
+  25 um more, so the ``band_4`` buffer drives about 85 um and eight gate
+  inputs (113 ps of slew in the trial).
+* The ECO stage pads hold ends under 5 ps with new cells (44 on the release
+  1.1 base). A change on metal cannot take new cells, so the release 1.2
+  ECO must report such ends and mend them with spare buffers only.
