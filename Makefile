@@ -45,6 +45,14 @@ SYNTH_SDC := constraints/func.sdc
 CONSTRAINTS := constraints/func.sdc constraints/shift.sdc
 SIGNOFF_INPUTS := $(SIGNOFF_CONFIG) $(SIGNOFF_LIMITS) $(DESIGN_JSON) $(CONSTRAINTS)
 
+# The final revision's own checks take the metal-only change's layout, netlist and record of used
+# spares (tools/eco.mk)
+ifeq ($(REVISION),final)
+NETSIM_NETLIST ?= $(ECO_DIR)/final.v
+CLOCK_DEF ?= $(ECO_DIR)/final.def
+SPARES_USED ?= $(ECO_DIR)/spares_used.tsv
+endif
+
 include tools/synth.mk
 -include tools/pnr.mk
 
@@ -59,9 +67,6 @@ PLACED_NETLIST ?= $(PNR_DIR)/placed.v
 ifeq ($(REVISION),final)
 FINAL_STAGE := eco
 FINAL_NETLIST ?= $(ECO_DIR)/final.v
-NETSIM_NETLIST ?= $(ECO_DIR)/final.v
-CLOCK_DEF ?= $(ECO_DIR)/final.def
-SPARES_USED ?= $(ECO_DIR)/spares_used.tsv
 else
 FINAL_STAGE := final
 FINAL_NETLIST ?= $(BUILD)/pnr/final.v
@@ -141,8 +146,10 @@ check-tools: check-synth-tools
 # The final revision's utilization, and its signed outline, pins and macros against the base's
 FINAL_CHECKS := $(if $(filter final,$(REVISION)),utilization layout-compare layout-compare-broken)
 
-# The base netlist against the RTL of the freeze, which only the base revision has
+# The base netlist against the RTL of the freeze, which only the base revision has, and its layout
+# against release 1.1's
 FROZEN_TARGETS := $(if $(filter base,$(REVISION)),equiv-frozen)
+BASE_CHECKS := $(if $(filter base,$(REVISION)),base-unchanged)
 
 # Continuous integration of one revision, in order. The base runs its flow to the routed layout,
 # which has no ECO, so its spares are checked there. The final revision is built as release 1.2
@@ -212,7 +219,7 @@ release-one: handoff interface-timing abstract-route abstract-route-broken $(FRO
 	tail -1 $(BUILD)/signoff-release.log | grep -q '^SIGNOFF PASS'
 
 own-checks: count $(FINAL_CHECKS) floorplan-check route-check scan-flush scan-flush-broken xprop-reset \
-	xprop-reset-broken clock-tree clock-tree-broken spares-check spares-check-broken $(FROZEN_TARGETS) \
+	xprop-reset-broken clock-tree clock-tree-broken spares-check spares-check-broken $(FROZEN_TARGETS) $(BASE_CHECKS) \
 	$(addsuffix -broken,$(FROZEN_TARGETS))
 
 # Hand-off: the pin order from the routed layout, which sign-off compares with the committed copy,

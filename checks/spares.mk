@@ -1,6 +1,6 @@
 # Spare cell islands: the list by island with a picture, and the check of a layout against the list
 
-SPARES_LIST ?= $(BUILD)/pnr/spares.txt
+SPARES_LIST ?= $(PNR_DIR)/spares.txt
 SPARES_DEF ?= $(BUILD)/eco/final.def
 SPARES_DIR := $(BUILD)/spares
 # Record of the spares that a metal ECO connected, empty for a layout that uses none
