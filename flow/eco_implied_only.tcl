@@ -154,13 +154,13 @@ proc spare_cells {} {
 set spares [spare_cells]
 
 # The nearest unused spares of the given kinds, all from one island, for a function at a point
-proc take_spares {point kinds use} {
+proc take_spares {point kinds use {only ""}} {
   set best ""
   set best_distance ""
   set islands {}
   foreach inst $::spares {
     lassign [spare_island $inst] island kind
-    if {[dict exists $::taken [$inst getName]] || ![unused $inst]} {
+    if {[dict exists $::taken [$inst getName]] || ![unused $inst] || ($only ne "" && $island ne $only)} {
       continue
     }
     dict lappend islands $island [list $kind $inst]
@@ -372,15 +372,37 @@ if {$read_bit eq "" || ![string match NAND2x* [master_of [driver $read_bit]]]} {
 set level_tie [inst {u_regs.gen_eco_level[0].u_tie.gen_low.u_cell}]
 set level_net [net_of $level_tie L]
 
-# Register block: the bit's flop, next state and read term
+# The bit's flop stands beside the slot gates, because its path to them is the critical one: the
+# enable reaches them at 478 ps at SS, about 110 ps before they must settle. Its next state and its
+# read term are formed in the register block, which sends the next state there and receives the
+# bit back, each wire through a repeater half way.
+set gate_points [lmap slot [dict keys $slots] {centre [dict get $slots $slot gate]}]
+set slots_point [list [expr {[tcl::mathop::+ {*}[lmap p $gate_points {lindex $p 0}]] / 8}] \
+  [expr {[tcl::mathop::+ {*}[lmap p $gate_points {lindex $p 1}]] / 8}]]
 set regs_point [centre $enable_flop]
-lassign [take_spares $regs_point {sdfh nand2 nand2 aoi21 oai21 inv inv} "implied_only register, write and read"] \
-  flop write_nand reset_nand next_aoi read_oai decode_inv read_inv
+set middle [list [expr {([lindex $regs_point 0] + [lindex $slots_point 0]) / 2}] \
+  [expr {([lindex $regs_point 1] + [lindex $slots_point 1]) / 2}]]
 
+set flop [lindex [take_spares $slots_point {sdfh} "implied_only register"] 0]
+lassign [take_spares $regs_point {nand2 nand2 aoi21 oai21 inv inv} "implied_only write and read"] \
+  write_nand reset_nand next_aoi read_oai decode_inv read_inv
+set back_near [lindex [take_spares [centre $flop] {buf} "implied_only back to the register block"] 0]
+lassign [take_spares $middle {buf buf} "implied_only repeaters half way"] back_middle next_middle
+
+# Next state ~rst & (write ? wdata[1] : bit), from complements: the flop's QN, the QN of
+# access_wdata[1] and the inverted write strobe
 set bit_low [new_net eco_implied_only_n]
+set bit_back_near [new_net eco_implied_only_n_back1]
+set bit_back [new_net eco_implied_only_n_back]
 set next_state [new_net eco_implied_only_next]
+set next_far [new_net eco_implied_only_next_rep]
 set write_term [new_net eco_implied_only_write_n]
 set hold_term [new_net eco_implied_only_clear]
+attach $flop QN $bit_low
+attach $back_near A $bit_low
+attach $back_near Y $bit_back_near
+attach $back_middle A $bit_back_near
+attach $back_middle Y $bit_back
 attach $write_nand A $write_strobe
 attach $write_nand B $write_data_low
 attach $write_nand Y $write_term
@@ -388,12 +410,14 @@ attach $reset_nand A $reset_low
 attach $reset_nand B $write_term
 attach $reset_nand Y $hold_term
 attach $next_aoi A1 $write_strobe_low
-attach $next_aoi A2 $bit_low
+attach $next_aoi A2 $bit_back
 attach $next_aoi B $hold_term
 attach $next_aoi Y $next_state
-attach $flop D $next_state
-attach $flop QN $bit_low
+attach $next_middle A $next_state
+attach $next_middle Y $next_far
+attach $flop D $next_far
 
+# Read term read | (decode & bit) in front of the read data register's input gate
 set decode_low [new_net eco_control_decode_n]
 set read_low [new_net eco_read_bit1_n]
 set read_new [new_net eco_read_bit1]
@@ -405,7 +429,7 @@ foreach name $read_bit_pins {
 attach $read_inv A $read_bit
 attach $read_inv Y $read_low
 attach $read_oai A1 $decode_low
-attach $read_oai A2 $bit_low
+attach $read_oai A2 $bit_back
 attach $read_oai B $read_low
 attach $read_oai Y $read_new
 
@@ -458,29 +482,39 @@ attach $flop SI $scan_in
 attach $flop SE [net_of $scan_next SE]
 attach $scan_next SI $bit_low
 
-# Repeaters of the bit towards the conflation buffer
-set gate_points [lmap slot [dict keys $slots] {centre [dict get $slots $slot gate]}]
-set slots_point [list [expr {[tcl::mathop::+ {*}[lmap p $gate_points {lindex $p 0}]] / 8}] \
-  [expr {[tcl::mathop::+ {*}[lmap p $gate_points {lindex $p 1}]] / 8}]]
-set near_buffer [lindex [take_spares $here {buf} "implied_only repeater at the register block"] 0]
-set middle [list [expr {([lindex $here 0] + [lindex $slots_point 0]) / 2}] \
-  [expr {([lindex $here 1] + [lindex $slots_point 1]) / 2}]]
-set far_buffer [lindex [take_spares $middle {buf} "implied_only repeater on the way"] 0]
-set bit_near [new_net eco_implied_only_n_rep1]
-set bit_far [new_net eco_implied_only_n_rep2]
-attach $near_buffer A $bit_low
-attach $near_buffer Y $bit_near
-attach $far_buffer A $bit_near
-attach $far_buffer Y $bit_far
+# The bit and the complement of the enable in each of the two islands nearest the slot gates, so
+# that every inverter drives only the gates of its own island
+set centres {}
+foreach inst $spares {
+  dict lappend centres [lindex [spare_island $inst] 0] [centre $inst]
+}
+set nearest {}
+dict for {island points} $centres {
+  set x [expr {[tcl::mathop::+ {*}[lmap p $points {lindex $p 0}]] / [llength $points]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap p $points {lindex $p 1}]] / [llength $points]}]
+  lappend nearest [list [distance $slots_point [list $x $y]] $island]
+}
+set polarities {}
+foreach entry [lrange [lsort -integer -index 0 $nearest] 0 1] {
+  set island [lindex $entry 1]
+  lassign [take_spares $slots_point {inv inv} "implied_only and enable at the slot gates" $island] \
+    bit_inv enable_inv
+  set bit_high [new_net eco_implied_only_$island]
+  set enable_low [new_net eco_conflation_enable_n_$island]
+  attach $bit_inv A $bit_low
+  attach $bit_inv Y $bit_high
+  attach $enable_inv A $enable_high
+  attach $enable_inv Y $enable_low
+  dict set polarities $island [list $bit_high $enable_low]
+}
 
-# Both polarities of the bit and of the enable beside the slot gates
-lassign [take_spares $slots_point {inv inv} "implied_only and enable at the slot gates"] bit_inv enable_inv
-set bit_high [new_net eco_implied_only]
-set enable_low_local [new_net eco_conflation_enable_n]
-attach $bit_inv A $bit_far
-attach $bit_inv Y $bit_high
-attach $enable_inv A $enable_high
-attach $enable_inv Y $enable_low_local
+proc polarity {cell} {
+  set island [lindex [spare_island $cell] 0]
+  if {![dict exists $::polarities $island]} {
+    set island [lindex [dict keys $::polarities] 0]
+  }
+  return [dict get $::polarities $island]
+}
 
 # Each slot's enable: enable & ~(implied_only & outright), in whichever form the nearest island
 # has free cells for
@@ -520,6 +554,7 @@ foreach slot [lsort [dict keys $slots]] {
   set outright [dict get $slots $slot outright]
   set not_outright [dict get $slots $slot not_outright]
   set slot_enable [new_net eco_slot${slot}_enable]
+  lassign [polarity [lindex $best_cells 0]] bit_high enable_low_local
   switch $best {
     aoi {
       lassign $best_cells aoi
@@ -531,7 +566,7 @@ foreach slot [lsort [dict keys $slots]] {
     nor {
       lassign $best_cells both once
       set both_net [new_net eco_slot${slot}_blocked]
-      attach $both A $bit_far
+      attach $both A $bit_low
       attach $both B $not_outright
       attach $both Y $both_net
       attach $once A $enable_low_local
@@ -541,7 +576,7 @@ foreach slot [lsort [dict keys $slots]] {
     oai {
       lassign $best_cells oai inv
       set low [new_net eco_slot${slot}_enable_n]
-      attach $oai A1 $bit_far
+      attach $oai A1 $bit_low
       attach $oai A2 $not_outright
       attach $oai B $enable_high
       attach $oai Y $low
@@ -631,10 +666,16 @@ dict for {name use} $taken {
     if {[$term getSigType] in {POWER GROUND} || [$term getNet] eq "NULL"} {
       continue
     }
-    puts $used "$name\t$island\t[[$term getMTerm] getName]\t[[$term getNet] getName]"
+    puts $used "$name\t$island\t[[$term getMTerm] getName]\t[plain [[$term getNet] getName]]"
   }
 }
 close $used
+
+# The spare flops that became registers, with their names in the RTL
+set registers [open $out_dir/registers.tsv w]
+puts $registers "# spare\tregister"
+puts $registers "[$flop getName]\tu_regs.gen_conflation.implied_only"
+close $registers
 
 set record [open $out_dir/eco.rpt w]
 puts $record "Metal-only change of $start_def"
