@@ -65,8 +65,8 @@ include tools/synth.mk
 PLACED_DEF ?= $(PNR_DIR)/placed.def
 PLACED_NETLIST ?= $(PNR_DIR)/placed.v
 ifeq ($(REVISION),final)
-FINAL_STAGE := eco
-FINAL_NETLIST ?= $(ECO_DIR)/final.v
+FINAL_STAGE := eco-netlist
+FINAL_NETLIST ?= $(ECO_DIR)/final_named.v
 else
 FINAL_STAGE := final
 FINAL_NETLIST ?= $(BUILD)/pnr/final.v
@@ -98,6 +98,14 @@ equiv-placed: synth place
 	$(HASHRUN) -k "$(EQUIV_VERSION)" -l $(BUILD)/equiv-placed/run.log $(BUILD)/equiv-placed.sha256 \
 	    $(RTL) $(PLACED_NETLIST) $(SYNTH_DIR)/stages $(EQUIV_SCRIPT) -- \
 	    $(EQUIV_COMMAND) $(BUILD)/equiv-placed $(PLACED_NETLIST) $(SYNTH_DIR)/stages "$(CLOCKS)" scan
+
+# The metal change turns a spare flop into a register of the RTL. The equivalence check finds no
+# partner for a register under another name, so a copy of the changed netlist gives the flop its
+# RTL name (in a trial the check ended without an answer on the netlist as routed).
+.PHONY: eco-netlist
+eco-netlist: eco synth
+	python3 scripts/eco_registers.py $(ECO_DIR)/final.v $(ECO_DIR)/registers.tsv $(SYNTH_NETLIST) \
+	    > $(ECO_DIR)/final_named.v
 
 equiv-final: synth $(FINAL_STAGE)
 	$(HASHRUN) -k "$(EQUIV_VERSION)" -l $(BUILD)/equiv-final/run.log $(BUILD)/equiv-final.sha256 \
@@ -143,8 +151,9 @@ test-vt-share:
 check-tools: check-synth-tools
 	@command -v signoff >/dev/null || { echo "signoff is not installed" >&2; exit 1; }
 
-# The final revision's utilization, and its signed outline, pins and macros against the base's
-FINAL_CHECKS := $(if $(filter final,$(REVISION)),utilization layout-compare layout-compare-broken)
+# The final revision's utilization, its signed outline, pins and macros against the base's, and the
+# timing of the nets that its metal change touched
+FINAL_CHECKS := $(if $(filter final,$(REVISION)),utilization layout-compare layout-compare-broken eco-timing)
 
 # The base netlist against the RTL of the freeze, which only the base revision has, and its layout
 # against release 1.1's
