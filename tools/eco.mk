@@ -30,13 +30,14 @@ ECO_METAL_MAKE = $(PNR_MAKE) WORK_HOME=$(ECO_METAL_WORK) FLOW_VARIANT=eco_metal
 
 eco: release-1.1-layout
 	$(HASHRUN) -o $(ECO_DIR)/final.def -o $(ECO_DIR)/final.gds -o $(ECO_DIR)/final.v \
-	    -o $(ECO_DIR)/eco.rpt -o $(ECO_DIR)/spares_used.tsv -k "$(PNR_KEY)" -l $(ECO_DIR)/eco.log \
+	    -o $(ECO_DIR)/eco.rpt -o $(ECO_DIR)/spares_used.tsv -o $(ECO_DIR)/registers.tsv -k "$(PNR_KEY)" -l $(ECO_DIR)/eco.log \
 	    $(ECO_DIR)/eco.sha256 $(ECO_METAL_INPUTS) -- $(MAKE) --no-print-directory pnr-eco-metal
 
 pnr-eco-metal:
 	rm -rf $(ECO_METAL_WORK)
 	mkdir -p $(ECO_DIR) $(ECO_METAL_RESULTS)
-	rm -f $(ECO_DIR)/final.def $(ECO_DIR)/final.gds $(ECO_DIR)/final.v $(ECO_DIR)/eco.rpt $(ECO_DIR)/spares_used.tsv
+	rm -f $(ECO_DIR)/final.def $(ECO_DIR)/final.gds $(ECO_DIR)/final.v $(ECO_DIR)/eco.rpt $(ECO_DIR)/spares_used.tsv \
+	    $(ECO_DIR)/registers.tsv
 	python3 scripts/scan_chains.py $(ECO_START_NETLIST) --list $(ECO_DIR)/start_chains.txt
 	$(ECO_METAL_MAKE) run RUN_SCRIPT=$(abspath flow/eco_implied_only.tcl) RUN_LOG_NAME_STEM=eco_metal \
 	    MBP_ECO_START_DEF=$(abspath $(ECO_START_DEF)) MBP_ECO_CHAINS=$(abspath $(ECO_DIR)/start_chains.txt) \
