@@ -153,7 +153,7 @@ check-tools: check-synth-tools
 
 # The final revision's utilization, its signed outline, pins and macros against the base's, and the
 # timing of the nets that its metal change touched
-FINAL_CHECKS := $(if $(filter final,$(REVISION)),utilization layout-compare layout-compare-broken eco-timing)
+FINAL_CHECKS := $(if $(filter final,$(REVISION)),utilization layout-compare layout-compare-broken eco-timing mask-compare mask-compare-broken)
 
 # The base netlist against the RTL of the freeze, which only the base revision has, and its layout
 # against release 1.1's

@@ -1,5 +1,8 @@
-# Timing of the nets that the final revision's metal-only change touched, on the sign-off's
-# parasitics: setup at SS and hold at FF, in both modes. A report; it fails only when it cannot run.
+# The final revision's metal-only change: the timing of the nets it touched, and its masks against
+# the release 1.1 layout's
+
+# Setup at SS and hold at FF at the pins of the touched nets, in both modes, on the sign-off's
+# parasitics. A report; it fails only when it cannot run.
 
 ECO_TIMING_DIR := $(BUILD)/eco-timing
 ECO_TIMING_PARASITICS := $(BUILD)/signoff/parasitics
@@ -27,3 +30,23 @@ eco-timing:
 	        grep '^ECO nets' $(ECO_TIMING_DIR)/$${mode}_$$corner.txt || exit 1; \
 	    done; \
 	done
+
+# Every drawing layer of the changed GDS against the release 1.1 GDS. The layers that the change
+# keeps must not differ by any shape, and a layer that it changes must be found different.
+MASK_START := $(RELEASE_1_1_BUILD)/eco/final.gds
+MASK_KEPT := M1 V7 M8 V8 M9
+MASK_COMPARE = $(PYTHON_EXE) scripts/mask_compare.py $(MASK_START) $(ECO_DIR)/final.gds
+
+.PHONY: mask-compare mask-compare-broken
+
+mask-compare: eco
+	@test -n "$(PYTHON_EXE)" || { echo "PYTHON_EXE names no Python with the klayout module" >&2; exit 1; }
+	status=0; $(MASK_COMPARE) --same $(MASK_KEPT) > $(BUILD)/mask-compare.txt 2>&1 || status=$$?; \
+	    cat $(BUILD)/mask-compare.txt; test $$status -eq 0
+
+mask-compare-broken: eco
+	@test -n "$(PYTHON_EXE)" || { echo "PYTHON_EXE names no Python with the klayout module" >&2; exit 1; }
+	status=0; $(MASK_COMPARE) --same M2 > $(BUILD)/mask-compare-broken.txt 2>&1 || status=$$?; \
+	    test $$status -eq 1 && grep -q '^M2 .* FAIL$$' $(BUILD)/mask-compare-broken.txt || \
+	    { echo "mask_compare.py did not find M2 changed (exit $$status)" >&2; exit 1; }
+	echo "M2 taken as kept: fails as it must"
