@@ -1513,47 +1513,73 @@ message's type would have been one gate, but it puts the message type
 (590 ps at SS in the release 1.1 layout) in front of a pin that must settle
 by 589 ps, a miss of about 75 ps.
 
-.. list-table:: Spare cells of the release 1.2 change
+The bit's own path to the slot gates is the critical one, so its flop stands
+beside them, in the conflation buffer's island, and the register block sends
+it the next state and gets the bit back for the read, each over about
+100 um with a repeater half way. A first trial with the flop in the register
+block's band missed setup at SS by 94 ps, because the bit then crossed those
+100 um on its way to the slot gates (runs, Release 1.2). A second one made
+both complements at the slot gates with one inverter each and met setup by
+only 2.8 ps; the final layout makes them in each island.
+
+.. list-table:: Spare cells of the release 1.2 change (31)
    :header-rows: 1
-   :widths: 22 30 48
+   :widths: 20 30 50
 
    * - Island
      - Cells
      - Function
+   * - ``conflate`` (9 um from the slot gates)
+     - SDFH, BUF, INV x4, AOI21, OAI21, NAND2 x2, NOR2 x2
+     - The bit's flop and the repeater of the bit back to the register
+       block; the bit and the enable's complement; the enables of slots 0,
+       2, 3 and 4
+   * - ``publisher`` (10 um from the slot gates)
+     - INV x4, AOI21, OAI21, NAND2 x2, NOR2 x2
+     - The bit and the enable's complement; the enables of slots 1, 5, 6
+       and 7
    * - ``band_5`` (10 um from the register block's CONTROL logic)
-     - SDFH, NAND2 x2, AOI21, OAI21, INV x2
-     - The bit's flop; its next state ``~rst & (write ? wdata[1] : bit)``
-       as NAND2, NAND2 and AOI21, which works on complements alone (the
-       flop's QN, the QN of ``access_wdata[1]``, the inverted write strobe),
-       so no inverter is needed there; the read term
+     - NAND2 x2, AOI21, OAI21, INV x2
+     - The next state ``~rst & (write ? wdata[1] : bit)`` as NAND2, NAND2
+       and AOI21, which works on complements alone (the flop's QN, the QN of
+       ``access_wdata[1]``, the inverted write strobe); the read term
        ``read | (decode & bit)`` as one OAI21 and two inverters in front of
        the read data register's input gate
-   * - ``conflate`` and ``publisher`` (8 um from the eight slot gates)
-     - AOI21, OAI21, NAND2, NOR2 and inverters of both
-     - Each slot's enable ``enable & ~(bit & outright)``, four slots an
-       island, with the shared enable and the bit in both polarities
-   * - ``band_4`` (between the two)
-     - BUF
-     - Repeats the bit's 90 um wire from the register block to the
-       conflation buffer
+   * - ``band_4`` (half way)
+     - BUF x2
+     - Repeaters of the next state and of the bit
    * - ``regs`` (beside the ECO level tie cells)
      - TIEHI
      - ECO level bit 0: its net moves off ``gen_eco_level[0]``'s tie-low
        cell onto the island's tie-high cell, so REVISION reads 0x0000_0101
 
-The new flop hangs on its island's clock leaf as placed, and joins a scan
-chain of 714 flops between two neighbours near the island, so the chains
-stay within one flop of each other (715 and 714). Its SE pin moves from the
-island's tie net to the scan enable net of those neighbours. The spare inputs
-that the change uses are cut off their island's tie-low net, and every
-other spare stays tied with its outputs open. The old tie-low cell of level
-bit 0 stays in place with its output open.
+Each slot's enable ``enable & ~(bit & outright)`` takes one of four forms,
+whichever the island still has cells for: an AOI21 on the bit, the outright
+flag and the enable's complement; two NOR2 on the bit's complement, the
+flag's complement and the enable's complement; an OAI21 with an inverter; or
+two NAND2 with an inverter. The script picks the spares by query, nearest
+first, so the table above is its outcome on the release 1.1 layout.
+
+The new flop hangs on its island's clock leaf as placed, and joins the
+shortest scan chain whose link near it has both ends on that leaf: chain 8
+(714 flops), before ``gen_conflation.u_conflate.pub_data[124]``. The chains
+stay within one flop of each other (715 and 714), and chain 8 now inverts.
+The flop's SE pin moves from the island's tie net to the scan enable net of
+its new neighbour. The spare inputs that the change uses are cut off their
+island's tie-low net, and every other spare stays tied with its outputs
+open. The old tie-low cell of level bit 0 stays in place with its output
+open.
 
 Only the wires of the changed nets are new, between M2 and M7 with their
-vias; every other wire keeps its shapes, and M1, M8 and M9 and the vias
-above M7 do not change. Cells, places, fill and the clock tree stay those of
-release 1.1, so the change needs new masks for M2 to M7 and V1 to V6 at
-most. The ECO script writes the layers that really changed into its record.
+vias. Every other net is held as a special net while the router runs, so
+it keeps its shapes exactly, and M1, M8 and M9 and the vias above M7 do not
+change. The via that joins a new wire to a cell pin adds no M1 outside the
+pin, because its M1 enclosure (18 x 22 nm) lies within the pin's 18 nm line.
+Cells, places, fill and the clock tree stay those of release 1.1, so the
+change needs new masks for M2 to M7 and V1 to V6. The change touches 52
+nets: 30 new ones and 22 existing ones whose pins changed, which are routed
+again whole (among them the scan enable branch of the new neighbour, 67
+pins, and four islands' tie-low nets).
 
 
 Latency and throughput
