@@ -20,7 +20,9 @@ VARIANTS := pipeline:no_mirror_room:MIRROR_ENTRIES=1,FAULT=1 \
             conflation:change_appended:FAULT=3 \
             conflation:no_full_offer:FAULT=4 \
             conflation:implied_in_place:FAULT=5 \
-            conflation:in_place_past_outright:FAULT=6
+            conflation:in_place_past_outright:FAULT=6 \
+            conflation:implied_only_full_offer:FAULT=7 \
+            conflation:implied_only_ignored:FAULT=8
 
 comma := ,
 field = $(word $(2),$(subst :, ,$(1)))

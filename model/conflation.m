@@ -1,5 +1,6 @@
 -- Conflation buffer of the final revision behind the pipeline model's pipeline and spread path,
--- one rule firing per core_clk cycle, with pub_ready and the enable chosen freely in every cycle.
+-- one rule firing per core_clk cycle, with pub_ready and CONTROL bits 0 and 1 (the enable and
+-- implied-only conflation) chosen freely in every cycle.
 -- make -C model runs it; make -C model variants runs it with each FAULT below, and each must fail.
 
 -- Four entries are the fewest at which replacement and order collide. Case 2 holds back a change
@@ -12,6 +13,14 @@
 -- publishes nothing), and only the books of the implied bid lane, instrument 0 bids at prices 1 and 2
 -- and instrument 1 asks at price 1, so the ask lane stays empty. Otherwise the pipeline model's
 -- sizes, with the same parts left out. CONFLATED_MESSAGES, STATUS and core resets are left out too.
+
+-- Adds take quantity 1, except at instrument 1's ask, which takes 2. Against that ask two changes
+-- of instrument 0's bid both move the implied level, and only then can an outright change find all
+-- four entries waiting and a matching change among them. With quantity 1 there no outright message
+-- is ever offered to a full buffer, and bit 1 would go unchecked there.
+
+-- Bit 1 is chosen only when an entry waits and a message may reach the stage. In any other cycle a
+-- 1 leads to the same state as a 0, and leaving it out keeps the run within the time-out.
 
 const
   INSTRUMENTS: 2;
@@ -35,6 +44,8 @@ const
   -- 4 no offer to a full buffer
   -- 5 implied level written in place
   -- 6 outright change written in place past an outright message
+  -- 7 outright queue head offered to a full buffer under implied-only conflation
+  -- 8 implied-only conflation ignored
   FAULT: 0;
 
 type
@@ -714,8 +725,10 @@ begin
   model.expected_count := kept;
 end;
 
-procedure conflate(removed: message_t; replacement: message_t);
+procedure conflate(removed: message_t; replacement: message_t; enable: boolean; implied_only: boolean);
 begin
+  assert enable "waiting message removed with conflation disabled";
+  assert removed.implied | !implied_only "outright message removed under implied-only conflation";
   if removed.implied then
     return;
   end;
@@ -797,13 +810,22 @@ begin
   return implied_behind(candidate) & !outright_behind(candidate);
 end;
 
+-- CONTROL bits at the arrival
+function may_replace(arriving: message_t; enable: boolean; implied_only: boolean): boolean;
+begin
+  if FAULT = 8 then
+    return enable;
+  end;
+  return enable & (arriving.implied | !implied_only);
+end;
+
 -- The offer to a full buffer decides on registered state, so case 3 is not looked at here. When
 -- the candidate is the oldest entry and moves out, the message is appended in the slot it frees.
-function would_replace(arriving: message_t; enable: boolean): boolean;
+function would_replace(arriving: message_t; enable: boolean; implied_only: boolean): boolean;
 var
   candidate: 0..CONFLATION_ENTRIES;
 begin
-  if !enable then
+  if !may_replace(arriving, enable, implied_only & FAULT != 7) then
     return false;
   end;
   candidate := candidate_of(arriving);
@@ -854,7 +876,7 @@ begin
 end;
 
 -- one edge of the conflation stage; arriving is the message that the publisher offered
-procedure stage(offered: boolean; arriving: message_t; stall: boolean; enable: boolean);
+procedure stage(offered: boolean; arriving: message_t; stall: boolean; enable: boolean; implied_only: boolean);
 var
   open: boolean;
   moving: boolean;
@@ -873,7 +895,11 @@ begin
 
   -- replacement
   replace := false;
-  if offered & enable then
+  if offered & enable & implied_only & !arriving.implied then
+    cover "outright message appended under implied-only conflation"
+      candidate_of(arriving) < CONFLATION_ENTRIES;
+  end;
+  if offered & may_replace(arriving, enable, implied_only) then
     candidate := candidate_of(arriving);
     if candidate < CONFLATION_ENTRIES then
       if prevented(candidate) then
@@ -893,7 +919,10 @@ begin
     cover "implied level replaced" arriving.implied;
     cover "replacement behind another entry" candidate + 1 < model.waiting_count;
     cover "replacement with every entry waiting" model.waiting_count = CONFLATION_ENTRIES & !moving;
-    conflate(model.waiting[candidate], arriving);
+    cover "implied level replaced under implied-only conflation" arriving.implied & implied_only;
+    cover "outright change replaced with an older entry of its level waiting" !arriving.implied
+      & exists n: 0..CONFLATION_ENTRIES-1 do n < candidate & same_level(model.waiting[n], arriving) end;
+    conflate(model.waiting[candidate], arriving, enable, implied_only);
     if in_place(candidate) then
       model.waiting[candidate] := arriving;
     else
@@ -934,7 +963,7 @@ end;
 
 -- one core_clk cycle
 
-procedure cycle(arrival: boolean; update: update_t; stall: boolean; enable: boolean);
+procedure cycle(arrival: boolean; update: update_t; stall: boolean; enable: boolean; implied_only: boolean);
 var
   l1_valid: boolean;
   l1_side: side_t;
@@ -1138,7 +1167,7 @@ begin
       first_sent := 1;
     end;
   elsif FAULT != 4 & queued() then
-    if would_replace(queue_head(), enable) then
+    if would_replace(queue_head(), enable, implied_only) then
       offered := true;
       offer := queue_head();
       if offer.implied then
@@ -1148,7 +1177,14 @@ begin
       end;
     end;
   end;
+  if offered & model.waiting_count = CONFLATION_ENTRIES then
+    assert enable "message offered to a full buffer with conflation disabled";
+    assert offer.implied | !implied_only "outright message offered to a full buffer under implied-only conflation";
+  end;
   cover "full buffer offers a queued message" offered & model.waiting_count = CONFLATION_ENTRIES;
+  cover "full buffer holds an outright message under implied-only conflation" !offered
+    & model.waiting_count = CONFLATION_ENTRIES & model.outright_count > 0 & enable & implied_only
+    & would_replace(queue_head(), true, false);
   cover "full buffer holds a message that matches an entry" !offered & model.waiting_count = CONFLATION_ENTRIES
     & queued() & candidate_of(queue_head()) < CONFLATION_ENTRIES;
   cover "full buffer holds a message" !offered & model.waiting_count = CONFLATION_ENTRIES
@@ -1165,7 +1201,7 @@ begin
       model.implied_count := model.implied_count + 1;
     end;
   end;
-  stage(offered, offer, stall, enable);
+  stage(offered, offer, stall, enable, implied_only);
 
   -- L2: insert loop
   if l2_valid then
@@ -1464,6 +1500,26 @@ begin
   return update;
 end;
 
+function sized(op: op_t; instrument: instrument_t; quantity: quantity_t): boolean;
+begin
+  switch op
+  case ADD:
+    if instrument = 1 then
+      return quantity = 2;
+    end;
+    return quantity = 1;
+  case DELETE:
+    return quantity = 1;
+  end;
+  return true;
+end;
+
+function implied_only_matters(): boolean;
+begin
+  return model.waiting_count > 0
+       & (queued() | (model.stage_l3.valid & model.stage_l3.publish) | model.stage_s5.valid);
+end;
+
 function accepts(update: update_t): boolean;
 var
   result: result_t;
@@ -1473,25 +1529,26 @@ begin
 end;
 
 ruleset op: op_t; side: side_t; instrument: instrument_t; price: 1..PRICE_MAX; quantity: 1..QUANTITY_MAX;
-        stall: boolean; enable: boolean do
+        stall: boolean; enable: boolean; implied_only: boolean do
   rule "update"
-    model.accepted_count < UPDATES & model.ingress_count < INGRESS_ENTRIES & (op = CHANGE | quantity = 1)
+    model.accepted_count < UPDATES & model.ingress_count < INGRESS_ENTRIES & sized(op, instrument, quantity)
     & quoted(side, instrument, price) & accepts(new_update(op, side, instrument, price, quantity))
+    & (!implied_only | implied_only_matters())
   ==>
   begin
-    cycle(true, new_update(op, side, instrument, price, quantity), stall, enable);
+    cycle(true, new_update(op, side, instrument, price, quantity), stall, enable, implied_only);
   end;
 end;
 
-ruleset stall: boolean; enable: boolean do
+ruleset stall: boolean; enable: boolean; implied_only: boolean do
   rule "no update"
-    true
+    !implied_only | implied_only_matters()
   ==>
   var
     update: update_t;
   begin
     undefine update;
-    cycle(false, update, stall, enable);
+    cycle(false, update, stall, enable, implied_only);
   end;
 end;
 
@@ -1510,7 +1567,7 @@ begin
   undefine update;
   cycles := 0;
   while !all_idle() & cycles < DRAIN_LIMIT do
-    cycle(false, update, false, true);
+    cycle(false, update, false, true, false);
     cycles := cycles + 1;
   end;
   assert all_idle() "stream does not drain when inputs stop and pub_ready stays high";
@@ -1519,9 +1576,11 @@ begin
   model := saved;
 end;
 
--- With the buffer full and the feed finished, hold pub_ready low with the enable set until no more
--- messages are offered. A queued message that would still replace an entry then waits for good,
--- and in the block it would fill the queue and stop the feed through the publish room hold.
+-- With the buffer full and the feed finished, hold pub_ready low with the enable set, and bit 1
+-- either way, until no more messages are offered. A queued message that would still replace an
+-- entry then waits for good, and in the block it would fill the queue and stop the feed through the
+-- publish room hold.
+ruleset implied_only: boolean do
 rule "stall check"
   model.output_valid & model.waiting_count = CONFLATION_ENTRIES & spread_idle()
 ==>
@@ -1535,14 +1594,35 @@ begin
   queued_before := OUTRIGHT_ENTRIES + IMPLIED_ENTRIES;
   while model.outright_count + model.implied_count < queued_before do
     queued_before := model.outright_count + model.implied_count;
-    cycle(false, update, true, true);
+    cycle(false, update, true, true, implied_only);
   end;
-  assert !(queued() & would_replace(queue_head(), true))
+  assert !(queued() & would_replace(queue_head(), true, implied_only))
     "stalled stream keeps a queued message that would replace a waiting entry";
   model := saved;
 end;
+end;
 
 -- checks
+
+-- An outright message is still in the block while it is expected and not removed. This catches a
+-- message that is lost or overwritten before the next outright message leaves.
+function in_block(sequence: sequence_t): boolean;
+begin
+  return (exists n: 0..INGRESS_ENTRIES-1 do n < model.ingress_count & model.ingress[n].sequence = sequence end)
+       | (model.stage_l1.valid & model.stage_l1.update.sequence = sequence)
+       | (model.stage_l2.valid & model.stage_l2.update.sequence = sequence)
+       | (model.stage_l3.valid & model.stage_l3.update.sequence = sequence)
+       | (exists n: 0..OUTRIGHT_ENTRIES-1 do
+            n < model.outright_count & model.outright_queue[n].sequence = sequence end)
+       | (model.output_valid & !model.output.implied & model.output.outright.sequence = sequence)
+       | (exists n: 0..CONFLATION_ENTRIES-1 do
+            n < model.waiting_count & !model.waiting[n].implied & model.waiting[n].outright.sequence = sequence end);
+end;
+
+invariant "outright message in the block until it leaves or is replaced"
+  forall n: 0..UPDATES-1 do
+    n < model.expected_count -> (in_block(model.expected[n].message.sequence) = !model.expected[n].removed)
+  end;
 
 invariant "banks equal the reference books"
   pipeline_idle() -> model.bank = model.accepted;
