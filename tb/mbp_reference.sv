@@ -21,6 +21,10 @@ package mbp_reference;
   localparam int ACTION_SET = 0;
   localparam int ACTION_CLEAR = 2;
 
+  // REVISION fields at release 1.2
+  localparam bit [3:0] ECO_LEVEL_BASE = 4'd0;
+  localparam bit [3:0] ECO_LEVEL_FINAL = 4'd1;
+
   typedef struct {
     bit [127:0] message;
     int index;
@@ -284,6 +288,14 @@ package mbp_reference;
     // conflation enabled
     bit conflation;
 
+    // Outright messages are never removed while this is set (CONTROL bits 0
+    // and 1 both 1 since the last quiet point)
+    bit implied_only;
+
+    // CONTROL as the core holds it, in the revision of the build
+    bit final_build;
+    bit [1:0] control;
+
     // removal across an insert or delete of the book allowed, for a fault
     // that only the receiver's books show
     bit lenient;
@@ -336,6 +348,23 @@ package mbp_reference;
       count_implied = 0;
       count_removed = 0;
       conflation = 0;
+      implied_only = 0;
+      control = 0;
+    endfunction
+
+    // Registers of the revision. Both CONTROL bits are written by one write,
+    // and the base revision ignores it.
+    function void write_control(bit [31:0] value);
+      if (final_build)
+        control = value[1:0];
+    endfunction
+
+    function bit [31:0] control_word();
+      return final_build ? {30'd0, control} : 32'd0;
+    endfunction
+
+    function bit [31:0] revision_word();
+      return final_build ? {20'd0, 4'd1, 4'd0, ECO_LEVEL_FINAL} : {20'd0, 4'd0, 4'd0, ECO_LEVEL_BASE};
     endfunction
 
     // Book queries
@@ -643,7 +672,7 @@ package mbp_reference;
       if (expected.size() == 0)
         return $sformatf("unexpected outright message: got %s", describe_message(message));
       found = 0;
-      if (conflation && message != expected[0].message) begin
+      if (conflation && !implied_only && message != expected[0].message) begin
         found = -1;
         for (int k = 1; k < expected.size() && found < 0; k++)
           if (expected[k].message == message)
@@ -922,9 +951,12 @@ package mbp_reference;
       return first[127:126] == second[127:126] && first[123:111] == second[123:111];
     endfunction
 
-    // Newest matching entry
-    function int candidate(bit [127:0] message, bit enable);
-      if (!conflating || !enable || !holds_content(message))
+    // Newest matching entry. With implied-only conflation (control bit 1) an
+    // outright entry is never a candidate, and matching needs the same kind.
+    function int candidate(bit [127:0] message, bit [1:0] control);
+      if (!conflating || !control[0] || !holds_content(message))
+        return -1;
+      if (control[1] && message[127:126] == 0)
         return -1;
       for (int k = entries.size() - 1; k >= 0; k--)
         if (holds_content(entries[k]) && same_level(entries[k], message))
@@ -953,15 +985,15 @@ package mbp_reference;
       return implied_behind && outright_behind;
     endfunction
 
-    function bit replaces(bit [127:0] message, bit enable);
+    function bit replaces(bit [127:0] message, bit [1:0] control);
       int k;
-      k = candidate(message, enable);
+      k = candidate(message, control);
       return k >= 0 && !prevented(k);
     endfunction
 
-    function void arrive(bit [127:0] message, bit enable, bit oldest_moves);
+    function void arrive(bit [127:0] message, bit [1:0] control, bit oldest_moves);
       int k;
-      k = candidate(message, enable);
+      k = candidate(message, control);
       if (k >= 0 && !(k == 0 && oldest_moves) && !prevented(k)) begin
         bit only_implied;
         removed++;
@@ -980,7 +1012,7 @@ package mbp_reference;
     endfunction
 
     // One cycle and the edge that ends it
-    function void cycle(bit ready, bit enable);
+    function void cycle(bit ready, bit [1:0] control);
       bit offered;
       bit open;
       bit oldest_moves;
@@ -1003,11 +1035,11 @@ package mbp_reference;
           offered = 0;
       end else if (conflating) begin
         if (outright_queue.size() > 0) begin
-          if (replaces(outright_queue[0], enable)) begin
+          if (replaces(outright_queue[0], control)) begin
             message = outright_queue.pop_front();
             offered = 1;
           end
-        end else if (implied_queue.size() > 0 && replaces(implied_queue[0], enable)) begin
+        end else if (implied_queue.size() > 0 && replaces(implied_queue[0], control)) begin
           message = implied_queue.pop_front();
           offered = 1;
         end
@@ -1031,7 +1063,7 @@ package mbp_reference;
           output_message = message;
           output_valid = 1;
         end else begin
-          arrive(message, enable, oldest_moves);
+          arrive(message, control, oldest_moves);
         end
       end
       if (oldest_moves) begin
@@ -1050,15 +1082,15 @@ package mbp_reference;
     endfunction
 
     // Stalled cycles until nothing more can move
-    function void settle(bit enable);
+    function void settle(bit [1:0] control);
       for (int n = 0; n < 48; n++)
-        cycle(0, enable);
+        cycle(0, control);
     endfunction
 
     // pub_ready high until empty
-    function void drain(bit enable);
+    function void drain(bit [1:0] control);
       for (int n = 0; n < 256 && busy(); n++)
-        cycle(1, enable);
+        cycle(1, control);
     endfunction
 
     function int waiting();
