@@ -47,9 +47,6 @@ module yardang_mbp_tb;
   localparam bit BUILD_FINAL = 1'b0;
 `endif
 
-  // REVISION at release 1.1: ECO level 0, revision code 1 in the final revision
-  localparam bit [31:0] REVISION_VALUE = BUILD_FINAL ? 32'h0000_0100 : 32'h0000_0000;
-
   // run settings
   string test_name = "workload";
   int seed = 1;
@@ -578,6 +575,12 @@ module yardang_mbp_tb;
         fail($sformatf("%s at %h: expected %h, got %h", what, address, value, got));
     endtask
 
+    task control_read_back(bit [31:0] value, string what);
+      write_register(CONTROL, value);
+      model.write_control(value);
+      expect_register(CONTROL, model.control_word(), {"CONTROL after a write of ", what});
+    endtask
+
     task expect_error(bit [15:0] address, bit write, bit [2:0] size, int reason, string what);
       bit error;
       bit [31:0] value;
@@ -726,6 +729,7 @@ module yardang_mbp_tb;
     task probe_revision();
       bit [31:0] value;
       write_register(CONTROL, 32'h0000_0001);
+      model.write_control(32'h0000_0001);
       read_register(CONTROL, value);
       if (value == 32'h0000_0001) begin
         final_revision = 1;
@@ -743,15 +747,17 @@ module yardang_mbp_tb;
                        final_revision ? "final" : "base", BUILD_FINAL ? "final" : "base"));
     endtask
 
-    // Enable write. Messages that wait may still leave around a removed one
-    // after the enable falls, so the model keeps allowing removal until the
-    // next checkpoint unless the design is quiet.
-    task set_conflation(bit on, bit quiet = 1);
+    // CONTROL write. Messages that wait may still leave around a removed one
+    // after the enable falls or implied-only conflation starts, so the model
+    // keeps allowing removal until the next checkpoint unless the design is
+    // quiet. The base revision takes the write and ignores it.
+    task set_control(bit [1:0] value, bit quiet = 1);
+      write_register(CONTROL, {30'd0, value});
+      model.write_control({30'd0, value});
       if (!final_revision)
         return;
-      write_register(CONTROL, {31'd0, on});
-      conflation_enabled = on;
-      if (on) begin
+      conflation_enabled = value[0];
+      if (value[0]) begin
         conflation_used = 1;
         model.conflation = 1;
       end else if (quiet) begin
@@ -759,6 +765,15 @@ module yardang_mbp_tb;
         read_register(CONFLATED_MESSAGES, conflated_last);
         conflation_used = 0;
       end
+      if (quiet || !value[1])
+        model.implied_only = value[1];
+    endtask
+
+    // Enable write, bit 1 kept
+    task set_conflation(bit on, bit quiet = 1);
+      if (!final_revision)
+        return;
+      set_control({model.control[1], on}, quiet);
     endtask
 
     // First phase of a run with +conflation=phases
@@ -964,6 +979,7 @@ module yardang_mbp_tb;
       string error;
       wait_idle();
       model.conflation = conflation_enabled;
+      model.implied_only = model.control[1];
       if (model.expected.size() != 0)
         fail($sformatf("%s: %0d outright messages never arrived, first %s", label, model.expected.size(),
                        describe_message(model.expected[0].message)));
@@ -1772,22 +1788,22 @@ module yardang_mbp_tb;
       // registers
       expect_register(ID, 32'h5942_0000 | depth, "ID");
       expect_register(STATUS, 32'h0000_0007, "STATUS when idle");
-      expect_register(REVISION, REVISION_VALUE, "REVISION after reset");
+      expect_register(REVISION, model.revision_word(), "REVISION after reset");
       expect_register(FABRIC_STATUS, 32'h0000_0000, "FABRIC_STATUS after reset");
-      expect_register(CONTROL, {31'd0, conflation_enabled}, "CONTROL after the revision probe");
+      expect_register(CONTROL, model.control_word(), "CONTROL after the revision probe");
       expect_register(TABLE_INDEX, 32'h0000_0000, "TABLE_INDEX after reset");
       for (int i = 0; i < 4; i++)
         expect_register(TABLE_DATA0 + 4 * i, 32'h0000_0000, "TABLE_DATA after reset");
-      write_register(CONTROL, 32'hFFFF_FFFF);
-      read_register(CONTROL, value);
-      if (value != {31'd0, final_revision})
-        fail($sformatf("CONTROL reads %h after a write of all ones, expected %h", value, {31'd0, final_revision}));
-      write_register(CONTROL, 32'h0000_0000);
-      expect_register(CONTROL, 32'h0000_0000, "CONTROL after a write of 0");
-      write_register(CONTROL, 32'hFFFF_FFFE);
-      expect_register(CONTROL, 32'h0000_0000, "CONTROL after a write of all ones but bit 0");
+      control_read_back(32'hFFFF_FFFF, "all ones");
+      control_read_back(32'h0000_0000, "0");
+      control_read_back(32'hFFFF_FFFE, "all ones but bit 0");
+      control_read_back(32'h0000_0002, "bit 1 alone");
+      control_read_back(32'hFFFF_FFFD, "all ones but bit 1");
+      control_read_back(32'h0000_0003, "bits 0 and 1");
+      control_read_back(32'hFFFF_FFFC, "all ones but bits 0 and 1");
       conflation_enabled = 0;
       model.conflation = 0;
+      model.implied_only = 0;
       write_register(TABLE_INDEX, 32'hFFFF_FFFF);
       expect_register(TABLE_INDEX, 32'h0000_01FF, "TABLE_INDEX");
       write_register(TABLE_INDEX, 32'h0000_005A);
@@ -1805,13 +1821,13 @@ module yardang_mbp_tb;
       // read-only registers
       write_register(ID, 32'h0);
       write_register(STATUS, 32'h0);
-      write_register(REVISION, ~REVISION_VALUE);
+      write_register(REVISION, ~model.revision_word());
       write_register(UPDATES_ACCEPTED, 32'hFFFF);
       write_register(SPREAD_JOBS, 32'hFFFF);
       write_register(FABRIC_STATUS, 32'hFFFF_FFFF);
       expect_register(ID, 32'h5942_0000 | depth, "ID after a write");
       expect_register(STATUS, 32'h0000_0007, "STATUS after a write");
-      expect_register(REVISION, REVISION_VALUE, "REVISION after a write");
+      expect_register(REVISION, model.revision_word(), "REVISION after a write");
       expect_register(UPDATES_ACCEPTED, 32'h0, "UPDATES_ACCEPTED after a write");
       expect_register(SPREAD_JOBS, 32'h0, "SPREAD_JOBS after a write");
       expect_register(FABRIC_STATUS, 32'h0, "FABRIC_STATUS after a write");
@@ -2065,8 +2081,8 @@ module yardang_mbp_tb;
       $display("NOTE %s: first update accepted %0d cycles after core_rst_n rose", label,
                first_accept_after_reset - released);
       read_depth();
-      expect_register(REVISION, REVISION_VALUE, "REVISION after a core reset");
-      expect_register(CONTROL, 32'h0, "CONTROL after a core reset");
+      expect_register(REVISION, model.revision_word(), "REVISION after a core reset");
+      expect_register(CONTROL, model.control_word(), "CONTROL after a core reset");
       expect_register(TABLE_INDEX, 32'h0, "TABLE_INDEX after a core reset");
       expect_register(TABLE_DATA0 + 12, 32'h0, "TABLE_DATA3 after a core reset");
       wait_idle();
@@ -2988,11 +3004,11 @@ module yardang_mbp_tb;
         effect = model.effects.pop_front();
         if (effect.has_message) begin
           stage.send(effect.message);
-          stage.cycle(0, conflation_enabled);
+          stage.cycle(0, model.control);
         end
         if (effect.leg >= 0)
           stage.leg_jobs(effect.leg, effect.index);
-        stage.settle(conflation_enabled);
+        stage.settle(model.control);
       end
     endtask
 
@@ -3021,7 +3037,7 @@ module yardang_mbp_tb;
       write_definition(spread, 1, leg_a, leg_b);
       core_wait(36);
       stage.job(spread, model.definition[spread], model.applied);
-      stage.settle(conflation_enabled);
+      stage.settle(model.control);
     endtask
 
     // One cycle of pub_ready high
@@ -3029,8 +3045,8 @@ module yardang_mbp_tb;
       @(negedge core_clk);
       ready_pulse_cycle = cycle + 2;
       core_wait(40);
-      stage.cycle(1, conflation_enabled);
-      stage.settle(conflation_enabled);
+      stage.cycle(1, model.control);
+      stage.settle(model.control);
       case_feed();
     endtask
 
@@ -3087,7 +3103,7 @@ module yardang_mbp_tb;
       ready_forced = 0;
       wait_idle();
       case_feed();
-      stage.drain(conflation_enabled);
+      stage.drain(model.control);
       stop_capture();
       model.record_effects = 0;
       model.effects.delete();
@@ -3244,9 +3260,9 @@ module yardang_mbp_tb;
       for (longint c = accepted + 1; c <= accepted + 12; c++) begin
         if (c == accepted + 4)
           stage.send(effect.message);
-        stage.cycle(c == accepted + offset, conflation_enabled);
+        stage.cycle(c == accepted + offset, model.control);
       end
-      stage.settle(conflation_enabled);
+      stage.settle(model.control);
     endtask
 
     // The arriving change meets the oldest entry in each cycle around the
@@ -3504,19 +3520,22 @@ module yardang_mbp_tb;
       quiesce("C2");
     endtask
 
-    // C4: a fabric reset during a CONTROL write leaves either value
+    // C4: a fabric reset during a CONTROL write leaves the old or the new
+    // value. Each write inverts both bits, so a mix of the two values fails.
     task finding_fabric_reset();
       int kept;
       kept = 0;
       $display("CASE C4 fabric reset during a CONTROL write");
       for (int offset = 0; offset < 8; offset++) begin
         bit [31:0] value;
-        bit previous;
+        bit [31:0] previous;
+        bit [31:0] written;
         ahb_list batch;
-        previous = conflation_enabled;
+        previous = model.control_word();
+        written = {30'd0, ~model.control};
         ahb_stretch = 0.13 + 0.29 * offset;
         batch = new();
-        batch.add(CONTROL, 1, {31'd0, !previous});
+        batch.add(CONTROL, 1, written);
         fork
           ahb_run(batch);
           begin
@@ -3526,19 +3545,113 @@ module yardang_mbp_tb;
           end
         join
         read_register(CONTROL, value);
-        if (!final_revision && value != 0)
-          fail($sformatf("C4: CONTROL reads %h in the base revision", value));
-        if (final_revision && value != {31'd0, previous} && value != {31'd0, !previous})
-          fail($sformatf("C4: CONTROL reads %h after a fabric reset during a write of %0d", value, !previous));
-        if (final_revision && value[0] == previous)
+        model.write_control(written);
+        if (value != previous && value != model.control_word())
+          fail($sformatf("C4: CONTROL reads %h after a fabric reset during a write of %h, expected %h or %h", value,
+                         written, previous, model.control_word()));
+        if (final_revision && value == previous)
           kept++;
-        conflation_enabled = value[0];
-        model.conflation = value[0];
+        model.write_control(value);
+        conflation_enabled = model.control[0];
+        model.conflation = model.control[0];
+        model.implied_only = 0;
         conflation_used = 1;
       end
       $display("NOTE C4: %0d of 8 writes cut by a fabric reset left CONTROL as it was", kept);
-      set_conflation(1);
+      set_control(2'b01);
       quiesce("C4");
+    endtask
+
+    // Implied-only conflation (CONTROL bits 0 and 1 both 1). Outright changes
+    // are appended and never counted, implied levels are still replaced. The
+    // base revision takes the same writes, reads CONTROL as 0 and replaces
+    // nothing.
+    task conflation_implied_only();
+      set_control(2'b11);
+      expect_register(CONTROL, model.control_word(), "CONTROL with implied-only conflation");
+
+      case_begin("implied only, changes of one level and a fabric reset");
+      case_change(BID, 70, 1, 600);
+      case_change(BID, 30, 3, 601);
+      case_change(BID, 30, 3, 602);
+      case_change(BID, 30, 3, 603);
+      case_status("implied only, changes of one level");
+      ahb_reset_with_access("implied only, changes of one level");
+      expect_register(CONTROL, model.control_word(), "CONTROL after a fabric reset with implied-only conflation");
+      case_change(BID, 30, 3, 604);
+      case_status("implied only, changes of one level after a fabric reset");
+      case_release("implied only, changes of one level and a fabric reset", 0);
+
+      // Only the implied set of spread 9 is replaced, and the change of
+      // instrument 12 waits twice.
+      case_begin("implied only, a leg and its spread");
+      case_change(BID, 70, 1, 605);
+      case_change(BID, 12, 0, 606);
+      case_change(BID, 12, 0, 607);
+      case_status("implied only, a leg and its spread");
+      case_release("implied only, a leg and its spread", 1);
+
+      // Spread 12 over 41 and 40 has the id of instrument 12, so its bid level
+      // 0 and that of the instrument wait side by side. Each implied set is
+      // replaced by the next one of its spread, and no change is replaced.
+      case_begin("implied only, outright and implied levels of one id");
+      case_change(BID, 70, 1, 608);
+      case_change(BID, 12, 0, 609);
+      case_change(BID, 41, 0, 610);
+      case_change(BID, 12, 0, 611);
+      case_change(BID, 41, 0, 612);
+      case_status("implied only, outright and implied levels of one id");
+      case_release("implied only, outright and implied levels of one id", 2);
+
+      // The buffer is full when the refresh job of spread 9 comes, and its set
+      // replaces the waiting one. The later change of 61 would replace an
+      // entry with bit 1 clear, but here it is not offered and waits in the
+      // outright queue until pub_ready rises.
+      case_begin("implied only, full buffer");
+      case_change(BID, 70, 1, 613);
+      case_change(BID, 12, 0, 614);
+      for (int i = 61; i <= 66; i++)
+        case_change(BID, i, 2, 620 + i);
+      case_define(9, 12, 41);
+      case_change(BID, 61, 2, 700);
+      case_status("implied only, full buffer");
+      case_release("implied only, full buffer", 1);
+      write_definition(9, 1, 12, 40);
+
+      // A write of bit 1 decides for the messages that arrive after it. The
+      // change that arrives with bit 1 clear again replaces the newest entry
+      // of its level, which arrived while bit 1 was set.
+      case_begin("bit 1 written in a stall");
+      set_control(2'b01, 0);
+      case_change(BID, 70, 1, 615);
+      case_change(BID, 30, 3, 616);
+      set_control(2'b11, 0);
+      case_status("bit 1 written in a stall");
+      case_change(BID, 30, 3, 617);
+      set_control(2'b01, 0);
+      case_change(BID, 30, 3, 618);
+      set_control(2'b11, 0);
+      case_change(BID, 30, 3, 619);
+      case_status("bit 1 written in a stall, three times");
+      case_release("bit 1 written in a stall", 1);
+
+      // Bit 1 alone replaces nothing, and bit 0 set later starts implied-only
+      // conflation.
+      case_begin("bit 1 with bit 0 clear");
+      set_control(2'b10, 0);
+      expect_register(CONTROL, model.control_word(), "CONTROL with bit 1 alone");
+      case_change(BID, 70, 1, 620);
+      case_change(BID, 30, 3, 621);
+      case_change(BID, 30, 3, 622);
+      case_change(BID, 12, 0, 623);
+      case_change(BID, 12, 0, 624);
+      set_control(2'b11, 0);
+      case_change(BID, 12, 0, 625);
+      case_status("bit 1 with bit 0 clear");
+      case_release("bit 1 with bit 0 clear", 1);
+
+      set_control(2'b01);
+      quiesce("implied-only conflation");
     endtask
 
     // Fabric reset with entries waiting, which leaves the buffer and the enable
@@ -3548,7 +3661,7 @@ module yardang_mbp_tb;
       case_change(BID, 30, 2, 157);
       case_change(BID, 31, 2, 158);
       ahb_reset_with_access("fabric reset with entries waiting");
-      expect_register(CONTROL, {31'd0, conflation_enabled}, "CONTROL after a fabric reset with entries waiting");
+      expect_register(CONTROL, model.control_word(), "CONTROL after a fabric reset with entries waiting");
       case_change(BID, 30, 2, 159);
       case_status("fabric reset with entries waiting");
       case_release("fabric reset with entries waiting", 1);
@@ -3563,6 +3676,9 @@ module yardang_mbp_tb;
       case_change(BID, 30, 2, 152);
       case_change(BID, 12, 0, 18);
       case_status("core reset with entries waiting");
+      set_control(2'b11, 0);
+      expect_register(CONTROL, model.control_word(), "CONTROL after a write of bit 1 with entries waiting");
+      case_status("core reset with entries waiting and bit 1 set");
       core_reset_assert();
       core_reset_hold(0.23);
       core_reset_release();
@@ -3571,7 +3687,7 @@ module yardang_mbp_tb;
       first_access_after_core_reset();
       wait_core_ready();
       read_depth();
-      expect_register(CONTROL, 32'h0, "CONTROL after a core reset with entries waiting");
+      expect_register(CONTROL, model.control_word(), "CONTROL after a core reset with entries waiting");
       expect_register(STATUS, 32'h0000_0007, "STATUS after a core reset with entries waiting");
       if (final_revision)
         expect_register(CONFLATED_MESSAGES, 32'h0, "CONFLATED_MESSAGES after a core reset");
@@ -3609,6 +3725,7 @@ module yardang_mbp_tb;
       conflation_held();
       conflation_implied_slots();
       conflation_examples();
+      conflation_implied_only();
       conflation_fabric_reset();
       conflation_core_reset();
     endtask
@@ -3892,6 +4009,7 @@ module yardang_mbp_tb;
     rng = new(64'(seed) * 64'd1000003 + 64'd17);
     stall_rng = new(64'(seed) * 64'd7919 + 64'd5);
     model = new(8);
+    model.final_build = BUILD_FINAL;
     shadow = new(8);
     bench.ahb_drive_idle();
 
