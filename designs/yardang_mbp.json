@@ -61,7 +61,8 @@
       "+test=tables",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+11",
       "+test=review",
-      "+test=edges"
+      "+test=edges",
+      "+test=conflation"
     ]
   },
   "spec": "doc/specification.rst",
