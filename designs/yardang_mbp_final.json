@@ -68,7 +68,7 @@
       "+test=edges +conflation=phases",
       "+test=conflation",
       "+test=stalls +seed=1",
-      "+test=stalls +seed=2"
+      "+test=stalls +seed=2 +implied_only"
     ]
   },
   "spec": "doc/specification.rst",

@@ -222,8 +222,11 @@ module yardang_mbp_tb;
   // Revision and conflation enable. On the final revision every run of the base
   // list alternates the enable at each checkpoint (+conflation=phases, the
   // default), so that each run sees both settings; +conflation=on or off holds
-  // it. The base revision reads CONTROL as 0 and gets no further writes.
+  // it. The base revision reads CONTROL as 0 and ignores the writes of the
+  // tables and conflation tests. +implied_only runs the first long stalls of
+  // the stalls test with CONTROL bits 0 and 1 set.
   string conflation_plan = "phases";
+  bit implied_only_phase = 1'b0;
   bit final_revision = 1'b0;
   bit conflation_enabled = 1'b0;
   bit alternate_phases = 1'b0;
@@ -3754,7 +3757,9 @@ module yardang_mbp_tb;
                conflated_last - start_count, stall_length_most);
       if (longest >= 200 && stall_length_most < 100)
         fail($sformatf("%s: the longest stall was %0d cycles", label, stall_length_most));
-      if (final_revision && on && !toggle && longest > 20 && conflated_last == start_count)
+      // With bit 1 set the waiting outright messages fill the buffer and keep
+      // most implied ones in their queue, so no replacement is required then.
+      if (final_revision && on && !model.control[1] && !toggle && longest > 20 && conflated_last == start_count)
         fail($sformatf("%s: nothing was removed under long stalls with the enable at 1", label));
     endtask
 
@@ -3819,7 +3824,13 @@ module yardang_mbp_tb;
       stall_percent = 0;
       quiesce("stalls tables");
 
-      stall_phase("long stalls with the enable at 1", pool, 1, 3, 90, 450, 0);
+      if (implied_only_phase) begin
+        set_control(2'b11);
+        stall_phase("long stalls with implied-only conflation", pool, 1, 3, 90, 450, 0);
+        set_control(2'b01);
+      end else begin
+        stall_phase("long stalls with the enable at 1", pool, 1, 3, 90, 450, 0);
+      end
       stall_phase("long stalls with the enable at 0", pool, 0, 3, 90, 350, 0);
       stall_phase("short stalls with the enable at 1", pool, 1, 45, 2, 450, 0);
       stall_phase("long stalls with the enable switched", pool, 1, 4, 60, 450, 1);
@@ -3848,6 +3859,7 @@ module yardang_mbp_tb;
     void'($value$plusargs("inject=%s", inject));
     if (!$value$plusargs("conflation=%s", conflation_plan))
       conflation_plan = "phases";
+    implied_only_phase = $test$plusargs("implied_only");
     period_ps = int'(core_period * 1000.0);
     core_high = (period_ps / 2) / 1000.0;
     core_low = (period_ps - period_ps / 2) / 1000.0;
