@@ -163,11 +163,11 @@ BASE_CHECKS := $(if $(filter base,$(REVISION)),base-unchanged)
 # Continuous integration of one revision, in order. The base runs its flow to the routed layout,
 # which has no ECO, so its spares are checked there. The final revision is built as release 1.2
 # is: the release 1.1 layout from its commit and the metal-only change on it, whose netlist is
-# proved equal to the RTL and flushed through its scan chains. It also reports its utilization of
-# the row area.
+# proved equal to the RTL and flushed through its scan chains. Its testbench must also catch every
+# mutant of CONTROL bit 1 and ECO level 1, and it reports its utilization of the row area.
 ifeq ($(REVISION),final)
-CI_STEPS := check-tools test-vt-share check-bench sim revision-mutants synth count equiv eco floorplan-check \
-	route-check equiv-final spares-check spares-check-broken scan-flush scan-flush-broken utilization
+CI_STEPS := check-tools test-vt-share check-bench sim revision-mutants implied-mutants synth count equiv eco \
+	floorplan-check route-check equiv-final spares-check spares-check-broken scan-flush scan-flush-broken utilization
 else
 CI_STEPS := check-tools test-vt-share check-bench sim revision-mutants synth count equiv $(FROZEN_TARGETS) place early \
 	equiv-placed floorplan-check route-check spares-check spares-check-broken equiv-final
