@@ -547,3 +547,35 @@ Observations:
 * The ECO stage pads hold ends under 5 ps with new cells (44 on the release
   1.1 base). A change on metal cannot take new cells, so the release 1.2
   ECO must report such ends and mend them with spare buffers only.
+
+Resolution of release 1.2's findings:
+
+* F1 was fixed another way. ``rtl/`` holds the RTL of release 1.2, and the
+  final revision's flow stages are those of release 1.1, rebuilt by that
+  release's own make from commit 65240ef and checked against the signed
+  DEF's sha256 (tools, physical flow). The release 1.1 RTL then comes from
+  git together with its layout, so no patched copy of the RTL is needed, and
+  the REVISION text stands. The rebuild matched the hash (16.1 minutes), the
+  changed netlist was proved equal to the release 1.2 RTL by ``make
+  REVISION=final equiv-final``, and the sign-off's ``[frozen]`` table, which
+  starts from the rebuilt layout, passed its 13 items.
+* F2 is not a fault of the patch as built. Its next state takes the
+  complement of ``wdata[1]`` from that register's QN, so NAND2, NAND2 and
+  AOI21 give ``~((~write & ~bit) | rst | (write & ~wdata[1]))``, which is
+  ``~rst & (write ? wdata[1] : bit)``. The equivalence check of the changed
+  netlist proves it, and the sign-off's gate-level runs of the testbench on
+  that netlist read CONTROL back after every write.
+* F3 was fixed as proposed: the change writes its record of used spares,
+  ``make spares-check`` and the scan flush take it, and the specification
+  says that a used spare flop joins a chain. On the changed layout the
+  spares check passed with 31 used spares, its six broken cases failed, and
+  the scan flush passed with chains of 715 and 714 flops.
+* F4 was fixed as proposed in the specification and the interface
+  specification. The conflation model takes bit 1, with two fault
+  variants, and the testbench's conflation run has the cases of this
+  section.
+* On the observations: the flop moved beside the slot gates, because the
+  trial with it in ``band_5`` missed setup at SS by 94 ps (runs, Release
+  1.2), so it joins chain 8 there. The change adds no cell, so it mends no
+  hold end. ``make eco-timing`` reports setup at SS and hold at FF at every
+  pin of the touched nets on the sign-off's parasitics.
