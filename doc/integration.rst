@@ -51,7 +51,8 @@ interchangeable in the floorplan of the chip.
        output is stalled, a new message for a level that already waits
        takes the waiting one's place, at the tail or in its slot, unless a
        message behind it prevents that. It is enabled by CONTROL bit 0
-       (address 0x0104), which resets to 0.
+       (address 0x0104), which resets to 0. From release 1.2 on, CONTROL
+       bit 1 restricts it to implied levels.
      - ``make REVISION=final handoff``, views in ``build/final/handoff``
 
 Take the final revision where the exchange operator has approved conflated
@@ -60,7 +61,10 @@ stays the fallback, since the two are interchangeable in the chip's
 floorplan. In the final revision, conflation
 is off after every core reset until software writes 1 to CONTROL bit 0. The
 rules of conflation are given in the YARDANG-MBP specification, section
-Publish conflation in the final revision.
+Publish conflation in the final revision. Where the exchange operator allows
+conflation of implied levels only, software writes 0x3 to CONTROL: every
+outright message then leaves the block, and only implied levels are
+conflated.
 
 
 Outline and pins
@@ -680,7 +684,8 @@ Tables are loaded and status is read through the AHB-Lite slave. The
 address map, the reset values and the transfer rules (word transfers only,
 ERROR reasons, wait states across the crossing) are given in the YARDANG-MBP
 interface specification, sections AHB-Lite slave and Address map. The
-conflation enable of the final revision is CONTROL bit 0 at 0x0104.
+conflation enable of the final revision is CONTROL bit 0 at 0x0104, and
+implied-only conflation, from release 1.2 on, is CONTROL bit 1.
 REVISION at 0x010C tells the revisions apart and gives the ECO level of the
 metal layers (see ECO resources below).
 
@@ -696,7 +701,7 @@ one XOR2x1, two SDFHx1 flops, one ICGx1 clock gate, one TIEHIx1 and one
 TIELOx1. Every spare input is tied to the island's tie-low cell and every
 output is open. The spare flops are on the ``core_clk`` tree, with D, SI and
 SE tied low and QN open, and the spare clock gate has its clock pin tied
-low. No spare is on a scan chain. Instance names are
+low. No unused spare is on a scan chain. Instance names are
 ``spare_<island>_<cell>_<index>``, for example ``spare_band_3_nand2_1``.
 
 .. list-table:: Islands of release 1.1
@@ -760,7 +765,8 @@ a colour of their own, and ``make scan-flush`` lets a used spare flop stand
 on a chain, and requires it there when the record wires its SI.
 
 REVISION reads the revision code in bits [11:8] (0 base, 1 final) and the
-ECO level in bits [3:0], which reads 0 at release 1.1. Each level bit is a
+ECO level in bits [3:0], which reads 0 at release 1.1 and 1 in the final
+revision from release 1.2 on. Each level bit is a
 net from a tie-low cell, ``u_regs.gen_eco_level[N].u_tie.gen_low.u_cell``,
 placed within 3 um of the tie-high cell of the ``regs`` island. A metal
 change raises the level by moving a bit's net from its tie-low cell to that
