@@ -162,6 +162,13 @@ floorplan-check: place
 	    $(PNR_DIR)/floorplan_sync_lockup.log || \
 	    { echo "check_floorplan.tcl passed a chain through a synchronizer's first stage" >&2; exit 1; }
 
+# The final revision's picture is of its metal-only change's layout.
+ifeq ($(REVISION),final)
+layout-picture: eco
+	LAYOUT_DEF=$(ECO_DIR)/final.def LAYOUT_PNG=$(ECO_DIR)/layout.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit scripts/layout_picture.tcl
+else
 layout-picture: final
 	LAYOUT_DEF=$(PNR_DIR)/final.def LAYOUT_PNG=$(PNR_DIR)/layout.png QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -exit scripts/layout_picture.tcl
+endif
