@@ -197,8 +197,9 @@ ci-model: model
 # them to.
 SIGNOFF_RECORD ?=
 
-# The final revision's sign-off compares its outline and pins with the base's signed layout, which
-# is built first.
+# The sign-off reads the synthesized netlist too, which the final revision's layout, rebuilt from
+# release 1.1, no longer makes on the way. The final revision's own checks compare its outline and
+# pins with the base's signed layout, which is built first.
 FROZEN_START := $(if $(filter final,$(REVISION)),base-layout)
 
 .PHONY: base-layout
@@ -209,7 +210,7 @@ signoff:
 	$(MAKE) REVISION=base signoff-one
 	$(MAKE) REVISION=final signoff-one
 
-signoff-one: eco pin-order $(FROZEN_START)
+signoff-one: synth eco pin-order $(FROZEN_START)
 	-signoff run -j 4 $(SIGNOFF_CONFIG) $(SIGNOFF_RECORD) --out $(BUILD)/signoff 2>&1 | tee $(BUILD)/signoff.log
 	$(MAKE) -k own-checks CLOCK_DEF=$(ECO_DIR)/final.def NETSIM_NETLIST=$(ECO_DIR)/final.v \
 	    LAYOUT_BASE_DEF=build/eco/final.def LAYOUT_FINAL_DEF=$(ECO_DIR)/final.def
@@ -222,7 +223,7 @@ release:
 	$(MAKE) REVISION=base release-one
 	$(MAKE) REVISION=final release-one
 
-release-one: handoff interface-timing abstract-route abstract-route-broken $(FROZEN_START)
+release-one: synth handoff interface-timing abstract-route abstract-route-broken $(FROZEN_START)
 	signoff run -j 4 $(SIGNOFF_CONFIG) --release --out $(BUILD)/signoff-release 2>&1 \
 	    | tee $(BUILD)/signoff-release.log
 	tail -1 $(BUILD)/signoff-release.log | grep -q '^SIGNOFF PASS'
