@@ -32,8 +32,8 @@ yardang_mbp_final,exceptions,17
 yardang_mbp_final,hold_slack_ns,0.007841
 yardang_mbp_final,max_delays_ns,12.794
 yardang_mbp_final,period_ns,0.847
-yardang_mbp_final,power_mw,146.231
-yardang_mbp_final,setup_slack_ns,0.039551
-yardang_mbp_final,synth_cells,40826
-yardang_mbp_final,timed_endpoints,50292
-yardang_mbp_final,wire_length_um,626182
+yardang_mbp_final,power_mw,146.233
+yardang_mbp_final,setup_slack_ns,0.037604
+yardang_mbp_final,synth_cells,40808
+yardang_mbp_final,timed_endpoints,50296
+yardang_mbp_final,wire_length_um,626684
