@@ -11,23 +11,21 @@ at 1.18 GHz (``core_clk``, 847 ps) with a 400 MHz fabric clock (``ahb_hclk``).
 The gateway carries four copies, one for each product group. Every copy is
 the same layout, so one set of views serves all four.
 
-The figures in these notes come from the release 1.1 layouts of the two
-revisions, and each table names the run behind it. Both revisions were built
-and signed off in a fresh clone of commit 437906c. The base is route run 11
-with its ECO, which padded the 41 hold ends that had less than 5 ps of
-margin with 44 cells. Sign-off run 9 passed it with 29 checks and recorded
-its figures. The final revision is final route run 5 with its ECO, which
-changed nothing. Sign-off run F3 passed it with 30 checks and recorded its
-figures.
+The figures in these notes come from the release 1.2 layouts of the two
+revisions, and each table names the run behind it. The base's layout is
+release 1.1's, byte for byte (DEF sha256 0acf13cce2f5): route run 11 with
+its ECO, which padded the 41 hold ends that had less than 5 ps of margin
+with 44 cells. The final revision's layout is release 1.1's (final route
+run 5, DEF sha256 95cbebf6ef6d) with the metal-only change of release 1.2
+(DEF sha256 cfb8d4ec6302, see Release 1.2 change below). Both were built
+from an empty build folder and signed off with their figures recorded by
+``make signoff SIGNOFF_RECORD=--record`` in a fresh clone (``runs/release_1_2.rst``).
 
-The views of each revision were written by ``make handoff`` in the same
-clone from the layout that its sign-off run judged. Those of the base come
-from the DEF with sha256 0acf13cce2f5, and those of the final revision from
-the DEF with sha256 95cbebf6ef6d. Their record names commit 437906c, with
-changes in the clone that were not yet committed. Commit 860bdb1, which
-recorded sign-off runs 9 and F3, changed no input of the views, and
-``make handoff`` at that commit found them up to date. The abstract (LEF)
-of both revisions is the same file.
+The views of each revision were written by ``make release-one`` from the
+layout that its sign-off run judged, at a clean commit, which their record
+(``handoff.txt``) names. Except for the time stamps in the headers of the
+GDS and the SPEF files, the base's views are those of release 1.1. The
+abstract (LEF) of both revisions is the same file.
 
 Revisions
 =========
@@ -772,6 +770,61 @@ placed within 3 um of the tie-high cell of the ``regs`` island. A metal
 change raises the level by moving a bit's net from its tie-low cell to that
 tie-high cell. The RTL of such a change sets that bit's ``mbp_tie`` to 1,
 so that the changed layout stays equal to its RTL.
+
+
+Release 1.2 change
+==================
+
+Release 1.2 changes the final revision on metal alone. The base revision,
+its layout and its views are those of release 1.1.
+
+For software, CONTROL bit 1 (0x0104) selects implied-only conflation: with
+bits 0 and 1 both 1, only implied levels are conflated and every outright
+message leaves the block. The bit is 0 after a core reset, kept by an
+AHB-Lite reset, and written together with bit 0. REVISION reads
+0x0000_0101, the final revision at ECO level 1, so software can tell the
+release 1.2 silicon from the release 1.1 one (0x0000_0100). Nothing else in
+the register map, the streams or the port timing changes.
+
+For the masks, the change adds no cell and moves none. It uses 31 spare
+cells of five islands (``conflate``, ``publisher``, ``band_4``, ``band_5``
+and ``regs``) and rewires 52 nets on M2 to M7. Compared with the release
+1.1 GDS, the drawing layers V1 to V6 and M2 to M7 differ and M1, V7, M8, V8
+and M9 do not (``make REVISION=final mask-compare``), so the change needs
+new masks for M2 to M7 and V1 to V6. The ECO's record lists every spare
+used with its pins and nets, the scan chain that the new flop joined
+(chain 8, now 715 flops and inverting), and every changed net with its
+length (``build/final/eco/eco.rpt`` and ``spares_used.tsv``).
+
+The final revision's views of release 1.2, written at commit 82c9e5b,
+compare with those of release 1.1 as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - View
+     - Against release 1.1
+   * - ``yardang_mbp.lef``, ``pin_order.csv``
+     - The same files (the LEF is also the base's)
+   * - ``yardang_mbp.gds``
+     - New wires and vias on M2 to M7 and V1 to V6
+   * - ``yardang_mbp.v``
+     - The 31 used spares wired, the tie-low cell of ECO level bit 0 open
+   * - ``yardang_mbp_slow.lib``, ``yardang_mbp_fast.lib``
+     - Interface timing within 2 ps of release 1.1's: at SS the publish
+       interface's setup margin grew from 55.2 to 57.0 ps, and every other
+       figure of ``make interface-timing`` moved by 0.7 ps or less
+   * - ``yardang_mbp_slow.spef``, ``yardang_mbp_fast.spef``
+     - Extracted again from the changed layout, with the 52 changed nets
+   * - ``yardang_mbp_func.sdc``, ``yardang_mbp_shift.sdc``
+     - The same budgets and exceptions; only the register clock pin that
+       the port budgets refer to is another flop of the same clock gate
+
+The timing tables further on in these notes give release 1.1's figures
+(sign-off runs 9 and F3, views of commit 437906c). The base's are unchanged
+in release 1.2, and the final revision's interface timing moved as the table
+above says.
 
 
 Hand-off views

@@ -163,3 +163,111 @@ layout:
        load 166.4 ps at TT
      - 84 violations before, 0 after; one leaf driver made stronger, 42
        cells added, 86 nets rerouted, 0 router markers (54.6 s)
+
+Sign-off with the record
+------------------------
+
+A first ``make signoff SIGNOFF_RECORD=--record`` ran in a fresh clone of
+commit c0daa4c from an empty build folder. The base passed as in release
+1.1 (sign-off SIGNOFF PASS, 29 checks; ``make base-unchanged`` found its DEF
+equal to release 1.1's). The final revision's own stages all ran (the
+rebuild matched its hash, and the change came out byte for byte as in the
+checkout, DEF sha256 cfb8d4ec6302), but its sign-off failed three checks
+for one cause::
+
+    ERROR size         0 of 1 items passed, 0 s
+    ERROR equiv        0 of 1 items passed, 40 s
+    ERROR gatesim      12 of 13 items passed, 1636 s
+            error run: files.synth: there is no file build/final/synth/yardang_mbp.v
+
+The final revision's layout no longer comes from its own synthesis, so
+nothing had built the netlist that the sign-off compares with. Commit
+25a7bf9 makes ``signoff-one`` and ``release-one`` build it first. The other
+27 checks passed, the ``[frozen]`` table among them (13 items, the 51 pin
+vias excepted from M1).
+
+The second call ran in a fresh clone of commit 25a7bf9, from an empty
+build folder, and took 123.3 minutes and exited 0:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Figure
+     - Base
+     - Final
+   * - Verdict
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 30 checks
+   * - Setup slack, func, SS
+     - +48.1 ps
+     - +37.6 ps, ``pub_ready`` to ``pub_data[125]``
+   * - Hold slack, FF
+     - +5.8 ps
+     - +7.8 ps
+   * - Clock slew, TT
+     - 30.9 ps
+     - 25.5 ps
+   * - IR drop
+     - 2.39% (VSS)
+     - 2.46% (VDD)
+   * - Power, TT
+     - 146.2 mW
+     - 146.2 mW
+   * - ``[frozen]``
+     - none
+     - 13 of 13 items; cells added 1, removed 1, resized 0, moved 0, nets
+       rerouted 52
+   * - Mutants
+     - 30 of 30, 20 of 20 in control
+     - 30 of 30, 19 of 20 in control (survivor: the core reset term of
+       publisher outright entry 7's clock gate enable)
+
+The frozen table's placement and base-layer items found no cell changed, and
+the netlists that it compares hold every cell of the start. Its figures
+still count one cell added and one removed: in the netlist, the tie-low cell
+of ECO level bit 0 lost its only net and the spare tie-high cell gained
+one. We did not find out how the table counts them.
+
+The base's figures equal release 1.1's, and the record did not change them.
+The final revision's record changed in setup slack (+37.6 ps from +39.6),
+power (146.233 mW from 146.231), timed endpoints (50,296 from 50,292), wire
+length (626,684 um from 626,182) and synthesized standard cells (40,808 from
+40,826).
+
+The project's own checks passed on both layouts. For the final revision:
+the clock tree (insertion 317.6 ps and skew 41.4 ps at SS, as in release
+1.1), the scan flush (sixteen chains, 715 and 714 flops), the four-state
+reset, the floorplan and route checks of the rebuilt layout, the SLVT share
+(3.6% of the synthesized netlist), the spares with the change's record, its
+utilization (62.2%, 62.8% with the spares), the layout compare with the
+base, and::
+
+    ECO nets func SS setup: 52 nets, worst +53.2 ps
+    ECO nets func FF hold: 52 nets, worst +26.6 ps
+    ECO nets shift SS setup: 52 nets, worst +6696.4 ps
+    ECO nets shift FF hold: 52 nets, worst +26.6 ps
+    mask compare: 0 failures
+
+each with the broken case that it must fail.
+
+Release runs
+------------
+
+The base's ``make REVISION=base release-one`` ran in the first clone at
+commit 25a7bf9, clean, on the base's sign-off of that clone, and took 30.2
+minutes: the views (whose record names commit 25a7bf9), the interface
+timing, the chip-level route of the abstract (pass) and its broken case
+(the release 1.0 abstract, 5 failures as required), and ``signoff run
+--release``: SIGNOFF PASS, 30 checks, record 21 of 21. Its views equal
+release 1.1's except for time stamps: the SPEF files differ in their date
+line and the GDS in the date fields of its library and structure headers.
+
+The final revision's ``make REVISION=final release-one`` ran in the second
+clone at commit 82c9e5b, clean, which adds the record, on that clone's
+sign-off, and took about 45 minutes beside other work: the views (whose
+record names commit 82c9e5b), the interface timing, the chip-level route of
+the abstract (pass) and its broken case (5 failures as required), and
+``signoff run --release``: SIGNOFF PASS, 31 checks, record 21 of 21. Its
+abstract and pin order equal release 1.1's, and its interface timing moved
+by less than 2 ps (integration notes, Release 1.2 change).

@@ -475,6 +475,53 @@ decided something have a record of their own.
      - 0
      - 7,981 and 8,762
      - ``release_1_1.rst``
+   * - Metal change trials 1 to 3 on the rebuilt release 1.1 final layout
+       (``signoff run --only parasitics,slack,electrical``)
+     - e3f20be to e8bc173
+     - 28 to 31 spares, 49 to 52 nets rerouted, 0 router markers
+     - -93.9, +2.8, +37.6
+     - 64 ends (trial 1)
+     - +7.8
+     - not judged
+     - not run
+     - release 1.1's
+     - ``release_1_2.rst``
+   * - Fresh-clone ``make signoff`` with ``--record``, first call
+     - c0daa4c
+     - base SIGNOFF PASS (29 checks); final SIGNOFF FAIL, equivalence, size
+       and gate-level checks without the synthesized netlist (27 passed)
+     - +48.1 and +37.6
+     - 0
+     - +5.8 and +7.8
+     - release 1.1's
+     - 0
+     - 7,981 and 8,762
+     - ``release_1_2.rst``
+   * - Sign-off of release 1.2 with ``--record``, ``make signoff`` in a
+       fresh clone from an empty build folder
+     - 25a7bf9
+     - base SIGNOFF PASS, 29 checks; final SIGNOFF PASS, 30 checks
+       (``[frozen]`` 13 of 13, 52 nets rerouted, 0 cells moved or
+       resized); own checks passed; 123.3 minutes
+     - +48.1 and +37.6
+     - 0
+     - +5.8 and +7.8
+     - release 1.1's
+     - 0
+     - 7,981 and 8,762
+     - ``release_1_2.rst``
+   * - Release runs of release 1.2
+     - 25a7bf9 (base), 82c9e5b (final)
+     - views, interface timing, chip-level route of the abstract and its
+       broken case, ``signoff run --release`` (base SIGNOFF PASS, 30
+       checks; final SIGNOFF PASS, 31 checks; record 21 of 21 each)
+     - +48.1 and +37.6
+     - 0
+     - +5.8 and +7.8
+     - release 1.1's
+     - 0
+     - 7,981 and 8,762
+     - ``release_1_2.rst``
 
 The congestion column counts the tracks by which the global route's last
 result exceeds the router's derated capacity. That derating is a reserve
@@ -490,6 +537,7 @@ command's slacks where a sign-off run judged them, and otherwise the flow's
 final report ("flow"), with one set of extracted parasitics for both
 corners.
 
-``runs/signoff.csv`` holds the main figures of the base's sign-off run 9
-and of the final revision's sign-off run F3 of release 1.1 as ``signoff run
---record`` wrote them. Later runs are held to within 2% of them.
+``runs/signoff.csv`` holds the main figures of both revisions' sign-off
+runs of release 1.2 (commit 25a7bf9) as ``signoff run --record`` wrote them.
+The base's are those of its release 1.1 run 9. Later runs are held to within
+2% of them.
