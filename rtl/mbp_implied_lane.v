@@ -78,6 +78,7 @@ module mbp_implied_lane #(
 
     mbp_sram_256x128 u_store (
         .clk          (clk),
+        .scan_en      (scan_en),
         .clear_active (clear_active),
         .clear_addr   (clear_addr),
         .ce           (s2_valid | store_write),

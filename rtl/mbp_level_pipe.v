@@ -145,6 +145,7 @@ module mbp_level_pipe #(
 
             mbp_sram_256x64 u_bank (
                 .clk          (clk),
+                .scan_en      (scan_en),
                 .clear_active (clear_active),
                 .clear_addr   (clear_addr),
                 .ce           (side_read[i / DEPTH] | bank_write),

@@ -198,6 +198,7 @@ module mbp_mirror (
 
     mbp_sram_256x128 u_mirror_bid_0 (
         .clk          (clk),
+        .scan_en      (scan_en),
         .clear_active (clear_active),
         .clear_addr   (clear_addr),
         .ce           (job_s1_valid | copy_write[0]),
@@ -209,6 +210,7 @@ module mbp_mirror (
 
     mbp_sram_256x128 u_mirror_bid_1 (
         .clk          (clk),
+        .scan_en      (scan_en),
         .clear_active (clear_active),
         .clear_addr   (clear_addr),
         .ce           (job_s1_valid | copy_write[0]),
@@ -220,6 +222,7 @@ module mbp_mirror (
 
     mbp_sram_256x128 u_mirror_ask_0 (
         .clk          (clk),
+        .scan_en      (scan_en),
         .clear_active (clear_active),
         .clear_addr   (clear_addr),
         .ce           (job_s1_valid | copy_write[1]),
@@ -231,6 +234,7 @@ module mbp_mirror (
 
     mbp_sram_256x128 u_mirror_ask_1 (
         .clk          (clk),
+        .scan_en      (scan_en),
         .clear_active (clear_active),
         .clear_addr   (clear_addr),
         .ce           (job_s1_valid | copy_write[1]),

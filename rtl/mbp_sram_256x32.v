@@ -1,6 +1,7 @@
 // Single-port 256-word SRAM of 32 bits, with the clear sweep ahead of the port
 module mbp_sram_256x32 (
     input  wire          clk,
+    input  wire          scan_en,
     input  wire          clear_active,
     input  wire [7:0]    clear_addr,
     input  wire          ce,
@@ -21,8 +22,18 @@ module mbp_sram_256x32 (
     assign port_addr = clear_active ? clear_addr : addr;
     assign port_wdata = clear_active ? {32{1'b0}} : wdata;
 
+    // macro clock gate
+    wire          macro_clk;
+
+    mbp_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (port_ce),
+        .test_enable (scan_en),
+        .gated_clk   (macro_clk)
+    );
+
     fakeram7_256x32 u_macro (
-        .clk     (clk),
+        .clk     (macro_clk),
         .ce_in   (port_ce),
         .we_in   (port_we),
         .addr_in (port_addr),

@@ -306,6 +306,7 @@ module mbp_walker (
 
     mbp_sram_256x128 u_dep_table (
         .clk          (clk),
+        .scan_en      (scan_en),
         .clear_active (clear_active),
         .clear_addr   (clear_addr),
         .ce           (walker_dependency | (tbl_go & ~tbl_sel)),
@@ -317,6 +318,7 @@ module mbp_walker (
 
     mbp_sram_256x32 u_def_table (
         .clk          (clk),
+        .scan_en      (scan_en),
         .clear_active (clear_active),
         .clear_addr   (clear_addr),
         .ce           (walker_definition | (tbl_go & tbl_sel)),
