@@ -12,43 +12,7 @@ ECO_INPUTS := $(ECO_START) $(ECO_ROUTED) $(ECO_PARASITICS) $(ROUTE_CONFIG) flow/
 ECO_RUN = $(PNR_MAKE) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=eco \
 	MBP_SHIFT_SDC=$(abspath constraints/shift.sdc) MBP_ECO_PARASITICS=$(abspath $(ECO_PARASITICS))
 
-.PHONY: eco eco-parasitics eco-broken eco-broken-clock pnr-eco-parasitics pnr-eco pnr-eco-metal
-
-ifeq ($(REVISION),final)
-
-# Release 1.2 of the final revision: the metal-only change on the rebuilt release 1.1 layout. The
-# start's scan chains are traced first, because the new flop joins one of the shortest. The GDS is
-# streamed from the changed DEF by the flow's own step, in a work folder of its own, so that the
-# release 1.1 build stays as it was.
-ECO_START_DEF := $(RELEASE_1_1_BUILD)/eco/final.def
-ECO_START_NETLIST := $(RELEASE_1_1_BUILD)/eco/final.v
-ECO_METAL_WORK := $(abspath $(ECO_DIR)/orfs)
-ECO_METAL_RESULTS := $(ECO_METAL_WORK)/results/asap7/$(DESIGN)/eco_metal
-ECO_METAL_INPUTS := $(ECO_START_DEF) $(ECO_START_NETLIST) $(PNR_CONFIG) flow/eco_implied_only.tcl \
-	scripts/scan_chains.py scripts/eco_compare.py
-ECO_METAL_MAKE = $(PNR_MAKE) WORK_HOME=$(ECO_METAL_WORK) FLOW_VARIANT=eco_metal
-
-eco: release-1.1-layout
-	$(HASHRUN) -o $(ECO_DIR)/final.def -o $(ECO_DIR)/final.gds -o $(ECO_DIR)/final.v \
-	    -o $(ECO_DIR)/eco.rpt -o $(ECO_DIR)/spares_used.tsv -o $(ECO_DIR)/registers.tsv -k "$(PNR_KEY)" -l $(ECO_DIR)/eco.log \
-	    $(ECO_DIR)/eco.sha256 $(ECO_METAL_INPUTS) -- $(MAKE) --no-print-directory pnr-eco-metal
-
-pnr-eco-metal:
-	rm -rf $(ECO_METAL_WORK)
-	mkdir -p $(ECO_DIR) $(ECO_METAL_RESULTS)
-	rm -f $(ECO_DIR)/final.def $(ECO_DIR)/final.gds $(ECO_DIR)/final.v $(ECO_DIR)/eco.rpt $(ECO_DIR)/spares_used.tsv \
-	    $(ECO_DIR)/registers.tsv
-	python3 scripts/scan_chains.py $(ECO_START_NETLIST) --list $(ECO_DIR)/start_chains.txt
-	$(ECO_METAL_MAKE) run RUN_SCRIPT=$(abspath flow/eco_implied_only.tcl) RUN_LOG_NAME_STEM=eco_metal \
-	    MBP_ECO_START_DEF=$(abspath $(ECO_START_DEF)) MBP_ECO_CHAINS=$(abspath $(ECO_DIR)/start_chains.txt) \
-	    MBP_ECO_OUT=$(abspath $(ECO_DIR))
-	cp $(ECO_DIR)/final.def $(ECO_METAL_RESULTS)/6_final.def
-	$(ECO_METAL_MAKE) do-gds
-	cp $(ECO_METAL_RESULTS)/6_final.gds $(ECO_DIR)/final.gds
-	python3 scripts/eco_compare.py $(ECO_START_DEF) $(ECO_DIR)/final.def >> $(ECO_DIR)/eco.rpt
-	cat $(ECO_DIR)/eco.rpt
-
-else
+.PHONY: eco eco-parasitics eco-broken eco-broken-clock pnr-eco-parasitics pnr-eco
 
 # The sign-off configuration names the ECO's outputs, so the routed layout is put there first and
 # the sign-off extracts it from there. A slack or limit that fails is what the ECO is for, so only
@@ -81,8 +45,6 @@ pnr-eco:
 	    cp $(ECO_ROUTED) $(ECO_DIR)/; \
 	fi
 	cat $(ECO_DIR)/eco.rpt
-
-endif
 
 # The routed database with hold buffers taken out before the worst hold ends. The ECO must find
 # the misses, add cells and end with none.

@@ -2,20 +2,7 @@
 # Each stage keeps its database under build/pnr and runs again only when the content of its inputs
 # changes (scripts/hashrun).
 
-# From release 1.2 on the final revision's layout is its release 1.1 layout, rebuilt by that
-# release's own make from its commit and checked against the hash that its record gives, with a
-# metal-only change on it (tools/eco.mk). Its flow stages here are those of that build.
-RELEASE_1_1_COMMIT := 65240ef842f55c7802b1a666c406185a20d590f5
-RELEASE_1_1_FINAL_SHA256 := 95cbebf6ef6d23dc6c7c72d9118f1fa4e75f06f204d5e7f6ebb17091e1dbb47a
-RELEASE_1_1_DIR := $(BUILD)/release-1.1
-RELEASE_1_1_SOURCE := $(RELEASE_1_1_DIR)/source
-RELEASE_1_1_BUILD := $(RELEASE_1_1_DIR)/build/final
-
-ifeq ($(REVISION),final)
-PNR_DIR := $(RELEASE_1_1_BUILD)/pnr
-else
 PNR_DIR := $(BUILD)/pnr
-endif
 PNR_WORK := $(abspath $(PNR_DIR)/orfs)
 PNR_RESULTS := $(PNR_WORK)/results/asap7/$(DESIGN)/base
 PNR_REPORTS := $(PNR_WORK)/reports/asap7/$(DESIGN)/base
@@ -61,26 +48,7 @@ DROUTE_INPUTS := $(PNR_RESULTS)/5_1_grt.odb $(ROUTE_CONFIG)
 FINAL_INPUTS := $(PNR_RESULTS)/5_route.odb $(ROUTE_CONFIG) flow/final_report.tcl flow/route_summary.tcl $(CONSTRAINTS)
 
 .PHONY: floorplan place cts groute droute final floorplan-check layout-picture \
-	pnr-floorplan pnr-place pnr-cts pnr-groute pnr-droute pnr-final release-1.1-layout
-
-ifeq ($(REVISION),final)
-
-# The release 1.1 tree is extracted on every call and its make decides by content what to run
-# again. Its build folder lies beside it, so that extracting it again keeps the results. A layout
-# that differs from the signed one by a single byte stops the build.
-floorplan place cts groute droute final: release-1.1-layout
-
-release-1.1-layout:
-	rm -rf $(RELEASE_1_1_SOURCE)
-	mkdir -p $(RELEASE_1_1_SOURCE) $(RELEASE_1_1_DIR)/build
-	git archive -o $(RELEASE_1_1_DIR)/source.tar $(RELEASE_1_1_COMMIT)
-	tar -xf $(RELEASE_1_1_DIR)/source.tar -C $(RELEASE_1_1_SOURCE)
-	ln -s ../build $(RELEASE_1_1_SOURCE)/build
-	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) -C $(RELEASE_1_1_SOURCE) REVISION=final eco
-	echo "$(RELEASE_1_1_FINAL_SHA256)  $(RELEASE_1_1_BUILD)/eco/final.def" | sha256sum --check --strict || \
-	    { echo "the rebuilt release 1.1 layout is not the signed one" >&2; exit 1; }
-
-else
+	pnr-floorplan pnr-place pnr-cts pnr-groute pnr-droute pnr-final
 
 floorplan: synth
 	$(HASHRUN) -o $(PNR_RESULTS)/2_floorplan.odb -k "$(PNR_KEY)" -l $(PNR_DIR)/floorplan.log \
@@ -139,8 +107,6 @@ pnr-final:
 	cp $(PNR_RESULTS)/6_final.gds $(PNR_DIR)/final.gds
 	cp $(PNR_RESULTS)/6_final.v $(PNR_DIR)/final.v
 
-endif
-
 # The router's result lines of the global route, for the route check: one that leaves every gcell
 # edge with free tracks, and one that counts the edges short of real tracks (first group). A route
 # without overflow prints neither, only a congestion table whose total row is all zero. The
@@ -162,13 +128,7 @@ floorplan-check: place
 	    $(PNR_DIR)/floorplan_sync_lockup.log || \
 	    { echo "check_floorplan.tcl passed a chain through a synchronizer's first stage" >&2; exit 1; }
 
-# The final revision's picture is of its metal-only change's layout.
-ifeq ($(REVISION),final)
+# The picture is of the signed layout, after the ECO
 layout-picture: eco
 	LAYOUT_DEF=$(ECO_DIR)/final.def LAYOUT_PNG=$(ECO_DIR)/layout.png QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -exit scripts/layout_picture.tcl
-else
-layout-picture: final
-	LAYOUT_DEF=$(PNR_DIR)/final.def LAYOUT_PNG=$(PNR_DIR)/layout.png QT_QPA_PLATFORM=offscreen \
-	    openroad -no_init -no_splash -exit scripts/layout_picture.tcl
-endif
