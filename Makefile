@@ -45,14 +45,6 @@ SYNTH_SDC := constraints/func.sdc
 CONSTRAINTS := constraints/func.sdc constraints/shift.sdc
 SIGNOFF_INPUTS := $(SIGNOFF_CONFIG) $(SIGNOFF_LIMITS) $(DESIGN_JSON) $(CONSTRAINTS)
 
-# The final revision's own checks take the metal-only change's layout, netlist and record of used
-# spares (tools/eco.mk)
-ifeq ($(REVISION),final)
-NETSIM_NETLIST ?= $(ECO_DIR)/final.v
-CLOCK_DEF ?= $(ECO_DIR)/final.def
-SPARES_USED ?= $(ECO_DIR)/spares_used.tsv
-endif
-
 include tools/synth.mk
 -include tools/pnr.mk
 
@@ -60,17 +52,10 @@ include tools/synth.mk
 -include $(sort $(filter-out tools/synth.mk tools/pnr.mk,$(wildcard tools/*.mk)))
 -include $(sort $(wildcard checks/*.mk))
 
-# Placed layout and its netlist, from the physical flow. From release 1.2 on, the final
-# revision's routed netlist is the one that the metal-only change writes (tools/eco.mk).
+# Placed and routed layout and their netlists, from the physical flow
 PLACED_DEF ?= $(PNR_DIR)/placed.def
 PLACED_NETLIST ?= $(PNR_DIR)/placed.v
-ifeq ($(REVISION),final)
-FINAL_STAGE := eco-netlist
-FINAL_NETLIST ?= $(ECO_DIR)/final_named.v
-else
-FINAL_STAGE := final
-FINAL_NETLIST ?= $(BUILD)/pnr/final.v
-endif
+FINAL_NETLIST ?= $(PNR_DIR)/final.v
 
 .PHONY: all synth count equiv equiv-placed equiv-final early early-synth check-bench model sim unit-ahb \
 	test-vt-share check-tools ci ci-one ci-base ci-final ci-model signoff signoff-one release release-one own-checks pin-order interface-timing
@@ -99,15 +84,7 @@ equiv-placed: synth place
 	    $(RTL) $(PLACED_NETLIST) $(SYNTH_DIR)/stages $(EQUIV_SCRIPT) -- \
 	    $(EQUIV_COMMAND) $(BUILD)/equiv-placed $(PLACED_NETLIST) $(SYNTH_DIR)/stages "$(CLOCKS)" scan
 
-# The metal change turns a spare flop into a register of the RTL. The equivalence check finds no
-# partner for a register under another name, so a copy of the changed netlist gives the flop its
-# RTL name (in a trial the check ended without an answer on the netlist as routed).
-.PHONY: eco-netlist
-eco-netlist: eco synth
-	python3 scripts/eco_registers.py $(ECO_DIR)/final.v $(ECO_DIR)/registers.tsv $(SYNTH_NETLIST) \
-	    > $(ECO_DIR)/final_named.v
-
-equiv-final: synth $(FINAL_STAGE)
+equiv-final: synth final
 	$(HASHRUN) -k "$(EQUIV_VERSION)" -l $(BUILD)/equiv-final/run.log $(BUILD)/equiv-final.sha256 \
 	    $(RTL) $(FINAL_NETLIST) $(SYNTH_DIR)/stages $(EQUIV_SCRIPT) -- \
 	    $(EQUIV_COMMAND) $(BUILD)/equiv-final $(FINAL_NETLIST) $(SYNTH_DIR)/stages "$(CLOCKS)" scan
@@ -151,28 +128,20 @@ test-vt-share:
 check-tools: check-synth-tools
 	@command -v signoff >/dev/null || { echo "signoff is not installed" >&2; exit 1; }
 
-# The final revision's utilization, its signed outline, pins and macros against the base's, and the
-# timing of the nets that its metal change touched
-FINAL_CHECKS := $(if $(filter final,$(REVISION)),utilization layout-compare layout-compare-broken eco-timing mask-compare mask-compare-broken)
+# The final revision's utilization, and its signed outline, pins and macros against the base's
+FINAL_CHECKS := $(if $(filter final,$(REVISION)),utilization layout-compare layout-compare-broken)
 
-# The base netlist against the RTL of the freeze, which only the base revision has, and its layout
-# against release 1.1's
+# The base netlist against the RTL of the freeze, which only the base revision has
 FROZEN_TARGETS := $(if $(filter base,$(REVISION)),equiv-frozen)
-BASE_CHECKS := $(if $(filter base,$(REVISION)),base-unchanged)
 
-# Continuous integration of one revision, in order. The base runs its flow to the routed layout,
-# which has no ECO, so its spares are checked there. The final revision is built as release 1.2
-# is: the release 1.1 layout from its commit and the metal-only change on it, whose netlist is
-# proved equal to the RTL and flushed through its scan chains. Its testbench must also catch every
-# mutant of CONTROL bit 1 and ECO level 1, and it reports its utilization of the row area.
-ifeq ($(REVISION),final)
-CI_STEPS := check-tools test-vt-share check-bench sim revision-mutants implied-mutants synth count equiv eco \
-	floorplan-check route-check equiv-final spares-check spares-check-broken scan-flush scan-flush-broken utilization
-else
-CI_STEPS := check-tools test-vt-share check-bench sim revision-mutants synth count equiv $(FROZEN_TARGETS) place early \
-	equiv-placed floorplan-check route-check spares-check spares-check-broken equiv-final
+# Continuous integration of one revision, in order. Both revisions run their flow to the routed
+# layout, which has no ECO, so their spares are checked there. The final revision's testbench must
+# also catch every mutant of CONTROL bit 1 and ECO level 1, and it reports its utilization of the
+# row area.
+CI_STEPS := check-tools test-vt-share check-bench sim revision-mutants $(if $(filter final,$(REVISION)),implied-mutants) \
+	synth count equiv $(FROZEN_TARGETS) place early equiv-placed floorplan-check route-check spares-check \
+	spares-check-broken equiv-final $(if $(filter final,$(REVISION)),utilization)
 ci-one: SPARES_DEF = $(BUILD)/pnr/final.def
-endif
 ci-one: $(CI_STEPS)
 
 # Both revisions and the models side by side, each in its own make on its own thread count, then
@@ -181,7 +150,7 @@ ci-one: $(CI_STEPS)
 # final's four leave on 15 cores.
 ci:
 	$(MAKE) -j 3 --output-sync=recurse ci-base ci-final ci-model
-	$(MAKE) REVISION=final layout-compare layout-compare-broken LAYOUT_FINAL_DEF=build/final/eco/final.def
+	$(MAKE) REVISION=final layout-compare layout-compare-broken
 
 ci-base ci-final: ci-%:
 	$(MAKE) -j 1 REVISION=$* ci-one
@@ -197,9 +166,8 @@ ci-model: model
 # them to.
 SIGNOFF_RECORD ?=
 
-# The sign-off reads the synthesized netlist too, which the final revision's layout, rebuilt from
-# release 1.1, no longer makes on the way. The final revision's own checks compare its outline and
-# pins with the base's signed layout, which is built first.
+# The final revision's sign-off and own checks compare its outline and pins with the base's signed
+# layout, which is built first.
 FROZEN_START := $(if $(filter final,$(REVISION)),base-layout)
 
 .PHONY: base-layout
@@ -229,7 +197,7 @@ release-one: synth handoff interface-timing abstract-route abstract-route-broken
 	tail -1 $(BUILD)/signoff-release.log | grep -q '^SIGNOFF PASS'
 
 own-checks: count $(FINAL_CHECKS) floorplan-check route-check scan-flush scan-flush-broken xprop-reset \
-	xprop-reset-broken clock-tree clock-tree-broken spares-check spares-check-broken $(FROZEN_TARGETS) $(BASE_CHECKS) \
+	xprop-reset-broken clock-tree clock-tree-broken spares-check spares-check-broken $(FROZEN_TARGETS) \
 	$(addsuffix -broken,$(FROZEN_TARGETS))
 
 # Hand-off: the pin order from the routed layout, which sign-off compares with the committed copy,

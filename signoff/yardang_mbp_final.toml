@@ -32,18 +32,11 @@ model = ["sim/fakeram7_256x32.v"]
 committed = "doc/pin_order.csv"
 built = "build/final/handoff/pin_order.csv"
 
-# Release 1.2 is a metal-only change of the release 1.1 layout, which make rebuilds from its commit
-# and checks by its hash first. The change routes new wires between M2 and M7 only. The outline,
-# pins and macros are still compared with the base revision's signed layout by the project's own
-# layout compare, and the pin order by the table above.
+# Outline and pins of the base revision's signed layout, which make builds first. Macro places and
+# orientations are compared by the project's own layout compare, since this table does not hold them.
 [frozen]
-start = "build/final/release-1.1/build/final/eco/final.def"
-keep = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline", "ports"]
-layers = ["M1", "V7", "M8", "V8", "M9"]
-except = ["eco_*", "_00565_", "_17661_", "_17664_", "_17672_", "_17675_", "_18167_", "_18195_", "_18198_",
-  "_18200_", "_19840_", "_20131_", "_42043_", "_42044_", "net7148", "net7707", "net905", "spare_*_tie_low",
-  "u_regs.gen_eco_level*"]
-reason = "the nets that the metal change joins to cell pins get new vias there (VIA12), which count as M1 shapes in this table; their M1 enclosure lies within the pins' M1, so the M1 mask is unchanged (make mask-compare) and no M1 wire is added"
+start = "build/eco/final.def"
+keep = ["outline", "pins", "pin_order"]
 
 [[inserted]]
 hold = { scan_en = 0 }
