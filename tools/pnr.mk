@@ -38,7 +38,7 @@ FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(SYNTH_SDC) $(PNR_CONFIG) flow/plan.tcl fl
 	flow/scan_swap.tcl flow/pins_base.tcl flow/macros.tcl flow/keepouts.tcl flow/pdn.tcl \
 	flow/global_route.tcl
 PLACE_INPUTS := $(PNR_RESULTS)/2_floorplan.odb $(PNR_CONFIG) flow/scan_stitch.tcl flow/scan_pins.tcl \
-	flow/scan_pins_base.tcl flow/pins_base.tcl flow/spares.tcl flow/place.tcl
+	flow/scan_pins_base.tcl flow/pins_base.tcl flow/spares.tcl flow/place.tcl flow/macro_gates.tcl
 ROUTE_CONFIG := $(PNR_CONFIG) flow/route.mk
 CTS_INPUTS := $(PNR_RESULTS)/3_place.odb $(ROUTE_CONFIG) flow/cts.tcl flow/cts_repair.tcl \
 	flow/scan_reorder.tcl $(SYNTH_SDC)
