@@ -368,7 +368,7 @@ if {[llength $eco_ties] != 4} {
   utl::error FLW 945 "Found [llength $eco_ties] ECO level tie cells, not 4."
 }
 foreach inst $eco_ties {
-  if {[[$inst getMaster] getName] ne "TIELOx1_ASAP7_75t_L"} {
+  if {[[$inst getMaster] getName] ni {TIELOx1_ASAP7_75t_L TIEHIx1_ASAP7_75t_L}} {
     utl::error FLW 946 "ECO level tie cell [$inst getName] is a [[$inst getMaster] getName]."
   }
 }
