@@ -737,6 +737,26 @@ pipeline, the lane registers, the queue entries and the counters. A gate
 is enabled while its domain is in reset, so the synchronous reset reaches
 all flops.
 
+From release 1.3 on each SRAM wrapper also clocks its macro through a gate of
+its own. The gate's enable is the port enable that the macro takes, which is
+the wrapper's access enable or the clear sweep (``clear_active``), and its
+test enable is ``scan_en``. A macro's clock pin therefore sees an edge only
+in a cycle in which its port reads or writes, and every edge in scan shift.
+On the workload run a macro's port is enabled in 4% to 11% of the
+cycles (6.9% on average in the base), so most of the edges that the macro
+model charges for are gone (Power). The read data of a macro is valid only in
+the cycle after the read, as before. With the gate, no idle edge follows the
+read, so the project's macro models spoil the read data one clock period
+after the read edge instead, and logic that takes read data a cycle late
+still fails the testbench.
+
+The gate's enable is timed to the gate's own clock pin, which the clock
+reaches one cell delay ahead of the macro's pin. The port enable of every
+macro comes from registers of the same cycle (the read and write decisions of
+its unit and the sweep counter), so the enable path is one cycle long, like
+the macro's own ``ce_in`` path, and has the ICG's setup time in place of the
+macro's.
+
 Scan uses 16 chains balanced to one flop, stitched by location once global
 placement has ended, with the flops of one gap between macro columns kept
 together in a chain. Where a chain passes from ``ahb_hclk`` flops to ``core_clk`` flops
