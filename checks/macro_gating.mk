@@ -36,3 +36,28 @@ macro-gating-broken:
 	        failed=1; \
 	    fi; \
 	done; test $$failed -eq 0
+
+# Routed netlist with the kit's cell models, as the netlist simulations take it
+MACRO_GATING_NETLIST ?= $(NETSIM_NETLIST)
+MACRO_GATING_NETLIST_SOURCES = $(NETSIM_CELLS) $(wildcard sim/fakeram*.v) $(BENCH_FILES)
+MACRO_GATING_CLOCK = $(firstword $(CLOCKS))
+
+macro-gating-netlist: netsim-cells
+	scripts/macro_gating $(DESIGN_JSON) $(MACRO_GATING_MACROS) $(MACRO_GATING_DIR)/netlist \
+	    --netlist $(MACRO_GATING_NETLIST) $(MACRO_GATING_NETLIST_SOURCES) -- \
+	    $(call MACRO_GATING_NETSIM,$(MACRO_GATING_DIR)/netlist/files.f)
+
+# A copy of the netlist with every macro's clock pin on the core clock port must fail as held open
+# on all of them.
+macro-gating-netlist-broken: netsim-cells
+	mkdir -p $(MACRO_GATING_BROKEN)
+	python3 tests/cases/macro_clock_ungated.py $(MACRO_GATING_NETLIST) $(MACRO_GATING_MACROS) \
+	    $(MACRO_GATING_CLOCK) $(MACRO_GATING_BROKEN)/ungated.v
+	status=0; scripts/macro_gating $(DESIGN_JSON) $(MACRO_GATING_MACROS) $(MACRO_GATING_BROKEN)/ungated \
+	    --netlist $(MACRO_GATING_BROKEN)/ungated.v $(MACRO_GATING_NETLIST_SOURCES) -- \
+	    $(call MACRO_GATING_NETSIM,$(MACRO_GATING_BROKEN)/ungated/files.f) \
+	    > $(MACRO_GATING_BROKEN)/ungated.log 2>&1 || status=$$?; \
+	    grep -E '^FAIL|MACRO GATING' $(MACRO_GATING_BROKEN)/ungated.log; \
+	    test $$status -eq 1 && test "$$(grep -c '^FAIL u_.*: held open' $(MACRO_GATING_BROKEN)/ungated.log)" -eq \
+	    "$$(grep -vc '^#' $(MACRO_GATING_MACROS))" || \
+	    { echo "macro_gating did not find every macro held open in the ungated netlist (status $$status)" >&2; exit 1; }

@@ -8,7 +8,7 @@ NETSIM_USED = $(if $(SPARES_USED),--used $(SPARES_USED))
 NETSIM_KIT_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v) \
 	$(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v)
 
-.PHONY: scan-flush scan-flush-broken xprop-reset xprop-reset-broken
+.PHONY: netsim-cells scan-flush scan-flush-broken xprop-reset xprop-reset-broken
 
 # The kit has models of its RVT cells only. The netlist takes LVT and SLVT cells, whose function
 # is the same, so each model is copied under every flavour's name. The kit's clock gate model is
@@ -20,6 +20,8 @@ $(NETSIM_CELLS): $(NETSIM_KIT_MODELS) checks/netsim.mk
 	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $(NETSIM_KIT_MODELS) || exit 1; \
 	done > $@.tmp
 	mv $@.tmp $@
+
+netsim-cells: $(NETSIM_CELLS)
 
 scan-flush: $(NETSIM_CELLS)
 	scripts/scan_flush $(NETSIM_USED) $(NETSIM_NETLIST) $(NETSIM_DIR)/scan-flush $(NETSIM_CELLS) -- \
