@@ -32,6 +32,8 @@ The 28 macro names are listed in ``tests/macro_gating/macros.tsv``.
 (``MACRO_GATING_NETLIST``, by default the netlist that the netlist
 simulations take) with the kit's cell models, as ``make scan-flush`` does.
 Its macros are found by their cell names and must be exactly the listed 28.
+The probe counts the edges at the macro's own ``clk`` pin, behind whatever
+the layout put between it and the gate.
 
 Commands
 --------
@@ -53,7 +55,7 @@ Commands
        port, must fail as held open on all 28
 
 Each target runs for either revision (``REVISION=final``). The routed
-netlists of release 1.3 are checked with::
+netlists of release 1.3 were checked with::
 
     make macro-gating-netlist macro-gating-netlist-broken MACRO_GATING_NETLIST=build/pnr/final.v
     make REVISION=final macro-gating-netlist macro-gating-netlist-broken MACRO_GATING_NETLIST=build/final/pnr/final.v
@@ -271,16 +273,23 @@ reported as held open::
     MACRO GATING FAIL
 
 Their enable counts equal those of the RTL of release 1.3 in every row,
-because the gates do not change which cycles use a port. Release 1.3's
-synthesized and placed netlists, from the build of main with the gates,
-passed in both revisions with counts equal to the RTL's in every row. The
-routed netlists of release 1.3 had not been written when these runs were
-made.
+because the gates do not change which cycles use a port.
+
+Release 1.3's routed netlists, from the build of main with the gates
+(``pnr/final.v`` of the base, sha256 76a9db044eae, and ``final/pnr/final.v``
+of the final revision, sha256 4f566f34096a), passed in both revisions. Their
+enables and clock-pin edges equal the RTL's counts in every row of the
+table above, so the layout's clock network added no edge and lost none. Their
+synthesized and placed netlists passed in the same way. The broken copies
+of the routed netlists, with every macro's ``clk`` moved onto the
+``core_clk`` port, failed as held open on all 28 macros.
 
 Runs
 ----
 
-Every run below was made at commit 238ab9f, on three threads.
+Every run below was made on three threads, at commit 238ab9f except the
+routed netlists of release 1.3, which were run at commit e114358 with the
+same check.
 
 .. list-table::
    :header-rows: 1
@@ -315,6 +324,14 @@ Every run below was made at commit 238ab9f, on three threads.
      - fail, 28 held open
      - 4.4
    * - ``macro-gating-netlist``
+     - release 1.3 routed, base and final
+     - pass
+     - 3.7, 3.9
+   * - ``macro-gating-netlist-broken``
+     - release 1.3 routed, base and final
+     - 28 held open, target passes
+     - 6.3, 7.6
+   * - ``macro-gating-netlist``
      - release 1.3 synthesized, base and final
      - pass
      - 3.7, 3.7
@@ -348,5 +365,9 @@ Not checked
 -----------
 
 The workload never sets ``scan_en``, so the gates' test enable is not
-exercised here (scan shift is covered by ``make scan-flush``). The routed
-netlists of release 1.3 remain to be run with the commands above.
+exercised here (scan shift is covered by ``make scan-flush``). The netlist
+runs are without cell delays, as the other netlist simulations are, so a
+glitch on a gated clock would not be seen. The default
+netlist of the final revision is still the release 1.2 metal change's
+(``NETSIM_NETLIST``), so until that default changes the routed netlist of
+release 1.3 must be named as above.
