@@ -29,7 +29,8 @@ endif
 PNR_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath $(PNR_DESIGN_CONFIG)) WORK_HOME=$(PNR_WORK) \
 	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) \
-	SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) DONT_USE_CELLS='$(PNR_DONT_USE)'
+	SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) DONT_USE_CELLS='$(PNR_DONT_USE)' \
+	MBP_HOLD_REPAIR_TCL=$(abspath tools/hold_repair.tcl)
 
 # Inputs of each stage
 # Stages hash the settings they read: the make include itself only through its cell list and threads
@@ -41,9 +42,9 @@ PLACE_INPUTS := $(PNR_RESULTS)/2_floorplan.odb $(PNR_CONFIG) flow/scan_stitch.tc
 	flow/scan_pins_base.tcl flow/pins_base.tcl flow/spares.tcl flow/place.tcl flow/macro_gates.tcl
 ROUTE_CONFIG := $(PNR_CONFIG) flow/route.mk
 CTS_INPUTS := $(PNR_RESULTS)/3_place.odb $(ROUTE_CONFIG) flow/cts.tcl flow/cts_repair.tcl \
-	flow/scan_reorder.tcl $(SYNTH_SDC)
+	flow/scan_reorder.tcl tools/hold_repair.tcl $(SYNTH_SDC)
 GROUTE_INPUTS := $(PNR_RESULTS)/4_cts.odb $(ROUTE_CONFIG) flow/global_route.tcl flow/clock_leaves.tcl \
-	flow/scan_enable.tcl
+	flow/scan_enable.tcl tools/hold_repair.tcl
 DROUTE_INPUTS := $(PNR_RESULTS)/5_1_grt.odb $(ROUTE_CONFIG)
 FINAL_INPUTS := $(PNR_RESULTS)/5_route.odb $(ROUTE_CONFIG) flow/final_report.tcl flow/route_summary.tcl $(CONSTRAINTS)
 
