@@ -135,12 +135,13 @@ FINAL_CHECKS := $(if $(filter final,$(REVISION)),utilization layout-compare layo
 FROZEN_TARGETS := $(if $(filter base,$(REVISION)),equiv-frozen)
 
 # Continuous integration of one revision, in order. Both revisions run their flow to the routed
-# layout, which has no ECO, so their spares are checked there. The final revision's testbench must
-# also catch every mutant of CONTROL bit 1 and ECO level 1, and it reports its utilization of the
-# row area.
+# layout, which has no ECO, so their spares and macro clock gates are checked there. The final
+# revision's testbench must also catch every mutant of CONTROL bit 1 and ECO level 1, and it reports
+# its utilization of the row area.
 CI_STEPS := check-tools test-vt-share check-bench sim revision-mutants $(if $(filter final,$(REVISION)),implied-mutants) \
-	synth count equiv $(FROZEN_TARGETS) place early equiv-placed floorplan-check route-check spares-check \
-	spares-check-broken equiv-final $(if $(filter final,$(REVISION)),utilization)
+	macro-gating macro-gating-broken synth count equiv $(FROZEN_TARGETS) place early equiv-placed floorplan-check \
+	route-check spares-check spares-check-broken equiv-final macro-gating-netlist macro-gating-netlist-broken \
+	$(if $(filter final,$(REVISION)),utilization)
 ci-one: SPARES_DEF = $(BUILD)/pnr/final.def
 ci-one: $(CI_STEPS)
 
@@ -197,6 +198,7 @@ release-one: synth handoff interface-timing abstract-route abstract-route-broken
 	tail -1 $(BUILD)/signoff-release.log | grep -q '^SIGNOFF PASS'
 
 own-checks: count $(FINAL_CHECKS) floorplan-check route-check scan-flush scan-flush-broken xprop-reset \
+	macro-gating-netlist macro-gating-netlist-broken \
 	xprop-reset-broken clock-tree clock-tree-broken spares-check spares-check-broken $(FROZEN_TARGETS) \
 	$(addsuffix -broken,$(FROZEN_TARGETS))
 

@@ -10,9 +10,3 @@ export PLACE_DENSITY = 0.67
 # The conflation buffer gets a spare island of its own.
 export MBP_SPARE_UNITS = publisher u_publisher conflate gen_conflation.u_conflate regs u_regs \
   ingress u_ingress
-
-# Hold repair
-# In final route run 2 a mirror data input of a macro met hold by 7.2 ps at global route and missed
-# it by 1.8 ps at sign-off, a gap of 9 ps, where the base's worst gap was under 4 ps. The margin
-# covers that gap, so that the flow's own hold is met before the ECO.
-export HOLD_SLACK_MARGIN = 10

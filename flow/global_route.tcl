@@ -5,3 +5,6 @@ dict for {layer adjustment} $::env(MBP_ROUTING_ADJUSTMENT) {
 }
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Hold repair keeps nothing in hand past its margin (the make include names the hook)
+source $::env(MBP_HOLD_REPAIR_TCL)

@@ -16,11 +16,11 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
 export MBP_SCAN_REORDER_WINDOW = 64
 export MBP_SCAN_LEAF_COST = 2
 
-# Repair margins at both corners, in ps. The hold margin covers how far the global route's estimate
-# ran ahead of sign-off at FF on route run 7, as the run record "Scan chains by clock leaf" derives
-# under "Hold margin".
+# Repair margins at both corners, in ps. The hold margin is the hold goal at sign-off (5 ps) plus
+# how far the global route's estimate ran ahead of sign-off at FF on route run 7 (4 ps), as the run
+# record "Scan chains by clock leaf" derives under "Hold margin". The repairs pad nothing past it.
 export SETUP_SLACK_MARGIN = 5
-export HOLD_SLACK_MARGIN = 4
+export HOLD_SLACK_MARGIN = 9
 
 # Global route; afterwards a leaf buffer that drives one register alone follows that register when
 # repair has moved it further than this many microns

@@ -101,3 +101,8 @@ reason = "the slave's state register is written only with its five named codes, 
 module = "mbp_regs"
 text = ["default: begin"]
 reason = "the crossing state register is written only with its five named codes, from reset and from its own case items, so no input brings it to the codes 5 to 7 of the default arm"
+
+# Workload power at TT with the macro clock gates of release 1.3 (specification, Power)
+[[goal]]
+figure = "power_mw"
+max = 90

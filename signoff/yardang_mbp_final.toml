@@ -120,3 +120,8 @@ max = 11
 [[goal]]
 figure = "bench_implied_latency_step_cycles"
 max = 2
+
+# Workload power at TT with the macro clock gates of release 1.3 (specification, Power)
+[[goal]]
+figure = "power_mw"
+max = 90
