@@ -1058,10 +1058,20 @@ the tree branches over the bank area. Its upper levels run on M5 and above
 with a wider rule, and the wire estimates during the build use M5's
 resistance, because the platform's figure for clock wires is nearly three
 times that of M5. The build bounds the skew at 35 ps, so that routing keeps
-a reserve below the 60 ps target. The SRAMs are sinks of the same tree, so
-their clock pins arrive within the registers' range rather than ahead of it.
-The 78 clock gates are nodes of the tree, and their registers are balanced
-against the ungated ones.
+a reserve below the 60 ps target. The clock gates are nodes of the tree, and
+their registers are balanced against the ungated ones.
+
+From release 1.3 on each SRAM clock pin hangs behind its own gate
+(Clocks), which the placement puts on the row site nearest to the pin
+(``flow/macro_gates.tcl``). The tree builder takes the gate's clock pin as a
+node, gives the gated net one buffer of its own beside the pin, and balances
+the SRAM pin behind gate and buffer with the registers, as it did the SRAM
+pins themselves before. On the first release 1.3 layout of the base every
+gate stood within 2.6 um of its SRAM's clock pin and every such buffer within
+5 um. On the first release 1.3 layout of the base the SRAM
+pins arrived 14 ps before to 4 ps after the registers' mean at SS, and 9 ps
+before to 8 ps after it at FF, against 297 to 334 ps and 176 to 205 ps for
+the registers themselves.
 
 The targets are at most 380 ps insertion delay and at most 60 ps skew over
 all core sinks (register and SRAM clock pins), at every corner.
