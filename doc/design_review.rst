@@ -579,3 +579,152 @@ Resolution of release 1.2's findings:
   1.2), so it joins chain 8 there. The change adds no cell, so it mends no
   hold end. ``make eco-timing`` reports setup at SS and hold at FF at every
   pin of the touched nets on the sign-off's parasitics.
+
+
+Review of release 1.3
+=====================
+
+Release 1.3 clocks each SRAM macro through a clock gate in its wrapper
+(commit 9c931fd, specification section Clocks from "From release 1.3 on"),
+places each gate beside its macro's clock pin (``flow/macro_gates.tcl``) and
+predicts the power from the port enables (``runs/release_1_3.rst``). We
+worked these cases through the RTL at 1b8ab9c: a read taken one cycle late,
+a gate held open, four-state reset and the clear sweep, scan shift and
+capture, setup of the gate's enable at SS, hold at the macro inputs at FF,
+simulation order at the gated clock, the power analysis of gated nets, and
+the scan chains after a reorder by clock leaf.
+
+The simulator runs below are the ten runs of ``designs/yardang_mbp.json`` on
+copies of the RTL with the models in ``sim/`` as they stand (release 1.2's).
+"Ungated" is the copy with the wrappers and their four parents of 9c931fd's
+parent. Timing figures come from the release 1.2 sign-off runs (base at
+25a7bf9, final at 82c9e5b) and from the kit's Liberty (ICGx1 LVT, and the
+fakeram models, whose ``ce_in`` setup and hold are 50 ps at every corner).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 29 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The walker captures table read data one cycle late (a flop delays
+       ``tbl_access`` into the capture gate's enable and into
+       ``tbl_done``). On the ungated copy the idle edge after the read
+       inverts ``rd_out`` and three runs fail (tables: "dependency word 200
+       reads 3144c396..., written cebb3c69...", the exact complement;
+       resets and edges too). On the gated copy the macro sees no edge
+       after the read, the data stays good, and only the edges run fails,
+       in its case E4, where the walker happens to use the table in the
+       next cycle. Nine of ten runs pass, so a late read on a macro that
+       is idle in the next cycle goes unseen with release 1.2's models.
+     - high
+     - The models spoil ``rd_out`` one clock period after the read edge, as
+       the specification now says, and that change must be in before any
+       release 1.3 run counts. The late-read copy above is its broken case
+       and must fail the tables run on the gated RTL.
+     - Bench runs with the new models, and the late-read broken case. To
+       come.
+   * - G2
+     - All 28 gates held open (enable tied to 1 in the three wrappers). Every
+       one of the ten runs passes, because an open gate only adds idle edges
+       that the logic never uses. In the sign-off's mutants check such a
+       mutant changes nothing but a RAM's pins while idle, so it is set
+       aside and never counts as a survivor. One macro left open adds about
+       2 x 1.345 pJ x 1.18 GHz x 0.93 = 2.95 mW, which is 4.6% of the
+       63.5 mW prediction and inside its 10% band, so the power figure
+       does not catch it either.
+     - medium
+     - No change to the RTL. The gates are checked by counting edges,
+       so each macro's clock-pin edges must equal its port enables on the
+       workload, in the RTL and in the routed netlist.
+     - ``make macro-gating`` and a broken case with one wrapper's enable
+       tied high. To come.
+   * - G3
+     - A gate with no tree of its own drives the macro's 25 fF clock pin
+       from an ICGx1. From the Liberty with 40 ps at CLK, the output rises in
+       about 187 ps at TT (172.7 ps at 23 fF), against the sign-off's
+       clock-pin slew limit of 60 ps for ASAP7 (release 1.2's worst pin
+       was 30.9 ps). At SS the gate takes about 147 ps, and the enable
+       must then arrive 147 + 42 ps (the gate's setup) before the macro's
+       edge instead of 50 ps, a loss of about 139 ps. Release 1.2's worst
+       ``ce_in`` slack at SS was +131.7 ps in the base (dependency table)
+       and +90.1 ps in the final revision (definition table), so one base
+       macro and three final macros would miss setup.
+     - high
+     - The gated clock gets a buffer, as the tree builder put one behind
+       each of release 1.2's 77 wired gates, smallest load 32 sinks (a
+       stronger gate cell would also do). With a BUFx24 behind the gate
+       the loss is about 30 + 38 + 42 - 50 = 60 ps, leaving about +72 ps
+       in the base and +30 ps in the final revision. The specification
+       then speaks of two cell delays, and hold padding that ``ce_in``
+       needs at FF (worst +12.9 ps in release 1.2) must sit after the
+       branch to the gate's enable.
+     - Macro clock-pin slew and the gates' enable slack at SS after the
+       tree stage, then the sign-off's clocks and slack checks on both
+       release 1.3 layouts. To come.
+   * - G4
+     - The new models spoil read data one period after the read edge,
+       timed from their own clock edges. A read at edge t is taken by the
+       logic at t + 847 ps, so a spoil at exactly t + 847 ps lands in the
+       same time step as that capture, and the result depends on the
+       simulator's order. A period taken from rising edge to rising edge
+       of the gated pin is the gap between two accesses (tens of cycles on
+       a table), so the spoil comes far too late to catch anything.
+     - medium
+     - The model measures the high phase of an enabled edge (the gate passes
+       the whole pulse) or the first sweep edges after reset, and spoils
+       the data a fraction of a period after t + 847 ps, for example at the
+       next falling edge of the core clock's period.
+     - The model change's own cases: the late-read copy of G1 fails and
+       the unchanged RTL passes in the simulator and in Verilator. To
+       come.
+   * - G5
+     - The planned reorder leaves a clock leaf only when the chain's flops
+       there are done, but a run keeps its first and last flop. A run that
+       starts and ends on leaf 1 with one flop on leaf 2 in between must
+       leave leaf 1 and come back, so the rule cannot hold for such runs.
+     - low
+     - The rule reads "as far as the run's fixed ends allow", and the
+       reorder reports the hops between leaves that remain, as it does
+       now.
+     - The reorder's printed hop count and the shift-mode hold at FF in
+       sign-off. To come.
+
+These cases held:
+
+* Four-state reset. On a copy of the four-state reset testbench with probes,
+  the gated clock was X for its first three edges (the last at 2.1 ns),
+  before the reset reached the sweep. A macro model treats an X enable as
+  idle, so nothing was written. The sweep then gave exactly 256 clean edges,
+  every word of the definition table, bank 0 and the bid mirror read 0,
+  and the testbench passed on the gated and the ungated copy alike. The
+  netlist's own run (``make xprop-reset``) remains to be run on release
+  1.3.
+* Scan. With ``scan_en`` at 1 every gate is open, so the macros see every
+  shift edge as in release 1.2. In capture a macro sees an edge only when
+  its port enable is set. Before release 1.3 ``port_ce`` fed only the
+  macro, so the gate adds no logic that was testable before and is not
+  now. The path from ``scan_en`` to the gates' test enables is held by
+  case analysis in both modes, as for release 1.2's 80 other gates.
+* Hold at FF. The tree builder balances the macro clock pins, so the gate
+  moves the earlier clock to its own pin and not to the macro. The
+  macro inputs keep release 1.2's hold. The gate's enable hold is between
+  -9 and -22 ps at FF against 50 ps at ``ce_in``, so it needs no padding.
+* Simulation order. The gated RTL passed the ten runs in the simulator and
+  in Verilator (the sign-off's design and bench groups on 1b8ab9c: 14 of
+  14 bench items). The gate model updates its latch only while the clock
+  is low, and the registers that drive the macro use nonblocking writes,
+  so the macro samples the values from before the edge.
+* Power. The sign-off simulates the workload on the final netlist and
+  annotates every pin. Release 1.2's activity file already carries each
+  gate's GCLK (the mirror's read gate at 1.14 x 10^8 toggles a second
+  against 2.36 x 10^9 at its CLK), and no pin went unannotated, so the
+  gated macro clock pins will be charged for the edges they see.
+* Chain balance and lockup latches. The reorder keeps each chain's members
+  and the ends of every part, so the 16 chains stay at 652 and 653 flops
+  and the lockup latches stay where the stitch put them. The 28 gates
+  are not flops and join no chain.
