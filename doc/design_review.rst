@@ -677,8 +677,8 @@ fakeram models, whose ``ce_in`` setup and hold are 50 ps at every corner).
      - medium
      - The model measures the high phase of an enabled edge (the gate passes
        the whole pulse) or the first sweep edges after reset, and spoils
-       the data a fraction of a period after t + 847 ps, for example at the
-       next falling edge of the core clock's period.
+       the data half a period after t + 847 ps, clear of the capture
+       edge.
      - The model change's own cases: the late-read copy of G1 fails and
        the unchanged RTL passes in the simulator and in Verilator. To
        come.
@@ -709,7 +709,7 @@ These cases held:
   its port enable is set. Before release 1.3 ``port_ce`` fed only the
   macro, so the gate adds no logic that was testable before and is not
   now. The path from ``scan_en`` to the gates' test enables is held by
-  case analysis in both modes, as for release 1.2's 80 other gates.
+  case analysis in both modes, as for release 1.2's other gates.
 * Hold at FF. The tree builder balances the macro clock pins, so the gate
   moves the earlier clock to its own pin and not to the macro. The
   macro inputs keep release 1.2's hold. The gate's enable hold is between
