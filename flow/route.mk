@@ -11,10 +11,9 @@ export CTS_ARGS = -root_buf BUFx24_ASAP7_75t_L -tree_buf BUFx12f_ASAP7_75t_L \
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
 
-# Scan reorder once the tree stands: within a gap between columns, the next flop of a chain is the
-# cheapest of this many candidates, and a hop to another clock leaf costs this many microns more
-export MBP_SCAN_REORDER_WINDOW = 64
-export MBP_SCAN_LEAF_COST = 2
+# Scan reorder once the tree stands: in the order of a chain's clock leaves, a step to a leaf that
+# the clock reaches later costs this many microns of wire per ps
+export MBP_SCAN_SKEW_COST = 5
 
 # Repair margins at both corners, in ps. The hold margin covers how far the global route's estimate
 # ran ahead of sign-off at FF on route run 7, as the run record "Scan chains by clock leaf" derives
