@@ -176,6 +176,13 @@ is the first flop of chain 14 and did not move. Its input delay counts
 from the mean clock arrival, and that arrival came 8.5 ps later in the new
 run.
 
+The detailed router then ran on the new order of the release 1.3
+placement and ended with no violation and 611,701 um of wire, against
+608,818 um in the build on main with the old order::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    Total wire length = 611701 um.
+
 ``scripts/scan_chains.py`` on the global route netlists of both
 placements found 16 chains of 652 or 653 flops, one lockup latch on each of
 chains 14 and 15, and no chain that ends on a synchronizer's first stage.
@@ -185,9 +192,9 @@ tree stage with FLW 933.
 What was not checked
 --------------------
 
-Only the tree and global route stages ran. Detailed routing, the final
-report and sign-off did not run on the new order, so the hold at FF and the
-congestion that the detailed router sees are not known, and neither is the
+Past the global route only the detailed router ran, on the release 1.3
+placement alone. The final report and sign-off did not run on the new
+order, so hold at FF on extracted wires is not known, and neither is the
 flow's final hold buffer count. The chains were not flushed in simulation
 (``make scan-flush``), and the final revision was not run. FLW 934 (no
 clock port behind a leaf) and FLW 935 were not seen to fail. Only the
