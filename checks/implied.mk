@@ -23,3 +23,23 @@ implied-mutants:
 	@echo "implied-mutants applies to the final revision (REVISION=final); the $(REVISION) revision has no CONTROL bit 1" >&2
 	@exit 1
 endif
+
+# Implied replacements under CONTROL bit 1 in the stalls test's random phase, counted by a probe
+# bound into the conflation buffer (tests/implied_probe.sv), one run for each seed. The directed
+# conflation test makes such replacements, so IMPLIED_PROBE_TEST=+test=conflation shows that the
+# probe sees them.
+IMPLIED_PROBE_DIR := $(BUILD)/implied-probe
+IMPLIED_PROBE_TEST ?= +test=stalls +implied_only
+IMPLIED_PROBE_SEEDS ?= 2
+
+.PHONY: implied-probe
+
+ifeq ($(REVISION),final)
+implied-probe:
+	scripts/implied_probe $(DESIGN_JSON) $(IMPLIED_PROBE_DIR) "$(IMPLIED_PROBE_TEST)" "$(IMPLIED_PROBE_SEEDS)" -- \
+	    $(call SIM_RUN,$(RTL) tests/implied_probe.sv)
+else
+implied-probe:
+	@echo "implied-probe applies to the final revision (REVISION=final); the $(REVISION) revision has no conflation buffer" >&2
+	@exit 1
+endif
