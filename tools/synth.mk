@@ -34,7 +34,8 @@ EQUIV_DIFFERENT_STATUS := 1
 
 # Simulator: $(call SIM_RUN,SOURCES) runs the bench on other RTL
 SIM_VERSION := $(shell poppy --version 2>/dev/null)
-SIM_RUN = poppy sim --threads 4 --build-threads 4 --top $(BENCH_TOP) -seed 1 \
+SIM_THREADS ?= 4
+SIM_RUN = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --top $(BENCH_TOP) -seed 1 \
 	$(addprefix -D ,$(DEFINES)) $(addprefix -I ,$(BENCH_INC)) $(1) $(SIM_MODELS) $(BENCH_FILES)
 SIM_COMMAND = $(call SIM_RUN,$(RTL))
 
