@@ -227,7 +227,8 @@ The frozen table's placement and base-layer items found no cell changed, and
 the netlists that it compares hold every cell of the start. Its figures
 still count one cell added and one removed: in the netlist, the tie-low cell
 of ECO level bit 0 lost its only net and the spare tie-high cell gained
-one. We did not find out how the table counts them.
+one. Trials after the release found the rule (How the frozen table counts
+cells, below).
 
 The base's figures equal release 1.1's, and the record did not change them.
 The final revision's record changed in setup slack (+37.6 ps from +39.6),
@@ -271,3 +272,97 @@ the abstract (pass) and its broken case (5 failures as required), and
 ``signoff run --release``: SIGNOFF PASS, 31 checks, record 21 of 21. Its
 abstract and pin order equal release 1.1's, and its interface timing moved
 by less than 2 ps (integration notes, Release 1.2 change).
+
+How the frozen table counts cells
+---------------------------------
+
+The ``[frozen]`` table takes its cell figures from the netlists that it
+writes of the start and the final DEF, and a cell stands in those netlists
+only while at least one of its pins is on a net. A cell that loses its last
+connection counts as removed, and one that gains its first counts as added,
+although the DEF keeps both where they were, so the placement and
+base-layer items find no change. Pins that move between nets on a cell that
+keeps some connection are not counted. ``nets_rerouted`` follows the wires,
+not the pins: a net whose pins changed under the same wires did not count,
+and a renamed net counted twice.
+
+In release 1.2 the tie-low cell of ECO level bit 0 lost its only net and the
+spare tie-high cell ``spare_regs_tiehi_0``, which had none, gained it. The
+check's own netlists show exactly these two cells without connections, one
+on each side::
+
+    start.v   TIEHIx1_ASAP7_75t_L spare_regs_tiehi_0 ();
+    final.v   TIELOx1_ASAP7_75t_L \u_regs.gen_eco_level[0].u_tie.gen_low.u_cell  ();
+
+The other 30 used spares already had their inputs on their island's tie-low
+net in the start, so they were in both netlists. In the start, every one of
+the 32 spare tie-high cells has no connection. The next metal change can
+therefore predict the figures from its record: one cell added for each
+spare that had no connection before (every tie-high spare), and one removed
+for each cell that it leaves with none.
+
+Each trial edited the connection lists of the NETS section in a copy of the
+rebuilt release 1.1 DEF (sha256 95cbebf6ef6d), leaving every wire alone,
+and ran ``signoff run CONFIG --only frozen --out build/frozen-trial-N`` on a
+copy of ``signoff/yardang_mbp_final.toml`` whose ``files.def`` named the
+copy and whose ``frozen.start`` named the rebuilt DEF. That check read only
+those two DEFs: the build folder had neither the GDS nor the synthesized
+netlist that the configuration names. Each run took 98 to 109 s on one
+thread. The sign-off refuses a start that is the final layout itself, so no
+empty trial was run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 56 12 12 12
+
+   * - Trial
+     - Edit of the start
+     - Added
+     - Removed
+     - Rerouted
+   * - 1
+     - ECO level bit 1's net driven by ``spare_regs_tiehi_0`` instead of
+       its tie-low cell, as the release did for bit 0
+     - 1
+     - 1
+     - 0
+   * - 2
+     - Input A of ``spare_regs_nand2_0`` moved from ``spare_regs_tie_low``
+       to ECO level bit 2's net
+     - 0
+     - 0
+     - 0
+   * - 3
+     - Input A of ``spare_regs_inv_0``, its only connected pin, taken off
+       ``spare_regs_tie_low``
+     - 0
+     - 1
+     - 0
+   * - 4
+     - ``spare_regs_tie_low`` renamed ``spare_regs_tie_zero``
+     - 0
+     - 0
+     - 2
+   * - 5
+     - ``spare_regs_tiehi_0`` joined to ECO level bit 1's net, nothing
+       taken off
+     - 1
+     - 0
+     - 0
+   * - Release 1.2
+     - The signed change (sign-off of commit 25a7bf9)
+     - 1
+     - 1
+     - 52
+
+Every trial passed the table's twelve items on layers, placement, clock
+tree, pins, pin order, outline and ports, and failed the ``listed`` item
+alone, because none of the 19 names that the configuration excepts matches
+a change in these edits::
+
+    fail listed: 19 frozen.except names that match no change: eco_*, _00565_, _17661_, _17664_, _17672_ and 14 more
+
+No item fails on these figures and the sign-off does not record them, so
+release 1.2's figures stand as signed. Its 52 rerouted nets are the 30 new
+nets and the 22 existing ones routed again. We did not try a change that
+moves a wire without touching any pin.
