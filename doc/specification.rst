@@ -1085,10 +1085,52 @@ budgets count from the mean clock arrival at the port registers, and setup
 and hold are repaired at both corners. After the global route stage's repairs, a
 leaf buffer that drives one register alone and now stands more than 20 um
 from it (setup repair moves registers) is moved next to it, and the touched
-nets are routed again. The hold repair after the tree works
-mostly on the scan chains, where a flop's output feeds the next flop's scan
-input with no logic between them (the worst hold endpoints before repair are
-scan inputs, 6,747 of them in the first routed run).
+nets are routed again.
+
+Hold repair
+-----------
+
+Hold is repaired at FF in the tree stage and again on the global routes, to
+a margin of 9 ps: the 5 ps that sign-off must show, plus the 4 ps by which
+the global route's estimate ran ahead of sign-off at the worst endpoints
+near the margin (runs record "Scan chains by clock leaf", Hold margin). The
+repairs pad nothing beyond that margin. Up to release 1.2 each hold repair
+on the global routes also padded ends that met the margin narrowly, which
+took about 2,000 buffers in either revision for a few dozen ends that
+missed. The ECO then repairs any end that sign-off's parasitics put under
+5 ps.
+
+A scan hop has no logic between the two flops, so its hold depends on the
+skew between their clock pins alone. Within one clock leaf that skew is a
+few ps and a hop needs no buffer. Between leaves it is up to the tree's
+skew, and a hop then needs one or more. From release 1.3 on the chains are
+therefore dealt out anew once the tree stands (``flow/scan_reorder.tcl``):
+
+* Every part of a chain (the flops between the scan input, a lockup latch
+  and the scan output) keeps its length, its first flop and its last flop,
+  so the chains stay balanced to one flop, the lockup latches stay where
+  the stitch put them, and no part comes to end on a synchronizer's first
+  stage.
+* The other core_clk flops are pooled and dealt to the parts leaf by leaf,
+  from west to east, so that the flops of one leaf stay together and a
+  chain leaves a leaf only when its flops there are done, as far as a
+  part's fixed ends allow.
+* Within a part the leaves follow each other by the shortest wire around
+  the macro columns, plus 5 um for each ps by which the next leaf is
+  clocked later than the one before, so that most remaining hops run from
+  a later-clocked leaf to an earlier one.
+
+On the release 1.3 base layout this left 623 hops between leaves (3,988
+with release 1.2's order on the same placement) for about 9,300 um more
+scan wire, and the hold buffers at scan inputs fell from 3,867 in release
+1.2 to 376.
+
+The remaining hold buffers end at functional inputs. Most of them stand
+before SRAM data, address and enable pins, whose model asks for 50 ps of
+hold at every corner (55 ps with the 10% derate of a typical-only view)
+while the registers that drive them switch in about 20 ps at FF. Each such
+input takes one or two buffers whatever the tree does, because the SRAM pins
+are balanced with the registers (Clock tree).
 
 
 Floorplan

@@ -125,3 +125,12 @@ max = 2
 [[goal]]
 figure = "power_mw"
 max = 90
+
+# The stalls run of seed 2 sets CONTROL bits 0 and 1 but meets no implied replacement on its
+# random course; seed 30 meets one in both simulators (runs/implied_only_random.rst). The design
+# description's bench already has its twelve runs, so this one stands beside it.
+[[extra_bench]]
+top = "yardang_mbp_tb"
+files = ["tb/yardang_mbp_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=stalls +seed=30 +implied_only"]
