@@ -139,7 +139,7 @@ FROZEN_TARGETS := $(if $(filter base,$(REVISION)),equiv-frozen)
 # revision's testbench must also catch every mutant of CONTROL bit 1 and ECO level 1, and it reports
 # its utilization of the row area.
 CI_STEPS := check-tools test-vt-share check-bench sim revision-mutants $(if $(filter final,$(REVISION)),implied-mutants) \
-	macro-gating macro-gating-broken synth count equiv $(FROZEN_TARGETS) place early equiv-placed floorplan-check \
+	macro-gating macro-gating-broken late-read late-read-broken synth count equiv $(FROZEN_TARGETS) place early equiv-placed floorplan-check \
 	route-check spares-check spares-check-broken equiv-final macro-gating-netlist macro-gating-netlist-broken \
 	$(if $(filter final,$(REVISION)),utilization)
 ci-one: SPARES_DEF = $(BUILD)/pnr/final.def
