@@ -53,8 +53,12 @@ elif args.kind == "level":
     if not levels:
         sys.exit(f"{args.used} moves every ECO level bit")
     level = levels[0]
-    shown = rf"u_regs.gen_eco_level\[{level}\].u_tie.gen_low.u_cell"
-    drop_pins.add(f"( {shown} L )")
+    # A level bit is a tie-low cell, or a tie-high one where the RTL sets the bit
+    with open(args.source) as source:
+        text = source.read()
+    value, output = ("low", "L") if rf"gen_eco_level\[{level}\].u_tie.gen_low.u_cell" in text else ("high", "H")
+    shown = rf"u_regs.gen_eco_level\[{level}\].u_tie.gen_{value}.u_cell"
+    drop_pins.add(f"( {shown} {output} )")
 elif args.kind in ("used_off", "used_tied"):
     inputs = [(name, pin, net) for name, entry in used.items() for pin, net in entry["pins"].items()
               if pin not in OUTPUT_PINS and pin != "CLK"]
