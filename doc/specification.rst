@@ -1066,9 +1066,9 @@ From release 1.3 on each SRAM clock pin hangs behind its own gate
 (``flow/macro_gates.tcl``). The tree builder takes the gate's clock pin as a
 node, gives the gated net one buffer of its own beside the pin, and balances
 the SRAM pin behind gate and buffer with the registers, as it did the SRAM
-pins themselves before. On the first release 1.3 layout of the base every
-gate stood within 2.6 um of its SRAM's clock pin and every such buffer within
-5 um. On the first release 1.3 layout of the base the SRAM
+pins themselves before. On the second release 1.3 layouts every gate stood
+within 4.3 um of its SRAM's clock pin and every such buffer within 4.2 um
+(the gate's and the buffer's output pins, measured along x and y). On the first release 1.3 layout of the base the SRAM
 pins arrived 14 ps before to 4 ps after the registers' mean at SS, and 9 ps
 before to 8 ps after it at FF, against 297 to 334 ps and 176 to 205 ps for
 the registers themselves.
@@ -1366,6 +1366,17 @@ only, with the block's supply pins on M9. Static IR drop is at most 3% on VDD
 and on VSS, with 1.2 mW per 256x64, 2.0 mW per 256x128 and 0.8 mW per 256x32
 macro (38.8 mW for the 28, estimates). SLVT is at most 35% of the standard
 cells, counted by a script of the project.
+
+From release 1.3 on the workload power at TT is at most 90 mW in each
+revision, a goal of both sign-off configurations. The macro model charges
+1.345 pJ for each edge at a macro's clock pin, whether or not its port is
+enabled, which came to 88.9 of release 1.2's 146.2 mW. With the gates a
+macro is charged only for the cycles that use its port, 6.9% of the
+workload's cycles on average in the base and 6.6% in the final revision,
+so we predicted 63.5 mW and 63.2 mW (``runs/release_1_3.rst``). The 38.8 mW
+of the macro estimates stay whatever the macros do, and are most of what is
+left. The saving is what the model charges for an edge. A real macro whose
+clock is gated inside would save less.
 
 The final revision keeps the base's pins exactly, whatever its netlist. The
 pin placer would put them beside the logic that they connect to, so a
