@@ -128,6 +128,11 @@ floorplan-check: place
 	    test $$status -ne 0 && grep -q '^FAIL scan chain .* carries synchronizer first stage' \
 	    $(PNR_DIR)/floorplan_sync_lockup.log || \
 	    { echo "check_floorplan.tcl passed a chain through a synchronizer's first stage" >&2; exit 1; }
+	status=0; CHECK_DEF=$(PNR_DIR)/placed.def CHECK_BREAK=tests/cases/floorplan_gate_moved.tcl \
+	    $(FLOORPLAN_CHECK) > $(PNR_DIR)/floorplan_gate_moved.log 2>&1 || status=$$?; \
+	    test $$status -ne 0 && grep -q '^FAIL the clock gate of .* from its clock pin' \
+	    $(PNR_DIR)/floorplan_gate_moved.log || \
+	    { echo "check_floorplan.tcl passed a macro clock gate away from its macro" >&2; exit 1; }
 
 # The picture is of the signed layout, after the ECO
 layout-picture: eco
