@@ -101,6 +101,35 @@ if {$overlaps} {
   fail "$overlaps standard cells overlap a macro"
 }
 
+# Macro clock gates: each macro's clock pin driven straight by a clock gate that stands beside it
+set gate_reach 10
+set farthest 0
+foreach macro $macros {
+  set clock_pin [$macro findITerm clk]
+  set net [$clock_pin getNet]
+  set driver ""
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+  }
+  if {$driver eq "" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    fail "the clock pin of [$macro getName] is not driven by a clock gate"
+    continue
+  }
+  lassign [$clock_pin getAvgXY] found pin_x pin_y
+  lassign [$driver getAvgXY] found gate_x gate_y
+  set distance [expr {(abs($pin_x - $gate_x) + abs($pin_y - $gate_y)) / double($dbu)}]
+  set farthest [expr {max($farthest, $distance)}]
+  if {$distance > $gate_reach} {
+    fail [format "the clock gate of %s stands %.1f um from its clock pin, over %d um" [$macro getName] \
+      $distance $gate_reach]
+  }
+}
+puts [format "macro clock gates: %d, farthest %.1f um from its clock pin" [llength $macros] $farthest]
+
 # Pin edges
 proc edge_of {bterm core} {
   set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
