@@ -626,8 +626,10 @@ fakeram models, whose ``ce_in`` setup and hold are 50 ps at every corner).
        the specification now says, and that change must be in before any
        release 1.3 run counts. The late-read copy above is its broken case
        and must fail the tables run on the gated RTL.
-     - Bench runs with the new models, and the late-read broken case. To
-       come.
+     - The models of commit d44062d. ``make late-read`` (in CI) requires
+       the tables run to fail on the late-read copy and pass on the RTL as
+       written, and ``make late-read-broken`` requires release 1.2's models
+       to miss it (``runs/late_read.rst``).
    * - G2
      - All 28 gates held open (enable tied to 1 in the three wrappers). Every
        one of the ten runs passes, because an open gate only adds idle edges
@@ -641,8 +643,10 @@ fakeram models, whose ``ce_in`` setup and hold are 50 ps at every corner).
      - No change to the RTL. The gates are checked by counting edges,
        so each macro's clock-pin edges must equal its port enables on the
        workload, in the RTL and in the routed netlist.
-     - ``make macro-gating`` and a broken case with one wrapper's enable
-       tied high. To come.
+     - ``make macro-gating`` on the RTL and ``make macro-gating-netlist``
+       on the routed netlist, in CI, with broken cases for a gate held
+       open, a gate that misses the clear sweep and every macro clocked
+       from the port (``runs/macro_gating.rst``).
    * - G3
      - A gate with no tree of its own drives the macro's 25 fF clock pin
        from an ICGx1. From the Liberty with 40 ps at CLK, the output rises in
@@ -663,9 +667,9 @@ fakeram models, whose ``ce_in`` setup and hold are 50 ps at every corner).
        then speaks of two cell delays, and hold padding that ``ce_in``
        needs at FF (worst +12.9 ps in release 1.2) must sit after the
        branch to the gate's enable.
-     - Macro clock-pin slew and the gates' enable slack at SS after the
-       tree stage, then the sign-off's clocks and slack checks on both
-       release 1.3 layouts. To come.
+     - The tree builder put one buffer behind each gate on every release
+       1.3 layout (Specification, Clock tree). The sign-off's clocks and
+       slack checks of both signed layouts (``runs/release_1_3.rst``).
    * - G4
      - The new models spoil read data one period after the read edge,
        timed from their own clock edges. A read at edge t is taken by the
@@ -679,9 +683,10 @@ fakeram models, whose ``ce_in`` setup and hold are 50 ps at every corner).
        the whole pulse) or the first sweep edges after reset, and spoils
        the data half a period after t + 847 ps, clear of the capture
        edge.
-     - The model change's own cases: the late-read copy of G1 fails and
-       the unchanged RTL passes in the simulator and in Verilator. To
-       come.
+     - The models spoil read data 1.25 periods after the read edge, with
+       the period measured between two edges with ``ce_in`` high all along
+       (the clear sweep gives them). ``make late-read`` and the sign-off's
+       bench, gate-level and mutant runs in Verilator.
    * - G5
      - The planned reorder leaves a clock leaf only when the chain's flops
        there are done, but a run keeps its first and last flop. A run that
@@ -691,8 +696,9 @@ fakeram models, whose ``ce_in`` setup and hold are 50 ps at every corner).
      - The rule reads "as far as the run's fixed ends allow", and the
        reorder reports the hops between leaves that remain, as it does
        now.
-     - The reorder's printed hop count and the shift-mode hold at FF in
-       sign-off. To come.
+     - The specification words the rule so (Hold repair). The reorder
+       prints the hops between leaves that remain (623 base, 774 final on
+       route run 2), and the sign-off times hold in the shift mode.
 
 These cases held:
 
