@@ -522,6 +522,28 @@ decided something have a record of their own.
      - 0
      - 7,981 and 8,762
      - ``release_1_2.rst``
+   * - Release 1.3 route run 1, both revisions (gates alone), with ECO
+     - d3dba2e
+     - routed, ECO; base ``signoff --only power`` 56.2 mW
+     - base +34.9 (sign-off's extraction)
+     - 0
+     - base +4.1, +5.1 after the ECO (flow)
+     - 15 (base), 23 (final), none short of tracks
+     - 0
+     - 7,978 (base), 8,834 (final)
+     - ``release_1_3.rst``
+   * - Release 1.3 route run 2, both revisions (hold margin without
+       padding, leaf-by-leaf scan order), with ECO
+     - 1b29fea
+     - routed, ECO (37 and 6 cells); own checks passed, the final's spares
+       broken case once its level case took a tie-high cell
+     - +40.9 and +34.3 (sign-off's extraction)
+     - 0
+     - +1.8 and +4.5, +5.1 and +7.8 after the ECO (flow)
+     - 22 and 17, none short of tracks
+     - 0
+     - 7,579 and 8,283
+     - ``release_1_3.rst``
 
 The congestion column counts the tracks by which the global route's last
 result exceeds the router's derated capacity. That derating is a reserve
