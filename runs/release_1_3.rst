@@ -341,3 +341,165 @@ accept flag (+1.8 ps), fed from ``upd_data`` and ``upd_valid``. Their port
 budget counts from the mean clock arrival, which moved by a few ps between
 the flow's estimate and the extraction, more than the 4 ps gap that the
 margin allows for. The ECO repaired all 39 ends under 5 ps with 37 cells.
+
+Sign-off of release 1.3
+-----------------------
+
+``make signoff SIGNOFF_RECORD=--record`` ran in a fresh clone of commit
+843a87a, from an empty build folder, and took 108.6 minutes. It rebuilt both
+revisions' layouts byte for byte as route run 2 (DEF sha256 ff7cc52c3b43
+for the base and 85b4fecf3cbd for the final revision, the same as in the
+project's build) and signed both off::
+
+    SIGNOFF PASS yardang_mbp: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS yardang_mbp_final: 30 passed; not applicable: antenna, levels, faults, record
+
+Each run's goals include the power goal of release 1.3 (``power_mw
+56.544 (at most 90)`` and ``56.453 (at most 90)``), and the final
+revision's ``[frozen]`` table found 0 changes to the outline, the pins and
+the pin order against the base's signed layout. The base's own checks passed
+in the same call. The final revision's stopped on the floorplan check's new
+broken case, whose copy moved the first instance named ``u_gate.u_icg``,
+which in the final revision is a publisher entry's gate and not a macro's,
+so the check passed that copy and the target failed as it must. Commit
+3f0b0aa takes the gate from the macro's clock pin, and the final
+revision's own checks then passed on the same layout in the clone. The
+records of both revisions are commits 5dcd60e and 81accf5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 17 16 17
+
+   * - Figure (sign-off)
+     - Base, release 1.2
+     - Base, release 1.3
+     - Final, release 1.2
+     - Final, release 1.3
+   * - Setup at SS
+     - +48.1 ps
+     - +40.9 ps
+     - +37.6 ps
+     - +34.3 ps
+   * - Hold at FF, both modes
+     - +5.8 ps
+     - +6.4 ps
+     - +7.8 ps
+     - +5.7 ps
+   * - Workload power at TT
+     - 146.18 mW
+     - 56.54 mW
+     - 146.23 mW
+     - 56.45 mW
+   * - Static IR drop, worst rail
+     - 2.39%
+     - 0.95%
+     - 2.46%
+     - 0.87%
+   * - Clock slew at the clock pins, TT
+     - 30.9 ps
+     - 29.3 ps
+     - 25.5 ps
+     - 25.2 ps
+   * - Standard cells (no fill, decap or tap)
+     - 50,823
+     - 45,787
+     - 55,430
+     - 49,816
+   * - Standard-cell area
+     - 7,980.8 um2
+     - 7,579.1 um2
+     - 8,762.0 um2
+     - 8,282.9 um2
+   * - Cells, taps and macros over the core
+     - 89.4%
+     - 88.3%
+     - 91.6%
+     - 90.2%
+   * - Synthesized cells
+     - 38,285
+     - 38,616
+     - 40,808
+     - 40,763
+   * - Signal wire
+     - 608,689 um
+     - 609,192 um
+     - 626,684 um
+     - 642,841 um
+   * - Mutants caught, all and control
+     - 30 and 20
+     - 30 and 20
+     - 30 and 19
+     - 30 and 19
+
+The synthesized netlists grew by the 28 gates and the logic of CONTROL bit 1
+in the final revision, and the layouts shrank by the hold buffers. The
+final revision's signal wire grew by 2.6%, most of it the longer scan
+chains (scan wire 31,705 um against 22,913 um). The one surviving mutant of
+the final revision's control draw is release 1.0's (the reset term of
+publisher outright entry 7's clock gate enable, whose data is always written
+before it is read).
+
+The power of the signed layouts by group (``scripts/power_groups.py``), with
+the macro models of commit d44062d, which spoil read data after a read:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Group (TT, workload run)
+     - Base, mW
+     - Final, mW
+   * - Macro clock pins
+     - 6.09
+     - 5.85
+   * - Macro other pins and leakage
+     - 3.89
+     - 3.92
+   * - Macro estimates
+     - 38.80
+     - 38.80
+   * - Clock tree buffers
+     - 2.48
+     - 2.50
+   * - Clock gates
+     - 0.07
+     - 0.08
+   * - Registers and lockup latches
+     - 3.31
+     - 3.45
+   * - Hold buffers
+     - 0.13
+     - 0.15
+   * - Other logic
+     - 1.77
+     - 1.70
+   * - Total
+     - 56.54
+     - 56.45
+
+Both totals lie 11% under the prediction (63.5 and 63.2 mW), just outside
+the 10% that the plan allowed. The macro clock pins match the prediction
+(6.09 against 6.18 mW, 5.85 against 5.86 mW), and the difference is the
+read data's activity traced under route run 1 above. The spoiled read data
+of the new models adds 0.3 mW to route run 1's figure.
+
+The base's worst hold end at FF is now a macro input again,
+``u_lane_ask.u_store.u_macro/addr_in[1]`` at +6.4 ps, 1.4 ps over the goal
+(release 1.1 and 1.2 gave +5.8 ps at a macro data input). Its SRAM clock
+pin is one of the latest of the 28, 6.8 ps after the registers' mean at FF
+by the clock tree check, and the address comes from a register clocked
+earlier, so the end needs most of the SRAM's 55 ps of hold from its path.
+The flow's repairs aim at 9 ps by their estimate, which ran ahead of the
+extraction here, and the ECO takes only ends under 5 ps, so the end keeps
+what lies between. The final revision's worst end is at +5.7 ps.
+
+Release runs
+------------
+
+``make release-one`` of the base ran at commit 5dcd60e in the same clone
+(34.0 minutes): the views, the interface timing, the chip-level route of
+the abstract (394 nets, no violation) and its broken case, and ``signoff run
+--release``::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS yardang_mbp: 30 passed; not applicable: frozen, antenna, levels, faults
