@@ -1068,10 +1068,12 @@ node, gives the gated net one buffer of its own beside the pin, and balances
 the SRAM pin behind gate and buffer with the registers, as it did the SRAM
 pins themselves before. On the second release 1.3 layouts every gate stood
 within 4.3 um of its SRAM's clock pin and every such buffer within 4.2 um
-(the gate's and the buffer's output pins, measured along x and y). On the first release 1.3 layout of the base the SRAM
-pins arrived 14 ps before to 4 ps after the registers' mean at SS, and 9 ps
-before to 8 ps after it at FF, against 297 to 334 ps and 176 to 205 ps for
-the registers themselves.
+(the gate's and the buffer's output pins, measured along x and y). On the
+signed layouts of release 1.3 the SRAM pins arrived 15 ps before to 4 ps
+after the registers' mean at SS and 10 ps before to 8 ps after it at FF in
+the base (16 ps before to 7 ps after, and 10 ps before to 8 ps after, in the
+final revision), against 295 to 333 ps and 175 to 206 ps for the base's
+registers themselves (``make clock-tree``).
 
 The targets are at most 380 ps insertion delay and at most 60 ps skew over
 all core sinks (register and SRAM clock pins), at every corner.
