@@ -1125,7 +1125,7 @@ therefore dealt out anew once the tree stands (``flow/scan_reorder.tcl``):
 On the release 1.3 base layout this left 623 hops between leaves (3,988
 with release 1.2's order on the same placement) for about 9,300 um more
 scan wire, and the hold buffers at scan inputs fell from 3,867 in release
-1.2 to 376.
+1.2 to 382 on the signed layout.
 
 The remaining hold buffers end at functional inputs. Most of them stand
 before SRAM data, address and enable pins, whose model asks for 50 ps of
