@@ -11,21 +11,38 @@ at 1.18 GHz (``core_clk``, 847 ps) with a 400 MHz fabric clock (``ahb_hclk``).
 The gateway carries four copies, one for each product group. Every copy is
 the same layout, so one set of views serves all four.
 
-The figures in these notes come from the release 1.2 layouts of the two
-revisions, and each table names the run behind it. The base's layout is
-release 1.1's, byte for byte (DEF sha256 0acf13cce2f5): route run 11 with
-its ECO, which padded the 41 hold ends that had less than 5 ps of margin
-with 44 cells. The final revision's layout is release 1.1's (final route
-run 5, DEF sha256 95cbebf6ef6d) with the metal-only change of release 1.2
-(DEF sha256 cfb8d4ec6302, see Release 1.2 change below). Both were built
-from an empty build folder and signed off with their figures recorded by
-``make signoff SIGNOFF_RECORD=--record`` in a fresh clone (``runs/release_1_2.rst``).
+The figures in these notes come from the signed layouts of release 1.3, and
+each table names the run behind it. Release 1.3 lays out both revisions
+anew from their RTL, every layer of them, in the outline of release 1.0 and
+with its pins, pin order and macro places. The base's layout has DEF sha256
+ff7cc52c3b43 and the final revision's 85b4fecf3cbd. Each includes the ECO
+that repaired the hold ends that the sign-off's parasitics put under 5 ps
+(39 ends with 37 cells in the base, 3 ends with 6 cells in the final
+revision, as each ECO's ``eco.rpt`` lists). Both were built from an empty
+build folder at commit 843a87a and signed off, with their figures recorded,
+by one call of ``make signoff SIGNOFF_RECORD=--record`` in a fresh clone
+(``runs/release_1_3.rst``). Both sign-off runs gave SIGNOFF PASS, and the
+project's own checks passed on the same layouts (the final revision's after
+commit 3f0b0aa fixed a broken case of the floorplan check).
 
 The views of each revision were written by ``make release-one`` from the
-layout that its sign-off run judged, at a clean commit, which their record
-(``handoff.txt``) names. Except for the time stamps in the headers of the
-GDS and the SPEF files, the base's views are those of release 1.1. The
-abstract (LEF) of both revisions is the same file.
+layout that its sign-off run judged, at a clean commit that their record
+(``handoff.txt``) names: 5dcd60e for the base and 81accf5 for the final
+revision. The outline, the pins and the pin order are those of release 1.0.
+The abstract (``yardang_mbp.lef``) is one file for both revisions, and it is
+byte for byte the abstract of releases 1.1 and 1.2 (sha256 30ee9d15b6de,
+compared with the views of the release 1.2 release runs at commits 25a7bf9
+and 82c9e5b). The GDS, the netlist, the parasitics and the timing views are
+new in both revisions, because every layer was laid out again.
+
+For the chip, release 1.3 changes power, cells and timing figures, and
+nothing that software sees. On the testbench's workload at TT the sign-off
+runs give 56.54 mW for the base and 56.45 mW for the final revision,
+against 146.2 mW for either at release 1.2. The base has 45,787 standard
+cells on 7,579.1 um2 (50,823 and 7,980.8 um2 at release 1.2) and the final
+revision 49,816 on 8,282.9 um2 (55,430 and 8,762.0 um2). Registers, reset
+values and REVISION are those of release 1.2, so no software change is
+needed. Section Release 1.3 changes gives the details.
 
 Revisions
 =========
@@ -146,14 +163,14 @@ the block through vias. It requires every strap joined, both supplies
 connected, no marker in the detailed router's report, every net routed with
 no open, and no chip metal over an obstruction.
 
-In the release runs of release 1.1 it passed on the abstracts of route run
-11 and final route run 5, which are the same file, with 22 of 22 straps
-joined, 0 markers, 394 of 394 nets routed and nothing over an obstruction,
-in 0.3 s on four threads. An abstract written from the same DEFs by the
-recipe of release 1.0 failed with no grid built, 0 of 22 straps joined and
-394 chip wires over its obstructions, as ``make abstract-route-broken``
-requires. The check is described in the run record Chip-level route of the
-abstract.
+In the release runs of release 1.3 it passed on the abstracts of both
+revisions, which are the same file, with 22 of 22 straps joined, 0 markers,
+394 of 394 nets routed and nothing over an obstruction, in 0.2 s (base)
+and 0.3 s (final revision) on four threads. An abstract written from the
+same DEFs by the recipe of release 1.0 failed with no grid built, 0 of 22
+straps joined and 394 chip wires over its obstructions, as ``make
+abstract-route-broken`` requires. The check is described in the run record
+Chip-level route of the abstract.
 
 Pin order
 ---------
@@ -162,8 +179,10 @@ The pin order is committed as ``doc/pin_order.csv``. ``make pin-order``
 writes it again from the routed DEF, and sign-off fails when the rebuilt copy
 differs from the committed one. Both revisions give the same file, because
 the layouts of both take their pins from this file rather than placing them
-themselves. The pins of route run 11 and final route run 5 therefore stand
-where release 1.0 put them, and the views of both carry the committed copy.
+themselves. The pins of both release 1.3 layouts therefore stand where
+release 1.0 put them, and the views of both carry the committed copy. The
+final revision's sign-off also compares its outline, pins and pin order with
+the base's layout, and found no change.
 The file starts with comment lines (``#``) that say how it was made,
 followed by one row for each pin shape:
 
@@ -204,8 +223,9 @@ both clock pins take the tester's 100 MHz clock. One tree reaches all
 registers and the 28 SRAM clock pins of ``core_clk`` from its pin. For
 balancing with the neighbours, ``make clock-tree`` gives these figures of
 ``core_clk`` from the pin to its sinks, as late arrivals of the rising edge
-with the 5% derate. They come from the check's own runs on route run 11 and
-final route run 5, each after its ECO, in the sign-off of release 1.1.
+with the 5% derate. They come from the check's own runs on the release 1.3
+layouts of both revisions, each after its ECO, in the fresh-clone sign-off
+at commit 843a87a.
 
 .. list-table:: ``core_clk`` tree, from ``make clock-tree`` (ps)
    :header-rows: 1
@@ -219,50 +239,56 @@ final route run 5, each after its ECO, in the sign-off of release 1.1.
      - Skew
    * - base
      - SS
-     - 330.4
-     - 285.5
-     - 308.9
-     - 44.9
+     - 333.2
+     - 295.4
+     - 313.3
+     - 37.8
    * - base
      - TT
-     - 250.5
-     - 214.6
-     - 230.0
-     - 35.8
+     - 251.8
+     - 218.9
+     - 232.3
+     - 32.8
    * - base
      - FF
-     - 205.1
-     - 171.3
-     - 185.8
-     - 33.9
+     - 205.7
+     - 175.0
+     - 186.7
+     - 30.7
    * - final
      - SS
-     - 317.6
-     - 276.1
-     - 293.4
-     - 41.4
+     - 301.3
+     - 264.6
+     - 283.1
+     - 36.8
    * - final
      - TT
-     - 243.7
-     - 208.6
-     - 222.2
-     - 35.1
+     - 227.7
+     - 197.9
+     - 211.2
+     - 29.7
    * - final
      - FF
-     - 204.2
-     - 168.1
-     - 182.2
-     - 36.1
+     - 187.0
+     - 159.1
+     - 170.9
+     - 27.8
 
 The targets are at most 380 ps of insertion delay and 60 ps of skew at every
 corner. The check extracts the clock nets itself. The final revision's tree
-drives 11,408 sinks through 85 clock gates, against the base's 10,425 sinks
-and 77 gates.
+drives 11,409 sinks (11,381 registers and 28 SRAM clock pins) through 113
+clock gates, against the base's 10,425 sinks (10,397 and 28) and 105 gates.
+Release 1.1's trees had 85 and 77 gates. The 28 gates added in release 1.3
+are the SRAM wrappers' own, one beside each macro, and the tree balances
+each SRAM clock pin behind its gate with the registers. Over both revisions
+the SRAM pins arrive from 15.6 ps before to 6.5 ps after the register mean
+at SS, and from 9.8 ps before to 7.8 ps after it at FF.
 
 The Liberty views carry the tree as clock tree path arcs on each clock pin,
 with early and late derates, which a chip-level tree builder can read. At
 20 ps transition on the pin, ``make interface-timing`` reads these
-insertion delays from the views of route run 11 and final route run 5:
+insertion delays from the release 1.3 views (base at commit 5dcd60e, final
+at 81accf5):
 
 .. list-table:: Clock tree arcs of the views (ps)
    :header-rows: 1
@@ -276,28 +302,28 @@ insertion delays from the views of route run 11 and final route run 5:
      - FF latest
    * - base
      - ``core_clk``
-     - 261.9
-     - 317.0
-     - 163.9
-     - 203.4
+     - 271.8
+     - 323.8
+     - 169.1
+     - 206.9
    * - base
      - ``ahb_hclk``
-     - 55.0
-     - 63.8
-     - 35.9
-     - 42.7
+     - 51.7
+     - 60.4
+     - 34.0
+     - 39.2
    * - final
      - ``core_clk``
-     - 256.0
-     - 308.0
-     - 163.8
-     - 205.0
+     - 241.8
+     - 291.5
+     - 152.6
+     - 187.4
    * - final
      - ``ahb_hclk``
-     - 53.5
-     - 63.7
-     - 34.9
-     - 41.6
+     - 54.9
+     - 63.9
+     - 35.8
+     - 42.7
 
 
 Resets
@@ -345,8 +371,8 @@ Budgets and loads
 -----------------
 
 The block was signed off with these external delays, each counted from the
-mean clock arrival at the registers, so that the block's insertion delay is
-not part of them. Every minimum delay is 0. Inputs are driven by a
+mean clock arrival at the port registers, so that the block's insertion
+delay is not part of them. Every minimum delay is 0. Inputs are driven by a
 ``BUFx4_ASAP7_75t_R``, clocks included. Uncertainty is 25 ps for setup and
 8 ps for hold on both clocks, with 5% OCV.
 
@@ -390,10 +416,12 @@ stage and has no hold check. ``ahb_hresetn`` has one core period more than
 its 1100 ps budget (1947 ps) into the core-domain synchronizer of the
 crossing.
 
-The mean clock arrival at the registers differs between the revisions,
-because each has its own tree. The clocks check of each sign-off run gives:
+The mean clock arrival at the port registers differs between the
+revisions, because each has its own tree. The clocks check of each sign-off
+run gives it over the 381 port registers of ``core_clk`` in the base, the
+414 in the final revision and the 112 of ``ahb_hclk`` in both:
 
-.. list-table:: Mean clock arrival at the registers (ps)
+.. list-table:: Mean clock arrival at the port registers (ps)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -402,16 +430,16 @@ because each has its own tree. The clocks check of each sign-off run gives:
      - ``core_clk`` FF
      - ``ahb_hclk`` SS
      - ``ahb_hclk`` FF
-   * - base (sign-off run 9)
-     - 294.7
-     - 181.9
-     - 65.1
-     - 39.3
-   * - final (sign-off run F3)
-     - 281.3
-     - 179.7
-     - 64.8
-     - 38.6
+   * - base (sign-off at 843a87a)
+     - 299.3
+     - 183.4
+     - 62.9
+     - 37.7
+   * - final (sign-off at 843a87a)
+     - 269.0
+     - 166.7
+     - 65.4
+     - 39.4
 
 Timing from the views
 ---------------------
@@ -421,10 +449,10 @@ the clocks propagated at 20 ps transition on every input and the loads above
 on the outputs. All times are in ps from the clock edge at the block's clock
 pin. Setup and hold are the worst over the interface's timed inputs, and
 clock to output is the latest (SS) and the earliest (FF) over its outputs.
-The views are those written at commit 437906c from route run 11 and final
-route run 5.
+The views are those of release 1.3, written by the release runs at commit
+5dcd60e (base) and 81accf5 (final revision).
 
-.. list-table:: Base, views of route run 11 (ps)
+.. list-table:: Base, views of commit 5dcd60e (ps)
    :header-rows: 1
    :widths: 18 12 10 10 10 10 10 10 10
 
@@ -439,35 +467,35 @@ route run 5.
      - Budget
    * - Update
      - ``core_clk``
-     - -15.7
-     - -36.9
-     - 210.0
-     - 140.4
-     - 493.8
-     - 270.4
+     - -48.9
+     - -45.8
+     - 224.6
+     - 146.0
+     - 494.7
+     - 269.1
      - 340
    * - Publish
      - ``core_clk``
-     - 11.3
-     - -10.0
-     - 229.3
-     - 142.5
-     - 558.3
-     - 245.4
+     - -8.1
+     - -5.9
+     - 233.8
+     - 144.4
+     - 564.1
+     - 253.5
      - 425
    * - AHB-Lite
      - ``ahb_hclk``
-     - 52.5
-     - 24.1
-     - 21.4
-     - 18.6
-     - 293.6
-     - 93.2
+     - 47.7
+     - 20.8
+     - 10.4
+     - 14.6
+     - 234.4
+     - 94.2
      - 1100
    * - ``core_rst_n``
      - ``core_clk``
-     - -226.4
-     - -145.6
+     - -230.5
+     - -146.8
      - none
      - none
      -
@@ -475,24 +503,24 @@ route run 5.
      - 424
    * - ``ahb_hresetn``
      - ``ahb_hclk``
-     - 245.0
-     - 126.8
-     - 10.7
-     - 10.7
+     - 283.6
+     - 158.0
+     - -38.8
+     - -14.3
      -
      -
      - 1100
    * - Scan (``scan_in``, ``scan_out``)
      - ``core_clk``
-     - -92.9
-     - -76.0
-     - 217.4
-     - 144.8
-     - 528.0
-     - 222.0
+     - -113.6
+     - -80.9
+     - 225.5
+     - 145.3
+     - 499.4
+     - 222.1
      - 424
 
-.. list-table:: Final revision, views of final route run 5 (ps)
+.. list-table:: Final revision, views of commit 81accf5 (ps)
    :header-rows: 1
    :widths: 18 12 10 10 10 10 10 10 10
 
@@ -507,35 +535,35 @@ route run 5.
      - Budget
    * - Update
      - ``core_clk``
-     - 33.0
-     - -18.0
-     - 159.0
-     - 123.6
-     - 424.3
-     - 243.7
+     - -44.8
+     - -44.7
+     - 196.5
+     - 131.6
+     - 440.4
+     - 241.3
      - 340
    * - Publish
      - ``core_clk``
-     - 55.2
-     - 10.6
-     - 174.0
-     - 127.2
-     - 564.2
-     - 247.5
+     - 63.3
+     - 29.5
+     - 182.3
+     - 126.2
+     - 545.8
+     - 238.2
      - 425
    * - AHB-Lite
      - ``ahb_hclk``
-     - 45.1
-     - 19.8
-     - 12.7
-     - 14.3
-     - 292.8
-     - 93.6
+     - 45.9
+     - 20.1
+     - 14.0
+     - 15.7
+     - 272.1
+     - 94.3
      - 1100
    * - ``core_rst_n``
      - ``core_clk``
-     - -206.2
-     - -137.1
+     - -192.4
+     - -124.4
      - none
      - none
      -
@@ -543,35 +571,36 @@ route run 5.
      - 424
    * - ``ahb_hresetn``
      - ``ahb_hclk``
-     - 253.6
-     - 137.6
-     - 11.0
-     - 11.7
+     - 294.2
+     - 163.2
+     - 12.3
+     - 13.2
      -
      -
      - 1100
    * - Scan (``scan_in``, ``scan_out``)
      - ``core_clk``
-     - -43.2
-     - -57.0
-     - 204.2
-     - 138.6
-     - 527.4
-     - 224.8
+     - -91.2
+     - -72.1
+     - 199.2
+     - 130.9
+     - 495.4
+     - 206.2
      - 424
 
 Two of the sixteen scan chains start on ``ahb_hclk`` flops. Their
-``scan_in`` pins have setup of -11.5 ps and hold of 54.4 ps at SS on that
-clock in the base's views, and -11.0 ps and 54.8 ps in the final revision's.
+``scan_in`` pins have setup of -9.3 ps and hold of 52.2 ps at SS on that
+clock in the base's views, and -11.5 ps and 55.0 ps in the final
+revision's.
 
 A budget and a view figure compare through the mean clock arrival L. With
 the period P, the budget D and the uncertainties, the margins are
 P - 25 - setup - (L + D) for input setup, P - 25 + L - D - latest for output
 setup, L - hold - 8 for input hold and earliest - L - 8 for output hold. For
-the base's update inputs at SS, whose setup is -15.7 ps, the view accepts
-data up to 847 - 25 + 15.7 = 837.7 ps after the clock edge at the pin, and
-the budget lets the neighbour take 294.7 + 340 = 634.7 ps, which leaves
-203.0 ps.
+the base's update inputs at SS, whose setup is -48.9 ps, the view accepts
+data up to 847 - 25 + 48.9 = 870.9 ps after the clock edge at the pin, and
+the budget lets the neighbour take 299.3 + 340 = 639.3 ps, which leaves
+231.6 ps.
 
 .. list-table:: Margins against the budgets (ps)
    :header-rows: 1
@@ -585,43 +614,43 @@ the budget lets the neighbour take 294.7 + 340 = 634.7 ps, which leaves
      - Output hold, FF
    * - Update
      - base
-     - 203.0
-     - 282.9
-     - 33.5
-     - 80.5
+     - 231.6
+     - 286.6
+     - 29.4
+     - 77.7
    * - Update
      - final
-     - 167.7
-     - 339.0
-     - 48.1
-     - 56.0
+     - 257.8
+     - 310.6
+     - 27.1
+     - 66.6
    * - Publish
      - base
-     - 91.0
-     - 133.4
-     - 31.4
-     - 55.5
+     - 105.8
+     - 132.2
+     - 31.0
+     - 62.1
    * - Publish
      - final
-     - 60.5
-     - 114.1
-     - 44.5
-     - 59.8
+     - 64.7
+     - 120.2
+     - 32.5
+     - 63.5
    * - AHB-Lite
      - base
-     - 1257.4
-     - 1146.5
-     - 12.7
-     - 45.9
+     - 1264.4
+     - 1203.5
+     - 15.1
+     - 48.5
    * - AHB-Lite
      - final
-     - 1265.1
-     - 1147.0
-     - 16.3
-     - 47.0
+     - 1263.7
+     - 1168.3
+     - 15.7
+     - 46.9
 
-These margins are worked by hand from the view figures and the mean
-arrivals above. Sign-off runs 9 and F3 timed the same paths on the layouts
+These margins are worked out from the view figures and the mean arrivals
+above by those formulas. The sign-off runs timed the same paths on the layouts
 themselves.
 
 Some ports have no arc in the views. ``scan_en`` is held at 0 in the
@@ -629,8 +658,8 @@ functional mode, so its timing is in the shift SDC alone. The inputs that the
 block never reads (``ahb_hburst``, ``ahb_hprot``, ``ahb_htrans[0]`` and the
 reserved bits ``upd_data[116:96]``) have none either. The views also time
 ``ahb_hresetn`` into the core-domain synchronizer as an ordinary ``core_clk``
-input (setup -132.3 ps and hold 222.3 ps at SS in the base's views,
--27.2 ps and 140.7 ps in the final revision's), because the model writer
+input (setup -54.2 ps and hold 164.3 ps at SS in the base's views,
+-120.4 ps and 213.0 ps in the final revision's), because the model writer
 leaves out the exceptions of the crossing. At the chip, that path is a
 crossing and should be bounded as in the block's own constraints.
 
@@ -646,33 +675,75 @@ as section Abstract under Outline and pins describes. Inside the block the
 grid has M1 and M2 rails, M5 and M6 straps that cross the macros' M4 supply
 pins, M7 straps, and an M8 and M9 mesh that carries power alone.
 
-The sign-off runs measured this static IR drop against a limit of 3% on
-each rail:
+The sign-off runs of release 1.3 measured this static IR drop against a
+limit of 3% on each rail:
 
 .. list-table:: Static IR drop
    :header-rows: 1
    :widths: 20 40 40
 
    * - Rail
-     - Base (sign-off run 9)
-     - Final (sign-off run F3)
+     - Base (sign-off at 843a87a)
+     - Final (sign-off at 843a87a)
    * - ``VDD``
-     - 2.33% (16.3 mV)
-     - 2.46% (17.2 mV)
+     - 0.95% (6.6 mV)
+     - 0.86% (6.0 mV)
    * - ``VSS``
-     - 2.39% (16.7 mV)
-     - 2.43% (17.0 mV)
+     - 0.93% (6.5 mV)
+     - 0.87% (6.1 mV)
 
 The analysis holds every M9 strap at the ideal supply and takes the power
-of the testbench's workload at TT. That is 146.2 mW in both revisions, and
-the final revision's workload switches the conflation enable at each
-checkpoint. The 28 macros take 133.9 mW of it in the base and 133.8 mW in
-the final revision. This is their typical Liberty power plus the
-specification's estimate, which adds 1.2 mW to each 256x64 macro, 2.0 mW
-to each 256x128 and 0.8 mW to the 256x32 (38.8 mW for the 28). The chip's
-own drop to the straps adds to the block's, so the chip's share of the
-supply budget must allow for the block's worst drop, 2.46% on ``VDD`` in
-the final revision.
+of the testbench's workload at TT, 56.54 mW in the base and 56.45 mW in the
+final revision, whose workload switches the conflation enable at each
+checkpoint. The 28 macros take 48.78 mW of it in the base and 48.56 mW in
+the final revision. ``scripts/power_groups.py`` splits each run's power by
+group:
+
+.. list-table:: Workload power at TT by group (mW)
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Group
+     - Base
+     - Final
+   * - Macro clock pins
+     - 6.09
+     - 5.85
+   * - Macro other pins and leakage
+     - 3.89
+     - 3.92
+   * - Macro estimates
+     - 38.80
+     - 38.80
+   * - Clock tree buffers
+     - 2.48
+     - 2.50
+   * - Clock gates
+     - 0.07
+     - 0.08
+   * - Registers and lockup latches
+     - 3.31
+     - 3.45
+   * - Hold buffers
+     - 0.13
+     - 0.15
+   * - Other logic
+     - 1.77
+     - 1.70
+   * - Total (sign-off ``power_mw``)
+     - 56.54
+     - 56.45
+
+The macro figures are estimates. The macro model charges 1.345 pJ for each
+edge at a macro's clock pin, and from release 1.3 on a pin sees an edge only
+in a cycle that uses its port (Release 1.3 changes). The data pins and
+leakage come from the typical Liberty view as well. The specification's
+estimate then adds 1.2 mW to each 256x64 macro, 2.0 mW to each 256x128 and
+0.8 mW to the 256x32 (38.8 mW for the 28) whatever the macro does, which is
+now about two thirds of the block's power. The chip's own drop to the
+straps adds to the block's, so the chip's share of the supply budget must
+allow for the block's worst drop, 0.95% on ``VDD`` in the base. At release
+1.2 the worst drop was 2.46% (``runs/release_1_3.rst``).
 
 
 Registers
@@ -685,7 +756,9 @@ interface specification, sections AHB-Lite slave and Address map. The
 conflation enable of the final revision is CONTROL bit 0 at 0x0104, and
 implied-only conflation, from release 1.2 on, is CONTROL bit 1.
 REVISION at 0x010C tells the revisions apart and gives the ECO level of the
-metal layers (see ECO resources below).
+metal layers (see ECO resources below). Release 1.3 keeps the map, the reset
+values and the REVISION values of release 1.2: 0x0000_0000 in the base and
+0x0000_0101 in the final revision.
 
 
 ECO resources
@@ -702,7 +775,7 @@ SE tied low and QN open, and the spare clock gate has its clock pin tied
 low. No unused spare is on a scan chain. Instance names are
 ``spare_<island>_<cell>_<index>``, for example ``spare_band_3_nand2_1``.
 
-.. list-table:: Islands of release 1.1
+.. list-table:: Islands of both revisions
    :header-rows: 1
    :widths: 34 16 50
 
@@ -730,7 +803,10 @@ lies within about 27 um of an island. ``make spares`` writes the list of
 every spare with its island, place and nearest unit to
 ``build/spares/summary.txt`` and draws the islands on the layout, and
 ``make spares-check`` finds each listed spare in the routed layout at its
-place, with its inputs tied and its outputs open.
+place, with its inputs tied and its outputs open. In release 1.3 every
+spare is unused again, because the change of release 1.2 is now built from
+the RTL. On the signed layouts the check found all 558 spares of the base
+and all 576 of the final revision in place, tied and open.
 
 To use a spare, an ECO cuts the inputs it needs off the island's tie-low
 net, joins them to the signals of the change and joins the output to the
@@ -763,20 +839,142 @@ a colour of their own, and ``make scan-flush`` lets a used spare flop stand
 on a chain, and requires it there when the record wires its SI.
 
 REVISION reads the revision code in bits [11:8] (0 base, 1 final) and the
-ECO level in bits [3:0], which reads 0 at release 1.1 and 1 in the final
-revision from release 1.2 on. Each level bit is a
-net from a tie-low cell, ``u_regs.gen_eco_level[N].u_tie.gen_low.u_cell``,
-placed within 3 um of the tie-high cell of the ``regs`` island. A metal
-change raises the level by moving a bit's net from its tie-low cell to that
-tie-high cell. The RTL of such a change sets that bit's ``mbp_tie`` to 1,
-so that the changed layout stays equal to its RTL.
+ECO level in bits [3:0], which reads 0 in the base and 1 in the final
+revision from release 1.2 on. Each level bit is the net of a tie cell,
+``u_regs.gen_eco_level[N].u_tie``, placed within 3 um of the tie-high cell
+of the ``regs`` island (0.16 to 0.65 um on the release 1.3 layouts). A bit
+that reads 0 comes from a tie-low cell (``gen_low.u_cell``). A metal change
+raises the level by moving a bit's net from its tie-low cell to the
+island's tie-high cell. The RTL of such a change sets that bit's
+``mbp_tie`` to 1, so that the changed layout stays equal to its RTL.
+Release 1.2 raised bit 0 of the final revision that way. In release 1.3 the
+RTL sets it, so the final revision's bit 0 comes from a tie-high cell of
+its own (``u_regs.gen_eco_level[0].u_tie.gen_high.u_cell``) and the
+island's tie-high cell is free again.
+
+
+Release 1.3 changes
+===================
+
+Release 1.3 lays out both revisions anew from their RTL to take back power
+and cells that the function does not need. Three changes make the
+difference:
+
+* Each SRAM wrapper clocks its macro through a clock gate of its own
+  (``mbp_clock_gate``, an ICG cell beside the macro). The gate is enabled by
+  the macro's port enable or by the clear sweep after a core reset, and held
+  open in scan shift, so a macro's clock pin sees an edge only in a cycle
+  that uses its port.
+* Hold is repaired to a margin of 9 ps, with no padding of ends that
+  already meet it.
+* The scan chains are dealt out again leaf by leaf once the clock tree
+  stands, so that few scan hops cross between clock leaves and need hold
+  buffers.
+
+The outline, the pins, the pin order, the macro places and the abstract stay
+as they were. Function, registers and REVISION values are those of release
+1.2. In the final revision the CONTROL bit 1 logic, which release 1.2 wired
+from spare cells, is now synthesized from the RTL, and ECO level bit 0 is a
+tie-high cell of the RTL. No software change is needed.
+
+.. list-table:: Release 1.2 and release 1.3
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - Figure
+     - Base, 1.2
+     - Base, 1.3
+     - Final, 1.2
+     - Final, 1.3
+   * - Workload power at TT (mW)
+     - 146.18
+     - 56.54
+     - 146.23
+     - 56.45
+   * - Of it, the macros' clock pins (mW)
+     - 88.92
+     - 6.09
+     - 88.93
+     - 5.85
+   * - Of it, the 28 macros in all (mW)
+     - 133.9
+     - 48.8
+     - 133.8
+     - 48.6
+   * - Standard cells (no fill, decap or tap)
+     - 50,823
+     - 45,787
+     - 55,430
+     - 49,816
+   * - Standard-cell area (um2)
+     - 7,980.8
+     - 7,579.1
+     - 8,762.0
+     - 8,282.9
+   * - Hold buffers
+     - 6,666
+     - 1,239
+     - 8,646
+     - 2,777
+   * - Worst setup at SS (ps)
+     - +48.1
+     - +40.9
+     - +37.6
+     - +34.3
+   * - Worst hold at FF (ps)
+     - +5.8
+     - +6.4
+     - +7.8
+     - +5.7
+   * - Static IR drop, worse rail
+     - 2.39%
+     - 0.95%
+     - 2.46%
+     - 0.87%
+
+The release 1.2 columns are the figures of its signed layouts as the record
+of release 1.3 gives them (``runs/release_1_3.rst``, sections Power of
+release 1.2 and Route run 2). The release 1.3 columns come from the
+fresh-clone sign-off at commit 843a87a, with the power split by
+``scripts/power_groups.py``. Most of the saving is at the macros' clock
+pins. The rest is mainly read data that release 1.2's macro models toggled
+at every idle edge, an artefact of those models (``runs/release_1_3.rst``,
+Route run 1). The saving is what the macro model charges for each edge at a
+macro's clock pin, 1.345 pJ whether or not the port is enabled. A macro with
+an internally gated clock would save less.
+
+The views compare with those of release 1.2 as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - View
+     - Against release 1.2
+   * - ``yardang_mbp.lef``, ``pin_order.csv``
+     - The same files, in both revisions
+   * - ``yardang_mbp.gds``
+     - New on every layer
+   * - ``yardang_mbp.v``
+     - Synthesized and laid out again, with the 28 SRAM clock gates and
+       fewer hold buffers
+   * - ``yardang_mbp_slow.lib``, ``yardang_mbp_fast.lib``
+     - New timing (Clocks and Port timing above), with every margin against
+       the port budgets still positive
+   * - ``yardang_mbp_slow.spef``, ``yardang_mbp_fast.spef``
+     - Extracted from the new layouts
+   * - ``yardang_mbp_func.sdc``, ``yardang_mbp_shift.sdc``
+     - The same constraints, read on the new layouts
 
 
 Release 1.2 change
 ==================
 
-Release 1.2 changes the final revision on metal alone. The base revision,
-its layout and its views are those of release 1.1.
+Release 1.2 changed the final revision on metal alone, on the release 1.1
+layout (final route run 5). The base revision, its layout and its views
+were those of release 1.1. Release 1.3 carries the same function,
+synthesized from the RTL into its new layouts, so what this section says
+of spares, masks and views holds for release 1.2 alone.
 
 For software, CONTROL bit 1 (0x0104) selects implied-only conflation: with
 bits 0 and 1 both 1, only implied levels are conflated and every outright
@@ -786,11 +984,11 @@ AHB-Lite reset, and written together with bit 0. REVISION reads
 release 1.2 silicon from the release 1.1 one (0x0000_0100). Nothing else in
 the register map, the streams or the port timing changes.
 
-For the masks, the change adds no cell and moves none. It uses 31 spare
+For the masks, the change added no cell and moved none. It used 31 spare
 cells of five islands (``conflate``, ``publisher``, ``band_4``, ``band_5``
-and ``regs``) and rewires 52 nets on M2 to M7. Compared with the release
+and ``regs``) and rewired 52 nets on M2 to M7. Compared with the release
 1.1 GDS, the drawing layers V1 to V6 and M2 to M7 differ and M1, V7, M8, V8
-and M9 do not (``make REVISION=final mask-compare``), so the change needs
+and M9 do not (``make REVISION=final mask-compare``), so the change needed
 new masks for M2 to M7 and V1 to V6. The ECO's record lists every spare
 used with its pins and nets, the scan chain that the new flop joined
 (chain 8, now 715 flops and inverting), and every changed net with its
@@ -821,10 +1019,8 @@ compare with those of release 1.1 as follows:
      - The same budgets and exceptions; only the register clock pin that
        the port budgets refer to is another flop of the same clock gate
 
-The timing tables further on in these notes give release 1.1's figures
-(sign-off runs 9 and F3, views of commit 437906c). The base's are unchanged
-in release 1.2, and the final revision's interface timing moved as the table
-above says.
+The views of both releases 1.1 and 1.2 are replaced by those of release
+1.3, whose figures the tables of these notes give.
 
 
 Hand-off views
@@ -882,6 +1078,9 @@ Estimates and unchecked items
   through a macro, its clock pin included, is an estimate.
 * The macro power in the power and IR-drop analyses is the macros' typical
   Liberty power plus the specification's estimate, so both are estimates.
+  The saving of release 1.3 rests on the model's charge for each edge at a
+  macro's clock pin. Activity comes from a run without cell delays, so
+  glitch power is left out.
 * The views hold no power data, and the abstract holds no antenna data.
 * The chip-level route took every pin straight out to the nearest edge,
   and no chip route over the block on M8 or M9 was tried. No chip GDS with
@@ -889,15 +1088,19 @@ Estimates and unchecked items
   layers.
 * The views leave out the bounds of the crossing (see Timing from the
   views), and no view covers the shift mode.
-* The margins against the budgets above were worked by hand from the views.
-* The final revision's worst hold slack at FF is +7.8 ps in sign-off run
-  F3. It ends at the data input ``wd_in[63]`` of the macro in
-  ``u_level_pipe.gen_bank[10]``. The base's is +5.8 ps in sign-off run 9,
-  at the data input ``wd_in[81]`` of the mirror macro
-  ``u_mirror.u_mirror_bid_0``. Both rest on the typical-only macro views.
-* The release runs of release 1.1 (commit 860bdb1) found every step up to
-  the views up to date, so they judged the same DEFs as sign-off runs 9 and
-  F3 (sha256 0acf13cce2f5 and 95cbebf6ef6d). Both gave SIGNOFF PASS with
-  their figures held to the record.
+* The margins against the budgets above were worked out from the views,
+  not timed in a chip.
+* The final revision's worst hold slack at FF is +5.7 ps in its sign-off
+  at commit 843a87a. It ends at the data input ``wd_in[61]`` of the mirror
+  macro ``u_mirror.u_mirror_bid_1``. The base's is +6.4 ps, at the address
+  input ``addr_in[1]`` of the ask lane's store macro
+  (``u_lane_ask.u_store.u_macro``). Both rest on the typical-only macro
+  views.
+* The release runs of release 1.3 (commit 5dcd60e for the base, 81accf5
+  for the final revision) found every step up to the views up to date, so
+  they judged the same DEFs as the sign-off runs (sha256 ff7cc52c3b43 and
+  85b4fecf3cbd). Their ``signoff run --release`` gave SIGNOFF PASS, with 30
+  and 31 checks passed and the 21 recorded figures of each held to the
+  record.
 * The route check finds no gcell edge short of tracks at the end of the
-  global route of route run 11 or of final route run 5.
+  global route of either release 1.3 layout.
