@@ -503,3 +503,39 @@ the abstract (394 nets, no violation) and its broken case, and ``signoff run
 
     PASS  record       21 of 21 items passed, 0 s
     SIGNOFF PASS yardang_mbp: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The final revision's ``make REVISION=final release-one`` ran at commit
+81accf5 in the same clone. Its first run wrote the views and the interface
+timing and then stopped in ``signoff run --release``, when the machine's
+disk filled with the build folders of earlier releases (``Error: close for
+final.odb failed``). Once those were deleted, the same target ran again in
+38.4 minutes, took the views as written, routed the abstract at chip level
+(no violation) and its broken case, and passed::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS yardang_mbp_final: 31 passed; not applicable: antenna, levels, faults
+
+Both views name clean commits (``handoff.txt``: "views written at commit
+5dcd60e" and "81accf5"). The abstract LEF is byte for byte the one of
+releases 1.1 and 1.2, since pins, outline and obstructions are unchanged.
+
+Continuous integration
+----------------------
+
+``.ci/run`` passed from a clean clone of commit 28f304d in 24.1 minutes and
+from one of commit 3721dfa in 19.4 minutes, both with an empty home folder
+and an empty build folder, beside the sign-off runs. The later commits
+change documents and records only.
+
+Earlier releases
+----------------
+
+The lock check of the sign-off compares the testbench with the locked one
+when a clone stands beside ``../shared/lock``. At commit e31b8cd (release
+1.2) it passed there, and at commits 65240ef (release 1.1) and 1b6db01
+(release 1.0) it failed on ``tb/mbp_reference.sv`` and
+``tb/yardang_mbp_tb.sv``, whose older versions those releases carry. In a
+clone elsewhere the check is not applicable (``there is no
+../shared/lock, so nothing was compared``), and the rest of their sign-off
+runs as their records give it. Only the lock check was run at those commits
+in this release.

@@ -544,6 +544,33 @@ decided something have a record of their own.
      - 0
      - 7,579 and 8,283
      - ``release_1_3.rst``
+   * - Sign-off of release 1.3 with ``--record``, ``make signoff`` in a
+       fresh clone from an empty build folder (route run 2, byte for byte)
+     - 843a87a
+     - base SIGNOFF PASS, 29 checks; final SIGNOFF PASS, 30 checks
+       (``[frozen]`` outline, pins and pin order unchanged); base own
+       checks passed, the final's after the fix of a broken case
+       (3f0b0aa); 108.6 minutes
+     - +40.9 and +34.3
+     - 0
+     - +6.4 and +5.7
+     - 22 and 17, none short of tracks
+     - 0
+     - 7,579 and 8,283
+     - ``release_1_3.rst``
+   * - Release runs of release 1.3
+     - 5dcd60e (base), 81accf5 (final)
+     - views, interface timing, chip-level route of the abstract and its
+       broken case, ``signoff run --release`` (base SIGNOFF PASS, 30
+       checks, record 21 of 21; final SIGNOFF PASS, 31 checks, record 21
+       of 21)
+     - +40.9 and +34.3
+     - 0
+     - +6.4 and +5.7
+     - 22 and 17, none short of tracks
+     - 0
+     - 7,579 and 8,283
+     - ``release_1_3.rst``
 
 The congestion column counts the tracks by which the global route's last
 result exceeds the router's derated capacity. That derating is a reserve
@@ -560,6 +587,5 @@ final report ("flow"), with one set of extracted parasitics for both
 corners.
 
 ``runs/signoff.csv`` holds the main figures of both revisions' sign-off
-runs of release 1.2 (commit 25a7bf9) as ``signoff run --record`` wrote them.
-The base's are those of its release 1.1 run 9. Later runs are held to within
-2% of them.
+runs of release 1.3 (commit 843a87a) as ``signoff run --record`` wrote them.
+Later runs are held to within 2% of them.
