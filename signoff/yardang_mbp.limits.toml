@@ -20,16 +20,24 @@ fakeram_256x64 = 1.2
 fakeram_256x128 = 2.0
 fakeram7_256x32 = 0.8
 
-# Clocks in functional mode
+# Clocks in functional mode: the core at 1.18 GHz
 [[timing.clock]]
 name = "core_clk"
 modes = ["func"]
 period_ns = 0.847
 uncertainty_ns = [0.008, 0.025]
 
+# The 1.25 GHz speed grade, from release 1.4: the same layout with the core at 800 ps
+[[timing.clock]]
+name = "core_clk"
+modes = ["func_1250"]
+period_ns = 0.800
+uncertainty_ns = [0.008, 0.025]
+
+# The fabric clock at 400 MHz in both grades
 [[timing.clock]]
 name = "ahb_hclk"
-modes = ["func"]
+modes = ["func", "func_1250"]
 period_ns = 2.5
 uncertainty_ns = [0.008, 0.025]
 
@@ -40,19 +48,19 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
 
-# Update stream, abutting the feed normalizer
+# Update stream, abutting the feed normalizer (the same budget in both grades)
 [[timing.port]]
 name = "upd_*"
-modes = ["func"]
+modes = ["func", "func_1250"]
 input_ns = [0.0, 0.340]
 output_ns = [0.0, 0.340]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 2.0
 
-# Publish stream, packetizer across the die
+# Publish stream, packetizer across the die (the same budget in both grades)
 [[timing.port]]
 name = "pub_*"
-modes = ["func"]
+modes = ["func", "func_1250"]
 input_ns = [0.0, 0.425]
 output_ns = [0.0, 0.425]
 driver = "BUFx4_ASAP7_75t_R"
@@ -61,18 +69,26 @@ load_ff = 10.0
 # AHB-Lite on the fabric clock
 [[timing.port]]
 name = "ahb_*"
-modes = ["func"]
+modes = ["func", "func_1250"]
 input_ns = [0.0, 1.1]
 output_ns = [0.0, 1.1]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
-# Test and other ports in functional mode
+# Test and other ports in functional mode: half the core period
 [[timing.port]]
 name = "*"
 modes = ["func"]
 input_ns = [0.0, 0.424]
 output_ns = [0.0, 0.424]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["func_1250"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
