@@ -42,6 +42,11 @@ SIM_MODELS := $(wildcard sim/*.v)
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 SYNTH_SDC := constraints/func.sdc
+
+# Both functional grades read one SDC that takes the core period in ps from MBP_CORE_PERIOD (847
+# in the mode func, 800 in func_1250). Synthesis and the flow repair against the faster grade,
+# whose constraints are tighter than the slower one's on every path and equal in hold.
+export MBP_CORE_PERIOD := 800
 CONSTRAINTS := constraints/func.sdc constraints/shift.sdc
 SIGNOFF_INPUTS := $(SIGNOFF_CONFIG) $(SIGNOFF_LIMITS) $(DESIGN_JSON) $(CONSTRAINTS)
 
@@ -65,7 +70,7 @@ all: synth count
 # Synthesis
 synth:
 	@test -n "$(RTL)" || { echo "no RTL listed in $(DESIGN_JSON)" >&2; exit 1; }
-	$(HASHRUN) -o $(SYNTH_NETLIST) -k "$(SYNTH_VERSION)" -l $(SYNTH_DIR)/synth.log \
+	$(HASHRUN) -o $(SYNTH_NETLIST) -k "$(SYNTH_VERSION) period $(MBP_CORE_PERIOD)" -l $(SYNTH_DIR)/synth.log \
 	    $(SYNTH_DIR)/inputs.sha256 $(RTL) $(SYNTH_SDC) $(SYNTH_SCRIPT) -- $(SYNTH_COMMAND)
 
 count: synth

@@ -1,7 +1,16 @@
-# YARDANG-MBP, functional mode (ps, fF)
+# YARDANG-MBP, functional modes (ps, fF)
+
+# Core period of the grade: 847 ps in the mode func, 800 ps in func_1250. Everything else that
+# follows the period is derived from it below, so the two grades share every other line.
+if {[info exists ::env(MBP_CORE_PERIOD)]} {
+  set core_period $::env(MBP_CORE_PERIOD)
+} else {
+  set core_period 847
+}
+set half_period [expr {round($core_period / 2.0)}]
 
 # Clocks
-create_clock -name core_clk -period 847 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name ahb_hclk -period 2500 [get_ports ahb_hclk]
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -56,29 +65,30 @@ set_output_delay {*}$fabric_edge -min 0 $ahb_outputs
 
 # Test
 set test_inputs [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$core_edge -max 424 $test_inputs
+set_input_delay {*}$core_edge -max $half_period $test_inputs
 set_input_delay {*}$core_edge -min 0 $test_inputs
-set_output_delay {*}$core_edge -max 424 [get_ports scan_out[*]]
+set_output_delay {*}$core_edge -max $half_period [get_ports scan_out[*]]
 set_output_delay {*}$core_edge -min 0 [get_ports scan_out[*]]
 
 # Reset
-set_input_delay {*}$core_edge -max 424 [get_ports core_rst_n]
+set_input_delay {*}$core_edge -max $half_period [get_ports core_rst_n]
 set_input_delay {*}$core_edge -min 0 [get_ports core_rst_n]
 # core_rst_n is asynchronous and reaches only its two-flop synchronizer. One core period from the
-# outside takes the place of its setup check and leaves the first stage the 423 ps that a timed port
-# with the same budget would have. Its hold check has no meaning.
-set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] 847
+# outside takes the place of its setup check and leaves the first stage the half period that a
+# timed port with the same budget would have. Its hold check has no meaning.
+set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] $core_period
 set_false_path -hold -from [get_ports core_rst_n]
 
 # Crossing
 # The two clocks are asynchronous. Each path between them ends in a two-flop synchronizer, or in a
 # register that loads held address or data only after the synchronized request or acknowledge, two
 # receiving cycles later at the least. One core period bounds those paths with a cycle to spare.
-set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ahb_hclk] 847
-set_max_delay -ignore_clock_latency -from [get_clocks ahb_hclk] -to [get_clocks core_clk] 847
+set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ahb_hclk] $core_period
+set_max_delay -ignore_clock_latency -from [get_clocks ahb_hclk] -to [get_clocks core_clk] $core_period
 # The clocks have no fixed phase, so a hold check between them has no meaning.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ahb_hclk]
 set_false_path -hold -from [get_clocks ahb_hclk] -to [get_clocks core_clk]
 # ahb_hresetn also reaches the core synchronizer of the crossing. Its bound there is the crossing's
 # one core period on top of the AHB-Lite input budget of 1100 ps, which the path counts from.
-set_max_delay -ignore_clock_latency -from [get_ports ahb_hresetn] -to [get_clocks core_clk] 1947
+set hresetn_bound [expr {1100 + $core_period}]
+set_max_delay -ignore_clock_latency -from [get_ports ahb_hresetn] -to [get_clocks core_clk] $hresetn_bound

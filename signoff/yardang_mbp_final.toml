@@ -7,9 +7,16 @@ synth = "build/final/synth/yardang_mbp.v"
 def = "build/final/eco/final.def"
 gds = "build/final/eco/final.gds"
 
+# Both functional grades read one SDC, which takes the core period from MBP_CORE_PERIOD.
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { MBP_CORE_PERIOD = "847" }
+
+[[mode]]
+name = "func_1250"
+sdc = ["constraints/func.sdc"]
+vars = { MBP_CORE_PERIOD = "800" }
 
 [[mode]]
 name = "shift"
