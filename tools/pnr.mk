@@ -14,7 +14,7 @@ PNR_VERSION := $(shell $(PNR_EXE) -version 2>/dev/null | tail -1) $(shell git -C
 # The platform sets DONT_USE_CELLS itself, so it is given here. Flops without a scan twin stay out.
 PNR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R ICG* DFFHQx4_* DFFLQ* DFFASRHQNx1_* SDFL*
 
-PNR_KEY = $(PNR_VERSION) threads $(PNR_THREADS) dont-use $(PNR_DONT_USE)
+PNR_KEY = $(PNR_VERSION) threads $(PNR_THREADS) dont-use $(PNR_DONT_USE) period $(MBP_CORE_PERIOD)
 
 # The final revision runs on its own settings (flow/final.mk), which read the base's. Only the
 # final revision's stages hash the file that this adds.
