@@ -1,0 +1,517 @@
+===========
+Release 1.4
+===========
+
+Release 1.4 adds a 1.25 GHz grade (``core_clk`` at 800 ps, mode
+``func_1250``) to both revisions, on one layout per revision that is
+signed off in ``func``, ``func_1250`` and ``shift``. The testbench is the
+locked one of release 1.2, so function, registers, REVISION values and the
+cycle counts stay as they are. This record starts with the release 1.3
+layouts timed at 800 ps, written before any release 1.4 layout.
+
+Release 1.3 at 800 ps
+---------------------
+
+Both signed release 1.3 layouts (DEF ff7cc52c3b43 and 85b4fecf3cbd) were
+timed by the sign-off alone (``signoff run --only timing``, each with its
+own ``--out``) with the configuration of commit 908bcf6, which holds the
+new mode. Parasitics were extracted afresh by that run. Slacks are in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Mode
+     - Base setup SS
+     - Base hold FF
+     - Final setup SS
+     - Final hold FF
+     - Base setup TT
+     - Final setup TT
+   * - ``func`` (847 ps)
+     - +40.9
+     - +6.4
+     - +34.3
+     - +5.6
+     - +143.6
+     - +143.5
+   * - ``func_1250`` (800 ps)
+     - -6.1
+     - +6.4
+     - -12.7
+     - +5.6
+     - +116.5
+     - +96.5
+   * - ``shift``
+     - +532.6
+     - +6.4
+     - +609.5
+     - +5.6
+     - +622.3
+     - +673.4
+
+Only setup at SS fails, at 2 ends in the base and 9 in the final revision.
+Every other check of the timing group passed, the clock checks included.
+``scripts/grade_classes.py`` sorts every setup end of the SS table into the
+classes below (failing ends, worst slack in ps). An end at a register's
+scan input counts as a scan input. The scan inputs that end in the fabric
+domain count as crossings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Class
+     - Base
+     - Final
+   * - Publish ready into the output registers
+     - 0, 34.1
+     - 0, 2.0
+   * - Update inputs and ready
+     - 0, 161.1
+     - 0, 189.8
+   * - Same-side insert loop (L2 result)
+     - 0, 62.7
+     - 0, 32.2
+   * - Mirror buffer and forwarding
+     - 0, 45.6
+     - 0, 11.3
+   * - Implied lanes
+     - 0, 32.8
+     - 0, 3.5
+   * - Macro clock gate enables
+     - 0, 62.0
+     - 0, 49.0
+   * - Macro read data
+     - 0, 46.9
+     - 0, 12.3
+   * - Macro address, data and enables
+     - 2, -6.1
+     - 3, -10.6
+   * - Crossing between core_clk and ahb_hclk
+     - 0, 19.8
+     - 0, 51.4
+   * - Scan inputs in the functional mode
+     - 0, 167.3
+     - 0, 142.0
+   * - Status counters
+     - 0, 44.5
+     - 6, -12.7
+   * - Publish outputs
+     - 0, 77.5
+     - 0, 64.5
+   * - Other, u_walker
+     - 0, 25.2
+     - 0, 10.7
+   * - Other, u_publisher
+     - 0, 104.0
+     - 0, 15.1
+   * - Other, gen_conflation
+     - -, -
+     - 0, 25.3
+
+The status counters (``u_regs``) fail in the final revision only, where their
+32-bit increment runs through 25 cells after the first bit. The same
+counters have +44.5 ps in the base. Of the 153 final ends under +20 ps, 101
+run from ``pub_ready`` into the conflation buffer's output registers.
+
+Worst 20 paths
+--------------
+
+``scripts/grade_paths.tcl`` reads the sign-off's DEF and SS parasitics of
+each layout, times it at 800 ps and lists the worst end of each of the 20
+worst paths. Levels count the cells after the launching register, hold
+buffers included, and wire is the distance from each driver to its next
+pin along x and y. The clock columns are the arrival at the launching and
+at the capturing clock pin, in ps.
+
+Base revision:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 30 6 6 6 7 7
+
+   * - Slack
+     - From
+     - To
+     - Levels
+     - Wire, um
+     - Fan-out
+     - Launch clock
+     - Capture clock
+   * - -6.1
+     - ``u_walker.gen_set[1].event_1_index[0]$_DFF_P_/QN``
+     - ``u_walker.u_def_table.u_macro/addr_in[2]``
+     - 21
+     - 53
+     - 9
+     - 314.9
+     - 277.3
+   * - -3.2
+     - ``u_walker.gen_set[1].event_1_index[0]$_DFF_P_/QN``
+     - ``u_walker.u_def_table.u_macro/addr_in[1]``
+     - 23
+     - 90
+     - 9
+     - 314.9
+     - 277.3
+   * - 6.8
+     - ``u_walker.gen_set[1].event_1_index[0]$_DFF_P_/QN``
+     - ``u_walker.u_def_table.u_macro/addr_in[7]``
+     - 22
+     - 57
+     - 16
+     - 314.9
+     - 277.3
+   * - 19.8
+     - ``scan_in[14]``
+     - ``u_ahb.phase_size[1]$_SDFF_PP0_/SI``
+     - 1
+     - 45
+     - 1
+     - 0.0
+     - 57.5
+   * - 21.6
+     - ``u_walker.gen_set[1].event_1_index[0]$_DFF_P_/QN``
+     - ``u_walker.u_def_table.u_macro/addr_in[0]``
+     - 21
+     - 51
+     - 9
+     - 314.9
+     - 277.3
+   * - 25.2
+     - ``u_walker.gen_set[0].group_above[0]$_SDFFE_PP0P_/QN``
+     - ``u_walker.gen_set[0].found_index[0]$_SDFF_PP0_/D``
+     - 18
+     - 36
+     - 20
+     - 315.5
+     - 275.9
+   * - 25.5
+     - ``u_walker.gen_set[0].group_above[0]$_SDFFE_PP0P_/QN``
+     - ``u_walker.gen_set[0].found_index[2]$_SDFF_PP0_/D``
+     - 16
+     - 30
+     - 20
+     - 315.5
+     - 275.8
+   * - 27.9
+     - ``u_walker.gen_set[0].group_above[0]$_SDFFE_PP0P_/QN``
+     - ``u_walker.gen_set[0].found_index[1]$_SDFF_PP0_/D``
+     - 19
+     - 36
+     - 20
+     - 315.5
+     - 275.9
+   * - 32.8
+     - ``u_mirror.a_ask[32]$_SDFF_PP0_/QN``
+     - ``u_lane_ask.s4_price_00[31]$_SDFF_PP0_/D``
+     - 19
+     - 18
+     - 4
+     - 321.3
+     - 278.9
+   * - 32.9
+     - ``u_walker.gen_set[0].group_above[0]$_SDFFE_PP0P_/QN``
+     - ``u_walker.gen_set[0].found_index[3]$_SDFF_PP0_/D``
+     - 18
+     - 35
+     - 20
+     - 315.5
+     - 275.8
+   * - 33.3
+     - ``scan_in[15]``
+     - ``u_ahb.phase_addr[6]$_SDFF_PP0_/SI``
+     - 1
+     - 4
+     - 1
+     - 0.0
+     - 57.2
+   * - 33.3
+     - ``core_rst_n``
+     - ``u_core_reset_sync.sync_meta$_DFF_P_/D``
+     - 1
+     - 18
+     - 1
+     - 0.0
+     - 273.0
+   * - 34.1
+     - ``pub_ready``
+     - ``u_publisher.pub_data[113]$_SDFFE_PP0P_/D``
+     - 7
+     - 163
+     - 14
+     - 0.0
+     - 272.2
+   * - 34.1
+     - ``pub_ready``
+     - ``u_publisher.pub_data[116]$_SDFFE_PP0P_/D``
+     - 7
+     - 161
+     - 14
+     - 0.0
+     - 272.2
+   * - 34.7
+     - ``pub_ready``
+     - ``u_publisher.pub_data[72]$_SDFFE_PP0P_/D``
+     - 9
+     - 142
+     - 15
+     - 0.0
+     - 276.7
+   * - 37.1
+     - ``u_walker.gen_set[1].group_above[11]$_SDFFE_PP0P_/QN``
+     - ``u_walker.gen_set[1].found_index[0]$_SDFF_PP0_/D``
+     - 19
+     - 30
+     - 15
+     - 315.5
+     - 270.0
+   * - 37.6
+     - ``pub_ready``
+     - ``u_publisher.pub_data[75]$_SDFFE_PP0P_/D``
+     - 8
+     - 156
+     - 13
+     - 0.0
+     - 275.2
+   * - 39.4
+     - ``u_mirror.b_bid[44]$_SDFF_PP0_/QN``
+     - ``u_lane_ask.s4_price_10[31]$_SDFF_PP0_/D``
+     - 16
+     - 30
+     - 7
+     - 324.6
+     - 270.6
+   * - 40.4
+     - ``u_walker.gen_set[1].group_above[11]$_SDFFE_PP0P_/QN``
+     - ``u_walker.gen_set[1].found_index[3]$_SDFF_PP0_/D``
+     - 18
+     - 24
+     - 15
+     - 315.5
+     - 270.0
+   * - 43.1
+     - ``pub_ready``
+     - ``u_publisher.gen_output_stage.u_skid_gate.u_icg/ENA``
+     - 4
+     - 99
+     - 5
+     - 0.0
+     - 184.1
+
+Final revision:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 30 6 6 6 7 7
+
+   * - Slack
+     - From
+     - To
+     - Levels
+     - Wire, um
+     - Fan-out
+     - Launch clock
+     - Capture clock
+   * - -12.7
+     - ``u_regs.gen_counter[3].count[0]$_SDFF_PP0_/QN``
+     - ``u_regs.gen_counter[3].count[31]$_SDFF_PP0_/D``
+     - 25
+     - 38
+     - 5
+     - 290.8
+     - 246.3
+   * - -10.6
+     - ``u_mirror.gen_side[0].head[0]$_SDFFE_PP0P_/QN``
+     - ``u_mirror.u_mirror_bid_0.u_macro/wd_in[90]``
+     - 13
+     - 147
+     - 29
+     - 286.7
+     - 247.5
+   * - -8.1
+     - ``u_regs.gen_counter[3].count[0]$_SDFF_PP0_/QN``
+     - ``u_regs.gen_counter[3].count[30]$_SDFF_PP0_/D``
+     - 24
+     - 38
+     - 5
+     - 290.8
+     - 246.3
+   * - -7.9
+     - ``u_regs.gen_counter[0].count[0]$_SDFF_PP0_/QN``
+     - ``u_regs.gen_counter[0].count[31]$_SDFF_PP0_/D``
+     - 25
+     - 36
+     - 5
+     - 291.9
+     - 245.4
+   * - -3.8
+     - ``u_regs.gen_counter[6].count[0]$_SDFF_PP0_/QN``
+     - ``u_regs.gen_counter[6].count[31]$_SDFF_PP0_/D``
+     - 25
+     - 22
+     - 5
+     - 288.7
+     - 243.5
+   * - -2.9
+     - ``u_regs.gen_counter[10].count[1]$_SDFF_PP0_/QN``
+     - ``u_regs.gen_counter[10].count[31]$_SDFF_PP0_/D``
+     - 26
+     - 44
+     - 5
+     - 290.8
+     - 247.1
+   * - -1.5
+     - ``u_mirror.gen_side[1].head[0]$_SDFFE_PP0P_/QN``
+     - ``u_mirror.u_mirror_ask_0.u_macro/wd_in[16]``
+     - 14
+     - 136
+     - 40
+     - 289.9
+     - 253.1
+   * - -0.3
+     - ``u_regs.gen_counter[6].count[0]$_SDFF_PP0_/QN``
+     - ``u_regs.gen_counter[6].count[30]$_SDFF_PP0_/D``
+     - 25
+     - 22
+     - 5
+     - 288.7
+     - 243.5
+   * - -0.0
+     - ``u_mirror.gen_side[0].head[0]$_SDFFE_PP0P_/QN``
+     - ``u_mirror.u_mirror_bid_0.u_macro/wd_in[29]``
+     - 13
+     - 141
+     - 29
+     - 286.7
+     - 247.5
+   * - 0.1
+     - ``u_mirror.gen_side[1].head[0]$_SDFFE_PP0P_/QN``
+     - ``u_mirror.u_mirror_ask_0.u_macro/wd_in[17]``
+     - 14
+     - 128
+     - 40
+     - 289.9
+     - 253.1
+   * - 1.5
+     - ``u_walker.gen_set[0].found_index[0]$_SDFF_PP0_/QN``
+     - ``u_walker.u_dep_table.u_macro/addr_in[2]``
+     - 17
+     - 131
+     - 7
+     - 293.5
+     - 249.4
+   * - 2.0
+     - ``pub_ready``
+     - ``gen_conflation.u_conflate.pub_data[93]$_SDFFE_PP0P_/D``
+     - 10
+     - 166
+     - 20
+     - 0.0
+     - 240.4
+   * - 2.7
+     - ``pub_ready``
+     - ``gen_conflation.u_conflate.pub_data[91]$_SDFFE_PP0P_/D``
+     - 10
+     - 166
+     - 20
+     - 0.0
+     - 240.4
+   * - 2.7
+     - ``pub_ready``
+     - ``gen_conflation.u_conflate.pub_data[86]$_SDFFE_PP0P_/D``
+     - 10
+     - 165
+     - 20
+     - 0.0
+     - 240.3
+   * - 2.8
+     - ``u_regs.gen_counter[10].count[1]$_SDFF_PP0_/QN``
+     - ``u_regs.gen_counter[10].count[30]$_SDFF_PP0_/D``
+     - 25
+     - 42
+     - 5
+     - 290.8
+     - 247.1
+   * - 2.9
+     - ``pub_ready``
+     - ``gen_conflation.u_conflate.pub_data[69]$_SDFFE_PP0P_/D``
+     - 10
+     - 164
+     - 20
+     - 0.0
+     - 240.4
+   * - 3.0
+     - ``pub_ready``
+     - ``gen_conflation.u_conflate.pub_data[71]$_SDFFE_PP0P_/D``
+     - 10
+     - 163
+     - 20
+     - 0.0
+     - 240.5
+   * - 3.0
+     - ``pub_ready``
+     - ``gen_conflation.u_conflate.pub_data[75]$_SDFFE_PP0P_/D``
+     - 10
+     - 163
+     - 20
+     - 0.0
+     - 240.4
+   * - 3.2
+     - ``pub_ready``
+     - ``gen_conflation.u_conflate.pub_data[79]$_SDFFE_PP0P_/D``
+     - 10
+     - 163
+     - 20
+     - 0.0
+     - 240.5
+   * - 3.2
+     - ``pub_ready``
+     - ``gen_conflation.u_conflate.pub_data[89]$_SDFFE_PP0P_/D``
+     - 10
+     - 163
+     - 20
+     - 0.0
+     - 240.5
+
+Causes and fixes
+----------------
+
+Into the macros. Every failing macro end is an address or write data pin.
+The launching registers are clocked 290 to 325 ps after the edge, and the
+macro's clock pin 38 to 45 ps before them, as the tree balances the gated
+SRAM pins to the early side of the registers' mean. The path then has the
+macro's 55 ps setup with its 10% derate. The base's definition table
+address carries two hold buffers that the macro's 50 ps hold needed. The
+final's mirror write data (``head`` to ``wd_in``) crosses 130 to 150 um from
+the coalescing buffer to the bid and ask copy 0 macros through a select of
+six entries with a fan-out of 29 to 40. Fix: repair against 800 ps from
+placement on, which buffers and sizes these paths that the 847 ps flow never
+saw failing. Expected slack at SS: 0 to +10 ps. Clocking the SRAM pins
+earlier, which would take hold buffers off their inputs, would cost these
+paths setup, so it does not pay at 800 ps.
+
+Status counters. Logic depth, 25 cells in 37 um of wire. Synthesis at
+800 ps sees these ends at its own period and can build a shorter
+increment, and the repair sizes what remains. Expected: over +10 ps.
+
+``pub_ready``. Wire and fan-out. The pin is on the east edge and the output
+registers of the publisher or conflation buffer sit up to 165 um away
+behind ten levels with a fan-out of 20. The input budget is 425 ps in
+absolute time, so the grade takes 47 ps from the logic behind it. Fix: the
+flow's repair at 800 ps, which buffers the ready's tree. Expected: +5 ps or
+more. A registered ready would change the port's cycle and is not used.
+
+Lanes, walker and mirror forwarding. No failing end, the worst at +3.5 ps
+(final lane, ``s4_quantity`` to ``s5_push``). The repair at 800 ps covers them.
+
+The same-side insert loop (+62.7 and +32.2), the macro clock gates' enables
+(+62.0 and +49.0), the update ports (+161.1 and +189.8), the crossing and the
+scan inputs keep their margin at 800 ps and need no change.
+
+Hold does not depend on the period, so it stays as in release 1.3 (+6.4 and
++5.6 ps at FF) until the layout changes. Synthesis with the 800 ps
+constraints of commit 908bcf6 reports a worst slack of -98.6 ps by ideal
+clocks and fan-out wires (-96.6 ps at 847 ps in release 1.3), with 38,557
+cells in the base.
