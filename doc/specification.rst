@@ -717,7 +717,7 @@ Clocks
      - Loads
    * - ``core_clk``
      - ``core_clk``, southwest corner
-     - 847 ps
+     - 847 ps (``func``), 800 ps (``func_1250``)
      - 10 ns
      - Everything but the AHB-Lite slave
    * - ``ahb_hclk``
@@ -726,10 +726,54 @@ Clocks
      - 10 ns
      - ``mbp_ahb``
 
-The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 and both
-clock ports carry the tester's 100 MHz clock. Uncertainty is 25 ps for setup
-and 8 ps for hold on both clocks in both modes, with 5% OCV. Setup and hold
-are timed at SS (0.63 V, 100 C), TT and FF.
+The modes are ``func``, ``func_1250`` and ``shift``. From release 1.4 on
+each layout is signed off at two speed grades. ``func`` is the grade of the
+requirements, 1.18 GHz (847 ps), and stays the main mode. ``func_1250`` is
+the faster grade, 1.25 GHz (800 ps). Both functional modes read the one
+SDC, ``constraints/func.sdc``, which takes the core period in ps from the
+variable ``MBP_CORE_PERIOD`` (847 when it is unset). The period, and what
+follows from it, is all that differs between them:
+
+.. list-table:: What the core period sets in the functional SDC
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Item
+     - Rule
+     - ``func``
+     - ``func_1250``
+   * - ``core_clk`` period
+     - period
+     - 847 ps
+     - 800 ps
+   * - Test ports and ``core_rst_n``, input and output delay
+     - half the period
+     - 424 ps
+     - 400 ps
+   * - ``core_rst_n`` to its synchronizer, maximum delay
+     - one period
+     - 847 ps
+     - 800 ps
+   * - Paths between ``core_clk`` and ``ahb_hclk``, maximum delay
+     - one period
+     - 847 ps
+     - 800 ps
+   * - ``ahb_hresetn`` to the core side of the crossing
+     - 1100 ps plus one period
+     - 1947 ps
+     - 1900 ps
+
+The stream and AHB-Lite budgets stay in absolute time (update 340 ps,
+publish 425 ps, AHB-Lite 1.1 ns), because the neighbours' delays do not
+shrink with the clock. The fabric clock stays at 2.5 ns. Synthesis and the
+flow repair against ``func_1250``, whose constraints are at least as tight
+as those of ``func`` on every path and equal in hold. The sign-off then
+judges all three modes on the same layout.
+
+In ``shift``, ``scan_en`` is 1 and both clock ports carry the tester's
+100 MHz clock. Uncertainty is 25 ps for setup and 8 ps for hold on both
+clocks in every mode, with 5% OCV. Setup and hold are timed at SS (0.63 V,
+100 C), TT and FF.
 
 Clock gates are ICG cells behind ``mbp_clock_gate``, with the test enable on
 ``scan_en``. They gate the read, result and write registers of the level
@@ -910,22 +954,32 @@ next update.
 
 .. list-table:: Insert loop budget
    :header-rows: 1
-   :widths: 70 30
+   :widths: 50 25 25
 
    * - Item
-     - ps
+     - ``func``, ps
+     - ``func_1250``, ps
    * - Period
      - 847
+     - 800
    * - Less setup uncertainty
      - 822
+     - 775
    * - Less flop setup
      - 792
-   * - After the 5% derate (792 / 1.05)
+     - 745
+   * - After the 5% derate
      - 754
+     - 710
    * - Less flop clock to output
      - 674
+     - 630
 
-The 674 ps are about 32 inverter stages at SS. We plan them as follows.
+The 674 ps are about 32 inverter stages at SS. We plan them as follows. At
+800 ps the 44 ps less come out of the wire and skew reserve, which keeps
+150 ps. On the release 1.3 layouts the loop's worst end had +62.7 ps
+(base) and +32.2 ps (final) at 800 ps (``runs/release_1_4.rst``), so the
+loop stays one cycle at both grades without a change to its logic.
 
 .. list-table:: Insert loop allocation (plan)
    :header-rows: 1
@@ -950,7 +1004,8 @@ Paths after an SRAM read
 ------------------------
 
 A path from a macro's read data to a register has 822 - 30 - 240 = 552 ps,
-which leaves 552 / 1.05 = 525 ps for cells and wire after the derate. Each
+which leaves 552 / 1.05 = 525 ps for cells and wire after the derate (at
+800 ps, 775 - 30 - 240 = 505 ps and 481 ps after the derate). Each
 read is registered in the cycle after it, with at most a select in front of
 the register.
 
@@ -978,7 +1033,10 @@ the register.
      - None
 
 Paths into a macro have 822 - 55 = 767 ps, or 730 ps after the derate, for the
-flop clock to output and the address, write data and enable logic.
+flop clock to output and the address, write data and enable logic (at 800 ps,
+720 and 686 ps). These are the paths that failed first at 800 ps on the
+release 1.3 layouts, because the tree clocks each macro 38 to 45 ps before
+the registers that drive it (``runs/release_1_4.rst``).
 
 Port budgets
 ------------
@@ -1047,6 +1105,84 @@ the die and the 10 fF load sits behind the pin. The plan put the publisher's
 output registers at the east edge; the placer puts them 57 to 135 um from
 the pins (see Macro columns), and their 298 ps after clock to output still
 held at sign-off.
+
+At 800 ps the external delays stay as they are, so every core port loses
+the 47 ps of the shorter period from the logic behind it. The AHB-Lite
+budgets do not change.
+
+.. list-table:: Port budgets in ``func_1250`` (ps)
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - Path
+     - Period
+     - External
+     - Less uncertainty
+     - Less setup
+     - After derate
+     - Left for cells and wire
+   * - ``upd_valid``, ``upd_data`` in
+     - 800
+     - 340
+     - 435
+     - 405
+     - 386
+     - 386
+   * - ``upd_ready`` out
+     - 800
+     - 340
+     - 435
+     - 435
+     - 414
+     - 334 after clock to output
+   * - ``pub_ready`` in
+     - 800
+     - 425
+     - 350
+     - 320
+     - 305
+     - 305
+   * - ``pub_valid``, ``pub_data`` out
+     - 800
+     - 425
+     - 350
+     - 350
+     - 333
+     - 253 after clock to output
+
+``pub_ready`` has the least room at 800 ps. It enters at the east edge and
+fans out to the output registers of the publisher (and in the final
+revision of the conflation buffer), up to 165 um away behind about ten
+levels. On the release 1.3 final layout its worst end had +2.0 ps at
+800 ps. It stays combinational into those registers, because a registered
+ready would move the port's cycle under back-pressure, which the testbench
+and the conflation rules see.
+
+Closure at 800 ps
+-----------------
+
+The release 1.3 layouts missed 800 ps at 2 ends (base) and 9 ends (final),
+by 6.1 and 12.7 ps, all into macro address and write data pins and, in the
+final revision, in the status counters' increment (``runs/release_1_4.rst``).
+No class needs an RTL change. We close the grade as follows.
+
+* Synthesis and every repair of the flow run against ``func_1250``, from
+  the floorplan's repair on. Its setup constraints bind every path that
+  ``func`` times, and its hold constraints are those of ``func``.
+* The tree keeps its bounds (35 ps skew in the build, one tree from the
+  southwest pin, the SRAM pins balanced with the registers). We add no
+  useful skew, because the port registers must sit within 30 ps of the
+  mean arrival at every corner and the skew target is 60 ps.
+* Repair sizes, buffers and swaps to SLVT where setup needs it. The SLVT
+  share is counted on each routed netlist against its 35%.
+* Hold repair keeps its 9 ps margin and pads nothing past it, so the
+  faster cells that setup repair brings cost hold buffers only where an
+  end falls under the margin.
+* The ECO on the routed layout repairs any end that the sign-off's
+  parasitics still show failing, timed in ``func_1250`` (whose hold checks
+  are those of ``func``) and ``shift``.
+* The outline, pins, pin order, macro places, spare islands and scan
+  structure are release 1.3's.
 
 Clock tree
 ----------
@@ -1379,6 +1515,13 @@ so we predicted 63.5 mW and 63.2 mW (``runs/release_1_3.rst``). The 38.8 mW
 of the macro estimates stay whatever the macros do, and are most of what is
 left. The saving is what the model charges for an edge. A real macro whose
 clock is gated inside would save less.
+
+The 90 mW goal is judged at 1.18 GHz, the main mode. From release 1.4 on
+the power at 1.25 GHz is reported too. It comes from the same sign-off
+power step run on the same layout with the power mode set to
+``func_1250``, so the workload's clock runs at 800 ps and each cycle's
+activity stays as it is. Dynamic power then rises by 847 / 800, about 6%,
+and the macro estimates and leakage stay.
 
 The final revision keeps the base's pins exactly, whatever its netlist. The
 pin placer would put them beside the logic that they connect to, so a
