@@ -13,10 +13,11 @@ HANDOFF_SIGNOFF := $(BUILD)/signoff
 HANDOFF_DIR := $(BUILD)/handoff
 
 HANDOFF_CORNERS := slow:SS fast:FF
-HANDOFF_MODES := func shift
+# Each mode's SDC as mode:file:core period in ps. Both functional grades come from one file.
+HANDOFF_MODES := func:func:847 func_1250:func:800 shift:shift:847
 HANDOFF_SPEF = $(abspath $(HANDOFF_SIGNOFF))/parasitics/$(1).spef
 HANDOFF_OUTPUTS := $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .lef .v _slow.lib _fast.lib _slow.spef \
-	_fast.spef _func.sdc _shift.sdc) $(HANDOFF_DIR)/handoff.txt
+	_fast.spef _func.sdc _func_1250.sdc _shift.sdc) $(HANDOFF_DIR)/handoff.txt
 HANDOFF_INPUTS := $(HANDOFF_DEF) $(HANDOFF_GDS) $(HANDOFF_NETLIST) $(HANDOFF_SIGNOFF)/report.json \
 	$(call HANDOFF_SPEF,SS) $(call HANDOFF_SPEF,FF) $(CONSTRAINTS) $(PNR_CONFIG) flow/mode_sdc.tcl \
 	flow/views.tcl flow/abstract.tcl flow/wire_shapes.tcl scripts/signed_layout.py
@@ -42,8 +43,10 @@ pnr-handoff:
 	    > $(HANDOFF_DIR)/handoff.txt.new
 	echo "revision $(REVISION), views written at commit $$(git describe --always --dirty)" \
 	    >> $(HANDOFF_DIR)/handoff.txt.new
-	for mode in $(HANDOFF_MODES); do \
-	    $(call HANDOFF_RUN,mode_sdc,$$mode) MBP_HANDOFF_MODE=$(abspath constraints)/$$mode.sdc \
+	for entry in $(HANDOFF_MODES); do \
+	    mode=$${entry%%:*}; file=$${entry#*:}; period=$${file#*:}; file=$${file%%:*}; \
+	    $(call HANDOFF_RUN,mode_sdc,$$mode) MBP_HANDOFF_MODE=$(abspath constraints)/$$file.sdc \
+	        MBP_CORE_PERIOD=$$period \
 	        MBP_HANDOFF_SPEF_SLOW=$(call HANDOFF_SPEF,SS) MBP_HANDOFF_SPEF_FAST=$(call HANDOFF_SPEF,FF) \
 	        MBP_HANDOFF_SDC=$(abspath $(HANDOFF_DIR))/$(DESIGN)_$$mode.sdc || exit 1; \
 	done
