@@ -214,9 +214,10 @@ pin-order: $(HANDOFF_STAGE)
 	python3 scripts/pin_order.py $(HANDOFF_DEF) $(HANDOFF_DIR)/pin_order.csv
 
 interface-timing: handoff
-	for corner in slow fast; do \
-	    status=0; VIEWS_DIR=$(HANDOFF_DIR) CORNER=$$corner sta -no_splash -exit scripts/interface_timing.tcl \
-	        > $(HANDOFF_DIR)/interface_timing_$$corner.txt 2>&1 || status=$$?; \
-	    cat $(HANDOFF_DIR)/interface_timing_$$corner.txt; \
+	for mode in func func_1250; do for corner in slow fast; do \
+	    status=0; VIEWS_DIR=$(HANDOFF_DIR) MODE=$$mode CORNER=$$corner \
+	        sta -no_splash -exit scripts/interface_timing.tcl \
+	        > $(HANDOFF_DIR)/interface_timing_$${mode}_$$corner.txt 2>&1 || status=$$?; \
+	    cat $(HANDOFF_DIR)/interface_timing_$${mode}_$$corner.txt; \
 	    test $$status -eq 0 || exit 1; \
-	done
+	done; done

@@ -1,6 +1,10 @@
 # Interface timing of the block as its hand-off views give it, beside the port budgets it was signed with
 set views $::env(VIEWS_DIR)
 set corner $::env(CORNER)
+set mode func
+if {[info exists ::env(MODE)]} {
+  set mode $::env(MODE)
+}
 set design yardang_mbp
 set transition 20
 
@@ -15,18 +19,18 @@ set interfaces {
   test {scan_en scan_in[*]} {scan_out[*]}
 }
 
-foreach file [list ${design}_$corner.lib ${design}_func.sdc handoff.txt] {
+foreach file [list ${design}_$corner.lib ${design}_${mode}.sdc handoff.txt] {
   if {![file readable $views/$file]} {
     puts "FAIL no $file in $views"
     exit 1
   }
 }
 
-# Budgets, loads and clock periods of the functional mode, as the hand-off SDC gives them
+# Budgets, loads and clock periods of one functional mode, as the hand-off SDC gives them
 set budgets {}
 set loads {}
 set periods {}
-set sdc [open $views/${design}_func.sdc]
+set sdc [open $views/${design}_${mode}.sdc]
 while {[gets $sdc line] >= 0} {
   if {[regexp {^create_clock -name (\S+) -period (\S+)} $line -> clock period]} {
     dict set periods $clock $period
@@ -39,7 +43,7 @@ while {[gets $sdc line] >= 0} {
 }
 close $sdc
 if {[dict size $periods] != 2 || ![dict exists $budgets input] || ![dict exists $budgets output] || ![dict size $loads]} {
-  puts "FAIL $views/${design}_func.sdc gives no clocks, budgets or loads that this script can read"
+  puts "FAIL $views/${design}_${mode}.sdc gives no clocks, budgets or loads that this script can read"
   exit 1
 }
 
