@@ -14,9 +14,15 @@ YARDANG-MBP specification.
 Ports
 =====
 
-Budgets are input and output delays in the ``func`` mode, counted from the
-mean clock arrival at the port registers. In the ``shift`` mode every port
-has 3 ns at 10 ns.
+The block is one part signed off at two speed grades, ``func`` with
+``core_clk`` at 847 ps (1.18 GHz) and ``func_1250`` with ``core_clk`` at
+800 ps (1.25 GHz). Budgets are input and output delays in both functional
+modes, counted from the mean clock arrival at the port registers. The stream
+and AHB-Lite budgets are the same in absolute time at both grades. The test
+ports and ``core_rst_n`` have half the core period, 424 ps in ``func`` and
+400 ps in ``func_1250``, and the tables below give the ``func`` figure. In
+the ``shift`` mode every port has 3 ns at 10 ns. The hand-off carries the
+SDC of each of the three modes.
 
 Update stream
 -------------
@@ -196,7 +202,7 @@ Core clock, reset and test
    * - ``core_clk``
      - in
      - 1
-     - clock, 847 ps
+     - clock, 847 ps or 800 ps
      - none
      - southwest corner
    * - ``core_rst_n``
