@@ -370,9 +370,11 @@ Port timing
 Budgets and loads
 -----------------
 
-The block was signed off with these external delays, each counted from the
-mean clock arrival at the port registers, so that the block's insertion
-delay is not part of them. Every minimum delay is 0. Inputs are driven by a
+The block is signed off at two grades on one layout, ``func`` with
+``core_clk`` at 847 ps and ``func_1250`` at 800 ps, with these external
+delays. Each is counted from the mean clock arrival at the port registers,
+so that the block's insertion delay is not part of them. The stream and
+AHB-Lite delays are the same at both grades. Every minimum delay is 0. Inputs are driven by a
 ``BUFx4_ASAP7_75t_R``, clocks included. Uncertainty is 25 ps for setup and
 8 ps for hold on both clocks, with 5% OCV.
 
@@ -402,8 +404,8 @@ delay is not part of them. Every minimum delay is 0. Inputs are driven by a
      - 5
    * - ``core_rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
      - ``core_clk``
-     - 424
-     - 424
+     - 424 (``func``), 400 (``func_1250``)
+     - 424 (``func``), 400 (``func_1250``)
      - 5
    * - Every port in scan shift (10 ns)
      - both
@@ -411,10 +413,11 @@ delay is not part of them. Every minimum delay is 0. Inputs are driven by a
      - 3000
      - 5
 
-``core_rst_n`` is bounded at 847 ps from its pin to the first synchronizer
-stage and has no hold check. ``ahb_hresetn`` has one core period more than
-its 1100 ps budget (1947 ps) into the core-domain synchronizer of the
-crossing.
+``core_rst_n`` is bounded at one core period (847 or 800 ps) from its pin
+to the first synchronizer stage and has no hold check. ``ahb_hresetn`` has
+one core period more than its 1100 ps budget (1947 or 1900 ps) into the
+core-domain synchronizer of the crossing. The paths between the two clocks
+are bounded at one core period in each grade.
 
 The mean clock arrival at the port registers differs between the
 revisions, because each has its own tree. The clocks check of each sign-off
@@ -1049,24 +1052,29 @@ PASS or SIGNOFF OPEN. The views are built, never committed.
      - Netlist of the routed layout
    * - ``yardang_mbp_slow.spef``, ``yardang_mbp_fast.spef``
      - Parasitics of the sign-off run at SS and FF
-   * - ``yardang_mbp_func.sdc``, ``yardang_mbp_shift.sdc``
-     - Constraints of the functional and the shift mode
+   * - ``yardang_mbp_func.sdc``, ``yardang_mbp_func_1250.sdc``,
+       ``yardang_mbp_shift.sdc``
+     - Constraints of the 1.18 GHz grade, the 1.25 GHz grade and the shift
+       mode
    * - ``pin_order.csv``
      - Pin order, equal to the committed copy
    * - ``handoff.txt``
      - The layout's files and sign-off verdict, the revision and the commit
 
-The chip is timed with the Liberty views. The two SDCs are the block's own
+The chip is timed with the Liberty views, which hold the block's arcs and
+serve both grades. The three SDCs are the block's own
 constraints as read on the routed layout, with every port budget tied to the
 register clock pin nearest the mean clock arrival at both corners. They name
 the block's internal pins, so they apply to this netlist alone. With the
-netlist and the SPEF of each corner they time the block flat, in either mode,
+netlist and the SPEF of each corner they time the block flat, in any mode,
 as sign-off did, and they state the budgets and exceptions behind the views.
-The functional SDC also sets the port drivers and loads of the table above.
+The two functional SDCs also set the port drivers and loads of the table
+above, and differ only in the core period and what follows from it.
 
 To rebuild the views of a revision, route it and run the whole sign-off
 (``make signoff``, or with ``REVISION=final``), then ``make handoff`` and
-``make interface-timing``. The tools behind each step are listed in the
+``make interface-timing``, which times the views with the SDC of each grade.
+The tools behind each step are listed in the
 project's Tools notes, section Hand-off views.
 
 
