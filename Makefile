@@ -202,7 +202,12 @@ release-one: synth handoff interface-timing abstract-route abstract-route-broken
 	    | tee $(BUILD)/signoff-release.log
 	tail -1 $(BUILD)/signoff-release.log | grep -q '^SIGNOFF PASS'
 
-own-checks: count $(FINAL_CHECKS) floorplan-check route-check scan-flush scan-flush-broken xprop-reset \
+# SLVT share of the signed netlist, against the same 35% as the synthesized one
+.PHONY: vt-share-routed
+vt-share-routed: eco
+	python3 scripts/vt_share.py $(ECO_DIR)/final.v
+
+own-checks: count vt-share-routed $(FINAL_CHECKS) floorplan-check route-check scan-flush scan-flush-broken xprop-reset \
 	macro-gating-netlist macro-gating-netlist-broken \
 	xprop-reset-broken clock-tree clock-tree-broken spares-check spares-check-broken $(FROZEN_TARGETS) \
 	$(addsuffix -broken,$(FROZEN_TARGETS))

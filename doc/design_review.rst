@@ -734,3 +734,112 @@ These cases held:
   and the ends of every part, so the 16 chains stay at 652 and 653 flops
   and the lockup latches stay where the stitch put them. The 28 gates
   are not flops and join no chain.
+
+
+Release 1.4
+===========
+
+Release 1.4 signs each layout off at a second grade, ``func_1250`` with
+``core_clk`` at 800 ps, beside ``func`` at 847 ps (specification, Clocks and
+Closure at 800 ps). The plan of commit 4112a00 was worked through with the
+sign-off's timing of the release 1.3 layouts at both grades, a timing
+session of our own on the base layout at SS in ``func_1250``, and the
+sign-off's power step at both periods. The cases were ``pub_ready`` at
+800 ps, a registered ready, the insert loop, registers near the clear
+sweep and reset, the macro clock gates' enables, hold after sizing and
+SLVT swaps, ``func`` still met, useful skew, the shift mode, the SLVT
+share, the spare islands and power at 1.25 GHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The ``func_1250`` port table gave ``pub_ready`` 320 ps before the
+       derate. The sign-off takes the reference register's late arrival
+       (324.5 ps) against the port register's early one (273.0 ps) with no
+       credit for their shared tree, which cost the base's worst
+       ``pub_ready`` path 51.5 ps and left it 282 ps.
+     - medium
+     - The input rows of both port tables take 52 ps of clock terms
+       (``pub_ready`` 255 ps at 800 ps, 300 ps at 847 ps).
+     - The sign-off's ``setup/func_1250/SS`` items. On the release 1.4
+       layouts the worst ``pub_ready`` ends have +55.0 ps (base) and
+       +48.6 ps (final) (``runs/release_1_4.rst``).
+   * - H2
+     - ``core_rst_n`` and the scan inputs that end in the fabric domain are
+       bounded at one period with ``-ignore_clock_latency``, while their
+       half-period input delay counts from the reference register's late
+       arrival. The first stage had 55 ps at 800 ps, not the half period
+       that the SDC's comment states, and ``scan_in[14]`` fell from +42.8
+       to +19.8 ps. About 20 ps more insertion at SS would fail it.
+     - medium
+     - The specification (Clocks) states what the bounds leave and names
+       the sign-off's setup items on these ends as their check. The SDC's
+       comment is corrected with the next change of the constraints,
+       because an edit of the SDC rebuilds both signed layouts.
+     - The sign-off's ``setup/func_1250/SS`` items: ``scan_in[14]`` at
+       +49.3 ps (base) and +25.3 ps (final), ``core_rst_n`` at +62.9 and
+       +40.6 ps on the release 1.4 layouts.
+   * - H3
+     - The plan quoted 30 ps as the sign-off's rule for port registers.
+       The sign-off's items read 40 ps at 800 ps and 42.35 ps at 847 ps,
+       5% of the period.
+     - low
+     - The specification quotes 5% of the period. No useful skew is added.
+     - The sign-off's ``port_skew`` items in both functional modes.
+   * - H4
+     - The plan counted the SLVT share on each routed netlist, but only
+       the synthesized netlist was counted (``make count``).
+     - low
+     - ``make vt-share-routed`` counts the signed netlist and runs among
+       the own checks.
+     - ``make vt-share-routed``, and ``make test-vt-share``, which fails on
+       a netlist over the limit.
+   * - H5
+     - The interface specification promised that every budgeted input
+       meets a flop within one cell, while ``pub_ready`` reaches the output
+       registers through seven to ten levels, as a load enable becomes a
+       select at each data pin.
+     - low
+     - Both documents name ``pub_ready`` as the one exception, with its
+       425 ps budget as the promise.
+     - The sign-off's ``pub_ready`` setup and hold items.
+   * - H6
+     - The power note scaled dynamic power by 847 / 800. The workload run
+       follows the fabric clock in part, so at 800 ps it had 36,508 core
+       cycles against 35,427 and its length fell by 2.7%, not 5.5%.
+     - low
+     - The specification reports the sign-off's figure at 800 ps with the
+       run's length and does not scale.
+     - ``make power-1250`` (``runs/release_1_4.rst``).
+
+These cases held:
+
+* Registered ready. The plan keeps ``pub_ready`` combinational into the
+  output registers, so no port changes its cycle under back-pressure and
+  neither the locked testbench nor the conflation rules see a change.
+* Insert loop. The budget recomputes (775, 745, 710, 630 ps at 800 ps),
+  and the loop's worst end had +62.7 and +32.2 ps on the release 1.3
+  layouts at 800 ps. It stays one cycle with no change to its logic.
+* Registers near the clear sweep or reset. The plan changes no RTL, and
+  synthesis keeps every register by name and does not retime.
+* Macro clock gates' enables. Timed at the gate's own clock pin, they had
+  +62.0 and +49.0 ps at 800 ps on the release 1.3 layouts.
+* Hold after sizing. Hold is the same in ``func`` and ``func_1250`` at every
+  corner. No end that failed setup at SS had less than 30 ps of hold at FF,
+  and the ends nearest the hold goal had over 250 ps of setup slack.
+* ``func`` still met. Every setup constraint of ``func_1250`` is at least as
+  tight (800 against 847 ps, 1900 against 1947 ps, test ports with 400
+  against 424 ps) and the hold constraints are equal.
+* Shift. ``constraints/shift.sdc`` is unchanged, and shift hold equals the
+  functional hold.
+* Spare islands. The spares are placed FIRM and checked by ``make
+  spares-check`` on the routed layout, and no repair step frees them.
+* Power goal. The configuration judges power in its first mode, ``func``,
+  and the 800 ps figure comes from a copy of it (``make power-1250``).

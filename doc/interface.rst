@@ -236,8 +236,9 @@ requires. In ``shift``, ``scan_en`` is 1 and both clock pins carry the
 tester's 100 MHz clock. ``scan_out`` is driven low until the chains are
 stitched.
 
-Every input with a budget goes into a flop within one cell of its pin, and
-every output with a budget comes from a flop through at most one cell.
+Every input with a budget but ``pub_ready`` goes into a flop within one
+cell of its pin, and every output with a budget comes from a flop through at
+most one cell.
 ``upd_ready`` and ``pub_valid`` are registered. ``pub_ready`` reaches only
 the load enable of the output register, the valid bits of the skid register
 (in the final revision, the valid bits and age order of the conflation

@@ -763,6 +763,18 @@ follows from it, is all that differs between them:
      - 1947 ps
      - 1900 ps
 
+The maximum delays ignore the clock's latency at the capturing flop, while
+the half-period input delay of ``core_rst_n`` and of the scan inputs that
+end in the fabric domain counts from the reference register's late clock
+arrival. Their first stage therefore has the half period less that arrival,
+not the half period: on the release 1.3 base at SS the reference pin
+arrived at 324.5 ps, which left 78 ps in ``func`` and 55 ps in
+``func_1250`` (``scan_in[14]`` had +42.8 and +19.8 ps). These ends are
+limited by insertion delay rather than by logic, and the sign-off's setup
+items on them are the check. The SDC's own comment on ``core_rst_n`` still
+speaks of the half period. It is corrected with the next change of the
+constraints, because any edit of the SDC rebuilds both signed layouts.
+
 The stream and AHB-Lite budgets stay in absolute time (update 340 ps,
 publish 425 ps, AHB-Lite 1.1 ns), because the neighbours' delays do not
 shrink with the clock. The fabric clock stays at 2.5 ns. Synthesis and the
@@ -1044,7 +1056,9 @@ Port budgets
 Port budgets are counted from the mean clock arrival at the port registers,
 so the clock insertion delay is not part of them. A port register that sits
 off the mean arrival takes its difference from the margin. A port with a
-budget meets a flop within one cell of its pin.
+budget meets a flop within one cell of its pin, except ``pub_ready``, which
+drives the output registers' load enable through a buffered tree (see
+below).
 
 .. list-table:: Port budgets in ``func`` (ps)
    :header-rows: 1
@@ -1110,15 +1124,27 @@ At 800 ps the external delays stay as they are, so every core port loses
 the 47 ps of the shorter period from the logic behind it. The AHB-Lite
 budgets do not change.
 
+The sign-off ties each port delay to the clock pin of the register nearest
+the mean arrival, and in a setup check it takes that reference pin's late
+arrival (5% up) against the capturing port register's early arrival (5%
+down), with no credit for the tree that the two share. On the release 1.3
+base layout at SS this took 51.5 ps from the worst ``pub_ready`` path: the
+reference register ran 10 ps after the mean and the port register 12 ps
+before it, and the two derates added 15.5 and 14.4 ps. The inputs'
+budgets below carry these clock terms as 52 ps. For the outputs the late
+launching register counts against the early reference, so the derates
+largely cancel, and the sign-off's output items give the figure.
+
 .. list-table:: Port budgets in ``func_1250`` (ps)
    :header-rows: 1
-   :widths: 28 12 12 12 12 12 12
+   :widths: 26 10 10 12 10 12 10 10
 
    * - Path
      - Period
      - External
      - Less uncertainty
      - Less setup
+     - Less clock terms
      - After derate
      - Left for cells and wire
    * - ``upd_valid``, ``upd_data`` in
@@ -1126,13 +1152,15 @@ budgets do not change.
      - 340
      - 435
      - 405
-     - 386
-     - 386
+     - 353
+     - 336
+     - 336
    * - ``upd_ready`` out
      - 800
      - 340
      - 435
      - 435
+     - not counted
      - 414
      - 334 after clock to output
    * - ``pub_ready`` in
@@ -1140,20 +1168,27 @@ budgets do not change.
      - 425
      - 350
      - 320
-     - 305
-     - 305
+     - 268
+     - 255
+     - 255
    * - ``pub_valid``, ``pub_data`` out
      - 800
      - 425
      - 350
      - 350
+     - not counted
      - 333
      - 253 after clock to output
 
-``pub_ready`` has the least room at 800 ps. It enters at the east edge and
-fans out to the output registers of the publisher (and in the final
-revision of the conflation buffer), up to 165 um away behind about ten
-levels. On the release 1.3 final layout its worst end had +2.0 ps at
+The same 52 ps come off the ``func`` inputs above (``upd_valid`` and
+``upd_data`` 381 ps, ``pub_ready`` 300 ps for cells and wire).
+
+``pub_ready`` has the least room at 800 ps. It is the one budgeted input
+that does not meet a flop within one cell. It enters at the east edge and
+drives the load enable of the output registers of the publisher (and in the
+final revision of the conflation buffer) through a buffered tree, up to
+165 um away behind about ten levels, because the enable becomes a select at
+each of the registers' 128 data pins. On the release 1.3 final layout its worst end had +2.0 ps at
 800 ps. It stays combinational into those registers, because a registered
 ready would move the port's cycle under back-pressure, which the testbench
 and the conflation rules see.
@@ -1171,10 +1206,13 @@ No class needs an RTL change. We close the grade as follows.
   ``func`` times, and its hold constraints are those of ``func``.
 * The tree keeps its bounds (35 ps skew in the build, one tree from the
   southwest pin, the SRAM pins balanced with the registers). We add no
-  useful skew, because the port registers must sit within 30 ps of the
-  mean arrival at every corner and the skew target is 60 ps.
+  useful skew, because the sign-off holds the port registers within 5% of
+  the period of the mean arrival at every corner (40 ps at 800 ps, 42 ps at
+  847 ps; 13.6 to 14.8 ps were used on the release 1.3 layouts) and the skew
+  target is 60 ps.
 * Repair sizes, buffers and swaps to SLVT where setup needs it. The SLVT
-  share is counted on each routed netlist against its 35%.
+  share is counted on the signed netlist against its 35% (``make
+  vt-share-routed``).
 * Hold repair keeps its 9 ps margin and pads nothing past it, so the
   faster cells that setup repair brings cost hold buffers only where an
   end falls under the margin.
@@ -1519,9 +1557,10 @@ clock is gated inside would save less.
 The 90 mW goal is judged at 1.18 GHz, the main mode. From release 1.4 on
 the power at 1.25 GHz is reported too. It comes from the same sign-off
 power step run on the same layout with the power mode set to
-``func_1250``, so the workload's clock runs at 800 ps and each cycle's
-activity stays as it is. Dynamic power then rises by 847 / 800, about 6%,
-and the macro estimates and leakage stay.
+``func_1250`` and the testbench's workload run at an 800 ps core period
+(``make power-1250``). The run is not a fixed number of core cycles,
+because part of it follows the 2.5 ns fabric clock, so we report the
+measured figure with the run's length and do not scale the 847 ps one.
 
 The final revision keeps the base's pins exactly, whatever its netlist. The
 pin placer would put them beside the logic that they connect to, so a
