@@ -47,10 +47,13 @@ def main():
     # buffer that feeds both kinds as other.
     netlist = Netlist(args.netlist)
     classes = Counter()
+    at_macros = 0
     for name in netlist.master:
         if not re.match(args.pattern, name):
             continue
         found = endpoints(netlist, name)
+        if "macro" in found:
+            at_macros += 1
         if found == {"scan"}:
             classes["scan input"] += 1
         elif found and found <= {"data", "macro", "port"}:
@@ -61,6 +64,7 @@ def main():
     print(f"{args.netlist}: {sum(classes.values())} hold buffers")
     for name in ("scan input", "functional data input", "other"):
         print(f"  {name:24s} {classes[name]:6d}")
+    print(f"  of all, reaching a macro input {at_macros:6d}")
 
 
 if __name__ == "__main__":
