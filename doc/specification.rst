@@ -1274,7 +1274,10 @@ repairs pad nothing beyond that margin. Up to release 1.2 each hold repair
 on the global routes also padded ends that met the margin narrowly, which
 took about 2,000 buffers in either revision for a few dozen ends that
 missed. The ECO then repairs any end that sign-off's parasitics put under
-5 ps.
+6 ps. The extra 1 ps over the goal covers the gap between the ECO's own
+timing, with the kit's libraries, and sign-off's: on the first release 1.4
+base layout one macro address end read 4.9 ps at sign-off after an ECO
+that had read it above 5.0 ps (``runs/release_1_4.rst``).
 
 A scan hop has no logic between the two flops, so its hold depends on the
 skew between their clock pins alone. Within one clock leaf that skew is a

@@ -90,8 +90,10 @@ proc eco_clock_table {record title over limit} {
 
 # Hold margin of the ECO, in ps: ends under it at any scene are repaired like ends that miss. The
 # macros' views are typical only, and flat timing at the chip has read hold inside a block 4 to 6
-# ps worse than the block alone (signoff help closing).
-set hold_margin 5.0
+# ps worse than the block alone (signoff help closing). The margin is 1 ps over the 5 ps goal,
+# because this session times with the kit's libraries and sign-off with its own copies: on the
+# first release 1.4 base layout a macro address end read 4.9 ps at sign-off and over 5.0 here.
+set hold_margin 6.0
 proc eco_thin_holds {margin} {
   set thin [dict create]
   foreach scene {SS TT FF shift_SS shift_TT shift_FF} {
