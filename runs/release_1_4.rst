@@ -515,3 +515,212 @@ Hold does not depend on the period, so it stays as in release 1.3 (+6.4 and
 constraints of commit 908bcf6 reports a worst slack of -98.6 ps by ideal
 clocks and fan-out wires (-96.6 ps at 847 ps in release 1.3), with 38,557
 cells in the base.
+
+Route run 1
+-----------
+
+Both revisions were synthesized and laid out anew with ``MBP_CORE_PERIOD``
+at 800 ps (commit 908bcf6 on), so that synthesis, the floorplan's repair,
+the tree stage's repair and the global route stage's repair all worked to
+the faster grade. Nothing else changed: outline, pins, pin order, macro
+places, tree settings, margins (5 ps setup, 9 ps hold) and the spare
+islands are release 1.3's. The base took its eight threads and the final
+revision its four, side by side, and both reached the ECO in about 40
+minutes. A fresh clone of commit 4112a00 built both again and gave the same
+routed DEF byte for byte (sha256 2d9513ccbd76 for the base).
+
+.. list-table:: The flow's own estimate, worst setup at SS at 800 ps (ps)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Stage
+     - Base
+     - Final
+   * - Synthesis (ideal clocks, fan-out wires)
+     - -98.6
+     - not read
+   * - Placement, before the tree
+     - -50.1
+     - -65.1
+   * - Tree stage, after repair
+     - +9.2
+     - +0.7
+   * - Global route, after repair
+     - +20.1
+     - -6.4
+   * - Final report on the routed layout
+     - +52.4
+     - +23.8
+
+Then the sign-off's extraction of the routed layouts (``make
+eco-parasitics``, the parasitics, slack and electrical checks) read, at
+SS and FF:
+
+.. list-table:: Sign-off on the routed layouts before the ECO (ps)
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Mode
+     - Base setup SS
+     - Base hold FF
+     - Final setup SS
+     - Final hold FF
+   * - ``func_1250``
+     - +49.3
+     - +3.1
+     - +25.3
+     - +8.4
+   * - ``func``
+     - +72.3
+     - +3.1
+     - +48.3
+     - +8.4
+   * - ``shift``
+     - +564.5
+     - +3.1
+     - +519.7
+     - +8.4
+
+Every class closed with room. The worst ends at 800 ps are no longer logic
+but the scan inputs that end in the fabric domain and ``core_rst_n``, whose
+bounds leave only the half period less the insertion delay (design review
+H2), and then ``pub_ready``:
+
+.. list-table:: Worst setup slack by class at 800 ps, SS (ps)
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Class
+     - Base, release 1.3 to 1.4
+     - Final, release 1.3 to 1.4
+   * - Crossing and scan inputs into the fabric domain
+     - +19.8 to +49.3
+     - +51.4 to +25.3
+   * - ``pub_ready`` into the output registers
+     - +34.1 to +55.0
+     - +2.0 to +48.6
+   * - Implied lanes
+     - +32.8 to +61.2
+     - +3.5 to +54.7
+   * - Status counters
+     - +44.5 to +62.0
+     - -12.7 to +58.4
+   * - Mirror buffer and forwarding
+     - +45.6 to +65.8
+     - +11.3 to +59.0
+   * - Macro address, data and enables
+     - -6.1 to +77.1
+     - -10.6 to +62.2
+   * - Macro read data
+     - +46.9 to +80.0
+     - +12.3 to +59.7
+   * - Macro clock gate enables
+     - +62.0 to +92.9
+     - +49.0 to +75.1
+   * - Same-side insert loop
+     - +62.7 to +126.0
+     - +32.2 to +96.7
+
+The final revision's crossing class fell from +51.4 to +25.3 ps. Its worst
+end is ``scan_in[14]`` into ``u_ahb.phase_size[1]``, one buffer and 46 um of
+wire, whose bound counts from the core tree's reference register (H2). That
+register is clocked later on the new layout, and the end keeps a 25 ps
+reserve against more insertion delay.
+
+The repairs got there by sizing and threshold swaps more than by buffers.
+The tree stage resized 11,345 cells in the base (6,441 of them to another
+threshold) and 16,091 in the final revision (10,633), and the SLVT share of
+the routed netlists rose from 10.0% to 10.5% (base) and from 6.8% to 13.5%
+(final), against the 35% limit (``make vt-share-routed``). The faster cells
+cost hold buffers: 2,616 in the base (1,239 in release 1.3) and 3,128 in
+the final revision (2,777), within the release goals of 3,333 and 4,323.
+
+.. list-table:: Routed layouts before and after
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Figure
+     - Base 1.3
+     - Base 1.4
+     - Final 1.3
+     - Final 1.4
+   * - Standard cells (no fill, decap or tap)
+     - 45,787
+     - 47,228
+     - 49,816
+     - 50,887
+   * - Hold buffers
+     - 1,239
+     - 2,616
+     - 2,777
+     - 3,128
+   * - of them at scan inputs
+     - 382
+     - 430
+     - 521
+     - 546
+   * - of them reaching a macro input
+     - 299
+     - 1,806
+     - 1,786
+     - 1,813
+   * - SLVT share of the routed netlist
+     - 10.0%
+     - 10.5%
+     - 6.8%
+     - 13.5%
+   * - Row-area utilization of the synthesized netlist
+     - 58.0%
+     - 57.8%
+     - 62.3%
+     - 62.5%
+   * - Global route, gcell edges over the derated capacity
+     - 22
+     - 12
+     - 17
+     - 25
+   * - Gcell edges short of real tracks, router markers
+     - 0, 0
+     - 0, 0
+     - 0, 0
+     - 0, 0
+
+SRAM inputs and the tree
+------------------------
+
+In release 1.3 most of the final revision's hold buffers stood before SRAM
+inputs (1,786 of 2,777), and the base had 299 there. In release 1.4 both
+revisions have about 1,810. The macros need 50 ps of hold (55 ps with the
+typical view's 10% derate) and the tree clocks each SRAM pin with the
+registers that drive it, so an input whose driver got a faster cell or a
+shorter wire from the setup repair at 800 ps now needs a buffer where it
+did not before. The 800 ps paths also show why clocking the SRAM pins
+earlier does not pay. Every setup end that failed first at 800 ps was an
+SRAM address or write data pin, because the tree already clocks the SRAM
+pins 38 to 45 ps before their driving registers at SS (worst 20 paths
+above). An earlier SRAM clock would take hold buffers off these inputs and
+give the same amount of setup back on the paths that bound the grade.
+
+ECO hold margin
+---------------
+
+The base's first ECO repaired the four ends that its own timing, on the
+sign-off's parasitics, read under 5 ps at FF (7 cells). The sign-off of the
+result then read +4.9 ps at ``u_walker.u_def_table.u_macro/addr_in[4]``,
+which the ECO had read at +5.3 ps: the ECO times with the kit's libraries
+and the sign-off with its own copies, 0.4 ps apart on this end. The run
+passed (SIGNOFF PASS, 29 checks, fresh clone of 4112a00) but missed the
+5 ps goal by 0.1 ps. The ECO's margin is now 6 ps (commit f8e08b1). On the
+same routed layout it repaired seven ends under 6 ps with 9 cells, and the
+final revision, whose worst hold end is +8.4 ps, is unchanged.
+
+Power at 1.25 GHz
+-----------------
+
+``make power-1250`` runs the sign-off's power step on the signed layout
+with the power mode ``func_1250`` and the workload at an 800 ps core
+period. On the route run 1 layouts (before the base's second ECO) it gave
+57.29 mW (base) and 57.26 mW (final) over a workload of 29,206.6 ns, where
+the sign-off at 847 ps gave 56.64 mW (base) over 30,006.6 ns. The run has
+more core cycles at 800 ps, because part of it follows the fabric clock,
+so the figure is measured and not scaled.
