@@ -525,8 +525,8 @@ the tree stage's repair and the global route stage's repair all worked to
 the faster grade. Nothing else changed: outline, pins, pin order, macro
 places, tree settings, margins (5 ps setup, 9 ps hold) and the spare
 islands are release 1.3's. The base took its eight threads and the final
-revision its four, side by side, and both reached the ECO in about 40
-minutes. A fresh clone of commit 4112a00 built both again and gave the same
+revision its four, side by side, and ``make eco`` took 9.4 and 10.4 minutes
+from the synthesized netlists, the sign-off's extraction included. A fresh clone of commit 4112a00 built both again and gave the same
 routed DEF byte for byte (sha256 2d9513ccbd76 for the base).
 
 .. list-table:: The flow's own estimate, worst setup at SS at 800 ps (ps)
