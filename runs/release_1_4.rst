@@ -32,21 +32,21 @@ new mode. Parasitics were extracted afresh by that run. Slacks are in ps.
      - +40.9
      - +6.4
      - +34.3
-     - +5.6
+     - +5.7
      - +143.6
      - +143.5
    * - ``func_1250`` (800 ps)
      - -6.1
      - +6.4
      - -12.7
-     - +5.6
+     - +5.7
      - +116.5
      - +96.5
    * - ``shift``
      - +532.6
      - +6.4
      - +609.5
-     - +5.6
+     - +5.7
      - +622.3
      - +673.4
 
@@ -511,7 +511,7 @@ The same-side insert loop (+62.7 and +32.2), the macro clock gates' enables
 scan inputs keep their margin at 800 ps and need no change.
 
 Hold does not depend on the period, so it stays as in release 1.3 (+6.4 and
-+5.6 ps at FF) until the layout changes. Synthesis with the 800 ps
++5.7 ps at FF) until the layout changes. Synthesis with the 800 ps
 constraints of commit 908bcf6 reports a worst slack of -98.6 ps by ideal
 clocks and fan-out wires (-96.6 ps at 847 ps in release 1.3), with 38,557
 cells in the base.
@@ -724,3 +724,109 @@ period. On the route run 1 layouts (before the base's second ECO) it gave
 the sign-off at 847 ps gave 56.64 mW (base) over 30,006.6 ns. The run has
 more core cycles at 800 ps, because part of it follows the fabric clock,
 so the figure is measured and not scaled.
+
+Sign-off of release 1.4
+-----------------------
+
+``make signoff SIGNOFF_RECORD=--record`` ran in a fresh clone of commit
+f8e08b1 with an empty home folder and an empty build folder. It built both
+revisions, ran the whole sign-off on each in its three modes, and then the
+project's own checks on the same layouts. The base's routed layout was the
+one of route run 1 (DEF 2d9513ccbd76 before the ECO), and its ECO at the
+6 ps margin added 9 cells (DEF 632ac2c03bf3). The final revision's ECO found
+no end under 6 ps and left its routed layout as it was (DEF 810e012f898a),
+byte for byte the layout that the fresh clone of 4112a00 had signed.
+
+.. list-table:: Sign-off of the release 1.4 layouts (ps, mW)
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Figure
+     - Base 1.3
+     - Base 1.4
+     - Final 1.3
+     - Final 1.4
+   * - Setup, ``func_1250``, SS
+     - -6.1
+     - +50.9
+     - -12.7
+     - +25.3
+   * - Setup, ``func``, SS
+     - +40.9
+     - +73.9
+     - +34.3
+     - +48.3
+   * - Setup, ``shift``, SS
+     - +532.6
+     - +564.5
+     - +609.5
+     - +519.7
+   * - Hold, every mode, FF
+     - +6.4
+     - +5.3
+     - +5.7
+     - +8.4
+   * - Power on the workload, 847 ps
+     - 56.54
+     - 56.64
+     - 56.45
+     - 56.7
+   * - IR drop, % of the supply
+     - 0.95
+     - 1.04
+     - 0.87
+     - 0.90
+   * - Clock slew at TT
+     - 29.3
+     - 24.7
+     - 25.2
+     - 26.5
+   * - Standard-cell area, um2
+     - 7,579.1
+     - 7,727.9
+     - 8,282.9
+     - 8,345.4
+   * - Signal wire, um
+     - 609,192
+     - 617,533
+     - 642,841
+     - 637,940
+   * - Synthesized cells
+     - 38,616
+     - 38,529
+     - 40,763
+     - 41,044
+
+The base's worst hold end is now a port input (``upd_data[117]`` into the
+ingress buffer, +5.3 ps), and its macro address end ``addr_in[4]`` took a
+buffer in the ECO. Every own check passed on both layouts: the clock tree
+(insertion delay and skew at every corner below), scan flush, four-state
+reset, floorplan and route checks, spares (all unused), macro gating on the
+routed netlist, the SLVT share of the signed netlist, and for the base the
+equivalence with its frozen RTL, and for the final revision its utilization
+and the layout compare with the base, each with its broken case.
+
+.. list-table:: ``make clock-tree`` on the signed layouts (ps)
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Corner
+     - Base insertion
+     - Base skew
+     - Final insertion
+     - Final skew
+   * - SS
+     - 300.9
+     - 32.8
+     - 327.3
+     - 33.1
+   * - TT
+     - 225.5
+     - 25.8
+     - 248.1
+     - 30.2
+   * - FF
+     - 183.3
+     - 24.5
+     - 204.3
+     - 30.1

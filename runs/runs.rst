@@ -3,7 +3,8 @@ Runs
 ====
 
 One row a run of the flow at full size. Slacks are at the slow corner in the
-functional mode for setup and at the fast corner for hold, in ps. Area is the
+functional mode for setup and at the fast corner for hold, in ps (from
+release 1.4 on, setup in both functional modes where the row says so). Area is the
 standard-cell area with scan flops, in um2, without the macros. Runs that
 decided something have a record of their own.
 
@@ -571,6 +572,42 @@ decided something have a record of their own.
      - 0
      - 7,579 and 8,283
      - ``release_1_3.rst``
+   * - Release 1.3 layouts timed at 800 ps (``func_1250``), both revisions
+     - 908bcf6
+     - sign-off timing only, the signed release 1.3 layouts
+     - -6.1 and -12.7 at 800 ps (+40.9 and +34.3 at 847 ps)
+     - -9.3 and -47.7
+     - +6.4 and +5.7
+     - not run
+     - not run
+     - 7,579 and 8,283
+     - ``release_1_4.rst``
+   * - Release 1.4 route run 1, both revisions, synthesis and repair at
+       800 ps, ECO with a 5 ps hold margin
+     - 4112a00
+     - routed, ECO (7 and 0 cells); fresh-clone sign-off of the base
+       SIGNOFF PASS, 29 checks, hold +4.9 ps under the 5 ps goal
+     - +50.9 (base, after the ECO) and +25.3 (final) at 800 ps, +73.9 and
+       +48.3 at 847 ps
+     - 0
+     - +4.9 (base, after the ECO) and +8.4
+     - 12 and 25, none short of tracks
+     - 0
+     - 7,728 and 8,345
+     - ``release_1_4.rst``
+   * - Release 1.4 route run 1 with the ECO's 6 ps hold margin, both
+       revisions, fresh clone of f8e08b1
+     - f8e08b1
+     - routed, ECO (9 and 0 cells); ``make signoff`` with ``--record``:
+       base SIGNOFF PASS, 29 checks, final SIGNOFF PASS, 30 checks, own
+       checks passed; release runs at 1e2cfb6 and 3e1ffb9
+     - +50.9 and +25.3 at 800 ps, +73.9 and +48.3 at 847 ps
+     - 0
+     - +5.3 and +8.4
+     - 12 and 25, none short of tracks
+     - 0
+     - 7,728 and 8,345
+     - ``release_1_4.rst``
 
 The congestion column counts the tracks by which the global route's last
 result exceeds the router's derated capacity. That derating is a reserve
@@ -587,5 +624,5 @@ final report ("flow"), with one set of extracted parasitics for both
 corners.
 
 ``runs/signoff.csv`` holds the main figures of both revisions' sign-off
-runs of release 1.3 (commit 843a87a) as ``signoff run --record`` wrote them.
+runs of release 1.4 (commit f8e08b1) as ``signoff run --record`` wrote them.
 Later runs are held to within 2% of them.
