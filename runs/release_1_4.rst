@@ -719,11 +719,33 @@ Power at 1.25 GHz
 
 ``make power-1250`` runs the sign-off's power step on the signed layout
 with the power mode ``func_1250`` and the workload at an 800 ps core
-period. On the route run 1 layouts (before the base's second ECO) it gave
-57.29 mW (base) and 57.26 mW (final) over a workload of 29,206.6 ns, where
-the sign-off at 847 ps gave 56.64 mW (base) over 30,006.6 ns. The run has
-more core cycles at 800 ps, because part of it follows the fabric clock,
-so the figure is measured and not scaled.
+period. The workload is not a fixed number of core cycles, because part of
+it follows the fabric clock, so the figure is measured and not scaled.
+
+.. list-table:: Workload power at TT (mW) and the workload's length (ns)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Revision
+     - 847 ps, mW
+     - 847 ps, ns
+     - 800 ps, mW
+     - 800 ps, ns
+   * - base
+     - 56.64
+     - 30,006.6
+     - 57.29
+     - 29,206.6
+   * - final
+     - 56.66
+     - 31,549.1
+     - 57.26
+     - 30,701.6
+
+The 847 ps figures are those of the signing runs in the fresh clone of
+f8e08b1, and the 800 ps figures come from ``make power-1250`` on the same
+layouts (DEF 632ac2c03bf3 and 810e012f898a). On the base's route run 1
+layout before its second ECO the 800 ps figure was the same, 57.29 mW.
 
 Sign-off of release 1.4
 -----------------------
@@ -830,3 +852,32 @@ and the layout compare with the base, each with its broken case.
      - 24.5
      - 204.3
      - 30.1
+
+Release runs
+------------
+
+Each revision's record was committed from the clone (base 1e2cfb6, final
+3e1ffb9), and ``make release-one`` ran at that clean commit in the same
+clone: the views with the SDC of ``func``, ``func_1250`` and ``shift``, the
+interface timing of both grades at both corners, the chip-level route of
+the abstract and its broken case, and ``signoff run --release``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Revision
+     - Commit
+     - Result
+   * - base
+     - 1e2cfb6
+     - views name 1e2cfb6; abstract route pass, the release 1.0 abstract
+       fails as it must (5 failures); SIGNOFF PASS, 30 checks, record 21 of
+       21
+   * - final
+     - 3e1ffb9
+     - {f_relrow}
+
+``.ci/run`` passed from a clean clone of commit 63ddaef in 20.6 minutes with
+an empty home folder, beside the sign-off runs of the clone. Later commits
+change records, documents and pictures only.
