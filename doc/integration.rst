@@ -6,43 +6,48 @@ YARDANG-MBP builds market-by-price books with implied spread levels. It takes
 decoded outright updates on a 128-bit valid/ready stream on its west edge,
 publishes changed outright and implied levels on a second 128-bit stream on
 its east edge, and is loaded and read over a 32-bit AHB-Lite slave on its
-south edge. It is one flat hard block in ASAP7 with 28 fakeram macros, clocked
-at 1.18 GHz (``core_clk``, 847 ps) with a 400 MHz fabric clock (``ahb_hclk``).
-The gateway carries four copies, one for each product group. Every copy is
-the same layout, so one set of views serves all four.
+south edge. It is one flat hard block in ASAP7 with 28 fakeram macros. Its
+core clock (``core_clk``) runs at 1.18 GHz (847 ps) or, in the faster
+grade, at 1.25 GHz (800 ps), and its fabric clock (``ahb_hclk``) at
+400 MHz. The gateway carries four copies, one for each product group. Every
+copy is the same layout, so one set of views serves all four.
 
-The figures in these notes come from the signed layouts of release 1.3, and
-each table names the run behind it. Release 1.3 lays out both revisions
-anew from their RTL, every layer of them, in the outline of release 1.0 and
-with its pins, pin order and macro places. The base's layout has DEF sha256
-ff7cc52c3b43 and the final revision's 85b4fecf3cbd. Each includes the ECO
-that repaired the hold ends that the sign-off's parasitics put under 5 ps
-(39 ends with 37 cells in the base, 3 ends with 6 cells in the final
-revision, as each ECO's ``eco.rpt`` lists). Both were built from an empty
-build folder at commit 843a87a and signed off, with their figures recorded,
-by one call of ``make signoff SIGNOFF_RECORD=--record`` in a fresh clone
-(``runs/release_1_3.rst``). Both sign-off runs gave SIGNOFF PASS, and the
-project's own checks passed on the same layouts (the final revision's after
-commit 3f0b0aa fixed a broken case of the floorplan check).
+The figures in these notes come from the signed layouts of release 1.4, and
+each table names the run behind it. Release 1.4 synthesizes and lays out
+both revisions anew from the RTL of release 1.3, with the core clock at
+800 ps, in the outline of release 1.0 and with its pins, pin order and
+macro places. The base's layout has DEF sha256 632ac2c03bf3 and the final
+revision's 810e012f898a. The base's ECO added 9 cells to repair the 7 hold
+ends that the sign-off's parasitics put under 6 ps. The final revision had
+no such end, and its ECO changed nothing (each ECO's ``eco.rpt``). Both
+layouts were built from an empty build folder at commit f8e08b1 and signed
+off, with their figures recorded, by one call of ``make signoff
+SIGNOFF_RECORD=--record`` in a fresh clone (``runs/release_1_4.rst``). Both
+sign-off runs gave SIGNOFF PASS in all three modes, and the project's own
+checks passed on the same layouts.
 
 The views of each revision were written by ``make release-one`` from the
 layout that its sign-off run judged, at a clean commit that their record
-(``handoff.txt``) names: 5dcd60e for the base and 81accf5 for the final
+(``handoff.txt``) names: 1e2cfb6 for the base and 3e1ffb9 for the final
 revision. The outline, the pins and the pin order are those of release 1.0.
 The abstract (``yardang_mbp.lef``) is one file for both revisions, and it is
-byte for byte the abstract of releases 1.1 and 1.2 (sha256 30ee9d15b6de,
-compared with the views of the release 1.2 release runs at commits 25a7bf9
-and 82c9e5b). The GDS, the netlist, the parasitics and the timing views are
-new in both revisions, because every layer was laid out again.
+byte for byte the abstract of releases 1.1 to 1.3 (sha256 30ee9d15b6de).
+The GDS, the netlist, the parasitics and the Liberty views are new in both
+revisions, because every layer was laid out again. One part is signed at
+two grades, and the Liberty views serve both. The hand-off carries the
+constraints of each mode in a file of its own: ``yardang_mbp_func.sdc`` for
+``func`` (847 ps, the main mode), ``yardang_mbp_func_1250.sdc`` for
+``func_1250`` (800 ps) and ``yardang_mbp_shift.sdc`` for scan shift.
 
-For the chip, release 1.3 changes power, cells and timing figures, and
-nothing that software sees. On the testbench's workload at TT the sign-off
-runs give 56.54 mW for the base and 56.45 mW for the final revision,
-against 146.2 mW for either at release 1.2. The base has 45,787 standard
-cells on 7,579.1 um2 (50,823 and 7,980.8 um2 at release 1.2) and the final
-revision 49,816 on 8,282.9 um2 (55,430 and 8,762.0 um2). Registers, reset
-values and REVISION are those of release 1.2, so no software change is
-needed. Section Release 1.3 changes gives the details.
+For the chip, release 1.4 adds the 1.25 GHz grade and changes timing, cells
+and power figures, and nothing that software sees. On the testbench's
+workload at TT the sign-off runs give 56.64 mW for the base and 56.66 mW
+for the final revision at 1.18 GHz, against 56.54 and 56.45 mW at release
+1.3, and ``make power-1250`` gives 57.29 and 57.26 mW at 1.25 GHz. The base
+has 47,230 standard cells on 7,727.9 um2 (45,787 and 7,579.1 um2 at release
+1.3) and the final revision 50,887 on 8,345.4 um2 (49,816 and 8,282.9 um2).
+Registers, reset values and REVISION are those of release 1.3, so no
+software change is needed. Section Release 1.4 changes gives the details.
 
 Revisions
 =========
@@ -163,10 +168,10 @@ the block through vias. It requires every strap joined, both supplies
 connected, no marker in the detailed router's report, every net routed with
 no open, and no chip metal over an obstruction.
 
-In the release runs of release 1.3 it passed on the abstracts of both
+In the release runs of release 1.4 it passed on the abstracts of both
 revisions, which are the same file, with 22 of 22 straps joined, 0 markers,
-394 of 394 nets routed and nothing over an obstruction, in 0.2 s (base)
-and 0.3 s (final revision) on four threads. An abstract written from the
+394 of 394 nets routed and nothing over an obstruction, in 0.4 s (base)
+and 0.2 s (final revision) on four threads. An abstract written from the
 same DEFs by the recipe of release 1.0 failed with no grid built, 0 of 22
 straps joined and 394 chip wires over its obstructions, as ``make
 abstract-route-broken`` requires. The check is described in the run record
@@ -179,7 +184,7 @@ The pin order is committed as ``doc/pin_order.csv``. ``make pin-order``
 writes it again from the routed DEF, and sign-off fails when the rebuilt copy
 differs from the committed one. Both revisions give the same file, because
 the layouts of both take their pins from this file rather than placing them
-themselves. The pins of both release 1.3 layouts therefore stand where
+themselves. The pins of both release 1.4 layouts therefore stand where
 release 1.0 put them, and the views of both carry the committed copy. The
 final revision's sign-off also compares its outline, pins and pin order with
 the base's layout, and found no change.
@@ -223,9 +228,10 @@ both clock pins take the tester's 100 MHz clock. One tree reaches all
 registers and the 28 SRAM clock pins of ``core_clk`` from its pin. For
 balancing with the neighbours, ``make clock-tree`` gives these figures of
 ``core_clk`` from the pin to its sinks, as late arrivals of the rising edge
-with the 5% derate. They come from the check's own runs on the release 1.3
+with the 5% derate. They come from the check's own runs on the release 1.4
 layouts of both revisions, each after its ECO, in the fresh-clone sign-off
-at commit 843a87a.
+at commit f8e08b1. The period does not enter the tree, so the figures hold
+at both grades.
 
 .. list-table:: ``core_clk`` tree, from ``make clock-tree`` (ps)
    :header-rows: 1
@@ -239,56 +245,57 @@ at commit 843a87a.
      - Skew
    * - base
      - SS
-     - 333.2
-     - 295.4
-     - 313.3
-     - 37.8
-   * - base
-     - TT
-     - 251.8
-     - 218.9
-     - 232.3
+     - 300.9
+     - 268.1
+     - 283.3
      - 32.8
    * - base
+     - TT
+     - 225.5
+     - 199.7
+     - 209.7
+     - 25.8
+   * - base
      - FF
-     - 205.7
-     - 175.0
-     - 186.7
-     - 30.7
+     - 183.3
+     - 158.8
+     - 168.5
+     - 24.5
    * - final
      - SS
-     - 301.3
-     - 264.6
-     - 283.1
-     - 36.8
+     - 327.3
+     - 294.2
+     - 308.6
+     - 33.1
    * - final
      - TT
-     - 227.7
-     - 197.9
-     - 211.2
-     - 29.7
+     - 248.1
+     - 218.0
+     - 230.2
+     - 30.2
    * - final
      - FF
-     - 187.0
-     - 159.1
-     - 170.9
-     - 27.8
+     - 204.3
+     - 174.2
+     - 186.4
+     - 30.1
 
 The targets are at most 380 ps of insertion delay and 60 ps of skew at every
 corner. The check extracts the clock nets itself. The final revision's tree
 drives 11,409 sinks (11,381 registers and 28 SRAM clock pins) through 113
-clock gates, against the base's 10,425 sinks (10,397 and 28) and 105 gates.
-Release 1.1's trees had 85 and 77 gates. The 28 gates added in release 1.3
-are the SRAM wrappers' own, one beside each macro, and the tree balances
-each SRAM clock pin behind its gate with the registers. Over both revisions
-the SRAM pins arrive from 15.6 ps before to 6.5 ps after the register mean
-at SS, and from 9.8 ps before to 7.8 ps after it at FF.
+clock gates, against the base's 10,425 sinks (10,397 and 28) and 105 gates,
+as in release 1.3. Release 1.1's trees had 85 and 77 gates. The 28 gates
+added in release 1.3 are the SRAM wrappers' own, one beside each macro, and
+the tree balances each SRAM clock pin behind its gate with the registers.
+Over both revisions the SRAM pins arrive from 13.2 ps before to 11.6 ps
+after the register mean at SS, and from 10.2 ps before to 12.4 ps after it
+at FF.
 
 The Liberty views carry the tree as clock tree path arcs on each clock pin,
 with early and late derates, which a chip-level tree builder can read. At
 20 ps transition on the pin, ``make interface-timing`` reads these
-insertion delays from the release 1.3 views (base at commit 5dcd60e, final
-at 81accf5):
+insertion delays from the release 1.4 views (base at commit 1e2cfb6, final
+at 3e1ffb9). It reads the same figures with the SDC of either grade.
 
 .. list-table:: Clock tree arcs of the views (ps)
    :header-rows: 1
@@ -302,28 +309,28 @@ at 81accf5):
      - FF latest
    * - base
      - ``core_clk``
-     - 271.8
-     - 323.8
-     - 169.1
-     - 206.9
+     - 241.8
+     - 285.3
+     - 149.2
+     - 181.5
    * - base
      - ``ahb_hclk``
-     - 51.7
-     - 60.4
-     - 34.0
-     - 39.2
+     - 52.3
+     - 60.6
+     - 34.3
+     - 39.9
    * - final
      - ``core_clk``
-     - 241.8
-     - 291.5
-     - 152.6
-     - 187.4
+     - 268.4
+     - 318.4
+     - 166.4
+     - 206.3
    * - final
      - ``ahb_hclk``
-     - 54.9
-     - 63.9
-     - 35.8
-     - 42.7
+     - 54.8
+     - 62.7
+     - 35.5
+     - 41.6
 
 
 Resets
@@ -419,10 +426,11 @@ one core period more than its 1100 ps budget (1947 or 1900 ps) into the
 core-domain synchronizer of the crossing. The paths between the two clocks
 are bounded at one core period in each grade.
 
-The mean clock arrival at the port registers differs between the
-revisions, because each has its own tree. The clocks check of each sign-off
-run gives it over the 381 port registers of ``core_clk`` in the base, the
-414 in the final revision and the 112 of ``ahb_hclk`` in both:
+The mean clock arrival at the port registers differs between the revisions,
+because each has its own tree, and the period does not change it. The clocks
+check of each sign-off run gives it over the 381 port registers of
+``core_clk`` in the base, the 415 in the final revision and the 112 of
+``ahb_hclk`` in both, with the same figures in ``func`` and ``func_1250``:
 
 .. list-table:: Mean clock arrival at the port registers (ps)
    :header-rows: 1
@@ -433,29 +441,34 @@ run gives it over the 381 port registers of ``core_clk`` in the base, the
      - ``core_clk`` FF
      - ``ahb_hclk`` SS
      - ``ahb_hclk`` FF
-   * - base (sign-off at 843a87a)
-     - 299.3
-     - 183.4
-     - 62.9
+   * - base (sign-off at f8e08b1)
+     - 269.9
+     - 165.1
+     - 62.0
      - 37.7
-   * - final (sign-off at 843a87a)
-     - 269.0
-     - 166.7
-     - 65.4
-     - 39.4
+   * - final (sign-off at f8e08b1)
+     - 294.9
+     - 183.2
+     - 64.4
+     - 38.6
 
 Timing from the views
 ---------------------
 
 ``make interface-timing`` reads each corner's Liberty back in OpenSTA, with
 the clocks propagated at 20 ps transition on every input and the loads above
-on the outputs. All times are in ps from the clock edge at the block's clock
-pin. Setup and hold are the worst over the interface's timed inputs, and
-clock to output is the latest (SS) and the earliest (FF) over its outputs.
-The views are those of release 1.3, written by the release runs at commit
-5dcd60e (base) and 81accf5 (final revision).
+on the outputs, once with the SDC of each grade. All times are in ps from
+the clock edge at the block's clock pin. Setup and hold are the worst over
+the interface's timed inputs, and clock to output is the latest (SS) and the
+earliest (FF) over its outputs. The views are those of release 1.4, written
+by the release runs at commit 1e2cfb6 (base) and 3e1ffb9 (final revision).
+The Liberty views hold the block's arcs, which the period does not change,
+so both grades read the same figures from them. They differ only in the
+base's update setup at SS (-2.5 ps with the ``func`` SDC, -2.6 ps with
+``func_1250``'s). The tables give the ``func`` figures, and only the budgets
+of ``core_rst_n`` and the scan ports follow the grade.
 
-.. list-table:: Base, views of commit 5dcd60e (ps)
+.. list-table:: Base, views of commit 1e2cfb6 (ps)
    :header-rows: 1
    :widths: 18 12 10 10 10 10 10 10 10
 
@@ -470,201 +483,216 @@ The views are those of release 1.3, written by the release runs at commit
      - Budget
    * - Update
      - ``core_clk``
-     - -48.9
-     - -45.8
-     - 224.6
-     - 146.0
-     - 494.7
-     - 269.1
+     - -2.5
+     - -22.2
+     - 205.6
+     - 134.4
+     - 456.3
+     - 246.8
      - 340
    * - Publish
      - ``core_clk``
-     - -8.1
-     - -5.9
-     - 233.8
-     - 144.4
-     - 564.1
-     - 253.5
+     - -2.4
+     - -8.7
+     - 208.7
+     - 132.3
+     - 493.9
+     - 224.0
      - 425
    * - AHB-Lite
      - ``ahb_hclk``
-     - 47.7
-     - 20.8
-     - 10.4
-     - 14.6
-     - 234.4
-     - 94.2
-     - 1100
-   * - ``core_rst_n``
-     - ``core_clk``
-     - -230.5
-     - -146.8
-     - none
-     - none
-     -
-     -
-     - 424
-   * - ``ahb_hresetn``
-     - ``ahb_hclk``
-     - 283.6
-     - 158.0
-     - -38.8
-     - -14.3
-     -
-     -
-     - 1100
-   * - Scan (``scan_in``, ``scan_out``)
-     - ``core_clk``
-     - -113.6
-     - -80.9
-     - 225.5
-     - 145.3
-     - 499.4
-     - 222.1
-     - 424
-
-.. list-table:: Final revision, views of commit 81accf5 (ps)
-   :header-rows: 1
-   :widths: 18 12 10 10 10 10 10 10 10
-
-   * - Interface
-     - Clock
-     - Setup SS
-     - Setup FF
-     - Hold SS
-     - Hold FF
-     - Output SS latest
-     - Output FF earliest
-     - Budget
-   * - Update
-     - ``core_clk``
-     - -44.8
-     - -44.7
-     - 196.5
-     - 131.6
-     - 440.4
-     - 241.3
-     - 340
-   * - Publish
-     - ``core_clk``
-     - 63.3
-     - 29.5
-     - 182.3
-     - 126.2
-     - 545.8
-     - 238.2
-     - 425
-   * - AHB-Lite
-     - ``ahb_hclk``
-     - 45.9
-     - 20.1
-     - 14.0
-     - 15.7
-     - 272.1
-     - 94.3
-     - 1100
-   * - ``core_rst_n``
-     - ``core_clk``
-     - -192.4
-     - -124.4
-     - none
-     - none
-     -
-     -
-     - 424
-   * - ``ahb_hresetn``
-     - ``ahb_hclk``
-     - 294.2
-     - 163.2
-     - 12.3
+     - 50.3
+     - 21.9
+     - 8.5
      - 13.2
+     - 255.2
+     - 98.1
+     - 1100
+   * - ``core_rst_n``
+     - ``core_clk``
+     - -192.9
+     - -120.5
+     - none
+     - none
+     -
+     -
+     - 424, 400
+   * - ``ahb_hresetn``
+     - ``ahb_hclk``
+     - 258.9
+     - 139.4
+     - -5.8
+     - 3.0
      -
      -
      - 1100
    * - Scan (``scan_in``, ``scan_out``)
      - ``core_clk``
-     - -91.2
-     - -72.1
-     - 199.2
-     - 130.9
-     - 495.4
-     - 206.2
-     - 424
+     - -97.8
+     - -74.4
+     - 196.1
+     - 129.8
+     - 491.0
+     - 204.0
+     - 424, 400
+
+.. list-table:: Final revision, views of commit 3e1ffb9 (ps)
+   :header-rows: 1
+   :widths: 18 12 10 10 10 10 10 10 10
+
+   * - Interface
+     - Clock
+     - Setup SS
+     - Setup FF
+     - Hold SS
+     - Hold FF
+     - Output SS latest
+     - Output FF earliest
+     - Budget
+   * - Update
+     - ``core_clk``
+     - -21.7
+     - -36.4
+     - 227.5
+     - 148.7
+     - 465.0
+     - 257.6
+     - 340
+   * - Publish
+     - ``core_clk``
+     - -17.6
+     - -18.1
+     - 212.0
+     - 141.4
+     - 519.7
+     - 258.3
+     - 425
+   * - AHB-Lite
+     - ``ahb_hclk``
+     - 48.2
+     - 21.8
+     - 11.3
+     - 14.0
+     - 306.8
+     - 100.1
+     - 1100
+   * - ``core_rst_n``
+     - ``core_clk``
+     - -230.7
+     - -148.6
+     - none
+     - none
+     -
+     -
+     - 424, 400
+   * - ``ahb_hresetn``
+     - ``ahb_hclk``
+     - 285.1
+     - 157.2
+     - -1.7
+     - 5.9
+     -
+     -
+     - 1100
+   * - Scan (``scan_in``, ``scan_out``)
+     - ``core_clk``
+     - -101.9
+     - -79.5
+     - 214.1
+     - 143.8
+     - 501.0
+     - 219.9
+     - 424, 400
 
 Two of the sixteen scan chains start on ``ahb_hclk`` flops. Their
-``scan_in`` pins have setup of -9.3 ps and hold of 52.2 ps at SS on that
-clock in the base's views, and -11.5 ps and 55.0 ps in the final
-revision's.
+``scan_in`` pins have setup of -6.1 ps and hold of 52.1 ps at SS on that
+clock in the base's views, and -9.5 ps and 54.0 ps in the final revision's.
 
 A budget and a view figure compare through the mean clock arrival L. With
 the period P, the budget D and the uncertainties, the margins are
 P - 25 - setup - (L + D) for input setup, P - 25 + L - D - latest for output
 setup, L - hold - 8 for input hold and earliest - L - 8 for output hold. For
-the base's update inputs at SS, whose setup is -48.9 ps, the view accepts
-data up to 847 - 25 + 48.9 = 870.9 ps after the clock edge at the pin, and
-the budget lets the neighbour take 299.3 + 340 = 639.3 ps, which leaves
-231.6 ps.
+the base's update inputs at SS, whose setup is -2.5 ps, the view accepts
+data up to 847 - 25 + 2.5 = 824.5 ps after the clock edge at the pin, and
+the budget lets the neighbour take 269.9 + 340 = 609.9 ps, which leaves
+214.6 ps. At 800 ps the same sum, with the setup of -2.6 ps that the
+``func_1250`` SDC gives, leaves 167.7 ps. The hold margins do not depend on
+the period, and the AHB-Lite margins depend on the fabric clock alone.
 
 .. list-table:: Margins against the budgets (ps)
    :header-rows: 1
-   :widths: 20 12 17 17 17 17
+   :widths: 14 10 13 13 13 13 12 12
 
    * - Interface
      - Revision
-     - Input setup, SS
-     - Output setup, SS
+     - Input setup, SS, 847 ps
+     - Input setup, SS, 800 ps
+     - Output setup, SS, 847 ps
+     - Output setup, SS, 800 ps
      - Input hold, FF
      - Output hold, FF
    * - Update
      - base
-     - 231.6
-     - 286.6
-     - 29.4
-     - 77.7
+     - 214.6
+     - 167.7
+     - 295.6
+     - 248.6
+     - 22.7
+     - 73.7
    * - Update
      - final
-     - 257.8
-     - 310.6
-     - 27.1
-     - 66.6
+     - 208.8
+     - 161.8
+     - 311.9
+     - 264.9
+     - 26.5
+     - 66.4
    * - Publish
      - base
-     - 105.8
-     - 132.2
-     - 31.0
-     - 62.1
+     - 129.5
+     - 82.5
+     - 173.0
+     - 126.0
+     - 24.8
+     - 50.9
    * - Publish
      - final
-     - 64.7
-     - 120.2
-     - 32.5
-     - 63.5
+     - 119.7
+     - 72.7
+     - 172.2
+     - 125.2
+     - 33.8
+     - 67.1
    * - AHB-Lite
      - base
-     - 1264.4
-     - 1203.5
-     - 15.1
-     - 48.5
+     - 1262.7
+     - 1262.7
+     - 1181.8
+     - 1181.8
+     - 16.5
+     - 52.4
    * - AHB-Lite
      - final
-     - 1263.7
-     - 1168.3
-     - 15.7
-     - 46.9
+     - 1262.4
+     - 1262.4
+     - 1132.6
+     - 1132.6
+     - 16.6
+     - 53.5
 
 These margins are worked out from the view figures and the mean arrivals
-above by those formulas. The sign-off runs timed the same paths on the layouts
-themselves.
+above by those formulas. The sign-off runs timed the same paths on the
+layouts themselves, in both functional modes.
 
 Some ports have no arc in the views. ``scan_en`` is held at 0 in the
-functional mode, so its timing is in the shift SDC alone. The inputs that the
-block never reads (``ahb_hburst``, ``ahb_hprot``, ``ahb_htrans[0]`` and the
-reserved bits ``upd_data[116:96]``) have none either. The views also time
-``ahb_hresetn`` into the core-domain synchronizer as an ordinary ``core_clk``
-input (setup -54.2 ps and hold 164.3 ps at SS in the base's views,
--120.4 ps and 213.0 ps in the final revision's), because the model writer
-leaves out the exceptions of the crossing. At the chip, that path is a
-crossing and should be bounded as in the block's own constraints.
+functional modes, so its timing is in the shift SDC alone. The inputs that
+the block never reads (``ahb_hburst``, ``ahb_hprot``, ``ahb_htrans[0]`` and
+the reserved bits ``upd_data[116:96]``) have none either. The views also
+time ``ahb_hresetn`` into the core-domain synchronizer as an ordinary
+``core_clk`` input (setup -15.0 ps and hold 125.5 ps at SS in the base's
+views, -42.9 ps and 168.4 ps in the final revision's), because the model
+writer leaves out the exceptions of the crossing. At the chip, that path is
+a crossing and should be bounded as in the block's own constraints.
 
 
 Power
@@ -678,7 +706,7 @@ as section Abstract under Outline and pins describes. Inside the block the
 grid has M1 and M2 rails, M5 and M6 straps that cross the macros' M4 supply
 pins, M7 straps, and an M8 and M9 mesh that carries power alone.
 
-The sign-off runs of release 1.3 measured this static IR drop against a
+The sign-off runs of release 1.4 measured this static IR drop against a
 limit of 3% on each rail:
 
 .. list-table:: Static IR drop
@@ -686,56 +714,97 @@ limit of 3% on each rail:
    :widths: 20 40 40
 
    * - Rail
-     - Base (sign-off at 843a87a)
-     - Final (sign-off at 843a87a)
+     - Base (sign-off at f8e08b1)
+     - Final (sign-off at f8e08b1)
    * - ``VDD``
-     - 0.95% (6.6 mV)
-     - 0.86% (6.0 mV)
+     - 1.04% (7.3 mV)
+     - 0.90% (6.3 mV)
    * - ``VSS``
-     - 0.93% (6.5 mV)
-     - 0.87% (6.1 mV)
+     - 1.00% (7.0 mV)
+     - 0.90% (6.3 mV)
 
 The analysis holds every M9 strap at the ideal supply and takes the power
-of the testbench's workload at TT, 56.54 mW in the base and 56.45 mW in the
-final revision, whose workload switches the conflation enable at each
-checkpoint. The 28 macros take 48.78 mW of it in the base and 48.56 mW in
-the final revision. ``scripts/power_groups.py`` splits each run's power by
-group:
+of the testbench's workload at TT and 1.18 GHz, 56.64 mW in the base and
+56.66 mW in the final revision, whose workload switches the conflation
+enable at each checkpoint. The 28 macros take 48.80 mW of it in the base
+and 48.54 mW in the final revision. The 90 mW goal is judged on this
+figure.
+
+The power at 1.25 GHz comes from ``make power-1250``, which runs the
+sign-off's power step with the power mode ``func_1250`` and the workload's
+core clock at 800 ps. It was run on both signed layouts
+(``runs/release_1_4.rst``).
+Part of the workload follows the 2.5 ns fabric clock, so at 800 ps it has
+more core cycles than at 847 ps, and its length falls by 2.7% rather than by
+the 5.5% of the period. The 1.25 GHz figures are therefore measured, not
+scaled from the 1.18 GHz ones. ``scripts/power_groups.py`` splits each
+run's power by group:
 
 .. list-table:: Workload power at TT by group (mW)
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 36 16 16 16 16
 
    * - Group
-     - Base
-     - Final
+     - Base, 1.18 GHz
+     - Base, 1.25 GHz
+     - Final, 1.18 GHz
+     - Final, 1.25 GHz
    * - Macro clock pins
      - 6.09
+     - 6.31
      - 5.85
+     - 6.03
    * - Macro other pins and leakage
-     - 3.89
+     - 3.91
      - 3.92
+     - 3.89
+     - 3.90
    * - Macro estimates
      - 38.80
      - 38.80
+     - 38.80
+     - 38.80
    * - Clock tree buffers
-     - 2.48
-     - 2.50
+     - 2.60
+     - 2.74
+     - 2.55
+     - 2.68
    * - Clock gates
      - 0.07
+     - 0.07
+     - 0.08
      - 0.08
    * - Registers and lockup latches
-     - 3.31
+     - 3.30
+     - 3.48
      - 3.45
+     - 3.63
    * - Hold buffers
+     - 0.12
      - 0.13
-     - 0.15
+     - 0.23
+     - 0.25
    * - Other logic
-     - 1.77
-     - 1.70
-   * - Total (sign-off ``power_mw``)
-     - 56.54
-     - 56.45
+     - 1.75
+     - 1.83
+     - 1.81
+     - 1.88
+   * - Total (``power_mw``)
+     - 56.64
+     - 57.29
+     - 56.66
+     - 57.26
+   * - Workload length (ns)
+     - 30,006.6
+     - 29,206.6
+     - 31,549.1
+     - 30,701.6
+
+The 1.18 GHz columns come from the fresh-clone sign-off at commit f8e08b1,
+and the 1.25 GHz columns from ``make power-1250`` on the layouts named
+above. The faster clock adds 0.65 mW in the base and 0.60 mW in the final
+revision, most of it in the clock tree, the registers and the macros' clock
+pins.
 
 The macro figures are estimates. The macro model charges 1.345 pJ for each
 edge at a macro's clock pin, and from release 1.3 on a pin sees an edge only
@@ -743,10 +812,10 @@ in a cycle that uses its port (Release 1.3 changes). The data pins and
 leakage come from the typical Liberty view as well. The specification's
 estimate then adds 1.2 mW to each 256x64 macro, 2.0 mW to each 256x128 and
 0.8 mW to the 256x32 (38.8 mW for the 28) whatever the macro does, which is
-now about two thirds of the block's power. The chip's own drop to the
-straps adds to the block's, so the chip's share of the supply budget must
-allow for the block's worst drop, 0.95% on ``VDD`` in the base. At release
-1.2 the worst drop was 2.46% (``runs/release_1_3.rst``).
+about two thirds of the block's power. The chip's own drop to the straps
+adds to the block's, so the chip's share of the supply budget must allow
+for the block's worst drop, 1.04% on ``VDD`` in the base. At release 1.2
+the worst drop was 2.46% (``runs/release_1_3.rst``).
 
 
 Registers
@@ -759,9 +828,9 @@ interface specification, sections AHB-Lite slave and Address map. The
 conflation enable of the final revision is CONTROL bit 0 at 0x0104, and
 implied-only conflation, from release 1.2 on, is CONTROL bit 1.
 REVISION at 0x010C tells the revisions apart and gives the ECO level of the
-metal layers (see ECO resources below). Release 1.3 keeps the map, the reset
-values and the REVISION values of release 1.2: 0x0000_0000 in the base and
-0x0000_0101 in the final revision.
+metal layers (see ECO resources below). Release 1.4 keeps the map, the reset
+values and the REVISION values of releases 1.2 and 1.3: 0x0000_0000 in the
+base and 0x0000_0101 in the final revision.
 
 
 ECO resources
@@ -806,10 +875,10 @@ lies within about 27 um of an island. ``make spares`` writes the list of
 every spare with its island, place and nearest unit to
 ``build/spares/summary.txt`` and draws the islands on the layout, and
 ``make spares-check`` finds each listed spare in the routed layout at its
-place, with its inputs tied and its outputs open. In release 1.3 every
-spare is unused again, because the change of release 1.2 is now built from
-the RTL. On the signed layouts the check found all 558 spares of the base
-and all 576 of the final revision in place, tied and open.
+place, with its inputs tied and its outputs open. From release 1.3 on every
+spare is unused, because the change of release 1.2 is built from the RTL.
+On the signed layouts of release 1.4 the check found all 558 spares of the
+base and all 576 of the final revision in place, tied and open.
 
 To use a spare, an ECO cuts the inputs it needs off the island's tie-low
 net, joins them to the signals of the change and joins the output to the
@@ -845,15 +914,143 @@ REVISION reads the revision code in bits [11:8] (0 base, 1 final) and the
 ECO level in bits [3:0], which reads 0 in the base and 1 in the final
 revision from release 1.2 on. Each level bit is the net of a tie cell,
 ``u_regs.gen_eco_level[N].u_tie``, placed within 3 um of the tie-high cell
-of the ``regs`` island (0.16 to 0.65 um on the release 1.3 layouts). A bit
+of the ``regs`` island (0.16 to 0.65 um on the release 1.4 layouts). A bit
 that reads 0 comes from a tie-low cell (``gen_low.u_cell``). A metal change
 raises the level by moving a bit's net from its tie-low cell to the
 island's tie-high cell. The RTL of such a change sets that bit's
 ``mbp_tie`` to 1, so that the changed layout stays equal to its RTL.
-Release 1.2 raised bit 0 of the final revision that way. In release 1.3 the
-RTL sets it, so the final revision's bit 0 comes from a tie-high cell of
+Release 1.2 raised bit 0 of the final revision that way. From release 1.3
+on the RTL sets it, so the final revision's bit 0 comes from a tie-high cell of
 its own (``u_regs.gen_eco_level[0].u_tie.gen_high.u_cell``) and the
 island's tie-high cell is free again.
+
+
+Release 1.4 changes
+===================
+
+Release 1.4 adds a 1.25 GHz grade to both revisions. Each revision has one
+layout, signed off in three modes: ``func`` with ``core_clk`` at 847 ps
+(1.18 GHz), which stays the main mode, ``func_1250`` at 800 ps (1.25 GHz),
+and ``shift``. Both functional modes come from the block's one functional
+SDC, in which the core period also sets the half-period delays of the test
+ports and ``core_rst_n`` and the one-period bounds of the reset and the
+crossing (Port timing). The stream and AHB-Lite budgets and the fabric
+clock are those of release 1.3.
+
+To close the faster grade, synthesis and every repair of the flow work
+against 800 ps, and the ECO repairs every hold end under 6 ps, 1 ps over
+the sign-off's goal. The outline, the pins, the pin order, the macro
+places, the tree's bounds, the spare islands and the scan structure are
+those of release 1.3. So are the RTL, the testbench, the registers and the
+REVISION values, and software needs no change.
+
+The release 1.3 layouts missed 800 ps by 6.1 ps (base) and 12.7 ps (final)
+at SRAM address and write data pins and, in the final revision, in the
+status counters. The release 1.4 layouts meet it with room, and their
+worst setup ends at SS are no longer logic but ``scan_in[14]`` into the
+fabric domain, whose bound the insertion delay limits (Estimates and
+unchecked items). The repairs at 800 ps sized cells and swapped them to
+SLVT, and the faster cells cost hold buffers, more than half of them before
+SRAM inputs (1,808 of 2,618 in the base, 1,813 of 3,128 in the final
+revision). Power at 1.18 GHz rose by 0.10 mW in the base and 0.21 mW in the
+final revision.
+
+.. list-table:: Release 1.3 and release 1.4
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - Figure
+     - Base, 1.3
+     - Base, 1.4
+     - Final, 1.3
+     - Final, 1.4
+   * - Worst setup at SS, 847 ps (ps)
+     - +40.9
+     - +73.9
+     - +34.3
+     - +48.3
+   * - Worst setup at SS, 800 ps (ps)
+     - -6.1
+     - +50.9
+     - -12.7
+     - +25.3
+   * - Worst hold at FF (ps)
+     - +6.4
+     - +5.3
+     - +5.7
+     - +8.4
+   * - Workload power at TT, 1.18 GHz (mW)
+     - 56.54
+     - 56.64
+     - 56.45
+     - 56.66
+   * - Workload power at TT, 1.25 GHz (mW)
+     - not measured
+     - 57.29
+     - not measured
+     - 57.26
+   * - Standard cells (no fill, decap or tap)
+     - 45,787
+     - 47,230
+     - 49,816
+     - 50,887
+   * - Standard-cell area (um2)
+     - 7,579.1
+     - 7,727.9
+     - 8,282.9
+     - 8,345.4
+   * - Hold buffers
+     - 1,239
+     - 2,618
+     - 2,777
+     - 3,128
+   * - SLVT share of the signed netlist
+     - 10.0%
+     - 10.5%
+     - 6.8%
+     - 13.5%
+   * - Static IR drop, worse rail
+     - 0.95%
+     - 1.04%
+     - 0.87%
+     - 0.90%
+
+The release 1.3 columns come from its fresh-clone sign-off at commit
+843a87a, except the setup at 800 ps, which the sign-off's timing gave on
+the same layouts with the configuration of commit 908bcf6, and the SLVT
+share, counted by ``scripts/vt_share.py`` (``runs/release_1_4.rst``,
+sections Release 1.3 at 800 ps and Route run 1). No power at 1.25 GHz was
+measured on them. The release 1.4 columns come from the fresh-clone
+sign-off at commit f8e08b1, with the power at 1.25 GHz from ``make
+power-1250`` (Power), the hold buffers counted by
+``scripts/hold_buffers.py`` and the SLVT share by ``make vt-share-routed``
+on the signed netlists. The SLVT limit is 35%.
+
+The views compare with those of release 1.3 as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - View
+     - Against release 1.3
+   * - ``yardang_mbp.lef``, ``pin_order.csv``
+     - The same files, in both revisions
+   * - ``yardang_mbp.gds``
+     - New on every layer
+   * - ``yardang_mbp.v``
+     - Synthesized and laid out again at 800 ps, with more SLVT cells and
+       hold buffers
+   * - ``yardang_mbp_slow.lib``, ``yardang_mbp_fast.lib``
+     - New timing (Clocks and Port timing above), which serves both grades,
+       with every margin against the port budgets positive at both
+   * - ``yardang_mbp_slow.spef``, ``yardang_mbp_fast.spef``
+     - Extracted from the new layouts
+   * - ``yardang_mbp_func.sdc``, ``yardang_mbp_shift.sdc``
+     - The same budgets and exceptions, read on the new layouts
+   * - ``yardang_mbp_func_1250.sdc``
+     - New. The constraints of the 1.25 GHz grade, which differ from those
+       of ``func`` only in the core period and what follows from it
 
 
 Release 1.3 changes
@@ -946,28 +1143,8 @@ Route run 1). The saving is what the macro model charges for each edge at a
 macro's clock pin, 1.345 pJ whether or not the port is enabled. A macro with
 an internally gated clock would save less.
 
-The views compare with those of release 1.2 as follows:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 32 68
-
-   * - View
-     - Against release 1.2
-   * - ``yardang_mbp.lef``, ``pin_order.csv``
-     - The same files, in both revisions
-   * - ``yardang_mbp.gds``
-     - New on every layer
-   * - ``yardang_mbp.v``
-     - Synthesized and laid out again, with the 28 SRAM clock gates and
-       fewer hold buffers
-   * - ``yardang_mbp_slow.lib``, ``yardang_mbp_fast.lib``
-     - New timing (Clocks and Port timing above), with every margin against
-       the port budgets still positive
-   * - ``yardang_mbp_slow.spef``, ``yardang_mbp_fast.spef``
-     - Extracted from the new layouts
-   * - ``yardang_mbp_func.sdc``, ``yardang_mbp_shift.sdc``
-     - The same constraints, read on the new layouts
+Its views kept the abstract, the pin order and the constraints of release
+1.2, and its GDS, netlist, parasitics and Liberty views were new.
 
 
 Release 1.2 change
@@ -975,8 +1152,8 @@ Release 1.2 change
 
 Release 1.2 changed the final revision on metal alone, on the release 1.1
 layout (final route run 5). The base revision, its layout and its views
-were those of release 1.1. Release 1.3 carries the same function,
-synthesized from the RTL into its new layouts, so what this section says
+were those of release 1.1. Releases 1.3 and 1.4 carry the same function,
+synthesized from the RTL into their new layouts, so what this section says
 of spares, masks and views holds for release 1.2 alone.
 
 For software, CONTROL bit 1 (0x0104) selects implied-only conflation: with
@@ -1022,8 +1199,8 @@ compare with those of release 1.1 as follows:
      - The same budgets and exceptions; only the register clock pin that
        the port budgets refer to is another flop of the same clock gate
 
-The views of both releases 1.1 and 1.2 are replaced by those of release
-1.3, whose figures the tables of these notes give.
+The views of releases 1.1 to 1.3 are replaced by those of release 1.4,
+whose figures the tables of these notes give.
 
 
 Hand-off views
@@ -1089,26 +1266,43 @@ Estimates and unchecked items
   The saving of release 1.3 rests on the model's charge for each edge at a
   macro's clock pin. Activity comes from a run without cell delays, so
   glitch power is left out.
+* The 90 mW goal is judged at 1.18 GHz alone, and the 1.25 GHz figures
+  are reported beside it.
 * The views hold no power data, and the abstract holds no antenna data.
 * The chip-level route took every pin straight out to the nearest edge,
   and no chip route over the block on M8 or M9 was tried. No chip GDS with
   the block was merged and checked for DRC. The abstract has no cut
   layers.
 * The views leave out the bounds of the crossing (see Timing from the
-  views), and no view covers the shift mode.
+  views), and no view covers the shift mode. The views are written at SS
+  and FF only. The sign-off timed TT as well, but no view carries it.
 * The margins against the budgets above were worked out from the views,
   not timed in a chip.
-* The final revision's worst hold slack at FF is +5.7 ps in its sign-off
-  at commit 843a87a. It ends at the data input ``wd_in[61]`` of the mirror
-  macro ``u_mirror.u_mirror_bid_1``. The base's is +6.4 ps, at the address
-  input ``addr_in[1]`` of the ask lane's store macro
-  (``u_lane_ask.u_store.u_macro``). Both rest on the typical-only macro
-  views.
-* The release runs of release 1.3 (commit 5dcd60e for the base, 81accf5
+* ``core_rst_n`` and the scan inputs that end in the fabric domain are
+  bounded at one core period, while their half-period input delay counts
+  from the reference register's late clock arrival. Their first stage
+  therefore has the half period less the insertion delay, not the half
+  period (YARDANG-MBP specification, Clocks, and YARDANG-MBP design review,
+  Release 1.4, H2). ``scan_in[14]`` into ``u_ahb.phase_size[1]`` is the
+  worst setup end of both layouts at SS in both grades, with +50.9 ps in
+  the base and +25.3 ps in the final revision at 800 ps, and ``core_rst_n``
+  into its synchronizer has +64.5 and +40.6 ps. Every ps of added insertion
+  delay at SS comes off these slacks. The sign-off's setup items are their
+  check, and the SDC's comment on ``core_rst_n`` still speaks of the half
+  period.
+* The worst hold slack at FF is +5.3 ps in the base, at the update input
+  ``upd_data[117]`` into ``u_ingress.entry_0[96]``, and +8.4 ps in the final
+  revision, at scan hops such as ``u_regs.gen_counter[8].count[30]`` to
+  ``u_regs.gen_counter[9].count[14]``. The worst ends at macro inputs have
+  +6.3 ps (``wd_in[22]`` of ``u_mirror.u_mirror_ask_0.u_macro``, base) and
+  +9.1 ps (``wd_in[19]`` of ``u_level_pipe.gen_bank[3].u_bank.u_macro``,
+  final revision), which rest on the typical-only macro views. Hold is the
+  same in both functional modes.
+* The release runs of release 1.4 (commit 1e2cfb6 for the base, 3e1ffb9
   for the final revision) found every step up to the views up to date, so
-  they judged the same DEFs as the sign-off runs (sha256 ff7cc52c3b43 and
-  85b4fecf3cbd). Their ``signoff run --release`` gave SIGNOFF PASS, with 30
+  they judged the same DEFs as the sign-off runs (sha256 632ac2c03bf3 and
+  810e012f898a). Their ``signoff run --release`` gave SIGNOFF PASS, with 30
   and 31 checks passed and the 21 recorded figures of each held to the
   record.
 * The route check finds no gcell edge short of tracks at the end of the
-  global route of either release 1.3 layout.
+  global route of either release 1.4 layout.

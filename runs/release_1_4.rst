@@ -876,7 +876,9 @@ the abstract and its broken case, and ``signoff run --release``.
        21
    * - final
      - 3e1ffb9
-     - {f_relrow}
+     - views name 3e1ffb9; abstract route pass, the release 1.0 abstract
+       fails as it must (5 failures); SIGNOFF PASS, 31 checks, record 21 of
+       21
 
 ``.ci/run`` passed from a clean clone of commit 63ddaef in 20.6 minutes with
 an empty home folder, beside the sign-off runs of the clone. Later commits
