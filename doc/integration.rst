@@ -939,7 +939,7 @@ clock are those of release 1.3.
 
 To close the faster grade, synthesis and every repair of the flow work
 against 800 ps, and the ECO repairs every hold end under 6 ps, 1 ps over
-the sign-off's goal. The outline, the pins, the pin order, the macro
+the 5 ps hold goal. The outline, the pins, the pin order, the macro
 places, the tree's bounds, the spare islands and the scan structure are
 those of release 1.3. So are the RTL, the testbench, the registers and the
 REVISION values, and software needs no change.
