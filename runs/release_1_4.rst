@@ -881,5 +881,6 @@ the abstract and its broken case, and ``signoff run --release``.
        21
 
 ``.ci/run`` passed from a clean clone of commit 63ddaef in 20.6 minutes with
-an empty home folder, beside the sign-off runs of the clone. Later commits
-change records, documents and pictures only.
+an empty home folder, beside the sign-off runs of the clone, and again from
+a clean clone of c14cc8b, with both records and all documents, in 18.7
+minutes on an otherwise idle machine. Later commits change documents only.
