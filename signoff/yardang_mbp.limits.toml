@@ -48,6 +48,13 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
 
+# Scan capture of full scan: scan_en low, the tester's 100 MHz clock on both clock ports
+[[timing.clock]]
+name = "*"
+modes = ["capture"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.025]
+
 # Update stream, abutting the feed normalizer (the same budget in both grades)
 [[timing.port]]
 name = "upd_*"
@@ -96,6 +103,15 @@ load_ff = 5.0
 [[timing.port]]
 name = "*"
 modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# Every port in scan capture
+[[timing.port]]
+name = "*"
+modes = ["capture"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 driver = "BUFx4_ASAP7_75t_R"
