@@ -250,8 +250,10 @@ Streams
 
 A transfer takes place at a rising edge of ``core_clk`` at which both valid
 and ready are high. The block raises ``upd_ready`` when it can take an
-update in the next cycle, and it may lower it in any cycle. It never accepts
-an update while the core is in reset or clearing its SRAMs.
+update in the next cycle, and it may lower it in any cycle. It lowers
+``upd_ready`` at a core reset and keeps it low until the SRAM clear sweep
+ends (specification, Resets). The source may lower ``upd_valid`` and change
+``upd_data`` without a transfer.
 
 Once ``pub_valid`` is high, it stays high and ``pub_data`` stays unchanged
 until the transfer. The one exception is a core reset, which withdraws a
@@ -285,8 +287,9 @@ when any of these holds, checked in this order:
 
 An ERROR takes two cycles. In the first, ``ahb_hreadyout`` is low and
 ``ahb_hresp`` is high. In the second, both are high. The reason is recorded
-in FABRIC_STATUS. A write that gets ERROR has no effect, and ``ahb_hrdata``
-is 0 for every response other than an OKAY read.
+in FABRIC_STATUS. A write that gets ERROR has no effect. ``ahb_hrdata`` is 0
+in an ERROR and in the response to a write, and keeps its last value in the
+response to an IDLE or BUSY transfer.
 
 FABRIC_STATUS lives in the fabric domain and is answered after one wait
 state, because every AHB-Lite input goes straight into a flop and the
@@ -424,7 +427,7 @@ Address map
      - WO
      - core
      - none
-     - [1:0] command (1 write, 2 read)
+     - [31:0] command: 1 write, 2 read, any other value no table access
    * - 0x0210
      - TABLE_DATA0
      - RW
@@ -501,7 +504,8 @@ STATUS bit 0 is 1 when both walker sets are empty and no spread job is in
 flight. Bit 1 is 1 when no update waits in the ingress unit, no job is in I1
 to L3 and both mirror write buffers are empty. Bit 2 is 1 when both publish
 queues are empty and ``pub_valid`` is low, and in the final revision also
-the conflation buffer is empty.
+the conflation buffer is empty. STATUS shows the ``core_clk`` cycle in which
+the core carries out the read.
 
 The counters are 32 bits wide and wrap. They count these events:
 
@@ -526,7 +530,10 @@ The counters are 32 bits wide and wrap. They count these events:
      - Waiting messages removed from the conflation buffer by a
        replacement, one per replacement
 
-A counter read returns the count at one cycle during the access.
+Each counter counts its event within two ``core_clk`` cycles: a transfer, a
+job in S1, a format check in the update's cycle at the head of the ingress
+unit, and a book check in L3. A counter read returns the count at one cycle
+during the access.
 
 The staged word in TABLE_DATA0 to TABLE_DATA3 is the whole 128-bit table
 word. The definition table uses bits [31:0] only, and a definition read
@@ -585,10 +592,10 @@ here with its outcome, or with the statement that the order is free.
        access. Its order with the walker's own reads is free.
    * - An outright and an implied message both waiting for ``pub_*``
      - The outright message goes first. An implied message never leaves
-       before the outright message of the update that caused it, and
-       otherwise the order of the two kinds is free. In the final revision
-       with conflation enabled, an implied message also never leaves before
-       the message that replaced the outright message of its cause.
+       before the outright message of any update up to its snapshot that
+       changed level 0 or 1 of one of its legs, or, in the final revision,
+       before the message that replaced it (specification, Publisher).
+       Otherwise the order of the two kinds is free.
    * - A core-domain access during a core reset or the SRAM clear sweep
      - ERROR, with reason 1 or 2 in FABRIC_STATUS. FABRIC_STATUS itself is
        answered with OKAY.
@@ -613,7 +620,9 @@ here with its outcome, or with the statement that the order is free.
      - The transfer waits, because the first command holds
        ``ahb_hreadyout`` low until its table access is done.
    * - Updates at the stream while the core is in reset or clearing
-     - ``upd_ready`` is low, so no update is taken.
+     - ``upd_ready`` is low, so no update is taken, except in the first
+       cycles of a core reset, before ``upd_ready`` falls. An update taken
+       then is lost (specification, Resets).
    * - A counter read while the counter counts
      - The order of the read and the count is free.
    * - A message for a level while an older message for the same level
@@ -682,10 +691,10 @@ here with its outcome, or with the statement that the order is free.
        message may replace an outright entry that arrived while it was 1.
    * - A core reset while messages wait in the conflation buffer (final
        revision)
-     - All entries and the output register are cleared, ``pub_valid`` is low
-       while the reset is asserted, and the messages are lost, as with the
-       publish queues. CONTROL bits 0 and 1 and CONFLATED_MESSAGES return
-       to 0, also when the reset comes while ``pub_ready`` is low.
+     - All entries and the output register are cleared, and the messages
+       are lost, as with the publish queues. CONTROL bits 0 and 1 and
+       CONFLATED_MESSAGES return to 0, also when the reset comes while
+       ``pub_ready`` is low.
    * - An AHB-Lite reset while messages wait in the conflation buffer (final
        revision)
      - No effect on the buffer, the stream or CONTROL bits 0 and 1.

@@ -120,7 +120,8 @@ write slot on each macro it uses.
    * - Spread definition table, one word per spread
      - ``fakeram7_256x32``
      - 1
-     - Valid [31], leg B [15:8], leg A [7:0], other bits 0
+     - Valid [31], leg B [15:8], leg A [7:0], other bits unused, stored as
+       written
    * - Implied stores, bid and ask
      - ``fakeram_256x128``
      - 2
@@ -231,7 +232,9 @@ levels (quantity 0) come only after all full ones.
   falls off.
 * A change sets the quantity of the level at its price to the update's
   quantity. The quantity is absolute, not a difference. A change to the
-  quantity that the level already holds is still applied and published.
+  quantity that the level already holds is still applied and published, and
+  at level 0 or 1 it makes a mirror request and a leg-change event like any
+  other change.
 * A delete removes the level at its price. The levels below move up one and
   the last level becomes empty.
 
@@ -486,7 +489,8 @@ is served again.
 The walker serves the two sets round-robin, one service from each in turn
 when both hold bits. Within a set, the next service goes to the first set bit
 after the last served index, wrapping at 255. A service from the early read
-at I1 (below) leaves the last served index where it was.
+at I1 (below) leaves the last served index and the round-robin turn where
+they were.
 
 * For a pending instrument the walker reads the dependency word, then one
   definition every two cycles in list order, and issues one job for each
@@ -640,9 +644,10 @@ traffic leaves idle. The publisher keeps these orders:
 * Outright messages leave in update order.
 * Implied messages leave in job order, and within a job as bid level 0, bid
   level 1, ask level 0, ask level 1 (the changed ones only).
-* An implied message never leaves before the outright message of the update
-  that caused it, because that message enters the outright queue at L3,
-  before the job reads the mirrors, and outright messages go first.
+* An implied message never leaves before the outright message of any update
+  up to its snapshot that changed level 0 or 1 of one of its legs, because
+  each of those messages enters the outright queue at L3, before the job's
+  S2, and outright messages go first.
 
 Otherwise the order between the two kinds is free. The publish room hold
 (rule 6) and the implied queue room rule replace the stalls of the pipeline
@@ -904,12 +909,13 @@ pipeline and the handshake, and the synchronizer on the other side, so that
 a reset of one domain alone leaves both halves of the crossing idle and in
 step.
 
-While ``core_rst`` is asserted, ``upd_ready`` and ``pub_valid`` are low, and
-a message waiting on ``pub_*`` is withdrawn. Updates accepted in the cycles
-before the synchronized reset asserts are lost with the rest of the book
-state, and so are the messages in the publish queues and in the skid
-register or the conflation buffer. The receiver must treat a core reset as
-the loss of all books and implied levels.
+``upd_ready`` and ``pub_valid`` are low from the third ``core_clk`` edge after
+``core_rst_n`` falls until the sweep ends, and an update taken at one of the
+first three edges is lost. A message waiting on ``pub_*`` is withdrawn at
+that third edge. The messages in the publish queues and in the skid register
+or the conflation buffer are lost with the rest of the book state. The
+receiver must treat a core reset as the loss of all books and implied
+levels.
 
 SRAM clear sweep
 ----------------
@@ -917,9 +923,10 @@ SRAM clear sweep
 When the core reset ends, the register block writes zero at addresses 0 to
 255 of all 28 macros at once, one address per cycle, which takes 256
 ``core_clk`` cycles. During the sweep ``upd_ready`` stays low, the walker
-issues no job, and AHB-Lite accesses to core-domain addresses get ERROR. After
-the sweep all books are empty, all dependency counts are 0, all definitions
-are invalid and all implied levels are empty.
+issues no job, and AHB-Lite accesses to core-domain addresses get ERROR.
+``upd_ready`` rises at the 260th ``core_clk`` edge after ``core_rst_n`` rises.
+After the sweep all books are empty, all dependency counts are 0, all
+definitions are invalid and all implied levels are empty.
 
 
 Timing budgets
@@ -2079,10 +2086,10 @@ With or without conflation, the stream keeps these orders:
   leave.
 * Implied messages leave in job order, and within a job in the order that
   `Publisher`_ gives.
-* An implied message never leaves before the outright message of the update
-  that caused it. When that message was removed by a replacement, the
-  implied message never leaves before the message that replaced it, nor
-  before the last message of a chain of such replacements.
+* An implied message never leaves before the outright message of any update
+  up to its snapshot that changed level 0 or 1 of one of its legs, or before
+  the message that replaced it (the last message of a chain of
+  replacements).
 * Otherwise the relative order of the two kinds is free, as in the base.
 
 After the stream drains, the receiver's view of every book and every implied
@@ -2242,10 +2249,9 @@ waiting, unless a core reset clears it. In the final revision STATUS bit 2 is
 ``pub_valid`` is low.
 
 A core reset clears the waiting entries and the output register with the
-rest of the core state. ``pub_valid`` is low while ``core_rst`` is asserted,
-and the waiting messages are lost as in the base (see `Resets`_). CONTROL
-bits 0 and 1 and CONFLATED_MESSAGES return to 0. A fabric reset alone
-touches neither the buffer nor CONTROL.
+rest of the core state, and the waiting messages are lost as in the base
+(see `Resets`_). CONTROL bits 0 and 1 and CONFLATED_MESSAGES return to 0. A
+fabric reset alone touches neither the buffer nor CONTROL.
 
 Size and placement
 ------------------
@@ -2504,10 +2510,11 @@ The model checks that outright messages leave in update order and equal the
 reference, that implied messages leave in job order, and that no implied
 message leaves while an outright message of an update up to its sequence
 field has neither left nor been replaced by a message that has left (or by
-the last of a chain of replacements). This is stronger than the rule for the
-update that caused the job. After every state the stream is drained with
-``pub_ready`` high and no update, and it must empty within 60 cycles with the
-receiver's books and implied levels equal to the banks and the stores. From
+the last of a chain of replacements). This is stronger than the order rule,
+which names only the updates that changed level 0 or 1 of a leg. After every
+state the stream is drained with ``pub_ready`` high and no update, and it
+must empty within 60 cycles with the receiver's books and implied levels
+equal to the banks and the stores. From
 every state with four entries waiting and the spread path idle,
 ``pub_ready`` is held low with the enable set until no more messages are
 offered, and no queued message that would replace an entry may be left. The
