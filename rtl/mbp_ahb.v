@@ -52,8 +52,10 @@ module mbp_ahb #(
     assign fabric_rst = ~ahb_hresetn;
 
     // Synchronizers from the core
-    // They reset to 1, so after a fabric reset a core-domain transfer waits
-    // until the real acknowledge and core state have come through.
+    // The acknowledge resets to 1, so after a fabric reset a core-domain
+    // transfer waits until the real acknowledge has come through. The core's
+    // state is not reset here: it follows the core through an AHB-Lite reset,
+    // so a FABRIC_STATUS read right after one already shows it.
     wire        ack_sync;
     wire        down_sync;
     wire        reset_sync;
@@ -73,7 +75,7 @@ module mbp_ahb #(
         .RESET_VALUE (1'b1)
     ) u_down_sync (
         .clk  (ahb_hclk),
-        .rst  (fabric_rst),
+        .rst  (1'b0),
         .din  (core_down),
         .dout (down_sync)
     );
@@ -83,7 +85,7 @@ module mbp_ahb #(
         .RESET_VALUE (1'b1)
     ) u_reset_sync (
         .clk  (ahb_hclk),
-        .rst  (fabric_rst),
+        .rst  (1'b0),
         .din  (core_rst),
         .dout (reset_sync)
     );
