@@ -2,9 +2,11 @@
 // A pending set holds the instruments whose legs changed and a refresh set the spreads whose
 // definitions were written. The walker serves the two in turn, reading an instrument's
 // dependency word and then one definition every two cycles, and lets a job enter S1 only when
-// the phase counter is 0 and the implied queue has room for every job in flight. When idle it
-// reads the dependency word of the update at I1 ahead of time and keeps it if that update
-// raises a leg change at L3.
+// the phase counter is 0 and the implied queue has room for every job in flight. While it has
+// no other work it reads the dependency word of every update at I1 ahead of time and keeps it
+// if that update raises a leg change at L3. Up to two such words wait in update order, the
+// older one in the walk registers, so that an update without a leg change never delays the
+// next one's word.
 module mbp_walker (
     input  wire          clk,
     input  wire          rst,
@@ -74,8 +76,11 @@ module mbp_walker (
 
     // Walker state, declared ahead of the sets
     reg  [3:0]    walk_left;
-    reg           walk_speculative;
+    reg  [2:0]    walk_owner;
     reg  [119:0]  walk_ids;
+    reg  [3:0]    next_left;
+    reg  [2:0]    next_owner;
+    reg  [119:0]  next_ids;
     reg           dependency_fetch;
     reg           dependency_fetch_speculative;
     reg           definition_fetch;
@@ -88,19 +93,26 @@ module mbp_walker (
     reg  [7:0]    hold_leg_b;
     reg           hold_live;
     reg  [2:0]    speculative_stage;
-    reg  [7:0]    speculative_instr;
+    reg  [23:0]   speculative_instr;
     reg           turn_refresh;
     reg           tbl_busy;
     reg           tbl_wait;
     reg           tbl_access;
 
     wire          walk_valid;
+    wire          walk_speculative;
+    wire          next_valid;
     wire          speculative_active;
     wire          confirm;
 
+    // Early words
+    // Each early read is tracked by the stage of its update, bit 2 being L3. The owner bits
+    // of a held word follow the same stages.
     assign walk_valid = walk_left != 4'd0;
+    assign walk_speculative = |walk_owner;
+    assign next_valid = |next_owner;
     assign speculative_active = |speculative_stage;
-    assign confirm = speculative_stage[2] & mirror_req & (mirror_instr == speculative_instr);
+    assign confirm = speculative_stage[2] & mirror_req & (mirror_instr == speculative_instr[23:16]);
 
     // Set events
     // The leg change that confirms a speculative word does not set the pending bit, because
@@ -264,8 +276,26 @@ module mbp_walker (
     assign block_definition = tbl_wait & tbl_sel;
     assign block_dependency = tbl_wait & ~tbl_sel;
 
+    // An early word whose update reaches L3 without a leg change is dropped, and the next
+    // word takes its place in the same cycle. When the owner of the walk raises its leg change
+    // with definitions still to read, the walk becomes real and the younger words are dropped,
+    // so their leg changes go to the pending set.
+    wire          drop_walk;
+    wire          keep_walk;
+    wire          use_next;
+    wire [119:0]  source_ids;
+    wire [3:0]    source_left;
+    wire [2:0]    source_owner;
+
+    assign drop_walk = walk_valid & walk_owner[2] & ~confirm;
+    assign keep_walk = walk_valid & walk_owner[2] & confirm;
+    assign use_next = next_valid & (~walk_valid | drop_walk);
+    assign source_ids = use_next ? next_ids : walk_ids;
+    assign source_left = use_next ? next_left : (drop_walk ? 4'd0 : walk_left);
+    assign source_owner = use_next ? next_owner : walk_owner;
+
     assign slot = ~phase & ~hold_valid & ~block_definition;
-    assign walk_ok = walk_valid & ~(walk_speculative & speculative_stage[2] & ~confirm);
+    assign walk_ok = source_left != 4'd0;
     assign walk_read = slot & walk_ok;
     assign refresh_read = slot & ~walk_ok & ~speculative_active & candidate_valid[1];
 
@@ -277,7 +307,10 @@ module mbp_walker (
     assign serve = {refresh_read, pending_read};
 
     // Speculative dependency read
-    assign idle = ~walk_valid & ~dependency_fetch & ~definition_fetch & ~hold_valid & ~speculative_active &
+    // Early words and their definition reads are no work here, so an update at I1 finds the
+    // walker idle behind updates that raise no leg change.
+    assign idle = ~(walk_valid & ~walk_speculative) & ~(dependency_fetch & ~dependency_fetch_speculative) &
+                  ~(definition_fetch & ~definition_fetch_speculative) & ~hold_valid &
                   ~candidate_valid[0] & ~candidate_valid[1];
     assign speculative_read = i1_valid & idle & ~block_dependency;
 
@@ -302,7 +335,7 @@ module mbp_walker (
     wire [7:0]    definition_addr;
 
     assign dependency_addr = speculative_read ? i1_instr : (pending_read ? candidate_index[7:0] : tbl_addr);
-    assign definition_addr = walk_read ? walk_ids[7:0] : (refresh_read ? candidate_index[15:8] : tbl_addr);
+    assign definition_addr = walk_read ? source_ids[7:0] : (refresh_read ? candidate_index[15:8] : tbl_addr);
 
     mbp_sram_256x128 u_dep_table (
         .clk          (clk),
@@ -362,13 +395,24 @@ module mbp_walker (
 
     // Dependency word
     wire          walk_load;
+    wire          early_word;
+    wire          early_load;
+    wire          next_load;
+    wire [3:0]    after_left;
+    wire [119:0]  after_ids;
     wire          walk_ids_clk;
+    wire          next_ids_clk;
 
-    assign walk_load = dependency_fetch;
+    assign walk_load = dependency_fetch & ~dependency_fetch_speculative;
+    assign early_word = speculative_stage[0] & ~keep_walk & (dependency_rdata[123:120] != 4'd0);
+    assign after_left = source_left - {3'd0, walk_read};
+    assign after_ids = walk_read ? {8'd0, source_ids[119:8]} : source_ids;
+    assign early_load = early_word & (after_left == 4'd0);
+    assign next_load = early_word & ~early_load;
 
     mbp_clock_gate u_walk_gate (
         .clk         (clk),
-        .enable      (walk_load | walk_read | rst),
+        .enable      (walk_load | early_load | use_next | walk_read | rst),
         .test_enable (scan_en),
         .gated_clk   (walk_ids_clk)
     );
@@ -376,19 +420,35 @@ module mbp_walker (
     always @(posedge walk_ids_clk) begin
         if (rst) begin
             walk_ids <= 120'd0;
-        end else if (walk_load) begin
+        end else if (walk_load | early_load) begin
             walk_ids <= dependency_rdata[119:0];
         end else begin
-            walk_ids <= {8'd0, walk_ids[119:8]};
+            walk_ids <= after_ids;
+        end
+    end
+
+    mbp_clock_gate u_next_gate (
+        .clk         (clk),
+        .enable      (next_load | rst),
+        .test_enable (scan_en),
+        .gated_clk   (next_ids_clk)
+    );
+
+    always @(posedge next_ids_clk) begin
+        if (rst) begin
+            next_ids <= 120'd0;
+        end else begin
+            next_ids <= dependency_rdata[119:0];
         end
     end
 
     // Walk sequencing
-    // A speculative word that is not confirmed at L3 is dropped with its definition read.
     always @(posedge clk) begin
         if (rst) begin
             walk_left <= 4'd0;
-            walk_speculative <= 1'b0;
+            walk_owner <= 3'd0;
+            next_left <= 4'd0;
+            next_owner <= 3'd0;
             dependency_fetch <= 1'b0;
             dependency_fetch_speculative <= 1'b0;
             definition_fetch <= 1'b0;
@@ -396,18 +456,27 @@ module mbp_walker (
             definition_fetch_speculative <= 1'b0;
             definition_fetch_spread <= 8'd0;
             speculative_stage <= 3'd0;
-            speculative_instr <= 8'd0;
+            speculative_instr <= 24'd0;
             turn_refresh <= 1'b0;
         end else begin
             if (walk_load) begin
                 walk_left <= dependency_rdata[123:120];
-                walk_speculative <= dependency_fetch_speculative;
-            end else if (walk_speculative & speculative_stage[2] & ~confirm) begin
-                walk_left <= 4'd0;
-                walk_speculative <= 1'b0;
+                walk_owner <= 3'd0;
+            end else if (early_load) begin
+                walk_left <= dependency_rdata[123:120];
+                walk_owner <= 3'b010;
             end else begin
-                walk_left <= walk_left - {3'd0, walk_read};
-                walk_speculative <= walk_speculative & ~speculative_stage[2];
+                walk_left <= after_left;
+                walk_owner <= {source_owner[1:0], 1'b0};
+            end
+
+            if (next_load) begin
+                next_left <= dependency_rdata[123:120];
+                next_owner <= 3'b010;
+            end else if (use_next | keep_walk) begin
+                next_owner <= 3'd0;
+            end else begin
+                next_owner <= {next_owner[1:0], 1'b0};
             end
 
             dependency_fetch <= pending_read | speculative_read;
@@ -415,13 +484,11 @@ module mbp_walker (
 
             definition_fetch <= walk_read | refresh_read;
             definition_fetch_refresh <= refresh_read;
-            definition_fetch_speculative <= walk_read & walk_speculative & ~speculative_stage[2];
+            definition_fetch_speculative <= walk_read & (|source_owner[1:0]);
             definition_fetch_spread <= definition_addr;
 
-            speculative_stage <= {speculative_stage[1:0], speculative_read};
-            if (speculative_read) begin
-                speculative_instr <= i1_instr;
-            end
+            speculative_stage <= {speculative_stage[1:0] & {2{~keep_walk}}, speculative_read & ~keep_walk};
+            speculative_instr <= {speculative_instr[15:0], i1_instr};
 
             if (refresh_read) begin
                 turn_refresh <= 1'b0;
