@@ -2116,6 +2116,27 @@ module yardang_mbp_tb;
       staged_known[3] = 1;
     endtask
 
+    // Fabric reset, then FABRIC_STATUS reads
+    // The core has been up since long before, so bits 0 and 1 must read 0 from the first read on.
+    task ahb_reset_then_status(string label);
+      ahb_list batch;
+      ahb_reset_assert();
+      batch = new();
+      batch.add(FABRIC_STATUS, 0, 0);
+      batch.add(FABRIC_STATUS, 0, 0);
+      ahb_reset_hold_release();
+      ahb_run(batch, 1);
+      foreach (batch.items[k]) begin
+        string response;
+        if (batch.items[k].aborted)
+          fail($sformatf("%s: FABRIC_STATUS read %0d after the fabric reset aborted", label, k + 1));
+        response = batch.items[k].error ? "ERROR" : "OKAY";
+        if (batch.items[k].error || batch.items[k].rdata !== 32'h0)
+          fail($sformatf("%s: FABRIC_STATUS read %0d after the fabric reset (the first in its first cycle), core up: expected OKAY with 00000000, got %s with %h",
+                         label, k + 1, response, batch.items[k].rdata));
+      end
+    endtask
+
     task test_resets();
       int pool[$];
       bit [127:0] word;
@@ -2304,6 +2325,16 @@ module yardang_mbp_tb;
         end
       join
       quiesce("resets end");
+
+      // FABRIC_STATUS first after a fabric reset
+      stall_percent = 0;
+      expect_register(FABRIC_STATUS, 32'h0000_0000, "FABRIC_STATUS before the fabric resets");
+      for (int n = 0; n < 3; n++) begin
+        core_wait(40);
+        ahb_stretch = 0.61 * n;
+        ahb_reset_then_status($sformatf("status read first after fabric reset %0d", n));
+      end
+      expect_register(ID, 32'h5942_0000 | depth, "ID after the status reads");
     endtask
 
     // Review findings
@@ -2704,6 +2735,7 @@ module yardang_mbp_tb;
       edges_implied_zero();
       edges_service_order();
       edges_table_port();
+      edges_leg_change_latency();
     endtask
 
     // Standard levels put back after a test insert pushed the last one off
@@ -2976,6 +3008,116 @@ module yardang_mbp_tb;
           fail($sformatf("E4: dependency word %0d reads %h after the backlog, last written %h", 200 + n, word,
                          model.dependency[200 + n]));
       end
+    endtask
+
+    // Leg change behind other updates
+    // Spread 20 prices the bid of instrument 10 against the ask of 11 and is listed only in the
+    // dependency word of 10. A leg change that meets no other walker work must bring the
+    // spread's first implied message within 12 cycles of its acceptance, whatever updates were
+    // accepted in the cycles before it. Each round starts from an idle design two cycles before
+    // an acceptance in a cycle of the given parity, so that both phases of the walker's job rule
+    // are seen.
+    task leg_change_round(int parity);
+      do
+        @(negedge core_clk);
+      while (cycle % 2 != parity);
+      #(core_period / 4);
+      start_capture();
+    endtask
+
+    task leg_change_latency(string label, output longint latency);
+      longint accepted;
+      longint published;
+      wait_idle();
+      stop_capture();
+      accepted = accept_log[1].cycle;
+      published = -1;
+      foreach (publish_log[m])
+        if (published < 0 && publish_log[m].data[127:126] == 1 && publish_log[m].data[118:111] == 20)
+          published = publish_log[m].cycle;
+      if (published < 0)
+        fail($sformatf("E5 %s: spread 20 never published after the leg change on instrument 10 (accepted at cycle %0d)",
+                       label, accepted));
+      latency = published - accepted;
+      $display("NOTE E5 %s: leg change accepted at cycle %0d, first implied message of spread 20 %0d cycles later",
+               label, accepted, latency);
+      if (latency > 12)
+        fail($sformatf("E5 %s: first implied message of spread 20 came %0d cycles after the leg change on instrument 10 was accepted (cycle %0d), expected at most 12",
+                       label, latency, accepted));
+    endtask
+
+    task edges_leg_change_latency();
+      bit [127:0] word;
+      longint latency;
+      longint most;
+      int round;
+      $display("CASE E5 leg change latency behind other updates");
+      build_book(10, BID, 1000, 1, 2, 20);
+      send(OP_ADD, ASK, 11, 50, 1000000);
+      for (int l = 0; l < 3; l++) begin
+        send(OP_ADD, ASK, 90, 400 + l, 5);
+        send(OP_ADD, BID, 90, 300 - l, 5);
+      end
+      drain_updates();
+      write_definition(20, 1, 10, 11);
+      word = 0;
+      word[123:120] = 1;
+      word[7:0] = 20;
+      write_dependency_word(10, word);
+      quiesce("E5 tables");
+
+      // after a change at level 2 of a book that no spread uses
+      // A change on the ask of 90 leaves the bid banks free, so the leg change issues in the cycle
+      // after its acceptance at every spacing. After a change on the bid of 90 the bank slot rule
+      // holds a leg change accepted three cycles later for one cycle.
+      most = 0;
+      round = 0;
+      for (int spacing = 1; spacing <= 3; spacing++) begin
+        for (int side = ASK; side >= BID; side--) begin
+          for (int parity = 0; parity < 2; parity++) begin
+            string label;
+            label = $sformatf("%0d cycles after a change at %s level 2 of instrument 90", spacing,
+                              (side == ASK) ? "ask" : "bid");
+            if (spacing == 1)
+              label = (side == ASK) ? "1 cycle after a change at ask level 2 of instrument 90" :
+                                      "1 cycle after a change at bid level 2 of instrument 90";
+            leg_change_round(parity);
+            send(OP_CHANGE, side, 90, shadow.book_price[90][side][2], 10 + round);
+            send(OP_ADD, BID, 10, shadow.book_price[10][BID][0] + 1, 30 + round, spacing - 1);
+            round++;
+            drain_updates();
+            if (accept_log.size() != 2 || accept_log[1].cycle - accept_log[0].cycle != spacing)
+              fail($sformatf("E5 %s: the two updates were accepted at cycles %0d and %0d, intended %0d apart", label,
+                             accept_log[0].cycle, accept_log[accept_log.size() - 1].cycle, spacing));
+            leg_change_latency(label, latency);
+            if (latency > most)
+              most = latency;
+          end
+        end
+      end
+
+      // second in a run of rejected updates on its own book
+      for (int parity = 0; parity < 2; parity++) begin
+        string label;
+        label = "second in a run on its own book, after a rejected delete and before 19 more";
+        leg_change_round(parity);
+        send(OP_DELETE, BID, 10, 500, 0);
+        send(OP_ADD, BID, 10, shadow.book_price[10][BID][0] + 1, 50 + parity);
+        for (int r = 0; r < 19; r++)
+          send(OP_DELETE, BID, 10, 499 - r, 0);
+        drain_updates();
+        if (accept_log.size() != 21)
+          fail($sformatf("E5 %s: %0d updates accepted, sent 21", label, accept_log.size()));
+        for (int k = 1; k < 21; k++)
+          if (accept_log[k].cycle != accept_log[k - 1].cycle + 1)
+            fail($sformatf("E5 %s: updates %0d and %0d of the run accepted at cycles %0d and %0d, intended back to back",
+                           label, k, k + 1, accept_log[k - 1].cycle, accept_log[k].cycle));
+        leg_change_latency(label, latency);
+        if (latency > most)
+          most = latency;
+      end
+      $display("NOTE E5 largest latency %0d cycles", most);
+      quiesce("E5");
     endtask
 
 
