@@ -47,7 +47,7 @@ SYNTH_SDC := constraints/func.sdc
 # in the mode func, 800 in func_1250). Synthesis and the flow repair against the faster grade,
 # whose constraints are tighter than the slower one's on every path and equal in hold.
 export MBP_CORE_PERIOD := 800
-CONSTRAINTS := constraints/func.sdc constraints/shift.sdc
+CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/capture.sdc
 SIGNOFF_INPUTS := $(SIGNOFF_CONFIG) $(SIGNOFF_LIMITS) $(DESIGN_JSON) $(CONSTRAINTS)
 
 include tools/synth.mk

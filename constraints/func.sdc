@@ -74,8 +74,9 @@ set_output_delay {*}$core_edge -min 0 [get_ports scan_out[*]]
 set_input_delay {*}$core_edge -max $half_period [get_ports core_rst_n]
 set_input_delay {*}$core_edge -min 0 [get_ports core_rst_n]
 # core_rst_n is asynchronous and reaches only its two-flop synchronizer. One core period from the
-# outside takes the place of its setup check and leaves the first stage the half period that a
-# timed port with the same budget would have. Its hold check has no meaning.
+# outside takes the place of its setup check. The bound ignores the latency at the synchronizer,
+# while the input delay counts from the reference register's late arrival, so the first stage gets
+# the half period less the insertion delay. Its hold check has no meaning.
 set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] $core_period
 set_false_path -hold -from [get_ports core_rst_n]
 

@@ -7,8 +7,8 @@ create_clock -name ahb_hclk -period 10000 [get_ports ahb_hclk]
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# The scan enable is held high while the chains shift.
-set_case_analysis 1 [get_ports scan_en]
+# The scan enable stays high while the chains shift. It is left free here, so that its change
+# around a capture cycle is timed at every scan flop and clock gate against the tester's clock.
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -55,9 +55,10 @@ set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] 10000
 set_false_path -hold -from [get_ports core_rst_n]
 
 # Crossings between the clocks
-# In shift the scan enable holds every scan flop on SI, so the functional crossings, which end at
-# D, keep only the bound that the functional mode gives them. The chain hops through the lockup
-# latches end at SI and keep their hold check.
+# While the chains shift the scan enable holds every scan flop on SI, so the functional crossings,
+# which end at D, keep only the bound that the functional mode gives them. A capture cycle, in which
+# they take D, is timed in the capture mode. The chain hops through the lockup latches end at SI and
+# keep their hold check.
 set core_data [get_pins -of_objects [all_registers -clock core_clk -edge_triggered] -filter "name == D"]
 set fabric_data [get_pins -of_objects [all_registers -clock ahb_hclk -edge_triggered] -filter "name == D"]
 set_max_delay -ignore_clock_latency -from [all_registers -clock ahb_hclk] -to $core_data 847

@@ -22,6 +22,11 @@ vars = { MBP_CORE_PERIOD = "800" }
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# Scan capture: scan_en low, the tester's clock on both clock pins, one clock pulsed a pattern
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.v"]
