@@ -30,6 +30,8 @@ export MBP_CLOCK_LEAF_REACH = 20
 # The scan enable tree's slew repair in the same step keeps this share of each slew limit in hand,
 # in percent
 export MBP_SCAN_ENABLE_SLEW_MARGIN = 10
+# Buffer at the scan enable's pin, ahead of its tree
+export MBP_SCAN_ENABLE_PORT_BUFFER = BUFx4_ASAP7_75t_L
 
 # Detailed route
 export DETAILED_ROUTE_END_ITERATION = 64
