@@ -14,10 +14,10 @@ HANDOFF_DIR := $(BUILD)/handoff
 
 HANDOFF_CORNERS := slow:SS fast:FF
 # Each mode's SDC as mode:file:core period in ps. Both functional grades come from one file.
-HANDOFF_MODES := func:func:847 func_1250:func:800 shift:shift:847
+HANDOFF_MODES := func:func:847 func_1250:func:800 shift:shift:847 capture:capture:847
 HANDOFF_SPEF = $(abspath $(HANDOFF_SIGNOFF))/parasitics/$(1).spef
 HANDOFF_OUTPUTS := $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .lef .v _slow.lib _fast.lib _slow.spef \
-	_fast.spef _func.sdc _func_1250.sdc _shift.sdc) $(HANDOFF_DIR)/handoff.txt
+	_fast.spef _func.sdc _func_1250.sdc _shift.sdc _capture.sdc) $(HANDOFF_DIR)/handoff.txt
 HANDOFF_INPUTS := $(HANDOFF_DEF) $(HANDOFF_GDS) $(HANDOFF_NETLIST) $(HANDOFF_SIGNOFF)/report.json \
 	$(call HANDOFF_SPEF,SS) $(call HANDOFF_SPEF,FF) $(CONSTRAINTS) $(PNR_CONFIG) flow/mode_sdc.tcl \
 	flow/views.tcl flow/abstract.tcl flow/wire_shapes.tcl scripts/signed_layout.py
