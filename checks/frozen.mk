@@ -1,8 +1,11 @@
 # Base netlist against the RTL of the freeze, taken from git at run time, and against an altered copy
 
-# The base RTL was frozen at 9f5a81e and changed twice since: release 1.1 added the REVISION register
-# (9381090), and release 1.3 the macro clock gates (9c931fd). The outline stays the one of the freeze.
-FROZEN_COMMIT := 9c931fd
+# The base RTL was frozen at 9f5a81e and changed three times since: release 1.1 added the REVISION
+# register (9381090), release 1.3 the macro clock gates (9c931fd), and release 1.5 mended FABRIC_STATUS
+# after an AHB-Lite reset and the walker's early dependency read (8ed8a55). Each change was a repair
+# or an addition that the requirements asked for in both revisions. The outline stays the one of the
+# freeze.
+FROZEN_COMMIT := 8ed8a55
 FROZEN_DIR := $(BUILD)/equiv-frozen
 FROZEN_SOURCE := $(FROZEN_DIR)/source
 FROZEN_BROKEN := $(FROZEN_DIR)/broken
