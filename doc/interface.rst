@@ -21,8 +21,8 @@ modes, counted from the mean clock arrival at the port registers. The stream
 and AHB-Lite budgets are the same in absolute time at both grades. The test
 ports and ``core_rst_n`` have half the core period, 424 ps in ``func`` and
 400 ps in ``func_1250``, and the tables below give the ``func`` figure. In
-the ``shift`` mode every port has 3 ns at 10 ns. The hand-off carries the
-SDC of each of the three modes.
+the scan modes ``shift`` and ``capture`` every port has 3 ns at 10 ns. The
+hand-off carries the SDC of each of the four modes.
 
 Update stream
 -------------
@@ -232,9 +232,10 @@ Core clock, reset and test
 
 ``core_rst_n`` is active low and may change at any time. ``ahb_hresetn`` is
 active low and is deasserted synchronously to ``ahb_hclk``, as AHB-Lite
-requires. In ``shift``, ``scan_en`` is 1 and both clock pins carry the
-tester's 100 MHz clock. ``scan_out`` is driven low until the chains are
-stitched.
+requires. In scan shift, ``scan_en`` is 1 and both clock pins carry the
+tester's 100 MHz clock. In scan capture, ``scan_en`` is 0 and the tester
+pulses ``core_clk`` or ``ahb_hclk``, never both in one pattern.
+``scan_out`` is driven low until the chains are stitched.
 
 Every input with a budget but ``pub_ready`` goes into a flop within one
 cell of its pin, and every output with a budget comes from a flop through at
@@ -457,7 +458,8 @@ Every address not in the table is unmapped, and so is 0x0138 in the base
 revision. Bits not listed read 0 and ignore writes. The core-domain
 registers take their reset values at a core reset. FABRIC_STATUS takes its
 reset value at an AHB-Lite reset, and bits 0 and 1 follow the core through
-synchronizers at all times.
+synchronizers at all times, through an AHB-Lite reset too, so the first read
+after one already shows the core's state.
 
 Registers
 ---------
@@ -605,7 +607,8 @@ here with its outcome, or with the statement that the order is free.
    * - An access in the first cycle after ``ahb_hresetn`` rises
      - Taken normally. The slave resets directly from ``ahb_hresetn``, so
        it takes an address phase at the first edge at which the pin is
-       high.
+       high. A FABRIC_STATUS read there has its one wait state and shows the
+       core's state.
    * - An access in the first cycle after the core reset ends
      - ERROR with reason 1 or 2 until FABRIC_STATUS bit 1 has returned to 0,
        then taken normally.

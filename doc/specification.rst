@@ -305,8 +305,8 @@ Level-update pipeline
    * - I1
      - 1
      - Hazard decision and issue, bank read of the side at the instrument
-       (new book only), speculative dependency word read while the walker is
-       idle
+       (new book only), early dependency word read while the walker has no
+       other work
    * - L1
      - 2
      - Side select of the read data, second-chain select, read register
@@ -477,7 +477,7 @@ Pending and refresh sets
      - A leg-change event (mirror request) at L3 for that instrument, and
        every table write of that instrument's dependency word
      - The walker's read of the dependency word when it serves the
-       instrument, including a speculative read at I1 that the walker uses
+       instrument. A leg change served from an early read at I1 sets no bit.
    * - Refresh, 256 bits, one per spread
      - Every table write of that spread's definition word
      - The walker's read of the definition word when it serves the refresh
@@ -499,12 +499,20 @@ they were.
   the valid bit says. A job for a definition with valid clear computes empty
   levels, so a disabled spread publishes its clears.
 
-When the walker is idle and its port is free, it reads the dependency word
-of the instrument at I1. If that job raises a leg change at L3 and the walker
-is still idle, it serves the instrument from this word and clears the
-pending bit. The walker reads the next dependency word while it still issues
-the jobs of the current one, so the jobs of consecutive services follow each
-other every two cycles.
+While the walker has no other work (both sets empty, no walk of a leg
+change and no held job) and its port is free, it reads the dependency word
+of every update at I1 early, one a cycle, so up to three early reads are in
+flight. Their words wait in update order, the oldest in the walk registers
+and at most one behind it, and the walk of the oldest starts before its L3.
+If the update raises a leg change at L3, the walker serves the instrument
+from its word and the pending bit is not set. If it raises none, its word is
+dropped at L3 and the next word takes the walker in the same cycle, so an
+update without walker work never delays the early read of the updates after
+it. When a served word still has definitions to read, the younger early
+words are dropped, and their leg changes set pending bits like any other.
+The walker reads the next dependency word while it still issues the jobs of
+the current one, so the jobs of consecutive services follow each other every
+two cycles.
 
 Job issue
 ---------
@@ -731,7 +739,7 @@ Clocks
      - 10 ns
      - ``mbp_ahb``
 
-The modes are ``func``, ``func_1250`` and ``shift``. From release 1.4 on
+The modes are ``func``, ``func_1250``, ``shift`` and ``capture``. From release 1.4 on
 each layout is signed off at two speed grades. ``func`` is the grade of the
 requirements, 1.18 GHz (847 ps), and stays the main mode. ``func_1250`` is
 the faster grade, 1.25 GHz (800 ps). Both functional modes read the one
@@ -785,12 +793,24 @@ publish 425 ps, AHB-Lite 1.1 ns), because the neighbours' delays do not
 shrink with the clock. The fabric clock stays at 2.5 ns. Synthesis and the
 flow repair against ``func_1250``, whose constraints are at least as tight
 as those of ``func`` on every path and equal in hold. The sign-off then
-judges all three modes on the same layout.
+judges all four modes on the same layout.
 
-In ``shift``, ``scan_en`` is 1 and both clock ports carry the tester's
-100 MHz clock. Uncertainty is 25 ps for setup and 8 ps for hold on both
-clocks in every mode, with 5% OCV. Setup and hold are timed at SS (0.63 V,
-100 C), TT and FF.
+In both scan modes the clock ports carry the tester's 100 MHz clock and
+every port has a budget of 3 ns. In ``shift`` both clocks run together and
+``scan_en`` is 1 while the chains shift. ``scan_en`` is not held by case
+analysis in ``shift``, so its change before and after a capture cycle is
+timed at every scan flop and clock gate from its port budget. In
+``capture`` ``scan_en`` is 0 and every scan flop takes D. ATPG must pulse
+``core_clk`` and ``ahb_hclk`` in separate capture patterns, never both in
+one, because with one edge on both pins a crossing end would take the value
+that the same edge launched (the two trees' insertion delays differ by
+about 200 ps at SS). ``constraints/capture.sdc`` therefore treats the paths
+between the clocks as in ``func``: a maximum delay of one period of the
+capturing clock (10 ns) and no hold check.
+
+Uncertainty is 25 ps for setup and 8 ps for hold on both clocks in every
+mode, with 5% OCV. Setup and hold are timed at SS (0.63 V, 100 C), TT and
+FF.
 
 Clock gates are ICG cells behind ``mbp_clock_gate``, with the test enable on
 ``scan_en``. They gate the read, result and write registers of the level
@@ -834,7 +854,9 @@ core domain. The slave reaches them through a four-phase request/acknowledge
 handshake, in which the request and the acknowledge are levels. The fabric
 side holds the address and the write data, and the core side holds the read
 data. Only the request, the acknowledge and the reset and sweep indications
-pass through synchronizers.
+pass through synchronizers. In the fabric domain the synchronizers of the
+reset and sweep indications have no reset of their own, so FABRIC_STATUS
+follows the core through an AHB-Lite reset as well.
 
 A register access crosses in five steps.
 
@@ -1874,7 +1896,9 @@ Latency and throughput
      - 5 (I1, L1, L2, L3, output register)
    * - Update to the first dependent spread's implied message
      - 12 cycles at most
-     - 10 or 11 (the phase rule adds one cycle in half the cases)
+     - 10 or 11 (the phase rule adds one cycle in half the cases), also
+       behind updates without walker work in the three cycles before. A
+       cycle more where the bank slot rule holds the update at I1.
    * - Each further spread
      - 2 cycles at most
      - 2
@@ -2377,7 +2401,7 @@ its update, and that each job's leg snapshot holds every update that passed
 L3. It also checks that no bank or implied store is read and written in one
 cycle, that no buffer or queue overflows, and that everything drains when
 the updates stop. It leaves out the format checks, resets and the clear sweep,
-table access and the refresh set, the speculative dependency read at I1 and
+table access and the refresh set, the early dependency read at I1 and
 conflation.
 
 .. list-table:: Fault variants of the pipeline model
