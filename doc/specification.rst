@@ -500,10 +500,12 @@ they were.
   levels, so a disabled spread publishes its clears.
 
 While the walker has no other work (both sets empty, no walk of a leg
-change and no held job) and its port is free, it reads the dependency word
-of every update at I1 early, one a cycle, so up to three early reads are in
-flight. Their words wait in update order, the oldest in the walk registers
-and at most one behind it, and the walk of the oldest starts before its L3.
+change, no held job and no read of its own in flight) and its port is free,
+it reads the dependency word of every update at I1 early, one a cycle, so up
+to three early reads are in flight. Their words wait in update order, the
+oldest in the walk registers and at most one behind it. The walk of the
+oldest reads its first definition at its update's L2 when that is a phase-0
+cycle, and otherwise at L3 if the leg change comes.
 If the update raises a leg change at L3, the walker serves the instrument
 from its word and the pending bit is not set. If it raises none, its word is
 dropped at L3 and the next word takes the walker in the same cycle, so an
@@ -921,8 +923,9 @@ reset also reaches the other domain through a synchronizer there.
      - 4 ``ahb_hclk`` cycles and 12 ``core_clk`` cycles, which is 5
        ``ahb_hclk`` cycles (12.5 ns) at the nominal clocks, because the pin
        changes on ``ahb_hclk`` edges
-     - Resets the AHB-Lite slave, and through the synchronizer the core half
-       of the crossing. Books, tables, registers, counters, both streams
+     - Resets the AHB-Lite slave, except the synchronizers of the core's
+       state behind FABRIC_STATUS bits 0 and 1, and through the
+       synchronizer the core half of the crossing. Books, tables, registers, counters, both streams
        and the conflation buffer are not affected. A table access that had
        reached the core completes.
 
