@@ -843,3 +843,70 @@ These cases held:
   spares-check`` on the routed layout, and no repair step frees them.
 * Power goal. The configuration judges power in its first mode, ``func``,
   and the 800 ps figure comes from a copy of it (``make power-1250``).
+
+
+Release 1.5
+===========
+
+Release 1.5 repairs FABRIC_STATUS after an AHB-Lite reset and the walker's
+early dependency read (commits a518388 and 8ed8a55), and adds the mode
+``capture``. The repaired RTL was worked through cycle by cycle against the
+specification's walker sections, with a probe module beside the testbench
+that counted the walker's new states, the random run on seeds 3 to 24 in
+both revisions (all 44 passed), a directed case of one to three level-2
+changes with four dependent spreads ahead of a leg change (36 cases, 10 or
+11 cycles, 12 where the bank slot rule holds the leg change, and 15 on the
+release 1.4 walker), and the AHB-Lite unit testbench on seeds 1 to 8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Parts of the new owner logic never act. The ``next`` register is
+       loaded only while the walk's owner is one stage ahead, so in the
+       next cycle that owner is at L3 and either hands over or drops it.
+       ``next_owner[2]``, ``walk_owner[0]``, ``next_owner[0]`` and the
+       ``~walk_valid`` term of ``use_next`` stay 0 (the probe counted none
+       in 46 runs, with 229 loads of ``next``).
+     - low
+     - Left in the RTL, because the terms change no output and the layouts
+       are signed with them. They are taken out with the next change of
+       the walker.
+     - The mutant draw of the base proved the ``keep_walk`` term of
+       ``next_owner`` equivalent. README, Closed and open.
+   * - R2
+     - ``u_down_sync`` and ``u_reset_sync`` in the slave still pass a
+       reset value of 1, although their reset is tied off.
+     - low
+     - Left for the next change of the slave, for the same reason.
+     - README, Closed and open.
+   * - R3
+     - The specification's conditions for the early read left out a read
+       of the walker's own in flight, and said that the walk of an early
+       word starts before its L3, which holds only when its L2 is a phase-0
+       cycle.
+     - low
+     - Both sentences corrected (specification, Pending and refresh sets).
+     - The specification.
+
+These cases held:
+
+* No leg change is lost. A confirmed word is in the walk registers at its
+  owner's L3 or has been read out, and a word of count 0 needs no job.
+  When a confirmed word still has definitions to read, the younger early
+  entries, the word arriving in that cycle and ``next`` are all dropped, so
+  their leg changes set pending bits.
+* No job comes from a dropped word. An early word's first definition read is
+  at its owner's L2, so its data arrives at that update's L3 and is judged
+  by that update's confirmation.
+* The table port, the refresh set, the round-robin turn, the held job, the
+  clear sweep and the resets are as before. A pending or refresh read
+  still waits until no early read is in flight.
+* The slave's transfers are unchanged, because the acknowledge
+  synchronizer still resets to 1 and a core-domain transfer waits for it.
