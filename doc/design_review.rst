@@ -851,8 +851,9 @@ Release 1.5
 Release 1.5 repairs FABRIC_STATUS after an AHB-Lite reset and the walker's
 early dependency read (commits a518388 and 8ed8a55), and adds the mode
 ``capture``. The repaired RTL was worked through cycle by cycle against the
-specification's walker sections, with a probe module beside the testbench
-that counted the walker's new states, the random run on seeds 3 to 24 in
+specification's walker sections, with a probe module beside a scratch copy
+of the testbench that counted the walker's new states (not kept in the
+project), the random run on seeds 3 to 24 in
 both revisions (all 44 passed), a directed case of one to three level-2
 changes with four dependent spreads ahead of a leg change (36 cases, 10 or
 11 cycles, 12 where the bank slot rule holds the leg change, and 15 on the
