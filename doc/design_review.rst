@@ -781,8 +781,8 @@ share, the spare islands and power at 1.25 GHz.
      - medium
      - The specification (Clocks) states what the bounds leave and names
        the sign-off's setup items on these ends as their check. The SDC's
-       comment is corrected with the next change of the constraints,
-       because an edit of the SDC rebuilds both signed layouts.
+       comment was corrected in release 1.5, with the next change of the
+       constraints.
      - The sign-off's ``setup/func_1250/SS`` items: ``scan_in[14]`` at
        +49.3 ps (base) and +25.3 ps (final), ``core_rst_n`` at +62.9 and
        +40.6 ps on the release 1.4 layouts.

@@ -224,7 +224,12 @@ Clocks
 ======
 
 ``core_clk`` and ``ahb_hclk`` are asynchronous to each other. In scan shift
-both clock pins take the tester's 100 MHz clock. One tree reaches all
+both clock pins take the tester's 100 MHz clock together. In scan capture
+they take it too, but ATPG must pulse ``core_clk`` and ``ahb_hclk`` in
+separate capture patterns, never both in one, because the paths between the
+two domains have no hold check there (their trees' insertion delays differ
+by about 200 ps at SS). ``scan_en`` is timed in shift from its 3 ns budget,
+so the tester may change it at any point of that budget. One tree reaches all
 registers and the 28 SRAM clock pins of ``core_clk`` from its pin. For
 balancing with the neighbours, ``make clock-tree`` gives these figures of
 ``core_clk`` from the pin to its sinks, as late arrivals of the rising edge
@@ -414,7 +419,7 @@ AHB-Lite delays are the same at both grades. Every minimum delay is 0. Inputs ar
      - 424 (``func``), 400 (``func_1250``)
      - 424 (``func``), 400 (``func_1250``)
      - 5
-   * - Every port in scan shift (10 ns)
+   * - Every port in scan shift and capture (10 ns)
      - both
      - 3000
      - 3000
@@ -1230,16 +1235,16 @@ PASS or SIGNOFF OPEN. The views are built, never committed.
    * - ``yardang_mbp_slow.spef``, ``yardang_mbp_fast.spef``
      - Parasitics of the sign-off run at SS and FF
    * - ``yardang_mbp_func.sdc``, ``yardang_mbp_func_1250.sdc``,
-       ``yardang_mbp_shift.sdc``
-     - Constraints of the 1.18 GHz grade, the 1.25 GHz grade and the shift
-       mode
+       ``yardang_mbp_shift.sdc``, ``yardang_mbp_capture.sdc``
+     - Constraints of the 1.18 GHz grade, the 1.25 GHz grade, scan shift
+       and scan capture
    * - ``pin_order.csv``
      - Pin order, equal to the committed copy
    * - ``handoff.txt``
      - The layout's files and sign-off verdict, the revision and the commit
 
 The chip is timed with the Liberty views, which hold the block's arcs and
-serve both grades. The three SDCs are the block's own
+serve both grades. The four SDCs are the block's own
 constraints as read on the routed layout, with every port budget tied to the
 register clock pin nearest the mean clock arrival at both corners. They name
 the block's internal pins, so they apply to this netlist alone. With the
@@ -1274,7 +1279,7 @@ Estimates and unchecked items
   the block was merged and checked for DRC. The abstract has no cut
   layers.
 * The views leave out the bounds of the crossing (see Timing from the
-  views), and no view covers the shift mode. The views are written at SS
+  views), and no view covers the scan modes. The views are written at SS
   and FF only. The sign-off timed TT as well, but no view carries it.
 * The margins against the budgets above were worked out from the views,
   not timed in a chip.
@@ -1288,8 +1293,7 @@ Estimates and unchecked items
   the base and +25.3 ps in the final revision at 800 ps, and ``core_rst_n``
   into its synchronizer has +64.5 and +40.6 ps. Every ps of added insertion
   delay at SS comes off these slacks. The sign-off's setup items are their
-  check, and the SDC's comment on ``core_rst_n`` still speaks of the half
-  period.
+  check.
 * The worst hold slack at FF is +5.3 ps in the base, at the update input
   ``upd_data[117]`` into ``u_ingress.entry_0[96]``, and +8.4 ps in the final
   revision, at scan hops such as ``u_regs.gen_counter[8].count[30]`` to

@@ -786,9 +786,7 @@ not the half period: on the release 1.3 base at SS the reference pin
 arrived at 324.5 ps, which left 78 ps in ``func`` and 55 ps in
 ``func_1250`` (``scan_in[14]`` had +42.8 and +19.8 ps). These ends are
 limited by insertion delay rather than by logic, and the sign-off's setup
-items on them are the check. The SDC's own comment on ``core_rst_n`` still
-speaks of the half period. It is corrected with the next change of the
-constraints, because any edit of the SDC rebuilds both signed layouts.
+items on them are the check.
 
 The stream and AHB-Lite budgets stay in absolute time (update 340 ps,
 publish 425 ps, AHB-Lite 1.1 ns), because the neighbours' delays do not
