@@ -12,42 +12,44 @@ grade, at 1.25 GHz (800 ps), and its fabric clock (``ahb_hclk``) at
 400 MHz. The gateway carries four copies, one for each product group. Every
 copy is the same layout, so one set of views serves all four.
 
-The figures in these notes come from the signed layouts of release 1.4, and
-each table names the run behind it. Release 1.4 synthesizes and lays out
-both revisions anew from the RTL of release 1.3, with the core clock at
-800 ps, in the outline of release 1.0 and with its pins, pin order and
-macro places. The base's layout has DEF sha256 632ac2c03bf3 and the final
-revision's 810e012f898a. The base's ECO added 9 cells to repair the 7 hold
-ends that the sign-off's parasitics put under 6 ps. The final revision had
-no such end, and its ECO changed nothing (each ECO's ``eco.rpt``). Both
-layouts were built from an empty build folder at commit f8e08b1 and signed
-off, with their figures recorded, by one call of ``make signoff
-SIGNOFF_RECORD=--record`` in a fresh clone (``runs/release_1_4.rst``). Both
-sign-off runs gave SIGNOFF PASS in all three modes, and the project's own
-checks passed on the same layouts.
+The figures in these notes come from the signed layouts of release 1.5, and
+each table names the run behind it. Release 1.5 synthesizes and lays out
+both revisions anew from the repaired RTL, with the core clock at 800 ps,
+in the outline of release 1.0 and with its pins, pin order and macro
+places. The base's layout has DEF sha256 f28f6d3c4ed5 and the final
+revision's 8430f1a8dbc3. The base's ECO added 7 cells for its three ends
+under 6 ps of hold, and the final revision's 3 cells for its 30 (each
+ECO's ``eco.rpt``). Both layouts were built from an empty build folder at
+commit 812a25d and signed off, with their figures recorded, by one call of
+``make signoff SIGNOFF_RECORD=--record`` in a fresh clone
+(``runs/release_1_5.rst``). Both sign-off runs gave SIGNOFF PASS in all four
+modes, and the project's own checks passed on the same layouts.
 
 The views of each revision were written by ``make release-one`` from the
 layout that its sign-off run judged, at a clean commit that their record
-(``handoff.txt``) names: 1e2cfb6 for the base and 3e1ffb9 for the final
+(``handoff.txt``) names: 75aace0 for the base and fd251e6 for the final
 revision. The outline, the pins and the pin order are those of release 1.0.
 The abstract (``yardang_mbp.lef``) is one file for both revisions, and it is
-byte for byte the abstract of releases 1.1 to 1.3 (sha256 30ee9d15b6de).
+byte for byte the abstract of releases 1.1 to 1.4 (sha256 30ee9d15b6de).
 The GDS, the netlist, the parasitics and the Liberty views are new in both
 revisions, because every layer was laid out again. One part is signed at
 two grades, and the Liberty views serve both. The hand-off carries the
 constraints of each mode in a file of its own: ``yardang_mbp_func.sdc`` for
 ``func`` (847 ps, the main mode), ``yardang_mbp_func_1250.sdc`` for
-``func_1250`` (800 ps) and ``yardang_mbp_shift.sdc`` for scan shift.
+``func_1250`` (800 ps), ``yardang_mbp_shift.sdc`` for scan shift and
+``yardang_mbp_capture.sdc`` for scan capture.
 
-For the chip, release 1.4 adds the 1.25 GHz grade and changes timing, cells
-and power figures, and nothing that software sees. On the testbench's
-workload at TT the sign-off runs give 56.64 mW for the base and 56.66 mW
-for the final revision at 1.18 GHz, against 56.54 and 56.45 mW at release
-1.3, and ``make power-1250`` gives 57.29 and 57.26 mW at 1.25 GHz. The base
-has 47,230 standard cells on 7,727.9 um2 (45,787 and 7,579.1 um2 at release
-1.3) and the final revision 50,887 on 8,345.4 um2 (49,816 and 8,282.9 um2).
-Registers, reset values and REVISION are those of release 1.3, so no
-software change is needed. Section Release 1.4 changes gives the details.
+For the chip, release 1.5 changes two behaviours that software sees
+(FABRIC_STATUS right after an AHB-Lite reset, and the first implied latency
+of a leg change behind other updates), adds the scan capture mode with its
+ATPG clock grouping, and changes timing, cells and power figures. On the
+testbench's workload at TT the sign-off runs give 56.60 mW for the base and
+56.55 mW for the final revision at 1.18 GHz, against 56.64 and 56.66 mW at
+release 1.4, and ``make power-1250`` gives 57.25 and 57.29 mW at 1.25 GHz.
+The base has 47,366 standard cells on 7,780.3 um2 (47,230 and 7,727.9 um2
+at release 1.4) and the final revision 50,555 on 8,366.7 um2 (50,887 and
+8,345.4 um2). Registers, reset values and REVISION are those of release
+1.4. Section Release 1.5 changes gives the details.
 
 Revisions
 =========
@@ -168,10 +170,10 @@ the block through vias. It requires every strap joined, both supplies
 connected, no marker in the detailed router's report, every net routed with
 no open, and no chip metal over an obstruction.
 
-In the release runs of release 1.4 it passed on the abstracts of both
+In the release runs of release 1.5 it passed on the abstracts of both
 revisions, which are the same file, with 22 of 22 straps joined, 0 markers,
-394 of 394 nets routed and nothing over an obstruction, in 0.4 s (base)
-and 0.2 s (final revision) on four threads. An abstract written from the
+394 of 394 nets routed and nothing over an obstruction, in 0.3 s on four
+threads. An abstract written from the
 same DEFs by the recipe of release 1.0 failed with no grid built, 0 of 22
 straps joined and 394 chip wires over its obstructions, as ``make
 abstract-route-broken`` requires. The check is described in the run record
@@ -184,7 +186,7 @@ The pin order is committed as ``doc/pin_order.csv``. ``make pin-order``
 writes it again from the routed DEF, and sign-off fails when the rebuilt copy
 differs from the committed one. Both revisions give the same file, because
 the layouts of both take their pins from this file rather than placing them
-themselves. The pins of both release 1.4 layouts therefore stand where
+themselves. The pins of both release 1.5 layouts therefore stand where
 release 1.0 put them, and the views of both carry the committed copy. The
 final revision's sign-off also compares its outline, pins and pin order with
 the base's layout, and found no change.
@@ -233,9 +235,9 @@ so the tester may change it at any point of that budget. One tree reaches all
 registers and the 28 SRAM clock pins of ``core_clk`` from its pin. For
 balancing with the neighbours, ``make clock-tree`` gives these figures of
 ``core_clk`` from the pin to its sinks, as late arrivals of the rising edge
-with the 5% derate. They come from the check's own runs on the release 1.4
+with the 5% derate. They come from the check's own runs on the release 1.5
 layouts of both revisions, each after its ECO, in the fresh-clone sign-off
-at commit f8e08b1. The period does not enter the tree, so the figures hold
+at commit 812a25d. The period does not enter the tree, so the figures hold
 at both grades.
 
 .. list-table:: ``core_clk`` tree, from ``make clock-tree`` (ps)
@@ -250,57 +252,58 @@ at both grades.
      - Skew
    * - base
      - SS
-     - 300.9
-     - 268.1
-     - 283.3
-     - 32.8
+     - 319.9
+     - 281.1
+     - 300.0
+     - 38.8
    * - base
      - TT
-     - 225.5
-     - 199.7
-     - 209.7
-     - 25.8
+     - 238.7
+     - 210.1
+     - 222.3
+     - 28.6
    * - base
      - FF
-     - 183.3
-     - 158.8
-     - 168.5
-     - 24.5
+     - 193.4
+     - 167.4
+     - 179.1
+     - 26.0
    * - final
      - SS
-     - 327.3
-     - 294.2
-     - 308.6
-     - 33.1
+     - 333.7
+     - 293.7
+     - 313.8
+     - 40.0
    * - final
      - TT
-     - 248.1
-     - 218.0
-     - 230.2
-     - 30.2
+     - 249.4
+     - 217.6
+     - 233.0
+     - 31.8
    * - final
      - FF
-     - 204.3
-     - 174.2
-     - 186.4
-     - 30.1
+     - 201.7
+     - 173.8
+     - 187.6
+     - 28.0
 
 The targets are at most 380 ps of insertion delay and 60 ps of skew at every
 corner. The check extracts the clock nets itself. The final revision's tree
-drives 11,409 sinks (11,381 registers and 28 SRAM clock pins) through 113
-clock gates, against the base's 10,425 sinks (10,397 and 28) and 105 gates,
-as in release 1.3. Release 1.1's trees had 85 and 77 gates. The 28 gates
-added in release 1.3 are the SRAM wrappers' own, one beside each macro, and
-the tree balances each SRAM clock pin behind its gate with the registers.
-Over both revisions the SRAM pins arrive from 13.2 ps before to 11.6 ps
-after the register mean at SS, and from 10.2 ps before to 12.4 ps after it
-at FF.
+drives 11,554 sinks (11,526 registers and 28 SRAM clock pins) through 114
+clock gates, against the base's 10,570 sinks (10,542 and 28) and 106 gates.
+Release 1.5 added 145 flops of the walker and one clock gate to both
+revisions.
+Release 1.1's trees had 85 and 77 gates. The 28 gates added in release 1.3
+are the SRAM wrappers' own, one beside each macro, and the tree balances
+each SRAM clock pin behind its gate with the registers. Over both revisions
+the SRAM pins arrive from 20.1 ps before to 10.2 ps after the register mean
+at SS, and from 13.0 ps before to 7.5 ps after it at FF.
 
 The Liberty views carry the tree as clock tree path arcs on each clock pin,
 with early and late derates, which a chip-level tree builder can read. At
 20 ps transition on the pin, ``make interface-timing`` reads these
-insertion delays from the release 1.4 views (base at commit 1e2cfb6, final
-at 3e1ffb9). It reads the same figures with the SDC of either grade.
+insertion delays from the release 1.5 views (base at commit 75aace0, final
+at fd251e6). It reads the same figures with the SDC of either grade.
 
 .. list-table:: Clock tree arcs of the views (ps)
    :header-rows: 1
@@ -314,29 +317,28 @@ at 3e1ffb9). It reads the same figures with the SDC of either grade.
      - FF latest
    * - base
      - ``core_clk``
-     - 241.8
-     - 285.3
-     - 149.2
-     - 181.5
+     - 260.9
+     - 309.4
+     - 161.1
+     - 194.8
    * - base
      - ``ahb_hclk``
-     - 52.3
-     - 60.6
+     - 52.2
+     - 59.6
      - 34.3
-     - 39.9
+     - 39.0
    * - final
      - ``core_clk``
-     - 268.4
-     - 318.4
-     - 166.4
-     - 206.3
+     - 269.9
+     - 323.2
+     - 167.2
+     - 202.2
    * - final
      - ``ahb_hclk``
-     - 54.8
-     - 62.7
-     - 35.5
-     - 41.6
-
+     - 51.3
+     - 58.5
+     - 33.7
+     - 38.2
 
 Resets
 ======
@@ -434,7 +436,7 @@ are bounded at one core period in each grade.
 The mean clock arrival at the port registers differs between the revisions,
 because each has its own tree, and the period does not change it. The clocks
 check of each sign-off run gives it over the 381 port registers of
-``core_clk`` in the base, the 415 in the final revision and the 112 of
+``core_clk`` in the base, the 416 in the final revision and the 108 of
 ``ahb_hclk`` in both, with the same figures in ``func`` and ``func_1250``:
 
 .. list-table:: Mean clock arrival at the port registers (ps)
@@ -446,16 +448,16 @@ check of each sign-off run gives it over the 381 port registers of
      - ``core_clk`` FF
      - ``ahb_hclk`` SS
      - ``ahb_hclk`` FF
-   * - base (sign-off at f8e08b1)
-     - 269.9
-     - 165.1
-     - 62.0
-     - 37.7
-   * - final (sign-off at f8e08b1)
-     - 294.9
-     - 183.2
-     - 64.4
-     - 38.6
+   * - base (sign-off at 812a25d)
+     - 285.7
+     - 176.1
+     - 61.7
+     - 37.3
+   * - final (sign-off at 812a25d)
+     - 298.7
+     - 183.4
+     - 60.8
+     - 36.7
 
 Timing from the views
 ---------------------
@@ -465,15 +467,13 @@ the clocks propagated at 20 ps transition on every input and the loads above
 on the outputs, once with the SDC of each grade. All times are in ps from
 the clock edge at the block's clock pin. Setup and hold are the worst over
 the interface's timed inputs, and clock to output is the latest (SS) and the
-earliest (FF) over its outputs. The views are those of release 1.4, written
-by the release runs at commit 1e2cfb6 (base) and 3e1ffb9 (final revision).
+earliest (FF) over its outputs. The views are those of release 1.5, written
+by the release runs at commit 75aace0 (base) and fd251e6 (final revision).
 The Liberty views hold the block's arcs, which the period does not change,
-so both grades read the same figures from them. They differ only in the
-base's update setup at SS (-2.5 ps with the ``func`` SDC, -2.6 ps with
-``func_1250``'s). The tables give the ``func`` figures, and only the budgets
-of ``core_rst_n`` and the scan ports follow the grade.
+so both grades read the same figures from them, and only the budgets of
+``core_rst_n`` and the scan ports follow the grade.
 
-.. list-table:: Base, views of commit 1e2cfb6 (ps)
+.. list-table:: Base, views of commit 75aace0 (ps)
    :header-rows: 1
    :widths: 18 12 10 10 10 10 10 10 10
 
@@ -488,103 +488,35 @@ of ``core_rst_n`` and the scan ports follow the grade.
      - Budget
    * - Update
      - ``core_clk``
-     - -2.5
-     - -22.2
-     - 205.6
-     - 134.4
-     - 456.3
-     - 246.8
+     - -15.4
+     - -30.6
+     - 214.7
+     - 140.9
+     - 486.4
+     - 263.4
      - 340
    * - Publish
      - ``core_clk``
-     - -2.4
-     - -8.7
-     - 208.7
-     - 132.3
-     - 493.9
-     - 224.0
+     - 7.4
+     - -6.9
+     - 201.8
+     - 128.3
+     - 528.0
+     - 247.3
      - 425
    * - AHB-Lite
      - ``ahb_hclk``
-     - 50.3
-     - 21.9
-     - 8.5
-     - 13.2
-     - 255.2
-     - 98.1
-     - 1100
-   * - ``core_rst_n``
-     - ``core_clk``
-     - -192.9
-     - -120.5
-     - none
-     - none
-     -
-     -
-     - 424, 400
-   * - ``ahb_hresetn``
-     - ``ahb_hclk``
-     - 258.9
-     - 139.4
-     - -5.8
-     - 3.0
-     -
-     -
-     - 1100
-   * - Scan (``scan_in``, ``scan_out``)
-     - ``core_clk``
-     - -97.8
-     - -74.4
-     - 196.1
-     - 129.8
-     - 491.0
-     - 204.0
-     - 424, 400
-
-.. list-table:: Final revision, views of commit 3e1ffb9 (ps)
-   :header-rows: 1
-   :widths: 18 12 10 10 10 10 10 10 10
-
-   * - Interface
-     - Clock
-     - Setup SS
-     - Setup FF
-     - Hold SS
-     - Hold FF
-     - Output SS latest
-     - Output FF earliest
-     - Budget
-   * - Update
-     - ``core_clk``
-     - -21.7
-     - -36.4
-     - 227.5
-     - 148.7
-     - 465.0
-     - 257.6
-     - 340
-   * - Publish
-     - ``core_clk``
-     - -17.6
-     - -18.1
-     - 212.0
-     - 141.4
-     - 519.7
-     - 258.3
-     - 425
-   * - AHB-Lite
-     - ``ahb_hclk``
-     - 48.2
+     - 49.8
      - 21.8
-     - 11.3
-     - 14.0
-     - 306.8
-     - 100.1
+     - 7.6
+     - 12.5
+     - 237.2
+     - 92.9
      - 1100
    * - ``core_rst_n``
      - ``core_clk``
-     - -230.7
-     - -148.6
+     - -218.7
+     - -135.7
      - none
      - none
      -
@@ -592,37 +524,105 @@ of ``core_rst_n`` and the scan ports follow the grade.
      - 424, 400
    * - ``ahb_hresetn``
      - ``ahb_hclk``
-     - 285.1
-     - 157.2
-     - -1.7
-     - 5.9
+     - 181.5
+     - 98.6
+     - -14.5
+     - -0.5
      -
      -
      - 1100
    * - Scan (``scan_in``, ``scan_out``)
      - ``core_clk``
-     - -101.9
-     - -79.5
-     - 214.1
-     - 143.8
-     - 501.0
-     - 219.9
+     - -89.3
+     - -70.9
+     - 206.2
+     - 138.8
+     - 489.7
+     - 215.3
+     - 424, 400
+
+.. list-table:: Final revision, views of commit fd251e6 (ps)
+   :header-rows: 1
+   :widths: 18 12 10 10 10 10 10 10 10
+
+   * - Interface
+     - Clock
+     - Setup SS
+     - Setup FF
+     - Hold SS
+     - Hold FF
+     - Output SS latest
+     - Output FF earliest
+     - Budget
+   * - Update
+     - ``core_clk``
+     - 12.3
+     - -20.5
+     - 228.2
+     - 149.5
+     - 515.4
+     - 279.9
+     - 340
+   * - Publish
+     - ``core_clk``
+     - -31.5
+     - -21.5
+     - 222.2
+     - 133.3
+     - 522.4
+     - 256.6
+     - 425
+   * - AHB-Lite
+     - ``ahb_hclk``
+     - 52.1
+     - 23.4
+     - 6.0
+     - 11.7
+     - 253.0
+     - 93.9
+     - 1100
+   * - ``core_rst_n``
+     - ``core_clk``
+     - -225.1
+     - -141.6
+     - none
+     - none
+     -
+     -
+     - 424, 400
+   * - ``ahb_hresetn``
+     - ``ahb_hclk``
+     - 209.0
+     - 112.2
+     - -1.2
+     - 5.1
+     -
+     -
+     - 1100
+   * - Scan (``scan_in``, ``scan_out``)
+     - ``core_clk``
+     - -104.1
+     - -81.0
+     - 228.7
+     - 148.7
+     - 487.5
+     - 222.9
      - 424, 400
 
 Two of the sixteen scan chains start on ``ahb_hclk`` flops. Their
-``scan_in`` pins have setup of -6.1 ps and hold of 52.1 ps at SS on that
-clock in the base's views, and -9.5 ps and 54.0 ps in the final revision's.
+``scan_in`` pins have setup of -6.6 ps and hold of 50.3 ps at SS on that
+clock in the base's views, and -5.7 ps and 48.3 ps in the final revision's.
 
 A budget and a view figure compare through the mean clock arrival L. With
 the period P, the budget D and the uncertainties, the margins are
 P - 25 - setup - (L + D) for input setup, P - 25 + L - D - latest for output
 setup, L - hold - 8 for input hold and earliest - L - 8 for output hold. For
-the base's update inputs at SS, whose setup is -2.5 ps, the view accepts
-data up to 847 - 25 + 2.5 = 824.5 ps after the clock edge at the pin, and
-the budget lets the neighbour take 269.9 + 340 = 609.9 ps, which leaves
-214.6 ps. At 800 ps the same sum, with the setup of -2.6 ps that the
-``func_1250`` SDC gives, leaves 167.7 ps. The hold margins do not depend on
-the period, and the AHB-Lite margins depend on the fabric clock alone.
+the base's update inputs at SS, whose setup is -15.4 ps, the view accepts
+data up to 847 - 25 + 15.4 = 837.4 ps after the clock edge at the pin, and
+the budget lets the neighbour take 285.7 + 340 = 625.7 ps, which leaves
+211.7 ps. At 800 ps the same sum leaves 164.7 ps. The hold margins do not
+depend on the period, and the AHB-Lite margins depend on the fabric clock
+alone.
 
 .. list-table:: Margins against the budgets (ps)
    :header-rows: 1
@@ -638,52 +638,52 @@ the period, and the AHB-Lite margins depend on the fabric clock alone.
      - Output hold, FF
    * - Update
      - base
-     - 214.6
-     - 167.7
-     - 295.6
-     - 248.6
-     - 22.7
-     - 73.7
+     - 211.7
+     - 164.7
+     - 281.3
+     - 234.3
+     - 27.2
+     - 79.3
    * - Update
      - final
-     - 208.8
-     - 161.8
-     - 311.9
-     - 264.9
-     - 26.5
-     - 66.4
+     - 171.0
+     - 124.0
+     - 265.3
+     - 218.3
+     - 25.9
+     - 88.5
    * - Publish
      - base
-     - 129.5
-     - 82.5
-     - 173.0
-     - 126.0
-     - 24.8
-     - 50.9
+     - 103.9
+     - 56.9
+     - 154.7
+     - 107.7
+     - 39.8
+     - 63.2
    * - Publish
      - final
-     - 119.7
-     - 72.7
-     - 172.2
-     - 125.2
-     - 33.8
-     - 67.1
+     - 129.8
+     - 82.8
+     - 173.3
+     - 126.3
+     - 42.1
+     - 65.2
    * - AHB-Lite
      - base
-     - 1262.7
-     - 1262.7
-     - 1181.8
-     - 1181.8
-     - 16.5
-     - 52.4
+     - 1263.5
+     - 1263.5
+     - 1199.5
+     - 1199.5
+     - 16.8
+     - 47.6
    * - AHB-Lite
      - final
-     - 1262.4
-     - 1262.4
-     - 1132.6
-     - 1132.6
-     - 16.6
-     - 53.5
+     - 1262.1
+     - 1262.1
+     - 1182.8
+     - 1182.8
+     - 17.0
+     - 49.2
 
 These margins are worked out from the view figures and the mean arrivals
 above by those formulas. The sign-off runs timed the same paths on the
@@ -694,8 +694,8 @@ functional modes, so its timing is in the shift SDC alone. The inputs that
 the block never reads (``ahb_hburst``, ``ahb_hprot``, ``ahb_htrans[0]`` and
 the reserved bits ``upd_data[116:96]``) have none either. The views also
 time ``ahb_hresetn`` into the core-domain synchronizer as an ordinary
-``core_clk`` input (setup -15.0 ps and hold 125.5 ps at SS in the base's
-views, -42.9 ps and 168.4 ps in the final revision's), because the model
+``core_clk`` input (setup -108.9 ps and hold 204.1 ps at SS in the base's
+views, -91.2 ps and 196.9 ps in the final revision's), because the model
 writer leaves out the exceptions of the crossing. At the chip, that path is
 a crossing and should be bounded as in the block's own constraints.
 
@@ -711,7 +711,7 @@ as section Abstract under Outline and pins describes. Inside the block the
 grid has M1 and M2 rails, M5 and M6 straps that cross the macros' M4 supply
 pins, M7 straps, and an M8 and M9 mesh that carries power alone.
 
-The sign-off runs of release 1.4 measured this static IR drop against a
+The sign-off runs of release 1.5 measured this static IR drop against a
 limit of 3% on each rail:
 
 .. list-table:: Static IR drop
@@ -719,28 +719,28 @@ limit of 3% on each rail:
    :widths: 20 40 40
 
    * - Rail
-     - Base (sign-off at f8e08b1)
-     - Final (sign-off at f8e08b1)
+     - Base (sign-off at 812a25d)
+     - Final (sign-off at 812a25d)
    * - ``VDD``
      - 1.04% (7.3 mV)
-     - 0.90% (6.3 mV)
+     - 0.99% (6.9 mV)
    * - ``VSS``
-     - 1.00% (7.0 mV)
-     - 0.90% (6.3 mV)
+     - 1.03% (7.2 mV)
+     - 0.94% (6.6 mV)
 
 The analysis holds every M9 strap at the ideal supply and takes the power
-of the testbench's workload at TT and 1.18 GHz, 56.64 mW in the base and
-56.66 mW in the final revision, whose workload switches the conflation
-enable at each checkpoint. The 28 macros take 48.80 mW of it in the base
-and 48.54 mW in the final revision. The 90 mW goal is judged on this
+of the testbench's workload at TT and 1.18 GHz, 56.60 mW in the base and
+56.55 mW in the final revision, whose workload switches the conflation
+enable at each checkpoint. The 28 macros take 48.83 mW of it in the base
+and 48.55 mW in the final revision. The 90 mW goal is judged on this
 figure.
 
 The power at 1.25 GHz comes from ``make power-1250``, which runs the
 sign-off's power step with the power mode ``func_1250`` and the workload's
 core clock at 800 ps. It was run on both signed layouts
-(``runs/release_1_4.rst``).
+(``runs/release_1_5.rst``).
 Part of the workload follows the 2.5 ns fabric clock, so at 800 ps it has
-more core cycles than at 847 ps, and its length falls by 2.7% rather than by
+more core cycles than at 847 ps, and its length falls by 3.5% rather than by
 the 5.5% of the period. The 1.25 GHz figures are therefore measured, not
 scaled from the 1.18 GHz ones. ``scripts/power_groups.py`` splits each
 run's power by group:
@@ -755,14 +755,14 @@ run's power by group:
      - Final, 1.18 GHz
      - Final, 1.25 GHz
    * - Macro clock pins
-     - 6.09
-     - 6.31
-     - 5.85
-     - 6.03
+     - 6.11
+     - 6.35
+     - 5.87
+     - 6.16
    * - Macro other pins and leakage
-     - 3.91
      - 3.92
-     - 3.89
+     - 3.93
+     - 3.88
      - 3.90
    * - Macro estimates
      - 38.80
@@ -770,46 +770,46 @@ run's power by group:
      - 38.80
      - 38.80
    * - Clock tree buffers
-     - 2.60
-     - 2.74
-     - 2.55
-     - 2.68
+     - 2.35
+     - 2.48
+     - 2.36
+     - 2.49
    * - Clock gates
      - 0.07
-     - 0.07
+     - 0.08
      - 0.08
      - 0.08
    * - Registers and lockup latches
-     - 3.30
-     - 3.48
-     - 3.45
-     - 3.63
+     - 3.37
+     - 3.55
+     - 3.52
+     - 3.71
    * - Hold buffers
-     - 0.12
-     - 0.13
-     - 0.23
-     - 0.25
+     - 0.16
+     - 0.17
+     - 0.17
+     - 0.18
    * - Other logic
-     - 1.75
-     - 1.83
-     - 1.81
-     - 1.88
+     - 1.82
+     - 1.90
+     - 1.86
+     - 1.96
    * - Total (``power_mw``)
-     - 56.64
+     - 56.60
+     - 57.25
+     - 56.55
      - 57.29
-     - 56.66
-     - 57.26
    * - Workload length (ns)
      - 30,006.6
-     - 29,206.6
+     - 28,966.6
      - 31,549.1
-     - 30,701.6
+     - 30,454.1
 
-The 1.18 GHz columns come from the fresh-clone sign-off at commit f8e08b1,
-and the 1.25 GHz columns from ``make power-1250`` on the layouts named
-above. The faster clock adds 0.65 mW in the base and 0.60 mW in the final
-revision, most of it in the clock tree, the registers and the macros' clock
-pins.
+The 1.18 GHz columns come from the fresh-clone sign-off at commit 812a25d,
+and the 1.25 GHz columns from ``make power-1250`` on the same layouts, built
+byte for byte in the project's build folder. The faster clock adds 0.65 mW
+in the base and 0.74 mW in the final revision, most of it in the clock tree,
+the registers and the macros' clock pins.
 
 The macro figures are estimates. The macro model charges 1.345 pJ for each
 edge at a macro's clock pin, and from release 1.3 on a pin sees an edge only
@@ -882,7 +882,7 @@ every spare with its island, place and nearest unit to
 ``make spares-check`` finds each listed spare in the routed layout at its
 place, with its inputs tied and its outputs open. From release 1.3 on every
 spare is unused, because the change of release 1.2 is built from the RTL.
-On the signed layouts of release 1.4 the check found all 558 spares of the
+On the signed layouts of release 1.5 the check found all 558 spares of the
 base and all 576 of the final revision in place, tied and open.
 
 To use a spare, an ECO cuts the inputs it needs off the island's tie-low
@@ -919,7 +919,7 @@ REVISION reads the revision code in bits [11:8] (0 base, 1 final) and the
 ECO level in bits [3:0], which reads 0 in the base and 1 in the final
 revision from release 1.2 on. Each level bit is the net of a tie cell,
 ``u_regs.gen_eco_level[N].u_tie``, placed within 3 um of the tie-high cell
-of the ``regs`` island (0.16 to 0.65 um on the release 1.4 layouts). A bit
+of the ``regs`` island (0.16 to 0.65 um on the release 1.5 layouts). A bit
 that reads 0 comes from a tie-low cell (``gen_low.u_cell``). A metal change
 raises the level by moving a bit's net from its tie-low cell to the
 island's tie-high cell. The RTL of such a change sets that bit's
@@ -929,6 +929,136 @@ on the RTL sets it, so the final revision's bit 0 comes from a tie-high cell of
 its own (``u_regs.gen_eco_level[0].u_tie.gen_high.u_cell``) and the
 island's tie-high cell is free again.
 
+
+Release 1.5 changes
+===================
+
+Release 1.5 repairs two faults in both revisions and adds a timed scan
+capture mode. Each revision was laid out once more, in the release 1.0
+outline, pins, pin order and macro places, and signed off at both grades
+and in four modes: ``func``, ``func_1250``, ``shift`` and ``capture``.
+
+* FABRIC_STATUS bits 0 and 1 now follow the core through an AHB-Lite reset,
+  so the first read after one shows the core's state. It read 0x0000_0001
+  (core in reset) with the core up. The read keeps its one wait state.
+* The walker reads the dependency word of every update at I1 while it has
+  no other work, not of one update in three cycles. A leg change one to
+  three cycles behind an update without walker work reaches the first
+  implied message of its first dependent spread in 10 or 11 cycles again,
+  12 where the bank slot rule holds it a cycle, against 14 to 18 before.
+  The workload figures and every other latency and rate are unchanged.
+* Scan capture is timed (``yardang_mbp_capture.sdc``). ATPG must pulse one
+  of ``core_clk`` and ``ahb_hclk`` in each capture pattern (Clocks). In
+  shift, ``scan_en`` is now timed from its pin, which has a buffer of its
+  own.
+
+Registers, reset values and every software-visible rule but those two
+repairs are those of release 1.4. REVISION reads as before, because its ECO
+level counts metal-only changes and release 1.5 lays out every layer again,
+so software cannot tell a release 1.5 part from a release 1.4 part by
+REVISION.
+
+.. list-table:: Release 1.4 and release 1.5
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - Figure
+     - Base, 1.4
+     - Base, 1.5
+     - Final, 1.4
+     - Final, 1.5
+   * - Worst setup at SS, 847 ps (ps)
+     - +73.9
+     - +55.0
+     - +48.3
+     - +44.0
+   * - Worst setup at SS, 800 ps (ps)
+     - +50.9
+     - +28.2
+     - +25.3
+     - +21.0
+   * - Worst hold at FF, every mode (ps)
+     - +5.3
+     - +6.4
+     - +8.4
+     - +7.6
+   * - Workload power at TT, 1.18 GHz (mW)
+     - 56.64
+     - 56.60
+     - 56.66
+     - 56.55
+   * - Workload power at TT, 1.25 GHz (mW)
+     - 57.29
+     - 57.25
+     - 57.26
+     - 57.29
+   * - Standard cells (no fill, decap or tap)
+     - 47,230
+     - 47,366
+     - 50,887
+     - 50,555
+   * - Standard-cell area (um2)
+     - 7,727.9
+     - 7,780.3
+     - 8,345.4
+     - 8,366.7
+   * - Hold buffers
+     - 2,618
+     - 2,224
+     - 3,128
+     - 2,444
+   * - SLVT share of the signed netlist
+     - 10.5%
+     - 13.0%
+     - 13.5%
+     - 16.0%
+   * - Clock insertion delay and skew at SS (ps)
+     - 300.9, 32.8
+     - 319.9, 38.8
+     - 327.3, 33.1
+     - 333.7, 40.0
+   * - Static IR drop, worse rail
+     - 1.04%
+     - 1.04%
+     - 0.90%
+     - 0.99%
+
+The release 1.4 columns come from its fresh-clone sign-off at commit
+f8e08b1 and the release 1.5 columns from the one at commit 812a25d, with
+the power at 1.25 GHz from ``make power-1250``, the hold buffers counted by
+``scripts/hold_buffers.py``, the SLVT share by ``make vt-share-routed`` and
+the tree by ``make clock-tree`` on the signed layouts. Setup at 800 ps is
+lower in both revisions, in the base at ``pub_ready`` into the output
+register, while the hold buffers fell and the SLVT share rose. Both stay
+within their limits.
+
+The views compare with those of release 1.4 as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - View
+     - Against release 1.4
+   * - ``yardang_mbp.lef``, ``pin_order.csv``
+     - The same files, in both revisions
+   * - ``yardang_mbp.gds``, ``yardang_mbp.v``
+     - New on every layer, from the repaired RTL with the ``scan_en`` pin
+       buffer
+   * - ``yardang_mbp_slow.lib``, ``yardang_mbp_fast.lib``
+     - New timing (Clocks and Port timing above), which serves both grades,
+       with every margin against the port budgets positive at both
+   * - ``yardang_mbp_slow.spef``, ``yardang_mbp_fast.spef``
+     - Extracted from the new layouts
+   * - ``yardang_mbp_func.sdc``, ``yardang_mbp_func_1250.sdc``
+     - The same budgets and exceptions, read on the new layouts
+   * - ``yardang_mbp_shift.sdc``
+     - ``scan_en`` is no longer held by case analysis, so its change is
+       timed
+   * - ``yardang_mbp_capture.sdc``
+     - New. Scan capture with ``scan_en`` at 0, one clock pulsed in each
+       pattern, and the paths between the clocks bounded at 10 ns without
+       hold
 
 Release 1.4 changes
 ===================
@@ -1204,7 +1334,7 @@ compare with those of release 1.1 as follows:
      - The same budgets and exceptions; only the register clock pin that
        the port budgets refer to is another flop of the same clock gate
 
-The views of releases 1.1 to 1.3 are replaced by those of release 1.4,
+The views of releases 1.1 to 1.4 are replaced by those of release 1.5,
 whose figures the tables of these notes give.
 
 
@@ -1288,20 +1418,21 @@ Estimates and unchecked items
   from the reference register's late clock arrival. Their first stage
   therefore has the half period less the insertion delay, not the half
   period (YARDANG-MBP specification, Clocks, and YARDANG-MBP design review,
-  Release 1.4, H2). ``scan_in[14]`` into ``u_ahb.phase_size[1]`` is the
-  worst setup end of both layouts at SS in both grades, with +50.9 ps in
-  the base and +25.3 ps in the final revision at 800 ps, and ``core_rst_n``
-  into its synchronizer has +64.5 and +40.6 ps. Every ps of added insertion
+  Release 1.4, H2). ``scan_in[14]`` is the worst setup end of the final
+  revision at SS in both grades, with +21.0 ps into
+  ``u_ahb.phase_size[1]`` at 800 ps, and has +32.0 ps into
+  ``u_ahb.u_reset_sync.sync_meta`` in the base, whose worst end at 800 ps
+  is ``pub_ready`` into the output register (+28.2 ps). ``core_rst_n`` into
+  its synchronizer has +49.7 and +34.6 ps. Every ps of added insertion
   delay at SS comes off these slacks. The sign-off's setup items are their
   check.
-* The worst hold slack at FF is +5.3 ps in the base, at the update input
-  ``upd_data[117]`` into ``u_ingress.entry_0[96]``, and +8.4 ps in the final
-  revision, at scan hops such as ``u_regs.gen_counter[8].count[30]`` to
-  ``u_regs.gen_counter[9].count[14]``. The worst ends at macro inputs have
-  +6.3 ps (``wd_in[22]`` of ``u_mirror.u_mirror_ask_0.u_macro``, base) and
-  +9.1 ps (``wd_in[19]`` of ``u_level_pipe.gen_bank[3].u_bank.u_macro``,
-  final revision), which rest on the typical-only macro views. Hold is the
-  same in both functional modes.
+* The worst hold slack at FF is +6.4 ps in the base, at the scan hop
+  ``u_publisher.gen_imp_entry[3].data[59]`` to
+  ``u_publisher.gen_imp_entry[6].data[47]``, and +7.6 ps in the final
+  revision, at ``ce_in`` of ``u_walker.u_def_table.u_macro`` from
+  ``u_regs.table_index[8]``. The worst end at a macro input in the base has
+  +7.7 ps (``u_mirror.u_mirror_ask_1.u_macro``). Ends at macro inputs rest
+  on the typical-only macro views. Hold is the same in every mode.
 * The release runs of release 1.4 (commit 1e2cfb6 for the base, 3e1ffb9
   for the final revision) found every step up to the views up to date, so
   they judged the same DEFs as the sign-off runs (sha256 632ac2c03bf3 and
@@ -1309,4 +1440,4 @@ Estimates and unchecked items
   and 31 checks passed and the 21 recorded figures of each held to the
   record.
 * The route check finds no gcell edge short of tracks at the end of the
-  global route of either release 1.4 layout.
+  global route of either release 1.5 layout.

@@ -181,3 +181,129 @@ repairs (each ECO's ``eco.rpt``; ``func_1250`` at 800 ps, ps):
 The base's ECO added 7 cells for its three ends under 6 ps (two SRAM write
 data inputs and one SE pin), and the final revision's 3 cells for its 30
 SE ends. Both ended with no violation.
+
+These layouts are byte for byte those of the sign-off clone below (DEF
+sha256 f28f6d3c4ed5 for the base and 8430f1a8dbc3 for the final revision).
+The final revision's global route ended with 18 gcell edges over the
+derated capacity and the base's with 15, none short of tracks.
+
+Sign-off of release 1.5
+-----------------------
+
+``make signoff SIGNOFF_RECORD=--record`` ran in a fresh clone of commit
+812a25d, from an empty build folder, and passed end to end in 178 minutes,
+on a machine shared with a CI run and the base's release run. It rebuilt
+both layouts byte for byte and signed both off::
+
+    SIGNOFF PASS yardang_mbp: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS yardang_mbp_final: 30 passed; not applicable: antenna, levels, faults, record
+
+Slacks by mode at the corner that binds, in ps (the sign-off's items):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Mode
+     - Base setup SS
+     - Base hold FF
+     - Final setup SS
+     - Final hold FF
+   * - ``func`` (847 ps)
+     - +55.0
+     - +6.4
+     - +44.0
+     - +7.6
+   * - ``func_1250`` (800 ps)
+     - +28.2
+     - +6.4
+     - +21.0
+     - +7.6
+   * - ``shift``
+     - +495.5
+     - +6.4
+     - +545.6
+     - +7.6
+   * - ``capture``
+     - +4,876.5
+     - +6.4
+     - +4,897.0
+     - +7.6
+
+The worst setup end at 800 ps is ``pub_ready`` into
+``u_publisher.pub_data[113]`` in the base and ``scan_in[14]`` into
+``u_ahb.phase_size[1]`` in the final revision (+28.2 and +21.0 ps, against
++50.9 and +25.3 ps at release 1.4). The worst hold ends at FF are the scan
+hop ``u_publisher.gen_imp_entry[3].data[59]`` to
+``u_publisher.gen_imp_entry[6].data[47]/SI`` in the base and
+``u_regs.table_index[8]`` to ``ce_in`` of ``u_walker.u_def_table.u_macro``
+in the final revision, the same in every mode. In ``capture`` the worst
+setup end is a crossing into the lockup latch ``scan_lockup_14``, against
+its 10 ns bound. Hold in ``capture`` equals the functional hold at every
+corner.
+
+Other figures of the same runs, and of the project's own checks on the
+same layouts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Base
+     - Final
+   * - Power on the workload, TT, 847 ps
+     - 56.60 mW
+     - 56.55 mW
+   * - Power on the workload, TT, 800 ps (``make power-1250``)
+     - 57.25 mW
+     - 57.29 mW
+   * - Static IR drop, worse rail
+     - 1.04%
+     - 0.99%
+   * - Clock tree, insertion and skew at SS (``make clock-tree``)
+     - 319.9 and 38.8 ps
+     - 333.7 and 40.0 ps
+   * - Clock slew at the clock pins, TT
+     - 25.1 ps
+     - 31.0 ps
+   * - Standard cells and their area
+     - 47,366, 7,780.3 um2
+     - 50,555, 8,366.7 um2
+   * - Hold buffers (``scripts/hold_buffers.py``), at scan inputs, reaching a macro
+     - 2,224, 486, 1,071
+     - 2,444, 468, 1,459
+   * - SLVT share, synthesized and routed
+     - 5.5% and 13.0%
+     - 6.7% and 16.0%
+   * - Coverage, lines and branches
+     - 99.5% and 98.9%
+     - 99.6% and 99.5%
+   * - Mutants caught, all and control
+     - 30 of 30, 20 of 20
+     - 30 of 30, 20 of 20
+   * - Testbench run time in the signing run
+     - 52 s
+     - 61 s
+
+The power at 800 ps comes from ``make power-1250`` in the project's build
+folder, whose layouts are those of the clone. The hold buffers fell from
+2,618 and 3,128 at release 1.4, most of them before SRAM inputs (1,071 and
+1,459 against 1,808 and 1,813), while the SLVT share rose by 2.5 points in
+both revisions. Setup at 800 ps lost 22.7 ps in the base and 4.3 ps in the
+final revision against release 1.4, with the new walker logic and the
+scan_en tree in the same outline. The final revision's control draw no
+longer holds the mutant that had survived since release 1.0 (the reset term
+of a publisher entry's clock gate enable). The draw changed with the RTL,
+and that mutant was not run again.
+
+The testbench took 52 and 61 s in the signing runs, over the sign-off's
+40 s note, with the machine shared. The E5 case added about 14% to the
+edges run's cycles.
+
+The own checks passed on both layouts, each with its broken case: scan
+flush, four-state reset, macro gating on the routed netlist, floorplan and
+route checks, the clock tree check, spares (558 and 576 cells, all unused),
+the base's equivalence with its frozen RTL at 8ed8a55 (and the altered copy
+found different), and the final revision's utilization (63.2% of the row
+area, 63.8% with the spares) and layout compare with the base.

@@ -608,6 +608,31 @@ decided something have a record of their own.
      - 0
      - 7,728 and 8,345
      - ``release_1_4.rst``
+   * - Release 1.5 route run 1, both revisions, repaired RTL, ``scan_en``
+       free in ``shift`` and no buffer at its pin
+     - 8ed8a55 with the constraints of f54381c
+     - routed, ECO (7 and 5 cells) for 1 and 32 ``shift`` hold ends at SE
+       pins (-58.9 and -45.1 ps); not signed off
+     - +31.6 and +26.2 at 800 ps (ECO, before its repairs)
+     - 0
+     - +0.6 and +6.7 (ECO, before its repairs)
+     - not read
+     - 0
+     - not read
+     - ``release_1_5.rst``
+   * - Release 1.5 route run 2, both revisions, with the ``scan_en`` pin
+       buffer, fresh clone of 812a25d
+     - 812a25d
+     - routed, ECO (7 and 3 cells); ``make signoff`` with ``--record``:
+       base SIGNOFF PASS, 29 checks, final SIGNOFF PASS, 30 checks, four
+       modes, own checks passed; release runs at 75aace0 and fd251e6
+     - +28.2 and +21.0 at 800 ps, +55.0 and +44.0 at 847 ps
+     - 0
+     - +6.4 and +7.6
+     - 15 and 18, none short of tracks
+     - 0
+     - 7,780 and 8,367
+     - ``release_1_5.rst``
 
 The congestion column counts the tracks by which the global route's last
 result exceeds the router's derated capacity. That derating is a reserve
@@ -624,5 +649,5 @@ final report ("flow"), with one set of extracted parasitics for both
 corners.
 
 ``runs/signoff.csv`` holds the main figures of both revisions' sign-off
-runs of release 1.4 (commit f8e08b1) as ``signoff run --record`` wrote them.
+runs of release 1.5 (commit 812a25d) as ``signoff run --record`` wrote them.
 Later runs are held to within 2% of them.
