@@ -1433,10 +1433,10 @@ Estimates and unchecked items
   ``u_regs.table_index[8]``. The worst end at a macro input in the base has
   +7.7 ps (``u_mirror.u_mirror_ask_1.u_macro``). Ends at macro inputs rest
   on the typical-only macro views. Hold is the same in every mode.
-* The release runs of release 1.4 (commit 1e2cfb6 for the base, 3e1ffb9
+* The release runs of release 1.5 (commit 75aace0 for the base, fd251e6
   for the final revision) found every step up to the views up to date, so
-  they judged the same DEFs as the sign-off runs (sha256 632ac2c03bf3 and
-  810e012f898a). Their ``signoff run --release`` gave SIGNOFF PASS, with 30
+  they judged the same DEFs as the sign-off runs (sha256 f28f6d3c4ed5 and
+  8430f1a8dbc3). Their ``signoff run --release`` gave SIGNOFF PASS, with 30
   and 31 checks passed and the 21 recorded figures of each held to the
   record.
 * The route check finds no gcell edge short of tracks at the end of the

@@ -307,3 +307,41 @@ route checks, the clock tree check, spares (558 and 576 cells, all unused),
 the base's equivalence with its frozen RTL at 8ed8a55 (and the altered copy
 found different), and the final revision's utilization (63.2% of the row
 area, 63.8% with the spares) and layout compare with the base.
+
+Release runs
+------------
+
+Each revision's record was committed from the clone (base 75aace0, final
+fd251e6), and ``make release-one`` ran there at that commit. It found every
+step up to the views up to date, so it judged the same DEFs as the sign-off
+runs, wrote the views with the SDC of each of the four modes, timed them
+with the SDC of each grade (``make interface-timing``), routed the abstract
+at chip level and its broken copy, and ran ``signoff run --release``. The
+abstract is byte for byte that of releases 1.1 to 1.4 (sha256
+30ee9d15b6de), and its chip-level route passed with 22 of 22 straps joined
+and 394 of 394 nets routed, while the broken copy failed as it must.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Revision
+     - ``signoff run --release``
+     - Run time
+   * - base
+     - SIGNOFF PASS, 30 checks, record 21 of 21
+     - 59 minutes
+   * - final
+     - SIGNOFF PASS, 31 checks, record 21 of 21
+     - 61 minutes
+
+Both ran beside other work on the machine: the base's beside the final
+revision's sign-off, the final revision's beside a CI run.
+
+CI
+--
+
+``.ci/run`` passed from a clean clone of commit 0abba0e in 31.0 minutes,
+beside the sign-off run, and from one of commit 35b01e0 in 28.8 minutes,
+beside the final revision's release run, each with an empty home folder.
+Later commits change documents only.
